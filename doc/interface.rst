@@ -1,0 +1,660 @@
+Interface
+=========
+
+Porthmadog-TBM is seen from outside at the ports of ``tbm_top`` and, inside
+the module, at the ports of each of the eight ``tbm_slice`` instances.
+Frames enter on two capture ports on ``clk``, records leave on one
+AXI4-Stream on ``clk``, and registers are reached over a ring on
+``ring_clk``.
+The frame and record formats, the microcode word and the beat order are
+those of the specification and are not repeated here.
+Register addresses are hexadecimal.
+
+Top ports
+---------
+
+Timing is given for the ``func`` mode as external delays against the port's
+clock, with a ``BUFx2_ASAP7_75t_R`` driver on every input and 5 fF on every
+output.
+Minimum external delays are zero.
+An input is ignored while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 10 20 35
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Value in reset
+     - Timing and protocol
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - 952.4 ps in ``func``, 10 ns in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - active low, minimum 16 ``clk`` cycles
+   * - ``cap0_valid``, ``cap1_valid``
+     - in
+     - 1
+     - ``clk``
+     - ignored
+     - input delay 380 ps, capture credit protocol
+   * - ``cap0_frame``, ``cap1_frame``
+     - in
+     - 512
+     - ``clk``
+     - ignored
+     - input delay 380 ps, read only with ``capN_valid``, bits 511:465 not
+       used
+   * - ``cap0_credit``, ``cap1_credit``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - output delay 380 ps, one credit per cycle high
+   * - ``rec_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - output delay 475 ps, AXI4-Stream
+   * - ``rec_tready``
+     - in
+     - 1
+     - ``clk``
+     - ignored
+     - input delay 475 ps, AXI4-Stream
+   * - ``rec_tdata``
+     - out
+     - 256
+     - ``clk``
+     - not reset
+     - output delay 475 ps, two records
+   * - ``rec_tkeep``
+     - out
+     - 32
+     - ``clk``
+     - ``0000FFFF``
+     - output delay 475 ps, ``0000FFFF`` or ``FFFFFFFF``
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     -
+     - 4.0 ns in ``func``, 10 ns in ``shift``, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     -
+     - active low, minimum 4 ``ring_clk`` cycles
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ``ring_clk``
+     - ignored
+     - input delay 1.8 ns, ring flits
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ``ring_clk``
+     - 0, not reset
+     - output delay 1.8 ns, ring flits
+   * - ``scan_en``
+     - in
+     - 1
+     - static in ``func``
+     -
+     - low in ``func``, high in ``shift``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 38
+     - chain's own clock
+     -
+     - scan chains, used in ``shift`` only
+
+Data outputs that are not reset (``rec_tdata``, ``ring_out_data``) carry no
+meaning while their valid is low.
+In a beat with ``rec_tkeep`` at ``0000FFFF``, ``rec_tdata[255:128]`` is not
+defined.
+
+Slice ports
+-----------
+
+The slice's ports are driven only by the top.
+The slice port budgets are derived from the eight placed contexts and are
+held by the slice's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 10 20 35
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Value in reset
+     - Protocol
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     -
+     -
+     - as at the top
+   * - ``frame_valid``
+     - in
+     - 1
+     - ``clk``
+     - ignored
+     - slice frame protocol
+   * - ``frame_data``
+     - in
+     - 512
+     - ``clk``
+     - ignored
+     - read only with ``frame_valid``
+   * - ``frame_credit``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - one credit per cycle high
+   * - ``rec_valid``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - record handshake
+   * - ``rec_ready``
+     - in
+     - 1
+     - ``clk``
+     - ignored
+     - record handshake
+   * - ``rec_data``
+     - out
+     - 128
+     - ``clk``
+     - not reset
+     - one record, held while it waits
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     -
+     -
+     - as at the top
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ``ring_clk``
+     - ignored
+     - flits from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ``ring_clk``
+     - 0, not reset
+     - flits to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     - static in ``func``
+     -
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - chain's own clock
+     -
+     - chains 0 to 2 on ``clk``, chain 3 on ``ring_clk``
+
+Capture ports
+-------------
+
+Each capture port works on its own.
+The array sends a frame by holding ``capN_valid`` high for one cycle with the
+frame on ``capN_frame``, and it spends one credit for each frame.
+It may send in every cycle in which it holds a credit.
+The top pulses ``capN_credit`` for one cycle for each frame that leaves its
+capture FIFO, whether the frame is routed or dropped.
+A credit seen in cycle ``t`` may be spent in cycle ``t + 1``.
+
+The capture FIFO holds 3 frames, and the array is given 3 credits after each
+``rst_n``.
+A frame sent in cycle ``t`` is in the capture register in cycle ``t + 1``,
+where it is offered to the router at once if the FIFO is empty.
+If it is routed in that cycle, its credit pulses in cycle ``t + 2`` and can
+be spent in cycle ``t + 3``, so the 3 credits keep one frame a cycle
+flowing while no slice stalls.
+A frame that is routed reaches its slice's input register in cycle ``t + 4``.
+
+The router looks at the head frame of each port in every cycle.
+Its tag is compared with every slice's ``SLICE_MAP`` entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head frame's tag
+     - Outcome
+   * - matches an enabled slice that listens on this port, and that slice
+       has a credit
+     - sent to the slice, counted in ``FRAMES_IN``
+   * - matches an enabled slice that listens on this port, which has no
+       credit
+     - waits at the head of the FIFO, and every later frame of the port
+       waits behind it
+   * - matches an enabled slice that listens on the other port
+     - dropped, counted in ``FRAMES_IN`` and ``WRONG_PORT``
+   * - matches no enabled slice
+     - dropped, counted in ``FRAMES_IN`` and ``UNMAPPED``
+
+Because a slice listens on exactly one port, the two ports never send to one
+slice in the same cycle, and no arbitration between them is needed.
+Frames of one port reach their slices in the order in which they arrived.
+The order between the two ports is free.
+A slice that stops returning credits (for example because the record stream
+is held off) stops its port at the head frame, so the other slices on that
+port wait too.
+
+Record stream
+-------------
+
+``rec_tvalid``, ``rec_tready``, ``rec_tdata`` and ``rec_tkeep`` follow the
+AXI4-Stream rules.
+A beat carries one record in ``rec_tdata[127:0]`` (``rec_tkeep`` at
+``0000FFFF``) or two, with the second in ``rec_tdata[255:128]``
+(``FFFFFFFF``).
+The stream has no ``TLAST``, ``TID``, ``TDEST`` or ``TUSER``.
+``rec_tvalid`` never falls before its beat is transferred, and the beat does
+not change while it waits.
+Records of one slice leave in the order in which the slice produced them, and
+the order between slices is free.
+``rec_tready`` may stay low for any time.
+The records then wait in the slices, which stop taking frames once their
+buffers are full, and the capture ports stop returning credits.
+
+Slice frame protocol
+--------------------
+
+The router sends a frame to a slice with ``frame_valid`` high for one cycle
+and ``frame_data`` holding the frame, and it spends one of the slice's
+credits.
+The slice pulses ``frame_credit`` for each frame that leaves its frame
+buffer.
+The frame buffer holds 6 frames.
+After the slice's ``rst_n`` ends, it returns 6 credits, one per cycle.
+The router's credit count for a slice is zero during ``rst_n``, except that a
+credit pulse in the router's last reset cycle is kept, because the slice's
+own reset synchronizer may release one cycle earlier.
+
+A slice takes one frame a cycle while the beats of each frame land in
+different engines and its records leave at one a cycle on average.
+Beats that meet in one engine, and records that outnumber the free places of
+the slice's staging queue, hold the frame at the steering stage, and the
+credits follow.
+
+Record handshake
+----------------
+
+``rec_valid`` and ``rec_ready`` follow the AXI4-Stream rules.
+A record is transferred in a cycle in which both are high.
+``rec_valid`` never falls before its record is transferred, and
+``rec_data`` does not change while it waits.
+The top's ``rec_ready`` toward a slice depends only on the top's own state,
+never on ``rec_valid`` in the same cycle.
+
+A last response beat that waits behind no other record reaches
+``rec_data`` within 10 cycles of entering the slice input register.
+
+Register ring
+-------------
+
+The ring is a chain of nodes on ``ring_clk``.
+A flit enters at ``ring_in``, passes the top's ring head (node 0) and slices 0
+to 7 (nodes 1 to 8), and leaves at ``ring_out``.
+Every node forwards a flit one ``ring_clk`` cycle after it receives it.
+
+Packets
+~~~~~~~
+
+A packet is four flits on consecutive ``ring_clk`` cycles with ``valid``
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Request
+     - Response
+   * - 0
+     - header
+     - header
+   * - 1
+     - register address
+     - register address, unchanged
+   * - 2
+     - write data bits 15:0, zero for a read
+     - read data bits 15:0
+   * - 3
+     - write data bits 31:16, zero for a read
+     - read data bits 31:16
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+     - Values
+   * - 15:14
+     - type
+     - 0 write request, 1 read request, 2 write response, 3 read response
+   * - 13:10
+     - node
+     - requests: hops to the target (0 the top, 1 to 8 slices 0 to 7);
+       responses: 0
+   * - 9:8
+     - status
+     - responses only (below)
+   * - 7:0
+     - sequence
+     - returned unchanged in the response
+
+Node addressing
+~~~~~~~~~~~~~~~
+
+The ring head takes a request whose node field is 0 and passes any other
+request to slice 0.
+A slice takes a request whose node field is 1, and it forwards any other
+request with the node field decreased by one.
+Responses are forwarded unchanged.
+The node that takes a request performs the access and sends the response in
+place of the request.
+A request with a node field of 9 to 15 passes every slice and returns to the
+ring head, which turns it into a response with status DECERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Name
+     - Cause
+   * - 0
+     - OKAY
+     - the access was done
+   * - 1
+     - SLVERR
+     - refused: a ``SLICE_MAP`` write that duplicates a tag, a
+       ``MICROCODE`` access to an enabled engine
+   * - 2
+     - RESET
+     - the target register's ``clk`` side is in reset, or entered reset
+       during the access
+   * - 3
+     - DECERR
+     - no such node, no such register, or a write to a read-only register
+
+Timing
+~~~~~~
+
+The ring controller sends a new packet only after the response to the
+previous one has left ``ring_out``.
+A request that reaches a node while that node still holds another is
+discarded, and no response is sent for it.
+An access to a ``clk``-domain register crosses between the clocks by a
+four-phase request and acknowledge handshake through two-stage
+synchronizers.
+If the ``clk`` side is in reset, or enters reset during the access, the
+access ends with status RESET and does not wait for the ``clk`` side.
+
+Top registers
+-------------
+
+Registers are 32 bits wide.
+Unlisted bits read as zero and ignore writes.
+Counters count up from zero after ``rst_n`` and wrap at 2^32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0000
+     - ID
+     - RO
+     - 00000108
+     - [7:0] 08 (slices), [15:8] 01 (layout version)
+   * - 0010 + s
+     - SLICE_MAP
+     - RW
+     - 00000000
+     - slice s (0 to 7): [7:0] tag, [8] port, [9] enable
+   * - 0020, 0021
+     - FRAMES_IN
+     - RO
+     - 0
+     - frames received on port 0 and port 1
+   * - 0022, 0023
+     - UNMAPPED
+     - RO
+     - 0
+     - frames on port 0 and port 1 whose tag matches no enabled slice
+   * - 0024, 0025
+     - WRONG_PORT
+     - RO
+     - 0
+     - frames on port 0 and port 1 whose slice listens on the other port
+   * - 0026
+     - RECORDS_OUT
+     - RO
+     - 0
+     - records sent on the record stream
+
+Slice registers
+---------------
+
+``N`` is ``N_ENGINES``, and ``e`` numbers the engines from 0 to ``N - 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0000
+     - ID
+     - RO
+     - 000001NN
+     - [7:0] ``N_ENGINES``, [15:8] 01 (layout version)
+   * - 0001
+     - ENGINE_ENABLE
+     - RW
+     - 0
+     - [N-1:0] one enable per engine
+   * - 0002
+     - ENGINE_READY
+     - RO
+     - 0
+     - [N-1:0] the engine is enabled and its clear has finished
+   * - 0003
+     - FRAMES
+     - RO
+     - 0
+     - frames received
+   * - 0004
+     - RECORDS
+     - RO
+     - 0
+     - records sent
+   * - 0005
+     - DROPPED_BEATS
+     - RO
+     - 0
+     - beats and W-dones dropped for engines that are not ready
+   * - 0006
+     - SIG_DROPPED
+     - RO
+     - 0
+     - write signatures dropped by the write tracker's hold
+   * - 0010 + 4e + k
+     - ENGINE_COUNT
+     - RO
+     - 0
+     - counter k (0 to 3) of engine e, counted as the microcode selects
+   * - 1000 + 40 e + a
+     - MICROCODE
+     - RW
+     - not reset
+     - word a (0 to 3F) of engine e, bits 27:0
+
+Setting an ``ENGINE_ENABLE`` bit starts that engine's clear.
+The engine writes every ID-table row empty and refills its free list, and
+then sets its ``ENGINE_READY`` bit.
+Beats and W-dones for an engine that is not ready are counted in
+``DROPPED_BEATS`` and dropped.
+Clearing the bit disables the engine at once and clears its W-done queue.
+While every ``ENGINE_ENABLE`` bit is zero, the write tracker is held empty.
+Software must enable a slice's engines only while its bus has no transaction
+outstanding, including after ``rst_n``, because the write tracker pairs W
+bursts with AWs by arrival order.
+The microcode store is not reset, so software loads every word that the
+engine's beat classes can address before the first enable after power-up.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain of
+both levels.
+Each level has its own two-stage reset synchronizer per domain, which
+asserts at once and releases two clock edges after the reset input rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - What keeps running
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles
+     - capture FIFOs, router, slice credits, slices, record merge,
+       ``SLICE_MAP``, ``ENGINE_ENABLE`` and every counter, frames and
+       records in flight
+     - the ring; ``clk``-domain accesses end with status RESET
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` cycles
+     - every ring node and any packet in flight
+     - frames and records; every ``clk``-domain register keeps its value
+   * - both
+     - the longer of the two
+     - everything
+     -
+
+During ``rst_n`` the capture credits, ``rec_tvalid`` and every
+``frame_credit`` and ``rec_valid`` are low, and every capture and record
+input is ignored.
+The array clears its own credit count while ``rst_n`` is low.
+After ``rst_n`` ends, each capture port returns 3 credits, one per cycle, and
+each slice returns its 6 credits to the router the same way.
+The first credit pulses on the third ``clk`` edge after the reset
+synchronizer sees ``rst_n`` high, so a frame can be sent at the earliest in
+the cycle after that.
+Frames and records that were inside the module when ``rst_n`` fell are lost.
+Engines are disabled after ``rst_n``, and software enables them under the
+rule of the slice registers.
+
+A write that is in progress when either reset falls leaves the target
+register with its old value or the new one, because the address and data
+registers of each handshake have no reset and change only while their
+request is low.
+A packet that is on the ring when ``ring_rst_n`` falls is lost, and the ring
+controller sees no response for it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Both ports carry frames of one slice's tag
+     - The frame on the slice's own port is routed. The other is counted in
+       ``WRONG_PORT`` and dropped.
+   * - Both ports carry frames for different slices
+     - Both are routed in the same cycle.
+   * - RLAST and B in one frame
+     - Both complete and each emits its record. In one engine the B is
+       processed first. The order of the two records is free, because they
+       belong to different ids or directions.
+   * - A response and a request of one id in one frame
+     - The response is processed first and never completes the request of
+       the same frame. On a row with no outstanding request it is an
+       orphan (kind 1).
+   * - AW and AR of one id in one frame
+     - They use different rows and do not interact.
+   * - W in the same frame as its AW, or before it
+     - The write tracker pairs W bursts with AWs in arrival order. A burst
+       that ends before its AW is held until the AW arrives.
+   * - Early W bursts beyond the tracker's hold
+     - The signature is dropped and counted in ``SIG_DROPPED``. Each held
+       signature keeps the number dropped directly before it, and that many
+       AWs are completed with ``sig_lost`` before the held signature is
+       used. A separate count covers signatures dropped after the last held
+       one. Every other write keeps its own signature.
+   * - A request that finds the engine's context store full
+     - The request is not tracked. With ``emit_overflow`` it emits a kind 2
+       record. It is counted as lost ahead of the next request that the row
+       allocates, and a later request allocates as soon as the store has
+       room.
+   * - A response to a lost request
+     - Responses of a row use up the lost requests ahead of each entry
+       before popping the entry, so each is matched to its own request. A
+       response to a lost request emits a kind 3 record.
+   * - A W-done of a lost write
+     - W-dones step through the row's allocated and lost writes in request
+       order. The W-done of a lost write is discarded, and a B of a lost
+       write whose W-done is still queued removes it.
+   * - A B whose W-done is still in the engine's queue
+     - The record takes its signature from the queue.
+   * - Records beyond the staging queue's free places
+     - Beats are sent to the engines only when the free places cover every
+       record that beats in flight and about to be sent can emit. No record
+       is lost.
+   * - A beat or W-done for an engine that is disabled or still clearing
+     - Counted in ``DROPPED_BEATS`` and dropped, with no record. Beats of
+       the same frame for ready engines go on.
+   * - A ``SLICE_MAP`` write during traffic
+     - The new entry applies from one ``clk`` cycle on. Each frame is routed
+       wholly by the old entry or wholly by the new one, and the order
+       between the write and the frames at the router in that cycle is
+       free.
+   * - An ``ENGINE_ENABLE`` write during traffic
+     - A cleared bit disables the engine from one ``clk`` cycle on, and the
+       engine's outstanding transactions are forgotten. A set bit is allowed
+       only while the bus has no transaction outstanding.
+   * - A counter read during traffic
+     - The value is taken in one ``clk`` cycle during the access. Whether
+       an event in that cycle is included is free.
+   * - A ``SLICE_MAP`` write that gives two enabled slices one tag
+     - Refused with SLVERR, and nothing changes. A write that leaves the
+       slice disabled is accepted whatever its tag.
+   * - A ``MICROCODE`` access to an enabled engine
+     - Refused with SLVERR, and the word does not change.
+   * - A ring request to a node that still holds another
+     - Discarded, with no response.
+   * - A write to a read-only or unlisted register
+     - DECERR, and nothing changes.
