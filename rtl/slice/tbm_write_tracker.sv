@@ -1,0 +1,272 @@
+module tbm_write_tracker (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         enable,
+
+  output logic         ready,
+  input  logic         fire,
+  input  logic         aw_valid,
+  input  logic [6:0]   aw_id,
+  input  logic         w_valid,
+  input  logic [127:0] w_data,
+  input  logic [15:0]  w_strb,
+  input  logic         w_last,
+
+  output logic         wdone_valid,
+  input  logic         wdone_pop,
+  output logic [6:0]   wdone_id,
+  output logic [31:0]  wdone_crc,
+  output logic         wdone_lost,
+
+  output logic         sig_dropped
+);
+
+  localparam int AW_DEPTH    = 16;
+  localparam int HOLD_DEPTH  = 4;
+  localparam int COUNT_BITS  = 10;
+  localparam int OUT_DEPTH   = 2;
+
+  localparam logic [COUNT_BITS-1:0] COUNT_MAX = '1;
+
+  logic clear;
+
+  assign clear = rst || !enable;
+
+  // running signature of the current burst
+  logic [127:0] masked_data;
+  logic [31:0]  crc_state;
+  logic [31:0]  crc_next;
+  logic [31:0]  signature;
+
+  function automatic logic [31:0] crc_fold(input logic [31:0] crc, input logic [127:0] data);
+    logic [31:0] value;
+    value = crc;
+    for (int i = 0; i < 128; i++) begin
+      value = (value >> 1) ^ ({32{value[0] ^ data[i]}} & 32'hEDB88320);
+    end
+    return value;
+  endfunction
+
+  for (genvar i = 0; i < 16; i++) begin : g_mask
+    assign masked_data[8*i+7:8*i] = w_strb[i] ? w_data[8*i+7:8*i] : 8'h00;
+  end
+
+  assign crc_next  = crc_fold(crc_state, masked_data);
+  assign signature = ~crc_next;
+
+  logic w_beat;
+  logic aw_event;
+  logic w_end;
+
+  assign w_beat   = fire && w_valid;
+  assign w_end    = w_beat && w_last;
+  assign aw_event = fire && aw_valid;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      crc_state <= 32'hFFFFFFFF;
+    end else if (w_beat) begin
+      crc_state <= w_last ? 32'hFFFFFFFF : crc_next;
+    end
+  end
+
+  // pending AW ids, each with the count of dropped AWs directly before it
+  logic [6:0]            pend_id   [AW_DEPTH];
+  logic [COUNT_BITS-1:0] pend_skip [AW_DEPTH];
+  logic [3:0]            pend_head;
+  logic [3:0]            pend_tail;
+  logic [4:0]            pend_count;
+  logic [COUNT_BITS-1:0] pend_trail;
+
+  // held signatures, each with the count of dropped signatures directly before it
+  logic [31:0]           hold_sig  [HOLD_DEPTH];
+  logic [COUNT_BITS-1:0] hold_skip [HOLD_DEPTH];
+  logic [1:0]            hold_head;
+  logic [1:0]            hold_tail;
+  logic [2:0]            hold_count;
+  logic [COUNT_BITS-1:0] hold_trail;
+
+  logic pend_mode;
+  logic hold_mode;
+
+  assign pend_mode = pend_count != 5'd0 || pend_trail != '0;
+  assign hold_mode = hold_count != 3'd0 || hold_trail != '0;
+
+  // pairing
+  logic                  done_valid;
+  logic [6:0]            done_id;
+  logic [31:0]           done_crc;
+  logic                  done_lost;
+  logic                  pend_pop;
+  logic                  pend_push;
+  logic                  pend_head_skip_dec;
+  logic [COUNT_BITS-1:0] pend_push_skip;
+  logic [COUNT_BITS-1:0] pend_trail_next;
+  logic                  hold_pop;
+  logic                  hold_push;
+  logic                  hold_head_skip_dec;
+  logic [COUNT_BITS-1:0] hold_push_skip;
+  logic [COUNT_BITS-1:0] hold_trail_next;
+  logic                  drop;
+
+  always_comb begin
+    done_valid         = 1'b0;
+    done_id            = aw_id;
+    done_crc           = 32'h0;
+    done_lost          = 1'b0;
+    pend_pop           = 1'b0;
+    pend_push          = 1'b0;
+    pend_head_skip_dec = 1'b0;
+    pend_push_skip     = '0;
+    pend_trail_next    = pend_trail;
+    hold_pop           = 1'b0;
+    hold_push          = 1'b0;
+    hold_head_skip_dec = 1'b0;
+    hold_push_skip     = '0;
+    hold_trail_next    = hold_trail;
+    drop               = 1'b0;
+
+    if (hold_mode) begin
+      // an AW takes the oldest held signature, or a lost flag for a dropped one
+      if (aw_event) begin
+        done_valid = 1'b1;
+        if (hold_count == 3'd0) begin
+          done_lost       = 1'b1;
+          hold_trail_next = hold_trail - 1'b1;
+        end else if (hold_skip[hold_head] != '0) begin
+          done_lost          = 1'b1;
+          hold_head_skip_dec = 1'b1;
+        end else begin
+          done_crc = hold_sig[hold_head];
+          hold_pop = 1'b1;
+        end
+      end
+      if (w_end) begin
+        if (hold_count != 3'(HOLD_DEPTH) || hold_pop) begin
+          hold_push       = 1'b1;
+          hold_push_skip  = hold_trail_next;
+          hold_trail_next = '0;
+        end else begin
+          drop = 1'b1;
+          if (hold_trail_next != COUNT_MAX) begin
+            hold_trail_next = hold_trail_next + 1'b1;
+          end
+        end
+      end
+    end else if (pend_mode) begin
+      // a finished burst belongs to the oldest AW, or to a dropped one
+      if (w_end) begin
+        if (pend_count == 5'd0) begin
+          pend_trail_next = pend_trail - 1'b1;
+        end else if (pend_skip[pend_head] != '0) begin
+          pend_head_skip_dec = 1'b1;
+        end else begin
+          done_valid = 1'b1;
+          done_id    = pend_id[pend_head];
+          done_crc   = signature;
+          pend_pop   = 1'b1;
+        end
+      end
+      if (aw_event) begin
+        if (pend_count != 5'(AW_DEPTH) || pend_pop) begin
+          pend_push       = 1'b1;
+          pend_push_skip  = pend_trail_next;
+          pend_trail_next = '0;
+        end else begin
+          done_valid = 1'b1;
+          done_lost  = 1'b1;
+          drop       = 1'b1;
+          if (pend_trail_next != COUNT_MAX) begin
+            pend_trail_next = pend_trail_next + 1'b1;
+          end
+        end
+      end
+    end else begin
+      if (aw_event && w_end) begin
+        done_valid = 1'b1;
+        done_crc   = signature;
+      end else if (aw_event) begin
+        pend_push = 1'b1;
+      end else if (w_end) begin
+        hold_push = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pend_push) begin
+      pend_id[pend_tail]   <= aw_id;
+      pend_skip[pend_tail] <= pend_push_skip;
+    end
+    if (pend_head_skip_dec) begin
+      pend_skip[pend_head] <= pend_skip[pend_head] - 1'b1;
+    end
+    if (hold_push) begin
+      hold_sig[hold_tail]  <= signature;
+      hold_skip[hold_tail] <= hold_push_skip;
+    end
+    if (hold_head_skip_dec) begin
+      hold_skip[hold_head] <= hold_skip[hold_head] - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      pend_head  <= 4'd0;
+      pend_tail  <= 4'd0;
+      pend_count <= 5'd0;
+      pend_trail <= '0;
+      hold_head  <= 2'd0;
+      hold_tail  <= 2'd0;
+      hold_count <= 3'd0;
+      hold_trail <= '0;
+    end else begin
+      pend_head  <= pend_head + 4'(pend_pop);
+      pend_tail  <= pend_tail + 4'(pend_push);
+      pend_count <= pend_count + 5'(pend_push) - 5'(pend_pop);
+      pend_trail <= pend_trail_next;
+      hold_head  <= hold_head + 2'(hold_pop);
+      hold_tail  <= hold_tail + 2'(hold_push);
+      hold_count <= hold_count + 3'(hold_push) - 3'(hold_pop);
+      hold_trail <= hold_trail_next;
+    end
+  end
+
+  // W-done queue toward steering
+  logic [6:0]  out_id   [OUT_DEPTH];
+  logic [31:0] out_crc  [OUT_DEPTH];
+  logic        out_lost [OUT_DEPTH];
+  logic        out_head;
+  logic        out_tail;
+  logic [1:0]  out_count;
+
+  always_ff @(posedge clk) begin
+    if (done_valid) begin
+      out_id[out_tail]   <= done_id;
+      out_crc[out_tail]  <= done_crc;
+      out_lost[out_tail] <= done_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      out_head    <= 1'b0;
+      out_tail    <= 1'b0;
+      out_count   <= 2'd0;
+      sig_dropped <= 1'b0;
+    end else begin
+      out_head    <= out_head ^ wdone_pop;
+      out_tail    <= out_tail ^ done_valid;
+      out_count   <= out_count + 2'(done_valid) - 2'(wdone_pop);
+      sig_dropped <= drop;
+    end
+  end
+
+  // a frame makes at most one W-done, so one free place is enough
+  assign ready       = out_count != 2'(OUT_DEPTH);
+  assign wdone_valid = out_count != 2'd0;
+  assign wdone_id    = out_id[out_head];
+  assign wdone_crc   = out_crc[out_head];
+  assign wdone_lost  = out_lost[out_head];
+
+endmodule
