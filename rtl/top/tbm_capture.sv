@@ -100,8 +100,19 @@ module tbm_capture #(
   end
 
   // head
+  logic [FRAME_BITS-1:0] oldest;
+
+  always_comb begin
+    oldest = entry[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_ptr == PTR_BITS'(i)) begin
+        oldest = entry[i];
+      end
+    end
+  end
+
   assign head_valid = !empty || capture_valid;
-  assign head_frame = empty ? capture_frame : entry[read_ptr];
+  assign head_frame = empty ? capture_frame : oldest;
 
   // credit return
   logic [COUNT_BITS-1:0] initial_credits;
