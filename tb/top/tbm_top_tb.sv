@@ -1,0 +1,498 @@
+`timescale 1ns/1ps
+
+module tbm_top_tb;
+
+  import tbm_tb_pkg::*;
+  import tbm_top_tb_pkg::*;
+
+  localparam int SLICES         = 8;
+  localparam int CAPTURE_DEPTH  = 3;
+  localparam int SLICE_BUFFER   = 6;
+  localparam int RST_CYCLES     = 16;
+  localparam int RING_RST_CYCLES = 4;
+  localparam int RING_TIMEOUT   = 200;
+
+  // latencies of the interface section, in clk cycles
+  localparam int CAPTURE_TO_SLICE = 4;
+  localparam int SLICE_TO_OUTPUT  = 8;
+  localparam int MERGE_TO_STREAM  = 3;
+
+  // clocks and resets
+  real clk_period_ns;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.9524;
+    forever #(clk_period_ns / 2.0) clk = !clk;
+  end
+
+  always #2.0 ring_clk = !ring_clk;
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // design
+  logic         cap_valid [2];
+  logic [511:0] cap_frame [2];
+  wire          cap_credit [2];
+  wire          rec_tvalid;
+  logic         rec_tready = 1'b0;
+  wire  [255:0] rec_tdata;
+  wire  [31:0]  rec_tkeep;
+  wire          ring_in_valid;
+  wire  [15:0]  ring_in_data;
+  wire          ring_out_valid;
+  wire  [15:0]  ring_out_data;
+  wire  [37:0]  scan_out;
+
+  tbm_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cap0_valid     (cap_valid[0]),
+    .cap0_frame     (cap_frame[0]),
+    .cap0_credit    (cap_credit[0]),
+    .cap1_valid     (cap_valid[1]),
+    .cap1_frame     (cap_frame[1]),
+    .cap1_credit    (cap_credit[1]),
+    .rec_tvalid     (rec_tvalid),
+    .rec_tready     (rec_tready),
+    .rec_tdata      (rec_tdata),
+    .rec_tkeep      (rec_tkeep),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_in        (38'h0),
+    .scan_out       (scan_out)
+  );
+
+  // errors and verdict
+  int errors = 0;
+  string test_name;
+  bit [63:0] seed;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0t ns cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  task automatic finish_bench();
+    errors += int'(u_ring.errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // buses and their slices
+  bus_stream streams [SLICES];
+  int        tag_slice [256];
+  bit [7:0]  slice_tag [SLICES];
+  int        slice_port [SLICES];
+  int        engine_count = 4;
+
+  function automatic bit [7:0] bus_tag(int slice);
+    return 8'(8'h11 * (slice + 1));
+  endfunction
+
+  function automatic void map_bus(int slice, bit [7:0] tag, int port);
+    if (slice_tag[slice] != 8'h00 && tag_slice[slice_tag[slice]] == slice) tag_slice[slice_tag[slice]] = -1;
+    slice_tag[slice] = tag;
+    slice_port[slice] = port;
+    tag_slice[tag] = slice;
+    streams[slice].tag = tag;
+  endfunction
+
+  // array side of the capture ports
+  int           credits [2];
+  logic [511:0] frame_queue [2][$];
+  bit           port_auto [2];
+  bit           port_hold [2];
+  int           port_slices [2][$];
+  int           port_turn [2];
+  longint       frames_sent [2];
+  longint       last_sent_cycle [2];
+  int           credit_pulses [2];
+  longint       first_credit_cycle [2];
+  int           reset_low_cycles = 0;
+  longint       reset_release_cycle = 0;
+  bit           check_credit_limit = 1'b1;
+  random_source idle_random;
+
+  initial begin
+    for (int port = 0; port < 2; port++) begin
+      cap_valid[port] = 1'b0;
+      cap_frame[port] = '0;
+      credits[port] = 0;
+      port_auto[port] = 1'b0;
+      port_hold[port] = 1'b0;
+      port_turn[port] = 0;
+      frames_sent[port] = 0;
+      credit_pulses[port] = 0;
+      first_credit_cycle[port] = -1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_low_cycles <= reset_low_cycles + 1;
+    else reset_low_cycles <= 0;
+  end
+
+  always @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      logic [511:0] frame;
+      bit           send;
+      send = 1'b0;
+      if (!rst_n) begin
+        credits[port] = 0;
+        credit_pulses[port] = 0;
+        first_credit_cycle[port] = -1;
+        if (reset_low_cycles >= 2 && cap_credit[port] !== 1'b0) begin
+          fail($sformatf("cap%0d_credit is %b during rst_n", port, cap_credit[port]));
+        end
+      end else begin
+        if (cap_credit[port] === 1'b1) begin
+          credits[port]++;
+          credit_pulses[port]++;
+          if (first_credit_cycle[port] < 0) first_credit_cycle[port] = cycle;
+        end else if (cap_credit[port] !== 1'b0) begin
+          fail($sformatf("cap%0d_credit is %b", port, cap_credit[port]));
+        end
+        if (check_credit_limit && credits[port] > CAPTURE_DEPTH) begin
+          fail($sformatf("port %0d holds %0d credits, more than the capture FIFO", port, credits[port]));
+        end
+        if (!port_hold[port] && credits[port] > 0) begin
+          if (frame_queue[port].size() > 0) begin
+            frame = frame_queue[port].pop_front();
+            send = 1'b1;
+          end else if (port_auto[port] && port_slices[port].size() > 0) begin
+            int slice;
+            slice = port_slices[port][port_turn[port]];
+            port_turn[port] = (port_turn[port] + 1) % port_slices[port].size();
+            frame = frame_pack(streams[slice].next_frame());
+            send = 1'b1;
+          end
+        end
+      end
+      if (send) begin
+        credits[port]--;
+        frames_sent[port]++;
+        last_sent_cycle[port] = cycle + 1;
+        cap_valid[port] <= 1'b1;
+        cap_frame[port] <= frame;
+      end else begin
+        cap_valid[port] <= 1'b0;
+        cap_frame[port] <= {idle_random.wide(), idle_random.wide(), idle_random.wide(), idle_random.wide()};
+      end
+    end
+  end
+
+  // trace controller side
+  int           ready_percent = 100;
+  bit           beat_waiting = 1'b0;
+  logic [255:0] waiting_data;
+  logic [31:0]  waiting_keep;
+  longint       beats_taken = 0;
+  longint       double_beats = 0;
+  longint       records_taken = 0;
+  longint       first_record_cycle = -1;
+  longint       stall_cycles = 0;
+  random_source ready_random;
+
+  function automatic void take_record(logic [127:0] record);
+    int           slice;
+    int           verdict;
+    logic [127:0] wanted;
+    records_taken++;
+    if (first_record_cycle < 0) first_record_cycle = cycle;
+    if ($isunknown(record)) begin
+      fail($sformatf("record with unknown bits %h", record));
+      return;
+    end
+    slice = tag_slice[record[47:40]];
+    if (slice < 0) begin
+      fail($sformatf("record of tag %h, which no bus uses: %h", record[47:40], record));
+      return;
+    end
+    verdict = streams[slice].check(record, wanted);
+    if (verdict == 1) begin
+      fail($sformatf("slice %0d: record for %s id %0d that was not expected: %h", slice,
+                     record[39] ? "write" : "read", record[38:32], record));
+    end else if (verdict == 2) begin
+      fail($sformatf("slice %0d: record %h, expected %h", slice, record, wanted));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      beat_waiting = 1'b0;
+      if (reset_low_cycles >= 2 && rec_tvalid !== 1'b0) begin
+        fail($sformatf("rec_tvalid is %b during rst_n", rec_tvalid));
+      end
+    end else begin
+      if (rec_tvalid !== 1'b0 && rec_tvalid !== 1'b1) fail("rec_tvalid is unknown");
+      if (beat_waiting) begin
+        if (rec_tvalid !== 1'b1) begin
+          fail("rec_tvalid fell before its beat was taken");
+        end else if (rec_tkeep !== waiting_keep || rec_tdata[127:0] !== waiting_data[127:0]
+                     || (waiting_keep == 32'hffffffff && rec_tdata[255:128] !== waiting_data[255:128])) begin
+          fail("record stream beat changed while it waited");
+        end
+      end
+      if (rec_tvalid === 1'b1) begin
+        if (rec_tkeep !== 32'h0000ffff && rec_tkeep !== 32'hffffffff) begin
+          fail($sformatf("rec_tkeep is %h", rec_tkeep));
+        end
+        if (rec_tready) begin
+          beats_taken++;
+          take_record(rec_tdata[127:0]);
+          if (rec_tkeep === 32'hffffffff) begin
+            double_beats++;
+            take_record(rec_tdata[255:128]);
+          end
+        end else begin
+          stall_cycles++;
+        end
+      end
+      beat_waiting = (rec_tvalid === 1'b1) && !rec_tready;
+      waiting_data = rec_tdata;
+      waiting_keep = rec_tkeep;
+    end
+    rec_tready <= (ready_percent >= 100) ? 1'b1 : ready_random.chance(ready_percent);
+  end
+
+  // ring controller, one packet outstanding
+  bit [7:0] ring_sequence = 8'h00;
+  int       ring_stale = 0;
+  bit       ring_stale_allowed = 1'b0;
+  tbm_ring_driver u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  function automatic logic [63:0] ring_packet(int kind, int node, bit [15:0] address,
+                                              bit [31:0] data, bit [7:0] sequence_number);
+    return {ring_header(2'(kind), 4'(node), 2'b00, sequence_number), address, data[15:0], data[31:16]};
+  endfunction
+
+  task automatic ring_access(input int kind, input int node, input bit [15:0] address,
+                             input bit [31:0] data, output int status, output bit [31:0] read_data);
+    bit [7:0]    sequence_number;
+    bit          got;
+    logic [63:0] response;
+    sequence_number = ring_sequence;
+    ring_sequence++;
+    status = STATUS_LOST;
+    read_data = '0;
+    u_ring.transfer(ring_packet(kind, node, address, data, sequence_number), RING_TIMEOUT, got, response);
+    while (got && response[55:48] != sequence_number) begin
+      ring_stale++;
+      if (!ring_stale_allowed) fail($sformatf("ring response %h for no request", response));
+      got = 1'b0;
+      for (int waited = 0; waited < RING_TIMEOUT && u_ring.strays() == 0 && ring_rst_n; waited++) begin
+        @(posedge ring_clk);
+      end
+      if (u_ring.strays() != 0) begin
+        response = u_ring.take();
+        got = 1'b1;
+      end
+    end
+    if (got) begin
+      if (response[63:62] != 2'(kind + 2) || response[61:58] != 4'd0 || response[47:32] != address) begin
+        fail($sformatf("ring response %h to request type %0d node %0d address %h",
+                       response, kind, node, address));
+      end
+      status = int'(response[57:56]);
+      read_data = {response[15:0], response[31:16]};
+    end
+  endtask
+
+  task automatic ring_write(int node, bit [15:0] address, bit [31:0] data, int expected = STATUS_OKAY);
+    int        status;
+    bit [31:0] read_data;
+    ring_access(RING_WRITE, node, address, data, status, read_data);
+    if (status != expected) begin
+      fail($sformatf("ring write node %0d address %h data %h: status %0d, expected %0d",
+                     node, address, data, status, expected));
+    end
+  endtask
+
+  task automatic ring_read(int node, bit [15:0] address, output bit [31:0] data,
+                           input int expected = STATUS_OKAY);
+    int status;
+    ring_access(RING_READ, node, address, 32'h0, status, data);
+    if (status != expected) begin
+      fail($sformatf("ring read node %0d address %h: status %0d, expected %0d",
+                     node, address, status, expected));
+    end
+  endtask
+
+  task automatic ring_expect(int node, bit [15:0] address, bit [31:0] expected, string name);
+    bit [31:0] data;
+    ring_read(node, address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s (node %0d address %h) reads %h, expected %h", name, node, address, data, expected));
+    end
+  endtask
+
+  // configuration
+  int microcode_words [$];
+
+  function automatic void choose_microcode(bit all_bursts, bit all_responses);
+    microcode_words.delete();
+    for (int qualifier = 0; qualifier < 8; qualifier++) begin
+      if (qualifier == 1 || (all_bursts && qualifier != 3 && qualifier != 7)) begin
+        microcode_words.push_back(microcode_address(CLASS_AW, qualifier));
+        microcode_words.push_back(microcode_address(CLASS_AR, qualifier));
+      end
+    end
+    for (int resp = 0; resp < 4; resp++) begin
+      if (resp == 0 || all_responses) begin
+        microcode_words.push_back(microcode_address(CLASS_R, resp));
+        microcode_words.push_back(microcode_address(CLASS_R_LAST, resp));
+        microcode_words.push_back(microcode_address(CLASS_B, resp));
+      end
+    end
+  endfunction
+
+  task automatic load_microcode(int slice);
+    for (int engine = 0; engine < engine_count; engine++) begin
+      foreach (microcode_words[index]) begin
+        ring_write(slice + 1, SLICE_MICROCODE + 16'(64 * engine + microcode_words[index]),
+                   32'(default_microcode(microcode_words[index])));
+      end
+    end
+  endtask
+
+  task automatic write_map(int slice, bit enable, int expected = STATUS_OKAY);
+    ring_write(0, TOP_SLICE_MAP + 16'(slice),
+               {22'h0, enable, 1'(slice_port[slice]), slice_tag[slice]}, expected);
+  endtask
+
+  task automatic enable_engines(int slice);
+    bit [31:0] ready;
+    bit [31:0] all;
+    all = (32'h1 << engine_count) - 1;
+    ring_write(slice + 1, SLICE_ENGINE_ENABLE, all);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      ring_read(slice + 1, SLICE_ENGINE_READY, ready);
+      if (ready == all) break;
+    end
+    if (ready != all) fail($sformatf("slice %0d ENGINE_READY is %h", slice, ready));
+  endtask
+
+  task automatic configure_slice(int slice, bit load);
+    write_map(slice, 1'b1);
+    if (load) load_microcode(slice);
+    enable_engines(slice);
+  endtask
+
+  task automatic read_engine_count();
+    bit [31:0] id;
+    ring_read(1, SLICE_ID, id);
+    if (id[31:8] != 24'h000001 || id[7:0] < 2 || id[7:0] > 6) begin
+      fail($sformatf("slice 0 ID reads %h", id));
+    end else begin
+      engine_count = int'(id[7:0]);
+    end
+    foreach (streams[slice]) streams[slice].engines = engine_count;
+  endtask
+
+  // resets
+  task automatic reset_both(int clk_cycles);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (clk_cycles) @(posedge clk);
+    repeat (RING_RST_CYCLES) @(posedge ring_clk);
+    #0.3;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_credits(int port, int count, int limit);
+    for (int waited = 0; waited < limit && credits[port] < count; waited++) @(posedge clk);
+    if (credits[port] < count) fail($sformatf("port %0d holds %0d credits, expected %0d", port, credits[port], count));
+  endtask
+
+  function automatic int expected_total();
+    int total = 0;
+    foreach (streams[slice]) total += streams[slice].expected_count;
+    return total;
+  endfunction
+
+  task automatic drain(int limit);
+    for (int waited = 0; waited < limit && expected_total() > 0; waited++) @(posedge clk);
+    if (expected_total() > 0) begin
+      foreach (streams[slice]) begin
+        if (streams[slice].expected_count > 0) begin
+          fail($sformatf("slice %0d: %0d records never arrived", slice, streams[slice].expected_count));
+        end
+      end
+    end
+  endtask
+
+  // quiet ports, then every bus idle
+  task automatic finish_traffic(int limit);
+    port_auto[0] = 1'b0;
+    port_auto[1] = 1'b0;
+    for (int round = 0; round < 64; round++) begin
+      bit busy = 1'b0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (streams[slice].frames_made > 0 && !streams[slice].idle()) begin
+          busy = 1'b1;
+          frame_queue[slice_port[slice]].push_back(frame_pack(streams[slice].next_frame()));
+        end
+      end
+      if (!busy) break;
+      while (frame_queue[0].size() + frame_queue[1].size() > 4) @(posedge clk);
+    end
+    foreach (streams[slice]) streams[slice].read_percent = 0;
+    drain(limit);
+  endtask
+
+  // runs
+  `include "tbm_top_tb_runs.svh"
+
+  initial begin
+    longint timeout_ns;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("timeout_us=%d", timeout_ns)) timeout_ns = 400;
+    timeout_ns = timeout_ns * 1000;
+    ready_random = new(seed + 64'd77);
+    idle_random = new(seed + 64'd78);
+    foreach (tag_slice[tag]) tag_slice[tag] = -1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      streams[slice] = new(slice, bus_tag(slice), engine_count, seed);
+      slice_tag[slice] = 8'h00;
+      map_bus(slice, bus_tag(slice), slice % 2);
+    end
+    fork
+      begin
+        #(timeout_ns * 1.0ns);
+        fail($sformatf("watchdog after %0d ns", timeout_ns));
+        finish_bench();
+      end
+    join_none
+    $display("test %s seed %0d clk period %0.4f ns", test_name, seed, clk_period_ns);
+    run_test(test_name);
+    finish_bench();
+  end
+
+endmodule

@@ -1,0 +1,439 @@
+package tbm_top_tb_pkg;
+
+  import tbm_tb_pkg::*;
+
+  // microcode classes
+  localparam int CLASS_AW      = 0;
+  localparam int CLASS_AR      = 1;
+  localparam int CLASS_R       = 2;
+  localparam int CLASS_R_LAST  = 3;
+  localparam int CLASS_B       = 4;
+
+  // a ring packet that never came back
+  localparam int STATUS_LOST   = -1;
+
+  // top registers
+  localparam bit [15:0] TOP_ID          = 16'h0000;
+  localparam bit [15:0] TOP_SLICE_MAP   = 16'h0010;
+  localparam bit [15:0] TOP_FRAMES_IN   = 16'h0020;
+  localparam bit [15:0] TOP_UNMAPPED    = 16'h0022;
+  localparam bit [15:0] TOP_WRONG_PORT  = 16'h0024;
+  localparam bit [15:0] TOP_RECORDS_OUT = 16'h0026;
+
+  // slice registers
+  localparam bit [15:0] SLICE_ID            = 16'h0000;
+  localparam bit [15:0] SLICE_ENGINE_ENABLE = 16'h0001;
+  localparam bit [15:0] SLICE_ENGINE_READY  = 16'h0002;
+  localparam bit [15:0] SLICE_FRAMES        = 16'h0003;
+  localparam bit [15:0] SLICE_RECORDS       = 16'h0004;
+  localparam bit [15:0] SLICE_DROPPED_BEATS = 16'h0005;
+  localparam bit [15:0] SLICE_SIG_DROPPED   = 16'h0006;
+  localparam bit [15:0] SLICE_ENGINE_COUNT  = 16'h0010;
+  localparam bit [15:0] SLICE_MICROCODE     = 16'h1000;
+
+  function automatic frame_t empty_frame(bit [7:0] tag, bit [31:0] stamp);
+    frame_t frame;
+    frame = '0;
+    frame.tag = tag;
+    frame.stamp = stamp;
+    return frame;
+  endfunction
+
+  function automatic logic [127:0] make_record(
+      bit [31:0] addr, bit [6:0] id, bit dir, bit [7:0] tag, bit [7:0] len,
+      bit [2:0] size, bit [1:0] burst, bit [1:0] resp, bit [15:0] latency,
+      bit [31:0] crc, bit [2:0] kind, bit [3:0] code, bit sig_lost);
+    return {9'b0, sig_lost, code, kind, crc, latency, resp, burst, size, len,
+            tag, dir, id, addr};
+  endfunction
+
+  // field masks for comparison
+  localparam logic [127:0] MASK_ALL    = '1;
+  localparam logic [127:0] MASK_ORPHAN = {9'h1ff, 1'b1, 4'hf, 3'h7, 32'h0, 16'h0,
+                                          2'h0, 2'h0, 3'h0, 8'h0, 8'hff, 1'b1,
+                                          7'h7f, 32'hffffffff};
+
+  function automatic bit [15:0] latency_of(bit [31:0] request_stamp, bit [31:0] done_stamp);
+    bit [31:0] delta;
+    delta = done_stamp - request_stamp;
+    return (delta > 32'd65535) ? 16'hffff : delta[15:0];
+  endfunction
+
+  function automatic bit [1:0] response_rank(bit [1:0] resp);
+    return (resp == 2'd3) ? 2'd2 : resp;
+  endfunction
+
+  function automatic bit [1:0] merge_response(bit [1:0] current, bit [1:0] resp);
+    if (response_rank(resp) > response_rank(current)) return resp;
+    if (response_rank(resp) == response_rank(current) && resp > current) return resp;
+    return current;
+  endfunction
+
+  // default microcode of the engine section, by address {class, qualifier}
+  function automatic bit [27:0] default_microcode(int address);
+    int beat_class;
+    beat_class = address >> 3;
+    case (beat_class)
+      CLASS_AW:     return 28'h0004021;
+      CLASS_AR:     return 28'h0008021;
+      CLASS_R:      return 28'h0000044;
+      CLASS_R_LAST: return 28'h000c05e;
+      CLASS_B:      return 28'h001005a;
+      default:      return 28'h0;
+    endcase
+  endfunction
+
+  function automatic int microcode_address(int beat_class, int qualifier);
+    return beat_class * 8 + qualifier;
+  endfunction
+
+  // small deterministic generator, the same in every simulator
+  class random_source;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = seed ^ 64'h9e3779b97f4a7c15;
+      if (state == 0) state = 64'h1;
+      void'(next());
+    endfunction
+
+    function bit [31:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[63:32];
+    endfunction
+
+    function int below(int limit);
+      if (limit <= 1) return 0;
+      return int'(next() % limit);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function bit [127:0] wide();
+      return {next(), next(), next(), next()};
+    endfunction
+  endclass
+
+  class transaction;
+    bit [31:0] addr;
+    bit [6:0]  id;
+    bit        dir;
+    bit [7:0]  len;
+    bit [2:0]  size;
+    bit [1:0]  burst;
+    bit [31:0] stamp;
+    bit [31:0] crc;
+    bit [1:0]  resp;
+  endclass
+
+  class pending_beat;
+    int         earliest;
+    bit [127:0] data;
+    bit [15:0]  strb;
+    bit [1:0]   resp;
+    bit         last;
+    transaction owner;
+  endclass
+
+  typedef struct {
+    logic [127:0] value;
+    logic [127:0] mask;
+  } expected_t;
+
+  typedef expected_t expected_queue_t[$];
+
+  // the bus of one slice: traffic, and the records that it must give
+  class bus_stream;
+    int           slice;
+    bit [7:0]     tag;
+    int           engines;
+    random_source random;
+    bit [31:0]    stamp;
+    int           frame_index;
+
+    // traffic mix
+    int read_percent       = 40;
+    int write_percent      = 50;
+    int max_read_len       = 2;
+    int max_write_len      = 1;
+    int error_percent      = 0;
+    int max_delay          = 3;
+    int max_pending_read   = 6;
+    int id_limit           = 128;
+    int stamp_jump_percent = 0;
+    bit all_bursts         = 0;
+
+    pending_beat read_queue[$];
+    pending_beat response_queue[$];
+    pending_beat write_queue[$];
+    transaction  write_owner;
+    int          outstanding[256];
+
+    expected_queue_t expected[256];
+    int              expected_count;
+    longint          frames_made;
+    longint          records_made;
+    longint          records_seen;
+
+    function new(int slice_index, bit [7:0] bus_tag, int engine_count, bit [63:0] seed);
+      slice = slice_index;
+      tag = bus_tag;
+      engines = engine_count;
+      random = new(seed + 64'(slice_index) * 64'h1234567);
+      stamp = random.next();
+      frame_index = 0;
+      expected_count = 0;
+      frames_made = 0;
+      records_made = 0;
+      records_seen = 0;
+      foreach (outstanding[index]) outstanding[index] = 0;
+    endfunction
+
+    function bit [31:0] next_stamp();
+      if (random.chance(stamp_jump_percent)) begin
+        stamp = stamp + 32'd65000 + 32'(random.below(1000));
+      end else begin
+        stamp = stamp + 32'd1 + 32'(random.below(3));
+      end
+      return stamp;
+    endfunction
+
+    function void expect_record(bit dir, bit [6:0] id, logic [127:0] value, logic [127:0] mask);
+      expected_t entry;
+      entry.value = value;
+      entry.mask = mask;
+      expected[{dir, id}].push_back(entry);
+      expected_count++;
+      records_made++;
+    endfunction
+
+    function bit [1:0] pick_response();
+      if (random.chance(error_percent)) return 2'(1 + random.below(3));
+      return 2'd0;
+    endfunction
+
+    function request_t new_request(transaction owner, bit is_write, bit [31:0] now_stamp);
+      request_t request;
+      owner.dir = is_write;
+      owner.id = 7'(random.below(id_limit));
+      owner.addr = random.next();
+      owner.len = is_write ? 8'(random.below(max_write_len + 1)) : 8'(random.below(max_read_len + 1));
+      owner.size = 3'(random.below(5));
+      owner.burst = all_bursts ? 2'(random.below(3)) : 2'd1;
+      owner.stamp = now_stamp;
+      owner.crc = CRC_START;
+      owner.resp = 2'd0;
+      request = '0;
+      request.valid = 1'b1;
+      request.id = owner.id;
+      request.addr = owner.addr;
+      request.len = owner.len;
+      request.size = owner.size;
+      request.burst = owner.burst;
+      request.cache = 4'(random.below(16));
+      request.prot = 3'(random.below(8));
+      request.qos = 4'(random.below(16));
+      return request;
+    endfunction
+
+    function void complete(transaction owner, bit [31:0] done_stamp);
+      logic [127:0] value;
+      value = make_record(owner.addr, owner.id, owner.dir, tag, owner.len, owner.size,
+                          owner.burst, owner.resp, latency_of(owner.stamp, done_stamp),
+                          crc32_final(owner.crc), 3'(KIND_DONE), 4'h0, 1'b0);
+      expect_record(owner.dir, owner.id, value, MASK_ALL);
+      outstanding[{owner.dir, owner.id}]--;
+    endfunction
+
+    // one frame of random traffic; responses come at least a frame after their requests
+    function frame_t next_frame();
+      frame_t frame;
+      int now;
+      now = frame_index;
+      frame_index++;
+      frames_made++;
+      frame = empty_frame(tag, next_stamp());
+
+      if (response_queue.size() > 0 && response_queue[0].earliest <= now) begin
+        pending_beat item;
+        item = response_queue.pop_front();
+        frame.b_valid = 1'b1;
+        frame.b_id = item.owner.id;
+        frame.b_resp = item.resp;
+        item.owner.resp = item.resp;
+        complete(item.owner, frame.stamp);
+      end
+
+      if (read_queue.size() > 0 && read_queue[0].earliest <= now) begin
+        pending_beat item;
+        item = read_queue.pop_front();
+        frame.r_valid = 1'b1;
+        frame.r_id = item.owner.id;
+        frame.r_data = item.data;
+        frame.r_resp = item.resp;
+        frame.r_last = item.last;
+        item.owner.crc = crc32_beat(item.owner.crc, item.data, 16'hffff);
+        item.owner.resp = merge_response(item.owner.resp, item.resp);
+        if (item.last) complete(item.owner, frame.stamp);
+      end
+
+      // a new write puts its W beats in line; the last one travels with the AW
+      if (write_queue.size() == 0 && random.chance(write_percent)) begin
+        transaction owner;
+        owner = new();
+        frame.aw = new_request(owner, 1'b1, 32'h0);
+        outstanding[{1'b1, owner.id}]++;
+        for (int beat_index = 0; beat_index <= int'(owner.len); beat_index++) begin
+          pending_beat beat;
+          beat = new();
+          beat.data = random.wide();
+          beat.resp = 2'd0;
+          beat.last = (beat_index == int'(owner.len));
+          beat.strb = random.chance(70) ? 16'hffff : 16'(random.next());
+          write_queue.push_back(beat);
+        end
+        write_owner = owner;
+      end
+
+      if (write_queue.size() > 0) begin
+        pending_beat beat;
+        beat = write_queue.pop_front();
+        frame.w_valid = 1'b1;
+        frame.w_data = beat.data;
+        frame.w_strb = beat.strb;
+        frame.w_last = beat.last;
+        write_owner.crc = crc32_beat(write_owner.crc, beat.data, beat.strb);
+        if (!beat.last) begin
+          frame.aw = '0;
+        end else begin
+          pending_beat item;
+          frame.aw.valid = 1'b1;
+          frame.aw.id = write_owner.id;
+          frame.aw.addr = write_owner.addr;
+          frame.aw.len = write_owner.len;
+          frame.aw.size = write_owner.size;
+          frame.aw.burst = write_owner.burst;
+          write_owner.stamp = frame.stamp;
+          item = new();
+          item.earliest = now + 1 + random.below(max_delay + 1);
+          item.resp = pick_response();
+          item.owner = write_owner;
+          response_queue.push_back(item);
+        end
+      end else begin
+        frame.aw = '0;
+      end
+
+      if (read_queue.size() < max_pending_read && random.chance(read_percent)) begin
+        transaction owner;
+        int first;
+        owner = new();
+        frame.ar = new_request(owner, 1'b0, frame.stamp);
+        outstanding[{1'b0, owner.id}]++;
+        first = now + 1 + random.below(max_delay + 1);
+        for (int beat_index = 0; beat_index <= int'(owner.len); beat_index++) begin
+          pending_beat item;
+          item = new();
+          item.earliest = first;
+          item.data = random.wide();
+          item.resp = pick_response();
+          item.last = (beat_index == int'(owner.len));
+          item.owner = owner;
+          read_queue.push_back(item);
+        end
+      end
+      return frame;
+    endfunction
+
+    // one single-beat read of a given id, for directed cases
+    function frame_t read_request(bit [6:0] id, output transaction owner);
+      frame_t frame;
+      owner = new();
+      frame = empty_frame(tag, next_stamp());
+      frame.ar = new_request(owner, 1'b0, frame.stamp);
+      owner.id = id;
+      owner.len = 8'd0;
+      frame.ar.id = id;
+      frame.ar.len = 8'd0;
+      outstanding[{1'b0, id}]++;
+      frames_made++;
+      return frame;
+    endfunction
+
+    function frame_t read_response(transaction owner);
+      frame_t frame;
+      frame = empty_frame(tag, next_stamp());
+      frame.r_valid = 1'b1;
+      frame.r_id = owner.id;
+      frame.r_data = random.wide();
+      frame.r_resp = 2'd0;
+      frame.r_last = 1'b1;
+      owner.crc = crc32_beat(owner.crc, frame.r_data, 16'hffff);
+      complete(owner, frame.stamp);
+      frames_made++;
+      return frame;
+    endfunction
+
+    // a frame whose RLAST and B find empty rows, two orphan records if it is delivered
+    function frame_t orphan_frame(bit delivered = 1'b1);
+      frame_t frame;
+      logic [127:0] value;
+      bit [6:0] read_id;
+      bit [6:0] write_id;
+      frame = empty_frame(tag, next_stamp());
+      do read_id = 7'(random.below(id_limit)); while (outstanding[{1'b0, read_id}] != 0);
+      do write_id = 7'(random.below(id_limit));
+      while (outstanding[{1'b1, write_id}] != 0 || (write_id % engines) == (read_id % engines));
+      frame.r_valid = 1'b1;
+      frame.r_id = read_id;
+      frame.r_data = random.wide();
+      frame.r_last = 1'b1;
+      frame.b_valid = 1'b1;
+      frame.b_id = write_id;
+      if (delivered) begin
+        value = make_record(32'h0, read_id, 1'b0, tag, 8'h0, 3'h0, 2'h0, 2'h0, 16'h0,
+                            32'h0, 3'(KIND_ORPHAN), 4'h0, 1'b0);
+        expect_record(1'b0, read_id, value, MASK_ORPHAN);
+        value = make_record(32'h0, write_id, 1'b1, tag, 8'h0, 3'h0, 2'h0, 2'h0, 16'h0,
+                            32'h0, 3'(KIND_ORPHAN), 4'h0, 1'b0);
+        expect_record(1'b1, write_id, value, MASK_ORPHAN);
+        frames_made++;
+      end
+      return frame;
+    endfunction
+
+    function bit idle();
+      return read_queue.size() == 0 && response_queue.size() == 0 && write_queue.size() == 0;
+    endfunction
+
+    // 0 matched, 1 no record expected for its id, 2 fields differ
+    function int check(logic [127:0] record, output logic [127:0] wanted);
+      expected_t entry;
+      bit [7:0] key;
+      key = {record[39], record[38:32]};
+      wanted = '0;
+      records_seen++;
+      if (expected[key].size() == 0) return 1;
+      entry = expected[key].pop_front();
+      expected_count--;
+      wanted = entry.value;
+      if ((record & entry.mask) !== (entry.value & entry.mask)) return 2;
+      return 0;
+    endfunction
+
+    // records that a reset took away
+    function void forget();
+      foreach (expected[key]) expected[key].delete();
+      expected_count = 0;
+      read_queue.delete();
+      response_queue.delete();
+      write_queue.delete();
+      foreach (outstanding[index]) outstanding[index] = 0;
+    endfunction
+  endclass
+
+endpackage
