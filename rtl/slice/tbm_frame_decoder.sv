@@ -148,8 +148,19 @@ module tbm_frame_decoder (
     .gated_clk   (dec_clk)
   );
 
+  logic [WORD_BITS-1:0] head_word;
+
+  always_comb begin
+    head_word = input_word;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (!buffer_empty && read_pointer == 3'(i)) begin
+        head_word = entry[i];
+      end
+    end
+  end
+
   always_ff @(posedge dec_clk) begin
-    dec_word <= buffer_empty ? input_word : entry[read_pointer];
+    dec_word <= head_word;
   end
 
   always_ff @(posedge clk) begin

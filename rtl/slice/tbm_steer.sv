@@ -77,10 +77,10 @@ module tbm_steer #(
   logic [3:0]                  sent;
   logic [3:0]                  pending;
 
-  assign present[B]  = b_valid;
-  assign present[R]  = r_valid;
-  assign present[AW] = aw_valid;
-  assign present[AR] = ar_valid;
+  assign present[B]  = dec_valid && b_valid;
+  assign present[R]  = dec_valid && r_valid;
+  assign present[AW] = dec_valid && aw_valid;
+  assign present[AR] = dec_valid && ar_valid;
 
   assign id[B]  = b_id;
   assign id[R]  = r_id;
@@ -93,15 +93,24 @@ module tbm_steer #(
 
   assign pending = present & ~sent;
 
-  // record pressure: the engine's staging lane must hold every record that
-  // its beats in the steering register and E0 to E4, and the new beat, can emit
+  // record pressure, checked one cycle ahead to keep the engines' inflight
+  // counts off the grant path: the lane must hold every record that the beats
+  // in the steering register and E0 to E4 can emit, plus one beat sent in this
+  // cycle and one in the next
   logic [N_ENGINES-1:0] room;
 
   for (genvar e = 0; e < N_ENGINES; e++) begin : g_room
     logic [3:0] need;
 
-    assign need    = 4'(beat_valid[e]) + 4'(engine_inflight[e]) + 4'd1;
-    assign room[e] = lane_free[e] >= need;
+    assign need = 4'(beat_valid[e]) + 4'(engine_inflight[e]) + 4'd2;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        room[e] <= 1'b0;
+      end else begin
+        room[e] <= lane_free[e] >= need;
+      end
+    end
   end
 
   // grants: one beat an engine, earlier beats first

@@ -24,7 +24,7 @@ module tbm_write_tracker (
   localparam int AW_DEPTH    = 16;
   localparam int HOLD_DEPTH  = 4;
   localparam int COUNT_BITS  = 10;
-  localparam int OUT_DEPTH   = 2;
+  localparam int OUT_DEPTH   = 3;
 
   localparam logic [COUNT_BITS-1:0] COUNT_MAX = '1;
 
@@ -32,11 +32,43 @@ module tbm_write_tracker (
 
   assign clear = rst || !enable;
 
-  // running signature of the current burst
+  // frame register, so that pairing starts from flip-flops
+  logic         stage_valid;
+  logic         stage_aw;
+  logic [6:0]   stage_id;
+  logic         stage_w;
+  logic         stage_last;
+  logic [127:0] stage_data;
   logic [127:0] masked_data;
-  logic [31:0]  crc_state;
-  logic [31:0]  crc_next;
-  logic [31:0]  signature;
+
+  for (genvar i = 0; i < 16; i++) begin : g_mask
+    assign masked_data[8*i+7:8*i] = w_strb[i] ? w_data[8*i+7:8*i] : 8'h00;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= fire && (aw_valid || w_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      stage_aw   <= aw_valid;
+      stage_id   <= aw_id;
+      stage_w    <= w_valid;
+      stage_last <= w_last;
+    end
+    if (fire && w_valid) begin
+      stage_data <= masked_data;
+    end
+  end
+
+  // running signature of the current burst
+  logic [31:0] crc_state;
+  logic [31:0] crc_next;
+  logic [31:0] signature;
 
   function automatic logic [31:0] crc_fold(input logic [31:0] crc, input logic [127:0] data);
     logic [31:0] value;
@@ -47,26 +79,22 @@ module tbm_write_tracker (
     return value;
   endfunction
 
-  for (genvar i = 0; i < 16; i++) begin : g_mask
-    assign masked_data[8*i+7:8*i] = w_strb[i] ? w_data[8*i+7:8*i] : 8'h00;
-  end
-
-  assign crc_next  = crc_fold(crc_state, masked_data);
+  assign crc_next  = crc_fold(crc_state, stage_data);
   assign signature = ~crc_next;
 
   logic w_beat;
   logic aw_event;
   logic w_end;
 
-  assign w_beat   = fire && w_valid;
-  assign w_end    = w_beat && w_last;
-  assign aw_event = fire && aw_valid;
+  assign w_beat   = stage_valid && stage_w;
+  assign w_end    = w_beat && stage_last;
+  assign aw_event = stage_valid && stage_aw;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       crc_state <= 32'hFFFFFFFF;
     end else if (w_beat) begin
-      crc_state <= w_last ? 32'hFFFFFFFF : crc_next;
+      crc_state <= stage_last ? 32'hFFFFFFFF : crc_next;
     end
   end
 
@@ -111,7 +139,7 @@ module tbm_write_tracker (
 
   always_comb begin
     done_valid         = 1'b0;
-    done_id            = aw_id;
+    done_id            = stage_id;
     done_crc           = 32'h0;
     done_lost          = 1'b0;
     pend_pop           = 1'b0;
@@ -195,7 +223,7 @@ module tbm_write_tracker (
 
   always_ff @(posedge clk) begin
     if (pend_push) begin
-      pend_id[pend_tail]   <= aw_id;
+      pend_id[pend_tail]   <= stage_id;
       pend_skip[pend_tail] <= pend_push_skip;
     end
     if (pend_head_skip_dec) begin
@@ -236,8 +264,8 @@ module tbm_write_tracker (
   logic [6:0]  out_id   [OUT_DEPTH];
   logic [31:0] out_crc  [OUT_DEPTH];
   logic        out_lost [OUT_DEPTH];
-  logic        out_head;
-  logic        out_tail;
+  logic [1:0]  out_head;
+  logic [1:0]  out_tail;
   logic [1:0]  out_count;
 
   always_ff @(posedge clk) begin
@@ -250,23 +278,33 @@ module tbm_write_tracker (
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      out_head    <= 1'b0;
-      out_tail    <= 1'b0;
+      out_head    <= 2'd0;
+      out_tail    <= 2'd0;
       out_count   <= 2'd0;
       sig_dropped <= 1'b0;
     end else begin
-      out_head    <= out_head ^ wdone_pop;
-      out_tail    <= out_tail ^ done_valid;
+      out_head    <= (wdone_pop && out_head == 2'(OUT_DEPTH - 1)) ? 2'd0 : out_head + 2'(wdone_pop);
+      out_tail    <= (done_valid && out_tail == 2'(OUT_DEPTH - 1)) ? 2'd0 : out_tail + 2'(done_valid);
       out_count   <= out_count + 2'(done_valid) - 2'(wdone_pop);
       sig_dropped <= drop;
     end
   end
 
-  // a frame makes at most one W-done, so one free place is enough
-  assign ready       = out_count != 2'(OUT_DEPTH);
+  // a frame makes at most one W-done, one cycle after it is taken
+  assign ready       = 2'(stage_valid) + out_count < 2'(OUT_DEPTH);
   assign wdone_valid = out_count != 2'd0;
-  assign wdone_id    = out_id[out_head];
-  assign wdone_crc   = out_crc[out_head];
-  assign wdone_lost  = out_lost[out_head];
+
+  always_comb begin
+    wdone_id   = out_id[0];
+    wdone_crc  = out_crc[0];
+    wdone_lost = out_lost[0];
+    for (int i = 1; i < OUT_DEPTH; i++) begin
+      if (out_head == 2'(i)) begin
+        wdone_id   = out_id[i];
+        wdone_crc  = out_crc[i];
+        wdone_lost = out_lost[i];
+      end
+    end
+  end
 
 endmodule
