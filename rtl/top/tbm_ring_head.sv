@@ -167,7 +167,7 @@ module tbm_ring_head #(
     end
     if ((state == WAIT) && resp_valid) begin
       response_status <= resp_status;
-      response_rdata  <= request_read ? resp_rdata : 32'd0;
+      response_rdata  <= (request_read && (resp_status == STATUS_OKAY)) ? resp_rdata : 32'd0;
     end
   end
 
