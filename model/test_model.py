@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+"""Checks of the reference model against figures and cases of the specification."""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tbm_model as tbm  # noqa: E402
+
+
+def enabled_model(**options):
+    model = tbm.SliceModel(**options)
+    for engine in range(model.engines):
+        for address, value in enumerate(tbm.default_microcode()):
+            model.register_write(tbm.REG_MICROCODE + 0x40 * engine + address, value)
+    model.register_write(tbm.REG_ENGINE_ENABLE, (1 << model.engines) - 1)
+    return model
+
+
+class Crc(unittest.TestCase):
+    def test_check_value(self):
+        self.assertEqual(tbm.crc32(b"123456789"), 0xCBF43926)
+
+    def test_strobed_bytes_count_as_zero(self):
+        data = int.from_bytes(bytes(range(1, 17)), "little")
+        masked = tbm.beat_bytes(data, 0x00FF)
+        self.assertEqual(masked, list(range(1, 9)) + [0] * 8)
+
+
+class Formats(unittest.TestCase):
+    def test_frame_fields(self):
+        frame = tbm.Frame(tag=0xA5, stamp=0x12345678,
+                          aw=tbm.Request(0x7F, 0xDEADBEEF, 0xFF, 7, 3, 1, 0xF, 7, 0xF),
+                          w=tbm.WBeat(1 << 127, 0x8001, 1), r=tbm.RBeat(0x55, 1, 3, 1), b=tbm.BBeat(0x2A, 2))
+        value = frame.pack()
+        self.assertLess(value.bit_length(), 466)
+        self.assertEqual(tbm.bits(value, 41, 7), 0x7F)
+        self.assertEqual(tbm.bits(value, 48, 32), 0xDEADBEEF)
+        self.assertEqual(tbm.bits(value, 104, 1), 1)
+        self.assertEqual(tbm.bits(value, 298, 1), 1)
+        self.assertEqual(tbm.bits(value, 317, 7), 0x55)
+        self.assertEqual(tbm.bits(value, 456, 7), 0x2A)
+        self.assertEqual(tbm.Frame.unpack(value), frame)
+
+    def test_record_fields(self):
+        record = tbm.Record(addr=0x89ABCDEF, id=0x41, dir=1, tag=0x3C, len=0x10, size=5, burst=2,
+                            resp=3, latency=0xFFFF, crc=0xCAFEF00D, kind=5, code=0xA, sig_lost=1)
+        value = record.pack()
+        self.assertEqual(tbm.bits(value, 79, 32), 0xCAFEF00D)
+        self.assertEqual(tbm.bits(value, 118, 1), 1)
+        self.assertEqual(value >> 119, 0)
+        self.assertEqual(tbm.Record.unpack(value), record)
+
+
+class Engine(unittest.TestCase):
+    def test_read_signature_and_latency(self):
+        model = enabled_model()
+        model.frame(tbm.Frame(stamp=10, ar=tbm.Request(4, 0x100, 1)))
+        model.frame(tbm.Frame(stamp=11, r=tbm.RBeat(4, 0x11, 0, 0)))
+        records = model.frame(tbm.Frame(stamp=70010, r=tbm.RBeat(4, 0x22, 2, 1)))
+        self.assertEqual(len(records), 1)
+        expected = tbm.crc32(bytes(tbm.beat_bytes(0x11) + tbm.beat_bytes(0x22)))
+        self.assertEqual(records[0].crc, expected)
+        self.assertEqual(records[0].resp, 2)
+        self.assertEqual(records[0].latency, 0xFFFF)
+
+    def test_response_before_request_in_one_frame(self):
+        model = enabled_model()
+        records = model.frame(tbm.Frame(ar=tbm.Request(3), r=tbm.RBeat(3, 0, 0, 1)))
+        self.assertEqual([r.kind for r in records], [tbm.KIND_ORPHAN])
+
+    def test_lost_requests_ahead_of_an_entry(self):
+        # A takes the last entry, B overflows, an entry frees, C is allocated
+        model = enabled_model(contexts=2)
+        model.frame(tbm.Frame(ar=tbm.Request(4, 0x1)))
+        model.frame(tbm.Frame(ar=tbm.Request(0, 0xA)))
+        overflow = model.frame(tbm.Frame(ar=tbm.Request(0, 0xB)))
+        self.assertEqual([r.kind for r in overflow], [tbm.KIND_OVERFLOW])
+        model.frame(tbm.Frame(r=tbm.RBeat(4, 0, 0, 1)))
+        model.frame(tbm.Frame(ar=tbm.Request(0, 0xC)))
+        completions = []
+        for _ in range(3):
+            completions += model.frame(tbm.Frame(r=tbm.RBeat(0, 0, 0, 1)))
+        self.assertEqual([(r.kind, r.addr) for r in completions],
+                         [(tbm.KIND_DONE, 0xA), (tbm.KIND_LOST, 0), (tbm.KIND_DONE, 0xC)])
+
+    def test_wdone_of_a_lost_write_is_discarded(self):
+        model = enabled_model(contexts=1)
+        model.frame(tbm.Frame(aw=tbm.Request(0, 0xA), w=tbm.WBeat(0xAAAA)))
+        model.frame(tbm.Frame(aw=tbm.Request(0, 0xB), w=tbm.WBeat(0xBBBB)))
+        first = model.frame(tbm.Frame(b=tbm.BBeat(0)))
+        model.frame(tbm.Frame(aw=tbm.Request(0, 0xC), w=tbm.WBeat(0xCCCC)))
+        lost = model.frame(tbm.Frame(b=tbm.BBeat(0)))
+        last = model.frame(tbm.Frame(b=tbm.BBeat(0)))
+        self.assertEqual(first[0].crc, tbm.crc32(tbm.beat_bytes(0xAAAA)))
+        self.assertEqual(lost[0].kind, tbm.KIND_LOST)
+        self.assertEqual(last[0].crc, tbm.crc32(tbm.beat_bytes(0xCCCC)))
+
+
+class Tracker(unittest.TestCase):
+    def test_hold_overflow_marks_lost_signatures(self):
+        model = enabled_model(hold_depth=2)
+        for value in (1, 2, 3):
+            model.frame(tbm.Frame(w=tbm.WBeat(value)))
+        model.frame(tbm.Frame(aw=tbm.Request(0)))
+        model.frame(tbm.Frame(w=tbm.WBeat(4)))
+        model.frame(tbm.Frame(w=tbm.WBeat(5)))
+        for id_value in (4, 8, 12, 16, 20):
+            model.frame(tbm.Frame(aw=tbm.Request(id_value)))
+        model.frame(tbm.Frame(w=tbm.WBeat(6)))
+        seen = []
+        for id_value in (0, 4, 8, 12, 16, 20):
+            record = model.frame(tbm.Frame(b=tbm.BBeat(id_value)))[0]
+            seen.append("lost" if record.sig_lost else record.crc)
+        crc = [tbm.crc32(tbm.beat_bytes(v)) for v in range(7)]
+        # W1 and W2 held, W3 dropped, W4 held behind that drop, W5 dropped after the last held one
+        self.assertEqual(seen, [crc[1], crc[2], "lost", crc[4], "lost", crc[6]])
+        self.assertEqual(model.sig_dropped, 2)
+
+
+if __name__ == "__main__":
+    unittest.main()
