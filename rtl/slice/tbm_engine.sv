@@ -91,6 +91,10 @@ module tbm_engine #(
   localparam logic [1023:0] STATE_MASKS = state_masks();
   localparam logic [4095:0] DATA_MASKS  = data_masks();
 
+  // the row keeps the complement of the crc register, so a fold is the
+  // linear step on the stored value plus this constant
+  localparam logic [31:0] FOLD_CONSTANT = crc_shift(32'hFFFFFFFF, 128'd0) ^ 32'hFFFFFFFF;
+
   // enable and clear
   logic                clearing;
   logic                cleared;
@@ -181,7 +185,7 @@ module tbm_engine #(
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      fold_data0[j] = ^(data0 & DATA_MASKS[128*j +: 128]);
+      fold_data0[j] = ^(data0 & DATA_MASKS[128*j +: 128]) ^ FOLD_CONSTANT[j];
     end
   end
 
@@ -323,6 +327,7 @@ module tbm_engine #(
   logic [3:0]  lost_head_now;
   logic [1:0]  resp_now;
   logic [31:0] sig_now;
+  logic        fresh_now;
 
   always_comb begin
     if (bypass2) begin
@@ -340,6 +345,7 @@ module tbm_engine #(
   assign lost_head_now = row_now[25:22];
   assign resp_now      = row_now[27:26];
   assign sig_now       = row_now[59:28];
+  assign fresh_now     = row_now[60];
 
   // lost requests after each row's tail
   logic [3:0] row_lost [ROWS];
@@ -425,21 +431,25 @@ module tbm_engine #(
     end
   end
 
-  assign resp_merged = (word_merge_resp && resp1 > resp_now) ? resp1 : resp_now;
+  // a burst that ended leaves its signature and response in the row with
+  // the fresh bit set, so that the record can read them from the row write
+  logic [1:0] resp_burst;
 
-  // the row holds the complement of the crc register, which is the
-  // finished crc of the beats so far and zero for a new burst
+  assign resp_burst  = fresh_now ? 2'd0 : resp_now;
+  assign resp_merged = (word_merge_resp && resp1 > resp_burst) ? resp1 : resp_burst;
+
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      sig_shifted[j] = ^(~sig_now & STATE_MASKS[32*j +: 32]);
+      sig_shifted[j] = ^(sig_now & STATE_MASKS[32*j +: 32]);
     end
   end
 
-  assign sig_folded = word_fold ? ~(sig_shifted ^ fold_data1) : sig_now;
+  assign sig_folded = word_fold ? ((sig_shifted & {32{!fresh_now}}) ^ fold_data1) : (sig_now & {32{!fresh_now}});
 
-  assign row_next = {4'd0,
-                     do_pop ? 32'd0 : sig_folded,
-                     do_pop ? 2'd0 : resp_merged,
+  assign row_next = {3'd0,
+                     do_pop,
+                     sig_folded,
+                     resp_merged,
                      lost_head_next,
                      count_next,
                      tail_next,
@@ -506,8 +516,8 @@ module tbm_engine #(
   logic [6:0]           sig_wr_entry;
   logic [32:0]          sig_wr_data;
   logic                 take;
-  logic [31:0]          take_crc;
-  logic                 take_lost;
+  logic [31:0]          hit_crc;
+  logic                 hit_lost;
   logic                 late;
 
   tbm_engine_wdone #(
@@ -535,6 +545,7 @@ module tbm_engine #(
     .sig_wr_data         (sig_wr_data),
     .beat_valid          (v1 && dir1),
     .beat_row            (row1[WROW_BITS-1:0]),
+    .beat_response       (word_pop),
     .beat_alloc          (alloc_ok),
     .beat_overflow       (overflow),
     .beat_pop            (pop_entry),
@@ -548,8 +559,8 @@ module tbm_engine #(
     .beat_head_succ      (head_succ),
     .beat_head_next_lost (head_next_lost),
     .take                (take),
-    .take_crc            (take_crc),
-    .take_lost           (take_lost),
+    .hit_crc             (hit_crc),
+    .hit_lost            (hit_lost),
     .late                (late)
   );
 
@@ -557,8 +568,6 @@ module tbm_engine #(
   logic       emit1;
   logic [2:0] kind1;
   logic       sig_from_context1;
-  logic [31:0] crc1;
-  logic        sig_lost1;
 
   assign emit1 = (word_emit && (pop_entry || head_lost || tail_lost))
               || (word_emit_orphan && orphan)
@@ -577,25 +586,12 @@ module tbm_engine #(
   end
 
   // record signature: reads take the row's, tracked writes the entry's
-  always_comb begin
-    sig_from_context1 = 1'b0;
-    crc1              = 32'd0;
-    sig_lost1         = 1'b0;
-    if (!dir1) begin
-      if (do_pop) begin
-        crc1 = sig_folded;
-      end
-    end else if (pop_entry) begin
-      if (take) begin
-        crc1      = take_crc;
-        sig_lost1 = take_lost;
-      end else if (late) begin
-        sig_lost1 = 1'b1;
-      end else begin
-        sig_from_context1 = 1'b1;
-      end
-    end
-  end
+  logic write_pop;
+  logic take_signature1;
+
+  assign write_pop         = dir1 && pop_entry;
+  assign take_signature1   = write_pop && take;
+  assign sig_from_context1 = write_pop && !take && !late;
 
   // E2
   logic        dir2;
@@ -611,9 +607,11 @@ module tbm_engine #(
   logic        alloc2;
   logic        pop2;
   logic        overflow2;
-  logic [1:0]  resp2;
-  logic [31:0] crc2;
-  logic        sig_lost2;
+  logic        response2;
+  logic [31:0] queue_crc2;
+  logic        queue_lost2;
+  logic        take_signature2;
+  logic        late2;
   logic        sig_from_context2;
 
   always_ff @(posedge clk) begin
@@ -639,9 +637,11 @@ module tbm_engine #(
     pop2              <= pop_entry;
     overflow2         <= overflow;
     entry2            <= alloc_ok ? free_entry : head_now;
-    resp2             <= do_pop ? resp_merged : 2'd0;
-    crc2              <= crc1;
-    sig_lost2         <= sig_lost1;
+    response2         <= do_pop;
+    queue_crc2        <= hit_crc;
+    queue_lost2       <= hit_lost;
+    take_signature2   <= take_signature1;
+    late2             <= dir1 && late;
     sig_from_context2 <= sig_from_context1;
   end
 
@@ -718,9 +718,15 @@ module tbm_engine #(
     stamp3            <= stamp2;
     pop3              <= v2 && pop2;
     entry3            <= entry2;
-    resp3             <= resp2;
-    crc3              <= crc2;
-    sig_lost3         <= sig_lost2;
+    resp3             <= response2 ? row_data2[27:26] : 2'd0;
+    if (response2 && !dir2) begin
+      crc3 <= row_data2[59:28];
+    end else if (take_signature2) begin
+      crc3 <= queue_crc2;
+    end else begin
+      crc3 <= 32'd0;
+    end
+    sig_lost3         <= take_signature2 ? queue_lost2 : late2;
     sig_from_context3 <= sig_from_context2;
     if (pop2) begin
       attr3 <= entry_attr2;
@@ -772,6 +778,14 @@ module tbm_engine #(
     rec_data <= record3;
   end
 
-  assign inflight = 3'(v0) + 3'(v1) + 3'(v2 && emit2) + 3'(v3 && emit3) + 3'(rec_valid);
+  // beats in E0 to E4 that can still emit, counted for the next cycle so
+  // that the port comes from a register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inflight <= 3'd0;
+    end else begin
+      inflight <= 3'(beat_valid && ready) + 3'(v0) + 3'(emit1) + 3'(v2 && emit2) + 3'(v3 && emit3);
+    end
+  end
 
 endmodule

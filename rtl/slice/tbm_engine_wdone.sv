@@ -28,6 +28,7 @@ module tbm_engine_wdone #(
 
   input  logic                 beat_valid,
   input  logic [WROW_BITS-1:0] beat_row,
+  input  logic                 beat_response,
   input  logic                 beat_alloc,
   input  logic                 beat_overflow,
   input  logic                 beat_pop,
@@ -42,8 +43,8 @@ module tbm_engine_wdone #(
   input  logic [3:0]           beat_head_next_lost,
 
   output logic                 take,
-  output logic [31:0]          take_crc,
-  output logic                 take_lost,
+  output logic [31:0]          hit_crc,
+  output logic                 hit_lost,
   output logic                 late
 );
 
@@ -85,8 +86,13 @@ module tbm_engine_wdone #(
   assign proc_entry = w_entry[proc_row];
   assign proc_skip  = w_skip[proc_row];
 
-  assign proc_discard = queue_valid[0] && proc_skip != '0;
-  assign proc_apply   = queue_valid[0] && proc_skip == '0 && proc_valid;
+  // a response on the same row has the head to itself this cycle, so that
+  // it sees the W pointer unchanged and may take the head's signature
+  logic proc_blocked;
+
+  assign proc_blocked = beat_valid && beat_response && beat_row == proc_row;
+  assign proc_discard = queue_valid[0] && !proc_blocked && proc_skip != '0;
+  assign proc_apply   = queue_valid[0] && !proc_blocked && proc_skip == '0 && proc_valid;
   assign proc_done    = proc_discard || proc_apply;
 
   always_comb begin
@@ -106,11 +112,15 @@ module tbm_engine_wdone #(
   assign sig_wr_entry = proc_entry;
   assign sig_wr_data  = {queue_lost[0], queue_crc[0]};
 
-  // write beat in E1, after the queue head of this cycle
+  // write beat in E1; a request follows the queue head of this cycle, and
+  // a response reads the W pointer as stored because the head waits for it
   logic                 same_row;
   logic                 row_valid;
   logic [6:0]           row_entry;
   logic [SKIP_BITS-1:0] row_skip;
+  logic                 stored_valid;
+  logic [6:0]           stored_entry;
+  logic [SKIP_BITS-1:0] stored_skip;
   logic                 match [DEPTH];
   logic                 hit;
   logic [SLOT_BITS-1:0] hit_index;
@@ -121,16 +131,22 @@ module tbm_engine_wdone #(
   logic [SKIP_BITS-1:0] beat_next_skip;
   logic [SKIP_BITS:0]   advance_sum;
 
-  assign same_row  = proc_done && proc_row == beat_row;
-  assign row_valid = same_row ? proc_next_valid : w_valid[beat_row];
-  assign row_entry = same_row ? proc_next_entry : w_entry[beat_row];
-  assign row_skip  = same_row ? proc_next_skip : w_skip[beat_row];
+  assign stored_valid = w_valid[beat_row];
+  assign stored_entry = w_entry[beat_row];
+  assign stored_skip  = w_skip[beat_row];
 
+  assign same_row  = proc_done && proc_row == beat_row;
+  assign row_valid = same_row ? proc_next_valid : stored_valid;
+  assign row_entry = same_row ? proc_next_entry : stored_entry;
+  assign row_skip  = same_row ? proc_next_skip : stored_skip;
+
+  // the head is never taken by the queue in a cycle that a response on its
+  // row could take it, so the search needs no exception
   always_comb begin
     hit       = 1'b0;
     hit_index = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      match[i] = queue_valid[i] && queue_row[i] == beat_row && !(i == 0 && proc_done);
+      match[i] = queue_valid[i] && queue_row[i] == beat_row;
       if (match[i]) begin
         hit       = 1'b1;
         hit_index = SLOT_BITS'(i);
@@ -138,24 +154,24 @@ module tbm_engine_wdone #(
     end
   end
 
-  assign at_head = row_valid && row_entry == beat_head;
+  assign at_head = stored_valid && stored_entry == beat_head;
 
   always_comb begin
     if (beat_pop) begin
-      exact = at_head && row_skip == '0;
+      exact = at_head && stored_skip == '0;
     end else if (beat_head_lost) begin
-      exact = at_head && row_skip == SKIP_BITS'(beat_lost_head);
+      exact = at_head && stored_skip == SKIP_BITS'(beat_lost_head);
     end else begin
-      exact = !row_valid && row_skip == SKIP_BITS'(beat_row_lost);
+      exact = !stored_valid && stored_skip == SKIP_BITS'(beat_row_lost);
     end
   end
 
   assign take      = beat_valid && (beat_pop || beat_head_lost || beat_tail_lost) && exact && hit;
-  assign take_crc  = queue_crc[hit_index];
-  assign take_lost = queue_lost[hit_index];
+  assign hit_crc   = queue_crc[hit_index];
+  assign hit_lost  = queue_lost[hit_index];
   assign late      = beat_valid && beat_pop && at_head && !take;
 
-  assign advance_sum = (SKIP_BITS+1)'(row_skip)
+  assign advance_sum = (SKIP_BITS+1)'(stored_skip)
                      + (SKIP_BITS+1)'(!take)
                      + (SKIP_BITS+1)'(beat_head_succ ? beat_head_next_lost : beat_row_lost);
 
@@ -168,7 +184,7 @@ module tbm_engine_wdone #(
       beat_next_entry = beat_head_link;
       beat_next_skip  = advance_sum[SKIP_BITS] ? SKIP_MAX : advance_sum[SKIP_BITS-1:0];
     end else if ((beat_head_lost || beat_tail_lost) && take) begin
-      beat_next_skip = row_skip - 1'b1;
+      beat_next_skip = stored_skip - 1'b1;
     end else if (beat_alloc && !row_valid) begin
       beat_next_valid = 1'b1;
       beat_next_entry = beat_free_entry;
