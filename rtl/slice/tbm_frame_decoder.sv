@@ -85,8 +85,8 @@ module tbm_frame_decoder (
   assign frame_received = input_valid;
 
   // frame buffer, bypassed when empty
-  logic [2:0] write_pointer;
-  logic [2:0] read_pointer;
+  logic [2:0]       write_pointer;
+  logic [DEPTH-1:0] read_select;
   logic [2:0] buffer_count;
   logic       buffer_empty;
   logic       take;
@@ -124,14 +124,14 @@ module tbm_frame_decoder (
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
+      read_select   <= DEPTH'(1);
       buffer_count  <= 3'd0;
     end else begin
       if (push) begin
         write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       buffer_count <= buffer_count + 3'(push) - 3'(pop);
     end
@@ -151,11 +151,9 @@ module tbm_frame_decoder (
   logic [WORD_BITS-1:0] head_word;
 
   always_comb begin
-    head_word = input_word;
+    head_word = buffer_empty ? input_word : '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (!buffer_empty && read_pointer == 3'(i)) begin
-        head_word = entry[i];
-      end
+      head_word = head_word | (entry[i] & {WORD_BITS{read_select[i] && !buffer_empty}});
     end
   end
 

@@ -19,15 +19,13 @@ module tbm_record_builder #(
   localparam int RECORD_BITS = 119;
   localparam int ENGINE_BITS = (N_ENGINES > 1) ? $clog2(N_ENGINES) : 1;
 
-  // output register and its skid register
-  logic                   skid_valid;
-  logic [RECORD_BITS-1:0] skid_data;
-  logic                   out_hold;
+  // output register and two places behind it, counted without rec_ready
+  logic [2:0]             slot_valid;
+  logic [RECORD_BITS-1:0] slot_data [3];
   logic                   read_pending;
   logic [1:0]             occupied;
 
-  assign out_hold = rec_valid && !rec_ready;
-  assign occupied = 2'(out_hold) + 2'(skid_valid) + 2'(read_pending);
+  assign occupied = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(slot_valid[2]) + 2'(read_pending);
 
   // record buffer state
   logic [6:0] buffer_write_pointer;
@@ -40,8 +38,8 @@ module tbm_record_builder #(
 
   assign buffer_empty = buffer_count == 8'd0;
   assign buffer_full  = buffer_count == 8'd128;
-  assign direct_room  = buffer_empty && !read_pending && occupied < 2'd2;
-  assign read_issue   = !buffer_empty && occupied < 2'd2;
+  assign direct_room  = buffer_empty && !read_pending && occupied != 2'd3;
+  assign read_issue   = !buffer_empty && occupied != 2'd3;
 
   // staging lanes, one for each engine
   logic [N_ENGINES-1:0]                   lane_nonempty;
@@ -211,37 +209,46 @@ module tbm_record_builder #(
     end
   end
 
-  logic                   out_free;
-  logic [RECORD_BITS-1:0] out_data;
+  // the places fill from 0, and move down one when the output is taken
+  logic fire;
 
-  assign out_free = !rec_valid || rec_ready;
+  assign fire = slot_valid[0] && rec_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rec_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_free) begin
-      rec_valid  <= skid_valid || land_valid;
-      skid_valid <= skid_valid && land_valid;
+      slot_valid <= 3'b000;
+    end else if (fire) begin
+      slot_valid <= {1'b0, slot_valid[2:1]} | (3'(land_valid) << (2'(slot_valid[1]) + 2'(slot_valid[2])));
     end else begin
-      skid_valid <= skid_valid || land_valid;
+      slot_valid <= slot_valid | (3'(land_valid) << (2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(slot_valid[2])));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-      end else if (land_valid) begin
-        out_data <= land_data;
+  for (genvar i = 0; i < 3; i++) begin : g_slot
+    logic landing_here;
+    logic moving_here;
+
+    if (i < 2) begin : g_move
+      assign moving_here = fire && slot_valid[i+1];
+    end else begin : g_last
+      assign moving_here = 1'b0;
+    end
+
+    assign landing_here = land_valid && (fire ? (slot_valid[i] && !moving_here) || (i == 0 && !slot_valid[1])
+                                              : !slot_valid[i] && (i == 0 || slot_valid[i-1]));
+
+    always_ff @(posedge clk) begin
+      if (moving_here) begin
+        slot_data[i] <= slot_data[(i < 2) ? i + 1 : i];
+      end else if (landing_here) begin
+        slot_data[i] <= land_data;
       end
     end
-    if (land_valid && (skid_valid || !out_free)) begin
-      skid_data <= land_data;
-    end
   end
 
-  assign rec_data    = {{(128 - RECORD_BITS){1'b0}}, out_data};
+  assign rec_valid = slot_valid[0];
+
+  assign rec_data    = {{(128 - RECORD_BITS){1'b0}}, slot_data[0]};
   assign record_sent = rec_valid && rec_ready;
 
 endmodule

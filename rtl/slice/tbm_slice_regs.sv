@@ -47,11 +47,29 @@ module tbm_slice_regs #(
 
   localparam logic [7:0] LAYOUT_VERSION = 8'h01;
 
-  // event counters
+  // event counters, fed from registered events
+  logic        frame_event;
+  logic        record_event;
+  logic [2:0]  dropped_event;
+  logic        sig_dropped_event;
   logic [31:0] frames;
   logic [31:0] records;
   logic [31:0] dropped_beats;
   logic [31:0] sig_dropped_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_event       <= 1'b0;
+      record_event      <= 1'b0;
+      dropped_event     <= 3'd0;
+      sig_dropped_event <= 1'b0;
+    end else begin
+      frame_event       <= frame_received;
+      record_event      <= record_sent;
+      dropped_event     <= dropped_count;
+      sig_dropped_event <= sig_dropped;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -60,10 +78,10 @@ module tbm_slice_regs #(
       dropped_beats     <= 32'd0;
       sig_dropped_count <= 32'd0;
     end else begin
-      frames            <= frames + 32'(frame_received);
-      records           <= records + 32'(record_sent);
-      dropped_beats     <= dropped_beats + 32'(dropped_count);
-      sig_dropped_count <= sig_dropped_count + 32'(sig_dropped);
+      frames            <= frames + 32'(frame_event);
+      records           <= records + 32'(record_event);
+      dropped_beats     <= dropped_beats + 32'(dropped_event);
+      sig_dropped_count <= sig_dropped_count + 32'(sig_dropped_event);
     end
   end
 

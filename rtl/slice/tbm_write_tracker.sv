@@ -70,6 +70,8 @@ module tbm_write_tracker (
   logic [31:0] crc_next;
   logic [31:0] signature;
 
+  // the CRC step is linear, so each next-state bit is the parity of a fixed
+  // set of data and state bits; the sets are found by folding unit vectors
   function automatic logic [31:0] crc_fold(input logic [31:0] crc, input logic [127:0] data);
     logic [31:0] value;
     value = crc;
@@ -79,7 +81,28 @@ module tbm_write_tracker (
     return value;
   endfunction
 
-  assign crc_next  = crc_fold(crc_state, stage_data);
+  typedef logic [31:0][159:0] crc_matrix_t;
+
+  function automatic crc_matrix_t crc_matrix();
+    crc_matrix_t  matrix;
+    logic [159:0] unit;
+    logic [31:0]  column;
+    for (int i = 0; i < 160; i++) begin
+      unit   = 160'(1) << i;
+      column = crc_fold(unit[31:0], unit[159:32]);
+      for (int j = 0; j < 32; j++) begin
+        matrix[j][i] = column[j];
+      end
+    end
+    return matrix;
+  endfunction
+
+  localparam crc_matrix_t CRC_MATRIX = crc_matrix();
+
+  for (genvar j = 0; j < 32; j++) begin : g_crc
+    assign crc_next[j] = ^({stage_data, crc_state} & CRC_MATRIX[j]);
+  end
+
   assign signature = ~crc_next;
 
   logic w_beat;
@@ -102,6 +125,9 @@ module tbm_write_tracker (
   logic [6:0]            pend_id   [AW_DEPTH];
   logic [COUNT_BITS-1:0] pend_skip [AW_DEPTH];
   logic [3:0]            pend_head;
+  logic [AW_DEPTH-1:0]   pend_select;
+  logic [6:0]            pend_head_id;
+  logic [COUNT_BITS-1:0] pend_head_skip;
   logic [3:0]            pend_tail;
   logic [4:0]            pend_count;
   logic [COUNT_BITS-1:0] pend_trail;
@@ -110,9 +136,28 @@ module tbm_write_tracker (
   logic [31:0]           hold_sig  [HOLD_DEPTH];
   logic [COUNT_BITS-1:0] hold_skip [HOLD_DEPTH];
   logic [1:0]            hold_head;
+  logic [HOLD_DEPTH-1:0] hold_select;
+  logic [31:0]           hold_head_sig;
+  logic [COUNT_BITS-1:0] hold_head_skip;
   logic [1:0]            hold_tail;
   logic [2:0]            hold_count;
   logic [COUNT_BITS-1:0] hold_trail;
+
+  // head entries through one-hot selects
+  always_comb begin
+    pend_head_id   = '0;
+    pend_head_skip = '0;
+    for (int i = 0; i < AW_DEPTH; i++) begin
+      pend_head_id   = pend_head_id | (pend_id[i] & {7{pend_select[i]}});
+      pend_head_skip = pend_head_skip | (pend_skip[i] & {COUNT_BITS{pend_select[i]}});
+    end
+    hold_head_sig  = '0;
+    hold_head_skip = '0;
+    for (int i = 0; i < HOLD_DEPTH; i++) begin
+      hold_head_sig  = hold_head_sig | (hold_sig[i] & {32{hold_select[i]}});
+      hold_head_skip = hold_head_skip | (hold_skip[i] & {COUNT_BITS{hold_select[i]}});
+    end
+  end
 
   logic pend_mode;
   logic hold_mode;
@@ -161,11 +206,11 @@ module tbm_write_tracker (
         if (hold_count == 3'd0) begin
           done_lost       = 1'b1;
           hold_trail_next = hold_trail - 1'b1;
-        end else if (hold_skip[hold_head] != '0) begin
+        end else if (hold_head_skip != '0) begin
           done_lost          = 1'b1;
           hold_head_skip_dec = 1'b1;
         end else begin
-          done_crc = hold_sig[hold_head];
+          done_crc = hold_head_sig;
           hold_pop = 1'b1;
         end
       end
@@ -186,11 +231,11 @@ module tbm_write_tracker (
       if (w_end) begin
         if (pend_count == 5'd0) begin
           pend_trail_next = pend_trail - 1'b1;
-        end else if (pend_skip[pend_head] != '0) begin
+        end else if (pend_head_skip != '0) begin
           pend_head_skip_dec = 1'b1;
         end else begin
           done_valid = 1'b1;
-          done_id    = pend_id[pend_head];
+          done_id    = pend_head_id;
           done_crc   = signature;
           pend_pop   = 1'b1;
         end
@@ -227,33 +272,41 @@ module tbm_write_tracker (
       pend_skip[pend_tail] <= pend_push_skip;
     end
     if (pend_head_skip_dec) begin
-      pend_skip[pend_head] <= pend_skip[pend_head] - 1'b1;
+      pend_skip[pend_head] <= pend_head_skip - 1'b1;
     end
     if (hold_push) begin
       hold_sig[hold_tail]  <= signature;
       hold_skip[hold_tail] <= hold_push_skip;
     end
     if (hold_head_skip_dec) begin
-      hold_skip[hold_head] <= hold_skip[hold_head] - 1'b1;
+      hold_skip[hold_head] <= hold_head_skip - 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       pend_head  <= 4'd0;
+      pend_select <= AW_DEPTH'(1);
       pend_tail  <= 4'd0;
       pend_count <= 5'd0;
       pend_trail <= '0;
       hold_head  <= 2'd0;
+      hold_select <= HOLD_DEPTH'(1);
       hold_tail  <= 2'd0;
       hold_count <= 3'd0;
       hold_trail <= '0;
     end else begin
       pend_head  <= pend_head + 4'(pend_pop);
+      if (pend_pop) begin
+        pend_select <= {pend_select[AW_DEPTH-2:0], pend_select[AW_DEPTH-1]};
+      end
       pend_tail  <= pend_tail + 4'(pend_push);
       pend_count <= pend_count + 5'(pend_push) - 5'(pend_pop);
       pend_trail <= pend_trail_next;
       hold_head  <= hold_head + 2'(hold_pop);
+      if (hold_pop) begin
+        hold_select <= {hold_select[HOLD_DEPTH-2:0], hold_select[HOLD_DEPTH-1]};
+      end
       hold_tail  <= hold_tail + 2'(hold_push);
       hold_count <= hold_count + 3'(hold_push) - 3'(hold_pop);
       hold_trail <= hold_trail_next;

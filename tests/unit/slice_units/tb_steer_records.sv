@@ -150,6 +150,7 @@ module tb_steer_records;
   );
 
   // checks
+  int           cycle;
   logic [N-1:0] ready_before;
   bit           wd_enable;
   int errors;
@@ -166,6 +167,7 @@ module tb_steer_records;
 
   always @(posedge clk) begin
     ready_before <= engine_ready;
+    cycle        <= rst ? 0 : cycle + 1;
   end
 
   always @(posedge clk) begin
@@ -313,6 +315,35 @@ module tb_steer_records;
     repeat (4) @(posedge clk);
     #0.1;
     rst = 1'b0;
+
+    // latency without contention: decoder register in cycle 1, record at the
+    // output register in cycle 8
+    begin
+      int presented;
+      emit_percent = 100;
+      repeat (8) @(posedge clk);
+      #0.1;
+      dec_stamp = 32'd0;
+      b_valid   = 1'b1;
+      b_id      = 7'd9;
+      beats_present += 1;
+      dec_valid = 1'b1;
+      presented = cycle;
+      @(posedge clk);
+      #0.1;
+      dec_valid = 1'b0;
+      b_valid   = 1'b0;
+      while (!rec_valid && cycle < presented + 20) begin
+        @(posedge clk);
+        #0.1;
+      end
+      if (cycle - presented != 7) begin
+        $display("FAIL record reaches the output register %0d cycles after the decoder", cycle - presented);
+        errors++;
+      end else begin
+        $display("latency from the decoder register to the output register: %0d cycles", cycle - presented);
+      end
+    end
 
     // light load, then every beat emitting against a stalled stream
     send_frames(2000, 100, 30, 0);
