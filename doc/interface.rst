@@ -132,6 +132,7 @@ Slice ports
 The slice's ports are driven only by the top.
 The slice port budgets are derived from the eight placed contexts and are
 held by the slice's constraints.
+Bits 511:465 of ``frame_data`` are driven low by the top.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +236,7 @@ If it is routed in that cycle, its credit pulses in cycle ``t + 2`` and can
 be spent in cycle ``t + 3``, so the 3 credits keep one frame a cycle
 flowing while no slice stalls.
 A frame that is routed reaches its slice's input register in cycle ``t + 4``.
+A frame sent without a credit while the FIFO is full is discarded.
 
 The router looks at the head frame of each port in every cycle.
 Its tag is compared with every slice's ``SLICE_MAP`` entry.
@@ -280,6 +282,8 @@ the order between slices is free.
 ``rec_tready`` may stay low for any time.
 The records then wait in the slices, which stop taking frames once their
 buffers are full, and the capture ports stop returning credits.
+A record that a slice hands over in cycle ``t`` is on the stream from cycle
+``t + 4`` when nothing waits ahead of it.
 
 Slice frame protocol
 --------------------
@@ -319,8 +323,11 @@ Register ring
 
 The ring is a chain of nodes on ``ring_clk``.
 A flit enters at ``ring_in``, passes the top's ring head (node 0) and slices 0
-to 7 (nodes 1 to 8), and leaves at ``ring_out``.
-Every node forwards a flit one ``ring_clk`` cycle after it receives it.
+to 7 (nodes 1 to 8), returns through the ring head and leaves at
+``ring_out``.
+Every slice forwards a flit one ``ring_clk`` cycle after it receives it.
+The ring head adds one cycle on the way in (its pin register) and one on the
+way out.
 
 Packets
 ~~~~~~~
@@ -342,10 +349,10 @@ high.
      - register address, unchanged
    * - 2
      - write data bits 15:0, zero for a read
-     - read data bits 15:0
+     - read data bits 15:0 for a read with status OKAY, otherwise zero
    * - 3
      - write data bits 31:16, zero for a read
-     - read data bits 31:16
+     - read data bits 31:16 for a read with status OKAY, otherwise zero
 
 .. list-table::
    :header-rows: 1
@@ -376,9 +383,11 @@ A slice takes a request whose node field is 1, and it forwards any other
 request with the node field decreased by one.
 Responses are forwarded unchanged.
 The node that takes a request performs the access and sends the response in
-place of the request.
+place of the request, with the header's type changed to the response, node
+field 0, and the address flit and sequence unchanged.
 A request with a node field of 9 to 15 passes every slice and returns to the
-ring head, which turns it into a response with status DECERR.
+ring head, which turns it into a response of the matching type with status
+DECERR and zero data.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +408,8 @@ ring head, which turns it into a response with status DECERR.
        during the access
    * - 3
      - DECERR
-     - no such node, no such register, or a write to a read-only register
+     - no such node, an unlisted address, or a write to a read-only
+       register
 
 Timing
 ~~~~~~
@@ -407,19 +417,34 @@ Timing
 The ring controller sends a new packet only after the response to the
 previous one has left ``ring_out``.
 A request that reaches a node while that node still holds another is
-discarded, and no response is sent for it.
+discarded with all four flits, and no response is sent for it.
+A slice node that is sending a response discards any packet that reaches it
+in the meantime, which can only happen when the controller breaks the rule
+above.
+A request whose flits are not on consecutive cycles is discarded without a
+response.
 An access to a ``clk``-domain register crosses between the clocks by a
 four-phase request and acknowledge handshake through two-stage
 synchronizers.
 If the ``clk`` side is in reset, or enters reset during the access, the
 access ends with status RESET and does not wait for the ``clk`` side.
+The top's ``ID`` register sits on the ring side and is read with OKAY even
+during ``rst_n``.
+Every other register of both levels, the slice's ``ID`` included, is on the
+``clk`` side.
 
-Top registers
--------------
+Registers
+---------
 
 Registers are 32 bits wide.
 Unlisted bits read as zero and ignore writes.
+A read of an unlisted address ends with DECERR and zero data.
 Counters count up from zero after ``rst_n`` and wrap at 2^32.
+An event reaches its counter one or two cycles after it happens, so a read
+in the same cycle may not include it.
+
+Top registers
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +468,7 @@ Counters count up from zero after ``rst_n`` and wrap at 2^32.
      - FRAMES_IN
      - RO
      - 0
-     - frames received on port 0 and port 1
+     - frames loaded into the capture register of port 0 and port 1
    * - 0022, 0023
      - UNMAPPED
      - RO
@@ -458,10 +483,11 @@ Counters count up from zero after ``rst_n`` and wrap at 2^32.
      - RECORDS_OUT
      - RO
      - 0
-     - records sent on the record stream
+     - records transferred on the record stream, two for a beat with
+       ``rec_tkeep`` at ``FFFFFFFF``
 
 Slice registers
----------------
+~~~~~~~~~~~~~~~
 
 ``N`` is ``N_ENGINES``, and ``e`` numbers the engines from 0 to ``N - 1``.
 
@@ -552,7 +578,8 @@ asserts at once and releases two clock edges after the reset input rises.
      - capture FIFOs, router, slice credits, slices, record merge,
        ``SLICE_MAP``, ``ENGINE_ENABLE`` and every counter, frames and
        records in flight
-     - the ring; ``clk``-domain accesses end with status RESET
+     - the ring; ``clk``-domain accesses end with status RESET, and the
+       top's ``ID`` is still read with OKAY
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - every ring node and any packet in flight
@@ -568,9 +595,10 @@ input is ignored.
 The array clears its own credit count while ``rst_n`` is low.
 After ``rst_n`` ends, each capture port returns 3 credits, one per cycle, and
 each slice returns its 6 credits to the router the same way.
-The first credit pulses on the third ``clk`` edge after the reset
-synchronizer sees ``rst_n`` high, so a frame can be sent at the earliest in
-the cycle after that.
+The first credit pulses at the third ``clk`` edge after ``rst_n`` rises, so
+a frame can be sent at the earliest in the cycle after that.
+If a frame leaves the FIFO in a cycle in which an initial credit is also due,
+the frame's credit goes first and the initial credit follows a cycle later.
 Frames and records that were inside the module when ``rst_n`` fell are lost.
 Engines are disabled after ``rst_n``, and software enables them under the
 rule of the slice registers.
@@ -581,6 +609,7 @@ registers of each handshake have no reset and change only while their
 request is low.
 A packet that is on the ring when ``ring_rst_n`` falls is lost, and the ring
 controller sees no response for it.
+After ``ring_rst_n`` the ring controller starts again on a packet boundary.
 
 Where requests meet
 -------------------
@@ -638,10 +667,10 @@ Where requests meet
      - Counted in ``DROPPED_BEATS`` and dropped, with no record. Beats of
        the same frame for ready engines go on.
    * - A ``SLICE_MAP`` write during traffic
-     - The new entry applies from one ``clk`` cycle on. Each frame is routed
-       wholly by the old entry or wholly by the new one, and the order
-       between the write and the frames at the router in that cycle is
-       free.
+     - The new entry applies from one ``clk`` edge on. Each frame is routed
+       by the entries of the cycle in which it is the head of its port, so
+       it never sees a mix of old and new fields. Which frames near the
+       write take the new entry is free.
    * - An ``ENGINE_ENABLE`` write during traffic
      - A cleared bit disables the engine from one ``clk`` cycle on, and the
        engine's outstanding transactions are forgotten. A set bit is allowed
