@@ -239,7 +239,8 @@ on the record stream.
 Every stage decides what to take from its own registered occupancy and the
 registered counts of the stage below, never from the stage above in the same
 cycle.
-A leaf drives ``rec_ready`` low only while both of its places are full.
+A leaf drives ``rec_ready`` low while both of its places are full and while
+the top's ``clk`` domain is in reset.
 
 A node takes records by these rules, in order:
 

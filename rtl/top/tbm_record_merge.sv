@@ -31,7 +31,7 @@ module tbm_record_merge #(
     logic                   push;
     logic [RECORD_BITS-1:0] place [2];
 
-    assign slice_rec_ready[s] = (occupancy != 2'd2);
+    assign slice_rec_ready[s] = (occupancy != 2'd2) && !rst;
     assign push               = slice_rec_valid[s] && slice_rec_ready[s];
 
     always_ff @(posedge clk) begin

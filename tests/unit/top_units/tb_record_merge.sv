@@ -89,6 +89,9 @@ module tb_record_merge;
     if (rst_at_edge && rec_tvalid) begin
       fail("rec_tvalid during reset");
     end
+    if (rst && rec_ready != '0) begin
+      fail("rec_ready toward a slice during reset");
+    end
 
     // stream side
     if (rec_tvalid && !rst) begin
