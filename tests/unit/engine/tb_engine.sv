@@ -519,7 +519,7 @@ module tb_engine #(
     end while (!ready && cycle < start + 200);
     if (!ready) begin
       fail("engine never became ready");
-    end else if (cycle - start < ROWS || cycle - start > ROWS + 4) begin
+    end else if (cycle - start != ROWS + 1) begin
       fail($sformatf("clear took %0d cycles for %0d rows", cycle - start, ROWS));
     end
     model_reset();
