@@ -375,6 +375,15 @@ Slice
 
 The slice has one parameter, ``N_ENGINES`` (2 to 6), which the top does not
 override.
+It is set to 2.
+The first synthesis of the slice at ``N_ENGINES`` 4 gave 88,094 cells, of
+which each engine took about 16,200, against an estimate of 36,000 for the
+slice.
+At 2 the slice comes nearest the estimate (about 55,700 cells), with ten
+macros per slice and 80 in the module.
+A slice then takes one frame a cycle while the frame's id-bearing beats fall
+at most one in each engine, and a frame with beats on all four id channels
+takes two cycles.
 
 Scan chains
 ~~~~~~~~~~~

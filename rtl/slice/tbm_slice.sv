@@ -1,5 +1,5 @@
 module tbm_slice #(
-  parameter int N_ENGINES = 4
+  parameter int N_ENGINES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
