@@ -1,0 +1,7 @@
+create_clock -name clk -period 952.4 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+
+# functional mode: the scan muxes select D and the clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/tbm_top.sdc

@@ -1,0 +1,48 @@
+# floorplan
+set core_utilization 0.62
+# outline rule w >= 1.59 h + 13.6, so that the keep-out in the top stays clear of row 3
+set outline_slope 1.59
+set outline_offset 13.6
+# die to core, {north south west east}; the north margin holds the pins clear of the straps
+set core_margin {1.08 0.54 0.54 0.54}
+set site_width 0.054
+set row_height 0.27
+set macro_halo 1.0
+set macro_gap 1.2
+set cluster_rise 1.08
+set record_channel 8.0
+# logic channel between an engine's two macro columns
+set engine_channel 24.0
+set engine_pattern {engine\D{0,3}(\d+)}
+set id_table_pattern {id_table}
+
+# pins
+set pin_layer M5
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
+set pin_depth 0.6
+set frame_ports {frame_valid frame_data* frame_credit}
+set record_ports {rec_ready rec_valid rec_data*}
+set middle_ports {ring_in_valid ring_in_data* ring_clk ring_rst_n scan_en scan_in*
+    clk rst_n scan_out* ring_out_valid ring_out_data*}
+set middle_width 12.0
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.36 pitch 4.32 offset 1.08}
+set m6_strap {width 0.288 spacing 0.384 pitch 4.32 offset 1.08}
+set tap_distance 25
+
+# placement
+# signals keep off M1, which holds the cell pins and rails
+set routing_layers M2-M6
+set clock_routing_layers M4-M6
+set place_density 0.70
+set place_seed 1
+
+# scan
+set scan_chains {0 clk 1 clk 2 clk 3 ring_clk}
+set synchronizer_first_stage {(^|\.)stage1(\[\d+\])?\$}
+set scan_enable_port scan_en
+set scan_band 2.16
+set setup_margin 0

@@ -1,0 +1,130 @@
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# kit views
+VT_LIST ?= LVT RVT
+vt_libs = $(foreach vt,$(VT_LIST), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SS_LIBS := $(call vt_libs,SS)
+MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(subst VT,,$(VT_LIST)),$(LEF_DIR)/asap7sc7p5t_28_$(subst S,SL,$(vt))_1x_220121a.lef)
+MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+# the platform bars the x1p and xp sizes and the scan cells; DFFHQx4 has no scan twin,
+# the other clock gates and the latches are never wanted
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* \
+  ICGx1_ASAP7_75t_L ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+N_ENGINES ?=
+SLICE_PARAMS := $(if $(N_ENGINES),N_ENGINES=$(N_ENGINES))
+
+FLOW_THREADS ?= $(THREADS)
+
+stamp = $(BUILD)/$(1)/stamps
+FORCE:
+
+.PHONY: synth-slice synth-top flow-slice flow-top
+
+# A stage depends on a hash of its inputs' content and settings, rewritten only when it
+# differs, so that a touched file with the same content reruns nothing.
+define stage_hash
+$(call stamp,$(1))/$(2).hash: FORCE
+	@mkdir -p $$(dir $$@)
+	@{ md5sum $(3) ; echo '$(4)' ; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+# synthesis
+SLICE_SYNTH_INPUTS := $(SLICE_RTL) $(SYNTH_SCRIPT) constraints/tbm_slice_func.sdc constraints/tbm_slice.sdc
+$(eval $(call stage_hash,tbm_slice,synth,$(SLICE_SYNTH_INPUTS),$(SS_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(SLICE_PARAMS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATE)))
+
+$(BUILD)/tbm_slice/synth/tbm_slice.v: $(call stamp,tbm_slice)/synth.hash
+	@mkdir -p $(dir $@)
+	@echo "synthesis: tbm_slice"
+	@SYNTH_TOP=tbm_slice SYNTH_OUT=$@ SYNTH_RTL="$(SLICE_RTL)" SYNTH_PARAMS="$(SLICE_PARAMS)" \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_SDC=constraints/tbm_slice_func.sdc \
+	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_CMD) $(SYNTH_SCRIPT) > $(dir $@)synth.log 2>&1 || { tail -30 $(dir $@)synth.log; exit 1; }
+	@python3 scripts/vt_mix.py $@ --max-share 25 > $(dir $@)vt_mix.rpt || { cat $(dir $@)vt_mix.rpt; rm -f $@; exit 1; }
+	@cat $(dir $@)vt_mix.rpt
+
+synth-slice: $(BUILD)/tbm_slice/synth/tbm_slice.v
+
+# the top sees the slice as a black box, from its RTL until the slice's Liberty view exists
+SLICE_LIB ?=
+TOP_SYNTH_RTL := $(sort $(TOP_RTL) $(if $(SLICE_LIB),,$(SLICE_RTL)))
+TOP_SYNTH_INPUTS := $(TOP_SYNTH_RTL) $(SYNTH_SCRIPT) constraints/tbm_top_func.sdc constraints/tbm_top.sdc $(SLICE_LIB)
+$(eval $(call stage_hash,tbm_top,synth,$(TOP_SYNTH_INPUTS),$(SS_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATE)))
+
+$(BUILD)/tbm_top/synth/tbm_top.v: $(call stamp,tbm_top)/synth.hash
+	@mkdir -p $(dir $@)
+	@echo "synthesis: tbm_top"
+	@SYNTH_TOP=tbm_top SYNTH_OUT=$@ SYNTH_RTL="$(TOP_SYNTH_RTL)" SYNTH_BLACKBOX="$(if $(SLICE_LIB),,tbm_slice)" \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(SLICE_LIB)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_SDC=constraints/tbm_top_func.sdc \
+	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_CMD) $(SYNTH_SCRIPT) > $(dir $@)synth.log 2>&1 || { tail -30 $(dir $@)synth.log; exit 1; }
+	@python3 scripts/vt_mix.py $@ --max-share 25 > $(dir $@)vt_mix.rpt || { cat $(dir $@)vt_mix.rpt; rm -f $@; exit 1; }
+	@cat $(dir $@)vt_mix.rpt
+
+synth-top: $(BUILD)/tbm_top/synth/tbm_top.v
+
+# layout stages: FLOW_* variables carry the design to the stage scripts
+flow_env = FLOW_DESIGN=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1).tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS) $($(1)_EXTRA_LIBS)" FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $($(1)_EXTRA_LEFS)" \
+  FLOW_SDC=constraints/$(1)_func.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v FLOW_THREADS=$(FLOW_THREADS) FLOW_DONT_USE="$(SYNTH_DONT_USE)"
+
+# stage_rule design, stage, script, previous database, other inputs
+define stage_rule
+$(eval $(call stage_hash,$(1),$(2),flow/common.tcl flow/$(1).tcl $(3) $(4) $(5),$(SS_LIBS) $(MACRO_LIBS)))
+$(BUILD)/$(1)/$(2).odb: $(4) $(call stamp,$(1))/$(2).hash
+	@mkdir -p $$(dir $$@)
+	@echo "flow: $(1) $(2)"
+	@$(call flow_env,$(1)) $(PNR_CMD) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
+endef
+
+SLICE_SDC := constraints/tbm_slice_func.sdc constraints/tbm_slice.sdc
+$(eval $(call stage_rule,tbm_slice,1_floorplan,flow/floorplan_slice.tcl,$(BUILD)/tbm_slice/synth/tbm_slice.v,$(SLICE_SDC)))
+$(eval $(call stage_rule,tbm_slice,2_pdn,flow/pdn_slice.tcl,$(BUILD)/tbm_slice/1_floorplan.odb,$(SLICE_SDC)))
+$(eval $(call stage_rule,tbm_slice,3_scan_swap,flow/scan_swap.tcl,$(BUILD)/tbm_slice/2_pdn.odb,$(SLICE_SDC)))
+$(eval $(call stage_rule,tbm_slice,4_global_place,flow/global_place.tcl,$(BUILD)/tbm_slice/3_scan_swap.odb,$(SLICE_SDC)))
+$(eval $(call stage_rule,tbm_slice,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/tbm_slice/4_global_place.odb,$(SLICE_SDC)))
+$(eval $(call stage_rule,tbm_slice,6_detail_place,flow/detail_place.tcl,$(BUILD)/tbm_slice/5_scan_stitch.odb,$(SLICE_SDC)))
+
+floorplan-slice: $(BUILD)/tbm_slice/1_floorplan.odb
+place-slice: $(BUILD)/tbm_slice/6_detail_place.odb
+.PHONY: floorplan-slice place-slice
+
+# placed timing at SS, picture and floorplan check
+define report_rules
+$(eval $(call stage_hash,$(1),report_place,flow/common.tcl flow/$(1).tcl flow/report_place.tcl $(BUILD)/$(1)/6_detail_place.odb,$(SS_LIBS)))
+$(BUILD)/$(1)/reports/place_summary.rpt: $(BUILD)/$(1)/6_detail_place.odb $(call stamp,$(1))/report_place.hash
+	@mkdir -p $$(dir $$@)
+	@echo "flow: $(1) report_place"
+	@$(call flow_env,$(1)) $(PNR_CMD) flow/report_place.tcl > $(BUILD)/$(1)/report_place.log 2>&1 || { tail -40 $(BUILD)/$(1)/report_place.log; exit 1; }
+	@cat $$@
+
+$(BUILD)/$(1)/6_detail_place.png: $(BUILD)/$(1)/6_detail_place.odb flow/image.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $($(1)_EXTRA_LEFS)" \
+	IMAGE_DEF=$(BUILD)/$(1)/6_detail_place.def IMAGE_PNG=$$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	$(VIEW_CMD) flow/image.tcl > $(BUILD)/$(1)/image.log 2>&1 || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
+endef
+IMAGE_RESOLUTION ?= 0.15
+$(eval $(call report_rules,tbm_slice))
+
+check-floorplan-slice: $(BUILD)/tbm_slice/6_detail_place.odb
+	python3 scripts/check_floorplan.py $(BUILD)/tbm_slice/6_detail_place.def --level slice \
+	  --settings flow/tbm_slice.tcl $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
+report-slice: $(BUILD)/tbm_slice/reports/place_summary.rpt $(BUILD)/tbm_slice/6_detail_place.png
+.PHONY: check-floorplan-slice report-slice
