@@ -1,0 +1,1 @@
+set routing_layers M2-M7
