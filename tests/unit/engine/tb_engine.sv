@@ -412,6 +412,9 @@ module tb_engine #(
     logic [127:0] want;
     int           count;
     if (!rst) begin
+      if ($isunknown({ready, wdone_ready, rec_valid, ucode_done, inflight, counters})) begin
+        fail("a control output is unknown");
+      end
       if (rec_valid) begin
         if (expected.size() == 0) begin
           fail($sformatf("unexpected record %h", rec_data));
