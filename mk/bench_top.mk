@@ -12,7 +12,7 @@ TOP_TB_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ","
 
 $(TOP_TB_BIN): $(TOP_TB_DEPS)
 	@mkdir -p $(TOP_TB_DIR)
-	$(VERILATOR) --binary --timing -j $(TOP_TB_JOBS) --build-jobs $(TOP_TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing -j $(TOP_TB_JOBS) --build-jobs $(TOP_TB_JOBS) -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style \
 	  -Itb/top --top-module tbm_top_tb -Mdir $(TOP_TB_DIR)/verilator -o Vtbm_top_tb \
 	  $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_FILES) > $(TOP_TB_DIR)/build.log 2>&1 \
 	  || { tail -40 $(TOP_TB_DIR)/build.log; exit 1; }

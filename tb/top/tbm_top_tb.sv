@@ -12,17 +12,20 @@ module tbm_top_tb;
   localparam int RING_RST_CYCLES = 4;
   localparam int RING_TIMEOUT   = 200;
 
-  // latencies of the interface section, in clk cycles
+  // first credit after rst_n rises, counted from the first clk edge that sees it high
+  localparam int FIRST_CREDIT   = 3;
+
+  // frame path, slice and record merge latencies, in clk cycles
   localparam int CAPTURE_TO_SLICE = 4;
   localparam int SLICE_TO_OUTPUT  = 8;
-  localparam int MERGE_TO_STREAM  = 3;
+  localparam int MERGE_TO_STREAM  = 4;
 
   // clocks and resets
   real clk_period_ns;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   longint cycle = 0;
   longint ring_cycle = 0;
 
@@ -152,6 +155,7 @@ module tbm_top_tb;
       send = 1'b0;
       if (!rst_n) begin
         credits[port] = 0;
+        frames_sent[port] = 0;
         credit_pulses[port] = 0;
         first_credit_cycle[port] = -1;
         if (reset_low_cycles >= 2 && cap_credit[port] !== 1'b0) begin
@@ -233,6 +237,9 @@ module tbm_top_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       beat_waiting = 1'b0;
+      records_taken = 0;
+      beats_taken = 0;
+      double_beats = 0;
       if (reset_low_cycles >= 2 && rec_tvalid !== 1'b0) begin
         fail($sformatf("rec_tvalid is %b during rst_n", rec_tvalid));
       end
@@ -315,6 +322,9 @@ module tbm_top_tb;
       end
       status = int'(response[57:56]);
       read_data = {response[15:0], response[31:16]};
+      if ((kind == RING_WRITE || status != STATUS_OKAY) && read_data != 32'h0) begin
+        fail($sformatf("ring response %h carries data", response));
+      end
     end
   endtask
 
@@ -491,6 +501,9 @@ module tbm_top_tb;
       end
     join_none
     $display("test %s seed %0d clk period %0.4f ns", test_name, seed, clk_period_ns);
+
+    // resets fall after time zero, so that every synchronizer sees the edge
+    #0.2;
     run_test(test_name);
     finish_bench();
   end

@@ -164,6 +164,9 @@ package tbm_top_tb_pkg;
     int max_delay          = 3;
     int max_pending_read   = 6;
     int id_limit           = 128;
+    bit [7:0] engine_mask = 8'hff;
+    bit       distinct_engines = 1'b0;
+    bit [7:0] engines_used;
     int stamp_jump_percent = 0;
     bit all_bursts         = 0;
 
@@ -216,10 +219,25 @@ package tbm_top_tb_pkg;
       return 2'd0;
     endfunction
 
+    // with distinct_engines, a request avoids the engines of the frame's other beats
+    function bit [6:0] pick_id();
+      bit [6:0] id;
+      bit [7:0] allowed;
+      allowed = engine_mask;
+      if (distinct_engines && (engine_mask & ~engines_used) != 0) allowed = engine_mask & ~engines_used;
+      do id = 7'(random.below(id_limit)); while (!allowed[int'(id) % engines]);
+      engines_used[int'(id) % engines] = 1'b1;
+      return id;
+    endfunction
+
+    function void use_engine(bit [6:0] id);
+      engines_used[int'(id) % engines] = 1'b1;
+    endfunction
+
     function request_t new_request(transaction owner, bit is_write, bit [31:0] now_stamp);
       request_t request;
       owner.dir = is_write;
-      owner.id = 7'(random.below(id_limit));
+      owner.id = pick_id();
       owner.addr = random.next();
       owner.len = is_write ? 8'(random.below(max_write_len + 1)) : 8'(random.below(max_read_len + 1));
       owner.size = 3'(random.below(5));
@@ -257,10 +275,12 @@ package tbm_top_tb_pkg;
       frame_index++;
       frames_made++;
       frame = empty_frame(tag, next_stamp());
+      engines_used = '0;
 
       if (response_queue.size() > 0 && response_queue[0].earliest <= now) begin
         pending_beat item;
         item = response_queue.pop_front();
+        use_engine(item.owner.id);
         frame.b_valid = 1'b1;
         frame.b_id = item.owner.id;
         frame.b_resp = item.resp;
@@ -271,6 +291,7 @@ package tbm_top_tb_pkg;
       if (read_queue.size() > 0 && read_queue[0].earliest <= now) begin
         pending_beat item;
         item = read_queue.pop_front();
+        use_engine(item.owner.id);
         frame.r_valid = 1'b1;
         frame.r_id = item.owner.id;
         frame.r_data = item.data;
@@ -286,7 +307,6 @@ package tbm_top_tb_pkg;
         transaction owner;
         owner = new();
         frame.aw = new_request(owner, 1'b1, 32'h0);
-        outstanding[{1'b1, owner.id}]++;
         for (int beat_index = 0; beat_index <= int'(owner.len); beat_index++) begin
           pending_beat beat;
           beat = new();
@@ -311,6 +331,9 @@ package tbm_top_tb_pkg;
           frame.aw = '0;
         end else begin
           pending_beat item;
+          if (frame.aw.valid == 1'b0) write_owner.id = pick_id();
+          else use_engine(write_owner.id);
+          outstanding[{1'b1, write_owner.id}]++;
           frame.aw.valid = 1'b1;
           frame.aw.id = write_owner.id;
           frame.aw.addr = write_owner.addr;
@@ -385,9 +408,8 @@ package tbm_top_tb_pkg;
       bit [6:0] read_id;
       bit [6:0] write_id;
       frame = empty_frame(tag, next_stamp());
-      do read_id = 7'(random.below(id_limit)); while (outstanding[{1'b0, read_id}] != 0);
-      do write_id = 7'(random.below(id_limit));
-      while (outstanding[{1'b1, write_id}] != 0 || (write_id % engines) == (read_id % engines));
+      do read_id = pick_id(); while (outstanding[{1'b0, read_id}] != 0);
+      do write_id = pick_id(); while (outstanding[{1'b1, write_id}] != 0);
       frame.r_valid = 1'b1;
       frame.r_id = read_id;
       frame.r_data = random.wide();
@@ -433,6 +455,8 @@ package tbm_top_tb_pkg;
       response_queue.delete();
       write_queue.delete();
       foreach (outstanding[index]) outstanding[index] = 0;
+      frames_made = 0;
+      records_made = 0;
     endfunction
   endclass
 

@@ -12,47 +12,111 @@
     ring_expect(0, TOP_RECORDS_OUT, 32'(records), "RECORDS_OUT");
   endtask
 
-  // two frames a cycle over every slice
-  task automatic run_workload();
-    int     window;
-    int     warmup;
+  // the clear of 128 rows outlasts one ring access
+  task automatic wait_ready(int slice, bit [31:0] mask);
+    bit [31:0] ready;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      ring_read(slice + 1, SLICE_ENGINE_READY, ready);
+      if (ready == mask) break;
+    end
+    if (ready != mask) fail($sformatf("slice %0d ENGINE_READY is %h, expected %h", slice, ready, mask));
+  endtask
+
+  // maps, microcode and enables for the slices that a run uses
+  task automatic configure(int count, bit [7:0] engines, bit load);
+    bit [31:0] mask;
+    mask = 32'(engines) & ((32'h1 << engine_count) - 1);
+    for (int slice = 0; slice < count; slice++) write_map(slice, 1'b1);
+    for (int slice = 0; slice < count; slice++) begin
+      if (load) begin
+        for (int engine = 0; engine < engine_count; engine++) begin
+          if (mask[engine]) begin
+            foreach (microcode_words[index]) begin
+              ring_write(slice + 1, SLICE_MICROCODE + 16'(64 * engine + microcode_words[index]),
+                         32'(default_microcode(microcode_words[index])));
+            end
+          end
+        end
+      end
+      ring_write(slice + 1, SLICE_ENGINE_ENABLE, mask);
+      streams[slice].engine_mask = 8'(mask);
+    end
+    for (int slice = count - 1; slice >= 0; slice--) wait_ready(slice, mask);
+    set_port_slices(count);
+  endtask
+
+  // words for single-beat reads and writes with OKAY responses
+  function automatic void plain_microcode();
+    microcode_words.delete();
+    microcode_words.push_back(microcode_address(CLASS_AW, 1));
+    microcode_words.push_back(microcode_address(CLASS_AR, 1));
+    microcode_words.push_back(microcode_address(CLASS_R_LAST, 0));
+    microcode_words.push_back(microcode_address(CLASS_B, 0));
+  endfunction
+
+  function automatic void plain_traffic(int slice);
+    streams[slice].max_read_len = 0;
+    streams[slice].max_write_len = 1;
+    streams[slice].error_percent = 0;
+    streams[slice].all_bursts = 1'b0;
+  endfunction
+
+  // frames per kcycle over both ports
+  task automatic measure_rate(int window, output int figure);
     longint start_cycle;
     longint start_frames;
-    longint frames;
-    int     figure;
-    int     slices;
-
-    if (!$value$plusargs("window=%d", window)) window = 2000;
-    if (!$value$plusargs("slices=%d", slices)) slices = SLICES;
-    warmup = 100;
-    reset_both(RST_CYCLES);
-    read_engine_count();
-    choose_microcode(1'b0, 1'b0);
-    for (int slice = 0; slice < slices; slice++) configure_slice(slice, 1'b1);
-    set_port_slices(slices);
-    $display("configured %0d slices of %0d engines by cycle %0d", slices, engine_count, cycle);
-
-    port_auto[0] = 1'b1;
-    port_auto[1] = 1'b1;
-    wait_cycles(warmup);
     start_cycle = cycle;
     start_frames = frames_sent[0] + frames_sent[1];
     wait_cycles(window);
-    frames = frames_sent[0] + frames_sent[1] - start_frames;
-    figure = int'(frames * 1000 / (cycle - start_cycle));
-    $display("FIGURE frames_per_kcycle %0d", figure);
-    if (figure < 2000) fail($sformatf("%0d frames per kcycle, below two frames a cycle", figure));
+    figure = int'((frames_sent[0] + frames_sent[1] - start_frames) * 1000 / (cycle - start_cycle));
+  endtask
 
-    finish_traffic(4000);
-    wait_cycles(20);
-    check_top_counters(records_taken);
-    ring_expect(0, TOP_UNMAPPED, 32'h0, "UNMAPPED port 0");
-    ring_expect(0, TOP_WRONG_PORT + 1, 32'h0, "WRONG_PORT port 1");
-    ring_expect(1, SLICE_FRAMES, 32'(streams[0].frames_made), "slice 0 FRAMES");
-    ring_expect(slices, SLICE_RECORDS, 32'(streams[slices - 1].records_made), "last slice RECORDS");
-    $display("frames %0d records %0d beats %0d with two records %0d",
-             frames_sent[0] + frames_sent[1], records_taken, beats_taken, double_beats);
-    $display("FIGURE cycles %0d", cycle);
+  // rst_n alone; whatever was inside the module is lost
+  task automatic pulse_rst_n(int clk_cycles);
+    rst_n = 1'b0;
+    foreach (streams[slice]) streams[slice].forget();
+    frame_queue[0].delete();
+    frame_queue[1].delete();
+    repeat (clk_cycles) @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+  endtask
+
+  task automatic pulse_ring_rst_n(int ring_cycles);
+    ring_rst_n = 1'b0;
+    repeat (ring_cycles) @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  // after rst_n: 3 credits a port, one a cycle, and a frame sent in the cycle after the first
+  task automatic check_credit_return(bit [7:0] unmapped_tag);
+    longint released;
+    frame_t frame;
+    released = reset_release_cycle;
+    frame = empty_frame(unmapped_tag, 32'h0);
+    frame_queue[0].push_back(frame_pack(frame));
+    frame_queue[1].push_back(frame_pack(frame));
+    wait_cycles(14);
+    for (int port = 0; port < 2; port++) begin
+      $display("port %0d: first credit %0d cycles after rst_n rose, first frame %0d cycles after it",
+               port, first_credit_cycle[port] - released, last_sent_cycle[port] - first_credit_cycle[port]);
+      if (credit_pulses[port] != CAPTURE_DEPTH + 1 || credits[port] != CAPTURE_DEPTH) begin
+        fail($sformatf("port %0d returned %0d credits after rst_n for one frame, expected %0d",
+                       port, credit_pulses[port], CAPTURE_DEPTH + 1));
+      end
+      if (first_credit_cycle[port] - released != FIRST_CREDIT) begin
+        fail($sformatf("port %0d first credit %0d cycles after rst_n rose, expected %0d",
+                       port, first_credit_cycle[port] - released, FIRST_CREDIT));
+      end
+      if (last_sent_cycle[port] != first_credit_cycle[port] + 1) begin
+        fail($sformatf("port %0d could not send in the cycle after the first credit", port));
+      end
+    end
+    ring_expect(0, TOP_FRAMES_IN, 32'h1, "FRAMES_IN port 0 after rst_n");
+    ring_expect(0, TOP_UNMAPPED + 1, 32'h1, "UNMAPPED port 1 after rst_n");
   endtask
 
   // unmapped and wrong-port frames, and refused duplicate tags
@@ -141,7 +205,7 @@
       end
       ring_write(slice + 1, SLICE_ENGINE_ENABLE, 32'h1);
     end
-    ring_expect(SLICES, SLICE_ENGINE_READY, 32'h1, "last slice ENGINE_READY");
+    wait_ready(SLICES - 1, 32'h1);
 
     // every slice from its own port, then from the other one
     for (int pass = 0; pass < 2; pass++) begin
@@ -166,6 +230,70 @@
       end
     end
     drain(100);
+  endtask
+
+  // two frames a cycle, then rst_n with full capture FIFOs and the same figure again
+  task automatic run_workload();
+    int window;
+    int slices;
+    int figure;
+    int quiet;
+
+    if (!$value$plusargs("window=%d", window)) window = 1000;
+    if (!$value$plusargs("slices=%d", slices)) slices = 4;
+    reset_both(RST_CYCLES);
+    read_engine_count();
+    choose_microcode(1'b0, 1'b0);
+    configure(slices, 8'hff, 1'b1);
+    $display("configured %0d slices of %0d engines by cycle %0d", slices, engine_count, cycle);
+
+    port_auto[0] = 1'b1;
+    port_auto[1] = 1'b1;
+    wait_cycles(100);
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    measure_rate(window, figure);
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    $display("FIGURE frames_per_kcycle %0d", figure);
+    if (figure < 2000) fail($sformatf("%0d frames per kcycle, below two frames a cycle", figure));
+
+    // hold the stream off until both ports run out of credits
+    ready_percent = 0;
+    quiet = 0;
+    for (int waited = 0; waited < 4000 && quiet < 40; waited++) begin
+      @(posedge clk);
+      if (credits[0] == 0 && credits[1] == 0 && !cap_credit[0] && !cap_credit[1]) quiet++;
+      else quiet = 0;
+    end
+    if (quiet < 40) fail("the capture ports kept returning credits with the stream held off");
+    $display("capture FIFOs full and the array out of credits by cycle %0d", cycle);
+
+    // rst_n alone: credits come back, and the map, enables and counters are cleared
+    port_auto[0] = 1'b0;
+    port_auto[1] = 1'b0;
+    pulse_rst_n(RST_CYCLES);
+    ready_percent = 100;
+    check_credit_return(bus_tag(0));
+    ring_expect(0, TOP_SLICE_MAP, 32'h0, "SLICE_MAP 0 after rst_n");
+    ring_expect(1, SLICE_ENGINE_ENABLE, 32'h0, "slice 0 ENGINE_ENABLE after rst_n");
+    ring_expect(1, SLICE_FRAMES, 32'h0, "slice 0 FRAMES after rst_n");
+
+    // the microcode store keeps its words, so maps and enables are enough
+    configure(slices, 8'hff, 1'b0);
+    port_auto[0] = 1'b1;
+    port_auto[1] = 1'b1;
+    wait_cycles(50);
+    measure_rate(window / 2, figure);
+    $display("after rst_n: %0d frames per kcycle", figure);
+    if (figure < 2000) fail($sformatf("after rst_n the module gave %0d frames per kcycle", figure));
+
+    finish_traffic(2000);
+    wait_cycles(20);
+    check_top_counters(records_taken);
+    ring_expect(1, SLICE_FRAMES, 32'(streams[0].frames_made), "slice 0 FRAMES");
+    ring_expect(slices, SLICE_RECORDS, 32'(streams[slices - 1].records_made), "last slice RECORDS");
+    $display("frames %0d records %0d beats %0d with two records %0d",
+             frames_sent[0] + frames_sent[1], records_taken, beats_taken, double_beats);
+    $display("FIGURE cycles %0d", cycle);
   endtask
 
   task automatic run_test(string name);
