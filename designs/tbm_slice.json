@@ -62,7 +62,16 @@
     "plusargs": [
       "+test=workload",
       "+test=single_beat",
-      "+test=full_frames"
+      "+test=full_frames",
+      "+test=record_pressure",
+      "+test=overflow",
+      "+test=early_w",
+      "+test=beat_order",
+      "+test=enable_reload",
+      "+test=resets",
+      "+test=registers",
+      "+test=latency",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/spec.rst",

@@ -40,6 +40,9 @@ READY_TOGGLE = 4
 CLK_RESET_CYCLES = 16
 RING_RESET_CYCLES = 4
 
+# clk cycles for 3 ring_clk cycles, the wait before the first flit after ring_rst_n
+RING_SETTLE_CYCLES = 13
+
 ANY_STATUS = 0xF
 
 
@@ -51,11 +54,24 @@ def word(op, a=0, b=0, payload=0):
     return (op << 568) | ((a & 0xFFFFFFFF) << 536) | ((b & 0xFFFFFF) << 512) | payload
 
 
+class Words(list):
+    """Script words; every operation but a frame lets the frame path run dry."""
+
+    def __init__(self, model, first):
+        super().__init__([first])
+        self.model = model
+
+    def append(self, value):
+        if value >> 568 not in (OP_FRAME, OP_EXPECT, OP_LATENCY, OP_WINDOW_START, OP_WINDOW_END):
+            self.model.advance(64)
+        super().append(value)
+
+
 class Script:
     def __init__(self, name, model, watchdog_us, seed):
         self.name = name
         self.model = model
-        self.words = [word(OP_CONFIG, watchdog_us)]
+        self.words = Words(model, word(OP_CONFIG, watchdog_us))
         self.sequence = 0
         self.stamp = 100
         self.tag = 0x5A
@@ -65,16 +81,26 @@ class Script:
     # frames
 
     def frame(self, aw=None, ar=None, w=None, r=None, b=None, gap=0, tag=None, stamp=None, op=OP_FRAME,
-              latency_limit=0):
+              latency_limit=0, junk=False):
         if stamp is not None:
             self.stamp = stamp
         frame = tbm.Frame(tag=self.tag if tag is None else tag, stamp=self.stamp,
                           aw=aw, ar=ar, w=w, r=r, b=b)
         self.stamp = (self.stamp + 1) & tbm.MASK32
+        if op == OP_LATENCY:
+            self.drain(4)
+        self.model.advance(gap)
         for record in self.model.frame(frame):
             self.words.append(word(OP_EXPECT, payload=record.pack()))
+        value = frame.pack()
+        if junk:
+            # fields of a channel whose valid bit is low must be ignored
+            for channel, low, high in (("aw", 41, 104), ("ar", 106, 169), ("w", 171, 315),
+                                       ("r", 317, 454), ("b", 456, 464)):
+                if getattr(frame, channel) is None:
+                    value |= self.random.getrandbits(high - low + 1) << low
         a = latency_limit if op == OP_LATENCY else gap
-        self.words.append(word(op, a, 0, frame.pack()))
+        self.words.append(word(op, a, 0, value))
         return frame
 
     def idle(self, cycles):
@@ -101,7 +127,7 @@ class Script:
     # ring
 
     def ring(self, kind, address, data=0, allowed=None, expect=None, alternative=None, optional=False,
-             node=1, forward=False, busy_header=None):
+             node=1, forward=False, unchanged=False, busy_header=None):
         self.sequence = (self.sequence + 1) & 0xFF
         header = (kind << 14) | ((node & 0xF) << 10) | self.sequence
         if expect is None:
@@ -113,7 +139,7 @@ class Script:
             alternative = expect
         payload = header | (address << 16) | (data << 32) | (expect << 64) | (alternative << 96)
         payload |= (allowed if allowed is not None else status_set(tbm.STATUS_OKAY)) << 128
-        payload |= check << 132 | int(optional) << 133 | int(forward) << 134
+        payload |= check << 132 | int(optional) << 133 | int(forward) << 134 | int(unchanged) << 153
         if busy_header is not None:
             payload |= 1 << 135 | busy_header << 136
         self.words.append(word(OP_RING, payload=payload))
@@ -159,8 +185,9 @@ class Script:
 
     # resets
 
-    def reset(self, clk_cycles=0, ring_cycles=0):
-        self.words.append(word(OP_RESET, clk_cycles, ring_cycles, 1 if clk_cycles else 0))
+    def reset(self, clk_cycles=0, ring_cycles=0, background=False):
+        flags = (1 if clk_cycles else 0) | int(background) << 1
+        self.words.append(word(OP_RESET, clk_cycles, ring_cycles, flags))
         if clk_cycles:
             self.model.reset_clk()
 
@@ -391,11 +418,17 @@ def case_workload(seed, engines):
     script, bus = new_case("workload", 400, seed, engines)
     script.read(tbm.REG_ID)
     script.configure()
-    random_traffic(bus, 300)
+
+    # bursts of one to eight beats, the figure of the slice
+    random_traffic(bus, 300, write_lengths=range(8), read_lengths=range(8))
     script.window_start()
-    random_traffic(bus, 2000)
+    random_traffic(bus, 2000, write_lengths=range(8), read_lengths=range(8))
     script.window_end(1000)
-    random_traffic(bus, 100)
+
+    # bursts of one to three and one to five beats, nearly a record every frame; no goal
+    script.window_start()
+    random_traffic(bus, 600)
+    script.window_end(0, label=2)
     finish_traffic(bus)
     script.end()
     return script
@@ -437,23 +470,30 @@ def case_single_beat(seed, engines):
 def case_full_frames(seed, engines):
     script, bus = new_case("full_frames", 300, seed, engines)
     script.configure()
+    if engines >= 4:
+        full_frames_four(script, bus, engines)
+    else:
+        full_frames_few(script, bus, engines)
+    finish_traffic(bus)
+    script.end()
+    return script
 
+
+def full_frames_four(script, bus, engines):
     # AW, AR, R, B and WLAST in every frame, each in its own engine. Each R is the
     # first beat of a two-beat read, so only the B completes and the slice sees one
     # record a frame. Distinct ids bound this to 32 reads an engine.
     reads_by_engine = {e: [] for e in range(engines)}
     writes = []
-    frames = 32 * engines
-    for index in range(frames):
-        aw_engine = index % engines
-        b_engine = (index - 2) % engines
-        ar_engine = (index + 1) % engines
-        r_engine = (index + 3) % engines
-        assert len({aw_engine, b_engine, ar_engine, r_engine}) == 4
+    for index in range(32 * 4):
+        aw_engine = index % 4
+        b_engine = (index - 2) % 4
+        ar_engine = (index + 1) % 4
+        r_engine = (index + 3) % 4
         aw = bus.new_write(bus.id_in(aw_engine), 0, strobes=True)
         writes.append(aw)
         b = bus.take_b(writes.pop(0)) if index >= 2 else None
-        ar = bus.new_read(ar_engine + engines * (index // engines), 1)
+        ar = bus.new_read(ar_engine + engines * (index // 4), 1)
         reads_by_engine[ar_engine].append(ar)
         r = None
         waiting = [read for read in reads_by_engine[r_engine] if read.sent == 0]
@@ -463,7 +503,572 @@ def case_full_frames(seed, engines):
         if index == 4:
             script.window_start()
     script.window_end(1000)
+
+
+def full_frames_few(script, bus, engines):
+    # One beat in every engine and a WLAST in every frame: a single-beat AW in one
+    # engine, and a B, an AR or an R in turn in the other. The AWs outrun their
+    # Bs, so the window stops before the context stores fill.
+    writes = []
+    reads = []
+    for index in range(180):
+        aw_engine = index % engines
+        other = (index + 1) % engines
+        aw = bus.new_write(bus.id_in(aw_engine), 0, strobes=True)
+        b = ar = r = None
+        turn = index % 3
+        if turn == 0:
+            candidates = [w for w in bus.b_candidates() if bus.engine(w.request.id) == other]
+            if candidates:
+                b = bus.take_b(candidates[0])
+        elif turn == 1:
+            ar = bus.new_read(bus.id_in(other), 1)
+            reads.append(ar)
+        else:
+            candidates = [read for read in bus.r_candidates() if bus.engine(read.request.id) == other]
+            if candidates:
+                r = bus.take_r(candidates[0])
+        bus.send(aw=aw, ar=ar, w=bus.take_w(), r=r, b=b)
+        if index == 12:
+            script.window_start()
+    script.window_end(1000)
+
+
+def fill(bus, engine, count, rows=(1, 31)):
+    """Single-beat reads into one engine, one a frame, on rows other than row 0."""
+    reads = []
+    for index in range(count):
+        row = rows[0] + index % (rows[1] - rows[0] + 1)
+        read = bus.new_read(engine + bus.engines * row, 0)
+        bus.send(ar=read)
+        reads.append(read)
+    return reads
+
+
+def respond(bus, read=None, write=None, resp=0, **options):
+    """Sends the next beat of one read and the B of one write in a frame."""
+    r = bus.take_r(read) if read is not None else None
+    b = bus.take_b(write, resp) if write is not None else None
+    bus.send(r=r, b=b, **options)
+    return r, b
+
+
+def case_record_pressure(seed, engines):
+    script, bus = new_case("record_pressure", 400, seed, engines)
+    script.configure()
+    script.rec_ready(READY_RANDOM)
+    contexts = bus_contexts(script)
+    others = list(range(1, engines))
+
+    # reads and writes on the other engines, to complete later
+    for index in range(40):
+        engine = others[index % len(others)]
+        read = bus.new_read(engine + engines * (index % 32), 0)
+        write = bus.new_write(engine + engines * ((index + 16) % 32), 0, strobes=True)
+        bus.send(aw=write, ar=read, w=bus.take_w())
+
+    # both context stores of engine 0 full
+    for index in range(contexts // 2):
+        read = bus.new_read(engines * (index % 32), 0)
+        write = bus.new_write(engines * ((index + 7) % 32), 0)
+        bus.send(aw=write, ar=read, w=bus.take_w())
+
+    # overflow records of AW and AR beside RLAST and B in every frame
+    for index in range(40):
+        aw = bus.new_write(engines * (index % 32), 0)
+        ar = bus.new_read(engines * ((index + 3) % 32), 0)
+        reads = [r for r in bus.r_candidates() if bus.engine(r.request.id) != 0]
+        writes = [w for w in bus.b_candidates() if bus.engine(w.request.id) != 0]
+        r = bus.take_r(reads[0]) if reads else None
+        b = bus.take_b(writes[0]) if writes else None
+        bus.send(aw=aw, ar=ar, w=bus.take_w(), r=r, b=b)
     finish_traffic(bus)
+    script.drain()
+
+    # record port held low until the buffer and the lanes are full, then RLAST and B in every frame
+    for index in range(100):
+        read = bus.new_read(index % engines + engines * (index // engines % 32), 0)
+        write = bus.new_write((index + 1) % engines + engines * (index // engines % 32), 0)
+        bus.send(aw=write, ar=read, w=bus.take_w())
+    script.drain()
+    script.rec_ready(READY_UNTIL_STALL, READY_RANDOM)
+    for index in range(100):
+        write = bus.b_candidates()[0]
+        b = bus.take_b(write)
+        read = next(r for r in bus.r_candidates() if bus.engine(r.request.id) != bus.engine(b.id))
+        bus.send(r=bus.take_r(read), b=b)
+    finish_traffic(bus)
+    script.drain()
+    script.rec_ready(READY_TOGGLE)
+    random_traffic(bus, 300)
+    finish_traffic(bus)
+    script.rec_ready(READY_HIGH)
+    script.end()
+    return script
+
+
+def bus_contexts(script):
+    return script.model.contexts
+
+
+def case_overflow(seed, engines):
+    script, bus = new_case("overflow", 400, seed, engines)
+    script.configure()
+    contexts = bus_contexts(script)
+
+    # A takes the last entry, B overflows, an entry frees, C is allocated; then A, B and C respond
+    others = fill(bus, 0, contexts - 1)
+    a = bus.new_read(0, 1)
+    bus.send(ar=a)
+    b = bus.new_read(0, 0)
+    bus.send(ar=b)
+    respond(bus, read=others.pop(0))
+    c = bus.new_read(0, 2)
+    bus.send(ar=c, gap=16)
+    for read in (a, a, b, c, c, c):
+        respond(bus, read=read)
+    finish_traffic(bus)
+    script.drain()
+
+    # a write overflows while its burst is under way; a later write on its row is tracked,
+    # and the B of the lost write comes while its W-done may still be queued
+    others = fill(bus, 1, contexts - 1)
+    first = bus.new_write(1, 0, strobes=True)
+    bus.send(aw=first, w=bus.take_w())
+    lost = bus.new_write(1, 1, strobes=True)
+    bus.send(aw=lost, w=bus.take_w())
+    respond(bus, write=first)
+    respond(bus, read=others.pop(0))
+    later = bus.new_write(1, 0, strobes=True)
+    bus.send(aw=later, w=bus.take_w(), gap=16)
+    bus.send(w=bus.take_w(), b=bus.take_b(lost))
+    respond(bus, write=later)
+    finish_traffic(bus)
+    script.drain()
+
+    # a brief overflow on a row that takes a request every frame, with overlapping reads
+    others = fill(bus, 2, contexts - 2)
+    row_reads = []
+    for index in range(12):
+        read = bus.new_read(2, index % 3)
+        gap = 0
+        if index in (4, 6):
+            respond(bus, read=others.pop(0))
+            gap = 16
+        bus.send(ar=read, gap=gap)
+        row_reads.append(read)
+    for read in row_reads:
+        while read in bus.reads:
+            other = others.pop(0) if others else None
+            bus.send(r=bus.take_r(read), ar=None)
+            if other is not None:
+                respond(bus, read=other)
+    finish_traffic(bus)
+    script.drain()
+
+    # every engine full, lost requests of both directions on many rows, then every response
+    for engine in range(engines):
+        fill(bus, engine, contexts)
+    for index in range(24):
+        write = bus.new_write(bus.id_in(index % engines), index % 2, strobes=True)
+        read = bus.new_read(bus.id_in((index + 1) % engines), index % 3)
+        bus.send(aw=write, ar=read, w=bus.take_w())
+    finish_traffic(bus)
+    script.drain()
+
+    # an entry comes back three cycles after the response that freed it: requests
+    # one frame behind the response, then in the response's own frame
+    engine = engines - 1
+    for same_frame in (False, True):
+        others = fill(bus, engine, contexts)
+        script.model.full_rate = True
+        for index in range(4):
+            if same_frame:
+                bus.send(r=bus.take_r(others.pop(0)), ar=bus.new_read(engine, 0))
+            else:
+                respond(bus, read=others.pop(0))
+                bus.send(ar=bus.new_read(engine, 0))
+        script.model.full_rate = False
+        finish_traffic(bus)
+        script.drain()
+    script.end()
+    return script
+
+
+def case_boundaries(seed, engines):
+    script, bus = new_case("boundaries", 300, seed, engines)
+    script.configure()
+
+    # a ring access in the first ring_clk cycle after ring_rst_n ends
+    for _ in range(2):
+        script.reset(0, RING_RESET_CYCLES)
+        script.read(tbm.REG_ID, optional=True)
+        script.read(tbm.REG_ENGINE_ENABLE)
+    script.end()
+    return script
+
+
+def case_early_w(seed, engines):
+    hold = 4
+    script, bus = new_case("early_w", 300, seed, engines)
+    script.notes.append(f"write tracker hold of {hold} signatures")
+    script.configure()
+
+    def early(count, length=1):
+        writes = []
+        for _ in range(count):
+            write = bus.new_write(bus.id_in(bus.random.randrange(engines)), length, strobes=True)
+            bus.writes.remove(write)
+            writes.append(write)
+            for beat in write.beats:
+                script.frame(w=beat)
+                bus.frame_index += 1
+        return writes
+
+    def issue(writes):
+        for write in writes:
+            write.sent = len(write.beats)
+            write.last_frame = bus.frame_index
+            bus.writes.append(write)
+            bus.send(aw=write)
+        for write in writes:
+            respond(bus, write=write)
+
+    # one early burst more than the hold, then ordinary writes
+    issue(early(hold + 1))
+    for _ in range(8):
+        write = bus.new_write(bus.id_in(bus.random.randrange(engines)), 1, strobes=True)
+        bus.send(aw=write, w=bus.take_w())
+        bus.send(w=bus.take_w())
+    finish_traffic(bus)
+    script.drain()
+
+    # a drop between two held signatures and one after the last held one
+    first = early(hold + 1)
+    issue(first[:1])
+    second = early(2, 0)
+    issue(first[1:] + second)
+    finish_traffic(bus)
+
+    # W in the same frame as its AW while the hold is not empty
+    held = early(2, 0)
+    write = bus.new_write(bus.id_in(0), 0, strobes=True)
+    bus.writes.remove(write)
+    script.frame(aw=held[0].request, w=write.beats[0])
+    bus.frame_index += 1
+    held[0].sent = 1
+    held[0].last_frame = bus.frame_index
+    bus.writes.append(held[0])
+    issue(held[1:])
+    respond(bus, write=held[0])
+    write.sent = 1
+    write.last_frame = bus.frame_index
+    bus.writes.append(write)
+    bus.send(aw=write)
+    respond(bus, write=write)
+    random_traffic(bus, 200)
+    finish_traffic(bus)
+    script.end()
+    return script
+
+
+def case_beat_order(seed, engines):
+    script, bus = new_case("beat_order", 300, seed, engines)
+    script.configure()
+
+    # a response and a request of one id in one frame, on an empty row
+    write = bus.new_write(5, 0)
+    bus.send(aw=write, w=bus.take_w(), b=tbm.BBeat(5, 0), junk=True)
+    read = bus.new_read(6, 0)
+    bus.send(ar=read, r=tbm.RBeat(6, bus.data(), 1, 1), junk=True)
+    bus.send(r=tbm.RBeat(6 + engines, bus.data(), 0, 0))
+    bus.send(r=tbm.RBeat(6 + engines, bus.data(), 3, 1))
+    respond(bus, read=read, write=write)
+
+    # and on a row with a request outstanding
+    older = bus.new_write(9, 0)
+    bus.send(aw=older, w=bus.take_w())
+    bus.send(junk=True)
+    newer = bus.new_write(9, 0)
+    bus.writes.remove(newer)
+    bus.send(aw=newer, w=bus.take_w() or newer.beats[0], b=bus.take_b(older), junk=True)
+    newer.sent = 1
+    newer.last_frame = bus.frame_index - 1
+    bus.writes.append(newer)
+    respond(bus, write=newer)
+
+    # RLAST and B of different ids in one engine in one frame
+    for index in range(8):
+        read = bus.new_read(engines * index, 0)
+        write = bus.new_write(engines * (index + 8), 0)
+        bus.send(aw=write, w=bus.take_w())
+        bus.send(ar=read)
+        respond(bus, read=read, write=write, resp=index % 4)
+
+    # every response code through merge_resp, and every qualifier of a request
+    patterns = [(0, 0), (1, 0), (0, 1, 0, 0), (1, 0, 2, 0), (3, 1, 0, 0), (2, 3), (1, 1), (0, 0, 0, 3), (2,)]
+    for index, responses in enumerate(patterns):
+        lock, burst = index // 4 % 2, index % 4
+        read = bus.new_read(3 + engines * index, len(responses) - 1, list(responses), burst=burst, lock=lock)
+        write = bus.new_write(2 + engines * index, index % 3, strobes=True, burst=burst, lock=lock)
+        bus.send(aw=write, ar=read, w=bus.take_w())
+        while read in bus.reads:
+            bus.send(r=bus.take_r(read), w=bus.take_w())
+        while write.sent < len(write.beats):
+            bus.send(w=bus.take_w())
+        respond(bus, write=write, resp=responses[-1])
+
+    # latency beyond 16 bits saturates, and the stamp may wrap
+    read = bus.new_read(1, 0)
+    bus.send(ar=read)
+    script.stamp += 70000
+    respond(bus, read=read)
+    script.stamp = 0xFFFFFFF0
+    write = bus.new_write(1, 0)
+    bus.send(aw=write, w=bus.take_w())
+    script.stamp = 0x20
+    respond(bus, write=write)
+
+    # tags change from frame to frame
+    for index in range(300):
+        script.tag = bus.random.randrange(256)
+        random_traffic(bus, 1)
+    script.tag = 0x5A
+    finish_traffic(bus)
+    script.end()
+    return script
+
+
+def custom_microcode(engine):
+    """Every word its own code, kinds 4 to 7 for completions and every counter."""
+    words = tbm.default_microcode()
+    for address in tbm.reachable_microcode_addresses():
+        fields = tbm.Microcode.unpack(words[address])
+        values = dict(fields.__dict__)
+        values["code"] = (address + engine) & 0xF
+        values["count"] = 1 + (address + engine) % 4
+        if values["emit"]:
+            values["kind"] = 4 + address % 4
+        words[address] = tbm.Microcode(**values).pack()
+    return words
+
+
+def case_enable_reload(seed, engines):
+    full = (1 << engines) - 1
+    script, bus = new_case("enable_reload", 400, seed, engines)
+    script.configure()
+
+    # the first beat after reset and enable is an orphan, on tables that held random data
+    bus.send(r=tbm.RBeat(7, bus.data(), 0, 1))
+    bus.send(b=tbm.BBeat(4, 2))
+    random_traffic(bus, 150, max_reads=30)
+    script.drain()
+
+    # engine 1 refuses microcode while enabled, then is disabled with transactions outstanding
+    address = tbm.REG_MICROCODE + 0x40 * 1 + tbm.microcode_address(tbm.CLASS_AR, 1)
+    script.write(address, 0x1234)
+    script.read(address)
+    stale = [r.request.id for r in bus.reads if bus.engine(r.request.id) == 1]
+    stale += [w.request.id for w in bus.writes if bus.engine(w.request.id) == 1]
+    script.write(tbm.REG_ENGINE_ENABLE, full & ~0x2)
+    script.read(tbm.REG_ENGINE_READY)
+    random_traffic(bus, 100)
+    finish_traffic(bus)
+    script.drain()
+
+    # reload with other words, enable again once the bus is idle; no stale row survives
+    script.read(address)
+    script.load_microcode(1, custom_microcode(1))
+    script.read(address)
+    script.enable(full)
+    for id_value in stale[:4]:
+        if id_value in [w.request.id for w in bus.writes]:
+            continue
+        bus.send(r=tbm.RBeat(id_value, bus.data(), 0, 1))
+    random_traffic(bus, 200)
+    finish_traffic(bus)
+    script.drain()
+
+    # every engine disabled with a burst under way, then again with a burst held before its AW
+    for index in range(6):
+        write = bus.new_write(bus.id_in(index % engines), 0, strobes=True)
+        bus.send(aw=write, w=bus.take_w())
+    partial = bus.new_write(bus.id_in(1), 2, strobes=True)
+    bus.send(aw=partial, w=bus.take_w())
+    script.drain()
+    script.enable(0)
+    finish_traffic(bus)
+    script.drain()
+    script.enable(full)
+    random_traffic(bus, 100)
+    finish_traffic(bus)
+    early = bus.new_write(bus.id_in(2), 1, strobes=True)
+    bus.writes.remove(early)
+    for beat in early.beats:
+        script.frame(w=beat)
+        bus.frame_index += 1
+    script.drain()
+    script.enable(0)
+    bus.send(w=tbm.WBeat(bus.data(), last=0))
+    script.drain()
+    script.enable(full)
+    random_traffic(bus, 200)
+    finish_traffic(bus)
+    script.end()
+    return script
+
+
+def case_resets(seed, engines):
+    model = tbm.SliceModel(engines=engines)
+    script = Script("resets", model, 600, seed)
+    bus = Bus(script, engines)
+    full = (1 << engines) - 1
+    spare = tbm.REG_MICROCODE + 0x40 * (engines - 1) + 0x3F
+
+    # both resets together at their minimum length from the start state, an access at once after
+    script.reset(CLK_RESET_CYCLES, RING_RESET_CYCLES)
+    script.frame(ar=tbm.Request(3))
+    script.idle(RING_SETTLE_CYCLES)
+    script.read(tbm.REG_ID, allowed=status_set(tbm.STATUS_OKAY, tbm.STATUS_RESET))
+    script.drain(4)
+    script.read(tbm.REG_ID)
+    script.configure()
+
+    # rst_n alone in mid-traffic; a frame and an access in the first cycle after it ends
+    random_traffic(bus, 120)
+    script.reset(CLK_RESET_CYCLES)
+    bus.writes.clear()
+    bus.reads.clear()
+    bus.send(ar=bus.new_read(3, 0))
+    bus.reads.clear()
+    script.read(tbm.REG_FRAMES, allowed=status_set(tbm.STATUS_OKAY, tbm.STATUS_RESET), expect=0, alternative=1)
+    script.drain(8)
+    script.counters()
+    script.read(tbm.REG_MICROCODE + tbm.microcode_address(tbm.CLASS_B, 2))
+    script.enable(full)
+    random_traffic(bus, 100)
+    finish_traffic(bus)
+    script.drain()
+
+    # ring_rst_n alone in mid-traffic: every record still arrives and the registers keep their values
+    random_traffic(bus, 60)
+    script.reset(0, RING_RESET_CYCLES)
+    script.idle(RING_SETTLE_CYCLES)
+    script.read(tbm.REG_ID)
+    random_traffic(bus, 60)
+    finish_traffic(bus)
+    script.drain()
+    script.read(tbm.REG_ENGINE_ENABLE)
+
+    # ring_rst_n in each clk cycle of a register write
+    old, new = 0x0AAAAAA, 0x5555555
+    script.write(tbm.REG_ENGINE_ENABLE, full & ~(1 << (engines - 1)))
+    script.wait_ready(full & ~(1 << (engines - 1)))
+    script.write(spare, old)
+    for offset in range(0, 48):
+        script.reset_in_write(offset, spare, old, new, ring=True)
+        script.read(spare, expect=old, alternative=new)
+        script.write(spare, old)
+
+    # rst_n in clk cycles of a register write, and an access while the clk side is in reset
+    for offset in range(0, 48, 3):
+        script.reset_in_write(offset, spare, old, new, clk=True)
+        script.drain(4)
+        script.read(spare, expect=old, alternative=new)
+        script.write(spare, old)
+    script.reset(400, background=True)
+    script.read(tbm.REG_ID, allowed=status_set(tbm.STATUS_RESET))
+    script.write(spare, new, allowed=status_set(tbm.STATUS_RESET))
+    script.drain(8)
+    script.read(spare, expect=old)
+
+    # both together in mid-traffic, then traffic again
+    script.enable(full)
+    random_traffic(bus, 80)
+    script.reset(CLK_RESET_CYCLES, RING_RESET_CYCLES)
+    bus.writes.clear()
+    bus.reads.clear()
+    script.drain(8)
+    script.read(tbm.REG_ENGINE_ENABLE)
+    script.enable(full)
+    random_traffic(bus, 100)
+    finish_traffic(bus)
+    script.end()
+    return script
+
+
+def case_registers(seed, engines):
+    script, bus = new_case("registers", 300, seed, engines)
+    n = engines
+    full = (1 << n) - 1
+
+    # reset values
+    script.counters()
+
+    # read-only and unlisted addresses
+    read_only = [tbm.REG_ID, tbm.REG_ENGINE_READY, tbm.REG_FRAMES, tbm.REG_RECORDS,
+                 tbm.REG_DROPPED_BEATS, tbm.REG_SIG_DROPPED, tbm.REG_ENGINE_COUNT,
+                 tbm.REG_ENGINE_COUNT + 4 * n - 1]
+    unlisted = [0x0007, 0x000F, tbm.REG_ENGINE_COUNT + 4 * n, 0x0100, 0x0FFF,
+                tbm.REG_MICROCODE + 0x40 * n, 0x2000, 0x8001, 0xFFFF]
+    for address in read_only + unlisted:
+        script.write(address, 0xFFFFFFFF)
+    for address in unlisted:
+        script.read(address)
+    script.counters()
+
+    # enable bits beyond N_ENGINES read as zero
+    script.write(tbm.REG_ENGINE_ENABLE, 0xFFFFFFFF & ~((1 << n) - 1))
+    script.read(tbm.REG_ENGINE_ENABLE)
+
+    # microcode words hold 28 bits, and are refused while their engine is enabled
+    for engine in range(n):
+        for address in (0, 0x15, 0x2A, 0x3F):
+            value = bus.random.getrandbits(32)
+            script.write(tbm.REG_MICROCODE + 0x40 * engine + address, value)
+            script.read(tbm.REG_MICROCODE + 0x40 * engine + address)
+    script.configure(mask=0x1)
+    script.write(tbm.REG_MICROCODE + 0x3F, 0x1)
+    script.read(tbm.REG_MICROCODE + 0x3F)
+    script.read(tbm.REG_MICROCODE + 0x40 + 0x3F)
+    script.enable(full)
+
+    # forwarding with the node field decreased, responses forwarded unchanged
+    for node in (0, 2, 3, 8, 9, 15):
+        script.ring(tbm.RING_READ, 0x0000, node=node, forward=True)
+        script.ring(tbm.RING_WRITE, 0x0001, 0x5, node=node, forward=True)
+    for kind in (tbm.RING_WRITE_RESPONSE, tbm.RING_READ_RESPONSE):
+        script.ring(kind, 0x0001, 0xABCD1234, node=0, forward=True, unchanged=True)
+
+    # a request sent to the node while it still holds another is discarded
+    script.ring(tbm.RING_READ, tbm.REG_ID, expect=(tbm.LAYOUT_VERSION << 8) | n,
+                busy_header=(tbm.RING_WRITE << 14) | (1 << 10) | 0xEE)
+    script.read(tbm.REG_ENGINE_ENABLE)
+
+    # counters after traffic
+    random_traffic(bus, 200)
+    finish_traffic(bus)
+    script.end()
+    return script
+
+
+def case_latency(seed, engines):
+    script, bus = new_case("latency", 200, seed, engines)
+    script.configure()
+    limit = 10
+    for index in range(engines):
+        read = bus.new_read(index + engines, 1)
+        write = bus.new_write(((index + 1) % engines) + engines, 0)
+        bus.send(aw=write, ar=read, w=bus.take_w())
+        bus.send(r=bus.take_r(read))
+        script.drain(4)
+        r = bus.take_r(read)
+        script.frame(r=r, op=OP_LATENCY, latency_limit=limit)
+        bus.frame_index += 1
+        b = bus.take_b(write)
+        script.frame(b=b, op=OP_LATENCY, latency_limit=limit)
+        bus.frame_index += 1
+    script.frame(r=tbm.RBeat(2, bus.data(), 0, 1), op=OP_LATENCY, latency_limit=limit)
     script.end()
     return script
 
@@ -472,13 +1077,22 @@ CASES = {
     "workload": case_workload,
     "single_beat": case_single_beat,
     "full_frames": case_full_frames,
+    "record_pressure": case_record_pressure,
+    "overflow": case_overflow,
+    "early_w": case_early_w,
+    "beat_order": case_beat_order,
+    "enable_reload": case_enable_reload,
+    "resets": case_resets,
+    "registers": case_registers,
+    "latency": case_latency,
+    "boundaries": case_boundaries,
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description="write the slice testbench scripts")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "slice"))
-    parser.add_argument("--engines", type=int, default=4)
+    parser.add_argument("--engines", type=int, default=2)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()

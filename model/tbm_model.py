@@ -304,12 +304,13 @@ class Engine:
         self.index = index
         self.microcode = [0] * 64
         self.enabled = False
+        self.counters = [0] * 4
         self.clear()
 
     def clear(self):
         self.rows = {}
         self.used = 0
-        self.counters = [0] * 4
+        self.freed = []
 
     def row(self, direction, id_value):
         key = (direction, id_value // self.model.engines)
@@ -332,6 +333,10 @@ class Engine:
         row = self.row(direction, request.id)
         if not word.alloc:
             return
+        self.release()
+        if self.used >= self.model.contexts and not self.model.full_rate:
+            if any(frame_number != self.model.cycle for _, frame_number in self.freed):
+                raise ModelError("a request finds the store full while an entry is on its way back")
         if self.used < self.model.contexts:
             entry = Entry(request, frame.stamp, lost_ahead=row.lost)
             row.lost = 0
@@ -344,8 +349,9 @@ class Engine:
         if direction:
             row.wdone_order.append(("lost", None))
         if word.emit_overflow:
+            # not tracked, so the address is zero
             self.model.emit(Record(
-                addr=request.addr, id=request.id, dir=direction, tag=frame.tag,
+                id=request.id, dir=direction, tag=frame.tag,
                 len=request.len, size=request.size, burst=request.burst,
                 kind=KIND_OVERFLOW, code=word.code))
 
@@ -387,7 +393,7 @@ class Engine:
             self.lost_response(frame, direction, beat, word, row, resp, crc)
         elif row.entries:
             entry = row.entries.pop(0)
-            self.used -= 1
+            self.freed.append((self.model.beat_cycle, self.model.cycle))
             request = entry.request
             sig_lost = 0
             if direction:
@@ -409,18 +415,27 @@ class Engine:
                 id=beat.id, dir=direction, tag=frame.tag, resp=resp, crc=crc,
                 kind=KIND_ORPHAN, code=word.code))
 
+    def release(self):
+        # a popped entry returns three cycles after its response, so the request of
+        # the same frame never takes it and one a frame or two behind takes it only
+        # after stalls
+        now = self.model.beat_cycle
+        for freed in list(self.freed):
+            if now - freed[0] >= FREE_DELAY_CYCLES:
+                self.freed.remove(freed)
+                self.used -= 1
+
     def lost_response(self, frame, direction, beat, word, row, resp, crc):
+        # a write's W-done always comes before its B, so the lost write's W-done is gone already
         if direction:
-            # the W-done of this lost write is discarded, queued or not
-            for index, (kind, _) in enumerate(row.wdone_order):
-                if kind == "lost":
-                    del row.wdone_order[index]
-                    break
             crc = 0
         if word.emit:
             self.model.emit(Record(
                 id=beat.id, dir=direction, tag=frame.tag, resp=resp, crc=crc,
                 kind=KIND_LOST, code=word.code))
+
+
+FREE_DELAY_CYCLES = 3
 
 
 class ModelError(Exception):
@@ -499,6 +514,10 @@ class SliceModel:
         self.engine = [Engine(self, e) for e in range(engines)]
         self.tracker = WriteTracker(hold_depth, aw_depth)
         self.records = []
+        # cycles of the frame path; frames without stalls are one a cycle
+        self.cycle = 0
+        self.beat_cycle = 0
+        self.full_rate = False
         self.reset_clk()
 
     # resets and registers
@@ -510,6 +529,7 @@ class SliceModel:
         self.sig_dropped = 0
         for engine in self.engine:
             engine.enabled = False
+            engine.counters = [0] * 4
             engine.clear()
         self.tracker.clear()
 
@@ -571,6 +591,9 @@ class SliceModel:
 
     # traffic
 
+    def advance(self, cycles):
+        self.cycle += cycles
+
     def emit(self, record):
         self.records.append(record)
         self.records_sent = (self.records_sent + 1) & MASK32
@@ -594,40 +617,43 @@ class SliceModel:
         """Processes one frame and returns the records that it produced."""
         start = len(self.records)
         self.frames = (self.frames + 1) & MASK32
+        self.cycle += 1
+        # beats of one frame that meet in one engine go one a cycle
+        beats_in_engine = [0] * self.engines
 
-        # write tracker: the frame's AW comes before its W
+        # write tracker: the AW or the W burst that pairs with an older entry goes first
         tracking = any(engine.enabled for engine in self.engine)
         wdones = []
-        if tracking and frame.aw is not None:
-            wdone, dropped = self.tracker.aw(frame.aw.id)
-            if dropped:
-                self.sig_dropped = (self.sig_dropped + 1) & MASK32
-            if wdone:
-                wdones.append(wdone)
-        if tracking and frame.w is not None:
-            wdone, dropped = self.tracker.w(frame.w)
+        steps = [("aw", frame.aw), ("w", frame.w)]
+        if self.tracker.pending or self.tracker.pending_trail:
+            steps.reverse()
+        for name, beat in steps:
+            if not tracking or beat is None:
+                continue
+            if name == "aw":
+                wdone, dropped = self.tracker.aw(beat.id)
+            else:
+                wdone, dropped = self.tracker.w(beat)
             if dropped:
                 self.sig_dropped = (self.sig_dropped + 1) & MASK32
             if wdone:
                 wdones.append(wdone)
 
         # beats in the order B, R, AW, AR
-        for direction, beat in ((1, frame.b), (0, frame.r)):
+        for direction, beat in ((1, frame.b), (0, frame.r), (1, frame.aw), (0, frame.ar)):
             if beat is None:
                 continue
             engine = self.engine_of(beat.id)
             if engine is None:
                 self.drop()
                 continue
-            engine.response(frame, direction, beat)
-        for direction, request in ((1, frame.aw), (0, frame.ar)):
-            if request is None:
-                continue
-            engine = self.engine_of(request.id)
-            if engine is None:
-                self.drop()
-                continue
-            engine.request(frame, direction, request)
+            self.beat_cycle = self.cycle + beats_in_engine[engine.index]
+            beats_in_engine[engine.index] += 1
+            if isinstance(beat, Request):
+                engine.request(frame, direction, beat)
+            else:
+                engine.response(frame, direction, beat)
+        self.cycle += max(beats_in_engine) - 1 if max(beats_in_engine) else 0
 
         # a W-done is applied after its AW has been allocated
         for wdone in wdones:

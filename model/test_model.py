@@ -79,6 +79,7 @@ class Engine(unittest.TestCase):
         overflow = model.frame(tbm.Frame(ar=tbm.Request(0, 0xB)))
         self.assertEqual([r.kind for r in overflow], [tbm.KIND_OVERFLOW])
         model.frame(tbm.Frame(r=tbm.RBeat(4, 0, 0, 1)))
+        model.advance(8)
         model.frame(tbm.Frame(ar=tbm.Request(0, 0xC)))
         completions = []
         for _ in range(3):
@@ -91,12 +92,33 @@ class Engine(unittest.TestCase):
         model.frame(tbm.Frame(aw=tbm.Request(0, 0xA), w=tbm.WBeat(0xAAAA)))
         model.frame(tbm.Frame(aw=tbm.Request(0, 0xB), w=tbm.WBeat(0xBBBB)))
         first = model.frame(tbm.Frame(b=tbm.BBeat(0)))
+        model.advance(8)
         model.frame(tbm.Frame(aw=tbm.Request(0, 0xC), w=tbm.WBeat(0xCCCC)))
         lost = model.frame(tbm.Frame(b=tbm.BBeat(0)))
         last = model.frame(tbm.Frame(b=tbm.BBeat(0)))
         self.assertEqual(first[0].crc, tbm.crc32(tbm.beat_bytes(0xAAAA)))
         self.assertEqual(lost[0].kind, tbm.KIND_LOST)
         self.assertEqual(last[0].crc, tbm.crc32(tbm.beat_bytes(0xCCCC)))
+
+
+    def test_entry_returns_three_cycles_after_its_response(self):
+        model = enabled_model(contexts=1)
+        model.frame(tbm.Frame(ar=tbm.Request(2)))
+        same = model.frame(tbm.Frame(r=tbm.RBeat(2, 0, 0, 1), ar=tbm.Request(2)))
+        self.assertEqual([r.kind for r in same], [tbm.KIND_DONE, tbm.KIND_OVERFLOW])
+        model.frame(tbm.Frame(r=tbm.RBeat(2, 0, 0, 1)))
+        model.frame(tbm.Frame(ar=tbm.Request(2)))
+        model.frame(tbm.Frame(r=tbm.RBeat(2, 0, 0, 1)))
+        with self.assertRaises(tbm.ModelError):
+            model.frame(tbm.Frame(ar=tbm.Request(2)))
+
+        # with frames one a cycle the entry comes back for the request three frames behind
+        model = enabled_model(contexts=1)
+        model.full_rate = True
+        model.frame(tbm.Frame(ar=tbm.Request(2)))
+        model.frame(tbm.Frame(r=tbm.RBeat(2, 0, 0, 1)))
+        kinds = [[r.kind for r in model.frame(tbm.Frame(ar=tbm.Request(6)))] for _ in range(3)]
+        self.assertEqual(kinds, [[tbm.KIND_OVERFLOW], [tbm.KIND_OVERFLOW], []])
 
 
 class Tracker(unittest.TestCase):

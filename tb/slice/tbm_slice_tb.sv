@@ -371,6 +371,9 @@ module tbm_slice_tb;
 
     if (p[134]) begin
       expected = {header[15:14], header[13:10] - 4'd1, header[9:0], address, data[15:0], data[31:16]};
+      if (p[153]) begin
+        expected = packet;
+      end
       if (response !== expected) begin
         fail($sformatf("forwarded packet %016h, expected %016h", response, expected));
       end
@@ -433,6 +436,19 @@ module tbm_slice_tb;
     int ring_cycles;
     clk_cycles  = int'(word[567:536]);
     ring_cycles = int'(word[535:512]);
+    if (word[1]) begin
+      // held in the background, so that accesses can be made during the reset
+      fork
+        if (clk_cycles != 0) clk_reset(clk_cycles);
+        if (ring_cycles != 0) ring_reset(ring_cycles);
+      join_none
+      if (clk_cycles != 0) @(negedge rst_n);
+      if (ring_cycles != 0 && clk_cycles == 0) @(negedge ring_rst_n);
+      if (word[0]) begin
+        scoreboard.flush();
+      end
+      return;
+    end
     fork
       if (clk_cycles != 0) clk_reset(clk_cycles);
       if (ring_cycles != 0) ring_reset(ring_cycles);
@@ -569,7 +585,6 @@ module tbm_slice_tb;
           reset_in_write(word);
         end
         OP_LATENCY: begin
-          drain(4);
           queue_word(word);
           while (!latency_done) @(posedge clk);
           latency_done = 1'b0;
