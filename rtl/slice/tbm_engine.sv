@@ -263,14 +263,14 @@ module tbm_engine #(
   // ID table
   logic [63:0] table_rd;
   logic [63:0] table_wr;
-  logic [63:0] row_data2;
-  logic [63:0] row_data3;
+  logic [60:0] row_data2;
+  logic [60:0] row_data3;
   logic        table_wr_en;
   logic [ROW_BITS-1:0] table_wr_row;
 
   assign table_wr_en  = v2 || clearing;
   assign table_wr_row = clearing ? clear_row : row2;
-  assign table_wr     = clearing ? 64'd0 : row_data2;
+  assign table_wr     = clearing ? 64'd0 : {3'd0, row_data2};
 
   if (ROW_BITS == 7) begin : g_table128
     tbm_ram_128x64 u_id_table (
@@ -320,7 +320,7 @@ module tbm_engine #(
   assign word_count         = word1[16:14];
 
   // E1 row entry against the updates still in flight
-  logic [63:0] row_now;
+  logic [60:0] row_now;
   logic [6:0]  head_now;
   logic [6:0]  tail_now;
   logic [7:0]  count_now;
@@ -335,7 +335,7 @@ module tbm_engine #(
     end else if (bypass3) begin
       row_now = row_data3;
     end else begin
-      row_now = table_rd;
+      row_now = table_rd[60:0];
     end
   end
 
@@ -392,7 +392,7 @@ module tbm_engine #(
   logic [1:0]  resp_merged;
   logic [31:0] sig_shifted;
   logic [31:0] sig_folded;
-  logic [63:0] row_next;
+  logic [60:0] row_next;
 
   always_comb begin
     if (pop_entry) begin
@@ -446,8 +446,7 @@ module tbm_engine #(
 
   assign sig_folded = word_fold ? ((sig_shifted & {32{!fresh_now}}) ^ fold_data1) : (sig_now & {32{!fresh_now}});
 
-  assign row_next = {3'd0,
-                     do_pop,
+  assign row_next = {do_pop,
                      sig_folded,
                      resp_merged,
                      lost_head_next,
@@ -594,7 +593,6 @@ module tbm_engine #(
   assign sig_from_context1 = write_pop && !take && !late;
 
   // E2
-  logic        dir2;
   logic        emit2;
   logic [2:0]  kind2;
   logic [3:0]  code2;
@@ -622,7 +620,6 @@ module tbm_engine #(
       v2    <= v1;
       emit2 <= emit1;
     end
-    dir2              <= dir1;
     row2              <= row1;
     row_data2         <= row_next;
     kind2             <= kind1;
@@ -713,13 +710,13 @@ module tbm_engine #(
     kind3             <= kind2;
     code3             <= code2;
     id3               <= id2;
-    dir3              <= dir2;
+    dir3              <= row2[ROW_BITS-1];
     tag3              <= tag2;
     stamp3            <= stamp2;
     pop3              <= v2 && pop2;
     entry3            <= entry2;
     resp3             <= response2 ? row_data2[27:26] : 2'd0;
-    if (response2 && !dir2) begin
+    if (response2 && !row2[ROW_BITS-1]) begin
       crc3 <= row_data2[59:28];
     end else if (take_signature2) begin
       crc3 <= queue_crc2;

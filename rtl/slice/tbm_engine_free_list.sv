@@ -10,6 +10,8 @@ module tbm_engine_free_list (
 
   logic [127:0] free;
   logic [15:0]  group_any;
+  logic [15:0]  group_lowest;
+  logic [127:0] lowest;
   logic [2:0]   group_first [16];
   logic [3:0]   first_group;
 
@@ -38,15 +40,32 @@ module tbm_engine_free_list (
   assign empty     = ~|group_any;
   assign pop_entry = {first_group, group_first[first_group]};
 
+  // the popped bit is cleared from a one-hot of its own, not from the
+  // encoded entry, to keep the decode off the pop loop
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_lowest[g] = group_any[g];
+      for (int h = 0; h < g; h++) begin
+        if (group_any[h]) begin
+          group_lowest[g] = 1'b0;
+        end
+      end
+      for (int b = 0; b < 8; b++) begin
+        lowest[8*g + b] = group_lowest[g] && free[8*g + b] && (free[8*g +: 8] & ((8'd1 << b) - 8'd1)) == 8'd0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fill) begin
       free <= '1;
     end else begin
-      if (pop) begin
-        free[pop_entry] <= 1'b0;
-      end
-      if (push) begin
-        free[push_entry] <= 1'b1;
+      for (int e = 0; e < 128; e++) begin
+        if (push && push_entry == 7'(e)) begin
+          free[e] <= 1'b1;
+        end else if (pop && lowest[e]) begin
+          free[e] <= 1'b0;
+        end
       end
     end
   end
