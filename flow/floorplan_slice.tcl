@@ -30,12 +30,13 @@ lassign $core_margin north south west east
 set margin_x [expr {$west + $east}]
 set margin_y [expr {$north + $south}]
 set a $outline_slope
-set b [expr {$outline_offset - $margin_x - $a * $margin_y}]
-set c [expr {-($outline_offset - $margin_x) * $margin_y - $core_area}]
+set offset [expr {$outline_offset + $outline_reserve}]
+set b [expr {$offset - $margin_x - $a * $margin_y}]
+set c [expr {-($offset - $margin_x) * $margin_y - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set core_height [snap [expr {$die_height - $margin_y}] $row_height floor]
 set die_height [expr {$core_height + $margin_y}]
-set core_width [expr {max($a * $die_height + $outline_offset - $margin_x, $core_area / $core_height)}]
+set core_width [expr {max($a * $die_height + $offset - $margin_x, $core_area / $core_height)}]
 set core_width [snap $core_width $site_width ceil]
 set die_width [expr {$core_width + $margin_x}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

@@ -3,6 +3,8 @@ set core_utilization 0.62
 # outline rule w >= 1.59 h + 13.6, so that the keep-out in the top stays clear of row 3
 set outline_slope 1.59
 set outline_offset 13.6
+# width kept over the rule, for the top's core margin and its snapping to grids
+set outline_reserve 2.0
 # die to core, {north south west east}; the north margin holds the pins clear of the straps
 set core_margin {1.08 0.54 0.54 0.54}
 set site_width 0.054

@@ -141,3 +141,22 @@ check-floorplan-test:
 	  grep -q "^FAIL .*$$rule" $(BUILD)/check_floorplan_case.log || { echo "the check missed: $$rule"; exit 1; }; done
 	@echo "floorplan check refuses $(FLOORPLAN_CASE)/bad_slice.def on every rule"
 .PHONY: check-floorplan-test
+
+# slice abstract for the top's floorplan, from the placed slice
+$(eval $(call stage_hash,tbm_slice,abstract,flow/common.tcl flow/tbm_slice.tcl flow/abstract.tcl $(BUILD)/tbm_slice/6_detail_place.odb,))
+$(BUILD)/tbm_slice/tbm_slice.lef: $(BUILD)/tbm_slice/6_detail_place.odb $(call stamp,tbm_slice)/abstract.hash
+	@echo "flow: tbm_slice abstract"
+	@$(call flow_env,tbm_slice) $(PNR_CMD) flow/abstract.tcl > $(BUILD)/tbm_slice/abstract.log 2>&1 || { tail -40 $(BUILD)/tbm_slice/abstract.log; exit 1; }
+
+abstract-slice: $(BUILD)/tbm_slice/tbm_slice.lef
+.PHONY: abstract-slice
+
+# top: the slices enter as their abstract
+tbm_top_EXTRA_LEFS := $(BUILD)/tbm_slice/tbm_slice.lef
+TOP_SDC := constraints/tbm_top_func.sdc constraints/tbm_top.sdc
+$(eval $(call stage_rule,tbm_top,1_floorplan,flow/floorplan_top.tcl,$(BUILD)/tbm_top/synth/tbm_top.v,$(TOP_SDC) $(BUILD)/tbm_slice/tbm_slice.lef))
+$(eval $(call stage_rule,tbm_top,2_pdn,flow/pdn_top.tcl,$(BUILD)/tbm_top/1_floorplan.odb,$(TOP_SDC)))
+$(BUILD)/tbm_top/1_floorplan.odb: $(BUILD)/tbm_slice/tbm_slice.lef
+
+floorplan-top: $(BUILD)/tbm_top/2_pdn.odb
+.PHONY: floorplan-top

@@ -1,0 +1,52 @@
+# floorplan
+set west_strip 10.0
+set east_strip 8.0
+set slice_channel 12.0
+set aspect 1.4
+set site_width 0.054
+set row_height 0.27
+# slices stand on this grid, so that their M5 pins meet the top's M5 tracks and the M7 straps
+set slice_grid 0.192
+set keepout_size 30.0
+set keepout_halo 5.0
+set keepout_centre {0.40 0.55}
+set keepout_layers {M1 M2 M3 M4}
+# clearance between the keep-out's halo and row 3
+set keepout_clearance 4.0
+set core_margin 1.08
+set macro_halo 1.0
+set slice_pattern {u_slice_(\d+)}
+
+# pins
+set side_layers {west M4 east M4 south M5}
+set capture_span 300.0
+set west_ports {clk rst_n cap0_valid cap0_frame* cap0_credit cap1_valid cap1_frame* cap1_credit}
+set east_ports {rec_tready rec_tvalid rec_tkeep* rec_tdata*}
+set south_ports {ring_in_valid ring_in_data* ring_clk ring_rst_n scan_en scan_in* scan_out* ring_out_valid ring_out_data*}
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.36 pitch 4.32 offset 1.08}
+set m6_strap {width 0.288 spacing 0.384 pitch 4.32 offset 1.08}
+set m7_strap_width 0.544
+set m7_strap_spacing 0.576
+set m7_strap_pitch_limit 15.0
+set m8_strap {width 1.6 spacing 1.6 pitch 20.0 offset 5.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 20.0 offset 5.0}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set tap_distance 25
+
+# placement
+# signals route up to M7; M8 and M9 carry power
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+set place_density 0.60
+set place_seed 1
+
+# scan
+set scan_chains {32 clk 33 clk 34 clk 35 clk 36 clk 37 ring_clk}
+set synchronizer_first_stage {(^|\.)stage1(\[\d+\])?\$}
+set scan_enable_port scan_en
+set scan_band 2.16
+set setup_margin 0
