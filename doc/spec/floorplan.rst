@@ -1,0 +1,336 @@
+Floorplan, power and clock structure
+====================================
+
+The monitor is built in two levels.
+The slice is hardened once, with its pins on one long edge, and is placed
+eight times in the top, in two columns of four rows around a hub band that
+holds all of the top's own logic.
+Every size below is computed by the flow scripts from the synthesized
+netlist or the slice abstract, so the figures move with the measured area.
+The figures in the tables were measured on the run named with them.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The slice's core holds its cells and macros at 62% utilization.
+The cell area is counted with every flip-flop at the size of its scan twin
+(``SDFHx1`` for ``DFFHQNx1``), because the swap happens after the outline is
+fixed.
+The outline is the lowest one that holds this core and obeys
+
+.. math::
+
+   w \ge 1.59\,h + 13.6
+
+where *w* and *h* are the slice's width and height in um.
+The rule comes from the top (see `Top outline`_): it is the condition under
+which the eight slices, the band and the keep-out fit in a top outline of
+W = 2w + 30 and H = 1.4 W.
+The slice is made 2 um wider than the rule asks, which leaves the top a few
+micrometres at its north and south ends for its core margin and for
+snapping the rows to the grid.
+
+The die is 1.08 um larger than the core on the north edge and 0.54 um on the
+others.
+The north margin holds the pins clear of the M5 straps, which end at the
+core.
+
+Macros
+~~~~~~
+
+The engine clusters stand along the south edge, one to a slot of equal width.
+In each cluster the ID table stands over one context store on the west and
+the microcode store over the other context store on the east.
+The west column is mirrored (MY) and the east column is not (R0), so every
+macro's pin edge faces a 24 um channel between the two columns, where the
+engine's logic is placed.
+The ID table's read, the selection against the updates in flight and its
+write all happen in that channel, which keeps the lookup-update loop short.
+
+The two record buffers are stacked at the north-east corner, unmirrored, so
+that their pins face the record builder, which sits behind the record pins.
+Macros keep a 1 um halo free of rows.
+
+Pins
+~~~~
+
+All ports are on the north edge, on M5, at the pitch of the M5 tracks
+(0.048 um) or a multiple of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the north edge
+     - Ports
+   * - west half
+     - ``frame_valid``, ``frame_data[511:0]``, ``frame_credit``
+   * - middle 12 um
+     - ``ring_in_*``, ``ring_out_*``, ``clk``, ``rst_n``, ``ring_clk``,
+       ``ring_rst_n``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - east half
+     - ``rec_ready``, ``rec_valid``, ``rec_data[127:0]``
+
+The 514 frame pins share about 92 um of edge, one every 0.18 um, which is
+3.7 M5 tracks.
+The pins therefore take about one M5 track in four along that part of the
+edge.
+
+Power grid
+~~~~~~~~~~
+
+The slice has M1 and M2 rails on every row, M5 straps of 0.12 um at a pitch of
+4.32 um and M6 straps of 0.288 um at a pitch of 4.32 um.
+The M6 straps are the slice's supply pins.
+The macros' M4 supply bars join the M5 straps that cross them.
+Signals route on M2 to M6.
+
+The slice's share of the static IR limit is 1.0% of the supply, and the top's
+is 2.0% (see `IR split`_).
+The top feeds the slice only where its M7 straps cross the slice's M6 straps,
+every 14.8 um along each M6 strap.
+For a strap with a uniform load current *i* per um and landings a distance
+*P* apart, the largest drop between two landings is
+
+.. math::
+
+   \Delta V = \frac{i\,r\,P^2}{8}
+
+with *r* the strap's resistance per um.
+An M6 strap of 0.288 um has about 1.3 ohm/um.
+The slice's power is not measured yet.
+Taking 80 mW as an assumption (36 mW of macros at two engines, as the
+specification's IR analysis counts them, and 44 mW of logic), each of the 26
+VDD straps carries about 4.4 mA over 195 um, and the drop between landings
+14.8 um apart is 0.8 mV, or 0.12% of 0.7 V.
+With landings 30 um apart it would be 0.5%, which is why the M7 straps cross
+the slice at 15 um or less and the slice's own IR run is fed at those
+landings.
+The figure is recomputed once the workload run gives the activity.
+
+Clock structure and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` and ``ring_clk`` enter on the middle of the north edge.
+Synthesis keeps every clock gate that the RTL places through
+``tbm_clock_gate`` and adds ``ICGx1_ASAP7_75t_R`` gates for register enables
+of four bits or more, each with its test enable on ``scan_en``.
+
+Every flip-flop is mapped to a ``DFFHQN`` cell and swapped for its ``SDFH``
+twin after the floorplan, except the first stage of each ``tbm_sync`` and the
+two stages of each reset synchronizer, which have an asynchronous clear and no
+scan twin.
+``SDFH`` has only an inverted output, so the chains invert at every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Order
+   * - 0, 1, 2
+     - ``clk``
+     - the ``clk`` flip-flops split by x into three stripes of equal count
+   * - 3
+     - ``ring_clk``
+     - all ``ring_clk`` flip-flops
+
+After global placement each stripe is ordered in bands of 2.16 um, down its
+west half and back up its east half, so that every chain starts and ends near
+the scan pins on the north edge.
+
+Port budgets
+~~~~~~~~~~~~
+
+The slice's port budgets are provisional.
+They will be replaced by budgets derived from the eight placed contexts in the
+top before the slice hardens.
+All are in the SDC against the mean clock arrival at the slice's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the slice
+     - Reason
+   * - ``frame_valid``, ``frame_data``
+     - input 300 ps, at least 30 ps
+     - The feed register stands in the band beside the slice's frame pins.
+       For rows 1 and 4 the frame crosses the next slice on M7, about
+       120 um, which takes about 130 ps from the feed register's clock.
+       300 ps leaves the slice 620 ps for its input register.
+   * - ``rec_ready``
+     - input 300 ps
+     - from the record register in the band, the same distance
+   * - ``rec_valid``, ``rec_data``
+     - output 300 ps
+     - to the record register in the band
+   * - ``frame_credit``
+     - output 475 ps
+     - to the router's credit counter at the band's west end, up to 300 um
+       away for the east column
+   * - ``ring_in_*``, ``ring_out_*``
+     - 1,200 ps of the 4 ns ring period
+     - from and to the neighbouring ring node
+   * - ``scan_in``, ``scan_out``
+     - as the other ports of the chain's clock
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and reach only the reset
+synchronizers.
+They and every crossing between ``clk`` and ``ring_clk`` are bounded to one
+``clk`` period by ``set_max_delay -ignore_clock_latency`` and have no hold
+check.
+
+Top
+---
+
+Top outline
+~~~~~~~~~~~
+
+The top is W wide and H = 1.4 W tall, with the long west edge facing the
+processor array.
+The two slice columns are separated by a plain channel of at most 12 um, with
+a 10 um strip on the west edge and 8 um on the east edge:
+
+.. math::
+
+   W = 2w + 30
+
+Rows 1 and 2 are placed R0 below the band, and rows 3 and 4 are placed MX
+above it, so that every slice's pin edge faces the band or a 12 um channel.
+The rows are symmetric about the band.
+
+The process monitor's keep-out, 30 x 30 um with a 5 um halo, is centred at
+0.4 W from the west edge and 0.55 H from the south edge.
+Its halo must stay 4 um clear of row 3, whose lower edge is at H/2 + G/2 for
+a band of height G, so
+
+.. math::
+
+   G \ge 2\,(0.55\,H + 20 + 4) - H = 0.1\,H + 48
+
+The four rows, two channels and the band fit in H only while
+0.9 H >= 4h + 72, and with W = 2w + 30 and H = 1.4 W that is the slice rule
+w >= 1.59 h + 13.6.
+
+The keep-out is a hard placement blockage and an M1 to M4 routing blockage.
+The rows are cut one row height clear of it, so that no tap and no rail lands
+in it.
+The channels between slices carry soft placement blockages, so that only
+repeaters land there.
+
+Band
+~~~~
+
+The band holds, from west to east, the capture FIFOs and the router, the
+frame trunk, the feed registers beside each slice's frame pins, the record
+registers, the merge tree, the ring head and the clock root at its centre.
+The keep-out sits in the band's upper west part, so the horizontal traffic
+passes under it on M1 to M4 and over it on M6.
+
+The busiest crossing of the band is the frame trunk, 1,024 wires from the
+router at the west end to the feed registers of the east column.
+Under the keep-out the band keeps 63 um of M2 and M4, and M6 runs over its
+whole height.
+That is about 1,300 M4 tracks and 1,680 M6 tracks, so the trunk uses about a
+third of the horizontal tracks where it passes the keep-out.
+
+The channel between the columns is 11.2 um wide and has 175 M7 tracks and
+234 M5 tracks for the vertical wires that reach rows 1 and 4, beside the M7
+tracks over the slices themselves.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Placement
+   * - west
+     - ``cap0_*``, ``cap1_*``, ``clk``, ``rst_n``
+     - M4, spread over 300 um centred on the band
+   * - east
+     - ``rec_*``
+     - M4, within the band
+   * - south
+     - ``ring_*``, ``scan_*``
+     - M5, over the middle half of the edge
+
+Power grid and IR split
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top has M1 and M2 rails and M5 and M6 straps like the slice, for its own
+cells.
+M7 straps of 0.544 um cross the whole die, M8 and M9 straps of 1.6 um at a
+pitch of 20 um form the mesh, and the top's supply pins are on M9.
+Signals route on M2 to M7.
+
+The M7 strap pitch P divides the column pitch, so that the straps cross all
+eight slices at the same places:
+
+.. math::
+
+   P = \frac{w + 12}{\lceil (w + 12) / 15 \rceil}
+
+rounded down to the 0.192 um grid on which the slices stand (the common
+multiple of the M5 and M7 track pitches).
+The column pitch is then a whole number of strap pitches, and the channel
+comes out just under 12 um.
+
+_`IR split`: the 3% static IR limit is shared as 1.0% inside the slice, from
+the M7 landings to the cells, and 2.0% in the top, from the bumps to the
+landings.
+Because the slice's run is fed at the landings, the drop along its M6 straps
+between landings is counted in the slice's share.
+
+Measured figures
+----------------
+
+The figures below come from ``make report-slice abstract-slice floorplan-top``
+on the slice RTL with ``N_ENGINES`` = 2.
+Setup and hold are placed timing at SS with 5% OCV and the SDC's
+uncertainty, with ideal clocks and wires estimated from the placement.
+The macros' timing rests on their typical-only views, so these figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Value
+   * - synthesized cells
+     - 52,372
+   * - placed cells (with buffers and repairs, without taps)
+     - 57,819
+   * - cell area, macro area
+     - 11,422 um2, 2,423 um2
+   * - core, die
+     - 194.67 x 111.24 um, 195.75 x 112.86 um
+   * - utilization after placement
+     - 64.4%
+   * - setup WNS, TNS
+     - -17.6 ps, -695 ps
+   * - hold WNS (ideal clocks)
+     - +22.1 ps
+   * - trial global route overflow
+     - 2 tracks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Value
+   * - die
+     - 421.63 x 590.49 um
+   * - band height
+     - 107.46 um
+   * - margin at the north and south ends
+     - 3.78 um
+   * - M7 strap pitch
+     - 14.784 um
+   * - keep-out with halo
+     - x 148.65 to 188.65 um, y 304.77 to 344.77 um
