@@ -6,17 +6,19 @@ the module, at the ports of each of the eight ``tbm_slice`` instances.
 Frames enter on two capture ports on ``clk``, records leave on one
 AXI4-Stream on ``clk``, and registers are reached over a ring on
 ``ring_clk``.
-The frame and record formats, the microcode word and the beat order are
-those of the specification and are not repeated here.
-Register addresses are hexadecimal.
+The frame and record formats, the microcode word, the default microcode and
+the beat order are those of the specification and are not repeated here.
+Register addresses and values are hexadecimal.
+The slice is built with ``N_ENGINES`` at 2, and figures that depend on it are
+given for 2.
 
 Top ports
 ---------
 
-Timing is given for the ``func`` mode as external delays against the port's
-clock, with a ``BUFx2_ASAP7_75t_R`` driver on every input and 5 fF on every
-output.
+Timing is given as external delays against the port's clock, with a
+``BUFx2_ASAP7_75t_R`` driver on every input and 5 fF on every output.
 Minimum external delays are zero.
+The same delays apply in ``func`` and ``shift``.
 An input is ignored while the logic behind it is in reset.
 
 .. list-table::
@@ -53,7 +55,7 @@ An input is ignored while the logic behind it is in reset.
      - ``clk``
      - ignored
      - input delay 380 ps, read only with ``capN_valid``, bits 511:465 not
-       used
+       captured
    * - ``cap0_credit``, ``cap1_credit``
      - out
      - 1
@@ -77,7 +79,7 @@ An input is ignored while the logic behind it is in reset.
      - 256
      - ``clk``
      - not reset
-     - output delay 475 ps, two records
+     - output delay 475 ps, one or two records
    * - ``rec_tkeep``
      - out
      - 32
@@ -111,7 +113,7 @@ An input is ignored while the logic behind it is in reset.
    * - ``scan_en``
      - in
      - 1
-     - static in ``func``
+     - static
      -
      - low in ``func``, high in ``shift``
    * - ``scan_in``, ``scan_out``
@@ -119,7 +121,8 @@ An input is ignored while the logic behind it is in reset.
      - 38
      - chain's own clock
      -
-     - scan chains, used in ``shift`` only
+     - as the clock's data ports (380 ps on ``clk``, 1.8 ns on
+       ``ring_clk``), used in ``shift`` only
 
 Data outputs that are not reset (``rec_tdata``, ``ring_out_data``) carry no
 meaning while their valid is low.
@@ -130,84 +133,71 @@ Slice ports
 -----------
 
 The slice's ports are driven only by the top.
-The slice port budgets are derived from the eight placed contexts and are
-held by the slice's constraints.
-Bits 511:465 of ``frame_data`` are driven low by the top.
+The budgets below are the slice's own constraints, taken from the eight
+placed contexts, and hold in every instance.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 6 7 10 20 35
+   :widths: 22 6 7 10 15 40
 
    * - Port
      - Dir
      - Width
      - Clock
      - Value in reset
-     - Protocol
+     - Budget (max, min) and protocol
    * - ``clk``, ``rst_n``
      - in
      - 1
      -
      -
-     - as at the top
-   * - ``frame_valid``
+     - the top's pins
+   * - ``frame_valid``, ``frame_data``
      - in
-     - 1
+     - 1, 512
      - ``clk``
      - ignored
-     - slice frame protocol
-   * - ``frame_data``
-     - in
-     - 512
-     - ``clk``
-     - ignored
-     - read only with ``frame_valid``
+     - input 300 ps, 30 ps, slice frame protocol, bits 511:465 driven low
    * - ``frame_credit``
      - out
      - 1
      - ``clk``
      - 0
-     - one credit per cycle high
-   * - ``rec_valid``
+     - output 475 ps, 0, one credit per cycle high
+   * - ``rec_valid``, ``rec_data``
      - out
-     - 1
+     - 1, 128
      - ``clk``
-     - 0
-     - record handshake
+     - 0, not reset
+     - output 300 ps, 0, record handshake, bits 127:119 zero
    * - ``rec_ready``
      - in
      - 1
      - ``clk``
-     - ignored
-     - record handshake
-   * - ``rec_data``
-     - out
-     - 128
-     - ``clk``
-     - not reset
-     - one record, held while it waits
+     - held low by the top
+     - input 300 ps, 30 ps, record handshake
    * - ``ring_clk``, ``ring_rst_n``
      - in
      - 1
      -
      -
-     - as at the top
+     - the top's pins
    * - ``ring_in_valid``, ``ring_in_data``
      - in
      - 1, 16
      - ``ring_clk``
      - ignored
-     - flits from the previous node
+     - input 1.2 ns, 30 ps, flits from the previous node
    * - ``ring_out_valid``, ``ring_out_data``
      - out
      - 1, 16
      - ``ring_clk``
      - 0, not reset
-     - flits to the next node
+     - output 1.2 ns, 0, flits to the next node
    * - ``scan_en``
      - in
      - 1
-     - static in ``func``
+     - static
      -
      - as at the top
    * - ``scan_in``, ``scan_out``
@@ -215,7 +205,7 @@ Bits 511:465 of ``frame_data`` are driven low by the top.
      - 4
      - chain's own clock
      -
-     - chains 0 to 2 on ``clk``, chain 3 on ``ring_clk``
+     - chains 0 to 2 on ``clk`` (300 ps), chain 3 on ``ring_clk`` (1.2 ns)
 
 Capture ports
 -------------
@@ -238,8 +228,8 @@ flowing while no slice stalls.
 A frame that is routed reaches its slice's input register in cycle ``t + 4``.
 A frame sent without a credit while the FIFO is full is discarded.
 
-The router looks at the head frame of each port in every cycle.
-Its tag is compared with every slice's ``SLICE_MAP`` entry.
+The router looks at the head frame of each port in every cycle and compares
+its tag with every slice's ``SLICE_MAP`` entry.
 
 .. list-table::
    :header-rows: 1
@@ -248,16 +238,17 @@ Its tag is compared with every slice's ``SLICE_MAP`` entry.
      - Outcome
    * - matches an enabled slice that listens on this port, and that slice
        has a credit
-     - sent to the slice, counted in ``FRAMES_IN``
+     - sent to the slice
    * - matches an enabled slice that listens on this port, which has no
        credit
      - waits at the head of the FIFO, and every later frame of the port
        waits behind it
    * - matches an enabled slice that listens on the other port
-     - dropped, counted in ``FRAMES_IN`` and ``WRONG_PORT``
+     - dropped, counted in ``WRONG_PORT``
    * - matches no enabled slice
-     - dropped, counted in ``FRAMES_IN`` and ``UNMAPPED``
+     - dropped, counted in ``UNMAPPED``
 
+Every frame loaded into a capture register is counted in ``FRAMES_IN``.
 Because a slice listens on exactly one port, the two ports never send to one
 slice in the same cycle, and no arbitration between them is needed.
 Frames of one port reach their slices in the order in which they arrived.
@@ -279,11 +270,14 @@ The stream has no ``TLAST``, ``TID``, ``TDEST`` or ``TUSER``.
 not change while it waits.
 Records of one slice leave in the order in which the slice produced them, and
 the order between slices is free.
+A record that a slice hands over in cycle ``t`` is on the stream from cycle
+``t + 4`` when nothing waits ahead of it.
+The module sends two records a cycle while at least two slices offer one a
+cycle each and ``rec_tready`` stays high.
+
 ``rec_tready`` may stay low for any time.
 The records then wait in the slices, which stop taking frames once their
 buffers are full, and the capture ports stop returning credits.
-A record that a slice hands over in cycle ``t`` is on the stream from cycle
-``t + 4`` when nothing waits ahead of it.
 
 Slice frame protocol
 --------------------
@@ -291,19 +285,22 @@ Slice frame protocol
 The router sends a frame to a slice with ``frame_valid`` high for one cycle
 and ``frame_data`` holding the frame, and it spends one of the slice's
 credits.
-The slice pulses ``frame_credit`` for each frame that leaves its frame
-buffer.
-The frame buffer holds 6 frames.
-After the slice's ``rst_n`` ends, it returns 6 credits, one per cycle.
+The slice pulses ``frame_credit`` once for each frame that enters its
+decoder register, in the cycle after it enters.
+The frame buffer holds 6 frames behind the slice input register, and the
+router never holds more than 6 credits, so the buffer never overflows.
+After the slice's ``rst_n`` ends, it returns 6 credits, one per cycle, and
+credits that fall due together leave one a cycle.
 The router's credit count for a slice is zero during ``rst_n``, except that a
 credit pulse in the router's last reset cycle is kept, because the slice's
 own reset synchronizer may release one cycle earlier.
 
-A slice takes one frame a cycle while the beats of each frame land in
-different engines and its records leave at one a cycle on average.
-Beats that meet in one engine, and records that outnumber the free places of
-the slice's staging queue, hold the frame at the steering stage, and the
-credits follow.
+A slice takes one frame a cycle while the id-bearing beats of each frame fall
+at most one in each engine and its records leave at one a cycle on average.
+With 2 engines, a frame with beats on all four id channels takes two cycles.
+The frame path of a slice stalls for three reasons only: two beats of a
+frame for one engine, record pressure, and a full W-done queue in the write
+tracker.
 
 Record handshake
 ----------------
@@ -313,10 +310,10 @@ A record is transferred in a cycle in which both are high.
 ``rec_valid`` never falls before its record is transferred, and
 ``rec_data`` does not change while it waits.
 The top's ``rec_ready`` toward a slice depends only on the top's own state,
-never on ``rec_valid`` in the same cycle.
+never on ``rec_valid`` in the same cycle, and it is low during ``rst_n``.
 
-A last response beat that waits behind no other record reaches
-``rec_data`` within 10 cycles of entering the slice input register.
+A last R beat or a B in the slice input register in cycle 0 is a record on
+``rec_valid`` in cycle 8, when no other record waits ahead of it.
 
 Register ring
 -------------
@@ -334,6 +331,7 @@ Packets
 
 A packet is four flits on consecutive ``ring_clk`` cycles with ``valid``
 high.
+A gap in ``valid`` ends a packet.
 
 .. list-table::
    :header-rows: 1
@@ -378,13 +376,13 @@ Node addressing
 ~~~~~~~~~~~~~~~
 
 The ring head takes a request whose node field is 0 and passes any other
-request to slice 0.
+request to slice 0 unchanged.
 A slice takes a request whose node field is 1, and it forwards any other
 request with the node field decreased by one.
 Responses are forwarded unchanged.
 The node that takes a request performs the access and sends the response in
-place of the request, with the header's type changed to the response, node
-field 0, and the address flit and sequence unchanged.
+place of the request, at the next packet boundary, with the response type,
+node field 0 and the request's address flit and sequence.
 A request with a node field of 9 to 15 passes every slice and returns to the
 ring head, which turns it into a response of the matching type with status
 DECERR and zero data.
@@ -401,7 +399,7 @@ DECERR and zero data.
    * - 1
      - SLVERR
      - refused: a ``SLICE_MAP`` write that duplicates a tag, a
-       ``MICROCODE`` access to an enabled engine
+       ``MICROCODE`` read or write to an enabled engine
    * - 2
      - RESET
      - the target register's ``clk`` side is in reset, or entered reset
@@ -411,18 +409,21 @@ DECERR and zero data.
      - no such node, an unlisted address, or a write to a read-only
        register
 
-Timing
-~~~~~~
+Access rules
+~~~~~~~~~~~~
 
 The ring controller sends a new packet only after the response to the
 previous one has left ``ring_out``.
-A request that reaches a node while that node still holds another is
-discarded with all four flits, and no response is sent for it.
+A node holds a request from its header until the last flit of its response
+has left.
+A request that reaches a node while that node holds another is discarded
+with all four flits, and no response is sent for it.
 A slice node that is sending a response discards any packet that reaches it
 in the meantime, which can only happen when the controller breaks the rule
 above.
-A request whose flits are not on consecutive cycles is discarded without a
-response.
+A request whose flits are not on consecutive cycles frees the node and is
+discarded without a response.
+
 An access to a ``clk``-domain register crosses between the clocks by a
 four-phase request and acknowledge handshake through two-stage
 synchronizers.
@@ -473,12 +474,14 @@ Top registers
      - UNMAPPED
      - RO
      - 0
-     - frames on port 0 and port 1 whose tag matches no enabled slice
+     - head frames of port 0 and port 1 dropped because no enabled slice
+       has their tag
    * - 0024, 0025
      - WRONG_PORT
      - RO
      - 0
-     - frames on port 0 and port 1 whose slice listens on the other port
+     - head frames of port 0 and port 1 dropped because their slice
+       listens on the other port
    * - 0026
      - RECORDS_OUT
      - RO
@@ -489,7 +492,10 @@ Top registers
 Slice registers
 ~~~~~~~~~~~~~~~
 
-``N`` is ``N_ENGINES``, and ``e`` numbers the engines from 0 to ``N - 1``.
+``N`` is ``N_ENGINES`` (2), and ``e`` numbers the engines from 0 to
+``N - 1``.
+An ``ENGINE_COUNT`` or ``MICROCODE`` address of an engine at or above ``N``
+is unlisted.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +508,7 @@ Slice registers
    * - 0000
      - ID
      - RO
-     - 000001NN
+     - 00000102
      - [7:0] ``N_ENGINES``, [15:8] 01 (layout version)
    * - 0001
      - ENGINE_ENABLE
@@ -518,12 +524,12 @@ Slice registers
      - FRAMES
      - RO
      - 0
-     - frames received
+     - frames in the slice input register
    * - 0004
      - RECORDS
      - RO
      - 0
-     - records sent
+     - records taken at the slice output
    * - 0005
      - DROPPED_BEATS
      - RO
@@ -533,30 +539,46 @@ Slice registers
      - SIG_DROPPED
      - RO
      - 0
-     - write signatures dropped by the write tracker's hold
+     - write signatures dropped by the write tracker, from its hold and its
+       AW queue
    * - 0010 + 4e + k
      - ENGINE_COUNT
      - RO
      - 0
-     - counter k (0 to 3) of engine e, counted as the microcode selects
+     - counter k (0 to 3) of engine e, counted as the microcode selects,
+       cleared by reset only
    * - 1000 + 40 e + a
      - MICROCODE
      - RW
      - not reset
      - word a (0 to 3F) of engine e, bits 27:0
 
-Setting an ``ENGINE_ENABLE`` bit starts that engine's clear.
-The engine writes every ID-table row empty and refills its free list, and
-then sets its ``ENGINE_READY`` bit.
+With the default microcode, counter 0 counts AW beats, counter 1 AR beats,
+counter 2 R beats with RLAST and counter 3 B beats.
+
+Engine enable
+~~~~~~~~~~~~~
+
+Setting an ``ENGINE_ENABLE`` bit starts that engine's clear once its
+pipeline holds no beat.
+The clear writes every ID-table row empty and refills the free list, and
+``ENGINE_READY`` rises 129 cycles after the enable (128 rows at 2 engines).
 Beats and W-dones for an engine that is not ready are counted in
 ``DROPPED_BEATS`` and dropped.
-Clearing the bit disables the engine at once and clears its W-done queue.
-While every ``ENGINE_ENABLE`` bit is zero, the write tracker is held empty.
+Clearing the bit lowers ``ENGINE_READY`` in the same cycle and empties the
+engine's W-done queue.
+Beats already in E0 to E4 complete and may emit records, and nothing else is
+cleared until the next enable.
+While every ``ENGINE_ENABLE`` bit is zero, the write tracker is held empty
+and frames pass without being tracked.
+
 Software must enable a slice's engines only while its bus has no transaction
 outstanding, including after ``rst_n``, because the write tracker pairs W
 bursts with AWs by arrival order.
-The microcode store is not reset, so software loads every word that the
-engine's beat classes can address before the first enable after power-up.
+The microcode store holds random words after power-up, so software loads
+every word before the first enable.
+A ``MICROCODE`` access takes a few ``clk`` cycles longer than other slice
+registers, and a read returns the word in bits 27:0.
 
 Resets
 ------
@@ -575,41 +597,57 @@ asserts at once and releases two clock edges after the reset input rises.
      - What keeps running
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
-     - capture FIFOs, router, slice credits, slices, record merge,
-       ``SLICE_MAP``, ``ENGINE_ENABLE`` and every counter, frames and
-       records in flight
-     - the ring; ``clk``-domain accesses end with status RESET, and the
-       top's ``ID`` is still read with OKAY
+     - capture FIFOs, router and its slice credits, ``SLICE_MAP``, feed
+       registers, record merge, every counter, and in each slice the frame
+       buffer, write tracker, engines, record builder and
+       ``ENGINE_ENABLE``
+     - the ring, and the microcode words are kept
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
-     - every ring node and any packet in flight
-     - frames and records; every ``clk``-domain register keeps its value
+     - every ring node, the ring side of every bridge, any packet on the ring
+     - frames, records and every ``clk``-domain register
    * - both
      - the longer of the two
-     - everything
+     - both of the above
      -
 
-During ``rst_n`` the capture credits, ``rec_tvalid`` and every
-``frame_credit`` and ``rec_valid`` are low, and every capture and record
-input is ignored.
+During ``rst_n`` the capture credits, ``rec_tvalid``, every ``frame_credit``,
+``rec_valid`` and ``rec_ready`` are low, and every capture and record input is
+ignored.
+Frames and records inside the module when ``rst_n`` falls are lost.
 The array clears its own credit count while ``rst_n`` is low.
-After ``rst_n`` ends, each capture port returns 3 credits, one per cycle, and
-each slice returns its 6 credits to the router the same way.
-The first credit pulses at the third ``clk`` edge after ``rst_n`` rises, so
-a frame can be sent at the earliest in the cycle after that.
+After ``rst_n`` ends, each capture port returns 3 credits, one per cycle, the
+first at the third ``clk`` edge after ``rst_n`` rises, so a frame can be sent
+at the earliest in the cycle after that.
 If a frame leaves the FIFO in a cycle in which an initial credit is also due,
 the frame's credit goes first and the initial credit follows a cycle later.
-Frames and records that were inside the module when ``rst_n`` fell are lost.
-Engines are disabled after ``rst_n``, and software enables them under the
-rule of the slice registers.
+Each slice returns its 6 credits to the router in the same way, and the
+router sends nothing to a slice until it has counted one.
+Engines are disabled after ``rst_n``, and every ``SLICE_MAP`` entry is
+disabled.
 
-A write that is in progress when either reset falls leaves the target
-register with its old value or the new one, because the address and data
-registers of each handshake have no reset and change only while their
-request is low.
-A packet that is on the ring when ``ring_rst_n`` falls is lost, and the ring
-controller sees no response for it.
+Ring accesses during ``rst_n`` end as follows.
+Within 3 ``ring_clk`` cycles of ``rst_n`` falling, every access to a
+``clk``-side register ends with RESET.
+An access already under way either completes, and the register takes the new
+value, or ends with RESET, and the register holds either value until the
+reset clears it.
+Accesses are served again within 2 ``ring_clk`` cycles after ``rst_n``
+rises.
+
+``ring_rst_n`` alone loses any flit inside a node, and no flit leaves a node
+during the reset.
+An access whose request had already crossed to the ``clk`` side still
+completes there, so the target holds the old or the new value, but no
+response is sent.
+The first access after the reset waits until the ``clk`` side has lowered
+its acknowledge and is then served normally.
 After ``ring_rst_n`` the ring controller starts again on a packet boundary.
+
+A write in progress when either reset falls never leaves the target with a
+value other than the old or the new one, because the address and data
+registers of each handshake have no reset and change only while their flag
+is low.
 
 Where requests meet
 -------------------
@@ -625,44 +663,55 @@ Where requests meet
        ``WRONG_PORT`` and dropped.
    * - Both ports carry frames for different slices
      - Both are routed in the same cycle.
+   * - Two beats of one frame for one engine
+     - They go in the order B, R, AW, AR, one a cycle.
    * - RLAST and B in one frame
-     - Both complete and each emits its record. In one engine the B is
-       processed first. The order of the two records is free, because they
-       belong to different ids or directions.
+     - Both complete, and each emits its record. In one engine the B goes
+       first. The order of the two records is free, because they belong to
+       different ids or directions.
    * - A response and a request of one id in one frame
-     - The response is processed first and never completes the request of
-       the same frame. On a row with no outstanding request it is an
-       orphan (kind 1).
+     - The response goes first and never completes the request of the same
+       frame. On a row with no outstanding request it is an orphan (kind 1).
    * - AW and AR of one id in one frame
      - They use different rows and do not interact.
-   * - W in the same frame as its AW, or before it
-     - The write tracker pairs W bursts with AWs in arrival order. A burst
-       that ends before its AW is held until the AW arrives.
-   * - Early W bursts beyond the tracker's hold
+   * - An AW and a WLAST in one frame
+     - With AWs waiting, the burst pairs with the oldest AW and the new AW
+       is queued. With signatures held, the AW pairs with the oldest held
+       signature and the new signature is held. With the tracker empty,
+       they pair with each other.
+   * - W bursts that end before their AWs
+     - Up to 4 signatures are held until their AWs arrive.
+   * - An early W burst while the hold is full
      - The signature is dropped and counted in ``SIG_DROPPED``. Each held
        signature keeps the number dropped directly before it, and that many
-       AWs are completed with ``sig_lost`` before the held signature is
-       used. A separate count covers signatures dropped after the last held
-       one. Every other write keeps its own signature.
-   * - A request that finds the engine's context store full
+       AWs get a W-done with the signature lost before the held signature
+       is used. A trailing count covers drops after the last held
+       signature. Every other write keeps its own signature.
+   * - An AW while 16 AWs wait for their bursts
+     - The AW gets a lost W-done at once and is counted in
+       ``SIG_DROPPED``. Its burst, when it ends, is discarded, and every
+       other write keeps its own signature.
+   * - A request that finds the engine's 128 context entries in use
      - The request is not tracked. With ``emit_overflow`` it emits a kind 2
-       record. It is counted as lost ahead of the next request that the row
-       allocates, and a later request allocates as soon as the store has
-       room.
-   * - A response to a lost request
-     - Responses of a row use up the lost requests ahead of each entry
-       before popping the entry, so each is matched to its own request. A
-       response to a lost request emits a kind 3 record.
+       record. It is counted as lost ahead of the next request that its row
+       allocates, and a later request allocates as soon as an entry is free.
+   * - A response on a row with lost requests ahead of its head entry
+     - The response uses up one lost request and emits a kind 3 record.
+       Each response is matched to its own request.
    * - A W-done of a lost write
      - W-dones step through the row's allocated and lost writes in request
        order. The W-done of a lost write is discarded, and a B of a lost
        write whose W-done is still queued removes it.
    * - A B whose W-done is still in the engine's queue
-     - The record takes its signature from the queue.
-   * - Records beyond the staging queue's free places
-     - Beats are sent to the engines only when the free places cover every
-       record that beats in flight and about to be sent can emit. No record
-       is lost.
+     - The record takes the signature from the queue.
+   * - A B whose W-done has not reached the engine by the B's E0
+     - The record has a crc of zero and ``sig_lost`` set, and the late
+       W-done is discarded when it arrives. This happens only while the
+       engine's W-done queue is full.
+   * - Records beyond a staging lane's free places
+     - A beat is sent to an engine only when the engine's lane can hold
+       every record that beats in flight and the beat itself can emit. No
+       record is lost.
    * - A beat or W-done for an engine that is disabled or still clearing
      - Counted in ``DROPPED_BEATS`` and dropped, with no record. Beats of
        the same frame for ready engines go on.
@@ -672,18 +721,51 @@ Where requests meet
        it never sees a mix of old and new fields. Which frames near the
        write take the new entry is free.
    * - An ``ENGINE_ENABLE`` write during traffic
-     - A cleared bit disables the engine from one ``clk`` cycle on, and the
-       engine's outstanding transactions are forgotten. A set bit is allowed
-       only while the bus has no transaction outstanding.
+     - A cleared bit disables the engine from one ``clk`` edge on, and its
+       outstanding transactions are forgotten at the next enable. A set bit
+       is allowed only while the bus has no transaction outstanding.
+   * - An ``ENGINE_ENABLE`` bit cleared during the clear
+     - The clear stops, and the next enable starts it again from the first
+       row.
    * - A counter read during traffic
      - The value is taken in one ``clk`` cycle during the access. Whether
-       an event in that cycle is included is free.
+       an event of the last two cycles is included is free.
    * - A ``SLICE_MAP`` write that gives two enabled slices one tag
      - Refused with SLVERR, and nothing changes. A write that leaves the
-       slice disabled is accepted whatever its tag.
-   * - A ``MICROCODE`` access to an enabled engine
+       slice disabled is accepted whatever its tag, and a slice may be
+       rewritten with its own tag.
+   * - A ``MICROCODE`` read or write to an enabled engine
      - Refused with SLVERR, and the word does not change.
    * - A ring request to a node that still holds another
      - Discarded, with no response.
-   * - A write to a read-only or unlisted register
+   * - A write to a read-only register, or any access to an unlisted
+       address
      - DECERR, and nothing changes.
+
+Limits
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Largest value
+     - Beyond it
+   * - signatures dropped in one run of drops in the write tracker (hold or
+       AW queue)
+     - 1023
+     - pairing is no longer exact until the tracker is emptied
+   * - lost requests after a row's tail, between two entries, or ahead of
+       the head
+     - 15
+     - further lost requests are not counted, and the row's records are
+       shifted against their requests until the row is empty
+   * - W-dones that a row's W pointer still has to discard
+     - 31
+     - further discards are applied to the next allocated write
+   * - latency in a record
+     - 65535
+     - the record's latency is 65535
+   * - counters
+     - 2^32 - 1
+     - the counter wraps to zero
