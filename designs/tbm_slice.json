@@ -70,8 +70,7 @@
       "+test=enable_reload",
       "+test=resets",
       "+test=registers",
-      "+test=latency",
-      "+test=boundaries"
+      "+test=latency"
     ]
   },
   "spec": "doc/spec.rst",

@@ -127,7 +127,7 @@ class Script:
     # ring
 
     def ring(self, kind, address, data=0, allowed=None, expect=None, alternative=None, optional=False,
-             node=1, forward=False, unchanged=False, busy_header=None):
+             node=1, forward=False, unchanged=False, busy_header=None, after_ring_reset=False):
         self.sequence = (self.sequence + 1) & 0xFF
         header = (kind << 14) | ((node & 0xF) << 10) | self.sequence
         if expect is None:
@@ -140,6 +140,7 @@ class Script:
         payload = header | (address << 16) | (data << 32) | (expect << 64) | (alternative << 96)
         payload |= (allowed if allowed is not None else status_set(tbm.STATUS_OKAY)) << 128
         payload |= check << 132 | int(optional) << 133 | int(forward) << 134 | int(unchanged) << 153
+        payload |= int(after_ring_reset) << 154
         if busy_header is not None:
             payload |= 1 << 135 | busy_header << 136
         self.words.append(word(OP_RING, payload=payload))
@@ -695,19 +696,6 @@ def case_overflow(seed, engines):
     return script
 
 
-def case_boundaries(seed, engines):
-    script, bus = new_case("boundaries", 300, seed, engines)
-    script.configure()
-
-    # a ring access in the first ring_clk cycle after ring_rst_n ends
-    for _ in range(2):
-        script.reset(0, RING_RESET_CYCLES)
-        script.read(tbm.REG_ID, optional=True)
-        script.read(tbm.REG_ENGINE_ENABLE)
-    script.end()
-    return script
-
-
 def case_early_w(seed, engines):
     hold = 4
     script, bus = new_case("early_w", 300, seed, engines)
@@ -960,6 +948,13 @@ def case_resets(seed, engines):
     script.drain()
     script.read(tbm.REG_ENGINE_ENABLE)
 
+    # a request in the first ring_clk cycle after ring_rst_n ends; the ring controller
+    # must wait 3 cycles, so the request may be lost, but the ring serves the next one
+    for _ in range(2):
+        script.reset(0, RING_RESET_CYCLES)
+        script.ring(tbm.RING_READ, tbm.REG_ID, after_ring_reset=True)
+        script.read(tbm.REG_ENGINE_ENABLE)
+
     # ring_rst_n in each clk cycle of a register write
     old, new = 0x0AAAAAA, 0x5555555
     script.write(tbm.REG_ENGINE_ENABLE, full & ~(1 << (engines - 1)))
@@ -1085,7 +1080,6 @@ CASES = {
     "resets": case_resets,
     "registers": case_registers,
     "latency": case_latency,
-    "boundaries": case_boundaries,
 }
 
 

@@ -14,12 +14,18 @@ module tbm_ring_driver (
   int unsigned errors;
   int unsigned reset_edges;
 
+  // set while packets cut by a ring reset may still pass, which are then only counted
+  bit          tolerate;
+  int unsigned fragments;
+
   initial begin
     ring_in_valid = 1'b0;
     ring_in_data  = '0;
     flit_count    = 0;
     errors        = 0;
     reset_edges   = 0;
+    tolerate      = 1'b0;
+    fragments     = 0;
   end
 
   always @(posedge ring_clk) begin
@@ -44,8 +50,13 @@ module tbm_ring_driver (
           flit_count <= flit_count + 1;
         end
       end else if (flit_count != 0) begin
-        errors <= errors + 1;
-        $display("ERROR ring: packet of %0d flits at ring_out", flit_count);
+        if (tolerate) begin
+          fragments <= fragments + 1;
+          $display("ring: packet of %0d flits at ring_out after a ring reset", flit_count);
+        end else begin
+          errors <= errors + 1;
+          $display("ERROR ring: packet of %0d flits at ring_out", flit_count);
+        end
         flit_count <= 0;
       end
     end

@@ -41,6 +41,13 @@ module tbm_slice_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
+  // both resets fall just after the start, so the synchronizers see the edge
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
+
   initial begin
     ring_clk = 1'b0;
     #1.3;
@@ -163,8 +170,8 @@ module tbm_slice_tb;
     frame_valid     = 1'b0;
     frame_data      = '0;
     rec_ready       = 1'b1;
-    rst_n           = 1'b0;
-    ring_rst_n      = 1'b0;
+    rst_n           = 1'b1;
+    ring_rst_n      = 1'b1;
     credits         = 0;
     gap_left        = 0;
     gap_loaded      = 1'b0;
@@ -343,6 +350,21 @@ module tbm_slice_tb;
     check_data = p[132];
     optional   = p[133];
     packet     = {header, address, data[15:0], data[31:16]};
+
+    // a request in the first ring_clk cycles after ring_rst_n may be cut, and
+    // what is left of it may pass on as a short packet
+    if (p[154]) begin
+      u_ring.tolerate = 1'b1;
+      u_ring.transfer(packet, RING_TIMEOUT, got, response);
+      repeat (8) @(posedge ring_clk);
+      while (u_ring.strays() != 0) begin
+        response = u_ring.take();
+        $display("ring: packet %016h at ring_out after a ring reset", response);
+      end
+      u_ring.tolerate = 1'b0;
+      got = 1'b0;
+      return;
+    end
 
     if (p[135]) begin
       // a second request while the node still holds the first
