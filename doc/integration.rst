@@ -31,7 +31,7 @@ Clocks
      - 10 ns
      - asynchronous to ``clk``
 
-The block balances its own ``clk`` tree across both levels, with its root at
+The block builds its own ``clk`` tree across both levels, with its root at
 the centre of the hub band.
 The capture ports and the record stream are timed against ``clk`` at the
 block's ``clk`` pin, so the array and the trace controller must be clocked
@@ -42,9 +42,9 @@ Every crossing between the two clocks is inside the block.
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted at any time,
-without a clock.
-Each is synchronized inside the block, so release need not be aligned to a
+``rst_n`` (west edge) and ``ring_rst_n`` (south edge) are active low and may
+be asserted at any time, without a clock.
+Each is synchronized inside every level, so release need not be aligned to a
 clock edge.
 
 .. list-table::
@@ -60,11 +60,11 @@ clock edge.
      - the longer of the two
 
 A reset of one domain leaves the other running.
-``rst_n`` empties the capture FIFOs, the slices and the record path, clears
-``SLICE_MAP`` and disables every engine, so the ring controller must
-configure the block again after it.
+``rst_n`` empties the capture FIFOs, the slices and the record path, disables
+every ``SLICE_MAP`` entry and every engine, and clears the counters.
+The microcode words are kept.
 ``ring_rst_n`` loses only a ring packet in flight.
-While ``rst_n`` is low, a ring access to a ``clk``-domain register ends with
+While ``rst_n`` is low, a ring access to a ``clk``-side register ends with
 status RESET.
 
 Processor array
@@ -77,20 +77,18 @@ It must follow these rules:
 * Clear its credit count for both ports while ``rst_n`` is low.
 * Send a frame only while it holds a credit, and spend one credit per frame.
   Each port starts with 3 credits, returned as pulses on ``capN_credit``
-  after ``rst_n`` ends.
+  from the third ``clk`` edge after ``rst_n`` rises.
 * Treat each cycle with ``capN_credit`` high as one credit, usable from the
   next cycle. To sustain one frame a cycle on a port, the array must be able
   to send in the cycle after a credit pulse, because 3 credits cover the
   loop only without further registers on the array side.
-* Zero the reserved bits 511:465 of every frame.
+* Zero the reserved bits 511:465 of every frame. The block does not capture
+  them.
 * Send every frame of one bus on the same port, the one that the bus's
   ``SLICE_MAP`` entry names. Frames on the other port are counted and
   dropped.
 
-The frame inputs have a budget of 380 ps after ``clk`` at the pins, and
-``capN_credit`` leaves 380 ps before the next edge for the array to capture
-it.
-These hold in ``func`` mode, and minimum delays are zero.
+A frame sent without a credit while the capture FIFO is full is lost.
 When the record stream is held off for long, the capture credits stop on
 both ports.
 
@@ -101,12 +99,10 @@ The controller takes ``rec_tvalid``, ``rec_tdata[255:0]`` and
 ``rec_tkeep[31:0]`` and drives ``rec_tready``, with the AXI4-Stream rules.
 A beat carries one record (``rec_tkeep`` ``0000FFFF``, upper half not
 defined) or two (``FFFFFFFF``).
-There is no ``TLAST``, and records are not aligned to any packet.
-Records of one slice arrive in order, and their bus tag is in the record.
-To avoid slowing the capture ports, the controller should accept a beat in
-every cycle, since the module can produce up to two records a cycle.
-Outputs leave 475 ps before the next edge, and ``rec_tready`` has 475 ps
-after the edge.
+There is no ``TLAST``, and records are not grouped into packets.
+Records of one slice arrive in order, and each carries its bus tag.
+The module can produce up to two records a cycle, so the controller should
+accept a beat in every cycle to avoid slowing the capture ports.
 
 Ring controller
 ---------------
@@ -117,75 +113,127 @@ It must follow these rules:
 
 * Send a packet as four flits on consecutive cycles, and send a new packet
   only after the response to the previous one has left ``ring_out``.
-* Give up on a packet after a timeout of at least the longest round trip,
-  because a packet is lost without a response if ``ring_rst_n`` falls while
-  it is on the ring, or if it reaches a node that still holds another.
-* Use a new sequence number for each packet and discard a response whose
-  sequence number is not that of the packet outstanding, so a late response
-  after a timeout is not taken for the next one.
-* Retry an access that ends with RESET after ``rst_n`` has ended.
 * Wait at least 3 ``ring_clk`` cycles after ``ring_rst_n`` rises before the
-  first flit, so that every node has left reset.
-* After ``rst_n``, write every ``SLICE_MAP`` entry, load the microcode of
-  each engine and then enable the engines, in that order, and enable a
-  slice's engines only while its bus has no transaction outstanding.
+  first flit, because the reset synchronizers of the nine nodes may release
+  one cycle apart. A packet sent earlier can be cut short on its way.
+* Give up on a packet after a timeout, because a packet is lost without a
+  response if ``ring_rst_n`` falls while it is on the ring, or if it reaches
+  a node that still holds another.
+* Use a new sequence number for each packet and discard a response whose
+  sequence number is not that of the packet outstanding, so that a late
+  response is not taken for the next one.
+* Retry an access that ends with RESET after ``rst_n`` has ended.
+* After ``rst_n``, write the ``SLICE_MAP`` entries, load the microcode of
+  each engine if it has not been loaded since power-up, and then enable the
+  engines, enabling a slice's engines only while its bus has no transaction
+  outstanding.
+* Poll ``ENGINE_READY`` before relying on an engine. The clear takes 129
+  ``clk`` cycles, which is longer than one ring access.
 
-The ring inputs have a budget of 1.8 ns after ``ring_clk``, and the outputs
-leave 1.8 ns before the next edge.
+The longest round trip is a microcode access on slice 7, about 28
+``ring_clk`` cycles in ``func`` mode from the header at ``ring_in`` to the
+last response flit at ``ring_out``.
+The header takes 8 cycles to reach slice 7, the node takes 6 to collect the
+packet and raise its request, the two synchronizers and the access take
+about 6, and the response takes 8 to be sent and leave through the ring head.
+A timeout of 64 ``ring_clk`` cycles therefore leaves more than twice the
+margin.
 
 Scan
 ----
 
-``scan_en`` selects the ``shift`` mode, in which both clocks run at 10 ns.
+``scan_en`` selects the ``shift`` mode, in which both clocks run at 10 ns and
+every clock gate is open.
 The top has 38 chains on ``scan_in[37:0]`` and ``scan_out[37:0]``.
-Chain ``4 s + k`` is chain ``k`` of slice ``s`` (chains 0 to 2 of each slice
-on ``clk``, chain 3 on ``ring_clk``), chains 32 to 36 are the top's own
-``clk`` chains and chain 37 its ``ring_clk`` chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Contents
+   * - ``4 s``, ``4 s + 1``, ``4 s + 2``
+     - ``clk``
+     - slice ``s`` (0 to 7), its ``clk`` flip-flops in three stripes
+   * - ``4 s + 3``
+     - ``ring_clk``
+     - slice ``s``, its ring node
+   * - 32 to 36
+     - ``clk``
+     - the top's own ``clk`` flip-flops
+   * - 37
+     - ``ring_clk``
+     - the top's ring head
+
+The scan flip-flops have an inverted output only, so each chain inverts at
+every stage, and the test pattern generator must account for it.
 The synchronizer flip-flops are not scanned.
-Clock gates are transparent while ``scan_en`` is high.
-Chain lengths are known after scan insertion.
+In the slice's last placement run, chains 0 to 2 held about 6,350
+flip-flops each and chain 3 held 168.
+The lengths of the top's own chains are known once the top is placed.
 
 Floorplan
 ---------
 
 The outline is a rectangle 1.4 times taller than wide, with its long west
 edge facing the array.
-With the slice estimated at 161 x 93 um, the outline is about 352 x 493 um.
-The figures are estimates until the slice is synthesized and placed.
+The first top floorplan, built from the two-engine slice, is 421.63 x
+590.49 um.
+This and the keep-out position below are estimates until the slice hardens.
 
 The chip team's process and thermal monitor is placed inside the outline.
 Its 30 x 30 um keep-out is centred 0.4 of the width from the west edge and
 0.55 of the height from the south edge.
 The block holds no cells and no M1 to M4 routing within the keep-out and its
 5 um halo, a 40 x 40 um square.
-With the estimated outline this square spans x 121 to 161 um and y 251 to
-291 um from the south-west corner.
+In the first floorplan this square spans x 148.65 to 188.65 um and y 304.77
+to 344.77 um from the south-west corner.
+The block's own wires on M5 to M7 and its power mesh on M8 and M9 pass over
+it.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
+     - Layer
+     - Span
+     - Ports in order
    * - west
-     - ``cap0_*``, ``cap1_*`` spread over about 300 um around the hub band,
-       ``clk``, ``rst_n``
+     - M4
+     - 300 um centred on the hub band
+     - from south to north: ``clk``, ``rst_n``, ``cap0_valid``,
+       ``cap0_frame[0]`` to ``[511]``, ``cap0_credit``, ``cap1_valid``,
+       ``cap1_frame[0]`` to ``[511]``, ``cap1_credit``
    * - east
-     - ``rec_*``, within the hub band
+     - M4
+     - the height of the hub band
+     - from south to north: ``rec_tready``, ``rec_tvalid``,
+       ``rec_tkeep[0]`` to ``[31]``, ``rec_tdata[0]`` to ``[255]``
    * - south
-     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``,
-       ``scan_*``
+     - M5
+     - the middle half of the edge
+     - from west to east: ``ring_in_valid``, ``ring_in_data[0]`` to
+       ``[15]``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in[0]``
+       to ``[37]``, ``scan_out[0]`` to ``[37]``, ``ring_out_valid``,
+       ``ring_out_data[0]`` to ``[15]``
    * - north
+     -
+     -
      - none
 
-The pin order along each edge is fixed by the floorplan scripts.
+Pins are spread evenly over their span, each on a routing track.
 
 Power
 -----
 
-The block has one supply pair, routes signals up to M7 and carries its power
-mesh on M8 and M9.
-It is fed at an array of bump points on M9.
+The block has one supply pair (``VDD``, ``VSS``).
+Its supply pins are the M9 straps of its mesh, 1.6 um wide at a pitch of
+20 um, over M8 straps of the same size.
+The chip feeds them from its bumps.
 The static IR drop limit of 3% per rail is split into 2.0% from the bumps to
 the slice pins and 1.0% inside each slice.
 For analysis, each 128x64 or 64x64 macro draws 4 mW and each 64x28 macro
-2 mW, 512 mW for the 144 macros.
+2 mW.
+With two engines per slice the module has 80 macros (64 of 128x64 and 16 of
+64x28), 288 mW together.
+The logic's power is known once the workload run gives the activity.

@@ -133,8 +133,9 @@ Slice ports
 -----------
 
 The slice's ports are driven only by the top.
-The budgets below are the slice's own constraints, taken from the eight
-placed contexts, and hold in every instance.
+The budgets below are the slice's own constraints.
+They are provisional and will be replaced by budgets derived from the eight
+placed contexts before the slice hardens.
 
 .. list-table::
    :header-rows: 1
