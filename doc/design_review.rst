@@ -33,21 +33,18 @@ rare sequence or only erodes a margin.
        row's W pointer, held in flops, and writes its signature through the
        context store's write mask. A B whose W-done is still queued takes
        the signature from the queue. Refined by R11 and R12.
-     - planned: slice workload runs with single-beat writes over every
-       engine, and with AW, AR, R, B and WLAST in every frame, each at 1,000
-       frames per kcycle; Murphi pipeline model
+     - slice ``+test=single_beat`` and ``+test=full_frames`` at 1,000
+       frames per kcycle
    * - R2
      - The record buffer writes one record a cycle. RLAST and B in one
        frame, or overflow records beside them, made two to four records
        with one free place, and nothing stalled because the buffer was far
        from full.
      - high
-     - A staging queue takes every record that the engines emit, and
-       steering stops when its free places cannot cover the records still
-       to come. Refined by R13.
-     - planned: slice runs with RLAST and B in every frame under a
-       toggling ``rec_ready``, and with full context stores, the
-       scoreboard counting every record
+     - Staging lanes, one per engine, take every record that the engines
+       emit, and steering holds an engine's beats when its lane's free
+       places cannot cover the records still to come. Refined by R13.
+     - slice ``+test=record_pressure``
    * - R3
      - With a 256-entry tag map, tags 17 and 42 both went to slice 2. Both
        buses used AR id 5, so bus 42's RLAST popped bus 17's entry without
@@ -57,16 +54,15 @@ rare sequence or only erodes a margin.
        matches no enabled slice, or that arrives on the other port, is
        counted and dropped. A map write that gives two enabled slices one
        tag is refused.
-     - planned: top run with unmapped and wrong-port frames, and a refused
-       duplicate map write
+     - top ``+test=routing``
    * - R4
      - Capture, router, trunk, feed and slice input registers made five
        cycles from the capture port to the slice, against four.
      - medium
      - The trunk register was removed, and the router output drives the
        trunk. The credit loop became about 5 cycles.
-     - planned: top run measuring port-to-slice latency for every slice;
-       placed timing of the router-to-feed paths
+     - top ``+test=latency``, unit bench ``tb_frame_path``; placed
+       timing of the router-to-feed paths (planned)
    * - R5
      - A takes the last context entry, B overflows, an entry frees and C is
        allocated. The responses of A, B and C then popped A, gave C's entry
@@ -75,8 +71,8 @@ rare sequence or only erodes a margin.
      - First fixed by counting every request as lost while the row's lost
        count is not zero. That fix failed in R15 and was replaced by its
        fix.
-     - planned: Murphi engine model with two context entries and two ids;
-       slice run with this sequence
+     - slice ``+test=overflow``, unit bench ``tb_engine``, Murphi message
+       model (variant 1 fails)
    * - R6
      - After a disable for a microcode reload, a dropped R left its row one
        behind and leaked its entry. After power-up the ID-table macros hold
@@ -85,18 +81,15 @@ rare sequence or only erodes a margin.
      - Enabling an engine clears every ID-table row and refills the free
        list, and a ready bit on the ring marks the end. Beats for an engine
        that is not ready are counted and dropped. Refined by R14.
-     - planned: gate-level runs from random memory contents with an orphan
-       R as the first beat; slice run that disables an engine in
-       mid-traffic, reloads its microcode and enables it again
+     - slice ``+test=enable_reload``; gate-level runs from random memory
+       contents (planned)
    * - R7
      - With a hold of two, W1 to W3 ended before any AW. W3 was dropped,
        and AW3 took W4's signature, and so on until reset.
      - medium
      - Dropped signatures are counted, and as many AWs get a W-done
        flagged as signature lost. Refined by R16.
-     - planned: Murphi message model with a hold of one; slice run with one
-       early W burst more than the hold, then ordinary writes, checking
-       every record's CRC
+     - slice ``+test=early_w``, unit bench ``tb_write_tracker``
    * - R8
      - With the capture FIFO full and the array out of credits, ``rst_n``
        alone emptied the FIFO and no credit ever came back. A
@@ -107,9 +100,8 @@ rare sequence or only erodes a margin.
        the array clears its count while ``rst_n`` is low. The handshake's
        address and data registers have no reset and change only while the
        request is low.
-     - planned: top run with ``rst_n`` alone under a full capture FIFO,
-       followed by the workload figure; top run asserting ``ring_rst_n`` in
-       each ``clk`` cycle of a tag write
+     - top ``+test=workload``, slice ``+test=resets``, unit benches
+       ``tb_capture`` and ``tb_ring_bridge``
    * - R9
      - At 62% utilization the slice needs about 16,300 um2. At 161 x 101 um
        the keep-out halo reached 12 um into row 3, with about 2 um of
@@ -117,8 +109,8 @@ rare sequence or only erodes a margin.
      - medium
      - The outline is derived under w >= 1.59 h + 13.6, so the slice grows
        in width, and the floorplan check holds the inequality.
-     - planned: trial synthesis of the slice, then a top floorplan with the
-       measured outline and the keep-out query
+     - floorplan check of the slice outline rule and the keep-out
+       blockages; top floorplan with the measured slice
    * - R10
      - The slice's IR run fed it along its whole M6 pins while the top's
        run stopped at the M7 landings. With landings 30 um apart, the M6
@@ -128,8 +120,7 @@ rare sequence or only erodes a margin.
      - The top's M7 straps cross every slice at a pitch of 15 um or less,
        at the same positions in all eight copies, and the slice's IR run is
        fed at those landings.
-     - planned: slice IR run fed at the landing points, compared with the
-       run fed along the pins
+     - slice IR run fed at the landing points (planned)
    * - R11
      - A request that overflowed left no context entry, but its W-done
        still came. It was written into the entry of a later write.
@@ -137,8 +128,8 @@ rare sequence or only erodes a margin.
      - W-dones step through each write row's allocated and lost writes in
        request order, and the W-done of a lost write is discarded. A B of a
        lost write whose W-done is still queued removes it.
-     - planned: Murphi pipeline model; slice run with overflowed writes
-       followed by tracked writes, checking every CRC
+     - slice ``+test=overflow``, unit bench ``tb_engine``, Murphi message
+       model (variant 3 fails)
    * - R12
      - With a request in every cycle, the context store never had a free
        write cycle, so W-dones could not write their signatures.
@@ -146,8 +137,7 @@ rare sequence or only erodes a margin.
      - Requests write only the address and stamp macro, and W-dones write
        only the signature macro. Len, size and burst are held in flops
        beside the link array.
-     - planned: slice workload run with back-to-back writes on one engine
-       and its WLASTs in the same frames
+     - slice ``+test=single_beat``
    * - R13
      - The steering stop counted only the beats already in E0 to E4, not
        those about to be sent, so a full staging queue still took more
@@ -155,8 +145,8 @@ rare sequence or only erodes a margin.
      - high
      - Beats are sent only when the free places cover every record that
        beats in flight and about to be sent can emit.
-     - planned: slice run with RLAST, B and overflows in every frame under
-       a toggling ``rec_ready``, with the scoreboard counting every record
+     - slice ``+test=record_pressure``, unit bench ``tb_steer_records``;
+       Murphi pipeline model (planned)
    * - R14
      - Engines enabled while a write was outstanding saw its W burst
        without its AW. The tracker paired that burst with the next AW, so
@@ -166,8 +156,8 @@ rare sequence or only erodes a margin.
        outstanding (a software rule in the specification). The write
        tracker is held empty while every engine is disabled, and an
        engine's W-done queue is cleared while it is disabled.
-     - planned: slice run that disables every engine with writes in
-       flight, waits for an idle bus and enables again, checking every CRC
+     - slice ``+test=enable_reload``, unit bench ``tb_write_tracker``,
+       Murphi message model
    * - R15
      - Under the fix of R5, one brief overflow kept a busy row counting
        every new request as lost for as long as requests kept coming, so
@@ -176,8 +166,7 @@ rare sequence or only erodes a margin.
      - A request allocates whenever the store has room. Each entry keeps
        the number of lost requests directly ahead of it, and responses use
        those up before popping the entry.
-     - planned: Murphi engine model; slice run with one overflow on a busy
-       row, followed by tracked completions
+     - slice ``+test=overflow``, Murphi message model
    * - R16
      - With W1 and W2 held and W3 dropped, the next AW was flagged as
        signature lost under the fix of R7. AW1 then lost its signature, AW2
@@ -186,5 +175,5 @@ rare sequence or only erodes a margin.
      - Each held signature stores the number dropped directly before it,
        and that many AWs are flagged signature lost before it is used. A
        separate count covers those dropped after the last held signature.
-     - planned: Murphi message model; slice run with drops between held
-       signatures
+     - slice ``+test=early_w``, unit bench ``tb_write_tracker``, Murphi
+       message model (variant 2 fails)

@@ -5,16 +5,17 @@ Verification starts from the specification and a reference model, both
 written before the RTL.
 The slice and the top each have one self-checking testbench, written from the
 specification and the interface by someone other than the RTL's author.
-Each bench compares every record, counter and ring response with the
-reference model and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+Each bench compares every record, counter and ring response with its
+expectation and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 A bench has at most twelve runs, named by their plusargs, and all runs of
 one bench take less than 40 seconds together, because the sign-off command
 repeats them on netlists and for every mutant.
-The engine's protocol and pipeline are model-checked in Murphi before the
-engine RTL is written.
+Unit benches cover single modules in more depth and at other engine counts.
+The engine's protocol and pipeline are model-checked in Murphi.
 
-State is "exists" for a check that is in the repository and runs, and
-"planned" otherwise.
+State is "exists" for a check that is in the repository, and "planned"
+otherwise.
+The slice is verified at ``N_ENGINES`` 2, the value it is built with.
 
 Reference model
 ---------------
@@ -26,27 +27,38 @@ Reference model
    * - Check
      - What it does
      - State
-   * - Transaction model
-     - Takes a frame stream and the ring writes and produces, for each
-       slice, the expected records in order of their completing beats, the
-       counters and the ring responses. It follows the beat order, the
-       write tracker's pairing and hold, lost requests, W-dones of lost
-       writes and engine enable and clear as the specification states.
-     - planned
-   * - CRC-32
-     - The model's CRC is checked against the standard check value
-       (``CBF43926`` for the nine bytes "123456789") and against strobed
-       bytes counted as 00.
-     - planned
+   * - ``model/tbm_model.py``
+     - Transaction model of a slice: takes frames and ring accesses and
+       gives the records in order, the counters and the ring responses. It
+       follows the beat order, the write tracker's pairing, hold and AW
+       queue, lost requests, W-dones of lost writes, and engine enable and
+       clear.
+     - exists
+   * - ``model/test_model.py`` (``make model-check``)
+     - Checks the model against figures and cases of the specification:
+       the CRC-32 check value ``CBF43926`` of "123456789", strobed bytes
+       counted as 00, frame and record fields, a response and a request in
+       one frame, lost requests ahead of an entry, the W-done of a lost
+       write, entry reuse three cycles after its response, and the hold
+       overflow.
+     - exists
+   * - ``model/slice_cases.py`` (``make slice-cases``)
+     - Writes each slice run's script and expected records into
+       ``tests/cases/slice`` from the model. ``make slice-cases-check``
+       fails when the committed scripts differ from what it writes now.
+     - exists
 
 Slice testbench
 ---------------
 
-Every run loads the microcode words of the specification, enables every
-engine and drives frames with random gaps, unless the row says otherwise.
-The scoreboard matches every record field against the model, checks that
-records of one id and direction leave in the order of their completing
-beats, and counts every record, so a lost or extra record fails the run.
+``tb/slice/tbm_slice_tb.sv`` plays the script of its run
+(``tests/cases/slice/NAME.hex``): frames with the credit protocol, ring
+accesses, ``rec_ready`` patterns and resets.
+Its scoreboard matches every record against the model's, so a lost, extra or
+changed record fails the run, and it fails on an unknown ``frame_credit`` or
+``rec_valid`` after reset.
+Every run first checks the bench's own CRC-32 function against the check
+value.
 
 .. list-table::
    :header-rows: 1
@@ -55,68 +67,77 @@ beats, and counts every record, so a lost or extra record fails the run.
    * - Run
      - Stimulus and checks
      - State
-   * - workload
-     - Random reads and writes over every id and engine, one frame a cycle,
-       ``rec_ready`` high. Prints ``FIGURE frames_per_kcycle`` over a
-       steady window (goal 1,000) and gives the activity for power.
-     - planned
-   * - single-beat writes
-     - AW and its single W beat in the same frame, back to back over every
-       engine, and back to back on one engine, with B responses. Must
-       sustain 1,000 frames per kcycle.
-     - planned
-   * - full frames
-     - AW, AR, R, B and WLAST in every frame, spread over four engines.
-       Must sustain 1,000 frames per kcycle.
-     - planned
-   * - record pressure
-     - RLAST and B in every frame, overflow records beside them, and
-       ``rec_ready`` toggling at random. Every record arrives once.
-     - planned
-   * - overflow
-     - Fills every engine's context store, then mixes lost and allocated
-       requests on one row, lost writes with their W-dones, and B of lost
-       writes whose W-done is still queued.
-     - planned
-   * - early W
-     - W bursts before their AWs, up to the hold and beyond it, with drops
-       between held signatures and after the last one. Checks every CRC,
-       ``sig_lost`` and ``SIG_DROPPED``.
-     - planned
-   * - beat order
-     - A response and a request of one id in one frame, orphans on empty
-       rows, RLAST and B of different ids in one engine, and every
-       response code through ``merge_resp``.
-     - planned
-   * - enable and reload
-     - Disables an engine in mid-traffic, reloads its microcode (SLVERR
-       while enabled, OKAY while disabled), waits for an idle bus and
-       enables it again. Checks ``ENGINE_READY``, ``DROPPED_BEATS`` and
-       that no stale row or W-done survives.
-     - planned
-   * - resets
-     - ``rst_n`` alone in mid-traffic, ``ring_rst_n`` alone in each
-       ``clk`` cycle of a register write, both together, each at its
-       minimum length, and a frame and a ring access in the first cycle
-       after each reset ends. Checks the 6 credits, RESET status and that
-       every register holds its old value or the new one.
-     - planned
-   * - registers
-     - Every register read and written over the ring, with DECERR for
-       unlisted and read-only addresses, forwarding with the node field
-       decreased, and a second request to a busy node discarded.
-     - planned
-   * - latency
-     - Single transactions with an idle slice. A last response beat
-       reaches ``rec_data`` within 10 cycles of the slice input register.
-     - planned
+   * - ``+test=workload``
+     - Random reads and writes of one to eight beats over every id, one
+       frame a cycle. Prints ``FIGURE frames_per_kcycle`` over a steady
+       window (goal 1,000) and gives the activity for power. A second
+       window with short bursts has nearly a record every frame.
+     - exists
+   * - ``+test=single_beat``
+     - Single-beat writes with AW and W in one frame over every engine, B
+       two frames behind in another engine, then back-to-back AW and W into
+       one engine. Each window must reach 1,000 frames per kcycle.
+     - exists
+   * - ``+test=full_frames``
+     - One beat in every engine and a WLAST in every frame, at 1,000 frames
+       per kcycle. With 4 or more engines the run puts AW, AR, R, B and
+       WLAST in every frame.
+     - exists
+   * - ``+test=record_pressure``
+     - Both context stores of some engines full, overflow records beside
+       RLAST and B in every frame, and ``rec_ready`` held low until the
+       buffer and the lanes are full.
+     - exists
+   * - ``+test=overflow``
+     - The R5 sequence, a write that overflows while its burst is under
+       way, one overflow on a busy row, and every engine full with lost
+       and tracked requests of both directions.
+     - exists
+   * - ``+test=early_w``
+     - One early burst more than the hold, then ordinary writes; a drop
+       between two held signatures and one after the last; W in the frame
+       of its AW while the hold is not empty.
+     - exists
+   * - ``+test=beat_order``
+     - A response and a request of one id in one frame, on an empty row and
+       on a row with a request outstanding; RLAST and B of different ids in
+       one engine; every response code and request qualifier; saturated
+       latency and a wrapping stamp; tags changing between frames; every
+       microcode field with its own code and counters.
+     - exists
+   * - ``+test=enable_reload``
+     - An orphan as the first beat after reset and enable; microcode
+       refused while enabled; a disable with transactions outstanding, a
+       reload and an enable once the bus is idle; every engine disabled
+       with a burst under way and with a burst held before its AW.
+     - exists
+   * - ``+test=resets``
+     - Both resets at their minimum length from the start state with an
+       access at once after; ``rst_n`` alone in mid-traffic with a frame
+       and an access in the first cycle after it; ``ring_rst_n`` alone in
+       mid-traffic and in each ``clk`` cycle of a register write; ``rst_n``
+       in each cycle of a write; both together in mid-traffic.
+     - exists
+   * - ``+test=registers``
+     - Reset values, read-only and unlisted addresses, enable bits above
+       ``N_ENGINES``, 28-bit microcode words, forwarding with the node field
+       decreased, a request to a busy node discarded, and counters after
+       traffic.
+     - exists
+   * - ``+test=latency``
+     - Single transactions into an idle slice: a last response beat
+       reaches ``rec_valid`` 8 cycles after the slice input register
+       (prints ``FIGURE record_latency_cycles``).
+     - exists
 
 Top testbench
 -------------
 
-The top bench drives both capture ports with the credit protocol, takes the
-record stream with the AXI4-Stream rules, and acts as ring controller with
-one packet outstanding.
+``tb/top/tbm_top_tb.sv`` drives both capture ports with the credit protocol,
+takes the record stream with the AXI4-Stream rules and acts as ring
+controller with one packet outstanding.
+It predicts each slice's records from the traffic that it generates and
+checks the top and slice counters over the ring.
 
 .. list-table::
    :header-rows: 1
@@ -125,38 +146,40 @@ one packet outstanding.
    * - Run
      - Stimulus and checks
      - State
-   * - workload
+   * - ``+test=workload``
      - Eight buses on eight slices over both ports, one frame a cycle on
-       each. Prints ``FIGURE frames_per_kcycle`` (goal 2,000) and gives the
-       activity for power.
+       each. Prints ``FIGURE frames_per_kcycle`` (goal 2,000). Then holds
+       the stream off until both ports run out of credits, applies
+       ``rst_n`` alone with full capture FIFOs, and measures the figure
+       again with the maps and enables rewritten.
+     - exists
+   * - ``+test=routing``
+     - Unmapped and wrong-port frames are counted and give no record. A
+       ``SLICE_MAP`` write that duplicates an enabled tag is refused with
+       SLVERR and changes nothing, a disabled entry may reuse a tag, and an
+       entry may be rewritten with its own tag.
+     - exists
+   * - ``+test=latency``
+     - A read on every slice from each port. The last response beat at the
+       capture port reaches ``rec_tvalid`` after the capture-to-slice,
+       slice and merge latencies of the specification.
+     - exists
+   * - ``+test=ring``
+     - Every node, the top register map with reset values and access
+       types, slice registers through the ring, a request to a busy node
+       discarded, RESET while ``rst_n`` is low with the top's ``ID`` still
+       read, and an access right after ``rst_n``.
      - planned
-   * - routing
-     - Frames of unmapped tags and on the wrong port are counted and give no
-       record. A ``SLICE_MAP`` write that duplicates an enabled tag is
-       refused with SLVERR. Map writes during traffic route each frame by
-       the old or the new entry.
+   * - ``+test=resets``
+     - ``ring_rst_n`` alone across a ``SLICE_MAP`` write with frames
+       flowing, ``rst_n`` alone across a ``SLICE_MAP`` write, both resets
+       from a state that traffic left, then a frame and an access at once.
      - planned
-   * - latency
-     - A frame reaches each slice's input register 4 cycles after the
-       capture port, seen from the slice's known latency at its outputs.
-     - planned
-   * - stream back-pressure
-     - ``rec_tready`` held low for long periods and toggled at random.
-       Beats hold while they wait, ``rec_tkeep`` is one of its two values,
-       each slice's records stay in order and the capture credits stop and
+   * - ``+test=stream``
+     - The record stream held off, toggled and released, with four slices
+       in both halves of the merge. Beats hold while they wait, each
+       slice's records stay in order, and the capture credits stop and
        resume.
-     - planned
-   * - credits and resets
-     - ``rst_n`` alone with full capture FIFOs and the array out of
-       credits, then the workload figure. ``ring_rst_n`` alone in each
-       ``clk`` cycle of a tag write. Both together from a random state,
-       each at its minimum length, with a frame and a ring access in the
-       first cycle after each ends.
-     - planned
-   * - ring
-     - A request to every node 0 to 8, DECERR for nodes 9 to 15 and unlisted
-       addresses, RESET status while ``rst_n`` is low, and a request sent to
-       a busy node discarded.
      - planned
 
 Unit tests
@@ -164,31 +187,57 @@ Unit tests
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 55 20
+   :widths: 30 50 20
 
-   * - Unit
+   * - Bench
      - Checks
      - State
-   * - write tracker
-     - Pairing in AW order, the hold and its drop counts, held empty while
-       every engine is disabled.
-     - planned
-   * - record merge
-     - Pairing of two records, order per slice, the output skid under
-       ``rec_tready`` stalls.
-     - planned
-   * - ring node
-     - Node field decrement, response in place of the request, four-phase
-       handshake with either side reset in each phase.
-     - planned
+   * - ``tests/unit/engine/tb_engine.sv`` (``run.py``)
+     - The engine against its own reference at 2, 3 and 4 engines: the
+       context store filled, allocated and lost requests mixed on one row,
+       a lost write whose W-done waits behind another row's, random traffic,
+       and no unknown control output after reset.
+     - exists
+   * - ``tests/unit/slice_units/tb_write_tracker.sv``
+     - Pairing in AW order against a reference, the hold and its drop
+       counts, AW queue overflow, the AW and WLAST of one frame, and the
+       tracker emptied by a disable.
+     - exists
+   * - ``tests/unit/slice_units/tb_steer_records.sv``
+     - Steering and record builder with engine models: every beat emitting
+       against a stalled stream, and no record lost.
+     - exists
+   * - ``tests/unit/slice_units/tb_ring_node.sv``, ``tb_ring_bridge.sv``
+     - Node field handling, discards, responses in place of the request,
+       and the bridge with either side reset in each phase.
+     - exists
+   * - ``tests/unit/top_units/tb_capture.sv``
+     - Credits after reset, sustained rate, head stalls, ``rst_n`` with a
+       full FIFO and the array out of credits.
+     - exists
+   * - ``tests/unit/top_units/tb_frame_path.sv``
+     - Capture ports, router and feed registers with slice models: delivery
+       in cycle 3 at the slice port, unmapped and wrong-port frames, one
+       slice per port at full rate, and ``rst_n`` in mid-traffic.
+     - exists
+   * - ``tests/unit/top_units/tb_record_merge.sv``
+     - Rate with the stream always ready, random sources and sink, order
+       per slice, and reset in mid-traffic.
+     - exists
+   * - ``tests/unit/top_units/tb_ring_head.sv``
+     - Top registers, refused ``SLICE_MAP`` write, counters, DECERR past
+       the last slice, and each reset alone.
+     - exists
 
 Protocol models
 ---------------
 
-``make model`` runs the Murphi models outside CI.
-Each model must finish within five minutes, and what a model leaves out is
-stated beside it.
-Every counterexample that a model found becomes a case of a bench run.
+``make model`` runs the Murphi models outside CI, each at the settled rules,
+where every property must hold.
+Each model also has variants that restore a rule that was given up, and each
+such variant must fail with the counterexample that the rule was given up
+for.
+Every counterexample is also a case of a slice bench run.
 
 .. list-table::
    :header-rows: 1
@@ -197,17 +246,21 @@ Every counterexample that a model found becomes a case of a bench run.
    * - Model
      - Checks
      - State
-   * - message model
-     - AXI4 ordering of one write and one read row with two ids, W before
-       AW with a hold of one, lost requests and signature drops. An
-       unexpected message in any state is an error. Checks that each record
-       matches its own request and data, and that nothing deadlocks.
-     - planned
-   * - engine pipeline model
-     - E0 to E4 cycle by cycle with two context entries and two ids, the
-       ID table, link array, free list and W-done queue, and only the stalls
-       and bypasses of the specification. Checks ownership of entries,
-       signatures, record order and deadlock.
+   * - ``murphi/axi_messages.m``
+     - The AXI4 messages of one bus with two ids and two context entries
+       in one engine, the write tracker's queue and hold, lost requests and
+       W-dones, engine enable and disable. An unexpected message in any
+       state is an error. Checks that each record matches its own request
+       and data, and that the engine and tracker are empty on an idle bus.
+       Variant 1 (one lost count per row) fails as in R5, variant 2 (one
+       drop count ahead of the held signature) as in R16, and variant 3 (W
+       pointer over allocated writes only) as in R11.
+     - exists
+   * - ``murphi/engine_pipeline.m``
+     - One engine with two ids, cycle by cycle from the steering register
+       to E4, with the ID table, links, free list, W-done queue and staging
+       lane, and only the stalls and bypasses of the specification. Variant
+       1 (steering counts only the beats in E0 to E4) fails as in R13.
      - planned
 
 Netlist and test-mode runs
@@ -223,18 +276,18 @@ Netlist and test-mode runs
    * - gate level
      - Every bench run on the synthesized and the final netlist of each
        level, from three random starts and from all ones, memories
-       included. The first beat after an enable is an orphan R on a random
-       table.
+       included, by the sign-off command. The ``enable_reload`` run's first
+       beat after enable is an orphan R on such a random table.
      - planned
+   * - four-state (``make bench-slice-fourstate``, ``bench-top-fourstate``)
+     - Every bench run in a four-state simulator. The benches fail on an
+       unknown ``frame_credit``, ``rec_valid``, ``rec_tvalid`` or
+       ``ring_out_valid`` after reset, and on a record with unknown bits.
+     - exists
    * - scan shift
      - A pattern shifted through every chain (4 in the slice, 38 in the
        top) in ``shift`` mode and compared at ``scan_out`` after the
-       chain's length.
-     - planned
-   * - four-state
-     - A short simulation with every flip-flop and memory unknown at start.
-       After reset no control output (valids, credits, ``rec_tkeep``) is
-       unknown.
+       chain's length, with the inversion at every stage.
      - planned
    * - equivalence
      - The last netlist of the flow proved equal to the RTL.
@@ -243,8 +296,7 @@ Netlist and test-mode runs
 Mutants and coverage
 --------------------
 
-The sign-off command draws mutants from the RTL and runs both benches on
-each.
+The sign-off command draws mutants from the RTL and runs the bench on each.
 The benches must catch 26 of 30 mutants over all modules and 14 of 20 in
 control logic, from the first landing whose bench passes.
 From RTL freeze, all runs together reach 90% of the RTL's lines and
@@ -260,66 +312,71 @@ Each row of the design review is a test case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 62 30
+   :widths: 8 57 35
 
    * - Row
      - Case
      - Run
    * - R1
-     - Single-beat writes, and AW, AR, R, B and WLAST in every frame, at
-       1,000 frames per kcycle
-     - slice single-beat writes and full frames (planned)
+     - One beat in every engine and a WLAST in every frame, and single-beat
+       writes back to back, at 1,000 frames per kcycle
+     - slice ``+test=full_frames``, ``+test=single_beat``
    * - R2
-     - RLAST and B in every frame with the record buffer not empty
-     - slice record pressure (planned)
+     - RLAST and B in every frame beside overflow records, with the record
+       buffer not empty
+     - slice ``+test=record_pressure``
    * - R3
-     - Two buses configured on one slice, unmapped and wrong-port frames
-     - top routing (planned)
+     - Unmapped and wrong-port frames, a duplicate enabled tag refused
+     - top ``+test=routing``
    * - R4
-     - Capture port to slice input in 4 cycles
-     - top latency (planned)
+     - Capture port to slice input in 4 cycles, for every slice from each
+       port
+     - top ``+test=latency``, ``tb_frame_path``
    * - R5
      - A takes the last entry, B overflows, an entry frees, C is allocated,
        then the responses of A, B and C
-     - slice overflow (planned), engine pipeline model (planned)
+     - slice ``+test=overflow``, ``tb_engine``, message model variant 1
    * - R6
-     - An orphan R as the first beat after power-up, and a reload with an
-       R dropped while disabled
-     - gate level (planned), slice enable and reload (planned)
+     - An orphan R as the first beat after reset and enable, and a reload
+       after a disable with transactions outstanding
+     - slice ``+test=enable_reload``; gate level from random tables
+       (planned)
    * - R7
      - One early W burst more than the hold, then ordinary writes
-     - slice early W (planned), message model (planned)
+     - slice ``+test=early_w``, ``tb_write_tracker``
    * - R8
-     - ``rst_n`` alone with a full capture FIFO, ``ring_rst_n`` in each
-       cycle of a tag write
-     - top credits and resets (planned)
+     - ``rst_n`` alone with full capture FIFOs, ``ring_rst_n`` in each
+       ``clk`` cycle of a register write
+     - top ``+test=workload``, slice ``+test=resets``, ``tb_capture``,
+       ``tb_ring_bridge``
    * - R9
      - Keep-out halo clear of row 3 with the measured slice outline
-     - top floorplan check (planned)
+     - slice outline rule and keep-out blockages in the floorplan check
+       (``scripts/check_floorplan.py``)
    * - R10
      - Slice IR drop fed at the M7 landings
      - slice IR run (planned)
    * - R11
-     - A write overflows while its W burst is under way, followed by tracked
-       writes on the same row, and a B of the lost write arriving while its
-       W-done is still queued
-     - slice overflow (planned), engine pipeline model (planned)
+     - A write overflows while its burst is under way, a later write on its
+       row is tracked, and the B of the lost write comes while its W-done
+       may still be queued
+     - slice ``+test=overflow``, ``tb_engine``, message model variant 3
    * - R12
-     - Back-to-back AWs on one engine with their WLASTs in the same frames
-     - slice single-beat writes (planned)
+     - Back-to-back AW and W into one engine with no response in between
+     - slice ``+test=single_beat``
    * - R13
-     - The staging queue one place short of full while beats that each
-       emit a record wait to be sent
-     - slice record pressure (planned)
+     - Every beat emitting a record against a stalled stream
+     - slice ``+test=record_pressure``, ``tb_steer_records``, pipeline
+       model variant 1 (planned)
    * - R14
-     - Every engine disabled with writes outstanding, enabled again after
-       the bus is idle
-     - slice enable and reload (planned)
+     - Every engine disabled with a burst under way, and with a burst held
+       before its AW, then enabled on an idle bus
+     - slice ``+test=enable_reload``, ``tb_write_tracker``
    * - R15
-     - One overflow on a row that then receives a request every cycle, with
-       its responses
-     - slice overflow (planned), engine pipeline model (planned)
+     - A brief overflow on a row that takes a request every frame, with
+       overlapping reads
+     - slice ``+test=overflow``, message model
    * - R16
-     - W1 and W2 held, W3 dropped, a drop between two held signatures and
-       one after the last, then AW1 to AW5
-     - slice early W (planned), message model (planned)
+     - A drop between two held signatures and one after the last held one
+     - slice ``+test=early_w``, ``tb_write_tracker``, message model variant
+       2
