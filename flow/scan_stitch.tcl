@@ -59,8 +59,8 @@ dict for {port flops} $domains {
     }
 }
 
-# order a stripe in bands: down its west half, then up its east half, so that
-# each chain starts and ends near the scan pins on the north edge
+# order a stripe in bands, away from the scan pins' edge on its west half and back on its
+# east half, so that each chain starts and ends near the scan pins
 proc band_order {flops downward} {
     set band [dbu $::scan_band]
     set keyed [lmap flop $flops {
@@ -82,10 +82,14 @@ proc output_net {inst} {
 }
 
 dict for {chain flops} $chains {
-    set half [expr {[llength $flops] / 2}]
-    set order [concat [band_order [lrange $flops 0 [expr {$half - 1}]] 1] [band_order [lrange $flops $half end] 0]]
-
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+    set die [$block getDieArea]
+    set from_north [expr {[$pin_box yMin] > ([$die yMin] + [$die yMax]) / 2}]
+    set half [expr {[llength $flops] / 2}]
+    set order [concat [band_order [lrange $flops 0 [expr {$half - 1}]] $from_north] \
+        [band_order [lrange $flops $half end] [expr {!$from_north}]]]
+
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]

@@ -160,3 +160,18 @@ $(BUILD)/tbm_top/1_floorplan.odb: $(BUILD)/tbm_slice/tbm_slice.lef
 
 floorplan-top: $(BUILD)/tbm_top/2_pdn.odb
 .PHONY: floorplan-top
+$(eval $(call stage_rule,tbm_top,3_scan_swap,flow/scan_swap.tcl,$(BUILD)/tbm_top/2_pdn.odb,$(TOP_SDC)))
+$(eval $(call stage_rule,tbm_top,4_global_place,flow/global_place.tcl,$(BUILD)/tbm_top/3_scan_swap.odb,$(TOP_SDC)))
+$(eval $(call stage_rule,tbm_top,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/tbm_top/4_global_place.odb,$(TOP_SDC)))
+$(eval $(call stage_rule,tbm_top,6_detail_place,flow/detail_place.tcl,$(BUILD)/tbm_top/5_scan_stitch.odb,$(TOP_SDC)))
+$(eval $(call report_rules,tbm_top))
+
+place-top: $(BUILD)/tbm_top/6_detail_place.odb
+report-top: $(BUILD)/tbm_top/reports/place_summary.rpt $(BUILD)/tbm_top/6_detail_place.png
+.PHONY: place-top report-top
+
+check-floorplan-top: $(BUILD)/tbm_top/6_detail_place.odb
+	python3 scripts/check_floorplan.py $(BUILD)/tbm_top/6_detail_place.def --level top \
+	  --settings flow/tbm_top.tcl $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  --slice-lef $(BUILD)/tbm_slice/tbm_slice.lef
+.PHONY: check-floorplan-top

@@ -70,7 +70,9 @@ def read_def(path):
         name = item.split()[1]
         layer = re.search(r"\+ LAYER (\w+)", item)
         placed = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", item)
-        if layer and placed:
+        if re.search(r"\+ USE (POWER|GROUND)", item):
+            design.setdefault("supply_pins", []).append(name)
+        elif layer and placed:
             design["pins"][name] = (layer.group(1), int(placed.group(1)) / units, int(placed.group(2)) / units)
         else:
             design["pins"][name] = None
@@ -114,8 +116,9 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def covers(outer, inner):
-    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+def covers(outer, inner, slack=0.005):
+    return (outer[0] <= inner[0] + slack and outer[1] <= inner[1] + slack
+            and outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
 
 
 def footprint(position, size):
