@@ -56,7 +56,6 @@
   "bench": {
     "top": "tbm_top_tb",
     "files": [
-      "tb/cells/ICGx1_ASAP7_75t_R.sv",
       "tb/common/tbm_tb_pkg.sv",
       "tb/common/tbm_ring_driver.sv",
       "tb/top/tbm_top_tb_pkg.sv",
@@ -70,7 +69,10 @@
     "plusargs": [
       "+test=workload",
       "+test=routing",
-      "+test=latency"
+      "+test=latency",
+      "+test=ring",
+      "+test=resets",
+      "+test=stream"
     ]
   },
   "spec": "doc/spec.rst",

@@ -28,7 +28,7 @@ bench-top: $(TOP_TB_BIN)
 	  start=$$(date +%s.%N); \
 	  $(TOP_TB_BIN) $$args +period_ns=0.9524 > $(TOP_TB_DIR)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  last=$$(tail -1 $(TOP_TB_DIR)/$$run.log); \
+	  last=$$(grep -v '^- ' $(TOP_TB_DIR)/$$run.log | tail -1); \
 	  printf '%-32s %-12s %6.1f s\n' "$$run" "$$last" $$(echo "$$end - $$start" | bc); \
 	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(TOP_TB_DIR)/$$run.log; then failed=$$((failed + 1)); fi; \
 	done; \
@@ -44,7 +44,7 @@ bench-top-fourstate:
 	  args=$$(echo $$run | tr ',' ' '); \
 	  $(SIM_FOURSTATE) -Itb/top --top tbm_top_tb $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_FILES) \
 	    $$args +period_ns=0.9524 > $(TOP_TB_DIR)/fourstate/$$run.log 2>&1; \
-	  last=$$(tail -1 $(TOP_TB_DIR)/fourstate/$$run.log); \
+	  last=$$(grep -v '^- ' $(TOP_TB_DIR)/fourstate/$$run.log | tail -1); \
 	  printf '%-32s %s\n' "$$run" "$$last"; \
 	  if [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
 	done; \

@@ -1,10 +1,19 @@
-  task automatic set_port_slices(int count);
+  // the slices that a run drives, each on the port of its map entry
+  int active [$];
+
+  function automatic void use_slices(bit [7:0] chosen);
+    active.delete();
     port_slices[0].delete();
     port_slices[1].delete();
     port_turn[0] = 0;
     port_turn[1] = 0;
-    for (int slice = 0; slice < count; slice++) port_slices[slice_port[slice]].push_back(slice);
-  endtask
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (chosen[slice]) begin
+        active.push_back(slice);
+        port_slices[slice_port[slice]].push_back(slice);
+      end
+    end
+  endfunction
 
   task automatic check_top_counters(longint records);
     ring_expect(0, TOP_FRAMES_IN, 32'(frames_sent[0]), "FRAMES_IN port 0");
@@ -23,11 +32,13 @@
   endtask
 
   // maps, microcode and enables for the slices that a run uses
-  task automatic configure(int count, bit [7:0] engines, bit load);
+  task automatic configure(bit [7:0] engines, bit load);
     bit [31:0] mask;
     mask = 32'(engines) & ((32'h1 << engine_count) - 1);
-    for (int slice = 0; slice < count; slice++) write_map(slice, 1'b1);
-    for (int slice = 0; slice < count; slice++) begin
+    foreach (active[index]) write_map(active[index], 1'b1);
+    foreach (active[index]) begin
+      int slice;
+      slice = active[index];
       if (load) begin
         for (int engine = 0; engine < engine_count; engine++) begin
           if (mask[engine]) begin
@@ -41,8 +52,7 @@
       ring_write(slice + 1, SLICE_ENGINE_ENABLE, mask);
       streams[slice].engine_mask = 8'(mask);
     end
-    for (int slice = count - 1; slice >= 0; slice--) wait_ready(slice, mask);
-    set_port_slices(count);
+    for (int index = active.size() - 1; index >= 0; index--) wait_ready(active[index], mask);
   endtask
 
   // words for single-beat reads and writes with OKAY responses
@@ -71,12 +81,21 @@
     figure = int'((frames_sent[0] + frames_sent[1] - start_frames) * 1000 / (cycle - start_cycle));
   endtask
 
+  // one unmapped frame a port, waiting for the first credit after a reset
+  function automatic void queue_first_frames();
+    frame_t frame;
+    frame = empty_frame(8'h5a, 32'h0);
+    frame_queue[0].delete();
+    frame_queue[1].delete();
+    frame_queue[0].push_back(frame_pack(frame));
+    frame_queue[1].push_back(frame_pack(frame));
+  endfunction
+
   // rst_n alone; whatever was inside the module is lost
   task automatic pulse_rst_n(int clk_cycles);
     rst_n = 1'b0;
     foreach (streams[slice]) streams[slice].forget();
-    frame_queue[0].delete();
-    frame_queue[1].delete();
+    queue_first_frames();
     repeat (clk_cycles) @(posedge clk);
     #(clk_period_ns * 0.3);
     rst_n = 1'b1;
@@ -92,13 +111,9 @@
   endtask
 
   // after rst_n: 3 credits a port, one a cycle, and a frame sent in the cycle after the first
-  task automatic check_credit_return(bit [7:0] unmapped_tag);
+  task automatic check_credit_return();
     longint released;
-    frame_t frame;
     released = reset_release_cycle;
-    frame = empty_frame(unmapped_tag, 32'h0);
-    frame_queue[0].push_back(frame_pack(frame));
-    frame_queue[1].push_back(frame_pack(frame));
     wait_cycles(14);
     for (int port = 0; port < 2; port++) begin
       $display("port %0d: first credit %0d cycles after rst_n rose, first frame %0d cycles after it",
@@ -115,6 +130,9 @@
         fail($sformatf("port %0d could not send in the cycle after the first credit", port));
       end
     end
+  endtask
+
+  task automatic check_first_frames();
     ring_expect(0, TOP_FRAMES_IN, 32'h1, "FRAMES_IN port 0 after rst_n");
     ring_expect(0, TOP_UNMAPPED + 1, 32'h1, "UNMAPPED port 1 after rst_n");
   endtask
@@ -240,12 +258,13 @@
     int quiet;
 
     if (!$value$plusargs("window=%d", window)) window = 1000;
-    if (!$value$plusargs("slices=%d", slices)) slices = 4;
+    if (!$value$plusargs("slices=%h", slices)) slices = 8'hc3;
     reset_both(RST_CYCLES);
     read_engine_count();
     choose_microcode(1'b0, 1'b0);
-    configure(slices, 8'hff, 1'b1);
-    $display("configured %0d slices of %0d engines by cycle %0d", slices, engine_count, cycle);
+    use_slices(8'(slices));
+    configure(8'hff, 1'b1);
+    $display("configured slices %h of %0d engines by cycle %0d", slices, engine_count, cycle);
 
     port_auto[0] = 1'b1;
     port_auto[1] = 1'b1;
@@ -272,13 +291,14 @@
     port_auto[1] = 1'b0;
     pulse_rst_n(RST_CYCLES);
     ready_percent = 100;
-    check_credit_return(bus_tag(0));
+    check_credit_return();
+    check_first_frames();
     ring_expect(0, TOP_SLICE_MAP, 32'h0, "SLICE_MAP 0 after rst_n");
     ring_expect(1, SLICE_ENGINE_ENABLE, 32'h0, "slice 0 ENGINE_ENABLE after rst_n");
     ring_expect(1, SLICE_FRAMES, 32'h0, "slice 0 FRAMES after rst_n");
 
     // the microcode store keeps its words, so maps and enables are enough
-    configure(slices, 8'hff, 1'b0);
+    configure(8'hff, 1'b0);
     port_auto[0] = 1'b1;
     port_auto[1] = 1'b1;
     wait_cycles(50);
@@ -289,11 +309,288 @@
     finish_traffic(2000);
     wait_cycles(20);
     check_top_counters(records_taken);
-    ring_expect(1, SLICE_FRAMES, 32'(streams[0].frames_made), "slice 0 FRAMES");
-    ring_expect(slices, SLICE_RECORDS, 32'(streams[slices - 1].records_made), "last slice RECORDS");
+    ring_expect(active[0] + 1, SLICE_FRAMES, 32'(streams[active[0]].frames_made), "first slice FRAMES");
+    ring_expect(active[$] + 1, SLICE_RECORDS, 32'(streams[active[$]].records_made), "last slice RECORDS");
     $display("frames %0d records %0d beats %0d with two records %0d",
              frames_sent[0] + frames_sent[1], records_taken, beats_taken, double_beats);
     $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // every node, the top register map and the ring's refusals
+  task automatic run_ring();
+    bit [31:0]   value;
+    bit [31:0]   id;
+    logic [63:0] response;
+
+    reset_both(RST_CYCLES);
+    ring_expect(0, TOP_ID, 32'h00000108, "top ID");
+    ring_write(0, TOP_ID, 32'h1, STATUS_DECERR);
+    for (int node = 1; node <= SLICES; node++) begin
+      ring_read(node, SLICE_ID, id);
+      if (id[31:8] != 24'h000001 || id[7:0] < 2 || id[7:0] > 6) fail($sformatf("node %0d ID reads %h", node, id));
+      else engine_count = int'(id[7:0]);
+    end
+    for (int node = SLICES + 1; node < 16; node += 3) ring_read(node, SLICE_ID, value, STATUS_DECERR);
+
+    // reset values and access types of the top registers
+    for (int slice = 0; slice < SLICES; slice++) ring_expect(0, TOP_SLICE_MAP + 16'(slice), 32'h0, "SLICE_MAP reset value");
+    for (int index = 0; index < 7; index++) ring_expect(0, TOP_FRAMES_IN + 16'(index), 32'h0, "top counter reset value");
+    for (int index = 0; index < 7; index += 2) ring_write(0, TOP_FRAMES_IN + 16'(index), 32'hffffffff, STATUS_DECERR);
+    ring_write(0, TOP_RECORDS_OUT, 32'h1, STATUS_DECERR);
+    ring_read(0, 16'h0001, value, STATUS_DECERR);
+    ring_read(0, 16'h0018, value, STATUS_DECERR);
+    ring_read(0, 16'h0027, value, STATUS_DECERR);
+    ring_write(0, 16'h000f, 32'h1, STATUS_DECERR);
+    ring_write(0, 16'h8010, 32'h1, STATUS_DECERR);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ring_write(0, TOP_SLICE_MAP + 16'(slice), {22'h3ffffc, 1'b0, 1'(slice % 2), 8'(8'h40 + 8'h13 * slice)});
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ring_expect(0, TOP_SLICE_MAP + 16'(slice), {22'h0, 1'b0, 1'(slice % 2), 8'(8'h40 + 8'h13 * slice)}, "SLICE_MAP written disabled");
+    end
+    ring_write(0, TOP_SLICE_MAP + 7, 32'h000003ff);
+    ring_expect(0, TOP_SLICE_MAP + 7, 32'h000003ff, "SLICE_MAP 7 all ones");
+
+    // slice registers that the top passes through
+    ring_write(1, SLICE_ENGINE_ENABLE, 32'hffffffff);
+    ring_expect(1, SLICE_ENGINE_ENABLE, (32'h1 << engine_count) - 1, "slice 0 ENGINE_ENABLE");
+    ring_read(1, SLICE_MICROCODE, value, STATUS_SLVERR);
+    ring_write(1, SLICE_MICROCODE + 16'(64 * engine_count), 32'h1, STATUS_DECERR);
+    ring_write(1, SLICE_FRAMES, 32'h1, STATUS_DECERR);
+    ring_write(1, SLICE_ENGINE_ENABLE, 32'h0);
+    ring_write(8, SLICE_MICROCODE + 16'h3f, 32'hfabcdef5);
+    ring_expect(8, SLICE_MICROCODE + 16'h3f, 32'h0abcdef5, "slice 7 microcode word 3F");
+    ring_write(2, SLICE_ENGINE_ENABLE, 32'h1);
+
+    // a second request behind one that its node still holds is discarded
+    for (int node = 0; node < 2; node++) begin
+      bit [7:0] first;
+      first = ring_sequence;
+      u_ring.send(ring_packet(RING_READ, node, node == 0 ? TOP_FRAMES_IN : SLICE_FRAMES, 32'h0, first));
+      u_ring.send(ring_packet(RING_READ, node, node == 0 ? TOP_ID : SLICE_ID, 32'h0, first + 8'd1));
+      ring_sequence += 2;
+      repeat (RING_TIMEOUT) @(posedge ring_clk);
+      if (u_ring.strays() != 1) begin
+        fail($sformatf("node %0d answered %0d of two requests sent back to back", node, u_ring.strays()));
+      end
+      while (u_ring.strays() != 0) begin
+        response = u_ring.take();
+        if (response[55:48] != first || response[57:56] != 2'(STATUS_OKAY)) begin
+          fail($sformatf("node %0d answered %h to the first of two requests", node, response));
+        end
+      end
+    end
+
+    // clk-side registers answer RESET while rst_n is low, and the ring head's ID still reads
+    rst_n = 1'b0;
+    ring_expect(0, TOP_ID, 32'h00000108, "top ID during rst_n");
+    ring_read(0, TOP_SLICE_MAP + 7, value, STATUS_RESET);
+    ring_read(3, SLICE_FRAMES, value, STATUS_RESET);
+    ring_write(0, TOP_SLICE_MAP + 6, 32'h1, STATUS_RESET);
+    @(posedge clk);
+    rst_n = 1'b1;
+
+    // an access right after rst_n is served
+    ring_expect(0, TOP_SLICE_MAP + 7, 32'h0, "SLICE_MAP 7 in the first access after rst_n");
+    ring_expect(2, SLICE_ENGINE_ENABLE, 32'h0, "slice 1 ENGINE_ENABLE after rst_n");
+    ring_expect(8, SLICE_MICROCODE + 16'h3f, 32'h0abcdef5, "slice 7 microcode word 3F after rst_n");
+  endtask
+
+  // ring_rst_n alone across a SLICE_MAP write, with frames flowing
+  task automatic sweep_ring_reset(int first_ring_cycle, int last_ring_cycle);
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    int        status;
+    int        steps;
+    bit        ended;
+
+    ring_read(0, TOP_SLICE_MAP + 5, old_value);
+    steps = int'((last_ring_cycle - first_ring_cycle) * 4.0 / clk_period_ns);
+    for (int step = 0; step <= steps; step++) begin
+      new_value = {22'h0, 1'b0, 1'(step % 2), 8'(8'h80 + step)};
+      ended = 1'b0;
+      fork
+        begin
+          bit [31:0] ignored;
+          ring_access(RING_WRITE, 0, TOP_SLICE_MAP + 5, new_value, status, ignored);
+          ended = 1'b1;
+        end
+      join_none
+      @(posedge ring_clk);
+      #(first_ring_cycle * 4.0 + step * clk_period_ns);
+      pulse_ring_rst_n(RING_RST_CYCLES);
+      wait (ended);
+      if (status != STATUS_LOST && status != STATUS_OKAY) fail($sformatf("ring reset in a write gave status %0d", status));
+      ring_read(0, TOP_SLICE_MAP + 5, value);
+      if (value != old_value && value != new_value) begin
+        fail($sformatf("ring reset %0d clk cycles into a write left SLICE_MAP %h, neither %h nor %h",
+                       step, value, old_value, new_value));
+      end
+      old_value = value;
+    end
+  endtask
+
+  // rst_n alone across a SLICE_MAP write: the access ends and the reset clears the register
+  task automatic sweep_clk_reset(int first_ring_cycle, int last_ring_cycle);
+    int        status;
+    bit        ended;
+    bit [31:0] value;
+
+    for (int step = first_ring_cycle; step <= last_ring_cycle; step++) begin
+      ended = 1'b0;
+      fork
+        begin
+          bit [31:0] ignored;
+          ring_access(RING_WRITE, 0, TOP_SLICE_MAP + 6, 32'h000001c6, status, ignored);
+          ended = 1'b1;
+        end
+      join_none
+      @(posedge ring_clk);
+      #(step * 4.0 + (step % 4) * clk_period_ns / 4.0);
+      pulse_rst_n(RST_CYCLES);
+      wait (ended);
+      ring_read(0, TOP_SLICE_MAP + 6, value);
+      if (status == STATUS_RESET ? value != 32'h0 : (status != STATUS_OKAY || (value != 32'h0 && value != 32'h1c6))) begin
+        fail($sformatf("rst_n %0d ring cycles into a SLICE_MAP write: status %0d, then the register reads %h",
+                       step, status, value));
+      end
+    end
+  endtask
+
+  // both resets from a state that the traffic left, then a frame and an access at once
+  task automatic reset_from_traffic(random_source pick, bit both);
+    int        node;
+    int        status;
+    bit [31:0] value;
+    bit        ended;
+
+    configure(8'h01, 1'b0);
+    port_auto[0] = 1'b1;
+    port_auto[1] = 1'b1;
+    ready_percent = 50 + pick.below(50);
+    wait_cycles(40 + pick.below(300));
+    node = pick.below(3);
+    ended = 1'b0;
+    fork
+      begin
+        ring_access(RING_READ, node, node == 0 ? TOP_RECORDS_OUT : SLICE_RECORDS, 32'h0, status, value);
+        ended = 1'b1;
+      end
+    join_none
+    repeat (pick.below(24)) @(posedge ring_clk);
+    #(pick.below(4000) * 0.001);
+    port_auto[0] = 1'b0;
+    port_auto[1] = 1'b0;
+    if (both) ring_rst_n = 1'b0;
+    rst_n = 1'b0;
+    foreach (streams[slice]) streams[slice].forget();
+    queue_first_frames();
+    repeat (RING_RST_CYCLES) @(posedge ring_clk);
+    repeat (RST_CYCLES) @(posedge clk);
+    #(pick.below(4000) * 0.001);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    if (both) begin
+      ring_rst_n = 1'b1;
+      repeat (3) @(posedge ring_clk);
+    end
+    ready_percent = 100;
+    check_credit_return();
+    wait (ended);
+    if (status == STATUS_LOST ? !both : status == STATUS_DECERR) begin
+      fail($sformatf("a read of node %0d across the reset ended with status %0d", node, status));
+    end
+    check_first_frames();
+    ring_expect(0, TOP_SLICE_MAP, 32'h0, "SLICE_MAP 0 after the reset");
+  endtask
+
+  task automatic run_resets();
+    random_source pick;
+
+    pick = new(seed + 64'd5);
+    reset_both(RST_CYCLES);
+    read_engine_count();
+    plain_microcode();
+    for (int slice = 0; slice < 2; slice++) plain_traffic(slice);
+    use_slices(8'h03);
+    configure(8'h01, 1'b1);
+    port_auto[0] = 1'b1;
+    port_auto[1] = 1'b1;
+    ready_percent = 70;
+
+    sweep_ring_reset(3, 11);
+    $display("ring reset sweep done by cycle %0d", cycle);
+    finish_traffic(1000);
+    check_top_counters(records_taken);
+
+    sweep_clk_reset(1, 8);
+    $display("clk reset sweep done by cycle %0d", cycle);
+
+    // an access in the first ring cycle after rst_n
+    pulse_rst_n(RST_CYCLES);
+    ring_expect(0, TOP_FRAMES_IN + 1, 32'h1, "FRAMES_IN port 1 in the first access after rst_n");
+
+    reset_from_traffic(pick, 1'b0);
+    reset_from_traffic(pick, 1'b1);
+    reset_from_traffic(pick, 1'b1);
+    $display("resets from traffic done by cycle %0d", cycle);
+
+    configure(8'h01, 1'b0);
+    port_auto[0] = 1'b1;
+    port_auto[1] = 1'b1;
+    wait_cycles(200);
+    finish_traffic(1000);
+    check_top_counters(records_taken);
+  endtask
+
+  // the record stream held off, toggled and released, with four slices in both halves of the merge
+  task automatic run_stream();
+    longint held_frames;
+    int     quiet;
+
+    reset_both(RST_CYCLES);
+    read_engine_count();
+    choose_microcode(1'b0, 1'b0);
+    use_slices(8'h3c);
+    foreach (active[index]) begin
+      streams[active[index]].stamp_jump_percent = 4;
+      streams[active[index]].read_percent = 60;
+    end
+    streams[2].stamp = 32'hffffff00;
+    configure(8'h01, 1'b1);
+    port_auto[0] = 1'b1;
+    port_auto[1] = 1'b1;
+
+    // held off: the slices fill, then the capture credits stop
+    ready_percent = 0;
+    quiet = 0;
+    for (int waited = 0; waited < 4000 && quiet < 40; waited++) begin
+      @(posedge clk);
+      if (credits[0] == 0 && credits[1] == 0 && !cap_credit[0] && !cap_credit[1]) quiet++;
+      else quiet = 0;
+    end
+    held_frames = frames_sent[0] + frames_sent[1];
+    wait_cycles(100);
+    if (quiet < 40 || frames_sent[0] + frames_sent[1] != held_frames) begin
+      fail("the capture ports kept taking frames with the stream held off");
+    end
+    $display("stream held off: %0d frames taken, then none for 100 cycles", held_frames);
+
+    // released in steps
+    ready_percent = 50;
+    wait_cycles(500);
+    if (frames_sent[0] + frames_sent[1] == held_frames) fail("the capture credits did not resume");
+    ready_percent = 100;
+    wait_cycles(150);
+    ready_percent = 20;
+    wait_cycles(300);
+    ready_percent = 100;
+    finish_traffic(3000);
+    wait_cycles(20);
+    check_top_counters(records_taken);
+    $display("%0d beats, %0d with two records, %0d cycles of rec_tready low", beats_taken, double_beats, stall_cycles);
+    if (double_beats == 0 || double_beats == beats_taken) fail("the stream never carried both one and two records a beat");
   endtask
 
   task automatic run_test(string name);
@@ -301,6 +598,9 @@
       "workload": run_workload();
       "routing":  run_routing();
       "latency":  run_latency();
+      "ring":     run_ring();
+      "resets":   run_resets();
+      "stream":   run_stream();
       default:    fail($sformatf("no run named %s", name));
     endcase
   endtask
