@@ -290,8 +290,8 @@ between landings is counted in the slice's share.
 Measured figures
 ----------------
 
-The figures below come from ``make report-slice abstract-slice floorplan-top``
-on the slice RTL with ``N_ENGINES`` = 2.
+The figures below come from ``make report-slice abstract-slice report-top``
+on the RTL with ``N_ENGINES`` = 2.
 Setup and hold are placed timing at SS with 5% OCV and the SDC's
 uncertainty, with ideal clocks and wires estimated from the placement.
 The macros' timing rests on their typical-only views, so these figures are
@@ -334,3 +334,18 @@ estimates.
      - 14.784 um
    * - keep-out with halo
      - x 148.65 to 188.65 um, y 304.77 to 344.77 um
+   * - synthesized cells of the top's own logic
+     - 37,678
+   * - placed cells of the top's own logic
+     - 47,893
+   * - setup WNS, TNS of the top's own paths
+     - +86.7 ps, 0 ps
+   * - hold WNS (ideal clocks)
+     - -5.5 ps
+   * - trial global route overflow
+     - 2 tracks
+
+The top's figures are timed with the slices as abstracts without a timing
+view, so no path into or out of a slice is timed yet.
+Hold is repaired after the clock tree is built, so the ideal-clock hold
+figures only show the paths that will need it.
