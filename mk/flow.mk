@@ -132,13 +132,14 @@ report-slice: $(BUILD)/tbm_slice/reports/place_summary.rpt $(BUILD)/tbm_slice/6_
 # the floorplan check must refuse a slice that breaks each of its rules
 FLOORPLAN_CASE := tests/cases/floorplan
 check-floorplan-test:
+	@mkdir -p $(BUILD)/tbm_slice
 	@! python3 scripts/check_floorplan.py $(FLOORPLAN_CASE)/bad_slice.def --level slice \
 	  --settings $(FLOORPLAN_CASE)/bad_settings.tcl $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-	  > $(BUILD)/check_floorplan_case.log
+	  > $(BUILD)/tbm_slice/check_floorplan_case.log
 	@for rule in "utilization" "holds w >= 1.59 h" "stays at or below M6" "no pin above M6" "no signal wire above M6" \
 	  "on the north edge" "record pins on the east half" "macros in" "chain 0 stays on clk" \
 	  "chain 1 runs from scan_in" "no plain flip-flop"; do \
-	  grep -q "^FAIL .*$$rule" $(BUILD)/check_floorplan_case.log || { echo "the check missed: $$rule"; exit 1; }; done
+	  grep -q "^FAIL .*$$rule" $(BUILD)/tbm_slice/check_floorplan_case.log || { echo "the check missed: $$rule"; exit 1; }; done
 	@echo "floorplan check refuses $(FLOORPLAN_CASE)/bad_slice.def on every rule"
 .PHONY: check-floorplan-test
 
