@@ -5,15 +5,14 @@ module tbm_top_tb;
   import tbm_tb_pkg::*;
   import tbm_top_tb_pkg::*;
 
-  localparam int SLICES         = 8;
-  localparam int CAPTURE_DEPTH  = 3;
-  localparam int SLICE_BUFFER   = 6;
-  localparam int RST_CYCLES     = 16;
+  localparam int SLICES          = 8;
+  localparam int CAPTURE_DEPTH   = 3;
+  localparam int RST_CYCLES      = 16;
   localparam int RING_RST_CYCLES = 4;
-  localparam int RING_TIMEOUT   = 200;
+  localparam int RING_TIMEOUT    = 200;
 
   // first credit after rst_n rises, counted from the first clk edge that sees it high
-  localparam int FIRST_CREDIT   = 3;
+  localparam int FIRST_CREDIT = 3;
 
   // frame path, slice and record merge latencies, in clk cycles
   localparam int CAPTURE_TO_SLICE = 4;
@@ -27,7 +26,6 @@ module tbm_top_tb;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
   longint cycle = 0;
-  longint ring_cycle = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.9524;
@@ -37,7 +35,6 @@ module tbm_top_tb;
   always #2.0 ring_clk = !ring_clk;
 
   always @(posedge clk) cycle <= cycle + 1;
-  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
   // design
   logic         cap_valid [2];
@@ -117,7 +114,6 @@ module tbm_top_tb;
   int           credits [2];
   logic [511:0] frame_queue [2][$];
   bit           port_auto [2];
-  bit           port_hold [2];
   int           port_slices [2][$];
   int           port_turn [2];
   longint       frames_sent [2];
@@ -126,7 +122,6 @@ module tbm_top_tb;
   longint       first_credit_cycle [2];
   int           reset_low_cycles = 0;
   longint       reset_release_cycle = 0;
-  bit           check_credit_limit = 1'b1;
   random_source idle_random;
 
   initial begin
@@ -135,7 +130,6 @@ module tbm_top_tb;
       cap_frame[port] = '0;
       credits[port] = 0;
       port_auto[port] = 1'b0;
-      port_hold[port] = 1'b0;
       port_turn[port] = 0;
       frames_sent[port] = 0;
       credit_pulses[port] = 0;
@@ -169,10 +163,10 @@ module tbm_top_tb;
         end else if (cap_credit[port] !== 1'b0) begin
           fail($sformatf("cap%0d_credit is %b", port, cap_credit[port]));
         end
-        if (check_credit_limit && credits[port] > CAPTURE_DEPTH) begin
+        if (credits[port] > CAPTURE_DEPTH) begin
           fail($sformatf("port %0d holds %0d credits, more than the capture FIFO", port, credits[port]));
         end
-        if (!port_hold[port] && credits[port] > 0) begin
+        if (credits[port] > 0) begin
           if (frame_queue[port].size() > 0) begin
             frame = frame_queue[port].pop_front();
             send = 1'b1;
@@ -209,6 +203,8 @@ module tbm_top_tb;
   longint       first_record_cycle = -1;
   longint       stall_cycles = 0;
   random_source ready_random;
+  bit           collect_unexpected = 1'b0;
+  logic [127:0] collected [$];
 
   function automatic void take_record(logic [127:0] record);
     int           slice;
@@ -226,7 +222,9 @@ module tbm_top_tb;
       return;
     end
     verdict = streams[slice].check(record, wanted);
-    if (verdict == 1) begin
+    if (verdict == 1 && collect_unexpected) begin
+      collected.push_back(record);
+    end else if (verdict == 1) begin
       fail($sformatf("slice %0d: record for %s id %0d that was not expected: %h", slice,
                      record[39] ? "write" : "read", record[38:32], record));
     end else if (verdict == 2) begin
@@ -277,8 +275,7 @@ module tbm_top_tb;
 
   // ring controller, one packet outstanding
   bit [7:0] ring_sequence = 8'h00;
-  int       ring_stale = 0;
-  bit       ring_stale_allowed = 1'b0;
+
   tbm_ring_driver u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
@@ -304,8 +301,7 @@ module tbm_top_tb;
     read_data = '0;
     u_ring.transfer(ring_packet(kind, node, address, data, sequence_number), RING_TIMEOUT, got, response);
     while (got && response[55:48] != sequence_number) begin
-      ring_stale++;
-      if (!ring_stale_allowed) fail($sformatf("ring response %h for no request", response));
+      fail($sformatf("ring response %h for no request", response));
       got = 1'b0;
       for (int waited = 0; waited < RING_TIMEOUT && u_ring.strays() == 0 && ring_rst_n; waited++) begin
         @(posedge ring_clk);
@@ -358,54 +354,38 @@ module tbm_top_tb;
 
   // configuration
   int microcode_words [$];
+  int active [$];
 
-  function automatic void choose_microcode(bit all_bursts, bit all_responses);
+  // words that the traffic can address: INCR requests, OKAY and EXOKAY responses
+  function automatic void traffic_microcode(bit multi_beat_reads, bit exokay = 1'b0);
     microcode_words.delete();
-    for (int qualifier = 0; qualifier < 8; qualifier++) begin
-      if (qualifier == 1 || (all_bursts && qualifier != 3 && qualifier != 7)) begin
-        microcode_words.push_back(microcode_address(CLASS_AW, qualifier));
-        microcode_words.push_back(microcode_address(CLASS_AR, qualifier));
-      end
+    microcode_words.push_back(microcode_address(CLASS_AW, 1));
+    microcode_words.push_back(microcode_address(CLASS_AR, 1));
+    if (multi_beat_reads) microcode_words.push_back(microcode_address(CLASS_R, 0));
+    for (int resp = 0; resp <= int'(exokay); resp++) begin
+      microcode_words.push_back(microcode_address(CLASS_R_LAST, resp));
+      microcode_words.push_back(microcode_address(CLASS_B, resp));
     end
-    for (int resp = 0; resp < 4; resp++) begin
-      if (resp == 0 || all_responses) begin
-        microcode_words.push_back(microcode_address(CLASS_R, resp));
-        microcode_words.push_back(microcode_address(CLASS_R_LAST, resp));
-        microcode_words.push_back(microcode_address(CLASS_B, resp));
+  endfunction
+
+  // the slices that a run drives, each on the port of its map entry
+  function automatic void use_slices(bit [7:0] chosen);
+    active.delete();
+    port_slices[0].delete();
+    port_slices[1].delete();
+    port_turn[0] = 0;
+    port_turn[1] = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (chosen[slice]) begin
+        active.push_back(slice);
+        port_slices[slice_port[slice]].push_back(slice);
       end
     end
   endfunction
 
-  task automatic load_microcode(int slice);
-    for (int engine = 0; engine < engine_count; engine++) begin
-      foreach (microcode_words[index]) begin
-        ring_write(slice + 1, SLICE_MICROCODE + 16'(64 * engine + microcode_words[index]),
-                   32'(default_microcode(microcode_words[index])));
-      end
-    end
-  endtask
-
   task automatic write_map(int slice, bit enable, int expected = STATUS_OKAY);
     ring_write(0, TOP_SLICE_MAP + 16'(slice),
                {22'h0, enable, 1'(slice_port[slice]), slice_tag[slice]}, expected);
-  endtask
-
-  task automatic enable_engines(int slice);
-    bit [31:0] ready;
-    bit [31:0] all;
-    all = (32'h1 << engine_count) - 1;
-    ring_write(slice + 1, SLICE_ENGINE_ENABLE, all);
-    for (int attempt = 0; attempt < 4; attempt++) begin
-      ring_read(slice + 1, SLICE_ENGINE_READY, ready);
-      if (ready == all) break;
-    end
-    if (ready != all) fail($sformatf("slice %0d ENGINE_READY is %h", slice, ready));
-  endtask
-
-  task automatic configure_slice(int slice, bit load);
-    write_map(slice, 1'b1);
-    if (load) load_microcode(slice);
-    enable_engines(slice);
   endtask
 
   task automatic read_engine_count();
@@ -417,6 +397,46 @@ module tbm_top_tb;
       engine_count = int'(id[7:0]);
     end
     foreach (streams[slice]) streams[slice].engines = engine_count;
+  endtask
+
+  // the clear of 128 rows outlasts one ring access
+  task automatic wait_ready(int slice, bit [31:0] mask);
+    bit [31:0] ready;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      ring_read(slice + 1, SLICE_ENGINE_READY, ready);
+      if (ready == mask) break;
+    end
+    if (ready != mask) fail($sformatf("slice %0d ENGINE_READY is %h, expected %h", slice, ready, mask));
+  endtask
+
+  // maps first, then microcode, then enables
+  task automatic configure(bit [7:0] engines, bit load);
+    bit [31:0] mask;
+    mask = 32'(engines) & ((32'h1 << engine_count) - 1);
+    foreach (active[index]) write_map(active[index], 1'b1);
+    foreach (active[index]) begin
+      int slice;
+      slice = active[index];
+      if (load) begin
+        for (int engine = 0; engine < engine_count; engine++) begin
+          if (mask[engine]) begin
+            foreach (microcode_words[word]) begin
+              ring_write(slice + 1, SLICE_MICROCODE + 16'(64 * engine + microcode_words[word]),
+                         32'(default_microcode(microcode_words[word])));
+            end
+          end
+        end
+      end
+      ring_write(slice + 1, SLICE_ENGINE_ENABLE, mask);
+      streams[slice].engine_mask = 8'(mask);
+    end
+    for (int index = active.size() - 1; index >= 0; index--) wait_ready(active[index], mask);
+  endtask
+
+  task automatic check_top_counters(longint records);
+    ring_expect(0, TOP_FRAMES_IN, 32'(frames_sent[0]), "FRAMES_IN port 0");
+    ring_expect(0, TOP_FRAMES_IN + 1, 32'(frames_sent[1]), "FRAMES_IN port 1");
+    ring_expect(0, TOP_RECORDS_OUT, 32'(records), "RECORDS_OUT");
   endtask
 
   // resets
@@ -461,6 +481,7 @@ module tbm_top_tb;
   task automatic finish_traffic(int limit);
     port_auto[0] = 1'b0;
     port_auto[1] = 1'b0;
+    foreach (streams[slice]) streams[slice].flushing = 1'b1;
     for (int round = 0; round < 64; round++) begin
       bit busy = 1'b0;
       for (int slice = 0; slice < SLICES; slice++) begin
@@ -472,8 +493,74 @@ module tbm_top_tb;
       if (!busy) break;
       while (frame_queue[0].size() + frame_queue[1].size() > 4) @(posedge clk);
     end
-    foreach (streams[slice]) streams[slice].read_percent = 0;
+    foreach (streams[slice]) streams[slice].flushing = 1'b0;
     drain(limit);
+  endtask
+
+  // frames per kcycle over both ports
+  task automatic measure_rate(int window, output int figure);
+    longint start_cycle;
+    longint start_frames;
+    start_cycle = cycle;
+    start_frames = frames_sent[0] + frames_sent[1];
+    wait_cycles(window);
+    figure = int'((frames_sent[0] + frames_sent[1] - start_frames) * 1000 / (cycle - start_cycle));
+  endtask
+
+  // one unmapped frame a port, waiting for the first credit after a reset
+  function automatic void queue_first_frames();
+    frame_t frame;
+    frame = empty_frame(8'h5a, 32'h0);
+    frame_queue[0].delete();
+    frame_queue[1].delete();
+    frame_queue[0].push_back(frame_pack(frame));
+    frame_queue[1].push_back(frame_pack(frame));
+  endfunction
+
+  // rst_n alone; whatever was inside the module is lost
+  task automatic pulse_rst_n(int clk_cycles);
+    rst_n = 1'b0;
+    foreach (streams[slice]) streams[slice].forget();
+    queue_first_frames();
+    repeat (clk_cycles) @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+  endtask
+
+  task automatic pulse_ring_rst_n(int ring_cycles);
+    ring_rst_n = 1'b0;
+    repeat (ring_cycles) @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  // after rst_n: 3 credits a port, one a cycle, and a frame sent in the cycle after the first
+  task automatic check_credit_return();
+    longint released;
+    released = reset_release_cycle;
+    wait_cycles(14);
+    for (int port = 0; port < 2; port++) begin
+      $display("port %0d: first credit %0d cycles after rst_n rose, first frame %0d cycles after it",
+               port, first_credit_cycle[port] - released, last_sent_cycle[port] - first_credit_cycle[port]);
+      if (credit_pulses[port] != CAPTURE_DEPTH + 1 || credits[port] != CAPTURE_DEPTH) begin
+        fail($sformatf("port %0d returned %0d credits after rst_n for one frame, expected %0d",
+                       port, credit_pulses[port], CAPTURE_DEPTH + 1));
+      end
+      if (first_credit_cycle[port] - released != FIRST_CREDIT) begin
+        fail($sformatf("port %0d first credit %0d cycles after rst_n rose, expected %0d",
+                       port, first_credit_cycle[port] - released, FIRST_CREDIT));
+      end
+      if (last_sent_cycle[port] != first_credit_cycle[port] + 1) begin
+        fail($sformatf("port %0d could not send in the cycle after the first credit", port));
+      end
+    end
+  endtask
+
+  task automatic check_first_frames();
+    ring_expect(0, TOP_FRAMES_IN, 32'h1, "FRAMES_IN port 0 after rst_n");
+    ring_expect(0, TOP_UNMAPPED + 1, 32'h1, "UNMAPPED port 1 after rst_n");
   endtask
 
   // runs
@@ -483,7 +570,7 @@ module tbm_top_tb;
     longint timeout_ns;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("timeout_us=%d", timeout_ns)) timeout_ns = 400;
+    if (!$value$plusargs("timeout_us=%d", timeout_ns)) timeout_ns = 100;
     timeout_ns = timeout_ns * 1000;
     ready_random = new(seed + 64'd77);
     idle_random = new(seed + 64'd78);

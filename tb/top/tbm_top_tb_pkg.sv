@@ -27,8 +27,6 @@ package tbm_top_tb_pkg;
   localparam bit [15:0] SLICE_FRAMES        = 16'h0003;
   localparam bit [15:0] SLICE_RECORDS       = 16'h0004;
   localparam bit [15:0] SLICE_DROPPED_BEATS = 16'h0005;
-  localparam bit [15:0] SLICE_SIG_DROPPED   = 16'h0006;
-  localparam bit [15:0] SLICE_ENGINE_COUNT  = 16'h0010;
   localparam bit [15:0] SLICE_MICROCODE     = 16'h1000;
 
   function automatic frame_t empty_frame(bit [7:0] tag, bit [31:0] stamp);
@@ -46,12 +44,6 @@ package tbm_top_tb_pkg;
     return {9'b0, sig_lost, code, kind, crc, latency, resp, burst, size, len,
             tag, dir, id, addr};
   endfunction
-
-  // field masks for comparison
-  localparam logic [127:0] MASK_ALL    = '1;
-  localparam logic [127:0] MASK_ORPHAN = {9'h1ff, 1'b1, 4'hf, 3'h7, 32'h0, 16'h0,
-                                          2'h0, 2'h0, 3'h0, 8'h0, 8'hff, 1'b1,
-                                          7'h7f, 32'hffffffff};
 
   function automatic bit [15:0] latency_of(bit [31:0] request_stamp, bit [31:0] done_stamp);
     bit [31:0] delta;
@@ -73,6 +65,7 @@ package tbm_top_tb_pkg;
   function automatic bit [27:0] default_microcode(int address);
     int beat_class;
     beat_class = address >> 3;
+    if (beat_class >= CLASS_R && address % 8 >= 4) return 28'h0;
     case (beat_class)
       CLASS_AW:     return 28'h0004021;
       CLASS_AR:     return 28'h0008021;
@@ -139,12 +132,7 @@ package tbm_top_tb_pkg;
     transaction owner;
   endclass
 
-  typedef struct {
-    logic [127:0] value;
-    logic [127:0] mask;
-  } expected_t;
-
-  typedef expected_t expected_queue_t[$];
+  typedef logic [127:0] expected_queue_t[$];
 
   // the bus of one slice: traffic, and the records that it must give
   class bus_stream;
@@ -165,8 +153,8 @@ package tbm_top_tb_pkg;
     int max_pending_read   = 6;
     int id_limit           = 128;
     bit [7:0] engine_mask = 8'hff;
-    bit       distinct_engines = 1'b0;
-    bit [7:0] engines_used;
+    bit       flushing = 1'b0;
+    int       orphan_responses = 1;
     int stamp_jump_percent = 0;
     bit all_bursts         = 0;
 
@@ -180,7 +168,6 @@ package tbm_top_tb_pkg;
     int              expected_count;
     longint          frames_made;
     longint          records_made;
-    longint          records_seen;
 
     function new(int slice_index, bit [7:0] bus_tag, int engine_count, bit [63:0] seed);
       slice = slice_index;
@@ -192,7 +179,6 @@ package tbm_top_tb_pkg;
       expected_count = 0;
       frames_made = 0;
       records_made = 0;
-      records_seen = 0;
       foreach (outstanding[index]) outstanding[index] = 0;
     endfunction
 
@@ -205,11 +191,8 @@ package tbm_top_tb_pkg;
       return stamp;
     endfunction
 
-    function void expect_record(bit dir, bit [6:0] id, logic [127:0] value, logic [127:0] mask);
-      expected_t entry;
-      entry.value = value;
-      entry.mask = mask;
-      expected[{dir, id}].push_back(entry);
+    function void expect_record(bit dir, bit [6:0] id, logic [127:0] value);
+      expected[{dir, id}].push_back(value);
       expected_count++;
       records_made++;
     endfunction
@@ -219,19 +202,11 @@ package tbm_top_tb_pkg;
       return 2'd0;
     endfunction
 
-    // with distinct_engines, a request avoids the engines of the frame's other beats
+    // ids of enabled engines only
     function bit [6:0] pick_id();
       bit [6:0] id;
-      bit [7:0] allowed;
-      allowed = engine_mask;
-      if (distinct_engines && (engine_mask & ~engines_used) != 0) allowed = engine_mask & ~engines_used;
-      do id = 7'(random.below(id_limit)); while (!allowed[int'(id) % engines]);
-      engines_used[int'(id) % engines] = 1'b1;
+      do id = 7'(random.below(id_limit)); while (!engine_mask[int'(id) % engines]);
       return id;
-    endfunction
-
-    function void use_engine(bit [6:0] id);
-      engines_used[int'(id) % engines] = 1'b1;
     endfunction
 
     function request_t new_request(transaction owner, bit is_write, bit [31:0] now_stamp);
@@ -263,7 +238,7 @@ package tbm_top_tb_pkg;
       value = make_record(owner.addr, owner.id, owner.dir, tag, owner.len, owner.size,
                           owner.burst, owner.resp, latency_of(owner.stamp, done_stamp),
                           crc32_final(owner.crc), 3'(KIND_DONE), 4'h0, 1'b0);
-      expect_record(owner.dir, owner.id, value, MASK_ALL);
+      expect_record(owner.dir, owner.id, value);
       outstanding[{owner.dir, owner.id}]--;
     endfunction
 
@@ -275,12 +250,10 @@ package tbm_top_tb_pkg;
       frame_index++;
       frames_made++;
       frame = empty_frame(tag, next_stamp());
-      engines_used = '0;
 
       if (response_queue.size() > 0 && response_queue[0].earliest <= now) begin
         pending_beat item;
         item = response_queue.pop_front();
-        use_engine(item.owner.id);
         frame.b_valid = 1'b1;
         frame.b_id = item.owner.id;
         frame.b_resp = item.resp;
@@ -291,7 +264,6 @@ package tbm_top_tb_pkg;
       if (read_queue.size() > 0 && read_queue[0].earliest <= now) begin
         pending_beat item;
         item = read_queue.pop_front();
-        use_engine(item.owner.id);
         frame.r_valid = 1'b1;
         frame.r_id = item.owner.id;
         frame.r_data = item.data;
@@ -303,7 +275,7 @@ package tbm_top_tb_pkg;
       end
 
       // a new write puts its W beats in line; the last one travels with the AW
-      if (write_queue.size() == 0 && random.chance(write_percent)) begin
+      if (write_queue.size() == 0 && !flushing && random.chance(write_percent)) begin
         transaction owner;
         owner = new();
         frame.aw = new_request(owner, 1'b1, 32'h0);
@@ -331,8 +303,6 @@ package tbm_top_tb_pkg;
           frame.aw = '0;
         end else begin
           pending_beat item;
-          if (frame.aw.valid == 1'b0) write_owner.id = pick_id();
-          else use_engine(write_owner.id);
           outstanding[{1'b1, write_owner.id}]++;
           frame.aw.valid = 1'b1;
           frame.aw.id = write_owner.id;
@@ -351,7 +321,7 @@ package tbm_top_tb_pkg;
         frame.aw = '0;
       end
 
-      if (read_queue.size() < max_pending_read && random.chance(read_percent)) begin
+      if (read_queue.size() < max_pending_read && !flushing && random.chance(read_percent)) begin
         transaction owner;
         int first;
         owner = new();
@@ -416,16 +386,24 @@ package tbm_top_tb_pkg;
       frame.r_last = 1'b1;
       frame.b_valid = 1'b1;
       frame.b_id = write_id;
+      frame.r_resp = 2'(random.below(orphan_responses));
+      frame.b_resp = 2'(random.below(orphan_responses));
       if (delivered) begin
-        value = make_record(32'h0, read_id, 1'b0, tag, 8'h0, 3'h0, 2'h0, 2'h0, 16'h0,
-                            32'h0, 3'(KIND_ORPHAN), 4'h0, 1'b0);
-        expect_record(1'b0, read_id, value, MASK_ORPHAN);
-        value = make_record(32'h0, write_id, 1'b1, tag, 8'h0, 3'h0, 2'h0, 2'h0, 16'h0,
-                            32'h0, 3'(KIND_ORPHAN), 4'h0, 1'b0);
-        expect_record(1'b1, write_id, value, MASK_ORPHAN);
+        logic [127:0] write_record;
+        orphan_records(frame, value, write_record);
+        expect_record(1'b0, read_id, value);
+        expect_record(1'b1, write_id, write_record);
         frames_made++;
       end
       return frame;
+    endfunction
+
+    function void orphan_records(frame_t frame, output logic [127:0] read_record, output logic [127:0] write_record);
+      read_record = make_record(32'h0, frame.r_id, 1'b0, frame.tag, 8'h0, 3'h0, 2'h0, frame.r_resp, 16'h0,
+                                crc32_final(crc32_beat(CRC_START, frame.r_data, 16'hffff)),
+                                3'(KIND_ORPHAN), 4'h0, 1'b0);
+      write_record = make_record(32'h0, frame.b_id, 1'b1, frame.tag, 8'h0, 3'h0, 2'h0, frame.b_resp, 16'h0,
+                                 32'h0, 3'(KIND_ORPHAN), 4'h0, 1'b0);
     endfunction
 
     function bit idle();
@@ -434,16 +412,13 @@ package tbm_top_tb_pkg;
 
     // 0 matched, 1 no record expected for its id, 2 fields differ
     function int check(logic [127:0] record, output logic [127:0] wanted);
-      expected_t entry;
       bit [7:0] key;
       key = {record[39], record[38:32]};
       wanted = '0;
-      records_seen++;
       if (expected[key].size() == 0) return 1;
-      entry = expected[key].pop_front();
+      wanted = expected[key].pop_front();
       expected_count--;
-      wanted = entry.value;
-      if ((record & entry.mask) !== (entry.value & entry.mask)) return 2;
+      if (record !== wanted) return 2;
       return 0;
     endfunction
 

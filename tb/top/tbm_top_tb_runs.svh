@@ -1,142 +1,3 @@
-  // the slices that a run drives, each on the port of its map entry
-  int active [$];
-
-  function automatic void use_slices(bit [7:0] chosen);
-    active.delete();
-    port_slices[0].delete();
-    port_slices[1].delete();
-    port_turn[0] = 0;
-    port_turn[1] = 0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (chosen[slice]) begin
-        active.push_back(slice);
-        port_slices[slice_port[slice]].push_back(slice);
-      end
-    end
-  endfunction
-
-  task automatic check_top_counters(longint records);
-    ring_expect(0, TOP_FRAMES_IN, 32'(frames_sent[0]), "FRAMES_IN port 0");
-    ring_expect(0, TOP_FRAMES_IN + 1, 32'(frames_sent[1]), "FRAMES_IN port 1");
-    ring_expect(0, TOP_RECORDS_OUT, 32'(records), "RECORDS_OUT");
-  endtask
-
-  // the clear of 128 rows outlasts one ring access
-  task automatic wait_ready(int slice, bit [31:0] mask);
-    bit [31:0] ready;
-    for (int attempt = 0; attempt < 4; attempt++) begin
-      ring_read(slice + 1, SLICE_ENGINE_READY, ready);
-      if (ready == mask) break;
-    end
-    if (ready != mask) fail($sformatf("slice %0d ENGINE_READY is %h, expected %h", slice, ready, mask));
-  endtask
-
-  // maps, microcode and enables for the slices that a run uses
-  task automatic configure(bit [7:0] engines, bit load);
-    bit [31:0] mask;
-    mask = 32'(engines) & ((32'h1 << engine_count) - 1);
-    foreach (active[index]) write_map(active[index], 1'b1);
-    foreach (active[index]) begin
-      int slice;
-      slice = active[index];
-      if (load) begin
-        for (int engine = 0; engine < engine_count; engine++) begin
-          if (mask[engine]) begin
-            foreach (microcode_words[index]) begin
-              ring_write(slice + 1, SLICE_MICROCODE + 16'(64 * engine + microcode_words[index]),
-                         32'(default_microcode(microcode_words[index])));
-            end
-          end
-        end
-      end
-      ring_write(slice + 1, SLICE_ENGINE_ENABLE, mask);
-      streams[slice].engine_mask = 8'(mask);
-    end
-    for (int index = active.size() - 1; index >= 0; index--) wait_ready(active[index], mask);
-  endtask
-
-  // words for single-beat reads and writes with OKAY responses
-  function automatic void plain_microcode();
-    microcode_words.delete();
-    microcode_words.push_back(microcode_address(CLASS_AW, 1));
-    microcode_words.push_back(microcode_address(CLASS_AR, 1));
-    microcode_words.push_back(microcode_address(CLASS_R_LAST, 0));
-    microcode_words.push_back(microcode_address(CLASS_B, 0));
-  endfunction
-
-  function automatic void plain_traffic(int slice);
-    streams[slice].max_read_len = 0;
-    streams[slice].max_write_len = 1;
-    streams[slice].error_percent = 0;
-    streams[slice].all_bursts = 1'b0;
-  endfunction
-
-  // frames per kcycle over both ports
-  task automatic measure_rate(int window, output int figure);
-    longint start_cycle;
-    longint start_frames;
-    start_cycle = cycle;
-    start_frames = frames_sent[0] + frames_sent[1];
-    wait_cycles(window);
-    figure = int'((frames_sent[0] + frames_sent[1] - start_frames) * 1000 / (cycle - start_cycle));
-  endtask
-
-  // one unmapped frame a port, waiting for the first credit after a reset
-  function automatic void queue_first_frames();
-    frame_t frame;
-    frame = empty_frame(8'h5a, 32'h0);
-    frame_queue[0].delete();
-    frame_queue[1].delete();
-    frame_queue[0].push_back(frame_pack(frame));
-    frame_queue[1].push_back(frame_pack(frame));
-  endfunction
-
-  // rst_n alone; whatever was inside the module is lost
-  task automatic pulse_rst_n(int clk_cycles);
-    rst_n = 1'b0;
-    foreach (streams[slice]) streams[slice].forget();
-    queue_first_frames();
-    repeat (clk_cycles) @(posedge clk);
-    #(clk_period_ns * 0.3);
-    rst_n = 1'b1;
-    reset_release_cycle = cycle;
-  endtask
-
-  task automatic pulse_ring_rst_n(int ring_cycles);
-    ring_rst_n = 1'b0;
-    repeat (ring_cycles) @(posedge ring_clk);
-    #1.1;
-    ring_rst_n = 1'b1;
-    repeat (3) @(posedge ring_clk);
-  endtask
-
-  // after rst_n: 3 credits a port, one a cycle, and a frame sent in the cycle after the first
-  task automatic check_credit_return();
-    longint released;
-    released = reset_release_cycle;
-    wait_cycles(14);
-    for (int port = 0; port < 2; port++) begin
-      $display("port %0d: first credit %0d cycles after rst_n rose, first frame %0d cycles after it",
-               port, first_credit_cycle[port] - released, last_sent_cycle[port] - first_credit_cycle[port]);
-      if (credit_pulses[port] != CAPTURE_DEPTH + 1 || credits[port] != CAPTURE_DEPTH) begin
-        fail($sformatf("port %0d returned %0d credits after rst_n for one frame, expected %0d",
-                       port, credit_pulses[port], CAPTURE_DEPTH + 1));
-      end
-      if (first_credit_cycle[port] - released != FIRST_CREDIT) begin
-        fail($sformatf("port %0d first credit %0d cycles after rst_n rose, expected %0d",
-                       port, first_credit_cycle[port] - released, FIRST_CREDIT));
-      end
-      if (last_sent_cycle[port] != first_credit_cycle[port] + 1) begin
-        fail($sformatf("port %0d could not send in the cycle after the first credit", port));
-      end
-    end
-  endtask
-
-  task automatic check_first_frames();
-    ring_expect(0, TOP_FRAMES_IN, 32'h1, "FRAMES_IN port 0 after rst_n");
-    ring_expect(0, TOP_UNMAPPED + 1, 32'h1, "UNMAPPED port 1 after rst_n");
-  endtask
-
   // unmapped and wrong-port frames, and refused duplicate tags
   task automatic run_routing();
     bit [31:0] value;
@@ -144,12 +5,14 @@
 
     reset_both(RST_CYCLES);
     read_engine_count();
-    choose_microcode(1'b0, 1'b0);
+    traffic_microcode(1'b0, 1'b1);
+    streams[0].orphan_responses = 2;
+    streams[1].orphan_responses = 2;
     map_bus(0, 8'h11, 0);
     map_bus(1, 8'h22, 1);
     map_bus(2, 8'h33, 0);
-    configure_slice(0, 1'b1);
-    configure_slice(1, 1'b1);
+    use_slices(8'h03);
+    configure(8'h01, 1'b1);
     write_map(2, 1'b0);
 
     // frames that must be dropped would each give two orphan records
@@ -201,6 +64,37 @@
     drain(400);
     ring_expect(3, SLICE_FRAMES, 32'd0, "slice 2 FRAMES after the refused writes");
     ring_expect(0, TOP_UNMAPPED, 32'd2, "UNMAPPED port 0 after the refused writes");
+
+    // a SLICE_MAP write among frames: a first run of them is routed whole, the rest dropped
+    collect_unexpected = 1'b1;
+    begin
+      frame_t       moved [40];
+      logic [127:0] read_record;
+      logic [127:0] write_record;
+      int           routed;
+      foreach (moved[index]) begin
+        moved[index] = streams[0].orphan_frame(1'b0);
+        frame_queue[0].push_back(frame_pack(moved[index]));
+      end
+      wait_cycles(4);
+      ring_write(0, TOP_SLICE_MAP + 0, 32'h00000311);
+      wait_cycles(120);
+      routed = collected.size() / 2;
+      for (int index = 0; index < collected.size(); index++) begin
+        streams[0].orphan_records(moved[index / 2], read_record, write_record);
+        if (collected[index] !== (index % 2 == 0 ? write_record : read_record)) begin
+          fail($sformatf("record %0d after the map write is %h, expected %h", index, collected[index],
+                         index % 2 == 0 ? write_record : read_record));
+        end
+      end
+      $display("map write among 40 frames: %0d routed, %0d records", routed, collected.size());
+      if (collected.size() % 2 != 0 || routed == 0 || routed == 40) begin
+        fail("the map write did not fall among the frames, or split one");
+      end
+      ring_expect(1, SLICE_FRAMES, 32'(2 + routed), "slice 0 FRAMES around the map write");
+      ring_expect(0, TOP_WRONG_PORT, 32'(1 + 40 - routed), "WRONG_PORT port 0 around the map write");
+    end
+    collect_unexpected = 1'b0;
   endtask
 
   // capture port to slice input register, through the slice's fixed latency
@@ -261,7 +155,7 @@
     if (!$value$plusargs("slices=%h", slices)) slices = 8'hc3;
     reset_both(RST_CYCLES);
     read_engine_count();
-    choose_microcode(1'b0, 1'b0);
+    traffic_microcode(1'b1);
     use_slices(8'(slices));
     configure(8'hff, 1'b1);
     $display("configured slices %h of %0d engines by cycle %0d", slices, engine_count, cycle);
@@ -311,6 +205,7 @@
     check_top_counters(records_taken);
     ring_expect(active[0] + 1, SLICE_FRAMES, 32'(streams[active[0]].frames_made), "first slice FRAMES");
     ring_expect(active[$] + 1, SLICE_RECORDS, 32'(streams[active[$]].records_made), "last slice RECORDS");
+    ring_expect(active[1] + 1, SLICE_DROPPED_BEATS, 32'h0, "second slice DROPPED_BEATS");
     $display("frames %0d records %0d beats %0d with two records %0d",
              frames_sent[0] + frames_sent[1], records_taken, beats_taken, double_beats);
     $display("FIGURE cycles %0d", cycle);
@@ -511,8 +406,9 @@
     pick = new(seed + 64'd5);
     reset_both(RST_CYCLES);
     read_engine_count();
-    plain_microcode();
-    for (int slice = 0; slice < 2; slice++) plain_traffic(slice);
+    traffic_microcode(1'b0);
+    streams[0].max_read_len = 0;
+    streams[1].max_read_len = 0;
     use_slices(8'h03);
     configure(8'h01, 1'b1);
     port_auto[0] = 1'b1;
@@ -551,7 +447,7 @@
 
     reset_both(RST_CYCLES);
     read_engine_count();
-    choose_microcode(1'b0, 1'b0);
+    traffic_microcode(1'b1);
     use_slices(8'h3c);
     foreach (active[index]) begin
       streams[active[index]].stamp_jump_percent = 4;
