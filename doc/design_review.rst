@@ -100,8 +100,9 @@ rare sequence or only erodes a margin.
        the array clears its count while ``rst_n`` is low. The handshake's
        address and data registers have no reset and change only while the
        request is low.
-     - top ``+test=workload``, slice ``+test=resets``, unit benches
-       ``tb_capture`` and ``tb_ring_bridge``
+     - top ``+test=workload`` and ``+test=resets``, slice
+       ``+test=resets``, unit benches ``tb_capture`` and
+       ``tb_ring_bridge``
    * - R9
      - At 62% utilization the slice needs about 16,300 um2. At 161 x 101 um
        the keep-out halo reached 12 um into row 3, with about 2 um of

@@ -168,9 +168,25 @@ The top has 38 chains on ``scan_in[37:0]`` and ``scan_out[37:0]``.
 The scan flip-flops have an inverted output only, so each chain inverts at
 every stage, and the test pattern generator must account for it.
 The synchronizer flip-flops are not scanned.
-In the slice's last placement run, chains 0 to 2 held about 6,350
-flip-flops each and chain 3 held 168.
-The lengths of the top's own chains are known once the top is placed.
+The chain lengths of the last placement runs are below.
+They move with the netlist until the RTL is frozen, and the slice's chains
+repeat in all eight instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops in each
+   * - ``4 s`` to ``4 s + 2``
+     - 6,348 or 6,349
+   * - ``4 s + 3``
+     - 168
+   * - 32 to 36
+     - 2,907 or 2,908
+   * - 37
+     - 184
+
+The longest chain takes 6,349 shift cycles, 63.5 us at 10 ns.
 
 Floorplan
 ---------

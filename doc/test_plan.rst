@@ -157,7 +157,8 @@ checks the top and slice counters over the ring.
      - Unmapped and wrong-port frames are counted and give no record. A
        ``SLICE_MAP`` write that duplicates an enabled tag is refused with
        SLVERR and changes nothing, a disabled entry may reuse a tag, and an
-       entry may be rewritten with its own tag.
+       entry may be rewritten with its own tag. A ``SLICE_MAP`` write among
+       frames routes a first run of them whole and drops the rest.
      - exists
    * - ``+test=latency``
      - A read on every slice from each port. The last response beat at the
@@ -169,18 +170,19 @@ checks the top and slice counters over the ring.
        types, slice registers through the ring, a request to a busy node
        discarded, RESET while ``rst_n`` is low with the top's ``ID`` still
        read, and an access right after ``rst_n``.
-     - planned
+     - exists
    * - ``+test=resets``
      - ``ring_rst_n`` alone across a ``SLICE_MAP`` write with frames
        flowing, ``rst_n`` alone across a ``SLICE_MAP`` write, both resets
-       from a state that traffic left, then a frame and an access at once.
-     - planned
+       from a state that traffic left, then a frame and an access at once,
+       and an access in the first ring cycle after ``rst_n``.
+     - exists
    * - ``+test=stream``
      - The record stream held off, toggled and released, with four slices
        in both halves of the merge. Beats hold while they wait, each
        slice's records stay in order, and the capture credits stop and
        resume.
-     - planned
+     - exists
 
 Unit tests
 ----------
@@ -327,7 +329,7 @@ Each row of the design review is a test case.
      - slice ``+test=record_pressure``
    * - R3
      - Unmapped and wrong-port frames, a duplicate enabled tag refused
-     - top ``+test=routing``
+     - top ``+test=routing`` and ``+test=ring``
    * - R4
      - Capture port to slice input in 4 cycles, for every slice from each
        port
@@ -347,8 +349,8 @@ Each row of the design review is a test case.
    * - R8
      - ``rst_n`` alone with full capture FIFOs, ``ring_rst_n`` in each
        ``clk`` cycle of a register write
-     - top ``+test=workload``, slice ``+test=resets``, ``tb_capture``,
-       ``tb_ring_bridge``
+     - top ``+test=workload`` and ``+test=resets``, slice
+       ``+test=resets``, ``tb_capture``, ``tb_ring_bridge``
    * - R9
      - Keep-out halo clear of row 3 with the measured slice outline
      - slice outline rule and keep-out blockages in the floorplan check
