@@ -61,7 +61,7 @@ rare sequence or only erodes a margin.
      - medium
      - The trunk register was removed, and the router output drives the
        trunk. The credit loop became about 5 cycles.
-     - top ``+test=latency``, unit bench ``tb_frame_path``; placed
+     - top ``+test=latency``, unit bench ``tb_frame_path``, placed
        timing of the router-to-feed paths (planned)
    * - R5
      - A takes the last context entry, B overflows, an entry frees and C is
@@ -81,7 +81,7 @@ rare sequence or only erodes a margin.
      - Enabling an engine clears every ID-table row and refills the free
        list, and a ready bit on the ring marks the end. Beats for an engine
        that is not ready are counted and dropped. Refined by R14.
-     - slice ``+test=enable_reload``; gate-level runs from random memory
+     - slice ``+test=enable_reload``, gate-level runs from random memory
        contents (planned)
    * - R7
      - With a hold of two, W1 to W3 ended before any AW. W3 was dropped,
@@ -111,7 +111,7 @@ rare sequence or only erodes a margin.
      - The outline is derived under w >= 1.59 h + 13.6, so the slice grows
        in width, and the floorplan check holds the inequality.
      - floorplan check of the slice outline rule and the keep-out
-       blockages; top floorplan with the measured slice
+       blockages, top floorplan with the measured slice
    * - R10
      - The slice's IR run fed it along its whole M6 pins while the top's
        run stopped at the M7 landings. With landings 30 um apart, the M6
@@ -146,7 +146,7 @@ rare sequence or only erodes a margin.
      - high
      - Beats are sent only when the free places cover every record that
        beats in flight and about to be sent can emit.
-     - slice ``+test=record_pressure``, unit bench ``tb_steer_records``;
+     - slice ``+test=record_pressure``, unit bench ``tb_steer_records``,
        Murphi pipeline model (planned)
    * - R14
      - Engines enabled while a write was outstanding saw its W burst

@@ -364,8 +364,8 @@ A gap in ``valid`` ends a packet.
      - 0 write request, 1 read request, 2 write response, 3 read response
    * - 13:10
      - node
-     - requests: hops to the target (0 the top, 1 to 8 slices 0 to 7);
-       responses: 0
+     - hops to the target in a request (0 the top, 1 to 8 slices 0 to 7),
+       0 in a response
    * - 9:8
      - status
      - responses only (below)

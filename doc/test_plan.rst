@@ -94,29 +94,29 @@ value.
        and tracked requests of both directions.
      - exists
    * - ``+test=early_w``
-     - One early burst more than the hold, then ordinary writes; a drop
-       between two held signatures and one after the last; W in the frame
+     - One early burst more than the hold, then ordinary writes. A drop
+       between two held signatures and one after the last. W in the frame
        of its AW while the hold is not empty.
      - exists
    * - ``+test=beat_order``
      - A response and a request of one id in one frame, on an empty row and
-       on a row with a request outstanding; RLAST and B of different ids in
-       one engine; every response code and request qualifier; saturated
-       latency and a wrapping stamp; tags changing between frames; every
-       microcode field with its own code and counters.
+       on a row with a request outstanding. RLAST and B of different ids in
+       one engine. Every response code and request qualifier, a saturated
+       latency and a wrapping stamp, and tags changing between frames.
+       Microcode in which every word has its own code and counter.
      - exists
    * - ``+test=enable_reload``
-     - An orphan as the first beat after reset and enable; microcode
-       refused while enabled; a disable with transactions outstanding, a
-       reload and an enable once the bus is idle; every engine disabled
-       with a burst under way and with a burst held before its AW.
+     - An orphan as the first beat after reset and enable. Microcode
+       refused while enabled. A disable with transactions outstanding, a
+       reload and an enable once the bus is idle. Every engine disabled
+       with a burst under way, and with a burst held before its AW.
      - exists
    * - ``+test=resets``
-     - Both resets at their minimum length from the start state with an
-       access at once after; ``rst_n`` alone in mid-traffic with a frame
-       and an access in the first cycle after it; ``ring_rst_n`` alone in
-       mid-traffic and in each ``clk`` cycle of a register write; ``rst_n``
-       in each cycle of a write; both together in mid-traffic.
+     - Both resets at their minimum length from the start state, with an
+       access at once after. ``rst_n`` alone in mid-traffic, with a frame
+       and an access in the first cycle after it. ``ring_rst_n`` alone in
+       mid-traffic and in each ``clk`` cycle of a register write. ``rst_n``
+       in each cycle of a write. Both together in mid-traffic.
      - exists
    * - ``+test=registers``
      - Reset values, read-only and unlisted addresses, enable bits above
@@ -341,7 +341,7 @@ Each row of the design review is a test case.
    * - R6
      - An orphan R as the first beat after reset and enable, and a reload
        after a disable with transactions outstanding
-     - slice ``+test=enable_reload``; gate level from random tables
+     - slice ``+test=enable_reload``, gate level from random tables
        (planned)
    * - R7
      - One early W burst more than the hold, then ordinary writes
