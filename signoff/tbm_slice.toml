@@ -6,6 +6,42 @@ synth = "build/tbm_slice/synth/tbm_slice.v"
 def = "build/tbm_slice/final/tbm_slice.def"
 gds = "build/tbm_slice/final/tbm_slice.gds"
 
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "frame_*"
+input_ns = [0.03, 0.3]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "rec_*"
+input_ns = [0.03, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.03, 1.2]
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.03, 0.3]
+output_ns = [0.0, 0.3]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tbm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tbm_slice_shift.sdc"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
