@@ -80,7 +80,8 @@
   "macros": [
     "fakeregfile_64x64",
     "fakeregfile_128x64",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "tbm_slice"
   ],
   "platform": "asap7",
   "flow": {
