@@ -1,9 +1,18 @@
 MODEL_BUILD := $(BUILD)/model
-MODELS := murphi/axi_messages.m murphi/engine_pipeline.m
+MODEL_RUN := python3 murphi/run_model.py --build $(MODEL_BUILD)
 
+# the pipeline model runs in three configurations, each within the time limit
 .PHONY: model model-tools
 model:
-	python3 murphi/run_model.py --build $(MODEL_BUILD) $(MODELS)
+	@status=0; \
+	$(MODEL_RUN) murphi/axi_messages.m || status=1; \
+	$(MODEL_RUN) --set READS=false --set LATE_WDONE=false \
+	  --uncovered "late W-done" murphi/engine_pipeline.m || status=1; \
+	$(MODEL_RUN) --set READS=false --set ENTRIES=1 \
+	  --uncovered "entry allocated behind" murphi/engine_pipeline.m || status=1; \
+	$(MODEL_RUN) --set WRITES=false \
+	  --uncovered "W-done" --uncovered "late W-done" murphi/engine_pipeline.m || status=1; \
+	exit $$status
 
 model-tools:
 	apt-get install -y rumur

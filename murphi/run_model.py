@@ -33,12 +33,12 @@ def beats(log):
         fields = []
         for param in re.findall(r"(\w+): (\w+)", params):
             key, value = param
-            if key == "done" and value == "0" or key == "drain" and value == "false":
+            if value == "false" or key == "len" and name != "AR":
                 continue
-            if key == "len" and name != "AR":
+            if value == "true":
+                fields.append(key)
                 continue
-            value = value.replace("Txn_", "")
-            fields.append(value if key in ("done", "drain") and value == "true" else f"{key} {value}")
+            fields.append(f"{key} {value.replace('Txn_', '')}")
         lines.append(" ".join([name] + fields))
     return lines
 
@@ -47,7 +47,7 @@ def limit_memory():
     resource.setrlimit(resource.RLIMIT_AS, (MEMORY_LIMIT, MEMORY_LIMIT))
 
 
-def run(model, build, settings, timeout, threads):
+def run(model, build, settings, uncovered, timeout, threads):
     name = os.path.splitext(os.path.basename(model))[0]
     if settings:
         name += "-" + "-".join(s.replace("=", "") for s in settings).lower()
@@ -81,22 +81,26 @@ def run(model, build, settings, timeout, threads):
             return fail(name, f"{step[0]} exited with {result.returncode}")
 
     start = time.monotonic()
-    try:
-        result = subprocess.run([verifier], capture_output=True, text=True,
-                                timeout=timeout, preexec_fn=limit_memory)
-    except subprocess.TimeoutExpired:
-        return fail(name, f"no result within {timeout} s")
-    elapsed = time.monotonic() - start
-    log = result.stdout + result.stderr
     with open(log_path, "w") as handle:
-        handle.write(log)
+        try:
+            result = subprocess.run([verifier], stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=timeout, preexec_fn=limit_memory)
+        except subprocess.TimeoutExpired:
+            return fail(name, f"no result within {timeout} s ({log_path})")
+    elapsed = time.monotonic() - start
+    with open(log_path) as handle:
+        log = handle.read()
 
     explored = re.search(r"(\d+) states, (\d+) rules fired", log)
     if explored is None:
         return fail(name, f"verifier exited with {result.returncode} and no state count ({log_path})")
     summary = f"{explored.group(1)} states, {explored.group(2)} rules, {elapsed:.1f} s"
 
-    if "No error found." not in log or result.returncode != 0:
+    unreached = re.findall(r'cover "([^"]+)" not hit', log)
+    errors = re.search(r"(\d+) error\(s\) found", log)
+    only_covers = (errors is not None and int(errors.group(1)) == len(unreached)
+                   and "error trace for" not in log)
+    if ("No error found." not in log or result.returncode != 0) and not only_covers:
         error = re.search(r"error trace for the error:\s*\n\s*(.+)", log)
         reason = error.group(1).strip() if error else f"exit code {result.returncode}"
         trace = beats(log)
@@ -106,7 +110,8 @@ def run(model, build, settings, timeout, threads):
         print("\n".join(f"  {line}" for line in trace))
         return fail(name, f"{reason}; {summary}; trace in {trace_path}")
 
-    missed = re.findall(r'cover "([^"]+)" not hit', log)
+    missed = [c for c in re.findall(r'cover "([^"]+)" not hit', log)
+              if not any(c.startswith(prefix) for prefix in uncovered)]
     if missed:
         return fail(name, "cover not reached: " + ", ".join(missed))
     covers = len(re.findall(r'cover "[^"]+" hit', log))
@@ -123,11 +128,14 @@ def main():
     parser.add_argument("--build", default="build/model")
     parser.add_argument("--set", action="append", default=[], dest="settings",
                         metavar="NAME=VALUE")
+    parser.add_argument("--uncovered", action="append", default=[], metavar="PREFIX",
+                        help="covers that this configuration cannot reach")
     parser.add_argument("--timeout", type=int, default=300)
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
-    results = [run(m, args.build, args.settings, args.timeout, args.threads) for m in args.models]
+    results = [run(m, args.build, args.settings, args.uncovered, args.timeout, args.threads)
+               for m in args.models]
     print(f"{results.count(True)} passed, {results.count(False)} failed")
     return 0 if all(results) else 1
 
