@@ -287,6 +287,45 @@ landings.
 Because the slice's run is fed at the landings, the drop along its M6 straps
 between landings is counted in the slice's share.
 
+Bumps
+~~~~~
+
+The module is fed through an array of bumps with 16 um pads.
+Each rail has one bump every 40 um in x and in y, and the VSS array is offset
+from the VDD array by 20 um in both directions, so that neighbouring pads of
+opposite rails are 28 um apart on the diagonal and 12 um clear of each other.
+A pad lands on the M9 strap of its own rail beneath it: VDD pads on the straps
+at x = 9.28 + 40 i um, from y = 20 um upwards, and VSS pads on the straps at
+x = 26.08 + 40 i um, from y = 40 um upwards.
+That gives 165 VDD and 140 VSS bumps on the die.
+For the IR analysis each bump is five feed points along its strap, 4 um
+apart, which spreads the current over the pad's 16 um as the pad's vias do.
+
+The pitch follows from the top's 2.0% share.
+For a mesh fed from a square array of points with pitch *p*, the largest drop
+grows with the current density *J* and with the square of the pitch,
+
+.. math::
+
+   \Delta V \propto J\,R_s\,p^2
+
+with *R_s* the mesh's sheet resistance per rail.
+The M8 and M9 straps of 1.6 um at a pitch of 20 um give the same mesh for
+which a drop of 1.3% was measured on ASAP7 at 1.6 W/mm2 and 50 um per rail,
+with the points spread under a 16 um pad.
+The module draws about 2.7 W/mm2: eight slices at the 80 mW assumed above and
+about 40 mW for the top's own logic, on a die of 0.249 mm2.
+At a pitch of 50 um the drop would then be 2.2%, over the share.
+At 40 um it is
+
+.. math::
+
+   1.3\% \times \frac{2.7}{1.6} \times \left(\frac{40}{50}\right)^2 = 1.4\%
+
+which leaves 0.6% for the power estimate, or room for about 0.95 W in all.
+The figure is an estimate until the sign-off IR run on the routed top, with
+each slice at its own measured power, replaces it.
+
 Measured figures
 ----------------
 
