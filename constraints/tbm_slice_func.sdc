@@ -4,4 +4,5 @@ create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 # functional mode: the scan muxes select D and the clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
+set sdc_mode func
 source constraints/tbm_slice.sdc

@@ -11,6 +11,8 @@ vt_libs = $(foreach vt,$(VT_LIST), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SS_LIBS := $(call vt_libs,SS)
+TT_LIBS := $(call vt_libs,TT)
+FF_LIBS := $(call vt_libs,FF)
 MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -44,7 +46,8 @@ $(call stamp,$(1))/$(2).hash: FORCE
 endef
 
 # synthesis
-SLICE_SYNTH_INPUTS := $(SLICE_RTL) $(SYNTH_SCRIPT) constraints/tbm_slice_func.sdc constraints/tbm_slice.sdc
+SLICE_SYNTH_INPUTS := $(SLICE_RTL) $(SYNTH_SCRIPT) constraints/tbm_slice_func.sdc constraints/tbm_slice.sdc \
+  views/tbm_slice_budgets.tcl
 $(eval $(call stage_hash,tbm_slice,synth,$(SLICE_SYNTH_INPUTS),$(SS_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(SLICE_PARAMS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATE)))
 
 $(BUILD)/tbm_slice/synth/tbm_slice.v: $(call stamp,tbm_slice)/synth.hash
@@ -93,7 +96,7 @@ $(BUILD)/$(1)/$(2).odb: $(4) $(call stamp,$(1))/$(2).hash
 	@$(call flow_env,$(1)) $(PNR_CMD) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
-SLICE_SDC := constraints/tbm_slice_func.sdc constraints/tbm_slice.sdc
+SLICE_SDC := constraints/tbm_slice_func.sdc constraints/tbm_slice.sdc views/tbm_slice_budgets.tcl
 $(eval $(call stage_rule,tbm_slice,1_floorplan,flow/floorplan_slice.tcl,$(BUILD)/tbm_slice/synth/tbm_slice.v,$(SLICE_SDC)))
 $(eval $(call stage_rule,tbm_slice,2_pdn,flow/pdn_slice.tcl,$(BUILD)/tbm_slice/1_floorplan.odb,$(SLICE_SDC)))
 $(eval $(call stage_rule,tbm_slice,3_scan_swap,flow/scan_swap.tcl,$(BUILD)/tbm_slice/2_pdn.odb,$(SLICE_SDC)))
@@ -151,6 +154,24 @@ $(BUILD)/tbm_slice/tbm_slice.lef: $(BUILD)/tbm_slice/6_detail_place.odb $(call s
 
 abstract-slice: $(BUILD)/tbm_slice/tbm_slice.lef
 .PHONY: abstract-slice
+
+# slice port budgets, measured in the placed top at SS and FF; the result is committed, so
+# the slice builds without the top
+SLICE_SKEW_MARGIN := 50
+SLICE_PORT_DRIVER := BUFx2_ASAP7_75t_R
+budgets-slice: $(BUILD)/tbm_top/6_detail_place.odb
+	@mkdir -p $(BUILD)/tbm_top/reports
+	@for mode in func shift; do \
+	  echo "flow: tbm_top slice contexts ($$mode)"; \
+	  $(call flow_env,tbm_top) FLOW_SDC=constraints/tbm_top_$$mode.sdc FLOW_FAST_LIBS="$(FF_LIBS) $(MACRO_LIBS)" \
+	  CONTEXT_DRIVER=$(SLICE_PORT_DRIVER) CONTEXT_AIM=150 CONTEXT_OUT=$(BUILD)/tbm_top/reports/slice_context_$$mode.tsv \
+	  $(PNR_CMD) flow/slice_context.tcl > $(BUILD)/tbm_top/slice_context_$$mode.log 2>&1 \
+	  || { tail -40 $(BUILD)/tbm_top/slice_context_$$mode.log; exit 1; }; done
+	python3 scripts/slice_budgets.py --func $(BUILD)/tbm_top/reports/slice_context_func.tsv \
+	  --shift $(BUILD)/tbm_top/reports/slice_context_shift.tsv --period 952.4 --ring-period 4000 \
+	  --shift-period 10000 --setup-uncertainty 30 --hold-uncertainty 8 --skew $(SLICE_SKEW_MARGIN) \
+	  --out views/tbm_slice_budgets.tcl
+.PHONY: budgets-slice
 
 # top: the slices enter as their abstract
 tbm_top_EXTRA_LEFS := $(BUILD)/tbm_slice/tbm_slice.lef

@@ -13,26 +13,33 @@ load_ff = 5
 
 [[timing.port]]
 name = "frame_*"
-input_ns = [0.03, 0.3]
-output_ns = [0.0, 0.475]
+input_ns = [-0.02, 0.36]
+output_ns = [-0.02, 0.54]
 
 [[timing.port]]
 name = "rec_*"
-input_ns = [0.03, 0.3]
-output_ns = [0.0, 0.3]
+input_ns = [0.01, 0.47]
+output_ns = [-0.04, 0.49]
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [0.03, 1.2]
+input_ns = [-0.01, 2.33]
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [0.0, 1.2]
+output_ns = [0.01, 2.33]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.03, 0.3]
-output_ns = [0.0, 0.3]
+modes = ["func"]
+input_ns = [0.01, 0.36]
+output_ns = [0.01, 0.49]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.01, 2.56]
+output_ns = [0.01, 2.68]
 
 [[mode]]
 name = "func"

@@ -144,44 +144,122 @@ the scan pins on the north edge.
 Port budgets
 ~~~~~~~~~~~~
 
-The slice's port budgets are provisional.
-They will be replaced by budgets derived from the eight placed contexts in the
-top before the slice hardens.
-All are in the SDC against the mean clock arrival at the slice's registers.
+One set of budgets serves all eight copies of the slice.
+Each budget is an input or output delay against the mean clock arrival at
+the slice's registers, so the slice keeps the rest of the period after the
+30 ps setup uncertainty.
+The budgets are measured in the placed top (``make budgets-slice``), with the
+slices as abstracts, wires estimated from the placement, and SS and FF timed
+in one session.
+Before measuring, the top puts a ``BUFx2_ASAP7_75t_R`` on every net that a
+slice output drives and repairs its own side of every slice pin against a
+150 ps aim, so the figures are what the top's repair reaches and not the
+unbuffered wires of a placement that had no constraint on these pins.
+The measurement and the budgets are written to ``views/tbm_slice_budgets.tcl``,
+which both levels' SDC read and which is committed with its generator,
+``scripts/slice_budgets.py``.
+
+The late figure of an input is the latest arrival at the slice pin over all
+eight slices, from the ideal edge of the launching register's clock.
+The late figure of an output is the top's path from the slice pin to its
+capturing register, with that register's setup time.
+The early figures are the earliest arrival at an input, and for an output the
+top's shortest path less the hold time.
+Both the feed and record registers of the band and the slice's registers are
+clocked by trees that are balanced to the slice's register arrival, but not
+exactly, so every budget carries a margin of 50 ps for the top's clock skew
+(about 5% of the period):
+
+.. math::
+
+   d_{max} = \lceil t_{late} + 50 \rceil_{10}, \qquad
+   d_{min} = \lfloor t_{early} - 50 \rfloor_{10}
+
+in ps, rounded outwards to 10 ps.
+A negative minimum output delay asks the slice for that much hold time at
+its output, and a negative minimum input delay lets the top's data arrive that
+much before the slice's clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside the slice
-     - Reason
-   * - ``frame_valid``, ``frame_data``
-     - input 300 ps, at least 30 ps
-     - The feed register stands in the band beside the slice's frame pins.
-       For rows 1 and 4 the frame crosses the next slice on M7, about
-       120 um, which takes about 130 ps from the feed register's clock.
-       300 ps leaves the slice 620 ps for its input register.
-   * - ``rec_ready``
-     - input 300 ps
-     - from the record register in the band, the same distance
-   * - ``rec_valid``, ``rec_data``
-     - output 300 ps
-     - to the record register in the band
-   * - ``frame_credit``
-     - output 475 ps
-     - to the router's credit counter at the band's west end, up to 300 um
-       away for the east column
-   * - ``ring_in_*``, ``ring_out_*``
-     - 1,200 ps of the 4 ns ring period
-     - from and to the neighbouring ring node
-   * - ``scan_in``, ``scan_out``
-     - as the other ports of the chain's clock
+     - Top's late figure
+     - Top's early figure
+     - Budget (max, min)
+     - Left to the slice
+   * - ``frame_valid``, ``frame_data`` (input)
+     - 309.8 ps (slice 3)
+     - 35.3 ps
+     - 360 ps, -20 ps
+     - 562 ps
+   * - ``rec_ready`` (input)
+     - 411.5 ps (slice 7)
+     - 65.8 ps
+     - 470 ps, 10 ps
+     - 452 ps
+   * - ``rec_valid``, ``rec_data`` (output)
+     - 431.9 ps (slice 0)
+     - 18.7 ps
+     - 490 ps, -40 ps
+     - 432 ps
+   * - ``frame_credit`` (output)
+     - 481.4 ps (slice 4)
+     - 39.3 ps
+     - 540 ps, -20 ps
+     - 382 ps
+   * - ``ring_in_*`` (input)
+     - 622.9 ps (slice 0, from the ring head)
+     - 47.6 ps
+     - 2,330 ps, -10 ps
+     - 1,640 ps
+   * - ``ring_out_*`` (output)
+     - 228.4 ps (slice 7, to the ring head)
+     - 65.2 ps
+     - 2,330 ps, 10 ps
+     - 1,640 ps
+   * - ``scan_in`` (input, shift mode)
+     - 2,509.9 ps (slice 3)
+     - 68.6 ps
+     - 2,560 ps, 10 ps
+     - 7,410 ps
+   * - ``scan_out`` (output, shift mode)
+     - 2,623.5 ps (slice 3)
+     - 64.7 ps
+     - 2,680 ps, 10 ps
+     - 7,290 ps
+
+Between slices the ring has no register in the top, so one slice's output
+delay and the next slice's input delay cover the same path.
+The two ring budgets are therefore set equal and together cover the ring
+period less its uncertainty, the longest top-side ring delay (622.9 ps) and
+the skew margin.
+Each slice then keeps 1,640 ps on either side, and the ring head's own
+registers fit within the same budgets.
+
+The scan figures include the top's own 380 ps budget at its scan pins.
+Scan data moves only in shift mode, with both clocks at 10 ns.
+In the functional mode the scan inputs take the frame inputs' budget and the
+scan outputs the record outputs' budget, which the slice meets because its
+chains start and end beside the pins.
+``scan_en`` is held by case analysis in both modes.
+The layout's repair stages time it with the frame inputs' budget, so that it
+gets a buffer tree and the shift paths get hold repair.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and reach only the reset
 synchronizers.
-They and every crossing between ``clk`` and ``ring_clk`` are bounded to one
-``clk`` period by ``set_max_delay -ignore_clock_latency`` and have no hold
-check.
+The top bounds each reset to one ``clk`` period from its own pin, so that
+both stages of every synchronizer clear in the same cycle.
+Its longest wire to a slice is 646.7 ps (slice 4), so the slice's share is
+952.4 - 646.7 - 50 ps, 250 ps after rounding, bounded by
+``set_max_delay -ignore_clock_latency`` with no hold check.
+Every crossing between ``clk`` and ``ring_clk`` inside the slice is bounded
+to one ``clk`` period in the same way.
+
+``clk`` and ``ring_clk`` have no delay budget.
+The top's tree delivers each with a slew of at most 60 ps at the slice pin,
+and balances its own registers against the slice's insertion delay, which
+the slice's timing views carry in their clock arcs.
 
 Top
 ---
