@@ -10,6 +10,8 @@ Only faults that could be shown with a failing case were kept, and each was
 fixed in the plan before the RTL of its unit began.
 Rows R11 to R16 came from a second pass over the slice's detailed design and
 refine the fixes of R1, R2, R5, R6 and R7.
+Row R17 was found later by the message model, after the RTL was written, and
+is still open.
 
 Severity is high where records are lost or wrong without any error, or the
 stated throughput or latency is missed, and medium where the fault needs a
@@ -89,7 +91,8 @@ rare sequence or only erodes a margin.
      - medium
      - Dropped signatures are counted, and as many AWs get a W-done
        flagged as signature lost. Refined by R16.
-     - slice ``+test=early_w``, unit bench ``tb_write_tracker``
+     - slice ``+test=early_w``, unit bench ``tb_write_tracker``, Murphi
+       message model (variant 2 fails)
    * - R8
      - With the capture FIFO full and the array out of credits, ``rst_n``
        alone emptied the FIFO and no credit ever came back. A
@@ -147,7 +150,7 @@ rare sequence or only erodes a margin.
      - Beats are sent only when the free places cover every record that
        beats in flight and about to be sent can emit.
      - slice ``+test=record_pressure``, unit bench ``tb_steer_records``,
-       Murphi pipeline model (planned)
+       Murphi pipeline model (variant 1 fails)
    * - R14
      - Engines enabled while a write was outstanding saw its W burst
        without its AW. The tracker paired that burst with the next AW, so
@@ -178,3 +181,18 @@ rare sequence or only erodes a margin.
        separate count covers those dropped after the last held signature.
      - slice ``+test=early_w``, unit bench ``tb_write_tracker``, Murphi
        message model (variant 2 fails)
+   * - R17
+     - An AW that finds the write tracker's AW queue full gets a lost
+       W-done at once, which overtakes the W-dones of older queued AWs of
+       the same id. With a queue of one place, AW a, AW b (dropped), W a
+       and B a give a's record ``sig_lost``, and b then takes a's
+       signature. With the 16 places of the design, 17 AWs of one id ahead
+       of their bursts shift every later signature of that id until it is
+       idle.
+     - medium
+     - Open. The lost W-done of a dropped AW must wait until the W-done of
+       the youngest queued AW of its id has been sent, for example by a
+       count in that AW's queue entry, and go at once only when no AW of
+       its id is queued.
+     - Murphi message model with an AW queue of one place (fails), its
+       counterexample as a slice bench case (planned)

@@ -245,11 +245,34 @@ Power
 The block has one supply pair (``VDD``, ``VSS``).
 Its supply pins are the M9 straps of its mesh, 1.6 um wide at a pitch of
 20 um, over M8 straps of the same size.
-The chip feeds them from its bumps.
+The chip feeds them through an array of bumps with 16 um pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pads on the M9 straps at
+     - Pitch in x and y
+     - Bumps on the die
+   * - ``VDD``
+     - x = 9.28 + 40 i um, from y = 20 um upwards
+     - 40 um
+     - 165
+   * - ``VSS``
+     - x = 26.08 + 40 i um, from y = 40 um upwards
+     - 40 um
+     - 140
+
+The two arrays are offset by 20 um in both directions, so neighbouring pads
+of opposite rails are 12 um clear of each other.
 The static IR drop limit of 3% per rail is split into 2.0% from the bumps to
 the slice pins and 1.0% inside each slice.
+The bump pitch is set for an estimated 2.7 W/mm2 (eight slices at an assumed
+80 mW each and about 40 mW for the top's own logic, on 0.249 mm2), which
+gives an estimated 1.4% in the top and room for about 0.95 W in all.
 For analysis, each 128x64 or 64x64 macro draws 4 mW and each 64x28 macro
 2 mW.
 With two engines per slice the module has 80 macros (64 of 128x64 and 16 of
 64x28), 288 mW together.
-The logic's power is known once the workload run gives the activity.
+The power figures are estimates until the workload run gives the activity
+and the sign-off IR run on the routed top replaces them.

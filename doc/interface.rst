@@ -133,9 +133,14 @@ Slice ports
 -----------
 
 The slice's ports are driven only by the top.
-The budgets below are the slice's own constraints.
-They are provisional and will be replaced by budgets derived from the eight
-placed contexts before the slice hardens.
+The budgets below are external delays against the mean clock arrival at the
+slice's registers.
+They were measured in the eight placed contexts of the top at SS and FF,
+with 50 ps added for the top's clock skew, and one set serves every
+instance.
+A negative minimum output delay asks the slice for that much hold time at
+its output, and a negative minimum input delay lets data arrive that much
+before the slice's clock.
 
 .. list-table::
    :header-rows: 1
@@ -158,25 +163,25 @@ placed contexts before the slice hardens.
      - 1, 512
      - ``clk``
      - ignored
-     - input 300 ps, 30 ps, slice frame protocol, bits 511:465 driven low
+     - input 360 ps, -20 ps, slice frame protocol, bits 511:465 driven low
    * - ``frame_credit``
      - out
      - 1
      - ``clk``
      - 0
-     - output 475 ps, 0, one credit per cycle high
+     - output 540 ps, -20 ps, one credit per cycle high
    * - ``rec_valid``, ``rec_data``
      - out
      - 1, 128
      - ``clk``
      - 0, not reset
-     - output 300 ps, 0, record handshake, bits 127:119 zero
+     - output 490 ps, -40 ps, record handshake, bits 127:119 zero
    * - ``rec_ready``
      - in
      - 1
      - ``clk``
      - held low by the top
-     - input 300 ps, 30 ps, record handshake
+     - input 470 ps, 10 ps, record handshake
    * - ``ring_clk``, ``ring_rst_n``
      - in
      - 1
@@ -188,13 +193,13 @@ placed contexts before the slice hardens.
      - 1, 16
      - ``ring_clk``
      - ignored
-     - input 1.2 ns, 30 ps, flits from the previous node
+     - input 2,330 ps, -10 ps, flits from the previous node
    * - ``ring_out_valid``, ``ring_out_data``
      - out
      - 1, 16
      - ``ring_clk``
      - 0, not reset
-     - output 1.2 ns, 0, flits to the next node
+     - output 2,330 ps, 10 ps, flits to the next node
    * - ``scan_en``
      - in
      - 1
@@ -206,7 +211,9 @@ placed contexts before the slice hardens.
      - 4
      - chain's own clock
      -
-     - chains 0 to 2 on ``clk`` (300 ps), chain 3 on ``ring_clk`` (1.2 ns)
+     - chains 0 to 2 on ``clk``, chain 3 on ``ring_clk``. In ``shift``
+       input 2,560 ps, 10 ps and output 2,680 ps, 10 ps. In ``func`` the
+       frame input and record output budgets.
 
 Capture ports
 -------------
@@ -690,8 +697,10 @@ Where requests meet
        signature. Every other write keeps its own signature.
    * - An AW while 16 AWs wait for their bursts
      - The AW gets a lost W-done at once and is counted in
-       ``SIG_DROPPED``. Its burst, when it ends, is discarded, and every
-       other write keeps its own signature.
+       ``SIG_DROPPED``, and its burst, when it ends, is discarded. If older
+       AWs of the same id are still queued, the lost W-done overtakes
+       theirs, and the writes of that id get the signature of the write
+       before them until the id is idle. This is an open fault.
    * - A request that finds the engine's 128 context entries in use
      - The request is not tracked. With ``emit_overflow`` it emits a kind 2
        record. It is counted as lost ahead of the next request that its row

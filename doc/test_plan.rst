@@ -239,7 +239,8 @@ where every property must hold.
 Each model also has variants that restore a rule that was given up, and each
 such variant must fail with the counterexample that the rule was given up
 for.
-Every counterexample is also a case of a slice bench run.
+Their sizes, results and what they leave out are given in the protocol
+models section of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -255,14 +256,25 @@ Every counterexample is also a case of a slice bench run.
        state is an error. Checks that each record matches its own request
        and data, and that the engine and tracker are empty on an idle bus.
        Variant 1 (one lost count per row) fails as in R5, variant 2 (one
-       drop count ahead of the held signature) as in R16, and variant 3 (W
-       pointer over allocated writes only) as in R11.
+       drop count ahead of the held signature) as in R7 and R16, and
+       variant 3 (W pointer over allocated writes only) as in R11. With an
+       AW queue of one place the settled rules fail (R17).
      - exists
    * - ``murphi/engine_pipeline.m``
      - One engine with two ids, cycle by cycle from the steering register
        to E4, with the ID table, links, free list, W-done queue and staging
-       lane, and only the stalls and bypasses of the specification. Variant
-       1 (steering counts only the beats in E0 to E4) fails as in R13.
+       lane, and only the stalls and bypasses of the specification, against
+       a reference that applies each beat in one step. It runs in three
+       configurations (writes with W-dones in time, writes with late
+       W-dones, reads). Variant 1 (steering counts only the beats in E0 to
+       E4) fails as in R13, and variant 2 (E1 selects against E2 only)
+       fails on three ARs of one id two cycles apart.
+     - exists
+   * - counterexample cases
+     - Each counterexample of the models written as a bus sequence with the
+       records that the slice must emit, for a bench to replay on the full
+       engine: lost and allocated requests on one row, drops between held
+       signatures, the W-done of a lost write, and AW queue overflow.
      - planned
 
 Netlist and test-mode runs
@@ -345,7 +357,8 @@ Each row of the design review is a test case.
        (planned)
    * - R7
      - One early W burst more than the hold, then ordinary writes
-     - slice ``+test=early_w``, ``tb_write_tracker``
+     - slice ``+test=early_w``, ``tb_write_tracker``, message model variant
+       2
    * - R8
      - ``rst_n`` alone with full capture FIFOs, ``ring_rst_n`` in each
        ``clk`` cycle of a register write
@@ -369,7 +382,7 @@ Each row of the design review is a test case.
    * - R13
      - Every beat emitting a record against a stalled stream
      - slice ``+test=record_pressure``, ``tb_steer_records``, pipeline
-       model variant 1 (planned)
+       model variant 1
    * - R14
      - Every engine disabled with a burst under way, and with a burst held
        before its AW, then enabled on an idle bus
@@ -382,3 +395,8 @@ Each row of the design review is a test case.
      - A drop between two held signatures and one after the last held one
      - slice ``+test=early_w``, ``tb_write_tracker``, message model variant
        2
+   * - R17
+     - AW a and AW b of one id with b dropped by a full AW queue, then W a
+       and B a, and 17 AWs of one id ahead of their bursts
+     - message model with an AW queue of one place, slice bench case
+       (planned)
