@@ -70,7 +70,8 @@
       "+test=enable_reload",
       "+test=resets",
       "+test=registers",
-      "+test=latency"
+      "+test=latency",
+      "+test=table_patterns"
     ]
   },
   "spec": "doc/spec.rst",

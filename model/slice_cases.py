@@ -99,6 +99,7 @@ class Script:
                                        ("r", 317, 454), ("b", 456, 464)):
                 if getattr(frame, channel) is None:
                     value |= self.random.getrandbits(high - low + 1) << low
+            value |= self.random.getrandbits(47) << 465
         a = latency_limit if op == OP_LATENCY else gap
         self.words.append(word(op, a, 0, value))
         return frame
@@ -696,6 +697,76 @@ def case_overflow(seed, engines):
     return script
 
 
+def case_table_patterns(seed, engines):
+    script, bus = new_case("table_patterns", 300, seed, engines)
+    script.configure()
+    contexts = bus_contexts(script)
+    rows = 128 // engines
+
+    # reads on one engine and writes on the next, in the same frames
+    for reads_on in range(engines):
+        writes_on = (reads_on + 1) % engines
+
+        def request_pair(slot, gap=0):
+            read = bus.new_read(reads_on + engines * (slot % rows), 0)
+            write = bus.new_write(writes_on + engines * (slot % rows), 0, strobes=True)
+            bus.send(ar=read, aw=write, w=bus.take_w(), gap=gap)
+
+        # two entries on every row, up to two lost requests behind each tail, then
+        # one entry freed and one allocated on every row, so that tails hold lost counts
+        for slot in range(contexts):
+            request_pair(slot)
+        for slot in range(rows):
+            for _ in range(1 + slot % 3):
+                request_pair(slot)
+
+        # a gap only holds between beats at the engine when the slice is not backed up
+        script.drain(4)
+        for slot in range(rows):
+            read_id = reads_on + engines * slot
+            write_id = writes_on + engines * slot
+            read = next(r for r in bus.reads if r.request.id == read_id)
+            write = next(w for w in bus.writes if w.request.id == write_id)
+            respond(bus, read=read, write=write)
+            request_pair(slot, gap=4)
+        finish_traffic(bus)
+        script.drain()
+
+        # entries freed in random order over the whole store, then the store filled again
+        for slot in range(contexts):
+            request_pair(slot)
+        freed = 0
+        for slot in bus.random.sample(range(rows), rows * 3 // 4):
+            for _ in range(1 + slot % 2):
+                read = next(r for r in bus.reads if r.request.id == reads_on + engines * slot)
+                write = next(w for w in bus.writes if w.request.id == writes_on + engines * slot)
+                respond(bus, read=read, write=write)
+                freed += 1
+        script.drain(4)
+        for slot in range(freed + 4):
+            request_pair(bus.random.randrange(rows), gap=4)
+        finish_traffic(bus)
+        script.drain()
+
+    # writes of two rows queued ahead of their bursts, on entries in the middle of the store
+    for engine in range(engines):
+        others = fill(bus, engine, 26)
+        first = engine + engines * 3
+        second = first + engines * 8
+        writes = [bus.new_write(first if index % 2 else second, index % 2, strobes=True) for index in range(16)]
+        for write in writes:
+            bus.send(aw=write)
+        while bus.next_w() is not None:
+            bus.send(w=bus.take_w())
+        for write in writes:
+            respond(bus, write=write)
+        for read in others:
+            respond(bus, read=read)
+        script.drain()
+    script.end()
+    return script
+
+
 def case_early_w(seed, engines):
     hold = 4
     script, bus = new_case("early_w", 300, seed, engines)
@@ -737,6 +808,28 @@ def case_early_w(seed, engines):
     second = early(2, 0)
     issue(first[1:] + second)
     finish_traffic(bus)
+
+    # one AW more than the AW queue before any burst, then the bursts in order
+    queue = 16
+    writes = [bus.new_write(bus.id_in(index % engines), index % 2, strobes=True) for index in range(queue + 1)]
+    for write in writes:
+        bus.send(aw=write)
+    while bus.next_w() is not None:
+        bus.send(w=bus.take_w())
+    for write in writes:
+        respond(bus, write=write)
+
+    # a full AW queue with an AW and the WLAST of the oldest AW in one frame: the
+    # burst pairs first, so the AW finds a place
+    writes = [bus.new_write(bus.id_in(index % engines), 0, strobes=True) for index in range(queue)]
+    for write in writes:
+        bus.send(aw=write)
+    extra = bus.new_write(bus.id_in(1), 0, strobes=True)
+    bus.send(aw=extra, w=bus.take_w())
+    while bus.next_w() is not None:
+        bus.send(w=bus.take_w())
+    for write in writes + [extra]:
+        respond(bus, write=write)
 
     # W in the same frame as its AW while the hold is not empty
     held = early(2, 0)
@@ -899,11 +992,31 @@ def case_enable_reload(seed, engines):
     script.enable(0)
     bus.send(w=tbm.WBeat(bus.data(), last=0))
     script.drain()
+
+    # every engine reloaded with words of their own, then every qualifier of every class
+    for engine in range(engines):
+        script.load_microcode(engine, custom_microcode(engine))
     script.enable(full)
+    qualifier_sweep(bus)
     random_traffic(bus, 200)
     finish_traffic(bus)
     script.end()
     return script
+
+
+def qualifier_sweep(bus):
+    engines = bus.engines
+    for engine in range(engines):
+        for qualifier in range(8):
+            lock, burst = qualifier >> 2, qualifier & 3
+            resp = qualifier & 3
+            read = bus.new_read(engine + engines * (qualifier + 1), 1, [resp, 3 - resp],
+                                burst=burst, lock=lock)
+            write = bus.new_write(engine + engines * (qualifier + 9), 0, strobes=True, burst=burst, lock=lock)
+            bus.send(aw=write, w=bus.take_w())
+            bus.send(ar=read)
+            bus.send(r=bus.take_r(read))
+            respond(bus, read=read, write=write, resp=resp)
 
 
 def case_resets(seed, engines):
@@ -1080,6 +1193,7 @@ CASES = {
     "resets": case_resets,
     "registers": case_registers,
     "latency": case_latency,
+    "table_patterns": case_table_patterns,
 }
 
 
