@@ -11,7 +11,10 @@ PYTHON          ?= python3
 # the runs, as designs/tbm_slice.json lists them
 SLICE_TB_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("designs/tbm_slice.json"))["bench"]["plusargs"]))')
 
-.PHONY: slice-cases slice-cases-check model-check bench-slice bench-slice-build bench-slice-fourstate
+# cases of open design faults, kept out of the sign-off runs until the fault is mended
+SLICE_TB_OPEN_RUNS := +test=aw_queue_same_id
+
+.PHONY: slice-cases slice-cases-check model-check bench-slice bench-slice-build bench-slice-fourstate bench-slice-open
 
 # scripts and expected records of the slice runs, from the reference model
 slice-cases:
@@ -51,6 +54,9 @@ bench-slice: $(SLICE_TB_BIN)
 	done; \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
+
+bench-slice-open: SLICE_TB_RUNS = $(SLICE_TB_OPEN_RUNS)
+bench-slice-open: bench-slice
 
 # the same runs in the four-state simulator, whose command tools/tools.mk gives
 bench-slice-fourstate:

@@ -767,6 +767,25 @@ def case_table_patterns(seed, engines):
     return script
 
 
+def case_aw_queue_same_id(seed, engines):
+    script, bus = new_case("aw_queue_same_id", 200, seed, engines)
+    script.notes.append("open case: the design review's AW queue overflow on one id, not yet among the sign-off runs")
+    script.configure()
+
+    # 17 AWs of one id ahead of their bursts; only the 17th loses its signature
+    writes = [bus.new_write(1, index % 2, strobes=True) for index in range(17)]
+    for write in writes:
+        bus.send(aw=write)
+    while bus.next_w() is not None:
+        bus.send(w=bus.take_w())
+    for write in writes:
+        respond(bus, write=write)
+    random_traffic(bus, 100)
+    finish_traffic(bus)
+    script.end()
+    return script
+
+
 def case_early_w(seed, engines):
     hold = 4
     script, bus = new_case("early_w", 300, seed, engines)
@@ -1194,6 +1213,7 @@ CASES = {
     "registers": case_registers,
     "latency": case_latency,
     "table_patterns": case_table_patterns,
+    "aw_queue_same_id": case_aw_queue_same_id,
 }
 
 

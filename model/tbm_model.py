@@ -326,7 +326,7 @@ class Engine:
             index = word.count - 1
             self.counters[index] = (self.counters[index] + 1) & MASK32
 
-    def request(self, frame, direction, request):
+    def request(self, frame, direction, request, serial=None):
         beat_class = CLASS_AW if direction else CLASS_AR
         word = self.word(beat_class, (request.lock << 2) | request.burst)
         self.count(word)
@@ -343,11 +343,11 @@ class Engine:
             row.entries.append(entry)
             self.used += 1
             if direction:
-                row.wdone_order.append(("entry", entry))
+                row.wdone_order.append(("entry", entry, serial))
             return
         row.lost += 1
         if direction:
-            row.wdone_order.append(("lost", None))
+            row.wdone_order.append(("lost", None, serial))
         if word.emit_overflow:
             # not tracked, so the address is zero
             self.model.emit(Record(
@@ -355,11 +355,13 @@ class Engine:
                 len=request.len, size=request.size, burst=request.burst,
                 kind=KIND_OVERFLOW, code=word.code))
 
-    def wdone(self, id_value, crc, sig_lost):
+    def wdone(self, id_value, crc, sig_lost, serial):
+        # a W-done belongs to its own AW, whatever the order in which the W-dones of an id arrive
         row = self.row(1, id_value)
-        if not row.wdone_order:
+        waiting = [index for index, item in enumerate(row.wdone_order) if item[2] == serial]
+        if not waiting:
             raise ModelError(f"W-done for write id {id_value:#x} with no write waiting")
-        kind, entry = row.wdone_order.pop(0)
+        kind, entry, _ = row.wdone_order.pop(waiting[0])
         if kind == "entry":
             entry.crc = crc
             entry.sig_lost = sig_lost
@@ -460,24 +462,24 @@ class WriteTracker:
         self.hold = []
         self.hold_trail = 0
 
-    def aw(self, id_value):
+    def aw(self, id_value, serial):
         """Returns a W-done (id, crc, sig_lost) or None, and whether a signature was dropped."""
         if self.hold or self.hold_trail:
             if not self.hold:
                 self.hold_trail -= 1
-                return (id_value, 0, 1), False
+                return (id_value, 0, 1, serial), False
             signature, dropped = self.hold[0]
             if dropped:
                 self.hold[0] = (signature, dropped - 1)
-                return (id_value, 0, 1), False
+                return (id_value, 0, 1, serial), False
             self.hold.pop(0)
-            return (id_value, signature, 0), False
+            return (id_value, signature, 0, serial), False
         if len(self.pending) < self.aw_depth:
-            self.pending.append((id_value, self.pending_trail))
+            self.pending.append((id_value, serial, self.pending_trail))
             self.pending_trail = 0
             return None, False
         self.pending_trail += 1
-        return (id_value, 0, 1), True
+        return (id_value, 0, 1, serial), True
 
     def w(self, beat):
         """Returns a W-done (id, crc, sig_lost) or None, and whether a signature was dropped."""
@@ -493,12 +495,12 @@ class WriteTracker:
             if not self.pending:
                 self.pending_trail -= 1
                 return None, False
-            id_value, dropped = self.pending[0]
+            id_value, serial, dropped = self.pending[0]
             if dropped:
-                self.pending[0] = (id_value, dropped - 1)
+                self.pending[0] = (id_value, serial, dropped - 1)
                 return None, False
             self.pending.pop(0)
-            return (id_value, signature, 0), False
+            return (id_value, signature, 0, serial), False
         if len(self.hold) < self.hold_depth:
             self.hold.append((signature, self.hold_trail))
             self.hold_trail = 0
@@ -517,6 +519,7 @@ class SliceModel:
         # cycles of the frame path; frames without stalls are one a cycle
         self.cycle = 0
         self.beat_cycle = 0
+        self.aw_serial = {}
         self.full_rate = False
         self.reset_clk()
 
@@ -606,12 +609,12 @@ class SliceModel:
         self.dropped_beats = (self.dropped_beats + 1) & MASK32
 
     def send_wdone(self, wdone):
-        id_value, crc, sig_lost = wdone
+        id_value, crc, sig_lost, serial = wdone
         engine = self.engine_of(id_value)
         if engine is None:
             self.drop()
             return
-        engine.wdone(id_value, crc, sig_lost)
+        engine.wdone(id_value, crc, sig_lost, serial)
 
     def frame(self, frame):
         """Processes one frame and returns the records that it produced."""
@@ -624,6 +627,10 @@ class SliceModel:
         # write tracker: the AW or the W burst that pairs with an older entry goes first
         tracking = any(engine.enabled for engine in self.engine)
         wdones = []
+        serial = None
+        if frame.aw is not None:
+            serial = self.aw_serial.get(frame.aw.id, 0)
+            self.aw_serial[frame.aw.id] = serial + 1
         steps = [("aw", frame.aw), ("w", frame.w)]
         if self.tracker.pending or self.tracker.pending_trail:
             steps.reverse()
@@ -631,7 +638,7 @@ class SliceModel:
             if not tracking or beat is None:
                 continue
             if name == "aw":
-                wdone, dropped = self.tracker.aw(beat.id)
+                wdone, dropped = self.tracker.aw(beat.id, serial)
             else:
                 wdone, dropped = self.tracker.w(beat)
             if dropped:
@@ -650,7 +657,7 @@ class SliceModel:
             self.beat_cycle = self.cycle + beats_in_engine[engine.index]
             beats_in_engine[engine.index] += 1
             if isinstance(beat, Request):
-                engine.request(frame, direction, beat)
+                engine.request(frame, direction, beat, serial if direction else None)
             else:
                 engine.response(frame, direction, beat)
         self.cycle += max(beats_in_engine) - 1 if max(beats_in_engine) else 0
