@@ -727,10 +727,13 @@ function Room(): boolean;
 var
   inflight: 0..7;
 begin
+  -- E0 and E1 count every beat, E2 to E4 only the beats that emit
   inflight := 0;
   for s: Stage do
     if s != S & stage[s].valid then
-      inflight := inflight + 1;
+      if s = E0 | s = E1 | stage[s].emit then
+        inflight := inflight + 1;
+      end;
     end;
   end;
   if VARIANT = 1 then

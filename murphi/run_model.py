@@ -33,12 +33,12 @@ def beats(log):
         fields = []
         for param in re.findall(r"(\w+): (\w+)", params):
             key, value = param
-            if value == "false" or key == "len" and name != "AR":
+            if value == "false" or key == "len" and name != "AR" or key == "i" and name == "idle":
                 continue
             if value == "true":
                 fields.append(key)
                 continue
-            fields.append(f"{key} {value.replace('Txn_', '')}")
+            fields.append(f"{key} {re.sub(r'^(Txn|Id)_', '', value)}")
         lines.append(" ".join([name] + fields))
     return lines
 
