@@ -194,5 +194,5 @@ rare sequence or only erodes a margin.
        the youngest queued AW of its id has been sent, for example by a
        count in that AW's queue entry, and go at once only when no AW of
        its id is queued.
-     - Murphi message model with an AW queue of one place (fails), its
-       counterexample as a slice bench case (planned)
+     - Murphi message model with an AW queue of one place, slice
+       ``+test=aw_queue_same_id`` (both fail until the fault is mended)

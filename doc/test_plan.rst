@@ -129,6 +129,18 @@ value.
        reaches ``rec_valid`` 8 cycles after the slice input register
        (prints ``FIGURE record_latency_cycles``).
      - exists
+   * - ``+test=table_patterns``
+     - Lost counts that differ from row to row, tails holding lost counts
+       on every row, entries freed in random order over the whole store and
+       the store filled again, writes of two rows queued ahead of their
+       bursts, and microcode with a code, kind and counter of its own for
+       each word.
+     - exists
+   * - ``+test=aw_queue_same_id`` (``make bench-slice-open``)
+     - 17 AWs of one id ahead of their bursts, so that only the 17th should
+       lose its signature. It fails on the RTL because of the open fault
+       R17 and is kept out of the sign-off runs until the fault is mended.
+     - exists
 
 Top testbench
 -------------
@@ -270,12 +282,14 @@ models section of the specification.
        E4) fails as in R13, and variant 2 (E1 selects against E2 only)
        fails on three ARs of one id two cycles apart.
      - exists
-   * - counterexample cases
+   * - ``tests/cases/murphi``
      - Each counterexample of the models written as a bus sequence with the
-       records that the slice must emit, for a bench to replay on the full
-       engine: lost and allocated requests on one row, drops between held
-       signatures, the W-done of a lost write, and AW queue overflow.
-     - planned
+       records that the slice must emit: lost and allocated requests on one
+       row, drops between held signatures, the W-done of a lost write, and
+       AW queue overflow. The same sequences run in the slice runs named in
+       the review cases below. A bench that replays these files directly is
+       planned.
+     - exists
 
 Netlist and test-mode runs
 --------------------------
@@ -349,7 +363,8 @@ Each row of the design review is a test case.
    * - R5
      - A takes the last entry, B overflows, an entry frees, C is allocated,
        then the responses of A, B and C
-     - slice ``+test=overflow``, ``tb_engine``, message model variant 1
+     - slice ``+test=overflow`` and ``+test=table_patterns``,
+       ``tb_engine``, message model variant 1
    * - R6
      - An orphan R as the first beat after reset and enable, and a reload
        after a disable with transactions outstanding
@@ -398,5 +413,5 @@ Each row of the design review is a test case.
    * - R17
      - AW a and AW b of one id with b dropped by a full AW queue, then W a
        and B a, and 17 AWs of one id ahead of their bursts
-     - message model with an AW queue of one place, slice bench case
-       (planned)
+     - message model with an AW queue of one place, slice
+       ``+test=aw_queue_same_id`` (fails until the fault is mended)
