@@ -27,9 +27,10 @@ rare sequence or only erodes a margin.
      - Fix
      - Covered by
    * - R1
-     - The W-done of a write took one of the engine's beat slots. A frame
-       with AW, AR, R and B in four engines and a WLAST needs five slots, so
-       the slice ran at 500 to 800 frames per kcycle against 1,000.
+     - The W-done of a write took one of the engine's beat slots. At the
+       planned four engines, a frame with AW, AR, R and B in four engines
+       and a WLAST needs five slots, so the slice ran at 500 to 800 frames
+       per kcycle against 1,000.
      - high
      - Each engine has its own W-done port and queue. A W-done follows the
        row's W pointer, held in flops, and writes its signature through the
