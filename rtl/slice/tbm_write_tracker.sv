@@ -25,8 +25,10 @@ module tbm_write_tracker (
   localparam int HOLD_DEPTH  = 4;
   localparam int COUNT_BITS  = 10;
   localparam int OUT_DEPTH   = 3;
+  localparam int OWED_BITS   = 4;
 
   localparam logic [COUNT_BITS-1:0] COUNT_MAX = '1;
+  localparam logic [OWED_BITS-1:0]  OWED_MAX  = '1;
 
   logic clear;
 
@@ -121,13 +123,18 @@ module tbm_write_tracker (
     end
   end
 
-  // pending AW ids, each with the count of dropped AWs directly before it
-  logic [6:0]            pend_id   [AW_DEPTH];
-  logic [COUNT_BITS-1:0] pend_skip [AW_DEPTH];
+  // pending AW ids, each with the count of dropped AWs directly before it,
+  // the lost W-dones of its id that follow its own, and a lost flag
+  logic [6:0]            pend_id     [AW_DEPTH];
+  logic [COUNT_BITS-1:0] pend_skip   [AW_DEPTH];
+  logic [OWED_BITS-1:0]  pend_owed   [AW_DEPTH];
+  logic [AW_DEPTH-1:0]   pend_marked;
   logic [3:0]            pend_head;
   logic [AW_DEPTH-1:0]   pend_select;
   logic [6:0]            pend_head_id;
   logic [COUNT_BITS-1:0] pend_head_skip;
+  logic [OWED_BITS-1:0]  pend_head_owed;
+  logic                  pend_head_marked;
   logic [3:0]            pend_tail;
   logic [4:0]            pend_count;
   logic [COUNT_BITS-1:0] pend_trail;
@@ -145,17 +152,41 @@ module tbm_write_tracker (
 
   // head entries through one-hot selects
   always_comb begin
-    pend_head_id   = '0;
-    pend_head_skip = '0;
+    pend_head_id     = '0;
+    pend_head_skip   = '0;
+    pend_head_owed   = '0;
+    pend_head_marked = 1'b0;
     for (int i = 0; i < AW_DEPTH; i++) begin
-      pend_head_id   = pend_head_id | (pend_id[i] & {7{pend_select[i]}});
-      pend_head_skip = pend_head_skip | (pend_skip[i] & {COUNT_BITS{pend_select[i]}});
+      pend_head_id     = pend_head_id | (pend_id[i] & {7{pend_select[i]}});
+      pend_head_skip   = pend_head_skip | (pend_skip[i] & {COUNT_BITS{pend_select[i]}});
+      pend_head_owed   = pend_head_owed | (pend_owed[i] & {OWED_BITS{pend_select[i]}});
+      pend_head_marked = pend_head_marked | (pend_marked[i] && pend_select[i]);
     end
     hold_head_sig  = '0;
     hold_head_skip = '0;
     for (int i = 0; i < HOLD_DEPTH; i++) begin
       hold_head_sig  = hold_head_sig | (hold_sig[i] & {32{hold_select[i]}});
       hold_head_skip = hold_head_skip | (hold_skip[i] & {COUNT_BITS{hold_select[i]}});
+    end
+  end
+
+  // queued AWs of the frame's id; the queue is full whenever an AW is dropped,
+  // so every place is valid and the youngest match is the last one from the tail
+  logic [AW_DEPTH-1:0] same_id;
+  logic                same_found;
+  logic [3:0]          same_youngest;
+
+  always_comb begin
+    same_found    = 1'b0;
+    same_youngest = pend_tail;
+    for (int i = 0; i < AW_DEPTH; i++) begin
+      same_id[i] = pend_id[i] == stage_id;
+    end
+    for (int i = 0; i < AW_DEPTH; i++) begin
+      if (same_id[4'(pend_tail + 4'(i))]) begin
+        same_found    = 1'b1;
+        same_youngest = 4'(pend_tail + 4'(i));
+      end
     end
   end
 
@@ -170,7 +201,10 @@ module tbm_write_tracker (
   logic [6:0]            done_id;
   logic [31:0]           done_crc;
   logic                  done_lost;
+  logic [OWED_BITS-1:0]  done_owed;
   logic                  pend_pop;
+  logic                  pend_owe;
+  logic                  pend_mark;
   logic                  pend_push;
   logic                  pend_head_skip_dec;
   logic [COUNT_BITS-1:0] pend_push_skip;
@@ -187,7 +221,10 @@ module tbm_write_tracker (
     done_id            = stage_id;
     done_crc           = 32'h0;
     done_lost          = 1'b0;
+    done_owed          = '0;
     pend_pop           = 1'b0;
+    pend_owe           = 1'b0;
+    pend_mark          = 1'b0;
     pend_push          = 1'b0;
     pend_head_skip_dec = 1'b0;
     pend_push_skip     = '0;
@@ -231,24 +268,36 @@ module tbm_write_tracker (
       if (w_end) begin
         if (pend_count == 5'd0) begin
           pend_trail_next = pend_trail - 1'b1;
+          drop            = 1'b1;
         end else if (pend_head_skip != '0) begin
           pend_head_skip_dec = 1'b1;
+          drop               = 1'b1;
         end else begin
           done_valid = 1'b1;
           done_id    = pend_head_id;
-          done_crc   = signature;
+          done_crc   = pend_head_marked ? 32'h0 : signature;
+          done_lost  = pend_head_marked;
+          done_owed  = pend_head_owed;
           pend_pop   = 1'b1;
+          drop       = pend_head_marked;
         end
       end
+
+      // a dropped AW's lost W-done follows the youngest queued AW of its id,
+      // because the engine pairs the W-dones of one id in AW order
       if (aw_event) begin
         if (pend_count != 5'(AW_DEPTH) || pend_pop) begin
           pend_push       = 1'b1;
           pend_push_skip  = pend_trail_next;
           pend_trail_next = '0;
         end else begin
-          done_valid = 1'b1;
-          done_lost  = 1'b1;
-          drop       = 1'b1;
+          if (same_found && pend_owed[same_youngest] != OWED_MAX) begin
+            pend_owe = 1'b1;
+          end else begin
+            done_valid = 1'b1;
+            done_lost  = 1'b1;
+            pend_mark  = same_found;
+          end
           if (pend_trail_next != COUNT_MAX) begin
             pend_trail_next = pend_trail_next + 1'b1;
           end
@@ -270,6 +319,17 @@ module tbm_write_tracker (
     if (pend_push) begin
       pend_id[pend_tail]   <= stage_id;
       pend_skip[pend_tail] <= pend_push_skip;
+      pend_owed[pend_tail] <= '0;
+      pend_marked[pend_tail] <= 1'b0;
+    end
+    if (pend_owe) begin
+      pend_owed[same_youngest] <= pend_owed[same_youngest] + 1'b1;
+    end
+
+    // past the owed limit the lost W-done goes out at once and overtakes the
+    // queued AWs of its id, so all of them give up their signatures
+    if (pend_mark) begin
+      pend_marked <= pend_marked | same_id;
     end
     if (pend_head_skip_dec) begin
       pend_skip[pend_head] <= pend_head_skip - 1'b1;
@@ -317,6 +377,7 @@ module tbm_write_tracker (
   logic [6:0]  out_id   [OUT_DEPTH];
   logic [31:0] out_crc  [OUT_DEPTH];
   logic        out_lost [OUT_DEPTH];
+  logic [OWED_BITS-1:0] out_owed [OUT_DEPTH];
   logic [1:0]  out_head;
   logic [1:0]  out_tail;
   logic [1:0]  out_count;
@@ -326,6 +387,29 @@ module tbm_write_tracker (
       out_id[out_tail]   <= done_id;
       out_crc[out_tail]  <= done_crc;
       out_lost[out_tail] <= done_lost;
+      out_owed[out_tail] <= done_owed;
+    end
+  end
+
+  // the head entry repeats as a lost W-done once for every write it owes
+  logic [OWED_BITS-1:0] head_owed;
+  logic                 repeating;
+  logic [OWED_BITS-1:0] repeat_left;
+  logic                 out_pop;
+
+  assign out_pop = wdone_pop && (repeating ? repeat_left == OWED_BITS'(1) : head_owed == '0);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      repeating   <= 1'b0;
+      repeat_left <= '0;
+    end else if (out_pop) begin
+      repeating <= 1'b0;
+    end else if (wdone_pop && !repeating) begin
+      repeating   <= 1'b1;
+      repeat_left <= head_owed;
+    end else if (wdone_pop) begin
+      repeat_left <= repeat_left - 1'b1;
     end
   end
 
@@ -336,9 +420,9 @@ module tbm_write_tracker (
       out_count   <= 2'd0;
       sig_dropped <= 1'b0;
     end else begin
-      out_head    <= (wdone_pop && out_head == 2'(OUT_DEPTH - 1)) ? 2'd0 : out_head + 2'(wdone_pop);
+      out_head    <= (out_pop && out_head == 2'(OUT_DEPTH - 1)) ? 2'd0 : out_head + 2'(out_pop);
       out_tail    <= (done_valid && out_tail == 2'(OUT_DEPTH - 1)) ? 2'd0 : out_tail + 2'(done_valid);
-      out_count   <= out_count + 2'(done_valid) - 2'(wdone_pop);
+      out_count   <= out_count + 2'(done_valid) - 2'(out_pop);
       sig_dropped <= drop;
     end
   end
@@ -347,17 +431,25 @@ module tbm_write_tracker (
   assign ready       = 2'(stage_valid) + out_count < 2'(OUT_DEPTH);
   assign wdone_valid = out_count != 2'd0;
 
+  logic [31:0] head_crc;
+  logic        head_lost;
+
   always_comb begin
-    wdone_id   = out_id[0];
-    wdone_crc  = out_crc[0];
-    wdone_lost = out_lost[0];
+    wdone_id  = out_id[0];
+    head_crc  = out_crc[0];
+    head_lost = out_lost[0];
+    head_owed = out_owed[0];
     for (int i = 1; i < OUT_DEPTH; i++) begin
       if (out_head == 2'(i)) begin
-        wdone_id   = out_id[i];
-        wdone_crc  = out_crc[i];
-        wdone_lost = out_lost[i];
+        wdone_id  = out_id[i];
+        head_crc  = out_crc[i];
+        head_lost = out_lost[i];
+        head_owed = out_owed[i];
       end
     end
   end
+
+  assign wdone_crc  = repeating ? 32'h0 : head_crc;
+  assign wdone_lost = repeating || head_lost;
 
 endmodule

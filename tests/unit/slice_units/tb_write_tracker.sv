@@ -4,6 +4,7 @@ module tb_write_tracker;
 
   localparam int AW_DEPTH   = 16;
   localparam int HOLD_DEPTH = 4;
+  localparam int OWED_MAX   = 15;
 
   logic         clk = 1'b0;
   logic         rst;
@@ -37,21 +38,18 @@ module tb_write_tracker;
     return c;
   endfunction
 
-  // reference pairing: the k-th AW belongs to the k-th W burst
-  typedef struct {
-    logic [6:0]  id;
-    logic [31:0] crc;
-    logic        lost;
-  } done_t;
-
-  done_t       expected [$];
+  // reference pairing: the k-th AW belongs to the k-th W burst, and each id
+  // gets its W-dones in the order of its own AWs
   logic [6:0]  aw_ids [int];
   logic [31:0] sigs [int];
   bit          aw_dropped [int];
+  bit          aw_marked [int];
   bit          sig_lost [int];
+  int          owed [int];
+  int          order [128][$];
+  int          queued [$];
   int          aw_count;
   int          w_count;
-  int          pending;
   int          held;
   int          drops_expected;
   int          drops_seen;
@@ -60,35 +58,61 @@ module tb_write_tracker;
   logic [31:0] running;
 
   task automatic model_reset();
-    expected.delete();
     aw_ids.delete();
     sigs.delete();
     aw_dropped.delete();
+    aw_marked.delete();
     sig_lost.delete();
+    owed.delete();
+    foreach (order[i]) begin
+      order[i].delete();
+    end
+    queued.delete();
     aw_count = 0;
     w_count  = 0;
-    pending  = 0;
     held     = 0;
     running  = 32'hFFFFFFFF;
+  endtask
+
+  // a dropped AW owes its lost W-done behind the youngest queued AW of its id;
+  // past the owed limit every queued AW of that id is flagged lost instead
+  task automatic model_drop(input int k, input logic [6:0] id);
+    int youngest;
+    youngest = -1;
+    aw_dropped[k] = 1'b1;
+    foreach (queued[i]) begin
+      if (aw_ids[queued[i]] == id) begin
+        youngest = queued[i];
+      end
+    end
+    if (youngest >= 0 && owed[youngest] < OWED_MAX) begin
+      owed[youngest]++;
+    end else if (youngest >= 0) begin
+      foreach (queued[i]) begin
+        if (aw_ids[queued[i]] == id) begin
+          aw_marked[queued[i]] = 1'b1;
+        end
+      end
+    end
   endtask
 
   task automatic model_aw(input logic [6:0] id);
     int k;
     k = aw_count;
     aw_count++;
-    aw_ids[k] = id;
+    aw_ids[k]     = id;
+    aw_dropped[k] = 1'b0;
+    aw_marked[k]  = 1'b0;
+    owed[k]       = 0;
+    order[id].push_back(k);
     if (k < w_count) begin
       if (!sig_lost[k]) begin
         held--;
       end
-      expected.push_back('{id, sig_lost[k] ? 32'h0 : sigs[k], sig_lost[k]});
-    end else if (pending == AW_DEPTH) begin
-      aw_dropped[k] = 1'b1;
-      drops_expected++;
-      expected.push_back('{id, 32'h0, 1'b1});
+    end else if (queued.size() == AW_DEPTH) begin
+      model_drop(k, id);
     end else begin
-      aw_dropped[k] = 1'b0;
-      pending++;
+      queued.push_back(k);
     end
   endtask
 
@@ -99,8 +123,10 @@ module tb_write_tracker;
     sigs[k] = signature;
     if (k < aw_count) begin
       if (!aw_dropped[k]) begin
-        pending--;
-        expected.push_back('{aw_ids[k], signature, 1'b0});
+        void'(queued.pop_front());
+      end
+      if (aw_dropped[k] || aw_marked[k]) begin
+        drops_expected++;
       end
     end else if (held == HOLD_DEPTH) begin
       sig_lost[k] = 1'b1;
@@ -176,16 +202,21 @@ module tb_write_tracker;
       drops_seen++;
     end
     if (!rst && enable && wdone_valid && wdone_pop) begin
-      done_t want;
+      int k;
+      bit lost;
       dones_seen++;
-      if (expected.size() == 0) begin
+      if (order[wdone_id].size() == 0) begin
         $display("FAIL unexpected W-done id %0d crc %08x lost %0d", wdone_id, wdone_crc, wdone_lost);
         errors++;
       end else begin
-        want = expected.pop_front();
-        if (want.id != wdone_id || want.lost != wdone_lost || (!want.lost && want.crc != wdone_crc)) begin
-          $display("FAIL W-done %0d: got id %0d crc %08x lost %0d, expected id %0d crc %08x lost %0d",
-                   dones_seen, wdone_id, wdone_crc, wdone_lost, want.id, want.crc, want.lost);
+        k    = order[wdone_id].pop_front();
+        lost = aw_dropped[k] || aw_marked[k] || (k < w_count && sig_lost[k]);
+        if (!lost && k >= w_count) begin
+          $display("FAIL W-done %0d: id %0d ahead of the burst of AW %0d", dones_seen, wdone_id, k);
+          errors++;
+        end else if (lost != wdone_lost || (!lost && sigs[k] != wdone_crc)) begin
+          $display("FAIL W-done %0d: got id %0d crc %08x lost %0d, expected AW %0d crc %08x lost %0d",
+                   dones_seen, wdone_id, wdone_crc, wdone_lost, k, lost ? 32'h0 : sigs[k], lost);
           errors++;
         end
       end
@@ -193,9 +224,18 @@ module tb_write_tracker;
   end
 
   task automatic drain_and_check(input string name);
-    idle(8);
-    if (expected.size() != 0) begin
-      $display("FAIL %s: %0d W-dones missing", name, expected.size());
+    int missing;
+    idle(100);
+    missing = 0;
+    foreach (order[i]) begin
+      foreach (order[i][j]) begin
+        if (order[i][j] < w_count) begin
+          missing++;
+        end
+      end
+    end
+    if (missing != 0) begin
+      $display("FAIL %s: %0d W-dones missing", name, missing);
       errors++;
     end
     if (drops_seen != drops_expected) begin
@@ -310,6 +350,47 @@ module tb_write_tracker;
     frame(1, 7'd100, 1, 1);
     drain_and_check("aw overflow");
 
+    // AW queue overflow on one id, AWs first and then every burst
+    restart();
+    for (int i = 0; i < AW_DEPTH + 1; i++) begin
+      frame(1, 7'd3, 0, 0);
+    end
+    for (int i = 0; i < AW_DEPTH + 1; i++) begin
+      frame(0, 7'd0, 1, 1);
+    end
+    frame(1, 7'd3, 1, 1);
+    drain_and_check("aw overflow one id");
+
+    // drops of three ids behind a full queue of two, the third with none queued
+    restart();
+    for (int i = 0; i < AW_DEPTH; i++) begin
+      frame(1, 7'(i % 2), 0, 0);
+    end
+    frame(1, 7'd1, 0, 0);
+    frame(1, 7'd0, 0, 0);
+    frame(1, 7'd9, 0, 0);
+    frame(1, 7'd1, 0, 0);
+    for (int i = 0; i < AW_DEPTH + 4; i++) begin
+      frame(i == 5, 7'd0, 1, 1);
+    end
+    for (int i = 0; i < 4; i++) begin
+      frame(1, 7'(i % 2), 1, 1);
+    end
+    drain_and_check("aw overflow three ids");
+
+    // more drops of one id than one queued AW can owe, then ordinary writes
+    restart();
+    for (int i = 0; i < AW_DEPTH + OWED_MAX + 2; i++) begin
+      frame(1, 7'(i < 2 ? 1 : 0), 0, 0);
+    end
+    for (int i = 0; i < AW_DEPTH + OWED_MAX + 2; i++) begin
+      frame(0, 7'd0, 1, 1);
+    end
+    for (int i = 0; i < 4; i++) begin
+      frame(1, 7'd0, 1, 1);
+    end
+    drain_and_check("owed limit");
+
     // disable empties the tracker
     restart();
     frame(0, 7'd0, 1, 1);
@@ -322,19 +403,20 @@ module tb_write_tracker;
     frame(1, 7'd90, 1, 1);
     drain_and_check("disable");
 
-    // random traffic with back-pressure, AWs ahead and then bursts ahead
-    for (int phase = 0; phase < 3; phase++) begin
+    // random traffic with back-pressure, AWs ahead and then bursts ahead, and
+    // last AWs far ahead on four ids
+    for (int phase = 0; phase < 4; phase++) begin
       restart();
       pop_random = 1'b1;
       for (int i = 0; i < 3000; i++) begin
         bit has_aw;
         bit has_w;
-        has_aw = $urandom_range(0, 99) < (phase == 0 ? 40 : phase == 1 ? 30 : 20);
+        has_aw = $urandom_range(0, 99) < (phase == 0 ? 40 : phase == 1 ? 30 : phase == 2 ? 20 : 45);
         has_w  = $urandom_range(0, 99) < 60;
         if (!has_aw && !has_w) begin
           idle(1);
         end else begin
-          frame(has_aw, 7'($urandom), has_w, $urandom_range(0, 1) != 0);
+          frame(has_aw, phase == 3 ? 7'($urandom_range(0, 3)) : 7'($urandom), has_w, $urandom_range(0, 1) != 0);
         end
       end
       drain_and_check($sformatf("random %0d", phase));
