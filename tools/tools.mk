@@ -13,3 +13,5 @@ SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
 SYNTH_VERSION_CMD := gatesyn --version
 PNR_VERSION_CMD   := laypnr -version
 PNR_SLICE_SETTINGS := tools/pnr_slice.tcl
+PNR_TOP_SETTINGS := tools/pnr_top.tcl
+FLAT_CMD := laypnr -exit
