@@ -98,6 +98,28 @@ foreach row [$block getRows] {
     }
 }
 
+# the west strip beside the slice rows carries only the capture ports' wires to the band:
+# the capture FIFOs spilled into it and global routing overflowed where the wires turn
+set west_edge [dbu [lindex $column_x 0]]
+set band_low [dbu $band_y0]
+set band_high [dbu $band_y1]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $band_low && [$box yMax] <= $band_high} continue
+    if {[$box xMin] >= $west_edge} continue
+    set step [$row getSpacing]
+    set origin [$row getOrigin]
+    set east_x [expr {[lindex $origin 0] + $step * int(ceil(double($west_edge - [lindex $origin 0]) / $step))}]
+    set sites [expr {([$box xMax] - $east_x) / $step}]
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $east_x [lindex $origin 1] $orient HORIZONTAL $sites $step
+    }
+}
+
 # channels between slices hold repeaters only
 set column_gap [list [expr {[lindex $column_x 0] + $slice_width}] [lindex $column_x 1]]
 foreach {low high} {0 1 2 3} {

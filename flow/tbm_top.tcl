@@ -50,3 +50,19 @@ set synchronizer_first_stage {(^|\.)stage1(\[\d+\])?\$}
 set scan_enable_port scan_en
 set scan_band 2.16
 set setup_margin 0
+
+# clock tree and repair
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 60
+set hold_margin 0
+# the platform bars every xp size, the delay cells too; hold repair gets them back, because
+# each capture input needs up to 90 ps at FF and buffers alone crowd the west strip
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing
+set route_adjustment {}
+
+# finishing
+# plain fillers only: decap cells laid after routing can break spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -197,3 +197,30 @@ check-floorplan-top: $(BUILD)/tbm_top/6_detail_place.odb
 	  --settings flow/tbm_top.tcl $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 	  --slice-lef $(BUILD)/tbm_slice/tbm_slice.lef
 .PHONY: check-floorplan-top
+
+# top after placement: the slices enter as their timing views at SS and FF
+FF_LIBS := $(call vt_libs,FF)
+SLICE_VIEWS ?= $(BUILD)/tbm_slice/final
+SLICE_LIB_SS ?= $(SLICE_VIEWS)/tbm_slice_ss.lib
+SLICE_LIB_FF ?= $(SLICE_VIEWS)/tbm_slice_ff.lib
+SLICE_GDS ?= $(SLICE_VIEWS)/tbm_slice.gds
+SLICE_NETLIST ?= $(SLICE_VIEWS)/tbm_slice.v
+SLICE_SPEF ?= $(SLICE_VIEWS)/tbm_slice.spef
+TOP_CORNER_ENV = FLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS) $(SLICE_LIB_SS)" \
+  FLOW_LIBS_FF="$(FF_LIBS) $(MACRO_LIBS) $(SLICE_LIB_FF)" FLOW_TOOL_SETTINGS=$(PNR_TOP_SETTINGS)
+
+# top_stage_rule stage, script, previous database
+define top_stage_rule
+$(eval $(call stage_hash,tbm_top,$(1),flow/common.tcl flow/corners.tcl flow/tbm_top.tcl $(2) $(3) $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(PNR_TOP_SETTINGS),$(SS_LIBS) $(FF_LIBS)))
+$(BUILD)/tbm_top/$(1).odb: $(3) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(call stamp,tbm_top)/$(1).hash
+	@echo "flow: tbm_top $(1)"
+	@$(call flow_env,tbm_top) $(TOP_CORNER_ENV) $(PNR_CMD) $(2) > $(BUILD)/tbm_top/$(1).log 2>&1 || { tail -40 $(BUILD)/tbm_top/$(1).log; exit 1; }
+endef
+$(eval $(call top_stage_rule,7_cts,flow/cts_top.tcl,$(BUILD)/tbm_top/6_detail_place.odb))
+
+cts-top: $(BUILD)/tbm_top/7_cts.odb
+.PHONY: cts-top
+$(eval $(call top_stage_rule,8_global_route,flow/global_route_top.tcl,$(BUILD)/tbm_top/7_cts.odb))
+
+global-route-top: $(BUILD)/tbm_top/8_global_route.odb
+.PHONY: global-route-top

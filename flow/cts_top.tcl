@@ -1,0 +1,35 @@
+source flow/common.tcl
+source flow/corners.tcl
+load_corner_stage 6_detail_place
+
+set_dont_use $::env(FLOW_DONT_USE)
+unset_dont_use $hold_cells
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+# the platform prices clock wires at 51 ohm/um; the tree is routed on M5 and above, at 19
+set_wire_rc -clock -layer $clock_wire_layer
+
+# one tree per clock over the top's registers and the eight slices' clock pins; each slice
+# pin counts with the insertion delay that the slice's timing view gives, so the top's
+# registers line up with the slices' registers, not with the slices' pins
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+set_propagated_clock [all_clocks]
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# scan_en holds its value by case analysis in func, so it is buffered explicitly
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners cts
+report_clock_latency -include_internal_latency -digits 1
+report_clock_skew -include_internal_latency -digits 1
+report_design_area
+save_stage 7_cts

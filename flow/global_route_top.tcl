@@ -1,0 +1,32 @@
+source flow/common.tcl
+source flow/corners.tcl
+load_corner_stage 7_cts
+
+set_dont_use $::env(FLOW_DONT_USE)
+unset_dont_use $hold_cells
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_wire_rc -clock -layer $clock_wire_layer
+foreach {layer share} $route_adjustment { set_global_routing_layer_adjustment $layer $share }
+
+set reports $stage_dir/reports
+file mkdir $reports
+global_route -congestion_report_file $reports/global_route_congestion.rpt -allow_congestion -verbose
+
+# repair on the routed estimates, then route the touched nets again
+estimate_parasitics -global_routing
+report_corners routed
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_corners repaired
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 -scene ss > $reports/route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 -scene ff > $reports/route_hold.rpt
+report_design_area
+write_guides $stage_dir/8_global_route.guide
+save_stage 8_global_route
