@@ -11,7 +11,7 @@ fixed in the plan before the RTL of its unit began.
 Rows R11 to R16 came from a second pass over the slice's detailed design and
 refine the fixes of R1, R2, R5, R6 and R7.
 Row R17 was found later by the message model, after the RTL was written, and
-is still open.
+was fixed in the RTL.
 
 Severity is high where records are lost or wrong without any error, or the
 stated throughput or latency is missed, and medium where the fault needs a
@@ -191,9 +191,11 @@ rare sequence or only erodes a margin.
        of their bursts shift every later signature of that id until it is
        idle.
      - medium
-     - Open. The lost W-done of a dropped AW must wait until the W-done of
-       the youngest queued AW of its id has been sent, for example by a
-       count in that AW's queue entry, and go at once only when no AW of
-       its id is queued.
-     - Murphi message model with an AW queue of one place, slice
-       ``+test=aw_queue_same_id`` (both fail until the fault is mended)
+     - Each queued AW counts the dropped AWs of its id that follow it (up
+       to 15), and its W-done is followed by one lost W-done for each. A
+       drop goes out at once only when no AW of its id is queued. Past the
+       count limit every queued AW of the id is flagged lost, so no write
+       takes another's signature.
+     - unit bench ``tb_write_tracker`` (three overflow cases and a random
+       run on four ids), slice ``+test=aw_queue_same_id``, Murphi message
+       model with an AW queue of one place

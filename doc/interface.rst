@@ -696,11 +696,10 @@ Where requests meet
        is used. A trailing count covers drops after the last held
        signature. Every other write keeps its own signature.
    * - An AW while 16 AWs wait for their bursts
-     - The AW gets a lost W-done at once and is counted in
-       ``SIG_DROPPED``, and its burst, when it ends, is discarded. If older
-       AWs of the same id are still queued, the lost W-done overtakes
-       theirs, and the writes of that id get the signature of the write
-       before them until the id is idle. This is an open fault.
+     - The AW is dropped, and its burst, when it ends, is discarded and
+       counted in ``SIG_DROPPED``. Its lost W-done follows the W-done of
+       the youngest queued AW of its id, or goes at once when no AW of its
+       id is queued, so every other write keeps its own signature.
    * - A request that finds the engine's 128 context entries in use
      - The request is not tracked. With ``emit_overflow`` it emits a kind 2
        record. It is counted as lost ahead of the next request that its row
@@ -761,8 +760,8 @@ Limits
    * - Count
      - Largest value
      - Beyond it
-   * - signatures dropped in one run of drops in the write tracker (hold or
-       AW queue)
+   * - signatures or AWs dropped in one run of drops in the write tracker
+       (hold or AW queue)
      - 1023
      - pairing is no longer exact until the tracker is emptied
    * - lost requests after a row's tail, between two entries, or ahead of
@@ -773,6 +772,11 @@ Limits
    * - W-dones that a row's W pointer still has to discard
      - 31
      - further discards are applied to the next allocated write
+   * - dropped AWs owed by the youngest queued AW of their id
+     - 15
+     - the next drop gets its lost W-done at once and every queued AW of
+       that id is flagged lost, so those writes lose their signatures but
+       none takes another's
    * - latency in a record
      - 65535
      - the record's latency is 65535

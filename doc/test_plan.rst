@@ -137,9 +137,10 @@ value.
        each word.
      - exists
    * - ``+test=aw_queue_same_id`` (``make bench-slice-open``)
-     - 17 AWs of one id ahead of their bursts, so that only the 17th should
-       lose its signature. It fails on the RTL because of the open fault
-       R17 and is kept out of the sign-off runs until the fault is mended.
+     - 17 AWs of one id ahead of their bursts, so that only the 17th loses
+       its signature (R17). It was written while R17 was open and runs
+       apart from the sign-off runs. It failed on the tracker before the
+       fix, and its result on the fixed tracker is not yet recorded.
      - exists
 
 Top testbench
@@ -213,9 +214,10 @@ Unit tests
        and no unknown control output after reset.
      - exists
    * - ``tests/unit/slice_units/tb_write_tracker.sv``
-     - Pairing in AW order against a reference, the hold and its drop
-       counts, AW queue overflow, the AW and WLAST of one frame, and the
-       tracker emptied by a disable.
+     - Pairing against a reference, with W-dones checked in each id's AW
+       order, the hold and its drop counts, AW queue overflow on one id and
+       past the owed-count limit, the AW and WLAST of one frame, a random
+       run on four ids, and the tracker emptied by a disable.
      - exists
    * - ``tests/unit/slice_units/tb_steer_records.sv``
      - Steering and record builder with engine models: every beat emitting
@@ -270,7 +272,7 @@ models section of the specification.
        Variant 1 (one lost count per row) fails as in R5, variant 2 (one
        drop count ahead of the held signature) as in R7 and R16, and
        variant 3 (W pointer over allocated writes only) as in R11. With an
-       AW queue of one place the settled rules fail (R17).
+       AW queue of one place it found R17.
      - exists
    * - ``murphi/engine_pipeline.m``
      - One engine with two ids, cycle by cycle from the steering register
@@ -413,5 +415,5 @@ Each row of the design review is a test case.
    * - R17
      - AW a and AW b of one id with b dropped by a full AW queue, then W a
        and B a, and 17 AWs of one id ahead of their bursts
-     - message model with an AW queue of one place, slice
-       ``+test=aw_queue_same_id`` (fails until the fault is mended)
+     - ``tb_write_tracker``, slice ``+test=aw_queue_same_id``, message
+       model with an AW queue of one place
