@@ -174,8 +174,8 @@ A record is 128 bits.
      - request burst
    * - 62:61
      - resp
-     - for a write the B response; for a read the highest response of its
-       beats (SLVERR and DECERR above EXOKAY above OKAY)
+     - for a write the B response; for a read the highest encoding among
+       its beats (DECERR above SLVERR above EXOKAY above OKAY)
    * - 78:63
      - latency
      - completing beat's stamp minus the request's stamp, in design cycles,
@@ -191,7 +191,8 @@ A record is 128 bits.
      - the microcode word's code field
    * - 118
      - sig_lost
-     - the write signature was lost in the write tracker
+     - the write signature was lost, in the write tracker or because the B
+       reached the engine before its W-done
    * - 127:119
      -
      - reserved, zero
@@ -448,7 +449,12 @@ Register ring
 The ring is a chain of nodes on ``ring_clk``.
 Flits enter the top at ``ring_in``, pass the top's ring head (node 0) and then
 slices 0 to 7 (nodes 1 to 8) and leave at ``ring_out``.
-Each node adds one ``ring_clk`` cycle of latency to a flit that it forwards.
+Each slice node adds one ``ring_clk`` cycle of latency to a flit that it
+forwards, and the ring head adds one on the way in and one on the way out.
+The ring logic of a level leaves reset on the second ``ring_clk`` edge after
+``ring_rst_n`` rises, and a flit that arrives before then is not taken.
+The ring controller therefore starts its first packet no earlier than the
+third ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 A packet is four flits on consecutive ``ring_clk`` cycles with ``valid``
 high: header, register address, data bits 15:0, data bits 31:16.
@@ -501,8 +507,8 @@ Register map
 
 Registers are 32 bits wide.
 Unlisted bits read as zero and ignore writes.
-A write to a read-only register, or to an address that is not listed, ends
-with status DECERR.
+A read or write of an address that is not listed, or a write to a read-only
+register, ends with status DECERR.
 Counters wrap at 2^32.
 
 Slice
@@ -542,7 +548,8 @@ Slice
    * - 0006
      - SIG_DROPPED
      - RO
-     - write signatures dropped by the write tracker's hold
+     - write signatures dropped by the write tracker, from its early-W hold
+       or from its AW queue
    * - 0010 + 4e + k
      - ENGINE_COUNT
      - RO
