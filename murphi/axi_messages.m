@@ -5,12 +5,13 @@ const
   -- 1 one lost count per row, allocation resumes as soon as an entry frees
   -- 2 one drop count in the write tracker, used ahead of the held signature
   -- 3 W pointer steps over allocated entries only
+  -- 4 a dropped AW gets its lost W-done at once, ahead of queued AWs of its id
   VARIANT: 0;
 
   LIVE: 4;
   ENTRIES: 2;
-  -- the write tracker's AW queue, deeper than the bus can fill
-  AW_DEPTH: LIVE;
+  -- the write tracker's AW queue, small enough to overflow
+  AW_DEPTH: 1;
   IDS: 2;
   READ_BEATS: 2;
 
@@ -91,6 +92,7 @@ var
     n: 0..AW_DEPTH;
     id: array [0..AW_DEPTH - 1] of Id;
     skip: array [0..AW_DEPTH - 1] of Count;
+    owed: array [0..AW_DEPTH - 1] of Count;
   end;
   awq_trail: Count;
   hold_valid: boolean;
@@ -191,6 +193,7 @@ begin
   awq.n := 0;
   undefine awq.id;
   undefine awq.skip;
+  undefine awq.owed;
   awq_trail := 0;
   hold_valid := false;
   undefine hold_sig;
@@ -201,6 +204,8 @@ end;
 -- write tracker
 
 procedure TrackAddress(i: Id; t: Txn);
+var
+  youngest: 0..AW_DEPTH;
 begin
   if hold_valid | drop_after > 0 then
     if VARIANT = 2 & drop_after > 0 then
@@ -219,15 +224,30 @@ begin
       drop_after := drop_after - 1;
     end;
 
-  -- a full AW queue drops the AW at once and skips its burst later
+  -- a full AW queue drops the AW and skips its burst later; its lost W-done
+  -- follows the youngest queued AW of its id, or goes at once without one
   elsif awq.n = AW_DEPTH then
     assert awq_trail < LIVE "AW drop count overflow";
-    SendLostWriteDone(i);
+    youngest := AW_DEPTH;
+    for k: 0..AW_DEPTH - 1 do
+      if k < awq.n then
+        if awq.id[k] = i then
+          youngest := k;
+        end;
+      end;
+    end;
+    if VARIANT = 4 | youngest = AW_DEPTH then
+      SendLostWriteDone(i);
+    else
+      cover true "lost W-done held behind a queued AW of its id";
+      awq.owed[youngest] := awq.owed[youngest] + 1;
+    end;
     awq_trail := awq_trail + 1;
     txn[t].dropped := true;
   else
     awq.id[awq.n] := i;
     awq.skip[awq.n] := awq_trail;
+    awq.owed[awq.n] := 0;
     awq_trail := 0;
     awq.n := awq.n + 1;
   end;
@@ -242,15 +262,22 @@ begin
       awq.skip[0] := awq.skip[0] - 1;
     else
       SendWriteDone(awq.id[0], t);
+      for k: Count do
+        if k < awq.owed[0] then
+          SendLostWriteDone(awq.id[0]);
+        end;
+      end;
       for k: 0..AW_DEPTH - 1 do
         if k + 1 < awq.n then
           awq.id[k] := awq.id[k + 1];
           awq.skip[k] := awq.skip[k + 1];
+          awq.owed[k] := awq.owed[k + 1];
         end;
       end;
       awq.n := awq.n - 1;
       undefine awq.id[awq.n];
       undefine awq.skip[awq.n];
+      undefine awq.owed[awq.n];
     end;
   elsif !hold_valid then
     hold_valid := true;

@@ -62,7 +62,7 @@ idle, and the tracker is held empty while the engine is disabled.
    * - write tracker hold
      - 1
    * - write tracker AW queue
-     - 4, so that it never overflows (see the findings)
+     - 1, so that a second AW ahead of its burst is dropped
 
 Pipeline model
 --------------
@@ -130,10 +130,10 @@ Results
      - Time
      - Result
    * - message model
-     - 137,863
-     - 1,094,265
-     - 7.1 s
-     - no error, 11 covers reached
+     - 228,678
+     - 1,756,859
+     - 10.6 s
+     - no error, 12 covers reached
    * - pipeline, writes, W-dones in time
      - 897,607
      - 6,738,162
@@ -151,7 +151,7 @@ Results
      - no error, 2 covers reached
 
 The covers show that the collisions happen: a write allocated behind a lost
-request, drops on both sides of a held signature, the W-done of a lost write
+request, a lost W-done held behind a queued AW of its id, drops on both sides of a held signature, the W-done of a lost write
 discarded ahead of an allocated one and removed by its B, a B that takes its
 signature from the queue, a B ahead of its W-done, a B on a row that still
 owes a discard, and an E1 beat whose row is in both E2 and E3.
@@ -174,6 +174,9 @@ Each model keeps the faults of the design review behind its constant
    * - ``run_model.py --set VARIANT=3 murphi/axi_messages.m``
      - W pointer over allocated entries only (R11)
      - a W-done left in the queue on an idle bus, after 7 beats
+   * - ``run_model.py --set VARIANT=4 murphi/axi_messages.m``
+     - lost W-done of a dropped AW sent at once (R17)
+     - signature flagged lost but was not dropped, after 4 beats
    * - ``run_model.py --set WRITES=false --set VARIANT=1 murphi/engine_pipeline.m``
      - steering counts only the beats in E0 to E4 (R13)
      - staging lane overflow after AR 1 a, AR 1 b, AR 0 c (lost), R 1, R 1,
@@ -200,23 +203,24 @@ With the settled rules (W-dones stepping through allocated and lost writes,
 a lost count ahead of each entry, a drop count ahead of each held signature)
 neither model found an error.
 
-AW queue overflow breaks the W-done order of an id.
-The slice section gives an AW that finds the AW queue full a lost W-done at
-once.
-That W-done overtakes the W-dones of the older AWs of the same id that are
+AW queue overflow broke the W-done order of an id.
+The slice section first gave an AW that finds the AW queue full a lost
+W-done at once.
+That W-done overtook the W-dones of the older AWs of the same id that were
 still queued, and the engine pairs W-dones of an id in AW order.
-With an AW queue of one place (``--set AW_DEPTH=1``) the message model fails
-after 4 beats: AW 0 a, AW 0 b (dropped, its lost W-done is sent), W a, B 0 a.
+With an AW queue of one place the message model fails after 4 beats
+(``--set VARIANT=4``): AW 0 a, AW 0 b (dropped, its lost W-done is sent),
+W a, B 0 a.
 The record of a has ``sig_lost`` set, and b then receives the signature of
 a.
 With the 16 places of the design, 17 AWs of one id ahead of their bursts
-shift every later signature of that id by one until the id is idle.
-The tracker must hold the lost W-done of a dropped AW until the W-done of
-the youngest queued AW of the same id has been sent, for example by counting
-such drops in that AW's queue entry, and send it at once only when no AW of
-that id is queued.
-The message model runs with a queue that cannot overflow until the rule is
-changed.
+shifted every later signature of that id by one until the id was idle.
+The rule was settled as follows.
+Each queued AW counts the dropped AWs of its id that follow it, and its
+W-done is followed by that many lost W-dones.
+A drop goes out at once only when no AW of its id is queued.
+The message model holds the counts in the same way and now runs with a
+queue of one place, so every drop is checked.
 
 Popped entries return at the end of E3, so whether a request overflows
 depends on its distance from the response that freed the entry, not only on
@@ -297,5 +301,8 @@ What the models leave out
 * Microcode other than the default words, engine enable and clear in the
   pipeline model, and the limits of the counts (15, 31 and 1023), which the
   models never reach.
+  The write tracker's owed counts stop at 15, and the fallback past that
+  limit (every queued AW of the id flagged lost) is covered by the unit
+  testbench of the write tracker only.
 * Resets, and the write tracker's own timing (its out queue and W-done
   delay), which the pipeline model replaces by the bounds above.

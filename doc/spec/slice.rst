@@ -178,18 +178,44 @@ W-dones, and AW 7 pairs with burst 7.
 AW queue overflow
 ~~~~~~~~~~~~~~~~~
 
-An AW that arrives while the AW queue is full gets a W-done with
-``wdone_lost`` set at once and is counted in ``SIG_DROPPED``.
-Its burst is still owed, so the queue keeps the same kind of counts as the
-hold.
+An AW that arrives while the AW queue is full is dropped.
+Its write gets a W-done with ``wdone_lost`` set, and its burst is still owed.
+
+The engine pairs the W-dones of an id in the order of that id's AWs, so a
+lost W-done must never overtake the W-done of an older queued AW of the same
+id.
+Each queued AW therefore holds an owed count, the number of dropped AWs of
+its id that arrived while it was the youngest queued AW of that id.
+When the AW's own W-done reaches the head of the W-done queue, it is
+offered once as it is and then once for each owed write with ``wdone_lost``
+set, one a cycle.
+A dropped AW gets its lost W-done at once only when no AW of its id is
+queued.
+
+The burst of a dropped AW is found by counts of the same kind as the hold's.
 Each queued AW stores the number of dropped AWs directly before it, and a
 trailing count follows the last.
 A finishing burst whose oldest queued AW has a count that is not zero
 belongs to a dropped AW.
-The signature is discarded, and the count goes down by one.
+Its signature is discarded and counted in ``SIG_DROPPED``, and the count
+goes down by one.
 
-The counts are 10 bits wide.
-They stop at 1023.
+For an AW queue of 16 and seventeen AWs of one id ahead of their bursts,
+AW 17 is dropped and owed by AW 16.
+AWs 1 to 16 get signatures 1 to 16, the W-done of AW 16 is followed by the
+lost W-done of AW 17, and burst 17 is discarded.
+
+The owed counts are 4 bits wide.
+A drop that finds the youngest queued AW of its id already owing 15 writes
+gets its lost W-done at once, and every queued AW of that id is flagged
+lost.
+A flagged AW gets a lost W-done, and its burst is discarded and counted in
+``SIG_DROPPED``.
+From the oldest of those AWs to the drop, every write of that id then has
+its signature flagged lost, and no write takes the signature of another.
+Later AWs of the id are paired exactly again.
+
+The drop counts are 10 bits wide and stop at 1023.
 After more than 1023 drops in one run of drops, pairing is no longer exact
 until the tracker is emptied.
 
@@ -208,7 +234,9 @@ The tracker accepts a frame only while its W-done queue has a place for the
 W-done that the frame may produce, counting the one still in its frame
 register.
 A full queue stalls the frame path, which happens only while an engine does
-not take W-dones.
+not take W-dones or while owed lost W-dones leave the head.
+The frame path never waits for W data, because the W data that empties the
+AW queue comes in later frames.
 
 While every ``ENGINE_ENABLE`` bit is zero, the tracker is held empty: the
 AW queue, the hold, the counts, the running CRC and the W-done queue are
