@@ -6,6 +6,7 @@ create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set sdc_mode flow
 source constraints/tbm_slice.sdc
 
-# scan_en switches between shift and capture only with the clocks slowed, and is held to the frame's share
-set_input_delay {*}$clk_edge -max $slice_budget(frame_in_max) [get_ports scan_en]
+# scan_en switches between shift and capture only while the clocks run at the shift period, so
+# its late edge needs no share of the functional period, and its early edge is the frame's
+set_input_delay {*}$clk_edge -max 0 [get_ports scan_en]
 set_input_delay {*}$clk_edge -min $slice_budget(frame_in_min) [get_ports scan_en]

@@ -66,7 +66,10 @@ foreach inst [lsort -command {apply {{x y} {string compare [$x getName] [$y getN
 }
 set engine_count [dict size $engines]
 
-proc place_at {inst x y orient} {
+proc place_at {inst x y orient x_direction y_direction} {
+    lassign $::macro_grid grid_x grid_y
+    set x [snap $x $grid_x $x_direction]
+    set y [snap $y $grid_y $y_direction]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
@@ -79,8 +82,8 @@ set x [snap [expr {$core_x1 - [width_of [lindex $record_buffers 0]]}] $site_widt
 set y $core_y1
 foreach inst $record_buffers {
     set y [snap [expr {$y - [height_of $inst]}] $row_height floor]
-    place_at $inst $x $y R0
-    set y [expr {$y - $macro_gap}]
+    place_at $inst $x $y R0 floor floor
+    set y [expr {[microns [lindex [$inst getLocation] 1]] - $macro_gap}]
 }
 set engine_span [expr {$x - $macro_gap - $macro_halo * 2 - $record_channel - $core_x0}]
 
@@ -111,11 +114,50 @@ dict for {index members} $engines {
     set west_x [snap $cluster_x0 $site_width ceil]
     set east_x [snap [expr {$cluster_x0 + $cluster - $column}] $site_width floor]
     set upper_y [snap [expr {$core_y0 + [height_of [lindex $contexts 0]] + $cluster_rise}] $row_height ceil]
-    place_at [lindex $contexts 0] $west_x $core_y0 MY
-    place_at $id_table $west_x $upper_y MY
-    place_at [lindex $contexts 1] $east_x $core_y0 R0
+    place_at [lindex $contexts 0] $west_x $core_y0 MY ceil ceil
+    place_at $id_table $west_x $upper_y MY ceil ceil
+    place_at [lindex $contexts 1] $east_x $core_y0 R0 floor ceil
     set micro_x [snap [expr {$cluster_x0 + $cluster - [width_of $microcode]}] $site_width floor]
-    place_at $microcode $micro_x $upper_y R0
+    place_at $microcode $micro_x $upper_y R0 floor ceil
+}
+
+# every macro pin needs an M4 track through its centre, or the router finds no access to it
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_grid [$block findTrackGrid $m4]
+set m4_tracks [$m4_grid getGridY]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
+        lassign [$iterm getAvgXY] found x y
+        if {$found && [lsearch -sorted -integer $m4_tracks $y] < 0} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] lies off the M4 tracks"
+        }
+    }
+}
+
+# a soft placement blockage along the pin edge of each macro: its pins sit on every M4 track,
+# and without room beside them detailed routing left spacing faults and shorts on M4 there.
+# It is soft because the row's end caps stand in it.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pin_x {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend pin_x $x }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x])}]
+    if {$mean < ([$box xMin] + [$box xMax]) / 2} {
+        set x1 [expr {[$box xMin] - [dbu $pin_edge_keepout]}]
+        set x2 [$box xMin]
+    } else {
+        set x1 [$box xMax]
+        set x2 [expr {[$box xMax] + [dbu $pin_edge_keepout]}]
+    }
+    set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+    $blockage setSoft
 }
 
 # pins on the north edge: frames on the west half, records on the east half, ring,

@@ -11,6 +11,10 @@ set site_width 0.054
 set row_height 0.27
 set macro_halo 1.0
 set macro_gap 1.2
+# macro origins on the common grid of sites and M4/M5 tracks, so that every macro pin has a track
+set macro_grid {0.432 2.16}
+# cell-free strip along each macro pin edge, where the router fans out from pins on every M4 track
+set pin_edge_keepout 2.0
 set cluster_rise 1.08
 set record_channel 8.0
 # logic channel between an engine's two macro columns
@@ -48,3 +52,18 @@ set synchronizer_first_stage {(^|\.)stage1(\[\d+\])?\$}
 set scan_enable_port scan_en
 set scan_band 2.16
 set setup_margin 0
+
+# clock tree and repair
+# the tree is routed on M4 to M6 and priced on M5, not at the platform's 51 ohm/um
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 30
+# sign-off allows 60 ps at TT; the tree aims at it at SS
+set clock_max_slew 60
+set small_clock_sinks 10
+set hold_margin 5
+
+# finishing
+# plain fillers only: decap cells put in after routing can break spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

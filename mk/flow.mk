@@ -155,6 +155,79 @@ $(BUILD)/tbm_slice/tbm_slice.lef: $(BUILD)/tbm_slice/6_detail_place.odb $(call s
 abstract-slice: $(BUILD)/tbm_slice/tbm_slice.lef
 .PHONY: abstract-slice
 
+# slice after placement: setup at SS, hold at SS and FF, and scan_en free so that the shift
+# paths get hold repair and scan_en a buffer tree
+SLICE_FLOW_SDC := constraints/tbm_slice_flow.sdc constraints/tbm_slice.sdc views/tbm_slice_budgets.tcl
+SLICE_CORNER_ENV = FLOW_SDC=constraints/tbm_slice_flow.sdc FLOW_LIBS_FF="$(FF_LIBS) $(MACRO_LIBS)" \
+  FLOW_TOOL_SETTINGS=$(PNR_SLICE_SETTINGS)
+
+# slice_stage_rule stage, script, previous database
+define slice_stage_rule
+$(eval $(call stage_hash,tbm_slice,$(1),flow/common.tcl flow/tbm_slice.tcl $(2) $(3) $(SLICE_FLOW_SDC) $(PNR_SLICE_SETTINGS),$(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS)))
+$(BUILD)/tbm_slice/$(1).odb: $(3) $(call stamp,tbm_slice)/$(1).hash
+	@echo "flow: tbm_slice $(1)"
+	@$(call flow_env,tbm_slice) $(SLICE_CORNER_ENV) $(PNR_CMD) $(2) > $(BUILD)/tbm_slice/$(1).log 2>&1 || { tail -40 $(BUILD)/tbm_slice/$(1).log; exit 1; }
+endef
+$(eval $(call slice_stage_rule,7_cts,flow/cts_slice.tcl,$(BUILD)/tbm_slice/6_detail_place.odb))
+
+$(eval $(call slice_stage_rule,8_global_route,flow/global_route_slice.tcl,$(BUILD)/tbm_slice/7_cts.odb))
+$(eval $(call slice_stage_rule,9_detail_route,flow/detail_route_slice.tcl,$(BUILD)/tbm_slice/8_global_route.odb))
+
+cts-slice: $(BUILD)/tbm_slice/7_cts.odb
+route-slice: $(BUILD)/tbm_slice/9_detail_route.odb
+.PHONY: cts-slice route-slice
+
+# final layout from the last routed database: fill, DEF, netlist and extracted parasitics
+SLICE_ROUTED ?= 9_detail_route
+SLICE_FINAL := $(BUILD)/tbm_slice/final
+$(eval $(call stage_hash,tbm_slice,final,flow/common.tcl flow/tbm_slice.tcl flow/final_slice.tcl $(BUILD)/tbm_slice/$(SLICE_ROUTED).odb $(SLICE_FLOW_SDC),$(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS)))
+$(SLICE_FINAL)/tbm_slice.def: $(BUILD)/tbm_slice/$(SLICE_ROUTED).odb $(call stamp,tbm_slice)/final.hash
+	@echo "flow: tbm_slice final"
+	@$(call flow_env,tbm_slice) $(SLICE_CORNER_ENV) FINAL_FROM=$(SLICE_ROUTED) $(PNR_CMD) flow/final_slice.tcl \
+	  > $(BUILD)/tbm_slice/final.log 2>&1 || { tail -40 $(BUILD)/tbm_slice/final.log; exit 1; }
+	@cat $(BUILD)/tbm_slice/reports/final_summary.rpt
+
+# the fake macros have no layout of their own and stay empty cells
+SLICE_CELL_GDS := $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(SLICE_FINAL)/tbm_slice.gds: $(SLICE_FINAL)/tbm_slice.def flow/gds.py
+	@echo "flow: tbm_slice gds"
+	@$(GDS_CMD) -r flow/gds.py -rd design=tbm_slice -rd def_file=$< -rd out_file=$@ \
+	  -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd gds_files="$(SLICE_CELL_GDS)" -rd allow_empty='fake.*' > $(BUILD)/tbm_slice/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/tbm_slice/gds.log; rm -f $@; exit 1; }
+
+# timing views for the top, one corner a session, and the abstract
+SLICE_VIEW_SDC := constraints/tbm_slice_view.sdc constraints/tbm_slice.sdc views/tbm_slice_budgets.tcl
+slice_view_libs = $(call vt_libs,$(1)) $(MACRO_LIBS)
+define slice_view_rule
+$(SLICE_FINAL)/tbm_slice_$(1).lib: $(SLICE_FINAL)/tbm_slice.def flow/views_slice.tcl $(SLICE_VIEW_SDC)
+	@echo "flow: tbm_slice view $(1)"
+	@$(call flow_env,tbm_slice) FLOW_SDC=constraints/tbm_slice_view.sdc FLOW_LIBS="$(call slice_view_libs,$(2))" VIEW_CORNER=$(1) \
+	  $(PNR_CMD) flow/views_slice.tcl > $(BUILD)/tbm_slice/view_$(1).log 2>&1 || { tail -40 $(BUILD)/tbm_slice/view_$(1).log; exit 1; }
+endef
+$(eval $(call slice_view_rule,ss,SS))
+$(eval $(call slice_view_rule,tt,TT))
+$(eval $(call slice_view_rule,ff,FF))
+$(SLICE_FINAL)/tbm_slice.lef: $(SLICE_FINAL)/tbm_slice_ss.lib
+
+$(SLICE_FINAL)/tbm_slice.png: $(SLICE_FINAL)/tbm_slice.def flow/image.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	$(VIEW_CMD) flow/image.tcl > $(BUILD)/tbm_slice/image_final.log 2>&1 || { tail -20 $(BUILD)/tbm_slice/image_final.log; exit 1; }
+
+SLICE_HANDOFF := $(addprefix $(SLICE_FINAL)/tbm_slice,.def .gds .lef _ss.lib _tt.lib _ff.lib .png)
+final-slice: $(SLICE_HANDOFF)
+.PHONY: final-slice
+
+# hand-off to the top and to integration
+HANDOFF ?= $(BUILD)/handoff
+handoff-slice: $(SLICE_HANDOFF)
+	@mkdir -p $(HANDOFF)/tbm_slice
+	cp $(addprefix $(SLICE_FINAL)/tbm_slice,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .def) \
+	  views/tbm_slice_budgets.tcl $(HANDOFF)/tbm_slice/
+	cp constraints/tbm_slice.sdc constraints/tbm_slice_func.sdc constraints/tbm_slice_shift.sdc $(HANDOFF)/tbm_slice/
+.PHONY: handoff-slice
+
 # slice port budgets, measured in the placed top at SS and FF; the result is committed, so
 # the slice builds without the top
 SLICE_SKEW_MARGIN := 50
