@@ -30,7 +30,12 @@ set_thread_count $::env(SYNTH_THREADS)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the inner stages and hints only guide the equivalence check and leave the netlist as it is
+set stage_options {}
+set stages [env_list SYNTH_STAGES]
+if {$stages ne ""} { lappend stage_options -stages $stages }
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stage_options
+if {$stages ne ""} { write_hints $stages }
 
 set reports [file dirname $out]
 report_results > $reports/synth_results.rpt
