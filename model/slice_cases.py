@@ -769,7 +769,7 @@ def case_table_patterns(seed, engines):
 
 def case_aw_queue_same_id(seed, engines):
     script, bus = new_case("aw_queue_same_id", 200, seed, engines)
-    script.notes.append("open case: the design review's AW queue overflow on one id, not yet among the sign-off runs")
+    script.notes.append("the AW queue overflow on one id alone; the early_w run repeats it among the sign-off runs")
     script.configure()
 
     # 17 AWs of one id ahead of their bursts; only the 17th loses its signature
@@ -867,6 +867,16 @@ def case_early_w(seed, engines):
     bus.send(aw=write)
     respond(bus, write=write)
     random_traffic(bus, 200)
+    finish_traffic(bus)
+
+    # one AW more than the AW queue, all of one id: only the last loses its signature
+    writes = [bus.new_write(1, index % 2, strobes=True) for index in range(queue + 1)]
+    for write in writes:
+        bus.send(aw=write)
+    while bus.next_w() is not None:
+        bus.send(w=bus.take_w())
+    for write in writes:
+        respond(bus, write=write)
     finish_traffic(bus)
     script.end()
     return script
