@@ -85,7 +85,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/tbm_top.tcl",
     "sdc": [
       "constraints/tbm_top_func.sdc"
     ]

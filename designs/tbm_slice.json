@@ -83,7 +83,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/tbm_slice.tcl",
     "sdc": [
       "constraints/tbm_slice_func.sdc"
     ]
