@@ -482,7 +482,7 @@ module tbm_top_tb;
     port_auto[0] = 1'b0;
     port_auto[1] = 1'b0;
     foreach (streams[slice]) streams[slice].flushing = 1'b1;
-    for (int round = 0; round < 64; round++) begin
+    for (int round = 0; round < 1000; round++) begin
       bit busy = 1'b0;
       for (int slice = 0; slice < SLICES; slice++) begin
         if (streams[slice].frames_made > 0 && !streams[slice].idle()) begin
@@ -495,6 +495,25 @@ module tbm_top_tb;
     end
     foreach (streams[slice]) streams[slice].flushing = 1'b0;
     drain(limit);
+  endtask
+
+  // requests past every context store, then all their responses
+  task automatic overflow_stores(int request_frames);
+    for (int index = 0; index < request_frames; index++) begin
+      foreach (active[slice]) begin
+        frame_queue[slice_port[active[slice]]].push_back(frame_pack(streams[active[slice]].request_frame()));
+      end
+      while (frame_queue[0].size() + frame_queue[1].size() > 8) @(posedge clk);
+    end
+    foreach (active[slice]) begin
+      for (int engine = 0; engine < engine_count; engine++) begin
+        if (streams[active[slice]].entries_used[engine] < 128) begin
+          fail($sformatf("slice %0d engine %0d never filled its context store", active[slice], engine));
+        end
+      end
+    end
+    finish_traffic(4000);
+    foreach (active[slice]) $display("slice %0d: %0d requests lost", active[slice], streams[active[slice]].lost_requests);
   endtask
 
   // frames per kcycle over both ports

@@ -121,6 +121,8 @@ package tbm_top_tb_pkg;
     bit [31:0] stamp;
     bit [31:0] crc;
     bit [1:0]  resp;
+    bit        lost;
+    int        aw_timing;
   endclass
 
   class pending_beat;
@@ -144,25 +146,25 @@ package tbm_top_tb_pkg;
     int           frame_index;
 
     // traffic mix
-    int read_percent       = 40;
-    int write_percent      = 50;
-    int max_read_len       = 2;
-    int max_write_len      = 1;
-    int error_percent      = 0;
-    int max_delay          = 3;
-    int max_pending_read   = 6;
-    int id_limit           = 128;
-    bit [7:0] engine_mask = 8'hff;
-    bit       flushing = 1'b0;
-    int       orphan_responses = 1;
-    int stamp_jump_percent = 0;
-    bit all_bursts         = 0;
+    int       read_percent       = 40;
+    int       write_percent      = 50;
+    int       max_read_len       = 2;
+    int       max_write_len      = 1;
+    int       max_delay          = 3;
+    int       max_pending_read   = 6;
+    int       stamp_jump_percent = 0;
+    int       responses          = 1;
+    bit [7:0] engine_mask        = 8'hff;
+    bit       flushing           = 1'b0;
 
     pending_beat read_queue[$];
     pending_beat response_queue[$];
     pending_beat write_queue[$];
     transaction  write_owner;
+    transaction  late_request;
     int          outstanding[256];
+    int          entries_used[8];
+    int          lost_requests;
 
     expected_queue_t expected[256];
     int              expected_count;
@@ -176,10 +178,7 @@ package tbm_top_tb_pkg;
       random = new(seed + 64'(slice_index) * 64'h1234567);
       stamp = random.next();
       frame_index = 0;
-      expected_count = 0;
-      frames_made = 0;
-      records_made = 0;
-      foreach (outstanding[index]) outstanding[index] = 0;
+      forget();
     endfunction
 
     function bit [31:0] next_stamp();
@@ -197,29 +196,42 @@ package tbm_top_tb_pkg;
       records_made++;
     endfunction
 
-    function bit [1:0] pick_response();
-      if (random.chance(error_percent)) return 2'(1 + random.below(3));
-      return 2'd0;
-    endfunction
-
     // ids of enabled engines only
     function bit [6:0] pick_id();
       bit [6:0] id;
-      do id = 7'(random.below(id_limit)); while (!engine_mask[int'(id) % engines]);
+      do id = 7'(random.below(128)); while (!engine_mask[int'(id) % engines]);
       return id;
     endfunction
 
-    function request_t new_request(transaction owner, bit is_write, bit [31:0] now_stamp);
-      request_t request;
+    function transaction new_transaction(bit is_write);
+      transaction owner;
+      owner = new();
       owner.dir = is_write;
       owner.id = pick_id();
       owner.addr = random.next();
       owner.len = is_write ? 8'(random.below(max_write_len + 1)) : 8'(random.below(max_read_len + 1));
       owner.size = 3'(random.below(5));
-      owner.burst = all_bursts ? 2'(random.below(3)) : 2'd1;
-      owner.stamp = now_stamp;
+      owner.burst = 2'd1;
       owner.crc = CRC_START;
       owner.resp = 2'd0;
+      return owner;
+    endfunction
+
+    // the request reaches its engine: an entry, or a lost request with a kind 2 record
+    function request_t issue(transaction owner, bit [31:0] now_stamp);
+      request_t request;
+      int engine;
+      engine = int'(owner.id) % engines;
+      owner.stamp = now_stamp;
+      owner.lost = entries_used[engine] >= 128;
+      if (owner.lost) begin
+        lost_requests++;
+        expect_record(owner.dir, owner.id, make_record(32'h0, owner.id, owner.dir, tag, owner.len, owner.size,
+                                                       owner.burst, 2'h0, 16'h0, 32'h0, 3'(KIND_OVERFLOW), 4'h0, 1'b0));
+      end else begin
+        entries_used[engine]++;
+      end
+      outstanding[{owner.dir, owner.id}]++;
       request = '0;
       request.valid = 1'b1;
       request.id = owner.id;
@@ -235,11 +247,59 @@ package tbm_top_tb_pkg;
 
     function void complete(transaction owner, bit [31:0] done_stamp);
       logic [127:0] value;
-      value = make_record(owner.addr, owner.id, owner.dir, tag, owner.len, owner.size,
-                          owner.burst, owner.resp, latency_of(owner.stamp, done_stamp),
-                          crc32_final(owner.crc), 3'(KIND_DONE), 4'h0, 1'b0);
+      if (owner.lost) begin
+        value = make_record(32'h0, owner.id, owner.dir, tag, 8'h0, 3'h0, 2'h0, owner.resp, 16'h0,
+                            owner.dir ? 32'h0 : crc32_final(owner.crc), 3'(KIND_LOST), 4'h0, 1'b0);
+      end else begin
+        value = make_record(owner.addr, owner.id, owner.dir, tag, owner.len, owner.size,
+                            owner.burst, owner.resp, latency_of(owner.stamp, done_stamp),
+                            crc32_final(owner.crc), 3'(KIND_DONE), 4'h0, 1'b0);
+        entries_used[int'(owner.id) % engines]--;
+      end
       expect_record(owner.dir, owner.id, value);
       outstanding[{owner.dir, owner.id}]--;
+    endfunction
+
+    function void queue_response(transaction owner, int earliest);
+      pending_beat item;
+      item = new();
+      item.earliest = earliest;
+      item.resp = 2'(random.below(responses));
+      item.owner = owner;
+      response_queue.push_back(item);
+    endfunction
+
+    function void queue_read(transaction owner, int first);
+      for (int beat_index = 0; beat_index <= int'(owner.len); beat_index++) begin
+        pending_beat item;
+        item = new();
+        item.earliest = first;
+        item.data = random.wide();
+        item.resp = 2'(random.below(responses));
+        item.last = (beat_index == int'(owner.len));
+        item.owner = owner;
+        read_queue.push_back(item);
+      end
+    endfunction
+
+    function void queue_write_data(transaction owner);
+      for (int beat_index = 0; beat_index <= int'(owner.len); beat_index++) begin
+        pending_beat beat;
+        beat = new();
+        beat.data = random.wide();
+        beat.last = (beat_index == int'(owner.len));
+        beat.strb = random.chance(70) ? 16'hffff : 16'(random.next());
+        write_queue.push_back(beat);
+      end
+    endfunction
+
+    function frame_t with_write_beat(frame_t frame, pending_beat beat);
+      frame.w_valid = 1'b1;
+      frame.w_data = beat.data;
+      frame.w_strb = beat.strb;
+      frame.w_last = beat.last;
+      write_owner.crc = crc32_beat(write_owner.crc, beat.data, beat.strb);
+      return frame;
     endfunction
 
     // one frame of random traffic; responses come at least a frame after their requests
@@ -274,85 +334,65 @@ package tbm_top_tb_pkg;
         if (item.last) complete(item.owner, frame.stamp);
       end
 
-      // a new write puts its W beats in line; the last one travels with the AW
-      if (write_queue.size() == 0 && !flushing && random.chance(write_percent)) begin
-        transaction owner;
-        owner = new();
-        frame.aw = new_request(owner, 1'b1, 32'h0);
-        for (int beat_index = 0; beat_index <= int'(owner.len); beat_index++) begin
-          pending_beat beat;
-          beat = new();
-          beat.data = random.wide();
-          beat.resp = 2'd0;
-          beat.last = (beat_index == int'(owner.len));
-          beat.strb = random.chance(70) ? 16'hffff : 16'(random.next());
-          write_queue.push_back(beat);
-        end
-        write_owner = owner;
+      // an AW goes with its first W beat, with its last, or in the frame after the last
+      if (late_request != null) begin
+        frame.aw = issue(late_request, frame.stamp);
+        queue_response(late_request, now + 1 + random.below(max_delay + 1));
+        late_request = null;
+      end else if (write_queue.size() == 0 && !flushing && random.chance(write_percent)) begin
+        write_owner = new_transaction(1'b1);
+        write_owner.aw_timing = random.below(3);
+        queue_write_data(write_owner);
+        if (write_owner.aw_timing == 1) frame.aw = issue(write_owner, frame.stamp);
       end
-
       if (write_queue.size() > 0) begin
         pending_beat beat;
         beat = write_queue.pop_front();
-        frame.w_valid = 1'b1;
-        frame.w_data = beat.data;
-        frame.w_strb = beat.strb;
-        frame.w_last = beat.last;
-        write_owner.crc = crc32_beat(write_owner.crc, beat.data, beat.strb);
-        if (!beat.last) begin
-          frame.aw = '0;
-        end else begin
-          pending_beat item;
-          outstanding[{1'b1, write_owner.id}]++;
-          frame.aw.valid = 1'b1;
-          frame.aw.id = write_owner.id;
-          frame.aw.addr = write_owner.addr;
-          frame.aw.len = write_owner.len;
-          frame.aw.size = write_owner.size;
-          frame.aw.burst = write_owner.burst;
-          write_owner.stamp = frame.stamp;
-          item = new();
-          item.earliest = now + 1 + random.below(max_delay + 1);
-          item.resp = pick_response();
-          item.owner = write_owner;
-          response_queue.push_back(item);
+        frame = with_write_beat(frame, beat);
+        if (beat.last) begin
+          if (write_owner.aw_timing == 0) frame.aw = issue(write_owner, frame.stamp);
+          if (write_owner.aw_timing == 2) late_request = write_owner;
+          else queue_response(write_owner, now + 1 + random.below(max_delay + 1));
         end
-      end else begin
-        frame.aw = '0;
       end
 
       if (read_queue.size() < max_pending_read && !flushing && random.chance(read_percent)) begin
         transaction owner;
-        int first;
-        owner = new();
-        frame.ar = new_request(owner, 1'b0, frame.stamp);
-        outstanding[{1'b0, owner.id}]++;
-        first = now + 1 + random.below(max_delay + 1);
-        for (int beat_index = 0; beat_index <= int'(owner.len); beat_index++) begin
-          pending_beat item;
-          item = new();
-          item.earliest = first;
-          item.data = random.wide();
-          item.resp = pick_response();
-          item.last = (beat_index == int'(owner.len));
-          item.owner = owner;
-          read_queue.push_back(item);
-        end
+        owner = new_transaction(1'b0);
+        frame.ar = issue(owner, frame.stamp);
+        queue_read(owner, now + 1 + random.below(max_delay + 1));
       end
+      return frame;
+    endfunction
+
+    // requests alone, a single-beat write and a read a frame, answered later by next_frame;
+    // the AW is issued first because an engine takes it ahead of an AR of the same frame
+    function frame_t request_frame();
+      frame_t frame;
+      transaction owner;
+      frame = empty_frame(tag, next_stamp());
+      frames_made++;
+      write_owner = new_transaction(1'b1);
+      write_owner.len = 8'd0;
+      queue_write_data(write_owner);
+      frame = with_write_beat(frame, write_queue.pop_front());
+      frame.aw = issue(write_owner, frame.stamp);
+      queue_response(write_owner, 0);
+      owner = new_transaction(1'b0);
+      owner.len = 8'd0;
+      frame.ar = issue(owner, frame.stamp);
+      queue_read(owner, 0);
       return frame;
     endfunction
 
     // one single-beat read of a given id, for directed cases
     function frame_t read_request(bit [6:0] id, output transaction owner);
       frame_t frame;
-      owner = new();
-      frame = empty_frame(tag, next_stamp());
-      frame.ar = new_request(owner, 1'b0, frame.stamp);
+      owner = new_transaction(1'b0);
       owner.id = id;
       owner.len = 8'd0;
-      frame.ar.id = id;
-      frame.ar.len = 8'd0;
-      outstanding[{1'b0, id}]++;
+      frame = empty_frame(tag, next_stamp());
+      frame.ar = issue(owner, frame.stamp);
       frames_made++;
       return frame;
     endfunction
@@ -374,25 +414,21 @@ package tbm_top_tb_pkg;
     // a frame whose RLAST and B find empty rows, two orphan records if it is delivered
     function frame_t orphan_frame(bit delivered = 1'b1);
       frame_t frame;
-      logic [127:0] value;
-      bit [6:0] read_id;
-      bit [6:0] write_id;
+      logic [127:0] read_record;
+      logic [127:0] write_record;
       frame = empty_frame(tag, next_stamp());
-      do read_id = pick_id(); while (outstanding[{1'b0, read_id}] != 0);
-      do write_id = pick_id(); while (outstanding[{1'b1, write_id}] != 0);
       frame.r_valid = 1'b1;
-      frame.r_id = read_id;
+      do frame.r_id = pick_id(); while (outstanding[{1'b0, frame.r_id}] != 0);
       frame.r_data = random.wide();
+      frame.r_resp = 2'(random.below(responses));
       frame.r_last = 1'b1;
       frame.b_valid = 1'b1;
-      frame.b_id = write_id;
-      frame.r_resp = 2'(random.below(orphan_responses));
-      frame.b_resp = 2'(random.below(orphan_responses));
+      do frame.b_id = pick_id(); while (outstanding[{1'b1, frame.b_id}] != 0);
+      frame.b_resp = 2'(random.below(responses));
       if (delivered) begin
-        logic [127:0] write_record;
-        orphan_records(frame, value, write_record);
-        expect_record(1'b0, read_id, value);
-        expect_record(1'b1, write_id, write_record);
+        orphan_records(frame, read_record, write_record);
+        expect_record(1'b0, frame.r_id, read_record);
+        expect_record(1'b1, frame.b_id, write_record);
         frames_made++;
       end
       return frame;
@@ -407,7 +443,8 @@ package tbm_top_tb_pkg;
     endfunction
 
     function bit idle();
-      return read_queue.size() == 0 && response_queue.size() == 0 && write_queue.size() == 0;
+      return read_queue.size() == 0 && response_queue.size() == 0 && write_queue.size() == 0
+             && late_request == null;
     endfunction
 
     // 0 matched, 1 no record expected for its id, 2 fields differ
@@ -422,14 +459,17 @@ package tbm_top_tb_pkg;
       return 0;
     endfunction
 
-    // records that a reset took away
+    // what a reset took away
     function void forget();
       foreach (expected[key]) expected[key].delete();
       expected_count = 0;
       read_queue.delete();
       response_queue.delete();
       write_queue.delete();
+      late_request = null;
       foreach (outstanding[index]) outstanding[index] = 0;
+      foreach (entries_used[index]) entries_used[index] = 0;
+      lost_requests = 0;
       frames_made = 0;
       records_made = 0;
     endfunction

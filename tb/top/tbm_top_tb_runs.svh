@@ -6,8 +6,8 @@
     reset_both(RST_CYCLES);
     read_engine_count();
     traffic_microcode(1'b0, 1'b1);
-    streams[0].orphan_responses = 2;
-    streams[1].orphan_responses = 2;
+    streams[0].responses = 2;
+    streams[1].responses = 2;
     map_bus(0, 8'h11, 0);
     map_bus(1, 8'h22, 1);
     map_bus(2, 8'h33, 0);
@@ -95,6 +95,24 @@
       ring_expect(0, TOP_WRONG_PORT, 32'(1 + 40 - routed), "WRONG_PORT port 0 around the map write");
     end
     collect_unexpected = 1'b0;
+
+    // W bursts that reach a slice with every engine disabled leave nothing in its write tracker
+    ring_write(2, SLICE_ENGINE_ENABLE, 32'h0);
+    for (int burst = 0; burst < 3; burst++) begin
+      frame = empty_frame(8'h22, 32'h0);
+      frame.w_valid = 1'b1;
+      frame.w_last = 1'b1;
+      frame.w_strb = 16'hffff;
+      frame.w_data = {4{32'(burst) ^ 32'h5a5a5a5a}};
+      frame_queue[1].push_back(frame_pack(frame));
+    end
+    wait_cycles(30);
+    ring_write(2, SLICE_ENGINE_ENABLE, 32'h1);
+    wait_ready(1, 32'h1);
+    streams[1].read_percent = 0;
+    streams[1].write_percent = 100;
+    for (int index = 0; index < 6; index++) frame_queue[1].push_back(frame_pack(streams[1].next_frame()));
+    finish_traffic(400);
   endtask
 
   // capture port to slice input register, through the slice's fixed latency
@@ -201,6 +219,7 @@
     if (figure < 2000) fail($sformatf("after rst_n the module gave %0d frames per kcycle", figure));
 
     finish_traffic(2000);
+    overflow_stores(150);
     wait_cycles(20);
     check_top_counters(records_taken);
     ring_expect(active[0] + 1, SLICE_FRAMES, 32'(streams[active[0]].frames_made), "first slice FRAMES");
@@ -274,6 +293,16 @@
           fail($sformatf("node %0d answered %h to the first of two requests", node, response));
         end
       end
+    end
+
+    // a response that enters the ring passes every node unchanged
+    begin
+      bit          got;
+      logic [63:0] packet;
+      packet = {ring_header(RING_READ_RESPONSE, 4'd0, 2'(STATUS_SLVERR), ring_sequence), 16'h0026, 32'h12345678};
+      ring_sequence++;
+      u_ring.transfer(packet, RING_TIMEOUT, got, response);
+      if (!got || response !== packet) fail($sformatf("response %h entered the ring and %h left it", packet, response));
     end
 
     // clk-side registers answer RESET while rst_n is low, and the ring head's ID still reads
@@ -415,7 +444,7 @@
     port_auto[1] = 1'b1;
     ready_percent = 70;
 
-    sweep_ring_reset(3, 11);
+    sweep_ring_reset(4, 10);
     $display("ring reset sweep done by cycle %0d", cycle);
     finish_traffic(1000);
     check_top_counters(records_taken);
@@ -454,7 +483,7 @@
       streams[active[index]].read_percent = 60;
     end
     streams[2].stamp = 32'hffffff00;
-    configure(8'h01, 1'b1);
+    configure(8'hff, 1'b1);
     port_auto[0] = 1'b1;
     port_auto[1] = 1'b1;
 
@@ -481,8 +510,10 @@
     wait_cycles(150);
     ready_percent = 20;
     wait_cycles(300);
-    ready_percent = 100;
     finish_traffic(3000);
+    ready_percent = 60;
+    overflow_stores(150);
+    ready_percent = 100;
     wait_cycles(20);
     check_top_counters(records_taken);
     $display("%0d beats, %0d with two records, %0d cycles of rec_tready low", beats_taken, double_beats, stall_cycles);
