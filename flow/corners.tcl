@@ -7,10 +7,19 @@ proc read_corner_libraries {} {
     foreach lib $::env(FLOW_LIBS_FF) { read_liberty -corner ff $lib }
 }
 
-proc load_corner_stage {name} {
+# behind the tree the clocks are propagated and the port budgets count from the mean arrival,
+# which the SDC sees only with clock_tree_built set before it is read; it is read again once
+# wires are estimated or extracted, because the mean moves with them
+proc read_constraints {tree_built} {
+    set ::clock_tree_built $tree_built
+    read_sdc $::env(FLOW_SDC)
+    if {$tree_built} { set_propagated_clock [all_clocks] }
+}
+
+proc load_corner_stage {name {tree_built 1}} {
     read_corner_libraries
     read_db $::stage_dir/$name.odb
-    read_sdc $::env(FLOW_SDC)
+    read_constraints $tree_built
     source $::platform_dir/setRC.tcl
     if {[info exists ::env(FLOW_TOOL_SETTINGS)] && $::env(FLOW_TOOL_SETTINGS) ne ""} {
         source $::env(FLOW_TOOL_SETTINGS)
@@ -22,4 +31,11 @@ proc report_corners {label} {
         puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner \
             [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
     }
+}
+
+proc router_violations {report} {
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
 }

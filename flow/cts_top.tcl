@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
-load_corner_stage 6_detail_place
+load_corner_stage 6_detail_place 0
 
 set_dont_use $::env(FLOW_DONT_USE)
 unset_dont_use $hold_cells
@@ -10,15 +10,15 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # one tree per clock over the top's registers and the eight slices' clock pins; each slice
 # pin counts with the insertion delay that the slice's timing view gives, so the top's
-# registers line up with the slices' registers, not with the slices' pins
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+# registers line up with the slices' registers, not with the slices' pins; clock gates are
+# copied near their registers, so that a gate is clocked late enough for an enable from a port
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers -clone_clock_gates
 set_propagated_clock [all_clocks]
 
 # port budgets follow the built tree
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints 1
 
 # scan_en holds its value by case analysis in func, so it is buffered explicitly
 repair_design -case_ports

@@ -14,6 +14,7 @@ global_route -congestion_report_file $reports/global_route_congestion.rpt -allow
 
 # repair on the routed estimates, then route the touched nets again
 estimate_parasitics -global_routing
+read_constraints 1
 report_corners routed
 global_route -start_incremental
 repair_design -case_ports

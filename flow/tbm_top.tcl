@@ -53,6 +53,11 @@ set setup_margin 0
 
 # clock tree and repair
 set clock_wire_layer M5
+# the tree reaches the far slices about 650 um from the clk pin, and the top's registers wait a
+# slice insertion delay behind them; strong buffers cut the tree by 120 ps and with it the
+# derates that every port path pays on its whole length
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_max_skew 30
 set clock_max_slew 60
 set hold_margin 0
@@ -65,4 +70,4 @@ set route_adjustment {}
 
 # finishing
 # plain fillers only: decap cells laid after routing can break spacing to the wires
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -247,11 +247,14 @@ budgets-slice: $(BUILD)/tbm_top/6_detail_place.odb
 .PHONY: budgets-slice
 
 # top: the slices enter as their abstract
-tbm_top_EXTRA_LEFS := $(BUILD)/tbm_slice/tbm_slice.lef
+# the routed slice's abstract, which its GDS and timing views match
+SLICE_VIEWS ?= $(BUILD)/tbm_slice/final
+SLICE_LEF ?= $(SLICE_VIEWS)/tbm_slice.lef
+tbm_top_EXTRA_LEFS := $(SLICE_LEF)
 TOP_SDC := constraints/tbm_top_func.sdc constraints/tbm_top.sdc
-$(eval $(call stage_rule,tbm_top,1_floorplan,flow/floorplan_top.tcl,$(BUILD)/tbm_top/synth/tbm_top.v,$(TOP_SDC) $(BUILD)/tbm_slice/tbm_slice.lef))
+$(eval $(call stage_rule,tbm_top,1_floorplan,flow/floorplan_top.tcl,$(BUILD)/tbm_top/synth/tbm_top.v,$(TOP_SDC) $(SLICE_LEF)))
 $(eval $(call stage_rule,tbm_top,2_pdn,flow/pdn_top.tcl,$(BUILD)/tbm_top/1_floorplan.odb,$(TOP_SDC)))
-$(BUILD)/tbm_top/1_floorplan.odb: $(BUILD)/tbm_slice/tbm_slice.lef
+$(BUILD)/tbm_top/1_floorplan.odb: $(SLICE_LEF)
 
 floorplan-top: $(BUILD)/tbm_top/2_pdn.odb
 .PHONY: floorplan-top
@@ -268,12 +271,11 @@ report-top: $(BUILD)/tbm_top/reports/place_summary.rpt $(BUILD)/tbm_top/6_detail
 check-floorplan-top: $(BUILD)/tbm_top/6_detail_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/tbm_top/6_detail_place.def --level top \
 	  --settings flow/tbm_top.tcl $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-	  --slice-lef $(BUILD)/tbm_slice/tbm_slice.lef
+	  --slice-lef $(SLICE_LEF)
 .PHONY: check-floorplan-top
 
 # top after placement: the slices enter as their timing views at SS and FF
 FF_LIBS := $(call vt_libs,FF)
-SLICE_VIEWS ?= $(BUILD)/tbm_slice/final
 SLICE_LIB_SS ?= $(SLICE_VIEWS)/tbm_slice_ss.lib
 SLICE_LIB_FF ?= $(SLICE_VIEWS)/tbm_slice_ff.lib
 SLICE_GDS ?= $(SLICE_VIEWS)/tbm_slice.gds
@@ -297,3 +299,59 @@ $(eval $(call top_stage_rule,8_global_route,flow/global_route_top.tcl,$(BUILD)/t
 
 global-route-top: $(BUILD)/tbm_top/8_global_route.odb
 .PHONY: global-route-top
+$(eval $(call top_stage_rule,9_detail_route,flow/detail_route_top.tcl,$(BUILD)/tbm_top/8_global_route.odb))
+
+detail-route-top: $(BUILD)/tbm_top/9_detail_route.odb
+.PHONY: detail-route-top
+$(eval $(call top_stage_rule,10_eco,flow/eco_top.tcl,$(BUILD)/tbm_top/9_detail_route.odb))
+
+# hand-off views: database, DEF, netlist and SPEF of the routed top
+$(eval $(call stage_hash,tbm_top,final,flow/common.tcl flow/corners.tcl flow/tbm_top.tcl flow/final_top.tcl $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(PNR_TOP_SETTINGS),$(SS_LIBS) $(FF_LIBS)))
+TOP_FINAL := $(BUILD)/tbm_top/final
+$(TOP_FINAL)/tbm_top.def: $(BUILD)/tbm_top/10_eco.odb $(call stamp,tbm_top)/final.hash
+	@echo "flow: tbm_top final"
+	@$(call flow_env,tbm_top) $(TOP_CORNER_ENV) $(PNR_CMD) flow/final_top.tcl > $(BUILD)/tbm_top/final.log 2>&1 || { tail -40 $(BUILD)/tbm_top/final.log; exit 1; }
+	@cat $(BUILD)/tbm_top/reports/final_summary.rpt
+
+route-top: $(TOP_FINAL)/tbm_top.def
+.PHONY: route-top
+
+# flat timing over both levels: each level's final netlist and SPEF, every slice copy
+# under its own instance, at SS and FF in both modes
+FLAT_OUT ?= $(BUILD)/tbm_top/flat_timing
+FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+FLAT_SKEW_LIMIT ?= 120
+flat_env = FLAT_TOP=tbm_top FLAT_OUT=$(FLAT_OUT) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+  FLAT_LIBS="$(if $(filter ss,$(2)),$(SS_LIBS),$(FF_LIBS)) $(MACRO_LIBS)" \
+  FLAT_NETLISTS="$(SLICE_NETLIST) $(TOP_FINAL)/tbm_top.v" FLAT_TOP_SPEF=$(TOP_FINAL)/tbm_top.spef \
+  FLAT_SLICE_SPEF=$(SLICE_SPEF) FLAT_SLICE_CELL=tbm_slice FLAT_SLICE_COUNT=8 \
+  FLAT_SDC=constraints/tbm_top_$(1).sdc
+
+$(FLAT_OUT)/%.summary: $(TOP_FINAL)/tbm_top.def $(SLICE_NETLIST) $(SLICE_SPEF) scripts/flat_timing.tcl $(TOP_SDC) constraints/tbm_top_shift.sdc
+	@mkdir -p $(FLAT_OUT)
+	@echo "flat timing: $*"
+	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) $(FLAT_CMD) scripts/flat_timing.tcl \
+	  > $(FLAT_OUT)/$*.log 2>&1 || { rm -f $@; tail -20 $(FLAT_OUT)/$*.log; exit 1; }
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run).summary)
+	python3 scripts/flat_timing.py $(FLAT_OUT) --runs $(FLAT_RUNS)
+	python3 scripts/clock_skew.py $(FLAT_OUT) --runs $(FLAT_RUNS) --limit $(FLAT_SKEW_LIMIT)
+.PHONY: flat-timing
+
+GDS_CMD ?= klayout -zz
+
+# top GDS: the cells' layouts and every slice copy as an instance of the slice's own cell
+TOP_CELL_GDS := $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(TOP_FINAL)/tbm_top.gds: $(TOP_FINAL)/tbm_top.def $(SLICE_GDS) flow/gds_top.py
+	@echo "flow: tbm_top gds"
+	@$(GDS_CMD) -r flow/gds_top.py -rd def=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(tbm_top_EXTRA_LEFS)" -rd cells="$(TOP_CELL_GDS) $(SLICE_GDS)" \
+	  -rd allow_empty='fake.*' > $(BUILD)/tbm_top/gds.log 2>&1 || { tail -20 $(BUILD)/tbm_top/gds.log; rm -f $@; exit 1; }
+
+$(TOP_FINAL)/tbm_top.png: $(TOP_FINAL)/tbm_top.def flow/image.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(tbm_top_EXTRA_LEFS)" \
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	$(VIEW_CMD) flow/image.tcl > $(BUILD)/tbm_top/image_final.log 2>&1 || { tail -20 $(BUILD)/tbm_top/image_final.log; exit 1; }
+
+final-top: $(TOP_FINAL)/tbm_top.def $(TOP_FINAL)/tbm_top.gds $(TOP_FINAL)/tbm_top.png
+.PHONY: final-top

@@ -1,0 +1,33 @@
+source flow/common.tcl
+source flow/corners.tcl
+load_corner_stage 9_detail_route
+read_guides $stage_dir/8_global_route.guide
+
+set_dont_use $::env(FLOW_DONT_USE)
+unset_dont_use $hold_cells
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set reports $stage_dir/reports
+
+proc extract_routed {} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::stage_dir/10_eco.spef
+    read_spef $::stage_dir/10_eco.spef
+    read_constraints 1
+}
+
+extract_routed
+report_corners routed
+
+# repair on extracted wires; only the nets whose pins changed or moved are routed again
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+puts "router violations: [router_violations $reports/eco_drc.rpt]"
+
+extract_routed
+report_corners eco
+save_stage 10_eco

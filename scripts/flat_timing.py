@@ -1,0 +1,52 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+
+def read_summary(path):
+    values = {}
+    for line in path.read_text().splitlines():
+        key, _, value = line.partition(" ")
+        values.setdefault(key, value)
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("--runs", nargs="+", required=True, help="MODE_CORNER names that must be present")
+    parser.add_argument("--setup-margin", type=float, default=0.0)
+    parser.add_argument("--hold-margin", type=float, default=0.0)
+    args = parser.parse_args()
+
+    failed = False
+    print(f"{'run':<12} {'setup WNS':>10} {'TNS':>10} {'hold WNS':>10} {'unannotated':>12}")
+    for run in args.runs:
+        summary = args.folder / f"{run}.summary"
+        try:
+            values = read_summary(summary)
+            setup = float(values["setup_wns_ps"])
+            tns = float(values["setup_tns_ps"])
+            hold = float(values["hold_wns_ps"])
+            missing = int(values["unannotated_loaded_drivers"])
+        except (OSError, KeyError, ValueError) as error:
+            print(f"FAIL {run}: {error}")
+            failed = True
+            continue
+        print(f"{run:<12} {setup:>10.1f} {tns:>10.1f} {hold:>10.1f} {missing:>12d}")
+        if setup < args.setup_margin:
+            print(f"FAIL {run}: setup WNS {setup:.1f} ps under {args.setup_margin:.1f}")
+            failed = True
+        if hold < args.hold_margin:
+            print(f"FAIL {run}: hold WNS {hold:.1f} ps under {args.hold_margin:.1f}")
+            failed = True
+        if missing:
+            print(f"FAIL {run}: {missing} loaded drivers without parasitics, first {values['unannotated']}")
+            failed = True
+    print("flat timing: " + ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
