@@ -130,12 +130,16 @@ def main():
         except subprocess.TimeoutExpired:
             code = None
     with open(os.path.join(work, "eqcheck.out")) as log:
-        verdicts = [line.strip() for line in log if "Verdict:" in line]
+        lines = log.readlines()
+    verdicts = [line.strip() for line in lines if "Verdict:" in line]
+    differences = [line.split("Found difference for", 1)[1].strip() for line in lines if "Found difference for" in line]
     verdict = verdicts[-1].split("Verdict:", 1)[1].strip() if verdicts else "no verdict"
     elapsed = time.time() - started
     print(f"equivalence of {args.netlist} with the RTL of {args.top}: "
           f"{elapsed:.0f} s ({prepared:.0f} s to prepare), golden_x {golden_x}")
     print(f"  {verdict[:600]}")
+    for difference in differences[:8]:
+        print(f"  differs at {difference}")
     if code == 0:
         print("EQUIVALENCE PASS")
         return 0
