@@ -1,1 +1,4 @@
-0,/AND2x2_ASAP7_75t_\([LR]\) /s//OR2x2_ASAP7_75t_\1 /
+$!N
+s/^\( *\)BUFx[0-9a-z]*_ASAP7_75t_\([LR]\) \([^\n]*\n *\.Y(frame_credit));\)$/\1INVx2_ASAP7_75t_\2 \3/
+P
+D
