@@ -45,7 +45,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

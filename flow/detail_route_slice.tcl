@@ -13,3 +13,4 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 check_antennas -report_file $reports/antenna.rpt
 save_stage 9_detail_route
+

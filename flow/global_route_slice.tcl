@@ -26,7 +26,7 @@ foreach corner {ss ff} {
 # repair against the routed wires, then route the changed nets again
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt

@@ -15,6 +15,9 @@ set macro_gap 1.2
 set macro_grid {0.432 2.16}
 # cell-free strip along each macro pin edge, where the router fans out from pins on every M4 track
 set pin_edge_keepout 2.0
+# unmirrored macros shift by this much, so that their west-edge pins stand between the M5 tracks
+# as the mirrored macros' east-edge pins do
+set west_pin_shift 0.032
 set cluster_rise 1.08
 set record_channel 8.0
 # logic channel between an engine's two macro columns
@@ -63,6 +66,9 @@ set clock_max_skew 30
 set clock_max_slew 60
 set small_clock_sinks 10
 set hold_margin 5
+# setup repair after the tree aims this far past zero, because the extracted routed slice came
+# out about 38 ps slower than the estimates at global routing
+set repair_setup_margin 40
 
 # finishing
 # plain fillers only: decap cells put in after routing can break spacing to the wires

@@ -173,19 +173,39 @@ $(eval $(call slice_stage_rule,7_cts,flow/cts_slice.tcl,$(BUILD)/tbm_slice/6_det
 $(eval $(call slice_stage_rule,8_global_route,flow/global_route_slice.tcl,$(BUILD)/tbm_slice/7_cts.odb))
 $(eval $(call slice_stage_rule,9_detail_route,flow/detail_route_slice.tcl,$(BUILD)/tbm_slice/8_global_route.odb))
 
+# parasitics of a routed layout, extracted by OpenROAD from its DEF: on the routed slice the
+# router's own extraction read 110 ps more setup slack than sign-off's, and missed hold that
+# sign-off met
+extract_cmd = FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(STA_CMD) flow/extract.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+$(BUILD)/tbm_slice/9_detail_route.spef: $(BUILD)/tbm_slice/9_detail_route.odb flow/extract.tcl
+	@echo "flow: tbm_slice extraction of the routed layout"
+	@$(call extract_cmd,$(BUILD)/tbm_slice/9_detail_route.def,$@)
+
+# hold on the routed slice against its extracted parasitics
+$(eval $(call slice_stage_rule,10_eco,flow/eco_slice.tcl,$(BUILD)/tbm_slice/9_detail_route.odb $(BUILD)/tbm_slice/9_detail_route.spef))
+
 cts-slice: $(BUILD)/tbm_slice/7_cts.odb
-route-slice: $(BUILD)/tbm_slice/9_detail_route.odb
+route-slice: $(BUILD)/tbm_slice/10_eco.odb
 .PHONY: cts-slice route-slice
 
 # final layout from the last routed database: fill, DEF, netlist and extracted parasitics
-SLICE_ROUTED ?= 9_detail_route
+SLICE_ROUTED ?= 10_eco
 SLICE_FINAL := $(BUILD)/tbm_slice/final
 $(eval $(call stage_hash,tbm_slice,final,flow/common.tcl flow/tbm_slice.tcl flow/final_slice.tcl $(BUILD)/tbm_slice/$(SLICE_ROUTED).odb $(SLICE_FLOW_SDC),$(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS)))
 $(SLICE_FINAL)/tbm_slice.def: $(BUILD)/tbm_slice/$(SLICE_ROUTED).odb $(call stamp,tbm_slice)/final.hash
 	@echo "flow: tbm_slice final"
 	@$(call flow_env,tbm_slice) $(SLICE_CORNER_ENV) FINAL_FROM=$(SLICE_ROUTED) $(PNR_CMD) flow/final_slice.tcl \
 	  > $(BUILD)/tbm_slice/final.log 2>&1 || { tail -40 $(BUILD)/tbm_slice/final.log; exit 1; }
-	@cat $(BUILD)/tbm_slice/reports/final_summary.rpt
+
+$(SLICE_FINAL)/tbm_slice.spef: $(SLICE_FINAL)/tbm_slice.def flow/extract.tcl
+	@echo "flow: tbm_slice extraction"
+	@$(call extract_cmd,$<,$@)
+
+$(BUILD)/tbm_slice/reports/final_summary.rpt: $(SLICE_FINAL)/tbm_slice.spef flow/report_final_slice.tcl
+	@$(call flow_env,tbm_slice) $(SLICE_CORNER_ENV) $(PNR_CMD) flow/report_final_slice.tcl \
+	  > $(BUILD)/tbm_slice/report_final.log 2>&1 || { tail -40 $(BUILD)/tbm_slice/report_final.log; exit 1; }
+	@cat $@
 
 # the fake macros have no layout of their own and stay empty cells
 SLICE_CELL_GDS := $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -200,7 +220,7 @@ $(SLICE_FINAL)/tbm_slice.gds: $(SLICE_FINAL)/tbm_slice.def flow/gds.py
 SLICE_VIEW_SDC := constraints/tbm_slice_view.sdc constraints/tbm_slice.sdc views/tbm_slice_budgets.tcl
 slice_view_libs = $(call vt_libs,$(1)) $(MACRO_LIBS)
 define slice_view_rule
-$(SLICE_FINAL)/tbm_slice_$(1).lib: $(SLICE_FINAL)/tbm_slice.def flow/views_slice.tcl $(SLICE_VIEW_SDC)
+$(SLICE_FINAL)/tbm_slice_$(1).lib: $(SLICE_FINAL)/tbm_slice.spef flow/views_slice.tcl $(SLICE_VIEW_SDC)
 	@echo "flow: tbm_slice view $(1)"
 	@$(call flow_env,tbm_slice) FLOW_SDC=constraints/tbm_slice_view.sdc FLOW_LIBS="$(call slice_view_libs,$(2))" VIEW_CORNER=$(1) \
 	  $(PNR_CMD) flow/views_slice.tcl > $(BUILD)/tbm_slice/view_$(1).log 2>&1 || { tail -40 $(BUILD)/tbm_slice/view_$(1).log; exit 1; }
@@ -215,7 +235,8 @@ $(SLICE_FINAL)/tbm_slice.png: $(SLICE_FINAL)/tbm_slice.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	$(VIEW_CMD) flow/image.tcl > $(BUILD)/tbm_slice/image_final.log 2>&1 || { tail -20 $(BUILD)/tbm_slice/image_final.log; exit 1; }
 
-SLICE_HANDOFF := $(addprefix $(SLICE_FINAL)/tbm_slice,.def .gds .lef _ss.lib _tt.lib _ff.lib .png)
+SLICE_HANDOFF := $(addprefix $(SLICE_FINAL)/tbm_slice,.def .gds .lef _ss.lib _tt.lib _ff.lib .png) \
+  $(BUILD)/tbm_slice/reports/final_summary.rpt
 final-slice: $(SLICE_HANDOFF)
 .PHONY: final-slice
 
