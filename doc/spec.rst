@@ -685,3 +685,13 @@ The address is ``{class, qualifier}``.
 
 The words that give the behaviour described in this specification are listed
 in the section on the engine.
+
+.. include:: spec/slice.rst
+
+.. include:: spec/engine.rst
+
+.. include:: spec/top.rst
+
+.. include:: spec/floorplan.rst
+
+.. include:: spec/models.rst
