@@ -96,13 +96,21 @@ $(BUILD)/$(1)/$(2).odb: $(4) $(call stamp,$(1))/$(2).hash
 	@$(call flow_env,$(1)) $(PNR_CMD) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
+# the slice's repairs may use SLVT cells (the specification allows a quarter of the cells);
+# synthesis keeps to LVT and RVT
+slvt_libs = $(LIB_DIR)/asap7sc7p5t_AO_SLVT_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_$(1)_nldm_220123.lib
+tbm_slice_EXTRA_LEFS := $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+tbm_slice_EXTRA_LIBS := $(call slvt_libs,SS)
+SLICE_SLVT_VIEWS := $(tbm_slice_EXTRA_LEFS) $(tbm_slice_EXTRA_LIBS)
 SLICE_SDC := constraints/tbm_slice_func.sdc constraints/tbm_slice.sdc views/tbm_slice_budgets.tcl
-$(eval $(call stage_rule,tbm_slice,1_floorplan,flow/floorplan_slice.tcl,$(BUILD)/tbm_slice/synth/tbm_slice.v,$(SLICE_SDC)))
-$(eval $(call stage_rule,tbm_slice,2_pdn,flow/pdn_slice.tcl,$(BUILD)/tbm_slice/1_floorplan.odb,$(SLICE_SDC)))
-$(eval $(call stage_rule,tbm_slice,3_scan_swap,flow/scan_swap.tcl,$(BUILD)/tbm_slice/2_pdn.odb,$(SLICE_SDC)))
-$(eval $(call stage_rule,tbm_slice,4_global_place,flow/global_place.tcl,$(BUILD)/tbm_slice/3_scan_swap.odb,$(SLICE_SDC)))
-$(eval $(call stage_rule,tbm_slice,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/tbm_slice/4_global_place.odb,$(SLICE_SDC)))
-$(eval $(call stage_rule,tbm_slice,6_detail_place,flow/detail_place.tcl,$(BUILD)/tbm_slice/5_scan_stitch.odb,$(SLICE_SDC)))
+$(eval $(call stage_rule,tbm_slice,1_floorplan,flow/floorplan_slice.tcl,$(BUILD)/tbm_slice/synth/tbm_slice.v,$(SLICE_SDC) $(SLICE_SLVT_VIEWS)))
+$(eval $(call stage_rule,tbm_slice,2_pdn,flow/pdn_slice.tcl,$(BUILD)/tbm_slice/1_floorplan.odb,$(SLICE_SDC) $(SLICE_SLVT_VIEWS)))
+$(eval $(call stage_rule,tbm_slice,3_scan_swap,flow/scan_swap.tcl,$(BUILD)/tbm_slice/2_pdn.odb,$(SLICE_SDC) $(SLICE_SLVT_VIEWS)))
+$(eval $(call stage_rule,tbm_slice,4_global_place,flow/global_place.tcl,$(BUILD)/tbm_slice/3_scan_swap.odb,$(SLICE_SDC) $(SLICE_SLVT_VIEWS)))
+$(eval $(call stage_rule,tbm_slice,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/tbm_slice/4_global_place.odb,$(SLICE_SDC) $(SLICE_SLVT_VIEWS)))
+$(eval $(call stage_rule,tbm_slice,6_detail_place,flow/detail_place.tcl,$(BUILD)/tbm_slice/5_scan_stitch.odb,$(SLICE_SDC) $(SLICE_SLVT_VIEWS)))
 
 floorplan-slice: $(BUILD)/tbm_slice/1_floorplan.odb
 place-slice: $(BUILD)/tbm_slice/6_detail_place.odb
@@ -127,7 +135,7 @@ $(eval $(call report_rules,tbm_slice))
 
 check-floorplan-slice: $(BUILD)/tbm_slice/6_detail_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/tbm_slice/6_detail_place.def --level slice \
-	  --settings flow/tbm_slice.tcl $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+	  --settings flow/tbm_slice.tcl $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(tbm_slice_EXTRA_LEFS),--lef $(lef))
 
 report-slice: $(BUILD)/tbm_slice/reports/place_summary.rpt $(BUILD)/tbm_slice/6_detail_place.png
 .PHONY: check-floorplan-slice report-slice
@@ -158,12 +166,12 @@ abstract-slice: $(BUILD)/tbm_slice/tbm_slice.lef
 # slice after placement: setup at SS, hold at SS and FF, and scan_en free so that the shift
 # paths get hold repair and scan_en a buffer tree
 SLICE_FLOW_SDC := constraints/tbm_slice_flow.sdc constraints/tbm_slice.sdc views/tbm_slice_budgets.tcl
-SLICE_CORNER_ENV = FLOW_SDC=constraints/tbm_slice_flow.sdc FLOW_LIBS_FF="$(FF_LIBS) $(MACRO_LIBS)" \
+SLICE_CORNER_ENV = FLOW_SDC=constraints/tbm_slice_flow.sdc FLOW_LIBS_FF="$(FF_LIBS) $(call slvt_libs,FF) $(MACRO_LIBS)" \
   FLOW_TOOL_SETTINGS=$(PNR_SLICE_SETTINGS)
 
 # slice_stage_rule stage, script, previous database
 define slice_stage_rule
-$(eval $(call stage_hash,tbm_slice,$(1),flow/common.tcl flow/tbm_slice.tcl $(2) $(3) $(SLICE_FLOW_SDC) $(PNR_SLICE_SETTINGS),$(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS)))
+$(eval $(call stage_hash,tbm_slice,$(1),flow/common.tcl flow/tbm_slice.tcl $(2) $(3) $(SLICE_FLOW_SDC) $(PNR_SLICE_SETTINGS) $(SLICE_SLVT_VIEWS),$(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS)))
 $(BUILD)/tbm_slice/$(1).odb: $(3) $(call stamp,tbm_slice)/$(1).hash
 	@echo "flow: tbm_slice $(1)"
 	@$(call flow_env,tbm_slice) $(SLICE_CORNER_ENV) $(PNR_CMD) $(2) > $(BUILD)/tbm_slice/$(1).log 2>&1 || { tail -40 $(BUILD)/tbm_slice/$(1).log; exit 1; }
@@ -176,7 +184,7 @@ $(eval $(call slice_stage_rule,9_detail_route,flow/detail_route_slice.tcl,$(BUIL
 # parasitics of a routed layout, extracted by OpenROAD from its DEF: on the routed slice the
 # router's own extraction read 110 ps more setup slack than sign-off's, and missed hold that
 # sign-off met
-extract_cmd = FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+extract_cmd = FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(tbm_slice_EXTRA_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
   EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(STA_CMD) flow/extract.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 $(BUILD)/tbm_slice/9_detail_route.spef: $(BUILD)/tbm_slice/9_detail_route.odb flow/extract.tcl
 	@echo "flow: tbm_slice extraction of the routed layout"
@@ -197,6 +205,9 @@ $(SLICE_FINAL)/tbm_slice.def: $(BUILD)/tbm_slice/$(SLICE_ROUTED).odb $(call stam
 	@echo "flow: tbm_slice final"
 	@$(call flow_env,tbm_slice) $(SLICE_CORNER_ENV) FINAL_FROM=$(SLICE_ROUTED) $(PNR_CMD) flow/final_slice.tcl \
 	  > $(BUILD)/tbm_slice/final.log 2>&1 || { tail -40 $(BUILD)/tbm_slice/final.log; exit 1; }
+	@python3 scripts/vt_mix.py $(BUILD)/tbm_slice/$(SLICE_ROUTED).def --max-share 25 > $(BUILD)/tbm_slice/reports/final_vt_mix.rpt \
+	  || { cat $(BUILD)/tbm_slice/reports/final_vt_mix.rpt; rm -f $@; exit 1; }
+	@cat $(BUILD)/tbm_slice/reports/final_vt_mix.rpt
 
 $(SLICE_FINAL)/tbm_slice.spef: $(SLICE_FINAL)/tbm_slice.def flow/extract.tcl
 	@echo "flow: tbm_slice extraction"
@@ -208,17 +219,17 @@ $(BUILD)/tbm_slice/reports/final_summary.rpt: $(SLICE_FINAL)/tbm_slice.spef flow
 	@cat $@
 
 # the fake macros have no layout of their own and stay empty cells
-SLICE_CELL_GDS := $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_CELL_GDS := $(foreach vt,$(subst VT,,$(VT_LIST)) SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(SLICE_FINAL)/tbm_slice.gds: $(SLICE_FINAL)/tbm_slice.def flow/gds.py
 	@echo "flow: tbm_slice gds"
 	@$(GDS_CMD) -r flow/gds.py -rd design=tbm_slice -rd def_file=$< -rd out_file=$@ \
-	  -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(tbm_slice_EXTRA_LEFS)" \
 	  -rd gds_files="$(SLICE_CELL_GDS)" -rd allow_empty='fake.*' > $(BUILD)/tbm_slice/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/tbm_slice/gds.log; rm -f $@; exit 1; }
 
 # timing views for the top, one corner a session, and the abstract
 SLICE_VIEW_SDC := constraints/tbm_slice_view.sdc constraints/tbm_slice.sdc views/tbm_slice_budgets.tcl
-slice_view_libs = $(call vt_libs,$(1)) $(MACRO_LIBS)
+slice_view_libs = $(call vt_libs,$(1)) $(call slvt_libs,$(1)) $(MACRO_LIBS)
 define slice_view_rule
 $(SLICE_FINAL)/tbm_slice_$(1).lib: $(SLICE_FINAL)/tbm_slice.spef flow/views_slice.tcl $(SLICE_VIEW_SDC)
 	@echo "flow: tbm_slice view $(1)"
@@ -231,7 +242,7 @@ $(eval $(call slice_view_rule,ff,FF))
 $(SLICE_FINAL)/tbm_slice.lef: $(SLICE_FINAL)/tbm_slice_ss.lib
 
 $(SLICE_FINAL)/tbm_slice.png: $(SLICE_FINAL)/tbm_slice.def flow/image.tcl
-	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(tbm_slice_EXTRA_LEFS)" \
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	$(VIEW_CMD) flow/image.tcl > $(BUILD)/tbm_slice/image_final.log 2>&1 || { tail -20 $(BUILD)/tbm_slice/image_final.log; exit 1; }
 

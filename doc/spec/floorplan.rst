@@ -54,6 +54,19 @@ The two record buffers are stacked at the north-east corner, unmirrored, so
 that their pins face the record builder, which sits behind the record pins.
 Macros keep a 1 um halo free of rows.
 
+Every macro pin sits on an M4 track, which the router needs to reach it.
+Macro origins therefore stand on a grid of 0.432 x 2.16 um, the common grid
+of sites, rows and the M4 and M5 tracks, and the floorplan stops if a pin is
+off the M4 tracks.
+The macros' obstructions end at M4, so a pin that also lies under an M5 track
+is reached by a via stack from above, and the stacks of neighbouring pins,
+48 nm apart, break the cut spacing.
+The unmirrored macros, whose pins are on their west edge, are therefore
+placed 32 nm east of that grid, which puts their pins between the M5 tracks
+as the mirrored macros' east-edge pins are.
+A 2 um strip along each pin edge is a soft placement blockage, so that wires
+leave the pins on M4 before they turn.
+
 Pins
 ~~~~
 
@@ -110,6 +123,10 @@ the slice at 15 um or less and the slice's own IR run is fed at those
 landings.
 The figure is recomputed once the workload run gives the activity.
 
+The slice's IR run is fed at exactly those landings: 13 M7 straps of each
+supply cross the slice (VDD at x = 9.592 um plus multiples of 14.784 um, VSS
+1.12 um west of each) and 26 M6 straps of each supply, 338 points a net.
+
 Clock structure and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -140,6 +157,32 @@ scan twin.
 After global placement each stripe is ordered in bands of 2.16 um, down its
 west half and back up its east half, so that every chain starts and ends near
 the scan pins on the north edge.
+
+Clock tree and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+Each clock gets one tree of ``BUFx12_ASAP7_75t_R`` to ``BUFx4f_ASAP7_75t_R``
+buffers, built for a skew of 30 ps and a slew of 60 ps at the register pins
+at SS, which keeps the slew at TT under the 60 ps that sign-off allows.
+The tree is routed on M4 to M6 and priced on M5, whose resistance is a third
+of the platform's default clock wire.
+The macros' clock pins stay on the tree, which balances them with the
+registers around them (within 15 ps of the registers' mean arrival in the
+first tree).
+A clock gate that drives ten registers or fewer gets one buffer of its own,
+so that no gated clock is left without a tree.
+
+Every port that switches gets a buffer before the tree is built.
+The repairs after the tree run with SS and FF loaded together and the layout
+SDC, in which ``scan_en`` is not held by case analysis, so that the shift
+paths get hold repair and ``scan_en`` a buffer tree.
+Setup is repaired at SS with 40 ps in hand and hold at SS and FF with 5 ps.
+After detailed routing the layout is extracted by OpenROAD, whose figures
+agree with sign-off's, and every endpoint whose hold slack is under 10 ps at
+either corner gets delay cells for the rest, counted at 10 ps a cell at FF
+and limited by the endpoint's setup slack at 30 ps a cell at SS.
+Only the new cells are placed, and only the nets whose pins changed are
+routed again.
 
 Port budgets
 ~~~~~~~~~~~~
