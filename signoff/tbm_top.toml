@@ -361,7 +361,9 @@ sdc = ["constraints/tbm_top_shift.sdc"]
 
 [[macro]]
 name = "tbm_slice"
-lef = "build/tbm_slice/tbm_slice.lef"
+lef = "build/tbm_slice/final/tbm_slice.lef"
+gds = "build/tbm_slice/final/tbm_slice.gds"
+lib = { slow = "build/tbm_slice/final/tbm_slice_ss.lib", typical = "build/tbm_slice/final/tbm_slice_tt.lib", fast = "build/tbm_slice/final/tbm_slice_ff.lib" }
 model = ["rtl/slice/tbm_slice.sv"]
 
 [[macro]]
