@@ -25,6 +25,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+file delete $reports/eco_drc.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 puts "router violations: [router_violations $reports/eco_drc.rpt]"
 

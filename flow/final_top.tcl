@@ -8,6 +8,7 @@ check_placement -verbose
 
 # no marker of the router may reach the hand-off
 set reports $stage_dir/reports
+file delete $reports/final_drc.rpt
 detailed_route -check_only -output_drc $reports/final_drc.rpt
 set violations [router_violations $reports/final_drc.rpt]
 if {$violations} { error "$violations router violations in the final layout" }

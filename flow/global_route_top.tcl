@@ -10,6 +10,7 @@ foreach {layer share} $route_adjustment { set_global_routing_layer_adjustment $l
 
 set reports $stage_dir/reports
 file mkdir $reports
+file delete $reports/global_route_congestion.rpt
 global_route -congestion_report_file $reports/global_route_congestion.rpt -allow_congestion -verbose
 
 # repair on the routed estimates, then route the touched nets again
@@ -17,11 +18,25 @@ estimate_parasitics -global_routing
 read_constraints 1
 report_corners routed
 global_route -start_incremental
+file delete $reports/global_route_congestion.rpt
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
+
+# detailed routing starts only from a global route without overflow; the incremental update
+# can leave a gcell or two at the slices' clock pins, which a whole new route clears
+set overflow [router_violations $reports/global_route_congestion.rpt]
+if {$overflow} {
+    file delete $reports/global_route_congestion.rpt
+    global_route -congestion_report_file $reports/global_route_congestion.rpt -allow_congestion
+    set overflow [router_violations $reports/global_route_congestion.rpt]
+}
+if {$overflow} {
+    write_def $stage_dir/8_global_route_overflow.def
+    error "global route leaves $overflow congested gcells, listed in $reports/global_route_congestion.rpt"
+}
 
 estimate_parasitics -global_routing
 report_corners repaired

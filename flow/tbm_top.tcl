@@ -58,6 +58,11 @@ set clock_wire_layer M5
 # derates that every port path pays on its whole length
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set slice_cell tbm_slice
+set slice_clock_delay_cell HB1xp67_ASAP7_75t_R
+# no non-default rule on the tree: with double spacing the stubs into the row 4 slices' clk pins
+# overflowed their gcells, where an M7 strap pair leaves two tracks
+set clock_ndr none
 set clock_max_skew 30
 set clock_max_slew 60
 set hold_margin 0

@@ -365,9 +365,14 @@ $(FLAT_OUT)/%.summary: $(TOP_FINAL)/tbm_top.def $(SLICE_NETLIST) $(SLICE_SPEF) s
 	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) $(FLAT_CMD) scripts/flat_timing.tcl \
 	  > $(FLAT_OUT)/$*.log 2>&1 || { rm -f $@; tail -20 $(FLAT_OUT)/$*.log; exit 1; }
 
+# both checks always run, and either one fails the target
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/$(run).summary)
-	python3 scripts/flat_timing.py $(FLAT_OUT) --runs $(FLAT_RUNS)
-	python3 scripts/clock_skew.py $(FLAT_OUT) --runs $(FLAT_RUNS) --limit $(FLAT_SKEW_LIMIT)
+	@status=0; \
+	python3 scripts/flat_timing.py $(FLAT_OUT) --runs $(FLAT_RUNS) | tee $(FLAT_OUT)/flat_timing.rpt; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	python3 scripts/clock_skew.py $(FLAT_OUT) --runs $(FLAT_RUNS) --limit $(FLAT_SKEW_LIMIT) | tee $(FLAT_OUT)/clock_skew.rpt; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	exit $$status
 .PHONY: flat-timing
 
 GDS_CMD ?= klayout -zz
