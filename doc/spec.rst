@@ -19,6 +19,10 @@ The slice (``tbm_slice``) is hardened once and placed eight times in the top
    :local:
    :depth: 1
 
+The RTL is frozen at commit de1d943.
+From then on an RTL change needs a reason from a report, a review or a
+failing test, and coverage is part of every landing's checks.
+
 Clocks, resets and modes
 ------------------------
 

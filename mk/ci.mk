@@ -7,8 +7,8 @@ ci: ci-bench ci-flow ci-flow-check ci-early ci-equivalence
 
 # lock, design and testbench at each level, with mutants
 ci-bench:
-	$(SIGNOFF) run signoff/tbm_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_tbm_slice_bench
-	$(SIGNOFF) run signoff/tbm_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_tbm_top_bench
+	$(SIGNOFF) run signoff/tbm_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_tbm_slice_bench
+	$(SIGNOFF) run signoff/tbm_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_tbm_top_bench
 
 # the flow at full size, as far as it goes at each level
 ci-flow: report-slice abstract-slice report-top check-floorplan-slice check-floorplan-top check-floorplan-test
