@@ -65,7 +65,7 @@
       "tb/top"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 33,
     "plusargs": [
       "+test=workload",
       "+test=routing",

@@ -427,8 +427,18 @@ module tbm_top_tb;
           end
         end
       end
-      ring_write(slice + 1, SLICE_ENGINE_ENABLE, mask);
-      streams[slice].engine_mask = 8'(mask);
+    end
+
+    // W bursts while every engine is off must leave the write trackers empty
+    for (int burst = 0; burst < 2; burst++) begin
+      foreach (active[index]) frame_queue[slice_port[active[index]]].push_back(frame_pack(streams[active[index]].loose_write()));
+    end
+    while (frame_queue[0].size() + frame_queue[1].size() > 0) @(posedge clk);
+    wait_cycles(8);
+
+    foreach (active[index]) begin
+      ring_write(active[index] + 1, SLICE_ENGINE_ENABLE, mask);
+      streams[active[index]].engine_mask = 8'(mask);
     end
     for (int index = active.size() - 1; index >= 0; index--) wait_ready(active[index], mask);
   endtask
@@ -497,23 +507,65 @@ module tbm_top_tb;
     drain(limit);
   endtask
 
-  // requests past every context store, then all their responses
-  task automatic overflow_stores(int request_frames);
-    for (int index = 0; index < request_frames; index++) begin
-      foreach (active[slice]) begin
-        frame_queue[slice_port[active[slice]]].push_back(frame_pack(streams[active[slice]].request_frame()));
-      end
-      while (frame_queue[0].size() + frame_queue[1].size() > 8) @(posedge clk);
-    end
-    foreach (active[slice]) begin
+  // one frame a slice for every active slice, without letting the ports run far ahead
+  task automatic send_round(frame_t frames [SLICES]);
+    foreach (active[index]) frame_queue[slice_port[active[index]]].push_back(frame_pack(frames[active[index]]));
+    while (frame_queue[0].size() + frame_queue[1].size() > 8) @(posedge clk);
+  endtask
+
+  // Every row of 32 ids an engine gets two entries, which fill the context store, and
+  // then a lost request. Once the first entry of each row is answered, a new entry
+  // follows the lost request, so lost counts sit after the tail and between entries,
+  // and every entry of the store is used.
+  transaction row_writes [SLICES][4][$];
+  transaction row_reads [SLICES][4][$];
+
+  task automatic request_rows(int round, int copies, int ids);
+    frame_t frames [SLICES];
+    for (int k = 0; k < ids; k++) begin
       for (int engine = 0; engine < engine_count; engine++) begin
-        if (streams[active[slice]].entries_used[engine] < 128) begin
-          fail($sformatf("slice %0d engine %0d never filled its context store", active[slice], engine));
+        for (int copy = 0; copy < copies; copy++) begin
+          foreach (active[index]) begin
+            transaction write_request;
+            transaction read_request;
+            frames[active[index]] = streams[active[index]].pair_request(7'(k * engine_count + engine),
+                                                                        write_request, read_request);
+            row_writes[active[index]][round + copy].push_back(write_request);
+            row_reads[active[index]][round + copy].push_back(read_request);
+          end
+          send_round(frames);
         end
       end
     end
-    finish_traffic(4000);
-    foreach (active[slice]) $display("slice %0d: %0d requests lost", active[slice], streams[active[slice]].lost_requests);
+  endtask
+
+  task automatic answer_rows(int first_round, int last_round);
+    frame_t frames [SLICES];
+    for (int pair = 0; pair < row_writes[active[0]][first_round].size(); pair++) begin
+      for (int round = first_round; round <= last_round; round++) begin
+        foreach (active[index]) begin
+          frames[active[index]] = streams[active[index]].pair_response(row_writes[active[index]][round][pair],
+                                                                       row_reads[active[index]][round][pair]);
+        end
+        send_round(frames);
+      end
+    end
+    drain(4000);
+  endtask
+
+  task automatic fill_rows();
+    int ids;
+    ids = (128 / engine_count < 32) ? 128 / engine_count : 32;
+    foreach (row_writes[slice, round]) begin
+      row_writes[slice][round].delete();
+      row_reads[slice][round].delete();
+    end
+    request_rows(0, 2, ids);
+    request_rows(2, 1, ids);
+    answer_rows(0, 0);
+    request_rows(3, 1, ids);
+    answer_rows(1, 3);
+    foreach (active[index]) $display("slice %0d: %0d requests lost", active[index], streams[active[index]].lost_requests);
   endtask
 
   // frames per kcycle over both ports

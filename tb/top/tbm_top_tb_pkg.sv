@@ -365,23 +365,50 @@ package tbm_top_tb_pkg;
       return frame;
     endfunction
 
-    // requests alone, a single-beat write and a read a frame, answered later by next_frame;
-    // the AW is issued first because an engine takes it ahead of an AR of the same frame
-    function frame_t request_frame();
+    // an AW with its single W beat and an AR, both of one id, whose responses come later
+    function frame_t pair_request(bit [6:0] id, output transaction write_request, output transaction read_request);
       frame_t frame;
-      transaction owner;
       frame = empty_frame(tag, next_stamp());
       frames_made++;
       write_owner = new_transaction(1'b1);
+      write_owner.id = id;
       write_owner.len = 8'd0;
       queue_write_data(write_owner);
       frame = with_write_beat(frame, write_queue.pop_front());
       frame.aw = issue(write_owner, frame.stamp);
-      queue_response(write_owner, 0);
-      owner = new_transaction(1'b0);
-      owner.len = 8'd0;
-      frame.ar = issue(owner, frame.stamp);
-      queue_read(owner, 0);
+      write_request = write_owner;
+      read_request = new_transaction(1'b0);
+      read_request.id = id;
+      read_request.len = 8'd0;
+      frame.ar = issue(read_request, frame.stamp);
+      return frame;
+    endfunction
+
+    function frame_t pair_response(transaction write_request, transaction read_request);
+      frame_t frame;
+      frame = empty_frame(tag, next_stamp());
+      frames_made++;
+      frame.b_valid = 1'b1;
+      frame.b_id = write_request.id;
+      complete(write_request, frame.stamp);
+      frame.r_valid = 1'b1;
+      frame.r_id = read_request.id;
+      frame.r_data = random.wide();
+      frame.r_last = 1'b1;
+      read_request.crc = crc32_beat(read_request.crc, frame.r_data, 16'hffff);
+      complete(read_request, frame.stamp);
+      return frame;
+    endfunction
+
+    // a W burst of one beat with no AW
+    function frame_t loose_write();
+      frame_t frame;
+      frame = empty_frame(tag, next_stamp());
+      frames_made++;
+      frame.w_valid = 1'b1;
+      frame.w_data = random.wide();
+      frame.w_strb = 16'hffff;
+      frame.w_last = 1'b1;
       return frame;
     endfunction
 

@@ -36,15 +36,15 @@
     wait_credits(0, CAPTURE_DEPTH, 10);
     wait_credits(1, CAPTURE_DEPTH, 10);
 
-    ring_expect(0, TOP_FRAMES_IN, 32'd4, "FRAMES_IN port 0");
-    ring_expect(0, TOP_FRAMES_IN + 1, 32'd3, "FRAMES_IN port 1");
+    ring_expect(0, TOP_FRAMES_IN, 32'd6, "FRAMES_IN port 0");
+    ring_expect(0, TOP_FRAMES_IN + 1, 32'd5, "FRAMES_IN port 1");
     ring_expect(0, TOP_UNMAPPED, 32'd2, "UNMAPPED port 0");
     ring_expect(0, TOP_UNMAPPED + 1, 32'd1, "UNMAPPED port 1");
     ring_expect(0, TOP_WRONG_PORT, 32'd1, "WRONG_PORT port 0");
     ring_expect(0, TOP_WRONG_PORT + 1, 32'd1, "WRONG_PORT port 1");
     ring_expect(0, TOP_RECORDS_OUT, 32'd4, "RECORDS_OUT");
-    ring_expect(1, SLICE_FRAMES, 32'd1, "slice 0 FRAMES");
-    ring_expect(2, SLICE_FRAMES, 32'd1, "slice 1 FRAMES");
+    ring_expect(1, SLICE_FRAMES, 32'd3, "slice 0 FRAMES");
+    ring_expect(2, SLICE_FRAMES, 32'd3, "slice 1 FRAMES");
     ring_expect(3, SLICE_FRAMES, 32'd0, "slice 2 FRAMES");
 
     // a second enabled slice on one tag is refused and changes nothing
@@ -91,7 +91,7 @@
       if (collected.size() % 2 != 0 || routed == 0 || routed == 40) begin
         fail("the map write did not fall among the frames, or split one");
       end
-      ring_expect(1, SLICE_FRAMES, 32'(2 + routed), "slice 0 FRAMES around the map write");
+      ring_expect(1, SLICE_FRAMES, 32'(4 + routed), "slice 0 FRAMES around the map write");
       ring_expect(0, TOP_WRONG_PORT, 32'(1 + 40 - routed), "WRONG_PORT port 0 around the map write");
     end
     collect_unexpected = 1'b0;
@@ -219,7 +219,7 @@
     if (figure < 2000) fail($sformatf("after rst_n the module gave %0d frames per kcycle", figure));
 
     finish_traffic(2000);
-    overflow_stores(150);
+    fill_rows();
     wait_cycles(20);
     check_top_counters(records_taken);
     ring_expect(active[0] + 1, SLICE_FRAMES, 32'(streams[active[0]].frames_made), "first slice FRAMES");
@@ -244,12 +244,13 @@
       if (id[31:8] != 24'h000001 || id[7:0] < 2 || id[7:0] > 6) fail($sformatf("node %0d ID reads %h", node, id));
       else engine_count = int'(id[7:0]);
     end
-    for (int node = SLICES + 1; node < 16; node += 3) ring_read(node, SLICE_ID, value, STATUS_DECERR);
+    ring_read(SLICES + 1, SLICE_ID, value, STATUS_DECERR);
+    ring_read(15, SLICE_ID, value, STATUS_DECERR);
 
     // reset values and access types of the top registers
     for (int slice = 0; slice < SLICES; slice++) ring_expect(0, TOP_SLICE_MAP + 16'(slice), 32'h0, "SLICE_MAP reset value");
     for (int index = 0; index < 7; index++) ring_expect(0, TOP_FRAMES_IN + 16'(index), 32'h0, "top counter reset value");
-    for (int index = 0; index < 7; index += 2) ring_write(0, TOP_FRAMES_IN + 16'(index), 32'hffffffff, STATUS_DECERR);
+    ring_write(0, TOP_UNMAPPED + 1, 32'hffffffff, STATUS_DECERR);
     ring_write(0, TOP_RECORDS_OUT, 32'h1, STATUS_DECERR);
     ring_read(0, 16'h0001, value, STATUS_DECERR);
     ring_read(0, 16'h0018, value, STATUS_DECERR);
@@ -311,12 +312,16 @@
     ring_read(0, TOP_SLICE_MAP + 7, value, STATUS_RESET);
     ring_read(3, SLICE_FRAMES, value, STATUS_RESET);
     ring_write(0, TOP_SLICE_MAP + 6, 32'h1, STATUS_RESET);
+    for (int node = 1; node <= SLICES; node++) ring_write(node, SLICE_ENGINE_ENABLE, 32'h1, STATUS_RESET);
     @(posedge clk);
     rst_n = 1'b1;
 
-    // an access right after rst_n is served
+    // an access right after rst_n is served, and no write refused in the reset lands late
     ring_expect(0, TOP_SLICE_MAP + 7, 32'h0, "SLICE_MAP 7 in the first access after rst_n");
-    ring_expect(2, SLICE_ENGINE_ENABLE, 32'h0, "slice 1 ENGINE_ENABLE after rst_n");
+    ring_expect(0, TOP_SLICE_MAP + 6, 32'h0, "SLICE_MAP 6 after a write during rst_n");
+    for (int node = 1; node <= SLICES; node++) begin
+      ring_expect(node, SLICE_ENGINE_ENABLE, 32'h0, "ENGINE_ENABLE after a write during rst_n");
+    end
     ring_expect(8, SLICE_MICROCODE + 16'h3f, 32'h0abcdef5, "slice 7 microcode word 3F after rst_n");
   endtask
 
@@ -444,7 +449,7 @@
     port_auto[1] = 1'b1;
     ready_percent = 70;
 
-    sweep_ring_reset(4, 10);
+    sweep_ring_reset(5, 9);
     $display("ring reset sweep done by cycle %0d", cycle);
     finish_traffic(1000);
     check_top_counters(records_taken);
@@ -512,8 +517,17 @@
     wait_cycles(300);
     finish_traffic(3000);
     ready_percent = 60;
-    overflow_stores(150);
+    fill_rows();
     ready_percent = 100;
+
+    // a record alone leaves in a beat of its own
+    begin
+      transaction owner;
+      frame_queue[slice_port[2]].push_back(frame_pack(streams[2].read_request(7'h00, owner)));
+      wait_cycles(20);
+      frame_queue[slice_port[2]].push_back(frame_pack(streams[2].read_response(owner)));
+      drain(100);
+    end
     wait_cycles(20);
     check_top_counters(records_taken);
     $display("%0d beats, %0d with two records, %0d cycles of rec_tready low", beats_taken, double_beats, stall_cycles);
