@@ -311,8 +311,8 @@ FF_LIBS := $(call vt_libs,FF)
 SLICE_LIB_SS ?= $(SLICE_VIEWS)/tbm_slice_ss.lib
 SLICE_LIB_FF ?= $(SLICE_VIEWS)/tbm_slice_ff.lib
 SLICE_GDS ?= $(SLICE_VIEWS)/tbm_slice.gds
-SLICE_NETLIST ?= $(SLICE_VIEWS)/tbm_slice.v
-SLICE_SPEF ?= $(SLICE_VIEWS)/tbm_slice.spef
+SLICE_VIEW_NETLIST ?= $(SLICE_VIEWS)/tbm_slice.v
+SLICE_VIEW_SPEF ?= $(SLICE_VIEWS)/tbm_slice.spef
 TOP_CORNER_ENV = FLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS) $(SLICE_LIB_SS)" \
   FLOW_LIBS_FF="$(FF_LIBS) $(MACRO_LIBS) $(SLICE_LIB_FF)" FLOW_TOOL_SETTINGS=$(PNR_TOP_SETTINGS)
 
@@ -354,12 +354,12 @@ FLAT_OUT ?= $(BUILD)/tbm_top/flat_timing
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff
 FLAT_SKEW_LIMIT ?= 120
 flat_env = FLAT_TOP=tbm_top FLAT_OUT=$(FLAT_OUT) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-  FLAT_LIBS="$(if $(filter ss,$(2)),$(SS_LIBS),$(FF_LIBS)) $(MACRO_LIBS)" \
-  FLAT_NETLISTS="$(SLICE_NETLIST) $(TOP_FINAL)/tbm_top.v" FLAT_TOP_SPEF=$(TOP_FINAL)/tbm_top.spef \
-  FLAT_SLICE_SPEF=$(SLICE_SPEF) FLAT_SLICE_CELL=tbm_slice FLAT_SLICE_COUNT=8 \
+  FLAT_LIBS="$(if $(filter ss,$(2)),$(SS_LIBS) $(call slvt_libs,SS),$(FF_LIBS) $(call slvt_libs,FF)) $(MACRO_LIBS)" \
+  FLAT_NETLISTS="$(SLICE_VIEW_NETLIST) $(TOP_FINAL)/tbm_top.v" FLAT_TOP_SPEF=$(TOP_FINAL)/tbm_top.spef \
+  FLAT_SLICE_SPEF=$(SLICE_VIEW_SPEF) FLAT_SLICE_CELL=tbm_slice FLAT_SLICE_COUNT=8 \
   FLAT_SDC=constraints/tbm_top_$(1).sdc
 
-$(FLAT_OUT)/%.summary: $(TOP_FINAL)/tbm_top.def $(SLICE_NETLIST) $(SLICE_SPEF) scripts/flat_timing.tcl $(TOP_SDC) constraints/tbm_top_shift.sdc
+$(FLAT_OUT)/%.summary: $(TOP_FINAL)/tbm_top.def $(SLICE_VIEW_NETLIST) $(SLICE_VIEW_SPEF) scripts/flat_timing.tcl $(TOP_SDC) constraints/tbm_top_shift.sdc
 	@mkdir -p $(FLAT_OUT)
 	@echo "flat timing: $*"
 	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) $(FLAT_CMD) scripts/flat_timing.tcl \
