@@ -341,6 +341,10 @@ The rows are cut one row height clear of it, so that no tap and no rail lands
 in it.
 The channels between slices carry soft placement blockages, so that only
 repeaters land there.
+The west strip has no rows beside the four slice rows, only beside the band.
+The capture ports' wires run in it on M3, M5 and M7 to the band, and with
+rows there the capture FIFOs spilled into the strip and global routing
+overflowed where the wires turn east.
 
 Band
 ~~~~
@@ -380,6 +384,58 @@ Pins
    * - south
      - ``ring_*``, ``scan_*``
      - M5, over the middle half of the edge
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` and ``ring_clk`` each get one tree from their pin.
+Its sinks are the top's registers and clock gates and the clock pins of the
+eight slices.
+Each slice pin counts with the insertion delay that the slice's timing view
+gives at that corner, so the tree lines the top's registers up with the
+slices' registers rather than with the slices' pins.
+The slices' pins are therefore reached about one slice insertion delay
+(270 to 410 ps at SS) before the top's registers.
+The tree is built from ``BUFx12f`` to ``BUFx24`` cells, because the far
+slices are about 650 um from the ``clk`` pin and every port path pays the 5%
+derates on the whole length of the tree.
+Clock gates may be copied, so that each copy stands near its registers and
+is clocked late enough for an enable that comes from a port
+(``rec_tready``).
+
+The tree meets the slices' late insertion delay, which leaves the slices'
+registers about 25 ps ahead of the top's.
+A delay cell (``HB1xp67``) ahead of the leaf buffer that drives each
+slice's ``clk`` pin lines the two levels up, so that the mean arrival of the
+flat design and that of the top's own registers agree, and the port budgets
+hold in both.
+
+The tree is built with a skew limit of 30 ps and a slew limit of 60 ps at the
+register pins, and its wires are estimated on M5.
+Its nets keep the default spacing.
+With double spacing, the wires into the ``clk`` pins of the row 4 slices
+overflowed their gcells, where an M7 strap pair leaves two tracks beside the
+pin.
+The port budgets are then read again against the mean arrival at the top's
+registers, and setup and hold are repaired with setup at SS and hold at SS
+and FF.
+Every capture input needs up to 90 ps of hold delay at FF, because its
+budget has no minimum delay and the capture register sits at the mean, so
+hold repair may use the ``HB`` delay cells that the flow otherwise bars.
+
+Skew across both levels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The skew limit of 120 ps holds between any two ``clk`` registers or memory
+clock pins of the module, in the top or in any slice.
+``make flat-timing`` measures it on the flat design: each level's final
+netlist, the top's SPEF, and the slice's SPEF read once for each of the eight
+copies under its instance.
+Each register is taken at the middle of its early and late arrival, as the
+port budgets count it, and the skew is the spread from the earliest to the
+latest at each corner.
+The same sessions report setup and hold at SS and FF in both modes, and a
+driver with loads but without parasitics fails them.
 
 Power grid and IR split
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,12 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+top_cts_buffers_for_hold,3e1cce6 with uncommitted stages,tbm_top,clock tree,-188.3,-2507.9,4.5,,,,stand-in slice view; 11411 hold buffers at a 10 ps margin for the capture inputs at FF (runs/tbm_top/cts_hold_delay_cells.rst)
+top_gr_rows_in_west_strip,3e1cce6 with uncommitted stages,tbm_top,global route,,,,33,,,capture FIFOs spilled into the west strip beside the slices; timing of this stage read with ideal clocks (runs/tbm_top/global_route_west_strip.rst)
+top_gr_delay_cells,3e1cce6 with uncommitted stages,tbm_top,global route,,,,16,,,HB delay cells for hold: 4936 hold cells at the tree; strip still crowded (runs/tbm_top/global_route_west_strip.rst)
+top_gr_no_strip_rows,ea8761e,tbm_top,global route,,,,0,,,rows cut in the west strip beside the slices (runs/tbm_top/global_route_west_strip.rst)
+top_route_ports_ideal,ea8761e with uncommitted stages,tbm_top,ECO (extracted),-899.1,-214254.1,-851.9,0,0,,port budgets read against the ideal clock after the tree (runs/tbm_top/extraction_constraints.rst)
+top_route_stand_in,ea8761e with uncommitted stages,tbm_top,final (extracted),4.2,0.0,9.4,0,0,10545.7,stand-in slice view from the placed slice; estimate (runs/tbm_top/extraction_constraints.rst)
+top_route_slice_views,ea8761e with uncommitted stages,tbm_top,final (extracted),-92.4,-571.9,9.4,0,0,10359.9,routed slice's views; scan ports at the functional period and rec_tready into the skid clock gate miss
+top_route_cloned_gates,2caf0a8,tbm_top,final (extracted),19.8,0.0,9.0,0,0,10309.0,scan ports timed in shift only; clock gates copied near their registers
+top_flat_first,2caf0a8,tbm_top,flat timing (extracted),-45.3,-94950.8,-8.6,0,0,,setup misses inside the slices; capture inputs miss hold at FF by the 25 ps between the levels' mean arrivals (runs/tbm_top/flat_timing.rst)
+top_route_slice_clock_delay,e928d0d,tbm_top,final (extracted),10.0,0.0,9.7,0,0,10220.0,slice views of 23:55; delay cell ahead of each slice's leaf buffer; tree without a non-default rule
+top_flat_slice_clock_delay,e928d0d,tbm_top,flat timing (extracted),-45.3,-94970.8,9.7,0,0,,slice views of 23:55; capture inputs meet hold flat; setup misses inside the slices only; skew 88.0 ps at SS (runs/tbm_top/flat_timing.rst)

@@ -1,0 +1,63 @@
+Flat timing over both levels
+============================
+
+``make flat-timing`` reads the top's final netlist and SPEF with the slice's
+final netlist, and the slice's SPEF once for each of the eight copies under
+its instance, at SS and FF in both modes.
+The first run took the routed top of commit 2caf0a8 with the slice's views
+of 23:55, and failed on three counts:
+
+.. code-block:: text
+
+   run           setup WNS        TNS   hold WNS  unannotated
+   func_ss           -45.3   -94950.8        5.5            0
+   func_ff           246.8        0.0       -8.6            0
+   shift_ss          132.1        0.0        5.5            0
+   shift_ff          556.4        0.0       -8.6            0
+
+   run          registers  top mean slice mean  earliest    latest    skew
+   func_ss         167780     760.8      736.1     690.6     776.3    85.7
+   func_ff         167780     448.1      422.4     392.7     461.3    68.5
+
+The setup misses at SS lie inside the slices, the same paths in all eight
+copies (``u_wdone.queue_row`` to ``u_wdone.w_skip`` in engine 0, -45.3 ps).
+They are the slice's own, and its flat figure is worse than its own run
+because the copies' clock pins see the top's slew.
+
+The hold misses at FF are the capture inputs (``cap0_frame[252]`` to its
+capture register, -8.6 ps, 31 ends).
+The top's own run met them with 9.4 ps in hand.
+Flat, the mean arrival that the port budgets count from takes in the
+153,000 slice registers, which the tree had clocked 25 ps ahead of the top's
+registers, because it meets each slice's late insertion delay.
+The reference register moves 25 ps earlier, and so does every input.
+A delay cell (``HB1xp67``) now sits in front of the leaf buffer that drives
+each slice's ``clk`` pin and lines the two levels up (commit e928d0d, same
+slice views):
+
+.. code-block:: text
+
+   run           setup WNS        TNS   hold WNS  unannotated
+   func_ss           -45.3   -94970.8       28.6            0
+   func_ff           220.0        0.0        9.7            0
+   shift_ss          164.7        0.0       28.6            0
+   shift_ff          566.0        0.0        9.7            0
+
+   run          registers  top mean slice mean  earliest    latest    skew
+   func_ss         167780     761.6      787.3     737.2     825.2    88.0
+   func_ff         167780     448.1      446.4     414.0     475.2    61.2
+
+The capture inputs now meet hold flat, and only the slices' own setup misses
+remain.
+The first attempt put the delay cell on the wire into the slice's pin, and
+global routing then overflowed one gcell at each of the row 4 slices' ``clk``
+pins, so the cell went ahead of the leaf buffer instead.
+
+Skew across both levels stayed within the limit (85.7 ps at SS, 68.5 ps at
+FF), the earliest sinks being the slices' ID-table memories.
+
+Both checks were seen to fail on bad input.
+With the limit set to 60 ps, the skew check failed every run.
+With the SPEF of another slice netlist (the placed stand-in) read for the
+eight copies, the timing check failed on 192,649 loaded drivers without
+parasitics, and the skew check on 256.6 ps.
