@@ -10,20 +10,24 @@ ci-bench:
 	$(SIGNOFF) run signoff/tbm_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_tbm_slice_bench
 	$(SIGNOFF) run signoff/tbm_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_tbm_top_bench
 
-# the flow at full size, as far as it goes at each level
-ci-flow: report-slice abstract-slice report-top check-floorplan-slice check-floorplan-top check-floorplan-test
+# the flow at full size through detailed routing at each level
+ci-flow: final-slice final-top check-floorplan-slice check-floorplan-top check-floorplan-test
 
+# routed slack at SS and FF and the router's violations; unconstrained endpoints are judged by
+# the early sign-off run below
 ci-flow-check: ci-flow check-flow-test
-	python3 scripts/check_flow.py --level tbm_slice --stage place \
-	  --summary $(BUILD)/tbm_slice/reports/place_summary.rpt --check-setup $(BUILD)/tbm_slice/reports/place_check_setup.rpt
-	python3 scripts/check_flow.py --level tbm_top --stage place \
-	  --summary $(BUILD)/tbm_top/reports/place_summary.rpt --check-setup $(BUILD)/tbm_top/reports/place_check_setup.rpt
+	python3 scripts/check_flow.py --level tbm_slice --stage route \
+	  --summary $(BUILD)/tbm_slice/reports/final_summary.rpt --drc $(BUILD)/tbm_slice/reports/eco_drc.rpt
+	python3 scripts/check_flow.py --level tbm_top --stage route \
+	  --summary $(BUILD)/tbm_top/reports/final_summary.rpt --drc $(BUILD)/tbm_top/reports/final_drc.rpt
 
-# the check must fail on a report with negative slack and unconstrained endpoints
+# the check must fail on reports with negative slack, unconstrained endpoints and violations
 check-flow-test:
 	@! python3 scripts/check_flow.py --level tbm_slice --stage place --pending /dev/null \
 	  --summary tests/cases/flow_check/bad_summary.rpt --check-setup tests/cases/flow_check/bad_check_setup.rpt
-	@echo "flow check fails on the bad case, as it must"
+	@! python3 scripts/check_flow.py --level tbm_slice --stage route --pending /dev/null \
+	  --summary tests/cases/flow_check/bad_route_summary.rpt --drc tests/cases/flow_check/bad_route_drc.rpt
+	@echo "flow check fails on the bad cases, as it must"
 
 # constraints and taps on each placed level
 ci-early: ci-flow

@@ -21,13 +21,31 @@ def read_pending(path):
 def read_summary(path):
     figures = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
-        if not line.strip():
+        words = line.split()
+        if not words:
             continue
-        match = re.fullmatch(r"(\w+)\s+(-?[0-9.]+)", line.strip())
-        if not match:
-            raise ValueError(f"{path}:{number}: unparsed line: {line!r}")
-        figures[match.group(1)] = float(match.group(2))
+        # either "name value" or "corner name value name value ..."
+        prefix = ""
+        if len(words) % 2 == 1:
+            prefix = words[0] + "_"
+            words = words[1:]
+        for name, value in zip(words[0::2], words[1::2]):
+            if not re.fullmatch(r"\w+", name) or not re.fullmatch(r"-?[0-9.]+", value):
+                raise ValueError(f"{path}:{number}: unparsed line: {line!r}")
+            figures[prefix + name] = float(value)
     return figures
+
+
+def worst(figures, name):
+    values = [value for key, value in figures.items() if key == name or key.endswith("_" + name)]
+    return min(values) if values else None
+
+
+def count_markers(paths):
+    markers = 0
+    for path in paths:
+        markers += sum(1 for line in path.read_text().splitlines() if line.strip())
+    return markers
 
 
 def read_unconstrained(path):
@@ -41,25 +59,31 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--summary", type=Path, required=True)
-    parser.add_argument("--check-setup", type=Path, required=True)
+    parser.add_argument("--check-setup", type=Path)
+    parser.add_argument("--drc", type=Path, nargs="*", default=[])
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
     try:
         figures = read_summary(args.summary)
-        unconstrained = read_unconstrained(args.check_setup)
+        unconstrained = read_unconstrained(args.check_setup) if args.check_setup else None
+        markers = count_markers(args.drc)
     except (OSError, ValueError) as error:
         print(f"FAIL {args.level} {args.stage}: {error}")
         return 1
 
     items = []
     for name in ("setup_wns_ps", "hold_wns_ps"):
-        if name not in figures:
+        value = worst(figures, name)
+        if value is None:
             print(f"FAIL {args.level} {args.stage}: {name} missing from {args.summary}")
             return 1
-        items.append((name.split("_")[0], figures[name] >= 0.0, f"{figures[name]:.1f} ps"))
-    items.append(("unconstrained", unconstrained == 0, f"{unconstrained} endpoints"))
+        items.append((name.split("_")[0], value >= 0.0, f"{value:.1f} ps"))
+    if unconstrained is not None:
+        items.append(("unconstrained", unconstrained == 0, f"{unconstrained} endpoints"))
+    if args.drc:
+        items.append(("drc", markers == 0, f"{markers} router violations"))
 
     failed = 0
     for item, good, figure in items:
