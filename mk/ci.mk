@@ -39,4 +39,7 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/tbm_top.toml --early $(BUILD)/tbm_top/6_detail_place.def -j $(CI_JOBS) --out $(BUILD)/signoff/ci_tbm_top_early
 
 # the last netlist of the flow against the RTL
-ci-equivalence: ci-flow eqcheck-slice eqcheck-top
+# a fresh make, so that the last netlist is found after the flow has written it
+ci-equivalence: ci-flow
+	$(MAKE) --no-print-directory eqcheck-slice
+	$(MAKE) --no-print-directory eqcheck-top
