@@ -16,22 +16,6 @@ clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -root_b
     -buf_list $clock_buffers -clone_clock_gates -apply_ndr $clock_ndr
 set_propagated_clock [all_clocks]
 
-# the tree meets the slices' late insertion delay, which leaves their registers about 25 ps
-# ahead of the top's; a delay cell in front of the leaf buffer that drives each slice's clk pin
-# lines the two levels up, so that the mean arrival of the flat design and the top's own agree
-# and the capture inputs keep their hold, while the wire into the pin stays as the tree built it
-set block [ord::get_db_block]
-foreach slice [get_cells -filter "ref_name == $slice_cell" *] {
-    set name [get_full_name $slice]
-    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name/clk]] -filter "direction == output"]
-    set leaf [get_cells -of_objects $driver]
-    set location [lmap value [[$block findInst [get_full_name $leaf]] getLocation] { microns $value }]
-    set delay [insert_buffer -buffer_cell $slice_clock_delay_cell \
-        -load_pins [get_pins -of_objects $leaf -filter "direction == input"] -location $location \
-        -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay]
-    set_dont_touch $delay
-}
-
 # port budgets follow the built tree
 estimate_parasitics -placement
 read_constraints 1

@@ -58,14 +58,14 @@ set clock_wire_layer M5
 # derates that every port path pays on its whole length
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-set slice_cell tbm_slice
-set slice_clock_delay_cell HB1xp67_ASAP7_75t_R
 # no non-default rule on the tree: with double spacing the stubs into the row 4 slices' clk pins
 # overflowed their gcells, where an M7 strap pair leaves two tracks
 set clock_ndr none
 set clock_max_skew 30
 set clock_max_slew 60
-set hold_margin 0
+# flat, the mean arrival takes in the slices' registers, which sit about 25 ps ahead of the
+# top's at FF, so the capture inputs keep hold in hand for it
+set hold_margin 15
 # the platform bars every xp size, the delay cells too; hold repair gets them back, because
 # each capture input needs up to 90 ps at FF and buffers alone crowd the west strip
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
