@@ -10,3 +10,7 @@ top_route_cloned_gates,2caf0a8,tbm_top,final (extracted),19.8,0.0,9.0,0,0,10309.
 top_flat_first,2caf0a8,tbm_top,flat timing (extracted),-45.3,-94950.8,-8.6,0,0,,setup misses inside the slices; capture inputs miss hold at FF by the 25 ps between the levels' mean arrivals (runs/tbm_top/flat_timing.rst)
 top_route_slice_clock_delay,e928d0d,tbm_top,final (extracted),10.0,0.0,9.7,0,0,10220.0,slice views of 23:55; delay cell ahead of each slice's leaf buffer; tree without a non-default rule
 top_flat_slice_clock_delay,e928d0d,tbm_top,flat timing (extracted),-45.3,-94970.8,9.7,0,0,,slice views of 23:55; capture inputs meet hold flat; setup misses inside the slices only; skew 88.0 ps at SS (runs/tbm_top/flat_timing.rst)
+top_route_slice_views_0020,e928d0d,tbm_top,final (extracted),14.9,0.0,9.3,0,0,10281.9,slice views of 00:20 with the delay cells at the slices' clock
+top_flat_slice_views_0020,e928d0d,tbm_top,flat timing (extracted),-23.0,-79.6,-6.4,0,0,,delay cells put the slices 38 ps behind the top at SS; rec_tready setup and rec_tdata hold miss (runs/tbm_top/flat_timing.rst)
+top_route_hold_margin,dda7413,tbm_top,final (extracted),15.9,0.0,17.9,0,0,10772.4,hold repaired 15 ps in hand; 71549 cells; slice views of 00:20
+top_flat_hold_margin,dda7413,tbm_top,flat timing (extracted),28.6,0.0,1.8,0,0,,flat timing and skew pass in both modes at SS and FF; skew 76.4 ps at SS (runs/tbm_top/flat_timing.rst)

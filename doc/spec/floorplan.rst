@@ -404,11 +404,15 @@ is clocked late enough for an enable that comes from a port
 (``rec_tready``).
 
 The tree meets the slices' late insertion delay, which leaves the slices'
-registers about 25 ps ahead of the top's.
-A delay cell (``HB1xp67``) ahead of the leaf buffer that drives each
-slice's ``clk`` pin lines the two levels up, so that the mean arrival of the
-flat design and that of the top's own registers agree, and the port budgets
-hold in both.
+registers 21 ps ahead of the top's at SS and 25 ps at FF.
+The port budgets count from the mean arrival at the registers, and in the
+flat design the slices' 153,000 registers pull that mean earlier by about as
+much, so every input arrives earlier there than in the top's own timing.
+Hold is therefore repaired with a margin of 15 ps, which the capture inputs
+need.
+A delay cell ahead of each slice's leaf buffer was tried instead, but the
+slices' own trees move with every slice build, and with the next views it
+put the slices 38 ps behind the top's registers at SS.
 
 The tree is built with a skew limit of 30 ps and a slew limit of 60 ps at the
 register pins, and its wires are estimated on M5.
@@ -565,3 +569,34 @@ The top's figures are timed with the slices as abstracts without a timing
 view, so no path into or out of a slice is timed yet.
 Hold is repaired after the clock tree is built, so the ideal-clock hold
 figures only show the paths that will need it.
+
+The routed top below comes from ``make route-top flat-timing`` at commit
+dda7413, with the routed slice's abstract, timing views, netlist and SPEF.
+Setup and hold of the top are read on its extracted wires, with the slices
+by their SS and FF views; flat figures take in every slice copy.
+Paths through the slices' memories rest on typical-only views, so their
+slack is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top
+     - Value
+   * - die
+     - 422.98 x 592.38 um
+   * - slice outline
+     - 196.40 x 113.67 um
+   * - band height, M7 strap pitch
+     - 107.73 um, 14.784 um
+   * - keep-out with halo
+     - x 149.19 to 189.19 um, y 305.81 to 345.81 um
+   * - cells of the top's own logic, without fill and taps
+     - 71,549 (10,772 um2)
+   * - global route overflow, router violations
+     - 0, 0
+   * - setup WNS at SS, hold WNS at FF
+     - +15.9 ps, +17.9 ps
+   * - flat setup WNS at SS, hold WNS at FF
+     - +28.6 ps, +1.8 ps
+   * - flat ``clk`` skew at SS, FF
+     - 76.4 ps, 61.8 ps

@@ -61,3 +61,36 @@ With the limit set to 60 ps, the skew check failed every run.
 With the SPEF of another slice netlist (the placed stand-in) read for the
 eight copies, the timing check failed on 192,649 loaded drivers without
 parasitics, and the skew check on 256.6 ps.
+
+With the slice's next views (its tree moved), the same delay cell put the
+slices' registers 38 ps behind the top's at SS (mean 827.3 ps against
+789.2 ps), and flat timing failed on the record stream's ports instead:
+``rec_tready`` to ``u_record_merge.main_two`` by -23.0 ps of setup and
+``main_beat[246]`` to ``rec_tdata[246]`` by -6.4 ps of hold, both at SS.
+Without the cell the slices' registers sit 21 ps ahead at SS and 25 ps at
+FF, the same in every build so far.
+The delay cell is therefore gone, and hold is repaired with 15 ps in hand,
+which the capture inputs need flat (commit dda7413, the slice's views of
+00:20):
+
+.. code-block:: text
+
+   run           setup WNS        TNS   hold WNS  unannotated
+   func_ss            28.6        0.0       16.9            0
+   func_ff           235.5        0.0        1.8            0
+   shift_ss          187.2        0.0       16.9            0
+   shift_ff          571.8        0.0        1.8            0
+   flat timing: PASS
+
+   run          registers  top mean slice mean  earliest    latest    skew
+   func_ss         167780     789.8      768.6     731.3     807.7    76.4
+   func_ff         167780     477.4      452.6     428.3     490.1    61.8
+   clock skew: PASS
+
+The margin cost 8,223 hold cells at the tree against 3,668 before, and the
+top grew from 63,341 to 71,549 cells (10,282 to 10,772 um2).
+The 1.8 ps of flat hold at FF is thin; a slice build that moves its tree
+again must be followed by the top's flow and this check.
+The memories' timing rests on their typical-only views, so the slack of
+paths through them is an estimate.
+
