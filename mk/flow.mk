@@ -359,7 +359,9 @@ flat_env = FLAT_TOP=tbm_top FLAT_OUT=$(FLAT_OUT) FLAT_MODE=$(1) FLAT_CORNER=$(2)
   FLAT_SLICE_SPEF=$(SLICE_VIEW_SPEF) FLAT_SLICE_CELL=tbm_slice FLAT_SLICE_COUNT=8 \
   FLAT_SDC=constraints/tbm_top_$(1).sdc
 
-$(FLAT_OUT)/%.summary: $(TOP_FINAL)/tbm_top.def $(SLICE_VIEW_NETLIST) $(SLICE_VIEW_SPEF) scripts/flat_timing.tcl $(TOP_SDC) constraints/tbm_top_shift.sdc
+# the slice's netlist comes with its DEF
+$(FLAT_OUT)/%.summary: $(TOP_FINAL)/tbm_top.def $(SLICE_VIEWS)/tbm_slice.def $(SLICE_VIEW_SPEF) scripts/flat_timing.tcl $(TOP_SDC) \
+  constraints/tbm_top_shift.sdc
 	@mkdir -p $(FLAT_OUT)
 	@echo "flat timing: $*"
 	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) $(FLAT_CMD) scripts/flat_timing.tcl \
