@@ -51,7 +51,8 @@ set place_seed 1
 
 # scan
 set scan_chains {0 clk 1 clk 2 clk 3 ring_clk}
-set synchronizer_first_stage {(^|\.)stage1(\[\d+\])?\$}
+# the database escapes a bus bit's brackets (stage1\[1\]), so the pattern takes both forms
+set synchronizer_first_stage {(^|\.)stage1(\\?\[\d+\\?\])?\$}
 set scan_enable_port scan_en
 set scan_band 2.16
 set setup_margin 0

@@ -163,6 +163,72 @@ sources.VSS = [
     ["M6", 185.880, 105.300], ["M6", 185.880, 109.620],
 ]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flip-flops are swapped for their scan twins and stitched into chains after the floorplan, so the synthesized netlist has no scan; scan_in and scan_out stand in the RTL, with scan_out tied low there"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "rst_n clears the clk domain's two-stage reset synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+reason = "ring_rst_n clears the ring domain's two-stage reset synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_ring_node.u_bridge.u_ring_sync.stage1"]
+reason = "the ring node reads the clk domain's reset through a two-stage synchronizer, so that a ring access to a register in reset ends with an error status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_bridge.request", "u_ring_node.u_bridge.acknowledge"]
+reason = "the register handshake between ring_clk and clk: request and acknowledge are levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_bridge.hold_addr", "u_ring_node.u_bridge.hold_write", "u_ring_node.u_bridge.hold_wdata"]
+reason = "ring request fields, loaded only while request is low and read in the clk domain only once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_bridge.ack_rdata", "u_ring_node.u_bridge.ack_status"]
+reason = "register response, loaded only while acknowledge is low and taken in the ring domain only once the synchronized acknowledge is high"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "frame_data[94]", "frame_data[95]", "frame_data[96]", "frame_data[97]", "frame_data[98]",
+    "frame_data[99]", "frame_data[100]", "frame_data[101]", "frame_data[102]", "frame_data[103]",
+    "frame_data[104]", "frame_data[159]", "frame_data[160]", "frame_data[161]", "frame_data[162]",
+    "frame_data[163]", "frame_data[164]", "frame_data[165]", "frame_data[166]", "frame_data[167]",
+    "frame_data[168]", "frame_data[169]", "frame_data[465]", "frame_data[466]", "frame_data[467]",
+    "frame_data[468]", "frame_data[469]", "frame_data[470]", "frame_data[471]", "frame_data[472]",
+    "frame_data[473]", "frame_data[474]", "frame_data[475]", "frame_data[476]", "frame_data[477]",
+    "frame_data[478]", "frame_data[479]", "frame_data[480]", "frame_data[481]", "frame_data[482]",
+    "frame_data[483]", "frame_data[484]", "frame_data[485]", "frame_data[486]", "frame_data[487]",
+    "frame_data[488]", "frame_data[489]", "frame_data[490]", "frame_data[491]", "frame_data[492]",
+    "frame_data[493]", "frame_data[494]", "frame_data[495]", "frame_data[496]", "frame_data[497]",
+    "frame_data[498]", "frame_data[499]", "frame_data[500]", "frame_data[501]", "frame_data[502]",
+    "frame_data[503]", "frame_data[504]", "frame_data[505]", "frame_data[506]", "frame_data[507]",
+    "frame_data[508]", "frame_data[509]", "frame_data[510]", "frame_data[511]",
+]
+reason = "a record carries no cache, prot or qos, so frame bits 104:94 (AW) and 169:159 (AR) are not read, and bits 511:465 of the frame are reserved"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data[119]", "rec_data[120]", "rec_data[121]", "rec_data[122]", "rec_data[123]", "rec_data[124]", "rec_data[125]", "rec_data[126]", "rec_data[127]"]
+reason = "record bits 127:119 are zero in the record format"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tbm_slice_func.sdc"]
