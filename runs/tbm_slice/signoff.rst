@@ -1,0 +1,51 @@
+Slice sign-off runs
+===================
+
+The first whole run (``signoff run signoff/tbm_slice.toml --out
+build/signoff/tbm_slice``) was on the SLVT layout of commit 89126f7.
+It passed placement, size, design, coverage, grid, bench, macros, lvs,
+electrical, parasitics, corners, slack (42 of 42 items, every mode and
+corner), gatesim, drc, routing and mutants, and failed these:
+
+.. code-block:: text
+
+   FAIL  structure    fail constant_output: 9 constant outputs not listed ...: rec_data[119] ...
+                      fail unread_input: 69 unread inputs not listed ...: frame_data[100] ...
+   FAIL  crossings    fail unlisted/func: 1090 crossings with no [[crossing]] entry ...
+   FAIL  equiv        fail outputs: 4 of 151 outputs differ from the synthesised netlist: scan_out[0] ...
+   FAIL  rtl          fail registers: 19310 of 19315 registers' next states differ from the RTL ...
+   ERROR power        error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+   ERROR ir           error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+
+The machine then ran out of memory and the run was killed before clocks,
+sdc, constrained, exceptions, levels, goals and record had reported.
+
+The unread inputs are the frame's cache, prot and qos fields of AW and AR,
+which no record carries, and its reserved bits 511:465; the constant outputs
+are record bits 127:119, which the record format holds at zero.
+Both are now listed under ``[[allow]]``.
+The crossings are the two reset synchronizers, the ring node's handshake
+(request and acknowledge through two-stage synchronizers, and the held
+request and response fields that they qualify) and ``rst_n`` read into the
+ring domain through a synchronizer, now listed under ``[[crossing]]``.
+Scan, added after synthesis, is listed under ``[[inserted]]`` with
+``scan_en`` held at 0.
+
+A second check of structure and crossings (``--only structure,crossings
+--out build/signoff/slice_logic``) passed structure and failed one item:
+
+.. code-block:: text
+
+   fail synchroniser/rst_n: rst_n to u_ring_node.u_bridge.u_ring_sync.stage1[1]: stage 1 of 2
+   (u_ring_node.u_bridge.u_ring_sync.stage1[1]) must feed one flip-flop of its own clock and nothing
+   else, and feeds scan_out[3], u_ring_node.u_bridge.u_ring_sync.stage2[1]
+
+The scan swap had made that first stage a scan flip-flop, and the stitch had
+ended chain 3 on it, because the database writes a bus bit as
+``stage1\[1\]`` and the first-stage pattern only took ``stage1[1]``.
+The pattern now takes both forms; the swap keeps three first stages plain
+where it kept one before.
+
+Power and IR cannot run at this level: the specification's macro power
+names ``fakeregfile_64x64``, which the slice at two engines does not
+contain, since its ID tables are 128 deep.
