@@ -43,8 +43,8 @@ A second check of structure and crossings (``--only structure,crossings
 The scan swap had made that first stage a scan flip-flop, and the stitch had
 ended chain 3 on it, because the database writes a bus bit as
 ``stage1\[1\]`` and the first-stage pattern only took ``stage1[1]``.
-The pattern now takes both forms; the swap keeps three first stages plain
-where it kept one before.
+The pattern now takes both forms, and the swap keeps all three first stages
+plain (``u_clk_sync.stage1`` and both bits of ``u_ring_sync.stage1``).
 
 Power and IR cannot run at this level: the specification's macro power
 names ``fakeregfile_64x64``, which the slice at two engines does not
