@@ -49,9 +49,12 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--work", required=True, help="folder of the check, emptied first")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--rtl", nargs="+", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--rtl", nargs="+", help="prove against the RTL, as the reference")
+    source.add_argument("--golden", help="prove against an earlier netlist, register by register")
+    parser.add_argument("--boxes", help="black boxes of the reference, for --golden")
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files, macros last")
-    parser.add_argument("--stages", required=True, help="stages and hints of the synthesis run")
+    parser.add_argument("--stages", help="stages and hints of the synthesis run, for --rtl")
     parser.add_argument("--blackbox", action="append", default=[])
     parser.add_argument("--parameter", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--clock", action="append", required=True)
@@ -68,46 +71,64 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(inputs)
 
-    if not os.path.isfile(os.path.join(args.stages, "hints.lec")):
-        raise SystemExit(f"equivalence: no hints.lec in {args.stages}")
-    link_tree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
+    if args.golden:
+        # an earlier layout keeps every register, so this proof pairs them one to one
+        if not args.boxes:
+            raise SystemExit("equivalence: --golden needs --boxes")
+        shutil.copy2(args.boxes, os.path.join(inputs, "reference.v.boxes"))
+        with open(args.golden) as source:
+            golden = strip_ports(source.read(), args.remove_port)
+        with open(os.path.join(inputs, "golden.v"), "w") as out:
+            out.write(golden)
+        with open(args.netlist) as source:
+            netlist = strip_ports(source.read(), args.remove_port)
+        with open(os.path.join(inputs, "netlist.v"), "w") as out:
+            out.write(netlist)
+        template_name = "job_netlists.yaml.in"
+        golden_x = "not read"
+        needed = ""
+    else:
+        if not args.stages or not os.path.isfile(os.path.join(args.stages, "hints.lec")):
+            raise SystemExit(f"equivalence: no hints.lec in {args.stages}")
+        link_tree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
 
-    reference = os.path.join(inputs, "reference.v")
-    findings = os.path.join(work, "reference.findings")
-    command = ["gatesyn", "ref", "--top", args.top, "-o", reference, "--findings", findings]
-    for lib in args.lib:
-        command += ["--lib", lib]
-    for box in args.blackbox:
-        command += ["--blackbox", box]
-    for port in args.remove_port:
-        command += ["--remove-port", port]
-    for parameter in args.parameter:
-        command += ["-G", parameter]
-    command += args.rtl
-    with open(os.path.join(work, "reference.log"), "w") as log:
-        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            raise SystemExit(f"equivalence: the reference was not written; see {work}/reference.log")
+        reference = os.path.join(inputs, "reference.v")
+        findings = os.path.join(work, "reference.findings")
+        command = ["gatesyn", "ref", "--top", args.top, "-o", reference, "--findings", findings]
+        for lib in args.lib:
+            command += ["--lib", lib]
+        for box in args.blackbox:
+            command += ["--blackbox", box]
+        for port in args.remove_port:
+            command += ["--remove-port", port]
+        for parameter in args.parameter:
+            command += ["-G", parameter]
+        command += args.rtl
+        with open(os.path.join(work, "reference.log"), "w") as log:
+            if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+                raise SystemExit(f"equivalence: the reference was not written; see {work}/reference.log")
 
-    with open(args.netlist) as source:
-        netlist = strip_ports(source.read(), args.remove_port)
-    with open(os.path.join(inputs, "netlist.v"), "w") as out:
-        out.write(netlist)
+        with open(args.netlist) as source:
+            netlist = strip_ports(source.read(), args.remove_port)
+        with open(os.path.join(inputs, "netlist.v"), "w") as out:
+            out.write(netlist)
 
-    with open(findings) as lines:
-        kinds = {line.split()[0] for line in lines if line.strip()}
-    if "stop" in kinds:
-        raise SystemExit("equivalence: the reference has a stop finding")
-    golden_x = "dont_care" if kinds & set(OPEN_VALUES) else "free"
+        with open(findings) as lines:
+            kinds = {line.split()[0] for line in lines if line.strip()}
+        if "stop" in kinds:
+            raise SystemExit("equivalence: the reference has a stop finding")
+        golden_x = "dont_care" if kinds & set(OPEN_VALUES) else "free"
 
-    # keys that the hints ask for, from their first lines
-    needed = ""
-    with open(os.path.join(inputs, "stages", "hints.lec")) as hints:
-        for line in hints:
-            match = re.match(r"#\s*the job needs\s+(\w+):\s*(\S+)", line)
-            if match:
-                needed += f"{match.group(1)}: {match.group(2)}\n"
+        # keys that the hints ask for, from their first lines
+        needed = ""
+        with open(os.path.join(inputs, "stages", "hints.lec")) as hints:
+            for line in hints:
+                match = re.match(r"#\s*the job needs\s+(\w+):\s*(\S+)", line)
+                if match:
+                    needed += f"{match.group(1)}: {match.group(2)}\n"
+        template_name = "job.yaml.in"
 
-    with open(os.path.join(HERE, "job.yaml.in")) as template:
+    with open(os.path.join(HERE, template_name)) as template:
         job = string.Template(template.read()).substitute(
             top=args.top,
             libraries=", ".join(f"'{lib}'" for lib in args.lib),
@@ -135,8 +156,9 @@ def main():
     differences = [line.split("Found difference for", 1)[1].strip() for line in lines if "Found difference for" in line]
     verdict = verdicts[-1].split("Verdict:", 1)[1].strip() if verdicts else "no verdict"
     elapsed = time.time() - started
-    print(f"equivalence of {args.netlist} with the RTL of {args.top}: "
-          f"{elapsed:.0f} s ({prepared:.0f} s to prepare), golden_x {golden_x}")
+    against = args.golden or f"the RTL of {args.top}"
+    print(f"equivalence of {args.netlist} with {against}: {elapsed:.0f} s ({prepared:.0f} s to prepare)"
+          + ("" if args.golden else f", golden_x {golden_x}"))
     print(f"  {verdict[:600]}")
     for difference in differences[:8]:
         print(f"  differs at {difference}")
