@@ -5,6 +5,9 @@ CHECK_CASES := tests/cases/checks
 CHECK_THREADS ?= 3
 EQUIV_WALL ?= 900
 PLACED_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+# cells of every threshold that layout may use, at SS
+CHECK_LIBS = $(SS_LIBS) $(tbm_slice_EXTRA_LIBS) $(tbm_top_EXTRA_LIBS)
+CHECK_LEFS = $(PLACED_LEFS) $(tbm_slice_EXTRA_LEFS)
 MACRO_MODELS := $(sort $(wildcard models/*.sv))
 
 # the synchronizer flip-flops have no scan twin and stay off the chains
@@ -13,22 +16,27 @@ SYNCHRONIZER_FLOPS := (^|[./])stage[12](\[[0-9]+\])?(\$$.*)?$$
 .PHONY: eqcheck-slice eqcheck-top scan-slice scan-top fourstate-slice fourstate-top
 .PHONY: eqcheck-slice-case scan-slice-case fourstate-case checks-cases
 
-# The last netlist of a level: that of its final layout, else one written from its detailed
-# placement, else its synthesized netlist. The checks never run the flow, so run it first.
-$(CHECKS)/%/6_detail_place.v: $(BUILD)/%/6_detail_place.def
+# netlist of a placed stage, written from its DEF
+$(CHECKS)/%.v: $(BUILD)/%.def
 	@mkdir -p $(dir $@)
-	@{ for lef in $(PLACED_LEFS) $($*_EXTRA_LEFS); do echo "read_lef $$lef"; done; \
+	@{ for lef in $(PLACED_LEFS) $($(firstword $(subst /, ,$*))_EXTRA_LEFS); do echo "read_lef $$lef"; done; \
 	  echo "read_def $<"; \
-	  echo "write_verilog $@"; } > $(dir $@)write_netlist.tcl
-	@$(VIEW_CMD) $(dir $@)write_netlist.tcl > $(dir $@)write_netlist.log 2>&1 \
-	  || { tail -20 $(dir $@)write_netlist.log; rm -f $@; exit 1; }
+	  echo "write_verilog $@"; } > $(basename $@)_write.tcl
+	@$(VIEW_CMD) $(basename $@)_write.tcl > $(basename $@)_write.log 2>&1 \
+	  || { tail -20 $(basename $@)_write.log; rm -f $@; exit 1; }
 
-last_netlist = $(or $(wildcard $(BUILD)/$(1)/final/$(1).v),$(if $(wildcard $(BUILD)/$(1)/6_detail_place.def),$(CHECKS)/$(1)/6_detail_place.v),$(BUILD)/$(1)/synth/$(1).v)
-placed_netlist = $(or $(wildcard $(BUILD)/$(1)/final/$(1).v),$(CHECKS)/$(1)/6_detail_place.v)
-SLICE_NETLIST := $(call last_netlist,tbm_slice)
-TOP_NETLIST := $(call last_netlist,tbm_top)
-SLICE_PLACED := $(call placed_netlist,tbm_slice)
-TOP_PLACED := $(call placed_netlist,tbm_top)
+# The RTL is proved equal to the detailed placement, stitched and repaired (the synthesized
+# netlist before placement), and that to the final layout's netlist register by register: the
+# tree's copies of clock gates at the top left one proof from RTL to the final netlist undecided
+# after fifteen minutes, where the two steps take under two. The checks never run the flow.
+first_netlist = $(if $(wildcard $(BUILD)/$(1)/6_detail_place.def),$(CHECKS)/$(1)/6_detail_place.v,$(BUILD)/$(1)/synth/$(1).v)
+final_netlist = $(wildcard $(BUILD)/$(1)/final/$(1).v)
+# The scan shift runs on the detailed placement, stitched and repaired; SCAN_STAGE=final takes
+# the final layout instead, whose clock tree makes the run some twenty times longer.
+SCAN_STAGE ?= 6_detail_place
+scan_netlist = $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/$(1)/final/$(1).v,$(CHECKS)/$(1)/$(SCAN_STAGE).v)
+SLICE_PLACED := $(call scan_netlist,tbm_slice)
+TOP_PLACED := $(call scan_netlist,tbm_top)
 own_files = $(filter $(CHECKS)/%,$(1))
 exists = @for file in $(1); do test -f $$file || { echo "$$file is missing: run the flow first"; exit 1; }; done
 
@@ -43,24 +51,33 @@ synth_stages = SYNTH_STAGES=$(CHECKS)/synth/$(1)/synth/stages $(MAKE) --no-print
 equiv_options = --clock clk --clock ring_clk --hold scan_en=0 --remove-port scan_out \
   --threads $(CHECK_THREADS) --wall $(EQUIV_WALL)
 
-eqcheck-slice: $(call own_files,$(SLICE_NETLIST))
-	$(call exists,$(SLICE_NETLIST))
+# the final netlist against the first, with the black boxes of the first proof
+equiv_final = $(if $(call final_netlist,$(1)),$(EQUIV_CMD) --top $(1) --work $(CHECKS)/$(1)/equiv_final \
+  --netlist $(call final_netlist,$(1)) --golden $(call first_netlist,$(1)) \
+  --boxes $(CHECKS)/$(1)/equiv/inputs/reference.v.boxes --lib $(2) $(equiv_options),echo "no final layout of $(1)")
+
+SLICE_EQUIV_LIBS = $(CHECK_LIBS) $(MACRO_LIBS)
+
+eqcheck-slice: $(call own_files,$(call first_netlist,tbm_slice))
+	$(call exists,$(call first_netlist,tbm_slice))
 	@$(call synth_stages,tbm_slice)
-	@$(EQUIV_CMD) --top tbm_slice --work $(CHECKS)/tbm_slice/equiv --netlist $(SLICE_NETLIST) \
-	  --rtl $(SLICE_RTL) $(foreach param,$(SLICE_PARAMS),--parameter $(param)) --lib $(SS_LIBS) $(MACRO_LIBS) \
+	@$(EQUIV_CMD) --top tbm_slice --work $(CHECKS)/tbm_slice/equiv --netlist $(call first_netlist,tbm_slice) \
+	  --rtl $(SLICE_RTL) $(foreach param,$(SLICE_PARAMS),--parameter $(param)) --lib $(SLICE_EQUIV_LIBS) \
 	  --stages $(CHECKS)/synth/tbm_slice/synth/stages $(equiv_options)
+	@$(call equiv_final,tbm_slice,$(SLICE_EQUIV_LIBS))
 
 # the top's own logic, with every slice a black box on both sides
-eqcheck-top: $(call own_files,$(TOP_NETLIST))
-	$(call exists,$(TOP_NETLIST))
+eqcheck-top: $(call own_files,$(call first_netlist,tbm_top))
+	$(call exists,$(call first_netlist,tbm_top))
 	@$(call synth_stages,tbm_top)
-	@$(EQUIV_CMD) --top tbm_top --work $(CHECKS)/tbm_top/equiv --netlist $(TOP_NETLIST) \
-	  --rtl $(TOP_SYNTH_RTL) --blackbox tbm_slice --lib $(SS_LIBS) \
+	@$(EQUIV_CMD) --top tbm_top --work $(CHECKS)/tbm_top/equiv --netlist $(call first_netlist,tbm_top) \
+	  --rtl $(TOP_SYNTH_RTL) --blackbox tbm_slice --lib $(CHECK_LIBS) \
 	  --stages $(CHECKS)/synth/tbm_top/synth/stages $(equiv_options)
+	@$(call equiv_final,tbm_top,$(CHECK_LIBS))
 
 # Scan shift at 100 MHz through every chain of the placed netlist. The cells are modelled
 # from their Liberty functions, which simulate some forty times faster than the kit's models.
-scan_options = $(foreach lef,$(PLACED_LEFS),--lef $(lef)) --liberty $(SS_LIBS) --macro-models $(MACRO_MODELS) \
+scan_options = $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --liberty $(CHECK_LIBS) --macro-models $(MACRO_MODELS) \
   --scan-in scan_in --scan-out scan_out --scan-enable scan_en --hold rst_n=1 --hold ring_rst_n=1 \
   --unscanned '$(SYNCHRONIZER_FLOPS)' --period 10 \
   --simulator '$(SIM_GATES) $(SIM_THREADS_OPTION) $(CHECK_THREADS) $(SIM_TOP_OPTION) {top} {files}'
@@ -92,18 +109,26 @@ fourstate-top:
 	$(call fourstate_run,tbm_top_fourstate_tb,$(TOP_TB_RTL),$(CHECKS)/fourstate/tbm_top.log)
 
 # each check must refuse its bad input
-eqcheck-slice-case: $(call own_files,$(SLICE_NETLIST))
-	$(call exists,$(SLICE_NETLIST))
+eqcheck-slice-case: $(call own_files,$(call first_netlist,tbm_slice))
+	$(call exists,$(call first_netlist,tbm_slice) $(call final_netlist,tbm_slice))
 	@$(call synth_stages,tbm_slice)
 	@mkdir -p $(CHECKS)/cases
-	@sed -f $(CHECK_CASES)/equiv_one_gate.sed $(SLICE_NETLIST) > $(CHECKS)/cases/one_gate.v
-	@test $$(diff $(SLICE_NETLIST) $(CHECKS)/cases/one_gate.v | grep -c '^>') -eq 1 || { echo "the case changed no gate"; exit 1; }
+	@sed -f $(CHECK_CASES)/equiv_one_gate.sed $(call first_netlist,tbm_slice) > $(CHECKS)/cases/one_gate.v
+	@sed -f $(CHECK_CASES)/equiv_one_gate.sed $(call final_netlist,tbm_slice) > $(CHECKS)/cases/one_gate_final.v
+	@for pair in "$(call first_netlist,tbm_slice) one_gate" "$(call final_netlist,tbm_slice) one_gate_final"; do \
+	  set -- $$pair; \
+	  test $$(diff $$1 $(CHECKS)/cases/$$2.v | grep -c '^>') -eq 1 || { echo "$$2 changed no gate"; exit 1; }; \
+	done
 	@! $(EQUIV_CMD) --top tbm_slice --work $(CHECKS)/cases/equiv --netlist $(CHECKS)/cases/one_gate.v \
-	  --rtl $(SLICE_RTL) $(foreach param,$(SLICE_PARAMS),--parameter $(param)) --lib $(SS_LIBS) $(MACRO_LIBS) \
+	  --rtl $(SLICE_RTL) $(foreach param,$(SLICE_PARAMS),--parameter $(param)) --lib $(SLICE_EQUIV_LIBS) \
 	  --stages $(CHECKS)/synth/tbm_slice/synth/stages $(equiv_options) > $(CHECKS)/cases/equiv.log
-	@cat $(CHECKS)/cases/equiv.log
+	@! $(EQUIV_CMD) --top tbm_slice --work $(CHECKS)/cases/equiv_final --netlist $(CHECKS)/cases/one_gate_final.v \
+	  --golden $(call first_netlist,tbm_slice) --boxes $(CHECKS)/cases/equiv/inputs/reference.v.boxes \
+	  --lib $(SLICE_EQUIV_LIBS) $(equiv_options) > $(CHECKS)/cases/equiv_final.log
+	@cat $(CHECKS)/cases/equiv.log $(CHECKS)/cases/equiv_final.log
 	@grep -q 'EQUIVALENCE FAIL (exit 1)' $(CHECKS)/cases/equiv.log
-	@echo "equivalence refuses the netlist with one gate changed"
+	@grep -q 'EQUIVALENCE FAIL (exit 1)' $(CHECKS)/cases/equiv_final.log
+	@echo "equivalence refuses both netlists with one gate changed"
 
 scan-slice-case: $(call own_files,$(SLICE_PLACED))
 	$(call exists,$(SLICE_PLACED))

@@ -276,6 +276,8 @@ class Design:
                     raise NetlistError(f"{cell}: pin {pin} has {len(names)} bits, {len(nets)} connected")
                 yield from zip(names, nets)
         else:
+            if cell not in self.cells:
+                raise NetlistError(f"cell {cell} is in no netlist and no LEF")
             for pin, nets in pins.items():
                 if pin in self.cells[cell] or len(nets) == 0:
                     if len(nets) > 1:
@@ -961,7 +963,14 @@ def main():
         print(f"FAIL no simulation model for: {' '.join(missing)}")
         return 1
 
-    files = [models] + args.macro_models + args.netlists + [bench]
+    # fill, decap and tap cells connect nothing and only slow the simulator down
+    simulated = []
+    for index, path in enumerate(args.netlists):
+        copy = os.path.join(args.work, f"netlist_{index}.v")
+        with open(path) as source, open(copy, "w") as out:
+            out.write(re.sub(r"^[ \t]*[\w$]+[ \t]+\\?\S+[ \t]*\([ \t]*\);[ \t]*\n", "", source.read(), flags=re.M))
+        simulated.append(copy)
+    files = [models] + args.macro_models + simulated + [bench]
     command = args.simulator.format(top="scan_shift_tb", files=" ".join(shlex.quote(f) for f in files))
     log_path = os.path.join(args.work, "simulation.log")
     started = time.time()
