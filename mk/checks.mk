@@ -28,11 +28,11 @@ $(CHECKS)/%.v: $(BUILD)/%.def
 # The RTL is proved equal to the detailed placement, stitched and repaired (the synthesized
 # netlist before placement), and that to the final layout's netlist register by register: the
 # tree's copies of clock gates at the top left one proof from RTL to the final netlist undecided
-# after fifteen minutes, where the two steps take under two. The checks never run the flow.
+# after thirteen minutes, where the two steps take under two. The checks never run the flow.
 first_netlist = $(if $(wildcard $(BUILD)/$(1)/6_detail_place.def),$(CHECKS)/$(1)/6_detail_place.v,$(BUILD)/$(1)/synth/$(1).v)
 final_netlist = $(wildcard $(BUILD)/$(1)/final/$(1).v)
 # The scan shift runs on the detailed placement, stitched and repaired; SCAN_STAGE=final takes
-# the final layout instead, whose clock tree makes the run some twenty times longer.
+# the final layout instead, whose clock tree makes the run about twenty times longer.
 SCAN_STAGE ?= 6_detail_place
 scan_netlist = $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/$(1)/final/$(1).v,$(CHECKS)/$(1)/$(SCAN_STAGE).v)
 SLICE_PLACED := $(call scan_netlist,tbm_slice)
