@@ -539,6 +539,36 @@ estimates.
    * - trial global route overflow
      - 2 tracks
 
+The routed slice comes from ``make final-slice`` on the committed RTL with
+``N_ENGINES`` = 2 (53,498 synthesized cells, a die of 196.40 x 113.67 um).
+Its timing is at SS and FF with OpenROAD's extraction of the routed
+layout, which agreed with sign-off to 0.1 ps on an earlier layout; the
+clock figures are the tree builder's estimates at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed slice
+     - Value
+   * - cells after routing, taps included (SLVT share)
+     - 73,234 (7.1%)
+   * - cell area, utilization
+     - 15,167 um2, 69%
+   * - ``clk`` insertion delay, skew, largest register slew
+     - 353.7 to 374.1 ps, 20.4 ps, 60.4 ps
+   * - ``ring_clk`` insertion delay, skew, largest register slew
+     - 190.9 to 199.1 ps, 8.2 ps, 35.6 ps
+   * - global route overflow
+     - none (tightest area 121% of what detailed routing can fill)
+   * - router violations after detailed routing and after the repair
+     - 0, 0
+   * - setup WNS, TNS at SS
+     - +52.0 ps, 0
+   * - hold WNS at SS, FF
+     - +28.3 ps, +9.2 ps
+   * - delay cells added on the routed layout
+     - 209
+
 .. list-table::
    :header-rows: 1
 
