@@ -26,7 +26,41 @@ foreach inst [$block getInsts] {
     [$inst findITerm SE] connect $scan_enable
     incr swapped
 }
+
+# synthesis ties the test enable of the clock gates that it infers low, which would stop
+# their registers' clock in shift; every gate takes scan_en instead
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net ne "NULL" && [$net getId] == [$scan_enable getId]} continue
+    if {$net ne "NULL"} { $test_enable disconnect }
+    $test_enable connect $scan_enable
+    incr opened
+}
+
+# tie cells and nets left driving nothing
+set ties 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set loads 0
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend outputs $net
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$loads > 0} continue
+    odb::dbInst_destroy $inst
+    foreach net $outputs { odb::dbNet_destroy $net }
+    incr ties
+}
+
 global_connect
+puts "scan swap: $opened clock gates given scan_en, $ties unused tie cells removed"
 puts "scan swap: $swapped flip-flops replaced, [llength $kept] synchronizer first stages kept plain"
 foreach name $kept { puts "  plain: $name" }
 
