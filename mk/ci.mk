@@ -1,17 +1,14 @@
 SIGNOFF ?= signoff
-CI_JOBS ?= 4
+CI_JOBS ?= 3
 
-.PHONY: ci ci-bench ci-bench-slice ci-bench-top ci-units ci-flow ci-flow-check ci-early ci-equivalence check-flow-test
+.PHONY: ci ci-bench ci-units ci-flow ci-flow-check ci-early ci-equivalence check-flow-test
 
 ci: ci-bench ci-flow ci-flow-check ci-early ci-equivalence
 
 # lock, design and testbench at each level, with mutants
-ci-bench: ci-bench-slice ci-bench-top
-
-ci-bench-slice:
+# one level after the other, because each mutant proof can take 8 GB
+ci-bench:
 	$(SIGNOFF) run signoff/tbm_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_tbm_slice_bench
-
-ci-bench-top:
 	$(SIGNOFF) run signoff/tbm_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_tbm_top_bench
 
 # the flow at full size through detailed routing at each level
