@@ -361,6 +361,12 @@ what = "unread_input"
 names = ["cap0_frame[465]", "cap0_frame[466]", "cap0_frame[467]", "cap0_frame[468]", "cap0_frame[469]", "cap0_frame[470]", "cap0_frame[471]", "cap0_frame[472]", "cap0_frame[473]", "cap0_frame[474]", "cap0_frame[475]", "cap0_frame[476]", "cap0_frame[477]", "cap0_frame[478]", "cap0_frame[479]", "cap0_frame[480]", "cap0_frame[481]", "cap0_frame[482]", "cap0_frame[483]", "cap0_frame[484]", "cap0_frame[485]", "cap0_frame[486]", "cap0_frame[487]", "cap0_frame[488]", "cap0_frame[489]", "cap0_frame[490]", "cap0_frame[491]", "cap0_frame[492]", "cap0_frame[493]", "cap0_frame[494]", "cap0_frame[495]", "cap0_frame[496]", "cap0_frame[497]", "cap0_frame[498]", "cap0_frame[499]", "cap0_frame[500]", "cap0_frame[501]", "cap0_frame[502]", "cap0_frame[503]", "cap0_frame[504]", "cap0_frame[505]", "cap0_frame[506]", "cap0_frame[507]", "cap0_frame[508]", "cap0_frame[509]", "cap0_frame[510]", "cap0_frame[511]", "cap1_frame[465]", "cap1_frame[466]", "cap1_frame[467]", "cap1_frame[468]", "cap1_frame[469]", "cap1_frame[470]", "cap1_frame[471]", "cap1_frame[472]", "cap1_frame[473]", "cap1_frame[474]", "cap1_frame[475]", "cap1_frame[476]", "cap1_frame[477]", "cap1_frame[478]", "cap1_frame[479]", "cap1_frame[480]", "cap1_frame[481]", "cap1_frame[482]", "cap1_frame[483]", "cap1_frame[484]", "cap1_frame[485]", "cap1_frame[486]", "cap1_frame[487]", "cap1_frame[488]", "cap1_frame[489]", "cap1_frame[490]", "cap1_frame[491]", "cap1_frame[492]", "cap1_frame[493]", "cap1_frame[494]", "cap1_frame[495]", "cap1_frame[496]", "cap1_frame[497]", "cap1_frame[498]", "cap1_frame[499]", "cap1_frame[500]", "cap1_frame[501]", "cap1_frame[502]", "cap1_frame[503]", "cap1_frame[504]", "cap1_frame[505]", "cap1_frame[506]", "cap1_frame[507]", "cap1_frame[508]", "cap1_frame[509]", "cap1_frame[510]", "cap1_frame[511]"]
 reason = "frame bits 465 to 511 are reserved and zero in the frame format, and the capture registers do not store them"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flip-flops are swapped for their scan twins and stitched into chains after the floorplan, so the synthesized netlist has no scan; scan_in and scan_out stand in the RTL, with scan_out tied low there"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tbm_top_func.sdc"]
