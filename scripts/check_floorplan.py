@@ -36,7 +36,7 @@ LEVELS = {
 }
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
-SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|\.)stage1(\[\d+\])?\$")
+SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[\d+\\?\])?\$")
 
 
 def statements(text, section):
