@@ -514,24 +514,29 @@ module tbm_top_tb;
   endtask
 
   // Every row of 32 ids an engine gets two entries, which fill the context store, and
-  // then a lost request. Once the first entry of each row is answered, a new entry
-  // follows the lost request, so lost counts sit after the tail and between entries,
-  // and every entry of the store is used.
-  transaction row_writes [SLICES][4][$];
-  transaction row_reads [SLICES][4][$];
+  // then lost requests, one on even ids and two on odd ones, so that neighbouring rows
+  // differ. Once the first entry of each row is answered, a new entry follows the lost
+  // requests, so lost counts sit after the tail and between entries, and every entry
+  // of the store is used.
+  transaction row_writes [SLICES][64][$];
+  transaction row_reads [SLICES][64][$];
 
-  task automatic request_rows(int round, int copies, int ids);
+  task automatic request_rows(int ids, bit lost_round);
     frame_t frames [SLICES];
     for (int k = 0; k < ids; k++) begin
       for (int engine = 0; engine < engine_count; engine++) begin
+        int pair;
+        int copies;
+        pair = k * engine_count + engine;
+        copies = lost_round ? 1 + k % 2 : 1;
+        if (!lost_round && row_writes[active[0]][pair].size() == 0) copies = 2;
         for (int copy = 0; copy < copies; copy++) begin
           foreach (active[index]) begin
             transaction write_request;
             transaction read_request;
-            frames[active[index]] = streams[active[index]].pair_request(7'(k * engine_count + engine),
-                                                                        write_request, read_request);
-            row_writes[active[index]][round + copy].push_back(write_request);
-            row_reads[active[index]][round + copy].push_back(read_request);
+            frames[active[index]] = streams[active[index]].pair_request(7'(pair), write_request, read_request);
+            row_writes[active[index]][pair].push_back(write_request);
+            row_reads[active[index]][pair].push_back(read_request);
           end
           send_round(frames);
         end
@@ -539,15 +544,16 @@ module tbm_top_tb;
     end
   endtask
 
-  task automatic answer_rows(int first_round, int last_round);
+  task automatic answer_rows(int ids, bit all);
     frame_t frames [SLICES];
-    for (int pair = 0; pair < row_writes[active[0]][first_round].size(); pair++) begin
-      for (int round = first_round; round <= last_round; round++) begin
+    for (int pair = 0; pair < ids * engine_count; pair++) begin
+      while (row_writes[active[0]][pair].size() > 0) begin
         foreach (active[index]) begin
-          frames[active[index]] = streams[active[index]].pair_response(row_writes[active[index]][round][pair],
-                                                                       row_reads[active[index]][round][pair]);
+          frames[active[index]] = streams[active[index]].pair_response(row_writes[active[index]][pair].pop_front(),
+                                                                       row_reads[active[index]][pair].pop_front());
         end
         send_round(frames);
+        if (!all) break;
       end
     end
     drain(4000);
@@ -556,16 +562,28 @@ module tbm_top_tb;
   task automatic fill_rows();
     int ids;
     ids = (128 / engine_count < 32) ? 128 / engine_count : 32;
-    foreach (row_writes[slice, round]) begin
-      row_writes[slice][round].delete();
-      row_reads[slice][round].delete();
+    foreach (row_writes[slice, pair]) begin
+      row_writes[slice][pair].delete();
+      row_reads[slice][pair].delete();
     end
-    request_rows(0, 2, ids);
-    request_rows(2, 1, ids);
-    answer_rows(0, 0);
-    request_rows(3, 1, ids);
-    answer_rows(1, 3);
+    request_rows(ids, 1'b0);
+    request_rows(ids, 1'b1);
+    answer_rows(ids, 1'b0);
+    request_rows(ids, 1'b0);
+    answer_rows(ids, 1'b1);
     foreach (active[index]) $display("slice %0d: %0d requests lost", active[index], streams[active[index]].lost_requests);
+  endtask
+
+  // B before WLAST on one id of every engine of every active slice
+  task automatic early_responses();
+    for (int engine = 0; engine < engine_count; engine++) begin
+      foreach (active[index]) begin
+        frame_t frames [$];
+        streams[active[index]].early_response(7'(engine_count * (40 + engine) + engine), frames);
+        foreach (frames[position]) frame_queue[slice_port[active[index]]].push_back(frame_pack(frames[position]));
+      end
+    end
+    drain(1000);
   endtask
 
   // frames per kcycle over both ports

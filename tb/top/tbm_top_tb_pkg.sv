@@ -122,6 +122,7 @@ package tbm_top_tb_pkg;
     bit [31:0] crc;
     bit [1:0]  resp;
     bit        lost;
+    bit        sig_lost;
     int        aw_timing;
   endclass
 
@@ -253,7 +254,8 @@ package tbm_top_tb_pkg;
       end else begin
         value = make_record(owner.addr, owner.id, owner.dir, tag, owner.len, owner.size,
                             owner.burst, owner.resp, latency_of(owner.stamp, done_stamp),
-                            crc32_final(owner.crc), 3'(KIND_DONE), 4'h0, 1'b0);
+                            owner.sig_lost ? 32'h0 : crc32_final(owner.crc), 3'(KIND_DONE), 4'h0,
+                            owner.sig_lost);
         entries_used[int'(owner.id) % engines]--;
       end
       expect_record(owner.dir, owner.id, value);
@@ -410,6 +412,45 @@ package tbm_top_tb_pkg;
       frame.w_strb = 16'hffff;
       frame.w_last = 1'b1;
       return frame;
+    endfunction
+
+    // A B that comes before its WLAST finds no W-done, so its record has sig_lost and
+    // no crc; the W-done that follows is discarded, and the next write of the id keeps
+    // its own signature.
+    function void early_response(bit [6:0] id, ref frame_t frames [$]);
+      frame_t     frame;
+      transaction early;
+      transaction later;
+      early = new_transaction(1'b1);
+      early.id = id;
+      early.len = 8'd1;
+      early.sig_lost = 1'b1;
+      queue_write_data(early);
+      write_owner = early;
+      frame = with_write_beat(empty_frame(tag, next_stamp()), write_queue.pop_front());
+      frame.aw = issue(early, frame.stamp);
+      frames.push_back(frame);
+      frame = empty_frame(tag, next_stamp());
+      frame.b_valid = 1'b1;
+      frame.b_id = id;
+      complete(early, frame.stamp);
+      frames.push_back(frame);
+      frames.push_back(with_write_beat(empty_frame(tag, next_stamp()), write_queue.pop_front()));
+      later = new_transaction(1'b1);
+      later.id = id;
+      later.len = 8'd0;
+      queue_write_data(later);
+      write_owner = later;
+      frame = with_write_beat(empty_frame(tag, next_stamp()), write_queue.pop_front());
+      frame.aw = issue(later, frame.stamp);
+      frames.push_back(frame);
+      frames.push_back(empty_frame(tag, next_stamp()));
+      frame = empty_frame(tag, next_stamp());
+      frame.b_valid = 1'b1;
+      frame.b_id = id;
+      complete(later, frame.stamp);
+      frames.push_back(frame);
+      frames_made += frames.size();
     endfunction
 
     // one single-beat read of a given id, for directed cases

@@ -220,6 +220,7 @@
 
     finish_traffic(2000);
     fill_rows();
+    early_responses();
     wait_cycles(20);
     check_top_counters(records_taken);
     ring_expect(active[0] + 1, SLICE_FRAMES, 32'(streams[active[0]].frames_made), "first slice FRAMES");
@@ -518,6 +519,7 @@
     finish_traffic(3000);
     ready_percent = 60;
     fill_rows();
+    early_responses();
     ready_percent = 100;
 
     // a record alone leaves in a beat of its own
