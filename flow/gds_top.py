@@ -9,14 +9,20 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = lefs.split()
 lefdef.read_lef_with_def = False
-# every macro becomes an empty cell of its name, which the cell layouts then fill
-lefdef.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(globals()["def"], options)
 top = layout.top_cell()
 
-# the cell layouts replace the placeholders by name; a later file wins, so the slice comes last
+# the LEF outlines place every instance, mirrored ones too; the cell layouts then replace the
+# outlines by name, a later file winning, so the slice comes last
+masters = set()
+for path in lefdef.lef_files:
+    with open(path) as lef:
+        masters.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.M))
+for cell in layout.each_cell():
+    if cell.name in masters and cell.cell_index() != top.cell_index():
+        cell.clear()
 for path in cells.split():
     cell_options = pya.LoadLayoutOptions()
     cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
