@@ -68,7 +68,10 @@ set engine_count [dict size $engines]
 
 proc place_at {inst x y orient x_direction y_direction} {
     lassign $::macro_grid grid_x grid_y
-    set x [snap $x $grid_x $x_direction]
+    # on an M5 track, the router reached every west-edge pin by a via stack from M5, and the
+    # stacks of neighbouring pins broke the cut spacing and shorted on M4
+    set shift [expr {$orient eq "R0" ? $::west_pin_shift : 0.0}]
+    set x [expr {[snap [expr {$x - $shift}] $grid_x $x_direction] + $shift}]
     set y [snap $y $grid_y $y_direction]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
