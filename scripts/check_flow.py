@@ -44,7 +44,11 @@ def worst(figures, name):
 def count_markers(paths):
     markers = 0
     for path in paths:
-        markers += sum(1 for line in path.read_text().splitlines() if line.strip())
+        text = path.read_text()
+        found = len(re.findall(r"^violation type:", text, re.MULTILINE))
+        if text.strip() and not found:
+            raise ValueError(f"{path}: no violation found in a report that is not empty")
+        markers += found
     return markers
 
 
