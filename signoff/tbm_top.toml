@@ -351,6 +351,58 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 1.8]
 
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "rst_n clears the top's clk-domain reset synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+reason = "ring_rst_n clears the top's ring-domain reset synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_ring_head.u_bridge.u_ring_sync.stage1"]
+reason = "the ring head reads the clk domain's reset through a two-stage synchronizer, so that a ring access to a register in reset ends with an error status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_head.u_bridge.request", "u_ring_head.u_bridge.acknowledge"]
+reason = "the register handshake between ring_clk and clk: request and acknowledge are levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_head.u_bridge.hold_addr", "u_ring_head.u_bridge.hold_write", "u_ring_head.u_bridge.hold_wdata"]
+reason = "ring request fields, loaded only while request is low and read in the clk domain only once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_head.u_bridge.ack_rdata", "u_ring_head.u_bridge.ack_status"]
+reason = "register response, loaded only while acknowledge is low and taken in the ring domain only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_slice_*.rst_n", "u_slice_*.ring_rst_n"]
+reason = "each slice releases its resets through its own two-stage synchronizers behind these pins, which the slice's own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+reason = "scan data, taken only in the shift mode; the functional mode holds scan_en low"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice_*.rec_data[119]", "u_slice_*.rec_data[120]", "u_slice_*.rec_data[121]", "u_slice_*.rec_data[122]", "u_slice_*.rec_data[123]", "u_slice_*.rec_data[124]", "u_slice_*.rec_data[125]", "u_slice_*.rec_data[126]", "u_slice_*.rec_data[127]"]
+reason = "record bits 127:119 are zero in the record format, tied inside the slice, so their timing view has no arc"
+
 [[allow]]
 what = "constant_output"
 names = ["rec_tkeep[0]", "rec_tkeep[1]", "rec_tkeep[2]", "rec_tkeep[3]", "rec_tkeep[4]", "rec_tkeep[5]", "rec_tkeep[6]", "rec_tkeep[7]", "rec_tkeep[8]", "rec_tkeep[9]", "rec_tkeep[10]", "rec_tkeep[11]", "rec_tkeep[12]", "rec_tkeep[13]", "rec_tkeep[14]", "rec_tkeep[15]"]
