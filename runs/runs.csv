@@ -22,3 +22,4 @@ top_route_slice_views_0020,e928d0d,tbm_top,final (extracted),14.9,0.0,9.3,0,0,10
 top_flat_slice_views_0020,e928d0d,tbm_top,flat timing (extracted),-23.0,-79.6,-6.4,0,0,,delay cells put the slices 38 ps behind the top at SS; rec_tready setup and rec_tdata hold miss (runs/tbm_top/flat_timing.rst)
 top_route_hold_margin,dda7413,tbm_top,final (extracted),15.9,0.0,17.9,0,0,10772.4,hold repaired 15 ps in hand; 71549 cells; slice views of 00:20
 top_flat_hold_margin,dda7413,tbm_top,flat timing (extracted),28.6,0.0,1.8,0,0,,flat timing and skew pass in both modes at SS and FF; skew 76.4 ps at SS (runs/tbm_top/flat_timing.rst)
+slice_final_scan_fix,257163f,tbm_slice,final (extracted),52.0,0.0,9.2,0,0,15167,synchronizer first stages kept out of scan; 209 delay cells on the routed layout; SLVT 7.1% (runs/tbm_slice/signoff.rst)
