@@ -23,3 +23,6 @@ top_flat_slice_views_0020,e928d0d,tbm_top,flat timing (extracted),-23.0,-79.6,-6
 top_route_hold_margin,dda7413,tbm_top,final (extracted),15.9,0.0,17.9,0,0,10772.4,hold repaired 15 ps in hand; 71549 cells; slice views of 00:20
 top_flat_hold_margin,dda7413,tbm_top,flat timing (extracted),28.6,0.0,1.8,0,0,,flat timing and skew pass in both modes at SS and FF; skew 76.4 ps at SS (runs/tbm_top/flat_timing.rst)
 slice_final_scan_fix,257163f,tbm_slice,final (extracted),52.0,0.0,9.2,0,0,15167,synchronizer first stages kept out of scan; 209 delay cells on the routed layout; SLVT 7.1% (runs/tbm_slice/signoff.rst)
+slice_clean_9b050d2,9b050d2,tbm_slice,final (extracted),60.1,0.0,9.9,0,349,,clean build from the committed scripts: 349 router violations along x = 56.2 um; the macro shift off the M5 tracks had not been committed (runs/tbm_slice/clean_build.rst)
+slice_clean_77b8200,77b8200,tbm_slice,final (extracted),51.5,0.0,10.0,0,0,,clean build with the macro shift committed; 53498 cells synthesized and 73794 routed; SLVT 7.2% (runs/tbm_slice/clean_build.rst)
+top_clean_77b8200,77b8200,tbm_top,final (extracted),0.2,0.0,17.2,0,0,,clean build from the committed scripts; 78106 cells
