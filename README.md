@@ -55,50 +55,54 @@ crosses a macro is an estimate with the sign-off's 10% derate.
 
 ## Closed and open
 
+The RTL is frozen at commit de1d943.
+The figures above come from the commits named with them; the README was
+last brought up to date at the commit that changed it last.
+
 Closed:
 
-* The specification, the interface document, the review table (all
-  findings of the plan's review and of its second review, each with its
-  covering run) and the test plan.
-* The two Murphi models (`make model`), both passing on the settled rules and
-  each failing on the plan's original fault.
-* The RTL of both levels, frozen at de1d943, with the Python reference
-  model, the slice and top testbenches (every run passes, in Verilator and in
-  the four-state simulator), unit testbenches, coverage and mutants.
+* The specification, the interface document, the review table (every
+  finding of the plan's review and of its second review, with its fix and
+  covering run), the test plan and the integration notes.
+* The two Murphi models (`make model`), both passing on the settled rules
+  and each failing on the plan's original fault.
+* The RTL of both levels, the Python reference model, the slice and top
+  testbenches (every run passes in Verilator and in the four-state
+  simulator), the unit testbenches, and coverage at both levels.
 * Synthesis, constraints for the func and shift modes, and the flow of both
-  levels from synthesis through placement, clock tree, routing, fill, GDS,
-  the slice's abstract and its SS, TT and FF timing views, flat timing over
-  both levels with its skew check, equivalence of each level's last netlist
-  with its RTL, the four-state check and the scan shift check.
+  levels from synthesis through placement, scan, clock tree, routing, fill
+  and GDS, with the slice's abstract and its SS, TT and FF timing views; flat
+  timing over both levels with its skew check; equivalence of each level's
+  last netlist with its RTL; the four-state check; the scan shift check.
 
 Open:
 
-* No whole sign-off run has completed on either level.
-  The slice's first whole run (runs/tbm_slice/signoff.rst) passed placement,
-  size, design, coverage, grid, bench, macros, lvs, electrical, parasitics,
-  corners, slack, gatesim, drc, routing and mutants, failed structure,
-  crossings, equiv and rtl, which have since been answered in its
-  configuration but not run again whole, and was stopped by the machine's
-  memory before clocks, sdc, constrained, exceptions, levels, goals and
-  record.
-  The top has had no whole run; its timing, electrical and clock checks were
-  run alone between layouts.
-* Power and static IR drop of the slice: the sign-off's locked macro power
-  names `fakeregfile_64x64`, which the slice at two engines does not contain,
-  and the run stops with an error (signoff/pending).
+* No whole sign-off run has ended on either level.
+  The slice's first whole run (runs/tbm_slice/signoff.rst) passed
+  placement, size, design, coverage, grid, bench, macros, lvs, electrical,
+  parasitics, corners, slack, gatesim, drc, routing and mutants; it failed
+  structure, crossings, equiv and rtl, which have since been answered in its
+  configuration but not run again whole, and the machine's memory stopped it
+  before the rest had reported.
+  The top's whole run failed LVS on the mirrored slice rows of its GDS
+  (runs/tbm_top/gds_mirrored_slices.rst); the merge is mended, and LVS has
+  not been run again.
+* Mutants of the top: 24 of 30 caught at 9b050d2, against 26; the bench has
+  gained cases for two of the survivors since.
+* Power and static IR drop of the slice: the specification's macro power
+  names `fakeregfile_64x64`, which the slice at two engines does not
+  contain, and the run stops with an error (signoff/pending).
   The top's IR run therefore has no slice power either.
-* Size: at two engines a slice is about 52,000 synthesized cells against the
-  36,000 estimate, and the module about 490,000 against 320,000, with 80
-  macros instead of 144.
+* Size: at two engines a slice is about 53,500 synthesized cells against the
+  36,000 estimate, with 80 macros in the module instead of 144.
   Two engines is the count nearest the estimate; at four a slice was 88,000
   cells.
   At two engines a frame with beats on all four id channels takes two cycles.
-* The layouts whose figures are quoted above predate the last scan-swap
-  change (every clock gate's test enable on `scan_en`); the clean CI flow
-  rebuilds them from the committed scripts.
+* The flat timing and skew figures come from a top built before the last
+  changes to the scan swap and the slice's macro places, and have not been
+  run again.
 
 The design is not signed off.
-
 
 ## Building and testing
 
