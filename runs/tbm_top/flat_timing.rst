@@ -94,3 +94,30 @@ again must be followed by the top's flow and this check.
 The memories' timing rests on their typical-only views, so the slack of
 paths through them is an estimate.
 
+The slice was routed again at 01:21 (same abstract, new timing views,
+netlist and SPEF).
+The top rebuilt on those views at commit dda7413 (72,619 cells, setup WNS
++9.0 ps at SS, hold WNS +17.4 ps at FF on its own) misses flat hold at FF by
+0.8 ps on one capture input:
+
+.. code-block:: text
+
+   run           setup WNS        TNS   hold WNS  unannotated
+   func_ss            21.7        0.0       16.6            0
+   func_ff           243.9        0.0       -0.8            0
+   shift_ff          574.8        0.0       -0.8            0
+
+   (-0.8) cap0_frame[12] to u_capture_0.capture_frame[12]
+
+   run          registers  top mean slice mean  earliest    latest    skew
+   func_ss         167780     779.6      749.3     706.3     790.5    84.3
+   func_ff         167780     458.5      434.7     403.8     468.5    64.8
+
+A hold margin of 20 ps in place of 15 did not help: the repair came out with
+less hold in hand at FF on the top's own timing (+10.1 ps), and flat hold
+missed by 8.4 ps, so the margin stays at 15 ps.
+The miss is listed as open.
+The lasting cure is a tree that meets the slices' mean register arrival
+rather than their late insertion delay, so that the flat mean and the top's
+own agree at both corners.
+
