@@ -1,4 +1,10 @@
 run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+slice_macro_clock_off_tree,1b4c40c with uncommitted stages,tbm_slice,detailed route (stopped),-66.4,-32833.4,15.0,0,,15524,macro clock pins hung on leaf nets ran 144 ps late; 12941 hold buffers at a 15 ps margin; DRT-0073 macro pins off the M4 tracks (runs/tbm_slice/cts_macro_clocks.rst)
+slice_macros_on_tree,1b4c40c with uncommitted stages,tbm_slice,global route,-14.3,-1766.3,6.9,0,,15292,macros left on the tree; hold margin 5 ps; worst paths scan_en to ring_clk scan enables in the flow SDC only (runs/tbm_slice/cts_macro_clocks.rst)
+slice_route_pin_edges,c6b9e74 with uncommitted stages,tbm_slice,detailed route,0.5,0.0,7.7,0,190,15434,figures at global route after repair; 190 router violations on M4 along engine 0's signature store pin edge (runs/tbm_slice/route_macro_pin_edge.rst)
+slice_route_soft_strip,1f0c365 with the engine's uncommitted RTL,tbm_slice,detailed route,-12.6,-231.4,8.3,0,1283,15586,figures at global route after repair; pin-edge strip did not help; via stacks from M5 at every west-edge pin of the unmirrored macros (runs/tbm_slice/route_macro_pin_edge.rst)
+slice_route_west_pins_shifted,1f0c365 with the engine's uncommitted RTL,tbm_slice,final (extracted),11.4,0.0,-29.0,0,0,15403,router closed with the unmirrored macros 32 nm off the M5 grid; extracted hold missed on 40 endpoints at FF (runs/tbm_slice/route_macro_pin_edge.rst)
+slice_extraction_signoff,b2f91c9,tbm_slice,final (sign-off slack),-37.5,-8686.0,6.0,0,0,15347,sign-off --only slack: setup misses at SS on the engines' W-done skip registers; hold passes; OpenROAD extraction agrees with sign-off (runs/tbm_slice/route_extraction.rst)
 top_cts_buffers_for_hold,3e1cce6 with uncommitted stages,tbm_top,clock tree,-188.3,-2507.9,4.5,,,,stand-in slice view; 11411 hold buffers at a 10 ps margin for the capture inputs at FF (runs/tbm_top/cts_hold_delay_cells.rst)
 top_gr_rows_in_west_strip,3e1cce6 with uncommitted stages,tbm_top,global route,,,,33,,,capture FIFOs spilled into the west strip beside the slices; timing of this stage read with ideal clocks (runs/tbm_top/global_route_west_strip.rst)
 top_gr_delay_cells,3e1cce6 with uncommitted stages,tbm_top,global route,,,,16,,,HB delay cells for hold: 4936 hold cells at the tree; strip still crowded (runs/tbm_top/global_route_west_strip.rst)
@@ -8,12 +14,18 @@ top_route_stand_in,ea8761e with uncommitted stages,tbm_top,final (extracted),4.2
 top_route_slice_views,ea8761e with uncommitted stages,tbm_top,final (extracted),-92.4,-571.9,9.4,0,0,10359.9,routed slice's views; scan ports at the functional period and rec_tready into the skid clock gate miss
 top_route_cloned_gates,2caf0a8,tbm_top,final (extracted),19.8,0.0,9.0,0,0,10309.0,scan ports timed in shift only; clock gates copied near their registers
 top_flat_first,2caf0a8,tbm_top,flat timing (extracted),-45.3,-94950.8,-8.6,0,0,,setup misses inside the slices; capture inputs miss hold at FF by the 25 ps between the levels' mean arrivals (runs/tbm_top/flat_timing.rst)
+slice_margin_40,b2f91c9,tbm_slice,final (extracted),-58.8,,19.4,0,0,15228,40 ps setup margin after the tree without SLVT; figures before the hold cells of the routed repair (runs/tbm_slice/route_extraction.rst)
+slice_slvt,89126f7,tbm_slice,final (extracted),65.8,0.0,10.0,0,0,15228,SLVT allowed in the repairs (8.0% of cells); hold 10.0 ps at FF after 342 delay cells on the routed layout (runs/tbm_slice/route_extraction.rst)
 top_route_slice_clock_delay,e928d0d,tbm_top,final (extracted),10.0,0.0,9.7,0,0,10220.0,slice views of 23:55; delay cell ahead of each slice's leaf buffer; tree without a non-default rule
 top_flat_slice_clock_delay,e928d0d,tbm_top,flat timing (extracted),-45.3,-94970.8,9.7,0,0,,slice views of 23:55; capture inputs meet hold flat; setup misses inside the slices only; skew 88.0 ps at SS (runs/tbm_top/flat_timing.rst)
 top_route_slice_views_0020,e928d0d,tbm_top,final (extracted),14.9,0.0,9.3,0,0,10281.9,slice views of 00:20 with the delay cells at the slices' clock
 top_flat_slice_views_0020,e928d0d,tbm_top,flat timing (extracted),-23.0,-79.6,-6.4,0,0,,delay cells put the slices 38 ps behind the top at SS; rec_tready setup and rec_tdata hold miss (runs/tbm_top/flat_timing.rst)
 top_route_hold_margin,dda7413,tbm_top,final (extracted),15.9,0.0,17.9,0,0,10772.4,hold repaired 15 ps in hand; 71549 cells; slice views of 00:20
 top_flat_hold_margin,dda7413,tbm_top,flat timing (extracted),28.6,0.0,1.8,0,0,,flat timing and skew pass in both modes at SS and FF; skew 76.4 ps at SS (runs/tbm_top/flat_timing.rst)
+slice_final_scan_fix,257163f,tbm_slice,final (extracted),52.0,0.0,9.2,0,0,15167,synchronizer first stages kept out of scan; 209 delay cells on the routed layout; SLVT 7.1% (runs/tbm_slice/signoff.rst)
+slice_clean_9b050d2,9b050d2,tbm_slice,final (extracted),60.1,0.0,9.9,0,349,,clean build from the committed scripts: 349 router violations along x = 56.2 um; the macro shift off the M5 tracks had not been committed (runs/tbm_slice/clean_build.rst)
+slice_clean_77b8200,77b8200,tbm_slice,final (extracted),51.5,0.0,10.0,0,0,,clean build with the macro shift committed; 53498 cells synthesized and 73794 routed; SLVT 7.2% (runs/tbm_slice/clean_build.rst)
+top_clean_77b8200,77b8200,tbm_top,final (extracted),0.2,0.0,17.2,0,0,,clean build from the committed scripts; 78106 cells
 top_route_slice_views_0121,dda7413,tbm_top,final (extracted),9.0,0.0,17.4,0,0,10985.4,slice rerouted at 01:21; 72619 cells; GDS with the mirrored slices placed from the LEF outlines (runs/tbm_top/gds_mirrored_slices.rst)
 top_flat_slice_views_0121,dda7413,tbm_top,flat timing (extracted),21.7,0.0,-0.8,0,0,,one capture input misses flat hold at FF; skew 84.3 ps at SS (runs/tbm_top/flat_timing.rst)
 top_route_hold_margin_20,dda7413 with a 20 ps hold margin,tbm_top,final (extracted),14.9,0.0,10.1,0,0,11074.5,73860 cells; less hold in hand than at 15 ps
