@@ -46,7 +46,7 @@ set place_seed 1
 
 # scan
 set scan_chains {32 clk 33 clk 34 clk 35 clk 36 clk 37 ring_clk}
-set synchronizer_first_stage {(^|\.)stage1(\[\d+\])?\$}
+set synchronizer_first_stage {(^|\.)stage1(\\?\[\d+\\?\])?\$}
 set scan_enable_port scan_en
 set scan_band 2.16
 set setup_margin 0
