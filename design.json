@@ -65,7 +65,7 @@
       "tb/top"
     ],
     "data": [],
-    "seconds": 33,
+    "seconds": 38,
     "plusargs": [
       "+test=workload",
       "+test=routing",

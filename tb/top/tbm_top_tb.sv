@@ -513,64 +513,66 @@ module tbm_top_tb;
     while (frame_queue[0].size() + frame_queue[1].size() > 8) @(posedge clk);
   endtask
 
-  // Every row of 32 ids an engine gets two entries, which fill the context store, and
-  // then lost requests, one on even ids and two on odd ones, so that neighbouring rows
-  // differ. Once the first entry of each row is answered, a new entry follows the lost
-  // requests, so lost counts sit after the tail and between entries, and every entry
-  // of the store is used.
-  transaction row_writes [SLICES][64][$];
-  transaction row_reads [SLICES][64][$];
+  // Requests on every row of every engine fill the context stores, and then lost
+  // requests follow, one on even ids and three on odd ones, so that neighbouring rows
+  // differ. The first entry of each even id is answered, and new requests on the odd
+  // ids then take the freed entries behind their lost requests, so lost counts sit
+  // after the tail and between entries.
+  transaction row_writes [SLICES][128][$];
+  transaction row_reads [SLICES][128][$];
 
-  task automatic request_rows(int ids, bit lost_round);
+  task automatic request_row(int id, int copies);
     frame_t frames [SLICES];
-    for (int k = 0; k < ids; k++) begin
-      for (int engine = 0; engine < engine_count; engine++) begin
-        int pair;
-        int copies;
-        pair = k * engine_count + engine;
-        copies = lost_round ? 1 + k % 2 : 1;
-        if (!lost_round && row_writes[active[0]][pair].size() == 0) copies = 2;
-        for (int copy = 0; copy < copies; copy++) begin
-          foreach (active[index]) begin
-            transaction write_request;
-            transaction read_request;
-            frames[active[index]] = streams[active[index]].pair_request(7'(pair), write_request, read_request);
-            row_writes[active[index]][pair].push_back(write_request);
-            row_reads[active[index]][pair].push_back(read_request);
-          end
-          send_round(frames);
-        end
+    for (int copy = 0; copy < copies; copy++) begin
+      foreach (active[index]) begin
+        transaction write_request;
+        transaction read_request;
+        frames[active[index]] = streams[active[index]].pair_request(7'(id), write_request, read_request);
+        row_writes[active[index]][id].push_back(write_request);
+        row_reads[active[index]][id].push_back(read_request);
       end
+      send_round(frames);
     end
   endtask
 
-  task automatic answer_rows(int ids, bit all);
+  task automatic answer_row(int id, bit all);
     frame_t frames [SLICES];
-    for (int pair = 0; pair < ids * engine_count; pair++) begin
-      while (row_writes[active[0]][pair].size() > 0) begin
-        foreach (active[index]) begin
-          frames[active[index]] = streams[active[index]].pair_response(row_writes[active[index]][pair].pop_front(),
-                                                                       row_reads[active[index]][pair].pop_front());
-        end
-        send_round(frames);
-        if (!all) break;
+    while (row_writes[active[0]][id].size() > 0) begin
+      foreach (active[index]) begin
+        frames[active[index]] = streams[active[index]].pair_response(row_writes[active[index]][id].pop_front(),
+                                                                     row_reads[active[index]][id].pop_front());
       end
+      send_round(frames);
+      if (!all) break;
     end
-    drain(4000);
   endtask
 
   task automatic fill_rows();
     int ids;
-    ids = (128 / engine_count < 32) ? 128 / engine_count : 32;
-    foreach (row_writes[slice, pair]) begin
-      row_writes[slice][pair].delete();
-      row_reads[slice][pair].delete();
+    int copies;
+    ids = 128 / engine_count;
+    copies = (128 / (2 * ids) > 1) ? 128 / (2 * ids) : 1;
+    foreach (row_writes[slice, id]) begin
+      row_writes[slice][id].delete();
+      row_reads[slice][id].delete();
     end
-    request_rows(ids, 1'b0);
-    request_rows(ids, 1'b1);
-    answer_rows(ids, 1'b0);
-    request_rows(ids, 1'b0);
-    answer_rows(ids, 1'b1);
+    for (int k = 0; k < ids; k++) begin
+      for (int engine = 0; engine < engine_count; engine++) request_row(k * engine_count + engine, copies);
+    end
+    for (int k = 0; k < ids; k++) begin
+      for (int engine = 0; engine < engine_count; engine++) request_row(k * engine_count + engine, 1 + 2 * (k % 2));
+    end
+    for (int k = 0; k < ids; k += 2) begin
+      for (int engine = 0; engine < engine_count; engine++) answer_row(k * engine_count + engine, 1'b0);
+    end
+    drain(4000);
+    for (int parity = 1; parity >= 0; parity--) begin
+      for (int k = parity; k < ids; k += 2) begin
+        for (int engine = 0; engine < engine_count; engine++) request_row(k * engine_count + engine, 1);
+      end
+    end
+    for (int id = 0; id < ids * engine_count; id++) answer_row(id, 1'b1);
+    drain(4000);
     foreach (active[index]) $display("slice %0d: %0d requests lost", active[index], streams[active[index]].lost_requests);
   endtask
 
