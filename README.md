@@ -33,8 +33,8 @@ crosses a macro is an estimate with the sign-off's 10% derate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | slice +51.5 ps, top +0.2 ps (each level's own extraction); flat over both levels +28.6 ps | slice and top from the clean CI flow at 77b8200; flat: top_flat_hold_margin (dda7413) |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | slice +10.0 ps (FF), top +17.2 ps, flat +1.8 ps | as above |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | slice +51.5 ps, top +19.0 ps (each level's own extraction); flat over both levels +28.6 ps | slice from the clean CI flow at 77b8200, top at 2f8ab44; flat: top_flat_hold_margin (dda7413) |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | slice +10.0 ps (FF), top +18.3 ps, flat +1.8 ps | as above |
 | main-clock skew across both levels | 120 ps | 76.4 ps at SS | top_flat_hold_margin (dda7413), `scripts/clock_skew.py` |
 | capture input and credit output delay, west edge | 380 ps | in the top's SDC, counted from the mean clock arrival; met flat | top_flat_hold_margin |
 | record stream delays, east edge | 475 ps | in the top's SDC; met flat | top_flat_hold_margin |
@@ -43,7 +43,7 @@ crosses a macro is an estimate with the sign-off's 10% derate.
 | slice outline rule w >= 1.59 h + 13.6 | holds | 196.40 x 113.67 um against 194.34 | clean CI flow, 9b050d2 |
 | SLVT share | <= 25% of cells | slice 7.2%, top 0% | clean CI flow at 77b8200, `scripts/vt_mix.py` |
 | routing layers | slice M1 to M6; top to M7, M8 and M9 power | as required | `scripts/check_floorplan.py` in the clean CI flow |
-| router violations | 0 | slice 0, top 0 | clean CI flow at 77b8200 |
+| router violations | 0 | slice 0, top 0 | clean CI flow at 77b8200 and 2f8ab44 |
 | slice throughput (`bench_frames_per_kcycle`) | >= 1000 | 1000 | slice bench, workload run |
 | top throughput | >= 2000 | 2000 | top bench, workload run |
 | frame latency, capture port to slice input register | 4 cycles | 16 cycles from a last response beat at the capture port to `rec_tvalid` for every slice and port, which is 4 to the slice input register, 8 in the slice and 4 in the merge | top bench, latency run |
@@ -51,7 +51,7 @@ crosses a macro is an estimate with the sign-off's 10% derate.
 | coverage, lines and branches | 90% | slice 98.4% and 97.1%, top 95.1% and 94.2% | `signoff --only coverage`, RTL at de1d943 |
 | mutants | 26 of 30, and 14 of 20 in control | slice 27 of 30 and 17 of 20; top 24 of 30 at 9b050d2 (open, see below) | `signoff --only mutants` |
 | static IR drop | 1.0% slice, 2.0% top | not measured (see open items) | |
-| cells | about 36,000 a slice, 32,000 top, 320,000 in all | slice 53,498 synthesized and 73,794 routed; top 78,106 routed; about 668,000 routed in all | clean CI flow at 77b8200 |
+| cells | about 36,000 a slice, 32,000 top, 320,000 in all | slice 53,498 synthesized and 73,794 routed; top 74,384 routed; about 665,000 routed in all | clean CI flow at 77b8200 and 2f8ab44 |
 
 ## Closed and open
 
@@ -88,7 +88,14 @@ Open:
   (runs/tbm_top/gds_mirrored_slices.rst); the merge is mended, and LVS has
   not been run again.
 * Mutants of the top: 24 of 30 caught at 9b050d2, against 26; the bench has
-  gained cases for two of the survivors since.
+  gained cases for two of the survivors since (signoff/pending).
+* The early run of the top finds 144 record-merge register inputs without a
+  timing arc: the slice's timing view holds its reserved record bits 127:119
+  constant, so the top's registers behind them are timed by nothing
+  (signoff/pending).
+* Flat hold on the slice's latest views missed by 0.8 ps at FF on one
+  capture input (cap0_frame[12]); the cure is a top tree aimed at the
+  slices' mean register arrival rather than their insertion delay.
 * Power and static IR drop of the slice: the specification's macro power
   names `fakeregfile_64x64`, which the slice at two engines does not
   contain, and the run stops with an error (signoff/pending).
