@@ -9,6 +9,8 @@ gds = "build/tbm_top/final/tbm_top.gds"
 # feed points under the bump pads: a 40 um array per rail, VSS offset by 20 um in x and y,
 # five points along the M9 strap under each 16 um pad
 [power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 sources.VDD = [
   ["M9", 9.28, 12.0], ["M9", 9.28, 16.0], ["M9", 9.28, 20.0], ["M9", 9.28, 24.0], ["M9", 9.28, 28.0],
   ["M9", 49.28, 12.0], ["M9", 49.28, 16.0], ["M9", 49.28, 20.0], ["M9", 49.28, 24.0], ["M9", 49.28, 28.0],

@@ -49,7 +49,7 @@ crosses a macro is an estimate with the sign-off's 10% derate.
 | frame latency, capture port to slice input register | 4 cycles | 16 cycles from a last response beat at the capture port to `rec_tvalid` for every slice and port, which is 4 to the slice input register, 8 in the slice and 4 in the merge | top bench, latency run |
 | record latency, last response beat to slice output | 10 cycles | 8 | slice bench, latency run |
 | coverage, lines and branches | 90% | slice 98.4% and 97.1%, top 95.1% and 94.2% | `signoff --only coverage`, RTL at de1d943 |
-| mutants | 26 of 30, and 14 of 20 in control | slice 27 of 30 and 17 of 20; top 24 of 30 at 9b050d2 (open, see below) | `signoff --only mutants` |
+| mutants | 26 of 30, and 14 of 20 in control | slice 27 of 30 and 17 of 20; top 26 of 30 and 15 of 20 | `signoff --only mutants` |
 | static IR drop | 1.0% slice, 2.0% top | not measured (see open items) | |
 | cells | about 36,000 a slice, 32,000 top, 320,000 in all | slice 53,498 synthesized and 73,794 routed; top 74,384 routed; about 665,000 routed in all | clean CI flow at 77b8200 and 2f8ab44 |
 
@@ -87,8 +87,6 @@ Open:
   The top's whole run failed LVS on the mirrored slice rows of its GDS
   (runs/tbm_top/gds_mirrored_slices.rst); the merge is mended, and LVS has
   not been run again.
-* Mutants of the top: 24 of 30 caught at 9b050d2, against 26; the bench has
-  gained cases for two of the survivors since (signoff/pending).
 * The early run of the top finds 144 record-merge register inputs without a
   timing arc: the slice's timing view holds its reserved record bits 127:119
   constant, so the top's registers behind them are timed by nothing
@@ -123,7 +121,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 flow at full size at both levels, the flow and floorplan checks,
 `signoff run --early` on each placed level, and the equivalence of the last
 netlist of each level with its RTL.
