@@ -64,6 +64,19 @@ set_input_delay {*}$ring_edge -min 0 [get_ports $scan_inputs_ring]
 set_output_delay {*}$ring_edge -max 1800 [get_ports $scan_outputs_ring]
 set_output_delay {*}$ring_edge -min 0 [get_ports $scan_outputs_ring]
 
+# reserved record bits
+# each slice ties rec_data[127:119] low, and its timing view carries no arc to those pins
+set reserved_record_pins {}
+foreach slice [get_cells -quiet -filter "ref_name == tbm_slice" *] {
+    for {set bit 119} {$bit < 128} {incr bit} {
+        lappend reserved_record_pins "[get_full_name $slice]/rec_data\[$bit\]"
+    }
+}
+if {[llength $reserved_record_pins]} {
+    # the constant reaches the record registers behind those pins, which are otherwise timed by nothing
+    set_case_analysis 0 [get_pins $reserved_record_pins]
+}
+
 # resets and crossings
 # rst_n and ring_rst_n clear the reset synchronizers of the top and of every slice asynchronously;
 # a bound of one clk period keeps every synchronizer clearing together, and no hold check applies

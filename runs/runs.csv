@@ -31,3 +31,4 @@ top_flat_slice_views_0121,dda7413,tbm_top,flat timing (extracted),21.7,0.0,-0.8,
 top_route_hold_margin_20,dda7413 with a 20 ps hold margin,tbm_top,final (extracted),14.9,0.0,10.1,0,0,11074.5,73860 cells; less hold in hand than at 15 ps
 top_flat_hold_margin_20,dda7413 with a 20 ps hold margin,tbm_top,flat timing (extracted),19.6,0.0,-8.4,0,0,,capture inputs miss flat hold at FF by 8.4 ps; margin back to 15 ps
 top_clean_2f8ab44,2f8ab44,tbm_top,final (extracted),19.0,0.0,18.3,0,0,,clean build from the committed scripts after the top's synchronizer-name fix; 74384 cells
+top_flat_clean,2f8ab44 (top) and 77b8200 (slice),tbm_top,flat timing (extracted),24.2,0.0,10.0,0,0,,clean builds with the flow inputs of 64b07cc; flat timing and skew pass; skew 78.9 ps at SS (runs/tbm_top/flat_timing.rst)

@@ -121,3 +121,29 @@ The lasting cure is a tree that meets the slices' mean register arrival
 rather than their late insertion delay, so that the flat mean and the top's
 own agree at both corners.
 
+
+The clean builds of the slice (commit 77b8200) and of the top (commit
+2f8ab44), whose flow inputs are those of commit 64b07cc, pass flat timing in
+every run:
+
+.. code-block:: text
+
+   run           setup WNS        TNS   hold WNS  unannotated
+   func_ss            24.2        0.0       20.2            0
+   func_ff           242.9        0.0       10.0            0
+   shift_ss          124.3        0.0       20.2            0
+   shift_ff          566.6        0.0       10.0            0
+   flat timing: PASS
+
+   run          registers  top mean slice mean  earliest    latest    skew
+   func_ss         167780     707.2      704.8     657.4     736.2    78.9
+   func_ff         167780     423.2      408.8     371.6     438.2    66.6
+   clock skew: PASS
+
+The worst hold is now inside a slice (a scan input of the record buffer,
++10.0 ps at FF, the slice's own figure), and the capture inputs keep more.
+The top's mean arrival sits 2.4 ps behind the slices' at SS and 14.4 ps at
+FF, against 21 and 25 ps in the builds of commit dda7413 on the slice's
+views of 00:20 and 01:21.
+The cause of the change was not traced.
+The 15 ps hold margin of the top stays in place.
