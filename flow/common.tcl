@@ -42,3 +42,23 @@ proc strap_options {settings} {
     dict for {key value} $settings { lappend options -$key $value }
     return $options
 }
+
+# timing repair can take out the only buffer behind a port, which sign-off asks for at every
+# port that switches; such a port gets a new one
+proc buffer_bare_ports {buffer_cell} {
+    set added 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ni {INPUT OUTPUT}} continue
+        set iterms [$net getITerms]
+        if {![llength $iterms]} continue
+        if {[llength $iterms] == 1} {
+            set master [[[lindex $iterms 0] getInst] getMaster]
+            if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} continue
+        }
+        insert_buffer -buffer_cell $buffer_cell -net [$net getName]
+        puts "port [$bterm getName] gets a buffer"
+        incr added
+    }
+    return $added
+}

@@ -47,6 +47,7 @@ report_clock_skew -digits 1
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer
 detailed_placement
 check_placement -verbose
 

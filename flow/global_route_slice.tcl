@@ -28,6 +28,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
 

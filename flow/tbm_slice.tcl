@@ -70,6 +70,7 @@ set hold_margin 5
 # setup repair after the tree aims this far past zero, because the extracted routed slice came
 # out about 38 ps slower than the estimates at global routing
 set repair_setup_margin 40
+set port_buffer BUFx3_ASAP7_75t_R
 
 # finishing
 # plain fillers only: decap cells put in after routing can break spacing to the wires
