@@ -21,7 +21,7 @@ estimate_parasitics -placement
 read_constraints 1
 
 # scan_en holds its value by case analysis in func, so it is buffered explicitly
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

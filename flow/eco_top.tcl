@@ -20,7 +20,7 @@ report_corners routed
 
 # repair on extracted wires; only the nets whose pins changed or moved are routed again
 global_route -start_incremental
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

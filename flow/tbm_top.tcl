@@ -66,6 +66,9 @@ set clock_max_slew 60
 # flat, the mean arrival takes in the slices' registers, which sit about 25 ps ahead of the
 # top's at FF, so the capture inputs keep hold in hand for it
 set hold_margin 15
+# sign-off's extraction read 4% more slew than the flow's on the scan enable's long nets
+# (332 ps against the 320 ps limit at SS), so the repair keeps 10% in hand
+set slew_margin 10
 # the platform bars every xp size, the delay cells too; hold repair gets them back, because
 # each capture input needs up to 90 ps at FF and buffers alone crowd the west strip
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
