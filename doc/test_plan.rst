@@ -387,7 +387,7 @@ Each row of the design review is a test case.
        (``scripts/check_floorplan.py``)
    * - R10
      - Slice IR drop fed at the M7 landings
-     - slice IR run (planned)
+     - slice IR run (``make ir-slice``)
    * - R11
      - A write overflows while its burst is under way, a later write on its
        row is tracked, and the B of the lost write comes while its W-done
