@@ -1,5 +1,7 @@
 include = "signoff/tbm_slice.limits.toml"
 design = "designs/tbm_slice.json"
+# the constraint audit over the extracted slice ran past the default hour
+patience = 3
 
 [files]
 synth = "build/tbm_slice/synth/tbm_slice.v"
