@@ -49,3 +49,32 @@ plain (``u_clk_sync.stage1`` and both bits of ``u_ring_sync.stage1``).
 Power and IR cannot run at this level: the specification's macro power
 names ``fakeregfile_64x64``, which the slice at two engines does not
 contain, since its ID tables are 128 deep.
+
+The second whole run (``make signoff-slice``, four jobs, 1 h 21 min, 10.7 GB
+at most) was on the clean build of commit 77b8200, the layout that CI
+builds, and was the first to reach every check:
+
+.. code-block:: text
+
+   PASS  lock size placement structure grid design coverage lvs equiv parasitics
+         slack corners macros routing crossings rtl bench gatesim drc mutants goals
+   FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_rst_n
+   OPEN  power, ir    error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout ...
+   ERROR sdc, exceptions, constrained, clocks
+                      error run: openroad had not finished after 60 minutes ...
+   ERROR record       error run: runs/signoff.csv has no row for tbm_slice ...
+   SIGNOFF FAIL tbm_slice (not signed off): 21 passed; failed: clocks, electrical, sdc,
+         constrained, exceptions, record; open: power, ir
+
+``ring_rst_n`` had a repair buffer after placement, so the port buffering
+before the tree passed it by, and setup repair then took that buffer out.
+The slice's flow now gives every port left without a buffer a new one after
+each repair (commit 2d99d41, ``port ring_rst_n gets a buffer`` in the tree
+stage's log).
+The four checks that share the constraint audit stopped at its one-hour
+time-out; the configuration now triples every time-out (``patience = 3``).
+The record check needs a run with ``--record``.
+
+Mutants passed both bars; the survivors were seven (three of all, four in
+control), and each is being given a test or a reason.
+The DRC deck ran on 48 of the die's 240 windows, as the check draws them.
