@@ -32,3 +32,7 @@ top_route_hold_margin_20,dda7413 with a 20 ps hold margin,tbm_top,final (extract
 top_flat_hold_margin_20,dda7413 with a 20 ps hold margin,tbm_top,flat timing (extracted),19.6,0.0,-8.4,0,0,,capture inputs miss flat hold at FF by 8.4 ps; margin back to 15 ps
 top_clean_2f8ab44,2f8ab44,tbm_top,final (extracted),19.0,0.0,18.3,0,0,,clean build from the committed scripts after the top's synchronizer-name fix; 74384 cells
 top_flat_clean,2f8ab44 (top) and 77b8200 (slice),tbm_top,flat timing (extracted),24.2,0.0,10.0,0,0,,clean builds with the flow inputs of 64b07cc; flat timing and skew pass; skew 78.9 ps at SS (runs/tbm_top/flat_timing.rst)
+slice_port_buffer,2d99d41,tbm_slice,final (extracted),61.2,0.0,10.0,0,0,,every port keeps a buffer after repair (ring_rst_n had lost its own); 73615 cells; SLVT 7.9%
+top_reserved_bits,2d99d41,tbm_top,final (extracted),4.7,0.0,18.0,0,0,10853.1,case analysis on the slices' tied record bits; 72048 cells; worst path capture read pointer to router credits through hold cells
+top_slew_margin,f7818c3,tbm_top,final (extracted),12.5,0.0,18.7,0,0,10800.9,design repair keeps 10% of each slew limit; 71418 cells
+top_flat_slew_margin,f7818c3 (top) and 2d99d41 (slice),tbm_top,flat timing (extracted),12.6,0.0,10.0,0,0,,flat timing and skew pass; skew 78.7 ps at SS (runs/tbm_top/flat_timing.rst)

@@ -147,3 +147,21 @@ FF, against 21 and 25 ps in the builds of commit dda7413 on the slice's
 views of 00:20 and 01:21.
 The cause of the change was not traced.
 The 15 ps hold margin of the top stays in place.
+
+After the slice's port-buffer fix (commit 2d99d41) and the top's case
+analysis on the reserved record bits and slew margin (commit f7818c3), both
+levels were rebuilt and flat timing passes again:
+
+.. code-block:: text
+
+   run           setup WNS        TNS   hold WNS  unannotated
+   func_ss            12.6        0.0       26.3            0
+   func_ff           232.7        0.0       10.0            0
+   shift_ss          179.6        0.0       26.3            0
+   shift_ff          577.3        0.0       10.0            0
+   flat timing: PASS
+
+   run          registers  top mean slice mean  earliest    latest    skew
+   func_ss         167780     723.7      711.9     663.9     742.7    78.7
+   func_ff         167780     418.9      409.4     375.1     437.9    62.8
+   clock skew: PASS
