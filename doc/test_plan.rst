@@ -31,16 +31,18 @@ Reference model
      - Transaction model of a slice: takes frames and ring accesses and
        gives the records in order, the counters and the ring responses. It
        follows the beat order, the write tracker's pairing, hold and AW
-       queue, lost requests, W-dones of lost writes, and engine enable and
-       clear.
+       queue, lost requests with the limit of 15 on each lost count, W-dones
+       of lost writes, and engine enable and clear. It stops with an error
+       where a lost count past its limit would make the W pointer skip too
+       few W-dones, which it does not follow.
      - exists
    * - ``model/test_model.py`` (``make model-check``)
      - Checks the model against figures and cases of the specification:
        the CRC-32 check value ``CBF43926`` of "123456789", strobed bytes
        counted as 00, frame and record fields, a response and a request in
        one frame, lost requests ahead of an entry, the W-done of a lost
-       write, entry reuse three cycles after its response, and the hold
-       overflow.
+       write, entry reuse three cycles after its response, the lost count's
+       limit, and the hold overflow.
      - exists
    * - ``model/slice_cases.py`` (``make slice-cases``)
      - Writes each slice run's script and expected records into
@@ -57,6 +59,7 @@ accesses, ``rec_ready`` patterns and resets.
 Its scoreboard matches every record against the model's, so a lost, extra or
 changed record fails the run, and it fails on an unknown ``frame_credit`` or
 ``rec_valid`` after reset.
+A run ends as failed when frames have waited 20,000 cycles for a credit.
 Every run first checks the bench's own CRC-32 function against the check
 value.
 
@@ -91,19 +94,28 @@ value.
    * - ``+test=overflow``
      - The R5 sequence, a write that overflows while its burst is under
        way, one overflow on a busy row, and every engine full with lost
-       and tracked requests of both directions.
+       and tracked requests of both directions. The store filled to its
+       last entry while the oldest entry frees every fourth frame, then one
+       request more. Sixteen lost writes on every write row of both full
+       engines, with each row's AWs ahead of its bursts, so that the count
+       after the tail stops at 15 and the last B of each row is an orphan.
      - exists
    * - ``+test=early_w``
      - One early burst more than the hold, then ordinary writes. A drop
        between two held signatures and one after the last. W in the frame
-       of its AW while the hold is not empty.
+       of its AW while the hold is not empty. An AW dropped by the full AW
+       queue whose id matches exactly one queued AW, at each of its 16
+       places.
      - exists
    * - ``+test=beat_order``
      - A response and a request of one id in one frame, on an empty row and
        on a row with a request outstanding. RLAST and B of different ids in
        one engine. Every response code and request qualifier, a saturated
        latency and a wrapping stamp, and tags changing between frames.
-       Microcode in which every word has its own code and counter.
+       Microcode in which every word has its own code and counter. A B one
+       frame behind its WLAST that takes its W-done from each place of the
+       engine's W-done queue, while the B beats of older writes hold the
+       queue's head.
      - exists
    * - ``+test=enable_reload``
      - An orphan as the first beat after reset and enable. Microcode
@@ -133,8 +145,8 @@ value.
      - Lost counts that differ from row to row, tails holding lost counts
        on every row, entries freed in random order over the whole store and
        the store filled again, writes of two rows queued ahead of their
-       bursts, and microcode with a code, kind and counter of its own for
-       each word.
+       bursts, two writes on every write row queued ahead of their bursts,
+       and microcode with a code, kind and counter of its own for each word.
      - exists
    * - ``+test=aw_queue_same_id`` (``make bench-slice-open``)
      - 17 AWs of one id ahead of their bursts, so that only the 17th loses

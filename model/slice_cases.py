@@ -693,6 +693,41 @@ def case_overflow(seed, engines):
         script.model.full_rate = False
         finish_traffic(bus)
         script.drain()
+
+    # the store refilled while the oldest entry frees every fourth frame, so that requests
+    # take entries far below the highest one in use. The last entry is still tracked and
+    # one request more overflows
+    rows = 128 // engines
+    for engine in range(engines):
+        reads = []
+        while len(reads) + 3 <= contexts:
+            if reads:
+                respond(bus, read=reads.pop(0))
+            for _ in range(3):
+                reads.append(bus.new_read(engine + engines * (len(bus.reads) % rows), 0))
+                bus.send(ar=reads[-1])
+        script.drain(4)
+        while len(bus.reads) <= contexts:
+            bus.send(ar=bus.new_read(engine + engines * (len(bus.reads) % rows), 0))
+        finish_traffic(bus)
+        script.drain()
+
+    # sixteen lost writes on every write row of both full engines, with each row's AWs
+    # ahead of its bursts. The count after the tail stops at 15, so the last B of a row
+    # finds the row empty and gives an orphan
+    queue = 16
+    for engine in range(engines):
+        fill(bus, engine, contexts)
+    lost = [bus.new_write(engine + engines * row, 0, strobes=True)
+            for row in range(rows) for engine in range(engines) for _ in range(queue)]
+    for index in range(len(lost) + queue + 1):
+        aw = lost[index] if index < len(lost) else None
+        w = bus.take_w() if index >= queue else None
+        candidates = [write for write in bus.b_candidates() if write in lost]
+        b = bus.take_b(candidates[0]) if candidates else None
+        bus.send(aw=aw, w=w, b=b)
+    finish_traffic(bus)
+    script.drain()
     script.end()
     return script
 
@@ -762,6 +797,19 @@ def case_table_patterns(seed, engines):
             respond(bus, write=write)
         for read in others:
             respond(bus, read=read)
+        script.drain()
+
+    # two writes on every write row queued ahead of their bursts, eight rows at a time
+    for engine in range(engines):
+        for first_row in range(0, rows, 8):
+            ids = [engine + engines * row for row in range(first_row, first_row + 8)]
+            writes = [bus.new_write(id_value, turn, strobes=True) for turn in range(2) for id_value in ids]
+            for write in writes:
+                bus.send(aw=write)
+            while bus.next_w() is not None:
+                bus.send(w=bus.take_w())
+            for write in writes:
+                respond(bus, write=write)
         script.drain()
     script.end()
     return script
@@ -878,6 +926,19 @@ def case_early_w(seed, engines):
     for write in writes:
         respond(bus, write=write)
     finish_traffic(bus)
+
+    # one AW more than the AW queue, sharing its id with exactly one queued AW, at each
+    # place from the oldest to the youngest
+    for place in range(queue):
+        ids = bus.random.sample(range(128), queue)
+        writes = [bus.new_write(id_value, 0, strobes=True) for id_value in ids + [ids[place]]]
+        for write in writes:
+            bus.send(aw=write)
+        while bus.next_w() is not None:
+            bus.send(w=bus.take_w())
+        for write in writes:
+            respond(bus, write=write)
+    finish_traffic(bus)
     script.end()
     return script
 
@@ -927,6 +988,28 @@ def case_beat_order(seed, engines):
         while write.sent < len(write.beats):
             bus.send(w=bus.take_w())
         respond(bus, write=write, resp=responses[-1])
+
+    # a B one frame behind its WLAST, with its W-done at each place of the engine's queue
+    # in turn. The B beats of older writes on one row keep that row's W-done at the
+    # head, and the B must take its own from where it stands
+    for engine in range(engines):
+        for place in range(4):
+            ids = [engine + engines * (40 + 4 * place + k) for k in range(place + 1)]
+            target, others = ids[0], ids[2:]
+            held = ids[1] if place else target
+            older = [bus.new_write(held, 0, strobes=True) for _ in range(place + 1)]
+            for write in older:
+                bus.send(aw=write, w=bus.take_w())
+            fresh = [bus.new_write(id_value, 0, strobes=True) for id_value in ([held] if place else []) + others]
+            fresh.append(bus.new_write(target, 0, strobes=True))
+            for write in fresh:
+                bus.send(aw=write)
+            script.drain(4)
+            for write in older:
+                bus.send(w=bus.take_w(), b=bus.take_b(write))
+            respond(bus, write=fresh[-1])
+            for write in fresh[:-1]:
+                respond(bus, write=write)
 
     # latency beyond 16 bits saturates, and the stamp may wrap
     read = bus.new_read(1, 0)

@@ -291,7 +291,9 @@ class Entry:
 class Row:
     entries: list = field(default_factory=list)
     lost: int = 0
-    # writes in request order that still wait for their W-done: ("entry", Entry) or ("lost", None)
+    # writes in request order, from the oldest whose W-done is still to come, each as
+    # [kind, Entry or None, serial, W-done taken]. The lost W-done of a dropped AW comes
+    # here at once, although the slice sends it behind those of the older writes of its id
     wdone_order: list = field(default_factory=list)
     signature: int = 0
     started: bool = False
@@ -343,11 +345,15 @@ class Engine:
             row.entries.append(entry)
             self.used += 1
             if direction:
-                row.wdone_order.append(("entry", entry, serial))
+                row.wdone_order.append(["entry", entry, serial, False])
             return
-        row.lost += 1
+        # a count stops at its limit, and the responses of the requests beyond it pop
+        # entries early or find the row empty
+        row.lost = min(row.lost + 1, LOST_LIMIT)
         if direction:
-            row.wdone_order.append(("lost", None, serial))
+            row.wdone_order.append(["lost", None, serial, False])
+            if len(row.wdone_order) > SKIP_LIMIT and all(item[0] == "lost" for item in row.wdone_order):
+                raise ModelError(f"more lost writes on id {request.id:#x} than a W pointer can skip")
         if word.emit_overflow:
             # not tracked, so the address is zero
             self.model.emit(Record(
@@ -358,13 +364,25 @@ class Engine:
     def wdone(self, id_value, crc, sig_lost, serial):
         # a W-done belongs to its own AW, whatever the order in which the W-dones of an id arrive
         row = self.row(1, id_value)
-        waiting = [index for index, item in enumerate(row.wdone_order) if item[2] == serial]
+        waiting = [index for index, item in enumerate(row.wdone_order) if item[2] == serial and not item[3]]
         if not waiting:
             raise ModelError(f"W-done for write id {id_value:#x} with no write waiting")
-        kind, entry, _ = row.wdone_order.pop(waiting[0])
+        index = waiting[0]
+        kind, entry, _, _ = row.wdone_order[index]
+        row.wdone_order[index][3] = True
         if kind == "entry":
+            behind = 0
+            for item in row.wdone_order[index + 1:]:
+                if item[0] != "lost":
+                    break
+                behind += 1
+            if behind > LOST_LIMIT:
+                # the W pointer then skips too few W-dones, which the model does not follow
+                raise ModelError(f"W-done on id {id_value:#x} with {behind} lost writes behind it")
             entry.crc = crc
             entry.sig_lost = sig_lost
+        while row.wdone_order and row.wdone_order[0][3]:
+            row.wdone_order.pop(0)
 
     def response(self, frame, direction, beat):
         if direction:
@@ -438,6 +456,12 @@ class Engine:
 
 
 FREE_DELAY_CYCLES = 3
+
+# lost requests that one count holds: after a tail, between two entries or ahead of the head
+LOST_LIMIT = 15
+
+# W-dones of lost writes that a W pointer past the tail can owe
+SKIP_LIMIT = 31
 
 
 class ModelError(Exception):

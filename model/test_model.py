@@ -100,6 +100,21 @@ class Engine(unittest.TestCase):
         self.assertEqual(lost[0].kind, tbm.KIND_LOST)
         self.assertEqual(last[0].crc, tbm.crc32(tbm.beat_bytes(0xCCCC)))
 
+    def test_lost_count_stops_at_its_limit(self):
+        model = enabled_model(contexts=1)
+        model.frame(tbm.Frame(ar=tbm.Request(4)))
+        for _ in range(16):
+            model.frame(tbm.Frame(ar=tbm.Request(0)))
+        kinds = [model.frame(tbm.Frame(r=tbm.RBeat(0, 0, 0, 1)))[0].kind for _ in range(16)]
+        self.assertEqual(kinds, [tbm.KIND_LOST] * 15 + [tbm.KIND_ORPHAN])
+
+        # a W pointer that would skip too few W-dones is beyond the model
+        model = enabled_model(contexts=1)
+        model.frame(tbm.Frame(aw=tbm.Request(0)))
+        for _ in range(16):
+            model.frame(tbm.Frame(aw=tbm.Request(0)))
+        with self.assertRaises(tbm.ModelError):
+            model.frame(tbm.Frame(w=tbm.WBeat(1)))
 
     def test_entry_returns_three_cycles_after_its_response(self):
         model = enabled_model(contexts=1)

@@ -25,6 +25,7 @@ module tbm_slice_tb;
   localparam int QUEUE_AHEAD   = 8;
   localparam int RING_TIMEOUT  = 400;
   localparam int MAX_ERRORS    = 20;
+  localparam int STALL_TIMEOUT = 20000;
 
   // clocks and resets
   real clk_period_ns;
@@ -308,6 +309,14 @@ module tbm_slice_tb;
                frames_sent, records_seen);
       rec_ready_mode = rec_ready_after;
     end
+
+    // a slice that takes no frame for this long has hung, so the run ends here
+    // rather than at the watchdog
+    if (stall_cycles >= STALL_TIMEOUT) begin
+      fail($sformatf("no frame credit for %0d cycles, %0d frames waiting", stall_cycles, port_queue.size()));
+      finish_run();
+    end
+
     rec_ready <= next_rec_ready();
 
     cycle++;
