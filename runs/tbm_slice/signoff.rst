@@ -75,6 +75,41 @@ The four checks that share the constraint audit stopped at its one-hour
 time-out; the configuration now triples every time-out (``patience = 3``).
 The record check needs a run with ``--record``.
 
-Mutants passed both bars; the survivors were seven (three of all, four in
-control), and each is being given a test or a reason.
+Mutants passed both bars, with seven survivors (three of all, four in
+control).
+Each was applied by hand to a copy of the RTL and run on the bench.
+Five now fail it through new sections of existing runs (commit 6cdd2a7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Run that now fails on it
+     - Message on the mutant
+   * - free list of engine 0: a group ignores free entries below it
+     - ``overflow``
+     - unexpected overflow record one request early
+   * - W pointer skip count of engine 1 loses bit 4
+     - ``overflow``
+     - no frame credit for 20000 cycles (the slice hangs)
+   * - W-done of engine 0 writes the W pointer of another row
+     - ``table_patterns``, ``early_w``
+     - record mismatch, CRC 0 with the signature-lost flag
+   * - W-done queue slot of engine 0 matched when empty
+     - ``beat_order``
+     - record mismatch, CRC 0 with the signature-lost flag
+   * - write tracker misses a queued AW of the same id
+     - ``early_w``
+     - record mismatch, CRC 0 with the signature-lost flag
+
+Two are equivalent at the ports, by reasoning and a bench run, not by
+proof.
+The ring bridge's ``hold_wdata`` loaded in every ring cycle but the
+accepting one is wrong only between the accepting edge and the next ring
+edge, and the clk side reads it at least two clk edges after the request
+rises through its synchronizer.
+A read enable of engine 1's request store held high only reads more often,
+because the data is used only in the cycle after the real enable and is
+zero otherwise.
+The mutant check has not been run again since.
 The DRC deck ran on 48 of the die's 240 windows, as the check draws them.
