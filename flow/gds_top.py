@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -7,7 +8,9 @@ technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = lefs.split()
+# the reader takes a relative LEF path from the DEF's folder, and with a LEF not found it
+# draws a dummy macro that a mirrored instance turns about the wrong edge
+lefdef.lef_files = [os.path.abspath(path) for path in lefs.split()]
 lefdef.read_lef_with_def = False
 
 layout = pya.Layout()
