@@ -18,7 +18,7 @@ signoff-checks: final-slice final-top
 	$(MAKE) --no-print-directory scan-slice scan-top
 	$(MAKE) --no-print-directory fourstate-slice fourstate-top
 	$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-top
-	$(MAKE) --no-print-directory ir-slice
+	$(MAKE) --no-print-directory ir-slice ir-share
 
 # The slice's static IR drop at TT, with the sign-off's own workload activity, fed only where the
 # top's M7 straps land on the slice's M6 pins. The inputs can point at frozen copies, so that the
@@ -49,3 +49,16 @@ ir-slice:
 	  || { grep -E '^(ERROR|\[ERROR|Error)' $(SLICE_IR)/slice_ir.log || tail -20 $(SLICE_IR)/slice_ir.log; exit 1; }
 	@python3 scripts/slice_ir.py report --work $(SLICE_IR) --limits $(SLICE_IR_LIMITS) $(if $(SLICE_IR_LIMIT),--limit $(SLICE_IR_LIMIT)) \
 	  --supply $(SLICE_IR_SUPPLY) --out $(SLICE_IR)/slice_ir.rpt --power-out $(SLICE_IR)/slice_power_mw
+
+# The two levels' static IR drops add, so their sum per rail is held to the specification's 3%.
+# The check must fail on a pair of reports whose drops add to more.
+IR_SHARE_LIMIT := 3.0
+ir-share: ir-slice ir-share-test
+	python3 scripts/ir_share.py --slice $(SLICE_IR)/slice_ir.rpt --top $(BUILD)/signoff/tbm_top/report.json \
+	  --limit $(IR_SHARE_LIMIT) | tee $(SLICE_IR)/ir_share.rpt; exit $${PIPESTATUS[0]}
+
+ir-share-test:
+	@! python3 scripts/ir_share.py --slice $(CHECK_CASES)/ir_share_slice.rpt --top $(CHECK_CASES)/ir_share_top.json \
+	  --limit $(IR_SHARE_LIMIT) > /dev/null
+	@echo "IR share check fails on the bad case, as it must"
+.PHONY: ir-share ir-share-test
