@@ -203,10 +203,12 @@ checks the top and slice counters over the ring.
        and an access in the first ring cycle after ``rst_n``.
      - exists
    * - ``+test=stream``
-     - The record stream held off, toggled and released, with four slices
-       in both halves of the merge. Beats hold while they wait, each
-       slice's records stay in order, and the capture credits stop and
-       resume.
+     - The record stream held off, toggled and released, with six slices
+       on three pair nodes in both halves of the merge. Beats hold while
+       they wait, each slice's records stay in order, and the capture
+       credits stop and resume. After the hold-off, each pair node must
+       take its two slices' records in turn, so no slice sends more than
+       four in a row among the first 32 records of its pair.
      - exists
 
 Unit tests

@@ -205,6 +205,8 @@ module tbm_top_tb;
   random_source ready_random;
   bit           collect_unexpected = 1'b0;
   logic [127:0] collected [$];
+  bit           order_on = 1'b0;
+  int           slice_order [$];
 
   function automatic void take_record(logic [127:0] record);
     int           slice;
@@ -221,6 +223,7 @@ module tbm_top_tb;
       fail($sformatf("record of tag %h, which no bus uses: %h", record[47:40], record));
       return;
     end
+    if (order_on) slice_order.push_back(slice);
     verdict = streams[slice].check(record, wanted);
     if (verdict == 1 && collect_unexpected) begin
       collected.push_back(record);

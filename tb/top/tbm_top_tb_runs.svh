@@ -475,7 +475,38 @@
     check_top_counters(records_taken);
   endtask
 
-  // the record stream held off, toggled and released, with four slices in both halves of the merge
+  // both slices of a pair hold records after the hold-off, so the pair node takes them in turn.
+  // a run of three can follow its first takes, and five means it kept one favourite
+  function automatic void check_pair_turns(int first_slice, int records);
+    int seen;
+    int run_slice;
+    int run_length;
+    seen = 0;
+    run_slice = -1;
+    run_length = 0;
+    foreach (slice_order[index]) begin
+      int slice;
+      slice = slice_order[index];
+      if (slice / 2 != first_slice / 2) continue;
+      if (slice == run_slice) begin
+        run_length++;
+      end else begin
+        run_slice = slice;
+        run_length = 1;
+      end
+      if (run_length > 4) begin
+        fail($sformatf("slice %0d sent %0d records in a row past slice %0d, which also had records waiting",
+                       slice, run_length, slice ^ 1));
+        return;
+      end
+      seen++;
+      if (seen == records) return;
+    end
+    if (seen < records) fail($sformatf("slices %0d and %0d sent %0d records after the hold-off, expected %0d",
+                                       first_slice, first_slice + 1, seen, records));
+  endfunction
+
+  // the record stream held off, toggled and released, with six slices on three pair nodes
   task automatic run_stream();
     longint held_frames;
     int     quiet;
@@ -483,7 +514,7 @@
     reset_both(RST_CYCLES);
     read_engine_count();
     traffic_microcode(1'b1);
-    use_slices(8'h3c);
+    use_slices(8'h3f);
     foreach (active[index]) begin
       streams[active[index]].stamp_jump_percent = 4;
       streams[active[index]].read_percent = 60;
@@ -509,8 +540,12 @@
     $display("stream held off: %0d frames taken, then none for 100 cycles", held_frames);
 
     // released in steps
+    slice_order.delete();
+    order_on = 1'b1;
     ready_percent = 50;
     wait_cycles(500);
+    order_on = 1'b0;
+    for (int pair = 0; pair < 3; pair++) check_pair_turns(2 * pair, 32);
     if (frames_sent[0] + frames_sent[1] == held_frames) fail("the capture credits did not resume");
     ready_percent = 100;
     wait_cycles(150);
