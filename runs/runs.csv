@@ -36,3 +36,5 @@ slice_port_buffer,2d99d41,tbm_slice,final (extracted),61.2,0.0,10.0,0,0,,every p
 top_reserved_bits,2d99d41,tbm_top,final (extracted),4.7,0.0,18.0,0,0,10853.1,case analysis on the slices' tied record bits; 72048 cells; worst path capture read pointer to router credits through hold cells
 top_slew_margin,f7818c3,tbm_top,final (extracted),12.5,0.0,18.7,0,0,10800.9,design repair keeps 10% of each slew limit; 71418 cells
 top_flat_slew_margin,f7818c3 (top) and 2d99d41 (slice),tbm_top,flat timing (extracted),12.6,0.0,10.0,0,0,,flat timing and skew pass; skew 78.7 ps at SS (runs/tbm_top/flat_timing.rst)
+top_signoff_whole,f7818c3,tbm_top,sign-off (stopped),,,,0,,,first whole run: lvs failed on the GDS merge (mended in 64be562) and ir 3.32%/3.94%; stopped before drc and the constraint audit (runs/tbm_top/signoff.rst)
+top_ir_m8m9_10um,f7818c3 with M8 and M9 at 10 um (trial),tbm_top,final and sign-off ir,23.2,0.0,18.1,0,0,11254.6,IR 1.98% VDD and 2.27% VSS; not committed (runs/tbm_top/signoff.rst)
