@@ -16,6 +16,14 @@ proc read_constraints {tree_built} {
     if {$tree_built} { set_propagated_clock [all_clocks] }
 }
 
+# only for hold repair: the clk ports' min delays move by margin from the SDC's, against the
+# same reference register, and read_constraints puts them back
+proc tighten_port_hold {margin} {
+    set edge [at_mean_arrival clk]
+    set_input_delay {*}$edge -min [expr {-$margin}] [get_ports {cap0_valid cap0_frame[*] cap1_valid cap1_frame[*] rec_tready}]
+    set_output_delay {*}$edge -min [expr {-$margin}] [get_ports {cap0_credit cap1_credit rec_tvalid rec_tdata[*] rec_tkeep[*]}]
+}
+
 proc load_corner_stage {name {tree_built 1}} {
     read_corner_libraries
     read_db $::stage_dir/$name.odb

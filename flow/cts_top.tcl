@@ -11,9 +11,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 # one tree per clock over the top's registers and the eight slices' clock pins; each slice
 # pin counts with the insertion delay that the slice's timing view gives, so the top's
 # registers line up with the slices' registers, not with the slices' pins; clock gates are
-# copied near their registers, so that a gate is clocked late enough for an enable from a port
+# copied near their registers, so that a gate is clocked late enough for an enable from a port;
+# the tree is built without looking at data paths, because when timing-driven it held the top's
+# registers 30 to 35 ps behind the slices' registers, which flat timing read as hold misses at the
+# rec_tready register inputs
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -root_buf $clock_root_buffer \
-    -buf_list $clock_buffers -clone_clock_gates -apply_ndr $clock_ndr
+    -buf_list $clock_buffers -clone_clock_gates -apply_ndr $clock_ndr -no_timing
 set_propagated_clock [all_clocks]
 
 # port budgets follow the built tree
@@ -23,7 +26,9 @@ read_constraints 1
 # scan_en holds its value by case analysis in func, so it is buffered explicitly
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+tighten_port_hold $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin
+read_constraints 1
 detailed_placement
 check_placement -verbose
 

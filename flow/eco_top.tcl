@@ -18,11 +18,20 @@ proc extract_routed {} {
 extract_routed
 report_corners routed
 
+# the router can take a trunk net of the tree round a crowded stretch of the band, which once
+# put one slice's clk pin 70 ps behind the others; the routed tree is evened out first, by the
+# tool's own step that its settings file gives
+even_routed_tree $clock_max_skew
+extract_routed
+report_corners tree
+
 # repair on extracted wires; only the nets whose pins changed or moved are routed again
 global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+tighten_port_hold $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin
+read_constraints 1
 detailed_placement
 global_route -end_incremental
 file delete $reports/eco_drc.rpt

@@ -31,8 +31,11 @@ set m6_strap {width 0.288 spacing 0.384 pitch 4.32 offset 1.08}
 set m7_strap_width 0.544
 set m7_strap_spacing 0.576
 set m7_strap_pitch_limit 15.0
-set m8_strap {width 1.6 spacing 1.6 pitch 20.0 offset 5.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 20.0 offset 5.0}
+# the M8 straps carry most of the grid's loss between a bump and the M7 straps over a slice,
+# so they are as wide as the deck allows (2.0 um) and as dense as the spacing rule lets them be;
+# the M9 straps keep the bump columns (VDD at 9.28 + 40 i um, VSS at 26.08 + 40 i um) on a strap
+set m8_strap {width 2.0 spacing 1.2 pitch 6.4 offset 5.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 10.0 offset 5.0}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set tap_distance 25
@@ -66,6 +69,10 @@ set clock_max_slew 60
 # flat, the mean arrival takes in the slices' registers, which sit about 25 ps ahead of the
 # top's at FF, so the capture inputs keep hold in hand for it
 set hold_margin 15
+# the slices' registers, which flat timing adds to that mean, sat 25 to 45 ps ahead of the
+# top's at FF in the builds so far, so the clk ports' min delays are moved by this much more
+# while hold is repaired, and the ports' paths keep it in hand
+set port_hold_margin 30
 # sign-off's extraction read 4% more slew than the flow's on the scan enable's long nets
 # (332 ps against the 320 ps limit at SS), so the repair keeps 10% in hand
 set slew_margin 10
