@@ -244,7 +244,7 @@ Power
 
 The block has one supply pair (``VDD``, ``VSS``).
 Its supply pins are the M9 straps of its mesh, 1.6 um wide at a pitch of
-20 um, over M8 straps of the same size.
+10 um, over M8 straps 2.0 um wide at a pitch of 6.4 um.
 The chip feeds them through an array of bumps with 16 um pads.
 
 .. list-table::
@@ -274,5 +274,8 @@ For analysis, each 128x64 or 64x64 macro draws 4 mW and each 64x28 macro
 2 mW.
 With two engines per slice the module has 80 macros (64 of 128x64 and 16 of
 64x28), 288 mW together.
-The power figures are estimates until the workload run gives the activity
-and the sign-off IR run on the routed top replaces them.
+The sign-off power run with the workload's activity gives 427 mW at TT for
+the module, with each slice copy counted at its own check's 49.3 mW, and the
+sign-off IR run reads 1.21% on VDD and 1.54% on VSS in the top (run
+``top_ir_dense_m8``).
+Both rest on the memories' assumed power and are estimates.

@@ -53,8 +53,10 @@ ir-slice:
 # The two levels' static IR drops add, so their sum per rail is held to the specification's 3%.
 # The check must fail on a pair of reports whose drops add to more.
 IR_SHARE_LIMIT := 3.0
+# the top's figure comes from its whole run, or from an --only run named here
+TOP_IR_REPORT ?= $(BUILD)/signoff/tbm_top/report.json
 ir-share: ir-slice ir-share-test
-	python3 scripts/ir_share.py --slice $(SLICE_IR)/slice_ir.rpt --top $(BUILD)/signoff/tbm_top/report.json \
+	python3 scripts/ir_share.py --slice $(SLICE_IR)/slice_ir.rpt --top $(TOP_IR_REPORT) \
 	  --limit $(IR_SHARE_LIMIT) | tee $(SLICE_IR)/ir_share.rpt; exit $${PIPESTATUS[0]}
 
 ir-share-test:

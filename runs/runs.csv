@@ -38,3 +38,9 @@ top_slew_margin,f7818c3,tbm_top,final (extracted),12.5,0.0,18.7,0,0,10800.9,desi
 top_flat_slew_margin,f7818c3 (top) and 2d99d41 (slice),tbm_top,flat timing (extracted),12.6,0.0,10.0,0,0,,flat timing and skew pass; skew 78.7 ps at SS (runs/tbm_top/flat_timing.rst)
 top_signoff_whole,f7818c3,tbm_top,sign-off (stopped),,,,0,,,first whole run: lvs failed on the GDS merge (mended in 64be562) and ir 3.32%/3.94%; stopped before drc and the constraint audit (runs/tbm_top/signoff.rst)
 top_ir_m8m9_10um,f7818c3 with M8 and M9 at 10 um (trial),tbm_top,final and sign-off ir,23.2,0.0,18.1,0,0,11254.6,IR 1.98% VDD and 2.27% VSS; not committed (runs/tbm_top/signoff.rst)
+slice_signoff_record,91fac32,tbm_slice,sign-off (whole),61.2,0.0,9.4,0,0,12709,every check reported; 26 passed; power and ir open (tool row); record figures written to runs/signoff.csv (runs/tbm_slice/signoff.rst)
+top_m8_dense,91fac32 with M8 2.0 um at 6.4 um and M9 at 10 um,tbm_top,final (extracted),2.4,0.0,15.8,0,0,10983.5,73715 cells; flat timing failed: hold -12.7 ps at FF on rec_tready and skew 120.8 ps with slice 2's clk pin 70 ps late (runs/tbm_top/clock_tree_alignment.rst)
+top_ir_dense_m8,91fac32 with M8 2.0 um at 6.4 um and M9 at 10 um,tbm_top,sign-off power and ir,,,,,,,IR 1.21% VDD and 1.54% VSS against 2.0%; 427.4 mW at TT (runs/tbm_top/signoff.rst)
+top_tree_evened,91fac32 with the grid above and a routed-tree repair,tbm_top,final (extracted),14.3,0.0,8.1,0,0,11083.1,75482 cells; flat skew 86.7 ps passes; flat hold -20.7 ps at FF on rec_tready (runs/tbm_top/clock_tree_alignment.rst)
+top_tree_no_timing,95f92b7,tbm_top,final (extracted),9.9,0.0,18.8,0,0,11029.1,75071 cells; tree built without data paths and evened out after routing
+top_flat_no_timing,95f92b7 (top) and 91fac32 (slice),tbm_top,flat timing (extracted),20.8,0.0,2.2,0,0,,flat timing and skew pass; skew 80.3 ps at SS (runs/tbm_top/flat_timing.rst)

@@ -446,8 +446,13 @@ Power grid and IR split
 
 The top has M1 and M2 rails and M5 and M6 straps like the slice, for its own
 cells.
-M7 straps of 0.544 um cross the whole die, M8 and M9 straps of 1.6 um at a
-pitch of 20 um form the mesh, and the top's supply pins are on M9.
+M7 straps of 0.544 um cross the whole die, and M8 and M9 straps form the
+mesh, with the top's supply pins on M9.
+The M8 straps are 2.0 um wide at a pitch of 6.4 um (one VDD and one VSS
+strap each), the widest that the deck allows on M8 and the densest that its
+spacing rule and the grid generator's pitch rule leave at that width.
+The M9 straps are 1.6 um wide at a pitch of 10 um, so that every bump column
+of both rails stands on a strap of its own rail.
 Signals route on M2 to M7.
 
 The M7 strap pitch P divides the column pitch, so that the straps cross all
@@ -504,8 +509,16 @@ At 40 um it is
    1.3\% \times \frac{2.7}{1.6} \times \left(\frac{40}{50}\right)^2 = 1.4\%
 
 which leaves 0.6% for the power estimate, or room for about 0.95 W in all.
-The figure is an estimate until the sign-off IR run on the routed top, with
-each slice at its own measured power, replaces it.
+
+The sign-off IR run on the first routed top, with M8 and M9 straps of 1.6 um
+at a pitch of 20 um, read 3.32% on VDD and 3.94% on VSS.
+Sign-off feeds each slice copy at the middle of each of its supply pins, so
+its current enters the top's grid at the nearest M7 strap and then spreads
+over M8.
+Most of the loss was in the M8 straps, and the mesh above now has wider and
+denser M8 straps and M9 straps at 10 um.
+The sign-off run on that grid (run ``top_ir_dense_m8``) read 1.21% on
+VDD and 1.54% on VSS, with 427 mW in all at TT.
 
 Measured figures
 ----------------

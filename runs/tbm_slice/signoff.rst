@@ -113,3 +113,30 @@ because the data is used only in the cycle after the real enable and is
 zero otherwise.
 The mutant check has not been run again since.
 The DRC deck ran on 48 of the die's 240 windows, as the check draws them.
+
+The third whole run (``signoff run signoff/tbm_slice.toml -j 4 --record``,
+1 h 6 min) was on a clean build of commit 91fac32 on a new machine, whose
+slice layout is the one of commit 2d99d41 (setup +61.2 ps at SS and hold
++10.0 ps at FF in the flow's own report, as before).
+It is the first run in which every check reported:
+
+.. code-block:: text
+
+   PASS  lock placement size structure grid design coverage lvs equiv parasitics
+         electrical slack corners macros crossings bench routing rtl gatesim drc
+         mutants exceptions constrained clocks sdc goals
+   OPEN  power        error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+   OPEN  ir           error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+   FAIL  record       fail pending/*: nothing fails under the pending row tbm_slice:record: remove the row
+   N/A   frozen antenna rebuilt levels faults
+   SIGNOFF FAIL tbm_slice (not signed off): 26 passed; failed: record; open: power, ir
+
+The constraint audit finished in 66 minutes under the tripled time-outs.
+Its exceptions item notes that 333 of 59,334 compare points (engine fold
+data) rest on 20,000 random cycles rather than a proof.
+The run wrote the slice's 17 figures to ``runs/signoff.csv`` (setup slack
+61.2 ps, hold slack 9.4 ps, 53,498 synthesized cells, 1,000 frames per
+kcycle, record latency 8 cycles), and its record row is therefore removed
+from the pending list.
+Mutants passed with two survivors, the two argued equivalent above.
+Power and IR stay open, for the reason given in the pending list.

@@ -165,3 +165,24 @@ levels were rebuilt and flat timing passes again:
    func_ss         167780     723.7      711.9     663.9     742.7    78.7
    func_ff         167780     418.9      409.4     375.1     437.9    62.8
    clock skew: PASS
+
+The top rebuilt with the denser M8 and M9 grid failed flat timing on skew
+(120.8 ps) and on hold at ``rec_tready`` (-12.7 ps at FF); the cause and fix
+are in the record of the top's clock tree after that grid.
+With the tree built without data paths and evened out after routing
+(commit 95f92b7, slice of commit 91fac32, whose layout is that of 2d99d41),
+flat timing passes again:
+
+.. code-block:: text
+
+   run           setup WNS        TNS   hold WNS  unannotated
+   func_ss            20.8        0.0       26.3            0
+   func_ff           233.7        0.0        2.2            0
+   shift_ss          195.6        0.0       26.3            0
+   shift_ff          586.7        0.0        2.2            0
+   flat timing: PASS
+
+   run          registers  top mean slice mean  earliest    latest    skew
+   func_ss         167780     760.9      736.2     693.4     773.7    80.3
+   func_ff         167780     443.0      424.3     395.4     454.5    59.2
+   clock skew: PASS

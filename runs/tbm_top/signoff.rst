@@ -58,3 +58,53 @@ CI and the other checks.
 Top mutants passed both bars (26 of 30 and 15 of 20 in this run; 27 of 30
 and 15 of 20 in the clean CI run of 4f831c8, after the stream run's new
 merge-pair check).
+
+Denser M8
+---------
+
+Sign-off injects each slice copy's current at the middle of each of its
+supply pins, so the current enters the top's grid at the nearest M7 strap
+and spreads over M8 from there.
+The worst drop sat at the M7 to M8 crossings above the slices' centre line,
+and the average drop over the die was under a fifth of the worst.
+In trials on the routed top of the 10 um build, only the slices were kept as
+loads and the grid was regenerated between runs (each about 3 minutes,
+matching that build's 2.27% on VSS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid change (M7 as before)
+     - Worst VSS drop
+   * - M8 and M9 1.6 um at 10 um (the 10 um build)
+     - 2.27%
+   * - and M7 straps doubled over the slices only
+     - 2.16%
+   * - M9 2.0 um at 10 um
+     - 2.27%
+   * - M8 2.0 um at 6.4 um, M9 1.6 um at 10 um
+     - 1.54%
+   * - both of the last two, and M7 doubled over the slices
+     - 1.43%
+
+M8 is held to 2.0 um by the deck's largest width (M8.W.5), and the grid
+generator needs a pitch of at least twice the width and spacing, which
+gives 6.4 um at a spacing of 1.2 um.
+M9 stays at 10 um, so that every bump stands on a strap of its own rail.
+The M8 change went into the flow (commit 95f92b7), without the extra M7
+straps, which would move the slice's landing points.
+The sign-off power and IR checks on its first build (``--only power,ir``,
+run ``top_ir_dense_m8``) passed:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 664 s
+         total: 427.4 mW on the run test=workload, mode func, corner TT
+   drop/VDD  pass  1.2099 % (at most 2), 8.47 mV at u_slice_0 (108.375, 59.262)
+   drop/VSS  pass  1.5421 % (at most 2), 10.8 mV at u_slice_7 (315.351, 58.59)
+   fail pending/*: nothing fails under the pending row tbm_top:ir: remove the row
+
+That build's clock tree then needed the changes in the record of the top's
+clock tree after the denser grid.
+With the slice's own 0.804% on VDD and 0.996% on VSS, ``make ir-share``
+reads 2.014% and 2.538% against 3%.
