@@ -453,6 +453,54 @@ package tbm_top_tb_pkg;
       frames_made += frames.size();
     endfunction
 
+    // Sixteen AWs ahead of their bursts fill the write tracker's AW queue, and a
+    // seventeenth on an id that none of them uses is dropped, so its write loses its
+    // signature and the seventeenth burst is discarded. Each of the sixteen ids then
+    // writes once more with AW and W in one frame, and must keep its own signature.
+    function void aw_queue_overflow(bit [6:0] ids [17], ref frame_t frames [$]);
+      transaction writes [17];
+      frame_t     frame;
+      for (int k = 0; k < 17; k++) begin
+        writes[k] = new_transaction(1'b1);
+        writes[k].id = ids[k];
+        writes[k].len = 8'd0;
+        frame = empty_frame(tag, next_stamp());
+        frame.aw = issue(writes[k], frame.stamp);
+        frames.push_back(frame);
+      end
+      writes[16].sig_lost = 1'b1;
+      for (int k = 0; k < 17; k++) begin
+        write_owner = writes[k];
+        queue_write_data(writes[k]);
+        frames.push_back(with_write_beat(empty_frame(tag, next_stamp()), write_queue.pop_front()));
+      end
+      for (int k = 0; k < 17; k++) begin
+        frame = empty_frame(tag, next_stamp());
+        frame.b_valid = 1'b1;
+        frame.b_id = ids[k];
+        complete(writes[k], frame.stamp);
+        frames.push_back(frame);
+      end
+      for (int k = 0; k < 16; k++) begin
+        writes[k] = new_transaction(1'b1);
+        writes[k].id = ids[k];
+        writes[k].len = 8'd0;
+        write_owner = writes[k];
+        queue_write_data(writes[k]);
+        frame = with_write_beat(empty_frame(tag, next_stamp()), write_queue.pop_front());
+        frame.aw = issue(writes[k], frame.stamp);
+        frames.push_back(frame);
+      end
+      for (int k = 0; k < 16; k++) begin
+        frame = empty_frame(tag, next_stamp());
+        frame.b_valid = 1'b1;
+        frame.b_id = ids[k];
+        complete(writes[k], frame.stamp);
+        frames.push_back(frame);
+      end
+      frames_made += frames.size();
+    endfunction
+
     // one single-beat read of a given id, for directed cases
     function frame_t read_request(bit [6:0] id, output transaction owner);
       frame_t frame;

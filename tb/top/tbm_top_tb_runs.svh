@@ -506,6 +506,18 @@
                                        first_slice, first_slice + 1, seen, records));
   endfunction
 
+  // AW queue overflow on every active slice
+  task automatic aw_queue_overflows();
+    bit [6:0] ids [17];
+    foreach (ids[k]) ids[k] = 7'(7 * k + 3);
+    foreach (active[index]) begin
+      frame_t frames [$];
+      streams[active[index]].aw_queue_overflow(ids, frames);
+      foreach (frames[position]) frame_queue[slice_port[active[index]]].push_back(frame_pack(frames[position]));
+    end
+    drain(2000);
+  endtask
+
   // the record stream held off, toggled and released, with six slices on three pair nodes
   task automatic run_stream();
     longint held_frames;
@@ -556,6 +568,7 @@
     fill_rows();
     early_responses();
     ready_percent = 100;
+    aw_queue_overflows();
 
     // a record alone leaves in a beat of its own
     begin
