@@ -207,6 +207,7 @@ module tbm_top_tb;
   logic [127:0] collected [$];
   bit           order_on = 1'b0;
   int           slice_order [$];
+  int           engine_order [$];
 
   function automatic void take_record(logic [127:0] record);
     int           slice;
@@ -223,7 +224,10 @@ module tbm_top_tb;
       fail($sformatf("record of tag %h, which no bus uses: %h", record[47:40], record));
       return;
     end
-    if (order_on) slice_order.push_back(slice);
+    if (order_on) begin
+      slice_order.push_back(slice);
+      engine_order.push_back(int'(record[38:32]) % engine_count);
+    end
     verdict = streams[slice].check(record, wanted);
     if (verdict == 1 && collect_unexpected) begin
       collected.push_back(record);

@@ -518,6 +518,66 @@
     drain(2000);
   endtask
 
+  // both lanes hold records, so they are drained in turn
+  function automatic void check_lane_turns(int slice, int records);
+    int seen;
+    int run_engine;
+    int run_length;
+    seen = 0;
+    run_engine = -1;
+    run_length = 0;
+    foreach (slice_order[index]) begin
+      if (slice_order[index] != slice) continue;
+      if (engine_order[index] == run_engine) begin
+        run_length++;
+      end else begin
+        run_engine = engine_order[index];
+        run_length = 1;
+      end
+      if (run_length > 2) begin
+        fail($sformatf("slice %0d sent %0d records of engine %0d in a row, while the lane of engine %0d also held records",
+                       slice, run_length, run_engine, 1 - run_engine));
+        return;
+      end
+      seen++;
+    end
+    if (seen != records) fail($sformatf("slice %0d sent %0d records with both lanes busy, expected %0d", slice, seen, records));
+  endfunction
+
+  // Each response frame gives both engines a record, two a cycle against the one a
+  // cycle that leaves the lanes. Only one slice a port, so that it gets a frame a cycle.
+  task automatic lane_turns(int first_slice);
+    transaction writes [2][$];
+    transaction reads [2][$];
+    int         port [2];
+    port = '{slice_port[first_slice], slice_port[first_slice + 1]};
+    for (int k = 0; k < 24; k++) begin
+      for (int side = 0; side < 2; side++) begin
+        transaction write_request;
+        transaction read_request;
+        frame_queue[port[side]].push_back(frame_pack(streams[first_slice + side].pair_request(7'(64 + k), write_request, read_request)));
+        writes[side].push_back(write_request);
+        reads[side].push_back(read_request);
+      end
+    end
+    while (frame_queue[0].size() + frame_queue[1].size() > 0) @(posedge clk);
+    wait_cycles(20);
+
+    slice_order.delete();
+    engine_order.delete();
+    order_on = 1'b1;
+    for (int k = 0; k < 24; k += 2) begin
+      for (int side = 0; side < 2; side++) begin
+        frame_queue[port[side]].push_back(frame_pack(streams[first_slice + side].pair_response(writes[side][k + 1], reads[side][k])));
+        frame_queue[port[side]].push_back(frame_pack(streams[first_slice + side].pair_response(writes[side][k], reads[side][k + 1])));
+      end
+    end
+    drain(400);
+    order_on = 1'b0;
+    check_lane_turns(first_slice, 48);
+    check_lane_turns(first_slice + 1, 48);
+  endtask
+
   // the record stream held off, toggled and released, with six slices on three pair nodes
   task automatic run_stream();
     longint held_frames;
@@ -569,6 +629,7 @@
     early_responses();
     ready_percent = 100;
     aw_queue_overflows();
+    for (int pair = 0; pair < 3; pair++) lane_turns(2 * pair);
 
     // a record alone leaves in a beat of its own
     begin
