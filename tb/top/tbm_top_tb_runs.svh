@@ -578,6 +578,65 @@
     check_lane_turns(first_slice + 1, 48);
   endtask
 
+  // Engine 1's context store is full, so every AR on it is a lost request with a record.
+  // With the stream held off, the record buffer and then engine 1's lane fill, and
+  // steering must hold the ARs back although engine 0's lane is empty.
+  task automatic lane_pressure(int first_slice);
+    transaction writes [2][$];
+    transaction reads [2][$];
+    transaction lost [2][$];
+    int         port [2];
+    int         quiet;
+    port = '{slice_port[first_slice], slice_port[first_slice + 1]};
+    for (int k = 0; k < 64; k++) begin
+      for (int side = 0; side < 2; side++) begin
+        transaction write_request;
+        transaction read_request;
+        frame_queue[port[side]].push_back(frame_pack(streams[first_slice + side].pair_request(7'(2 * k + 1), write_request, read_request)));
+        writes[side].push_back(write_request);
+        reads[side].push_back(read_request);
+      end
+    end
+    while (frame_queue[0].size() + frame_queue[1].size() > 0) @(posedge clk);
+    wait_cycles(20);
+
+    ready_percent = 0;
+    for (int k = 0; k < 176; k++) begin
+      for (int side = 0; side < 2; side++) begin
+        transaction owner;
+        frame_queue[port[side]].push_back(frame_pack(streams[first_slice + side].read_request(7'(2 * (k % 64) + 1), owner)));
+        lost[side].push_back(owner);
+      end
+    end
+    quiet = 0;
+    for (int waited = 0; waited < 4000 && quiet < 40; waited++) begin
+      @(posedge clk);
+      if (!cap_credit[0] && !cap_credit[1]) quiet++;
+      else quiet = 0;
+    end
+    for (int side = 0; side < 2; side++) begin
+      if (frame_queue[port[side]].size() == 0) begin
+        fail($sformatf("slice %0d took all 176 lost requests with the stream held off, more records than it can hold",
+                       first_slice + side));
+      end
+    end
+    $display("slices %0d and %0d held off with %0d and %0d lost requests still queued", first_slice, first_slice + 1,
+             frame_queue[port[0]].size(), frame_queue[port[1]].size());
+
+    ready_percent = 100;
+    for (int k = 0; k < 64; k++) begin
+      for (int side = 0; side < 2; side++) begin
+        frame_queue[port[side]].push_back(frame_pack(streams[first_slice + side].pair_response(writes[side][k], reads[side][k])));
+      end
+    end
+    for (int k = 0; k < 176; k++) begin
+      for (int side = 0; side < 2; side++) begin
+        frame_queue[port[side]].push_back(frame_pack(streams[first_slice + side].read_response(lost[side][k])));
+      end
+    end
+    drain(3000);
+  endtask
+
   // the record stream held off, toggled and released, with six slices on three pair nodes
   task automatic run_stream();
     longint held_frames;
@@ -630,6 +689,7 @@
     ready_percent = 100;
     aw_queue_overflows();
     for (int pair = 0; pair < 3; pair++) lane_turns(2 * pair);
+    for (int pair = 0; pair < 3; pair++) lane_pressure(2 * pair);
 
     // a record alone leaves in a beat of its own
     begin
