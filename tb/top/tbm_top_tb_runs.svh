@@ -637,6 +637,47 @@
     drain(3000);
   endtask
 
+  // A B ahead of its WLAST leaves ids 122 and 123 waiting for a late W-done, and the
+  // engines are disabled before the WLAST comes. The clear when they are enabled again
+  // must forget the wait, so the next write of each id keeps its signature.
+  task automatic enable_after_late_wdone();
+    frame_t frames [SLICES][2][$];
+    foreach (active[index]) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        streams[active[index]].early_response(7'(122 + offset), frames[active[index]][offset]);
+      end
+    end
+    foreach (active[index]) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        for (int position = 0; position < 2; position++) begin
+          frame_queue[slice_port[active[index]]].push_back(frame_pack(frames[active[index]][offset][position]));
+        end
+      end
+    end
+    while (frame_queue[0].size() + frame_queue[1].size() > 0) @(posedge clk);
+    wait_cycles(40);
+
+    foreach (active[index]) ring_write(active[index] + 1, SLICE_ENGINE_ENABLE, 32'h0);
+    foreach (active[index]) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        frame_queue[slice_port[active[index]]].push_back(frame_pack(frames[active[index]][offset][2]));
+      end
+    end
+    while (frame_queue[0].size() + frame_queue[1].size() > 0) @(posedge clk);
+    wait_cycles(20);
+    foreach (active[index]) ring_write(active[index] + 1, SLICE_ENGINE_ENABLE, 32'(streams[active[index]].engine_mask));
+    for (int index = active.size() - 1; index >= 0; index--) wait_ready(active[index], 32'(streams[active[index]].engine_mask));
+
+    foreach (active[index]) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        for (int position = 3; position < frames[active[index]][offset].size(); position++) begin
+          frame_queue[slice_port[active[index]]].push_back(frame_pack(frames[active[index]][offset][position]));
+        end
+      end
+    end
+    drain(1000);
+  endtask
+
   // the record stream held off, toggled and released, with six slices on three pair nodes
   task automatic run_stream();
     longint held_frames;
@@ -699,6 +740,7 @@
       frame_queue[slice_port[2]].push_back(frame_pack(streams[2].read_response(owner)));
       drain(100);
     end
+    enable_after_late_wdone();
     wait_cycles(20);
     check_top_counters(records_taken);
     $display("%0d beats, %0d with two records, %0d cycles of rec_tready low", beats_taken, double_beats, stall_cycles);
