@@ -209,6 +209,14 @@ checks the top and slice counters over the ring.
        credits stop and resume. After the hold-off, each pair node must
        take its two slices' records in turn, so no slice sends more than
        four in a row among the first 32 records of its pair.
+       Then, on every active slice: sixteen AWs ahead of their bursts and
+       a seventeenth that the write tracker drops (only that write loses
+       its signature); frames that give both engines a record, where no
+       engine sends more than two records in a row while the other's lane
+       holds records; engine 1's context store full and 176 lost ARs with
+       the stream held off, which the slice must not take all at once; and
+       a B ahead of its WLAST with the engines disabled before the WLAST
+       and enabled again, after which both ids keep their signatures.
      - exists
 
 Unit tests
