@@ -32,6 +32,32 @@ repair_timing -setup -setup_margin $setup_margin
 tighten_port_hold $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 read_constraints 1
+
+# hold cells on late input paths
+# sign-off's extraction read two capture inputs 13 ps slower than this stage does (-3.4 ps at SS
+# on commit 95f92b7), and repair keeps their hold cells; each hold cell on a path under the
+# margin steps down one size while its endpoint keeps the hold margin
+set eco_setup_margin 15
+set hold_cell_steps {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set resized 0
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        set step [lsearch $hold_cell_steps [get_property $cell ref_name]]
+        if {$step < 0 || $step == [llength $hold_cell_steps] - 1} continue
+        if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] != 1} continue
+        replace_cell $cell [lindex $hold_cell_steps [expr {$step + 1}]]
+        if {[get_property $endpoint slack_min] < $hold_margin} {
+            replace_cell $cell [lindex $hold_cell_steps $step]
+        } else {
+            incr resized
+        }
+    }
+}
+puts "hold cells one size down: $resized"
 detailed_placement
 global_route -end_incremental
 file delete $reports/eco_drc.rpt
