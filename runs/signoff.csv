@@ -16,3 +16,20 @@ tbm_slice,setup_slack_ns,0.061181
 tbm_slice,synth_cells,53498
 tbm_slice,timed_endpoints,81886
 tbm_slice,wire_length_um,442548
+tbm_top,bench_cycles,14679
+tbm_top,bench_frames_per_kcycle,2000
+tbm_top,bench_window_end_ns,6801
+tbm_top,bench_window_start_ns,5849
+tbm_top,cell_area_um2,11029.1
+tbm_top,core_area_um2,248346
+tbm_top,die_area_um2,250563
+tbm_top,excepted_endpoints,760
+tbm_top,exceptions,11
+tbm_top,hold_slack_ns,0.018264
+tbm_top,max_delays_ns,0.9524
+tbm_top,period_ns,0.9524
+tbm_top,power_mw,427.415
+tbm_top,setup_slack_ns,-0.003417
+tbm_top,synth_cells,37814
+tbm_top,timed_endpoints,67234
+tbm_top,wire_length_um,1.33071e+06
