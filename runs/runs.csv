@@ -44,3 +44,6 @@ top_ir_dense_m8,91fac32 with M8 2.0 um at 6.4 um and M9 at 10 um,tbm_top,sign-of
 top_tree_evened,91fac32 with the grid above and a routed-tree repair,tbm_top,final (extracted),14.3,0.0,8.1,0,0,11083.1,75482 cells; flat skew 86.7 ps passes; flat hold -20.7 ps at FF on rec_tready (runs/tbm_top/clock_tree_alignment.rst)
 top_tree_no_timing,95f92b7,tbm_top,final (extracted),9.9,0.0,18.8,0,0,11029.1,75071 cells; tree built without data paths and evened out after routing
 top_flat_no_timing,95f92b7 (top) and 91fac32 (slice),tbm_top,flat timing (extracted),20.8,0.0,2.2,0,0,,flat timing and skew pass; skew 80.3 ps at SS (runs/tbm_top/flat_timing.rst)
+top_signoff_whole_record,95f92b7,tbm_top,sign-off (whole),-3.4,-5.4,18.3,0,0,11029.1,every check reported; 27 passed; slack failed at two capture inputs; levels failed on the slice run's verdict (record row); IR 1.21% VDD and 1.54% VSS (runs/tbm_top/signoff.rst)
+top_eco_hold_cells,58acedd,tbm_top,final (extracted),14.0,0.0,18.6,0,0,11021.0,558 hold cells one size down on paths under 15 ps; sign-off slack 42 of 42 (+2.4 ps setup, +16.2 ps hold); flat +20.7 ps and +3.4 ps hold, skew 80.4 ps (runs/tbm_top/signoff.rst)
+top_flat_eco,58acedd (top) and 91fac32 (slice),tbm_top,flat timing (extracted),20.7,0.0,3.4,0,0,,flat timing and skew pass; skew 80.4 ps at SS; worst hold rec_tready into the record merge (runs/tbm_top/flat_timing.rst)

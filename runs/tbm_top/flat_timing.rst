@@ -186,3 +186,16 @@ flat timing passes again:
    func_ss         167780     760.9      736.2     693.4     773.7    80.3
    func_ff         167780     443.0      424.3     395.4     454.5    59.2
    clock skew: PASS
+
+On the layout of the ECO stage of commit 58acedd, which steps 558 hold cells
+down one size, flat timing passes with the same skew:
+
+.. code-block:: text
+
+   run           setup WNS        TNS   hold WNS  unannotated
+   func_ss            20.7        0.0       26.3            0
+   func_ff           239.3        0.0        3.4            0
+   shift_ss          195.7        0.0       26.3            0
+   shift_ff          586.7        0.0        3.4            0
+   flat timing: PASS
+   func_ss skew 80.4 ps, func_ff skew 59.1 ps; clock skew: PASS

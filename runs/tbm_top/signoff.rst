@@ -108,3 +108,45 @@ That build's clock tree then needed the changes in the record of the top's
 clock tree after the denser grid.
 With the slice's own 0.804% on VDD and 0.996% on VSS, ``make ir-share``
 reads 2.014% and 2.538% against 3%.
+
+Second whole run
+----------------
+
+The second whole run (``signoff run signoff/tbm_top.toml -j 6 --record``,
+2 h 0 min) was on the layout of commit 95f92b7 with the slice of commit
+91fac32, and every check reported:
+
+.. code-block:: text
+
+   PASS  lock size structure design rtl equiv bench coverage gatesim lvs mutants placement
+         power grid crossings macros ir electrical parasitics corners drc exceptions clocks
+         constrained sdc routing goals
+   FAIL  slack        fail setup/func/SS: -0.003417 ns (at least 0), cap0_frame[135] to
+                      u_capture_0.capture_frame[135]$_DFF_P_/D; 2 of 33283 endpoints miss, by 0.005372 ns in all
+   FAIL  levels       fail tbm_slice: build/signoff/tbm_slice/report.json says FAIL
+   N/A   rebuilt frozen antenna faults record
+   SIGNOFF FAIL tbm_top (not signed off): 27 passed; failed: slack, levels
+
+LVS passed on the mended GDS merge, and IR passed at 1.21% on VDD and 1.54%
+on VSS, the same as the trial on the first build of that grid.
+The DRC deck ran on 516 of the die's 2,580 windows.
+Mutants passed at 27 of 30 and 15 of 20, without the stream run's new
+sections (28 of 30 and 18 of 20 with them, in the CI runs of the bench).
+The run wrote the top's 17 figures to ``runs/signoff.csv``.
+
+The setup miss is two capture inputs, each behind three hold cells
+(``HB1xp67``, ``HB4xp67``, ``HB4xp67``, 340 ps at SS).
+The flow's own timing had read them 13 ps better.
+Setup repair at the ECO stage with a 15 ps margin changed nothing, since every
+move it tried was taken back, so the ECO stage now steps each hold cell on a
+path under 15 ps of setup down one size, keeping the change only where the
+endpoint still has the 15 ps hold margin (commit 58acedd, 558 cells).
+On that layout:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   figures: period_ns=0.9524 setup_slack_ns=0.002359 hold_slack_ns=0.016248
+
+The levels check fails because the slice's last whole run ended in FAIL, on
+its record row alone, which that run itself made redundant.

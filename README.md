@@ -25,35 +25,38 @@ The tools that run each step, and their versions, are listed in
 
 Each figure names the run in `runs/runs.csv` that produced it, or the
 check that printed it, and the commit it was built from.
-The layouts are those of commits 2d99d41 (slice) and f7818c3 (top); later
-commits change no flow input of either level except the top's GDS merge
-(64be562).
-The whole CI run (`.ci/run`) on a clean checkout of 4f831c8 passed in 43
+The layouts are those of commits 91fac32 (slice, the same layout as 2d99d41)
+and 58acedd (top).
+`runs/signoff.csv` holds each level's figures as `signoff run --record`
+wrote them (slice from its whole run at 91fac32, top from its whole run at
+95f92b7).
+The whole CI run (`.ci/run`) on a clean checkout of 58acedd passed in 36
 minutes.
 The memory macros have only a typical timing view, so every figure that
 crosses a macro is an estimate with the sign-off's 10% derate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | slice +61.2 ps, top +12.5 ps (each level's own extraction); flat over both levels +12.6 ps; sign-off slack passes at both levels (42 of 42 items) | slice_port_buffer, top_slew_margin, top_flat_slew_margin; sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | slice +10.0 ps (FF), top +18.7 ps, flat +10.0 ps | as above |
-| main-clock skew across both levels | 120 ps | 78.7 ps at SS | top_flat_slew_margin, `scripts/clock_skew.py` |
-| capture input and credit output delay, west edge | 380 ps | in the top's SDC, counted from the mean clock arrival; met flat and in the top's sign-off slack | top_flat_slew_margin |
-| record stream delays, east edge | 475 ps | in the top's SDC; met flat | top_flat_slew_margin |
-| ring in and out, south edge | 1.8 ns of 4 ns | in the top's SDC; met flat | top_flat_slew_margin |
-| slice utilization | 62% | 63.6% of the core (cells, taps and macros) at placement | `scripts/check_floorplan.py`, clean CI flow at eef9aa8 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | sign-off: slice +61.2 ps, top +2.4 ps (42 of 42 items at each level); flat over both levels +20.7 ps | slice_signoff_record, top_eco_hold_cells, top_flat_eco; sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | sign-off: slice +9.4 ps, top +16.2 ps; flat +3.4 ps (FF, `rec_tready`) | as above |
+| main-clock skew across both levels | 120 ps | 80.4 ps at SS | top_flat_eco, `scripts/clock_skew.py` |
+| capture input and credit output delay, west edge | 380 ps | in the top's SDC, counted from the mean clock arrival; met in the top's sign-off slack and flat | top_eco_hold_cells |
+| record stream delays, east edge | 475 ps | in the top's SDC; met in sign-off and flat | top_eco_hold_cells |
+| ring in and out, south edge | 1.8 ns of 4 ns | in the top's SDC; met in sign-off and flat | top_eco_hold_cells |
+| slice utilization | 62% | 63.6% of the core (cells, taps and macros) at placement | `scripts/check_floorplan.py`, clean CI flow |
 | slice outline rule w >= 1.59 h + 13.6 | holds | 196.40 x 113.67 um against 194.34 | as above |
-| SLVT share | <= 25% of cells | slice 7.9%, top 0% | clean CI flow at eef9aa8, `scripts/vt_mix.py` |
-| routing layers | slice M1 to M6; top to M7, M8 and M9 power | as required | `scripts/check_floorplan.py` |
-| router violations | 0 | slice 0, top 0 | clean CI flow at eef9aa8 |
+| SLVT share | <= 25% of cells | slice 7.9%, top 0% | clean CI flow, `scripts/vt_mix.py` |
+| routing layers | slice M1 to M6; top to M7, M8 and M9 power | as required; sign-off `routing` passes at both levels | `scripts/check_floorplan.py`; whole runs |
+| router violations, DRC | 0 | router 0 at both levels; sign-off DRC and LVS pass at both levels | slice_signoff_record, top_signoff_whole_record |
 | slice throughput (`bench_frames_per_kcycle`) | >= 1000 | 1000 | slice bench, workload run |
 | top throughput | >= 2000 | 2000 | top bench, workload run |
 | frame latency, capture port to slice input register | 4 cycles | 16 cycles from a last response beat at the capture port to `rec_tvalid` for every slice and port, which is 4 to the slice input register, 8 in the slice and 4 in the merge | top bench, latency run |
 | record latency, last response beat to slice output | 10 cycles | 8 | slice bench, latency run |
-| coverage, lines and branches | 90% | slice 98.4% and 97.1%, top 95.1% and 94.2% | `signoff --only coverage` |
-| mutants | 85% of all, 70% in control | slice 30 of 30 and 18 of 20, top 27 of 30 and 15 of 20 | `signoff --only mutants` in the clean CI run at 4f831c8 |
-| static IR drop, 3% per rail | slice 1.0%, top 2.0% | slice 0.996% (VSS, own check; see below); top 3.32% VDD and 3.94% VSS | `make ir-slice`; top's whole sign-off run |
-| cells | about 36,000 a slice, 32,000 top, 320,000 in all | slice 53,498 synthesized and 73,615 routed; top 37,814 synthesized and 71,418 routed; about 660,000 routed in all | clean CI flow at eef9aa8 |
+| coverage, lines and branches | 90% | slice 98.7% and 97.6%, top 96.5% and 95.4% | `signoff --only coverage` in the CI run of 58acedd |
+| mutants | 85% of all, 70% in control | slice 30 of 30 and 18 of 20, top 28 of 30 and 18 of 20 | `signoff --only mutants` in the CI run of 58acedd |
+| static IR drop, 3% per rail | slice 1.0%, top 2.0% | slice 0.804% VDD and 0.996% VSS (own check, see below); top 1.21% VDD and 1.54% VSS; sum 2.01% and 2.54% | `make ir-slice`, `make ir-share`; top's whole sign-off run |
+| power at TT with the workload's activity | | 427 mW for the module, each slice copy counted at 49.3 mW (estimate) | top's whole sign-off run |
+| cells | about 36,000 a slice, 32,000 top, 320,000 in all | slice 53,498 synthesized and 73,615 routed; top 37,814 synthesized and 75,071 routed; about 664,000 routed in all | clean CI flow, top_eco_hold_cells |
 
 ## Closed and open
 
@@ -71,49 +74,29 @@ Closed:
   testbenches (every run passes in Verilator and in the four-state
   simulator), the unit testbenches, and coverage at both levels.
 * Synthesis, constraints for the func and shift modes, and the flow of both
-  levels from synthesis through placement, scan, clock tree, routing, fill
-  and GDS, with the slice's abstract and its SS, TT and FF timing views; flat
-  timing over both levels with its skew check; equivalence of each level's
-  last netlist with its RTL; the four-state check; the scan shift check; the
-  slice's own IR check fed at the M7 landings.
+  levels from synthesis through placement, scan, clock tree, routing, ECO,
+  fill and GDS, with the slice's abstract and its SS, TT and FF timing
+  views; flat timing over both levels with its skew check; equivalence of
+  each level's last netlist with its RTL; the four-state check; the scan
+  shift check; the slice's own IR check fed at the M7 landings; the IR share
+  check.
+* The slice's whole sign-off run (runs/tbm_slice/signoff.rst): every check
+  passes except power and IR, which the command cannot run on this slice
+  (below).
+* The top's whole sign-off run on commit 95f92b7 (runs/tbm_top/signoff.rst)
+  passed 27 checks, IR and LVS among them, and failed setup by 3.4 ps at two
+  capture inputs and the levels check.
+  The ECO stage of commit 58acedd mends the setup miss, and the sign-off
+  slack check passes on its layout.
+* Top IR drop, with M8 straps of 2.0 um at 6.4 um and M9 at 10 um, and the
+  IR share across both levels.
 
 Open:
 
-* The top's first whole sign-off run (commit f7818c3, runs/tbm_top/signoff.rst)
-  passed lock, size, design, structure, rtl, equiv, bench, coverage,
-  crossings, gatesim, placement, grid, macros, mutants, power, electrical,
-  parasitics, corners and slack, and failed two checks.
-  LVS found the row 3 and row 4 slices misplaced in the GDS, because the
-  merge read the slice's LEF by a relative path and mirrored a dummy
-  outline; the merge now uses absolute paths (64be562) and places all eight
-  copies as the DEF does, but LVS has not been run again.
-  Static IR drop read 3.32% on VDD and 3.94% on VSS against the top's 2.0%.
-  The run was stopped before drc, routing, the constraint audit (sdc,
-  constrained, exceptions, clocks), levels and record had reported.
-* Top IR: the grid's resistive loss sits 45% in the M8 straps and 33% in the
-  slices' M6 pins between landings.
-  A trial build with the M8 and M9 straps at a 10 um pitch in place of 20 um
-  (not committed) read 1.98% on VDD and 2.27% on VSS, with setup +23.2 ps
-  and no router violation; halving the M7 pitch as well overflowed global
-  routing in the channel between the columns.
-  The next step is that M8 and M9 pitch with denser landings over the
-  slices only.
-* The slice's constraint audit (sdc, constrained, exceptions, clocks) ran
-  past its one-hour time-out in the slice's whole run (runs/tbm_slice/signoff.rst);
-  the time-outs are now tripled and the audit has not yet reported.
-  The slice's electrical and slack checks pass on the rebuilt slice.
-  No whole run of the rebuilt slice has been made, so the record check has
-  no row.
-* The IR share check (`make ir-share`, slice and top drops added per rail
-  against 3%) fails while the top's drop stands at 3.9%.
-* Top mutants: of the survivors of the top's whole run, the merge node's
-  was given a test (4f831c8), two in slice 7's ring bridge are equivalent by
-  reasoning, and five (steering grant, record lane turn, W-done skip
-  constant and two others) are not yet settled.
-
-* Power and static IR drop of the slice in the sign-off command: the
-  specification's macro power names `fakeregfile_64x64`, which the slice at
-  two engines does not contain, and both runs stop with an error
+* Tool: power and static IR drop of the slice in the sign-off command.
+  The specification's macro power names `fakeregfile_64x64`, which the slice
+  at two engines does not contain (its ID tables are 128 deep), and the
+  command stops with an error on a listed macro that the layout lacks
   (signoff/pending).
   The project's own check (`make ir-slice`) stands in: 49.3 mW at TT with the
   sign-off workload's activity and the specification's macro figures, and a
@@ -124,6 +107,21 @@ Open:
   it at one node a bar, read 2.06% on the same inputs (tools/README.rst).
   The margin is therefore thin and rests on that model.
   The top counts each slice copy at 49.3 mW.
+* The top's levels check needs a slice run that says PASS or OPEN on the
+  same GDS; the slice can reach OPEN at best while its power and IR cannot
+  run, so the top cannot sign off either.
+* The layout of commit 58acedd was checked by the sign-off command's
+  layout, timing, power and equivalence checks in one `--only` run (see the
+  run table); the constraint audit (sdc, constrained, exceptions, clocks)
+  passed on the layout before its ECO and was not run again.
+* Flat hold at FF has 3.4 ps in hand, on `rec_tready` into the record
+  merge, because the top's registers sit 19 ps behind the slices' at FF
+  (runs/tbm_top/clock_tree_alignment.rst).
+* Top mutants: three survivors in the ring node and ring bridge are taken as
+  equivalent by reasoning, not proof, and one (bit 27 of a slice's record
+  counter) needs 2^27 records and is not reachable in a bench run
+  (runs/tbm_top/mutants.rst); two in the slice's ring bridge and request
+  store likewise (runs/tbm_slice/signoff.rst).
 * Size: at two engines a slice is about 53,500 synthesized cells against the
   36,000 estimate, with 80 macros in the module instead of 144.
   Two engines is the count nearest the estimate; at four a slice was 88,000
