@@ -47,3 +47,5 @@ top_flat_no_timing,95f92b7 (top) and 91fac32 (slice),tbm_top,flat timing (extrac
 top_signoff_whole_record,95f92b7,tbm_top,sign-off (whole),-3.4,-5.4,18.3,0,0,11029.1,every check reported; 27 passed; slack failed at two capture inputs; levels failed on the slice run's verdict (record row); IR 1.21% VDD and 1.54% VSS (runs/tbm_top/signoff.rst)
 top_eco_hold_cells,58acedd,tbm_top,final (extracted),14.0,0.0,18.6,0,0,11021.0,558 hold cells one size down on paths under 15 ps; sign-off slack 42 of 42 (+2.4 ps setup, +16.2 ps hold); flat +20.7 ps and +3.4 ps hold, skew 80.4 ps (runs/tbm_top/signoff.rst)
 top_flat_eco,58acedd (top) and 91fac32 (slice),tbm_top,flat timing (extracted),20.7,0.0,3.4,0,0,,flat timing and skew pass; skew 80.4 ps at SS; worst hold rec_tready into the record merge (runs/tbm_top/flat_timing.rst)
+slice_signoff_open,91fac32,tbm_slice,sign-off (whole),61.2,0.0,9.4,0,0,12709,SIGNOFF OPEN: 27 passed; power and ir open on the tool row; record 19 of 19 (runs/tbm_slice/signoff.rst)
+top_eco_signoff_only,58acedd,tbm_top,sign-off (--only),2.4,0.0,16.2,0,,11021.0,equiv gatesim lvs grid macros power electrical parasitics slack corners placement ir routing passed; drc stopped unfinished after 1 h 43 min (runs/tbm_top/signoff.rst)

@@ -140,3 +140,16 @@ kcycle, record latency 8 cycles), and its record row is therefore removed
 from the pending list.
 Mutants passed with two survivors, the two argued equivalent above.
 Power and IR stay open, for the reason given in the pending list.
+
+A fourth whole run (``signoff run signoff/tbm_slice.toml -j 4``, 1 h 20 min,
+same layout) followed the removal of the record row and ended open, with
+power and IR alone outstanding:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF OPEN tbm_slice (not signed off): 27 passed; open: power, ir;
+         not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's levels check then reads that verdict and is open too (``--only
+levels``): ``build/signoff/tbm_slice/report.json says OPEN``.

@@ -150,3 +150,16 @@ On that layout:
 
 The levels check fails because the slice's last whole run ended in FAIL, on
 its record row alone, which that run itself made redundant.
+
+The layout of the ECO stage (commit 58acedd) then went through one ``--only``
+run of the layout, timing, power and equivalence checks, beside the slice's
+fourth whole run:
+
+.. code-block:: text
+
+   PASS  equiv gatesim lvs grid macros power electrical parasitics slack (42 of 42)
+         corners placement ir routing
+
+Its DRC had not reported after 1 h 43 min and the run was stopped, so DRC
+was not run on this layout.
+The constraint audit was not run again either.

@@ -80,9 +80,9 @@ Closed:
   each level's last netlist with its RTL; the four-state check; the scan
   shift check; the slice's own IR check fed at the M7 landings; the IR share
   check.
-* The slice's whole sign-off run (runs/tbm_slice/signoff.rst): every check
-  passes except power and IR, which the command cannot run on this slice
-  (below).
+* The slice's whole sign-off run (runs/tbm_slice/signoff.rst, run
+  slice_signoff_open): `SIGNOFF OPEN`, every check passing except power and
+  IR, which the command cannot run on this slice (below).
 * The top's whole sign-off run on commit 95f92b7 (runs/tbm_top/signoff.rst)
   passed 27 checks, IR and LVS among them, and failed setup by 3.4 ps at two
   capture inputs and the levels check.
@@ -107,13 +107,18 @@ Open:
   it at one node a bar, read 2.06% on the same inputs (tools/README.rst).
   The margin is therefore thin and rests on that model.
   The top counts each slice copy at 49.3 mW.
-* The top's levels check needs a slice run that says PASS or OPEN on the
-  same GDS; the slice can reach OPEN at best while its power and IR cannot
-  run, so the top cannot sign off either.
-* The layout of commit 58acedd was checked by the sign-off command's
-  layout, timing, power and equivalence checks in one `--only` run (see the
-  run table); the constraint audit (sdc, constrained, exceptions, clocks)
-  passed on the layout before its ECO and was not run again.
+* The top's levels check is open, because it reads the slice's `OPEN`
+  verdict (`--only levels` after the slice's last whole run), so the top
+  cannot sign off while the slice's power and IR cannot run.
+* The layout of commit 58acedd was checked in one `--only` run of the
+  sign-off command (run top_eco_signoff_only): equiv, gatesim, lvs, grid,
+  macros, power, electrical, parasitics, slack, corners, placement, ir and
+  routing passed.
+  Its DRC had not finished after 1 h 43 min, with the machine shared, and the
+  run was stopped, so DRC has not been run on this layout; it passed on the
+  layout before the ECO, which resized 558 hold cells in place.
+  The constraint audit (sdc, constrained, exceptions, clocks) passed on the
+  layout before its ECO and was not run again.
 * Flat hold at FF has 3.4 ps in hand, on `rec_tready` into the record
   merge, because the top's registers sit 19 ps behind the slices' at FF
   (runs/tbm_top/clock_tree_alignment.rst).
