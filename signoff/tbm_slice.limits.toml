@@ -11,7 +11,6 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 4.0
-macro_mw.fakeregfile_64x64 = 4.0
 macro_mw.fakeram7_64x28 = 2.0
 
 [[timing.clock]]
@@ -41,3 +40,7 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_frames_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 23000

@@ -66,3 +66,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_frames_per_kcycle"
 min = 2000
+
+[[goal]]
+figure = "die_area_um2"
+max = 256000
