@@ -12,6 +12,9 @@ def read_summary(path):
     return values
 
 
+GROUPS = ("slice", "slice_to_top", "top_to_slice", "slice_to_slice", "top", "input", "output")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
@@ -44,6 +47,25 @@ def main():
         if missing:
             print(f"FAIL {run}: {missing} loaded drivers without parasitics, first {values['unannotated']}")
             failed = True
+
+    # worst slack of each path group, with its paths in RUN.groups.rpt
+    print()
+    print(f"{'group':<15} " + " ".join(f"{run + ' ' + check:>15}" for run in args.runs for check in ("setup", "hold")))
+    for group in GROUPS:
+        cells = []
+        for run in args.runs:
+            try:
+                values = read_summary(args.folder / f"{run}.summary")
+            except OSError:
+                values = {}
+            for check in ("setup", "hold"):
+                try:
+                    cells.append(f"{float(values[f'{check}_ps.{group}']):>15.1f}")
+                except (KeyError, ValueError):
+                    print(f"FAIL {run}: no {check} slack of group {group}")
+                    failed = True
+                    cells.append(f"{'-':>15}")
+        print(f"{group:<15} " + " ".join(cells))
     print("flat timing: " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 
