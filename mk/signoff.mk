@@ -14,6 +14,7 @@ signoff-top: final-top signoff-slice
 
 signoff-checks: final-slice final-top
 	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory slice-budgets
 	$(MAKE) --no-print-directory eqcheck-slice eqcheck-top
 	$(MAKE) --no-print-directory scan-slice scan-top
 	$(MAKE) --no-print-directory fourstate-slice fourstate-top

@@ -1,0 +1,42 @@
+# slice port budgets against the routed top
+# The top is timed with the slices as their SS or FF views, which gives arrival and required
+# times at every slice pin; the slices' mean register arrivals come from the flat sessions.
+SLICE_CONTEXT := $(BUILD)/tbm_top/slice_context
+SLICE_CONTEXT_RUNS := func_ss func_ff shift_ss shift_ff
+SLICE_BUDGETS ?= views/tbm_slice_budgets.tcl
+SLICE_BUDGET_CASES := tests/cases/budgets
+CONTEXT_CMD ?= $(FLAT_CMD)
+
+# the top bounds each reset to one clk period from its pin (constraints/tbm_top.sdc)
+TOP_RESET_BOUND := 952.4
+
+context_libs = $(if $(filter ss,$(1)),$(SS_LIBS) $(call slvt_libs,SS) $(MACRO_LIBS) $(SLICE_LIB_SS),$(FF_LIBS) $(call slvt_libs,FF) $(MACRO_LIBS) $(SLICE_LIB_FF))
+context_env = CONTEXT_TOP=tbm_top CONTEXT_SLICE_CELL=tbm_slice CONTEXT_SLICE_COUNT=8 CONTEXT_OUT=$(SLICE_CONTEXT)/$(1)_$(2).tsv \
+  CONTEXT_LIBS="$(call context_libs,$(2))" CONTEXT_NETLIST=$(TOP_FINAL)/tbm_top.v CONTEXT_SPEF=$(TOP_FINAL)/tbm_top.spef \
+  CONTEXT_SDC=constraints/tbm_top_$(1).sdc
+
+$(SLICE_CONTEXT)/%.tsv: $(TOP_FINAL)/tbm_top.def $(SLICE_LIB_SS) $(SLICE_LIB_FF) scripts/slice_context.tcl $(TOP_SDC) \
+  constraints/tbm_top_shift.sdc
+	@mkdir -p $(SLICE_CONTEXT)
+	@echo "slice context: $*"
+	@$(call context_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) $(CONTEXT_CMD) scripts/slice_context.tcl \
+	  > $(SLICE_CONTEXT)/$*.log 2>&1 || { rm -f $@; tail -20 $(SLICE_CONTEXT)/$*.log; exit 1; }
+
+slice_budget_check = python3 scripts/slice_budget_check.py --budgets $(1) --context $(SLICE_CONTEXT) \
+  --flat $(FLAT_OUT) --runs $(SLICE_CONTEXT_RUNS) --reset-bound $(TOP_RESET_BOUND) \
+  --views $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+
+slice-budgets: $(foreach run,$(SLICE_CONTEXT_RUNS),$(SLICE_CONTEXT)/$(run).tsv $(FLAT_OUT)/$(run).summary) slice-budgets-test
+	@$(call slice_budget_check,$(SLICE_BUDGETS)) --out $(SLICE_CONTEXT)/slice_budgets.rpt; status=$$?; \
+	  cat $(SLICE_CONTEXT)/slice_budgets.rpt; exit $$status
+
+# The committed budgets with the record outputs' maximum delay 20 ps smaller, which leaves the top 20 ps
+# less than the record's late context has, must fail on that group, and the committed ones must not.
+slice-budgets-test: $(foreach run,$(SLICE_CONTEXT_RUNS),$(SLICE_CONTEXT)/$(run).tsv $(FLAT_OUT)/$(run).summary)
+	@! $(call slice_budget_check,$(SLICE_BUDGET_CASES)/rec_out_tight.tcl) --out $(SLICE_CONTEXT)/rec_out_tight.rpt
+	@grep '^FAIL record late' $(SLICE_CONTEXT)/rec_out_tight.rpt
+	@$(call slice_budget_check,$(SLICE_BUDGETS)) --out $(SLICE_CONTEXT)/committed.rpt || true
+	@grep -Eq '^record +late +[0-9.]+ ' $(SLICE_CONTEXT)/committed.rpt
+	@! grep -q '^FAIL record late' $(SLICE_CONTEXT)/committed.rpt
+	@echo "slice budget check fails on the tightened record budget, as it must"
+.PHONY: slice-budgets slice-budgets-test
