@@ -207,37 +207,68 @@ to 344.77 um from the south-west corner.
 The block's own wires on M5 to M7 and its power mesh on M8 and M9 pass over
 it.
 
+The pins of the routed top (commit 58acedd) are placed as below, measured
+from its final DEF by ``make pin-order``, which lists every pin with its layer,
+edge, position and order along the edge.
+Positions are from the south-west corner of the 422.976 x 592.380 um die,
+northward on the west and east edges and eastward on the south edge.
+Neighbouring pins are mostly 0.288 um apart on the west edge (0.336 um at
+70 steps), 0.384 or 0.336 um on the east edge and 1.872 um on the south
+edge, and the north edge has no pins.
+
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Pins
+     - Edge
      - Layer
-     - Span
-     - Ports in order
-   * - west
+     - Span (um)
+     - Order
+   * - ``clk``, ``rst_n``
+     - west
      - M4
-     - 300 um centred on the hub band
-     - from south to north: ``clk``, ``rst_n``, ``cap0_valid``,
-       ``cap0_frame[0]`` to ``[511]``, ``cap0_credit``, ``cap1_valid``,
-       ``cap1_frame[0]`` to ``[511]``, ``cap1_credit``
-   * - east
+     - 146.460, 146.748
+     - the two southernmost pins of the edge
+   * - ``cap0_valid``, ``cap0_frame[511:0]``, ``cap0_credit``
+     - west
      - M4
-     - the height of the hub band
-     - from south to north: ``rec_tready``, ``rec_tvalid``,
-       ``rec_tkeep[0]`` to ``[31]``, ``rec_tdata[0]`` to ``[255]``
-   * - south
+     - 147.036 to 296.460
+     - ``cap0_valid`` first, then ``cap0_frame[0]`` nearest the south end,
+       ascending northward, and ``cap0_credit`` last
+   * - ``cap1_valid``, ``cap1_frame[511:0]``, ``cap1_credit``
+     - west
+     - M4
+     - 296.748 to 446.172
+     - as ``cap0``, directly north of it
+   * - ``rec_tready``, ``rec_tvalid``, ``rec_tkeep[31:0]``, ``rec_tdata[255:0]``
+     - east
+     - M4
+     - 242.652 to 350.028
+     - ``rec_tready`` and ``rec_tvalid`` southernmost, then ``rec_tkeep[0]``
+       to ``[31]`` and ``rec_tdata[0]`` to ``[255]``, ascending northward
+   * - ``ring_in_valid``, ``ring_in_data[15:0]``
+     - south
      - M5
-     - the middle half of the edge
-     - from west to east: ``ring_in_valid``, ``ring_in_data[0]`` to
-       ``[15]``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in[0]``
-       to ``[37]``, ``scan_out[0]`` to ``[37]``, ``ring_out_valid``,
-       ``ring_out_data[0]`` to ``[15]``
-   * - north
-     -
-     -
-     - none
-
-Pins are spread evenly over their span, each on a routing track.
+     - 106.668 to 136.620
+     - ``ring_in_valid`` westernmost, then ``ring_in_data[0]`` ascending
+       eastward
+   * - ``ring_clk``, ``ring_rst_n``, ``scan_en``
+     - south
+     - M5
+     - 138.492 to 142.236
+     - in this order eastward
+   * - ``scan_in[37:0]``, ``scan_out[37:0]``
+     - south
+     - M5
+     - 144.108 to 284.460
+     - ``scan_in[0]`` to ``[37]``, then ``scan_out[0]`` to ``[37]``,
+       ascending eastward
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - south
+     - M5
+     - 286.332 to 316.284
+     - ``ring_out_valid`` first, then ``ring_out_data[0]`` ascending
+       eastward
 
 Power
 -----

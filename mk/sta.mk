@@ -40,3 +40,11 @@ slice-budgets-test: $(foreach run,$(SLICE_CONTEXT_RUNS),$(SLICE_CONTEXT)/$(run).
 	@! grep -q '^FAIL record late' $(SLICE_CONTEXT)/committed.rpt
 	@echo "slice budget check fails on the tightened record budget, as it must"
 .PHONY: slice-budgets slice-budgets-test
+
+# the top's pin order, edge by edge, read from its final DEF
+TOP_PIN_ORDER := $(TOP_FINAL)/tbm_top_pin_order.csv
+$(TOP_PIN_ORDER): $(TOP_FINAL)/tbm_top.def scripts/pin_order.py
+	@python3 scripts/pin_order.py $< --out $@ --summary || { rm -f $@; exit 1; }
+
+pin-order: $(TOP_PIN_ORDER)
+.PHONY: pin-order
