@@ -223,54 +223,89 @@ A negative minimum output delay asks the slice for that much hold time at
 its output, and a negative minimum input delay lets the top's data arrive that
 much before the slice's clock.
 
+The table gives, for each group of slice ports, the top's figure that sets
+each budget and the slice copy where it occurs.
+The committed budgets, with which the slice was signed off, were measured on
+an earlier placement of the top, whose context tables were not kept.
+The generator was run again on the placement of the layout of commit 58acedd
+into a scratch copy, and its figures and the budgets that they would give are
+listed beside the committed ones.
+Its session loads SS and FF together and keeps the worse of the two for each
+figure, so it does not name the corner.
+Late figures are normally set at SS and early figures at FF.
+Output figures are counted as above from the slack at the slice pin (late:
+period less setup uncertainty less setup slack, early: hold slack plus hold
+uncertainty).
+
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Top's late figure
-     - Top's early figure
-     - Budget (max, min)
-     - Left to the slice
-   * - ``frame_valid``, ``frame_data`` (input)
-     - 309.8 ps (slice 3)
-     - 35.3 ps
+   * - Group
+     - Ports
+     - Committed derivation: late, early
+     - Committed budget: max, min
+     - Placement of 58acedd: late, early
+     - Budget from those figures
+   * - frame
+     - ``frame_valid``, ``frame_data`` (input)
+     - 309.8 ps (slice 3), 35.3 ps
      - 360 ps, -20 ps
-     - 562 ps
-   * - ``rec_ready`` (input)
-     - 411.5 ps (slice 7)
-     - 65.8 ps
-     - 470 ps, 10 ps
-     - 452 ps
-   * - ``rec_valid``, ``rec_data`` (output)
-     - 431.9 ps (slice 0)
-     - 18.7 ps
-     - 490 ps, -40 ps
-     - 432 ps
-   * - ``frame_credit`` (output)
-     - 481.4 ps (slice 4)
-     - 39.3 ps
+     - 275.6 ps (slice 0), 36.0 ps (slice 2)
+     - 330 ps, -20 ps
+   * - credit
+     - ``frame_credit`` (output)
+     - 481.4 ps (slice 4), 39.3 ps
      - 540 ps, -20 ps
-     - 382 ps
-   * - ``ring_in_*`` (input)
-     - 622.9 ps (slice 0, from the ring head)
-     - 47.6 ps
+     - 486.9 ps (slice 4), 36.2 ps (slice 1)
+     - 540 ps, -20 ps
+   * - record
+     - ``rec_valid``, ``rec_data`` (output)
+     - 431.9 ps (slice 0), 18.7 ps
+     - 490 ps, -40 ps
+     - 402.1 ps (slice 3), 17.8 ps (slice 5)
+     - 460 ps, -40 ps
+   * - ready
+     - ``rec_ready`` (input)
+     - 411.5 ps (slice 7), 65.8 ps
+     - 470 ps, 10 ps
+     - 352.6 ps (slice 4), 81.2 ps (slice 6)
+     - 410 ps, 30 ps
+   * - ring
+     - ``ring_in_*`` (input)
+     - 622.9 ps (slice 0, from the ring head), 47.6 ps
      - 2,330 ps, -10 ps
-     - 1,640 ps
-   * - ``ring_out_*`` (output)
-     - 228.4 ps (slice 7, to the ring head)
-     - 65.2 ps
+     - 616.4 ps (slice 0), 47.7 ps (slice 2)
+     - 2,320 ps, -10 ps
+   * - ring
+     - ``ring_out_*`` (output)
+     - 228.4 ps (slice 7, to the ring head), 65.2 ps
      - 2,330 ps, 10 ps
-     - 1,640 ps
-   * - ``scan_in`` (input, shift mode)
-     - 2,509.9 ps (slice 3)
-     - 68.6 ps
+     - 166.7 ps (slice 7), 17.7 ps (slice 7)
+     - 2,320 ps, -40 ps
+   * - scan
+     - ``scan_in`` (input, shift mode)
+     - 2,509.9 ps (slice 3), 68.6 ps
      - 2,560 ps, 10 ps
-     - 7,410 ps
-   * - ``scan_out`` (output, shift mode)
-     - 2,623.5 ps (slice 3)
-     - 64.7 ps
+     - 2,494.9 ps (slice 3), 117.8 ps (slice 7)
+     - 2,550 ps, 60 ps
+   * - scan
+     - ``scan_out`` (output, shift mode)
+     - 2,623.5 ps (slice 3), 64.7 ps
      - 2,680 ps, 10 ps
-     - 7,290 ps
+     - 2,629.8 ps (slice 3), 64.3 ps (slice 7)
+     - 2,680 ps, 10 ps
+   * - reset
+     - ``rst_n``, ``ring_rst_n`` (input, no early figure)
+     - 646.7 ps (slice 4)
+     - 250 ps (maximum delay)
+     - 640.2 ps (slice 4)
+     - 260 ps
+
+The slice keeps what the budgets leave of each period after the 30 ps setup
+uncertainty: 562 ps for the frame inputs, 452 ps for ``rec_ready``, 432 ps
+for the record outputs, 382 ps for ``frame_credit``, 1,640 ps on each side
+of the ring and, in the shift mode, 7,410 ps for ``scan_in`` and 7,290 ps for
+``scan_out``.
 
 Between slices the ring has no register in the top, so one slice's output
 delay and the next slice's input delay cover the same path.
@@ -303,6 +338,59 @@ to one ``clk`` period in the same way.
 The top's tree delivers each with a slew of at most 60 ps at the slice pin,
 and balances its own registers against the slice's insertion delay, which
 the slice's timing views carry in their clock arcs.
+
+Budget check on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make slice-budgets`` compares every slice pin of the routed top with the
+committed budgets, for each of the eight copies, at SS and FF in both modes.
+The top is timed on its own extracted wires with the slices as their timing
+views, which gives the arrival time at each slice input and the required time
+at each slice output.
+The slice's mean register arrival *M* of each clock, midway between early and
+late as sign-off counts it and without memories, comes from the flat session
+of the same mode and corner.
+The slice's SDC counts a maximum delay from its reference register's late
+clock arrival and a minimum delay from its early one, which with the 5%
+derate on the slice's own tree is *M* plus or minus *δ*, 5% of the slice's
+insertion delay (*M* less the mid arrival at the slice's clock pin).
+With *P* the period, *U* = 30 ps and *u* = 8 ps the setup and hold
+uncertainty, a context is within its budget when
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Late (setup)
+     - Early (hold)
+   * - input
+     - latest arrival <= *M* + *δ* + *d*\ :sub:`max`
+     - earliest arrival >= *M* - *δ* + *d*\ :sub:`min`
+   * - output
+     - required time >= *P* + *M* - *δ* - *d*\ :sub:`max` - *U*
+     - early required time <= *M* + *δ* - *d*\ :sub:`min` + *u*
+   * - ring input driven by another slice (func)
+     - *A* + *w* <= *M* + *δ* + *d*\ :sub:`max`, with *A* = *M'* - *δ'* + *P* - *d'*\ :sub:`max` - *U*
+     - *A* + *w* >= *M* - *δ* + *d*\ :sub:`min`, with *A* = *M'* + *δ'* - *d'*\ :sub:`min` + *u*
+   * - reset input
+     - latest arrival from the top's pin <= 952.4 ps - the reset budget
+     -
+
+The required times are the top's own, so they include its uncertainty, and
+the output's condition is the slice's promise from its own sign-off.
+For the ring, *M'*, *δ'* and *d'* belong to the driving slice's output and *w*
+is the top's wire between the two pins (the latest or earliest arrival at the
+input less that at the output).
+The two ring budgets cover one ``ring_clk`` period together only at 4 ns, so
+in the shift mode each ring input is held against its neighbour's own output
+timing from the view.
+Outside the shift mode the top's scan ports are false paths, and the scan pins
+are compared only where a path is timed.
+Pins without a timing arc in the slice's views (unused frame bits and the
+reserved record bits) are not compared.
+The margin is the amount by which the condition holds.
+The check fails on any negative margin, on a slice pin outside the groups
+above, and on a pin of a group that lacks its figure.
 
 Top
 ---
