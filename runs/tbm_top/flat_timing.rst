@@ -199,3 +199,100 @@ down one size, flat timing passes with the same skew:
    shift_ff          586.7        0.0        3.4            0
    flat timing: PASS
    func_ss skew 80.4 ps, func_ff skew 59.1 ps; clock skew: PASS
+
+Path groups and slice budgets
+-----------------------------
+
+``make flat-timing`` now sorts the paths into groups by where they start and
+end: inside a slice, from a slice to the top and from the top to a slice,
+from slice to slice along the ring, inside the top, and at the top's ports
+(from an input to a register, from a register to an output).
+Each run's summary gives the worst slack of each group, and
+``RUN.groups.rpt`` its three worst paths.
+The run below is on the top layout of commit 58acedd with the slice layout
+of commit 91fac32 (the same as 2d99d41), unchanged from the record above.
+
+.. code-block:: text
+
+   run           setup WNS        TNS   hold WNS  unannotated
+   func_ss            20.7        0.0       26.3            0
+   func_ff           239.3        0.0        3.4            0
+   shift_ss          195.7        0.0       26.3            0
+   shift_ff          586.7        0.0        3.4            0
+
+   group            func_ss setup   func_ss hold  func_ff setup   func_ff hold
+   slice                     61.2           26.3          319.8           10.0
+   slice_to_top             149.9           88.9          519.0           29.5
+   top_to_slice              98.5          175.6          467.4           74.3
+   slice_to_slice          2993.1          247.5         3495.7          113.8
+   top                       20.7           48.7          465.1           18.8
+   input                     38.5           38.1          239.3            3.4
+   output                    47.3           97.9          253.0           48.5
+   flat timing: PASS
+
+   func_ss skew 80.4 ps, func_ff skew 59.1 ps; clock skew: PASS
+
+The worst paths of the groups at the binding corner:
+
+.. code-block:: text
+
+   setup top       20.7  u_capture_1.g_entry[2].value[2] -> u_router.credits[1][0]   (SS)
+   setup input     38.5  cap0_frame[47] -> u_capture_0.capture_frame[47]             (SS)
+   setup slice     61.2  u_slice_3 engine 0 bypass2 -> row_data2[45]                  (SS)
+   hold input       3.4  cap1_frame[33] -> u_capture_1.capture_frame[33]             (FF)
+   hold slice      10.0  u_slice_7 u_records lane 1 word[47], entry 6 -> entry 4     (FF)
+   hold top        18.8  u_record_merge.main_beat[130] -> main_beat[141]             (FF)
+   hold slice_to_top 29.5 u_slice_5 slot_data[0][8] -> merge leaf 5 value[8]        (FF)
+
+The worst flat hold at FF is a capture input (``cap1_frame[33]``, +3.4 ps);
+``rec_tready`` into the record merge follows with +4.3 ps.
+The slice group's setup slack, +61.2 ps at SS, is the slice's own sign-off
+figure, so the top's clock at the slice pins costs the slice nothing flat.
+
+``make slice-budgets`` then compares each slice pin of the same top with the
+committed slice budgets (rule in the specification's section on port
+budgets), and fails:
+
+.. code-block:: text
+
+   group    side    margin_ps instance   corner  mode   pin
+   frame    late       -185.3 u_slice_7  ss      func   frame_data[193]
+   frame    early        43.3 u_slice_6  ff      func   frame_data[333]
+   credit   late         44.2 u_slice_5  ss      func   frame_credit
+   credit   early        34.1 u_slice_1  ff      func   frame_credit
+   record   late         18.7 u_slice_0  ss      func   rec_valid
+   record   early        14.7 u_slice_1  ss      func   rec_data[81]
+   ready    late         12.3 u_slice_4  ss      func   rec_ready
+   ready    early        48.6 u_slice_6  ff      func   rec_ready
+   ring     late        512.5 u_slice_3  ss      func   ring_in_data[12]
+   ring     early        12.8 u_slice_7  ff      func   ring_out_data[4]
+   scan     late        -16.2 u_slice_4  ss      shift  scan_in[3]
+   scan     early         8.2 u_slice_7  ff      shift  scan_out[0]
+   reset    late        173.4 u_slice_3  ss      func   ring_rst_n
+   FAIL frame late: u_slice_7/frame_data[193] at ss in func is 185.3 ps outside its budget
+   FAIL scan late: u_slice_4/scan_in[3] at ss in shift is 16.2 ps outside its budget
+
+The frame inputs of slices 0, 3, 4 and 7 arrive up to 561 ps after the
+slice's mean register arrival at SS, against a budget of 360 ps; those of the
+other four slices stay under 302 ps.
+The top's repair works against the slices' timing views, which give the frame
+inputs far more room than the budget, so it leaves those wires long.
+Flat timing passes because the slice's own frame paths are short, but the
+slice's sign-off does not cover these contexts.
+The ring scan input ``scan_in[3]`` of slice 4 arrives 16.2 ps late in the
+shift mode at SS.
+Either the top must hold its side of the slice pins to the budgets, or the
+budgets must be measured again on the routed top and the slice signed off
+with them; neither was done here.
+
+The check was seen to fail on a budget file with the record outputs' maximum
+delay 20 ps smaller (``make slice-budgets-test``): the record's late margin
+goes from +18.7 ps to -1.3 ps, and the committed budgets pass that group.
+
+The generator of the budgets was run again, in a scratch copy, on the
+placement of the same top.
+It gives a frame figure of 275.6 ps and budgets up to 60 ps tighter than the
+committed ones (frame 330 ps, ``rec_ready`` 410 ps, record 460 ps), which the
+specification lists beside the committed derivation.
+The committed budgets were left as they are, because the slice was signed off
+with them.
