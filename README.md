@@ -162,6 +162,8 @@ Other targets:
 | `make bench-slice`, `make bench-top` | the testbench runs at each level |
 | `make model` | the Murphi models (outside CI) |
 | `make flat-timing` | setup and hold over both levels with extracted parasitics |
+| `make slice-budgets` | every slice pin of the routed top against the slice's port budgets (fails at present, see runs/tbm_top/flat_timing.rst) |
+| `make pin-order` | the top's pins by edge, layer and position, from its final DEF |
 | `make final-slice`, `make final-top` | the layout of each level to GDS |
 
 `build/` holds every built file and is never committed.
