@@ -48,3 +48,14 @@ $(TOP_PIN_ORDER): $(TOP_FINAL)/tbm_top.def scripts/pin_order.py
 
 pin-order: $(TOP_PIN_ORDER)
 .PHONY: pin-order
+
+# The budgets come from the placed top before the slice hardens. Once a routed top exists, each
+# budget whose worst context keeps less than the guard moves out by the difference, and the
+# slice is built again with the result.
+SLICE_BUDGET_GUARD := 20
+budgets-slice-routed: $(foreach run,$(SLICE_CONTEXT_RUNS),$(SLICE_CONTEXT)/$(run).tsv $(FLAT_OUT)/$(run).summary)
+	@$(call slice_budget_check,$(SLICE_BUDGETS)) --out $(SLICE_CONTEXT)/routed_margins.rpt \
+	  --by-budget $(SLICE_CONTEXT)/routed_margins.tsv || grep -q '^FAIL [a-z]* [a-z]*:' $(SLICE_CONTEXT)/routed_margins.rpt
+	python3 scripts/slice_budgets.py --start $(SLICE_BUDGETS) --widen $(SLICE_CONTEXT)/routed_margins.tsv \
+	  --guard $(SLICE_BUDGET_GUARD) --out $(SLICE_BUDGETS)
+.PHONY: budgets-slice-routed

@@ -165,7 +165,7 @@ def check_run(run, periods, rows, means, budgets, unused, args, results, problem
                 problems.append(f"{run}: {where} has no arrival from the top's reset pin")
                 continue
             share = args.reset_bound - budgets["reset_max_delay"]
-            results.append((group, "late", share - late, context))
+            results.append((group, "late", share - late, context, "reset_max_delay"))
             continue
 
         clock = "ring_clk" if group == "ring" or pin in RING_CLOCK_PINS else "clk"
@@ -200,14 +200,14 @@ def check_run(run, periods, rows, means, budgets, unused, args, results, problem
                                 + late - source_late)
                 arrival_early = (source_mean + source_delta - budgets["ring_out_min"] + args.hold_uncertainty
                                  + early - source_early)
-                results.append((group, "late", mean + delta + budget_max - arrival_late, context))
-                results.append((group, "early", arrival_early - (mean - delta + budget_min), context))
+                results.append((group, "late", mean + delta + budget_max - arrival_late, context, name_max))
+                results.append((group, "early", arrival_early - (mean - delta + budget_min), context, name_min))
                 continue
             if late is None or early is None:
                 problems.append(f"{run}: {where} has no arrival")
                 continue
-            results.append((group, "late", mean + delta + budget_max - late, context))
-            results.append((group, "early", early - (mean - delta + budget_min), context))
+            results.append((group, "late", mean + delta + budget_max - late, context, name_max))
+            results.append((group, "early", early - (mean - delta + budget_min), context, name_min))
         else:
             if where in fed and mode != "shift":
                 continue
@@ -216,8 +216,8 @@ def check_run(run, periods, rows, means, budgets, unused, args, results, problem
                 continue
             promise_late = period + mean - delta - budget_max - args.setup_uncertainty
             promise_early = mean + delta - budget_min + args.hold_uncertainty
-            results.append((group, "late", required_late - promise_late, context))
-            results.append((group, "early", promise_early - required_early, context))
+            results.append((group, "late", required_late - promise_late, context, name_max))
+            results.append((group, "early", promise_early - required_early, context, name_min))
 
 
 def main():
@@ -233,6 +233,7 @@ def main():
     parser.add_argument("--clock-derate", type=float, default=0.05, help="late and early derate of the clock tree")
     parser.add_argument("--views", nargs="+", required=True, help="the slice's timing views")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--by-budget", type=Path, help="worst margin of each budget, for the budget generator")
     args = parser.parse_args()
 
     results = []
@@ -269,6 +270,15 @@ def main():
     lines += [f"FAIL {problem}" for problem in problems]
     lines.append(f"{len(results)} contexts; slice budgets: " + ("FAIL" if failed else "PASS"))
     args.out.write_text("\n".join(lines) + "\n")
+    if args.by_budget:
+        worst = {}
+        for group, side, margin, context, name in results:
+            if name not in worst or margin < worst[name][0]:
+                worst[name] = (margin, context)
+        rows = ["budget\tmargin_ps\tinstance\trun\tpin"]
+        rows += [f"{name}\t{margin:.1f}\t{instance}\t{run}\t{pin}"
+                 for name, (margin, (instance, run, pin)) in sorted(worst.items())]
+        args.by_budget.write_text("\n".join(rows) + "\n")
     return 1 if failed else 0
 
 
