@@ -15,13 +15,13 @@ load_ff = 5
 
 [[timing.port]]
 name = "frame_*"
-input_ns = [-0.02, 0.36]
+input_ns = [-0.02, 0.57]
 output_ns = [-0.02, 0.54]
 
 [[timing.port]]
 name = "rec_*"
-input_ns = [0.01, 0.47]
-output_ns = [-0.04, 0.49]
+input_ns = [0.01, 0.48]
+output_ns = [-0.05, 0.50]
 
 [[timing.port]]
 name = "ring_in_*"
@@ -29,19 +29,19 @@ input_ns = [-0.01, 2.33]
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [0.01, 2.33]
+output_ns = [0.0, 2.33]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.01, 0.36]
-output_ns = [0.01, 0.49]
+input_ns = [0.01, 0.57]
+output_ns = [-0.01, 0.50]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.01, 2.56]
-output_ns = [0.01, 2.68]
+input_ns = [0.01, 2.60]
+output_ns = [-0.01, 2.68]
 
 [power]
 # the top feeds the slice only where its M7 straps (14.784 um apart) cross the slice's M6 straps,
