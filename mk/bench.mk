@@ -15,6 +15,7 @@ SLICE_TB_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ",
 SLICE_TB_OPEN_RUNS := +test=aw_queue_same_id
 
 .PHONY: slice-cases slice-cases-check model-check bench-slice bench-slice-build bench-slice-fourstate bench-slice-open
+.PHONY: bench-slice-record-case
 
 # scripts and expected records of the slice runs, from the reference model
 slice-cases:
@@ -73,3 +74,14 @@ bench-slice-fourstate:
 	done; \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
+
+# the record format check must refuse a record with a bit of 127:119 set at the slice's output
+SLICE_TB_BAD_RECORD := tests/cases/slice_bench/record_bit_123.args
+
+bench-slice-record-case: $(SLICE_TB_BIN)
+	@mkdir -p $(SLICE_TB_DIR)/cases
+	@timeout 120 $(SLICE_TB_BIN) $$(cat $(SLICE_TB_BAD_RECORD)) > $(SLICE_TB_DIR)/cases/record_bit_123.log 2>&1; \
+	  grep -m 3 '^ERROR' $(SLICE_TB_DIR)/cases/record_bit_123.log; tail -1 $(SLICE_TB_DIR)/cases/record_bit_123.log
+	@grep -q 'record bits 127:119 are 010, not zero' $(SLICE_TB_DIR)/cases/record_bit_123.log
+	@test "$$(grep -E '^BENCH (PASS|FAIL)$$' $(SLICE_TB_DIR)/cases/record_bit_123.log | tail -1)" = "BENCH FAIL"
+	@echo "the record format check refuses bit 123 set"

@@ -62,6 +62,8 @@ module tbm_slice_tb;
   logic         rec_valid;
   logic         rec_ready;
   logic [127:0] rec_data;
+  logic [127:0] rec_data_port;
+  logic [127:0] record_fault;
   logic         ring_in_valid;
   logic [15:0]  ring_in_data;
   logic         ring_out_valid;
@@ -76,7 +78,7 @@ module tbm_slice_tb;
     .frame_credit   (frame_credit),
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
-    .rec_data       (rec_data),
+    .rec_data       (rec_data_port),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_in_valid),
@@ -87,6 +89,18 @@ module tbm_slice_tb;
     .scan_in        (4'h0),
     .scan_out       (scan_out)
   );
+
+  // a bit set by +record_fault_bit=N reaches the checks as if the slice had driven it
+  int record_fault_bit;
+
+  initial begin
+    record_fault = '0;
+    if ($value$plusargs("record_fault_bit=%d", record_fault_bit)) begin
+      record_fault[record_fault_bit] = 1'b1;
+    end
+  end
+
+  assign rec_data = rec_data_port | record_fault;
 
   tbm_ring_driver u_ring (
     .ring_clk       (ring_clk),
@@ -225,6 +239,13 @@ module tbm_slice_tb;
       if ($isunknown({frame_credit, rec_valid})) begin
         fail($sformatf("unknown control output: frame_credit %b rec_valid %b", frame_credit, rec_valid));
       end
+    end
+
+    // record format
+    // The top's timing takes rec_data[127:119] as constant 0, so every presented record must
+    // hold them at zero, whether or not it is taken.
+    if (rst_n && rec_valid === 1'b1 && rec_data[127:119] !== 9'd0) begin
+      fail($sformatf("record bits 127:119 are %h, not zero, in %h", rec_data[127:119], rec_data));
     end
 
     // credits
