@@ -63,15 +63,25 @@ module tb_ring_bridge;
   logic [31:0] serve_wdata;
   int          reg_accesses;
 
+  // one register access for each ring access; a clk reset may serve a held request again
+  int          ring_requests = 0;
+  int          served_request = -1;
+
   always @(posedge clk) begin
     reg_done <= 1'b0;
     if (rst) begin
       serving <= 1'b0;
+      served_request = -1;
     end else if (reg_valid) begin
       if (serving) begin
         $display("FAIL register access while another is served");
         errors++;
       end
+      if (served_request == ring_requests) begin
+        $display("FAIL second register access for ring access %0d", ring_requests);
+        errors++;
+      end
+      served_request = ring_requests;
       serving     <= 1'b1;
       serve_write <= reg_write;
       serve_addr  <= reg_addr;
@@ -141,6 +151,7 @@ module tb_ring_bridge;
     #0.1;
     clk_reset_during = !rst_n || ($realtime - release_time < 3 * 4.0);
     req_valid = 1'b1;
+    ring_requests++;
     req_write = write;
     req_addr  = addr;
     req_wdata = data;
