@@ -63,6 +63,14 @@ A run ends as failed when frames have waited 20,000 cycles for a credit.
 Every run first checks the bench's own CRC-32 function against the check
 value.
 
+Every run also checks the record format on every record that the slice
+presents (``rec_valid`` high), taken or not: bits 127:119 must be zero.
+The top's timing sets them to constant 0 by case analysis at each slice's
+``rec_data``, so this check covers that exception.
+``make bench-slice-record-case`` sets bit 123 at the slice's output through
+``+record_fault_bit``, and the run fails with ``record bits 127:119 are 010,
+not zero``.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 58 20
@@ -247,7 +255,9 @@ Unit tests
      - exists
    * - ``tests/unit/slice_units/tb_ring_node.sv``, ``tb_ring_bridge.sv``
      - Node field handling, discards, responses in place of the request,
-       and the bridge with either side reset in each phase.
+       and the bridge with either side reset in each phase. The bridge
+       must start exactly one register access for each ring access, unless
+       a ``clk`` reset comes between.
      - exists
    * - ``tests/unit/top_units/tb_capture.sv``
      - Credits after reset, sustained rate, head stalls, ``rst_n`` with a
@@ -331,6 +341,17 @@ Netlist and test-mode runs
        included, by the sign-off command. The ``enable_reload`` run's first
        beat after enable is an orphan R on such a random table.
      - planned
+   * - random start (``make resets-random``)
+     - The ``resets`` run of each bench from three random two-state starts
+       (seeds 1 to 3) of every register and memory bit of the design,
+       macro models included, on the RTL and on the final netlists (the
+       top with the slice's netlist), with cell models from the Liberty
+       functions and no timing. All twelve runs pass, each in 1 to 2 s on
+       the RTL, 9 to 12 s on the slice's netlist and 112 to 127 s on the
+       top's. ``make resets-random-case`` removes the reset of the slice's
+       credit count, and all three seeds then fail. The other runs are not
+       made from random starts.
+     - exists
    * - four-state (``make bench-slice-fourstate``, ``bench-top-fourstate``)
      - Every bench run in a four-state simulator. The benches fail on an
        unknown ``frame_credit``, ``rec_valid``, ``rec_tvalid`` or
@@ -353,9 +374,18 @@ The benches must catch 26 of 30 mutants over all modules and 14 of 20 in
 control logic, from the first landing whose bench passes.
 From RTL freeze, all runs together reach 90% of the RTL's lines and
 branches.
-A survivor is answered with a better test, and every coverage exclusion has
-a written reason.
-Both are planned.
+A survivor is answered with a better test or a proof that it is
+equivalent, and every coverage exclusion has a written reason.
+
+``make mutant-proofs`` applies each survivor in ``formal/mutants.toml`` to
+a copy of its file and proves the copy's module equal to the original at
+its ports, with both clocks free where the module has two.
+It fails on a proof that fails or ends without an answer.
+``make mutant-proofs-case`` runs the same proofs on mutants that change the
+ports (``tests/cases/mutants``), each of which must end with a
+counterexample.
+The survivors, the assumptions of each proof and what stays open are in
+the mutant records of both levels.
 
 Review cases
 ------------

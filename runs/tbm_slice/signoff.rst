@@ -111,7 +111,8 @@ rises through its synchronizer.
 A read enable of engine 1's request store held high only reads more often,
 because the data is used only in the cycle after the real enable and is
 zero otherwise.
-The mutant check has not been run again since.
+The slice mutants record gives the proofs for both and a later run of the
+mutant check.
 The DRC deck ran on 48 of the die's 240 windows, as the check draws them.
 
 The third whole run (``signoff run signoff/tbm_slice.toml -j 4 --record``,

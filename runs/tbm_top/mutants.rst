@@ -80,37 +80,53 @@ engine).
 Remaining
 ---------
 
-Three survivors are taken to be equivalent at the ports.
-This is by reasoning, backed by all six runs passing on each hand-applied
-copy, and not by proof, because the check does not try survivors on a
-design of this size.
+Survivors 13, 26 and 92 sit in slice 7's ring node.
+Each was applied by ``scripts/mutant_proof.py`` to a copy of its file, and
+the copy's ``tbm_ring_node`` was compared with the original at its ports,
+with both clocks free (``make mutant-proofs``).
+The assumptions are those of the slice's record (the proofs section of the
+slice mutants record): any start of each copy, both resets held at the
+start, and data ports compared while their valid is high.
 
-* 13: the inverted output of ``hold_data_low[10]`` also feeds the
-  register's hold path, so the bit flips at every ring edge while the
-  register holds.
-  The bridge loads the write data exactly two ring edges after the register
-  takes the third flit (the edges of the fourth flit and of the request), when
-  the bit reads true again, and nothing else reads the register.
-* 26: ``request`` is high in every cycle of ``RING_WAIT_ACK``, because it
-  rises on entering that state and falls on leaving it.
-  The mutant forces only its held value in the state's own branch, and the
-  fourth state code that shares the branch is never reached from reset.
-* 92: without the acknowledge term the ``clk`` side repeats the finished
-  access in each cycle until the lowered request has come back through both
-  synchronizers.
-  The repeats carry the same address and data.
-  A read of the slice registers has no side effect, a write of
-  ``ENGINE_ENABLE`` or ``MICROCODE`` stores the value already held (an
-  engine's clear starts on a change of its enable), and the bridge takes no
-  answer while it is not busy.
-  The next access comes at least one ring round trip later.
+.. list-table::
+   :header-rows: 1
 
-Survivor 105 is not reachable in a bench run.
-Bit 27 of slice 1's ``RECORDS`` would first read wrong after 2^27
+   * - Survivor
+     - Outcome
+   * - 13, ``hold_data_low[10]`` inverted at its output
+     - equal, abc pdr in 80 s, with no relation between the clocks
+   * - 26, ``request`` held high in the acknowledge wait
+     - equal, abc pdr in 69 s, with no relation between the clocks
+   * - 92, ``reg_valid`` without the ``!acknowledge`` term
+     - different: counterexample in 21 s, with four ``clk`` edges in every
+       ``ring_clk`` cycle as the interface gives
+
+Mutant 92 starts the register access again in every ``clk`` cycle between
+the acknowledge and the fall of the synchronized request, about ten
+repeats an access.
+The ring bridge's unit bench now fails on a second register access for one
+ring access unless a ``clk`` reset came between (``FAIL second register
+access for ring access 1`` on the mutant, a pass on the original).
+At the slice's and the top's ports the repeats stay unseen, because they
+carry the same address and data, reads have no side effect, and a write of
+``ENGINE_ENABLE`` or ``MICROCODE`` stores the value already held.
+A repeated ``MICROCODE`` access takes 4 ``clk`` cycles, and the next ring
+access reaches the register block at least 7 cycles after the acknowledge
+falls, so the last repeat is over before it.
+The mutant check does not run unit benches, so 92 remains one of its
+survivors.
+
+Survivor 105 cannot be reached by a bench run.
+The register map has no way to load ``RECORDS`` (read-only, zero after
+``rst_n``, wrapping at 2^32), so bit 27 first reads wrong after 2^27
 (134,217,728) records.
-At one record a cycle that is 128 ms of simulated time, nine hours or more
-at the bench's 2 to 4 us a second, and the read-only counter cannot be
-started near the bit.
+A slice takes at most one record a cycle, so that is 127.8 ms of simulated
+time at 952.4 ps.
+The slice bench simulates 28 to 67 us a second in Verilator (its sign-off
+runs), which gives 32 to 76 minutes for the RTL alone, and the top bench,
+at about 2 us a second, over 17 hours.
+The bench's budget is 40 s for all runs, and a slice run's script holds at
+most 24,576 operations.
 
 After
 -----

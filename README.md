@@ -122,11 +122,14 @@ Open:
 * Flat hold at FF has 3.4 ps in hand, on `rec_tready` into the record
   merge, because the top's registers sit 19 ps behind the slices' at FF
   (runs/tbm_top/clock_tree_alignment.rst).
-* Top mutants: three survivors in the ring node and ring bridge are taken as
-  equivalent by reasoning, not proof, and one (bit 27 of a slice's record
-  counter) needs 2^27 records and is not reachable in a bench run
-  (runs/tbm_top/mutants.rst); two in the slice's ring bridge and request
-  store likewise (runs/tbm_slice/signoff.rst).
+* Mutants: of the top's survivors, two in the ring node are proved equal
+  at the node's ports and one (the bridge's repeated register access) is
+  different there and killed by the bridge's unit bench, but no slice or
+  top bench can see it; bit 27 of a slice's record counter needs 2^27
+  records and is not reachable in a bench run (runs/tbm_top/mutants.rst).
+  Of the slice's two survivors, the ring bridge's is proved equal with at
+  least one `clk` edge in each ring cycle, and the request store's rests on
+  reasoning, its proof unfinished (runs/tbm_slice/mutants.rst).
 * Size: at two engines a slice is about 53,500 synthesized cells against the
   36,000 estimate, with 80 macros in the module instead of 144.
   Two engines is the count nearest the estimate; at four a slice was 88,000
