@@ -126,10 +126,10 @@ Open:
   at the node's ports and one (the bridge's repeated register access) is
   different there and killed by the bridge's unit bench, but no slice or
   top bench can see it; bit 27 of a slice's record counter needs 2^27
-  records and is not reachable in a bench run (runs/tbm_top/mutants.rst).
+  records and is not reachable in a bench run (run record "Top mutants").
   Of the slice's two survivors, the ring bridge's is proved equal with at
   least one `clk` edge in each ring cycle, and the request store's rests on
-  reasoning, its proof unfinished (runs/tbm_slice/mutants.rst).
+  reasoning, its proof unfinished (run record "Slice mutants").
 * Size: at two engines a slice is about 53,500 synthesized cells against the
   36,000 estimate, with 80 macros in the module instead of 144.
   Two engines is the count nearest the estimate; at four a slice was 88,000
