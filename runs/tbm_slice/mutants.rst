@@ -35,7 +35,7 @@ ending with a counterexample.
      - Outcome
    * - 92, ``hold_wdata`` loaded in every ring cycle but the accepting one
      - ``tbm_ring_node`` with its bridge, both clocks
-     - equal, abc pdr in 149 s
+     - equal, abc pdr in 149 s and 250 s in two runs
    * - 107, the request store of engine 1 read in every cycle
      - ``tbm_engine``
      - not proved (below)
@@ -65,9 +65,11 @@ packet's.
 Survivor 107 was compared at the engine's ports on an AIG of both copies
 from the all-zero state, memories included (135,914 latches after
 ``clk2fflogic``).
-Signal correspondence (``&scorr``) merged 46,210 of them, and the
-remaining proof did not finish within the time of this work, so the
-survivor stays equivalent by reasoning only.
+Signal correspondence (``&scorr``) merged 46,210 of them in 130 s (with
+four frames of induction, 37,182), and neither the proof that followed nor
+a second pass had an answer when they were stopped after some ten minutes.
+The survivor therefore stays equivalent by reasoning only, and the proof is
+not part of ``make mutant-proofs``.
 The read data of the request store is used only in E3 and only through
 ``pop3``, which is the registered read enable (``v2 && pop2``).
 A read in every cycle returns the same word in the cycle after each real
