@@ -45,6 +45,20 @@ $(call stamp,$(1))/$(2).hash: FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
+# The steps after routing (extraction, GDS, views) depend on a hash of their scripts and
+# settings in the same way. A stamp that is missing beside an existing output takes the
+# output's time, so that a build copied next to a newer checkout is not rebuilt for its file
+# times alone; the note says which output was kept.
+# step_hash design, step, scripts, settings, output
+define step_hash
+$(call stamp,$(1))/$(2).hash: FORCE
+	@mkdir -p $$(dir $$@)
+	@{ md5sum $(3) ; echo '$(4)' ; } > $$@.new
+	@if [ -f $$@ ]; then cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@; \
+	elif [ -f $(5) ]; then mv $$@.new $$@ && touch -r $(5) $$@ && echo "note: $(5) kept, built before its step had a stamp"; \
+	else mv $$@.new $$@; fi
+endef
+
 # synthesis
 SLICE_SYNTH_INPUTS := $(SLICE_RTL) $(SYNTH_SCRIPT) constraints/tbm_slice_func.sdc constraints/tbm_slice.sdc \
   views/tbm_slice_budgets.tcl
@@ -186,7 +200,8 @@ $(eval $(call slice_stage_rule,9_detail_route,flow/detail_route_slice.tcl,$(BUIL
 # sign-off met
 extract_cmd = FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(tbm_slice_EXTRA_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
   EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(STA_CMD) flow/extract.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
-$(BUILD)/tbm_slice/9_detail_route.spef: $(BUILD)/tbm_slice/9_detail_route.odb flow/extract.tcl
+$(eval $(call step_hash,tbm_slice,extract_route,flow/extract.tcl,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(BUILD)/tbm_slice/9_detail_route.spef))
+$(BUILD)/tbm_slice/9_detail_route.spef: $(BUILD)/tbm_slice/9_detail_route.odb $(call stamp,tbm_slice)/extract_route.hash
 	@echo "flow: tbm_slice extraction of the routed layout"
 	@$(call extract_cmd,$(BUILD)/tbm_slice/9_detail_route.def,$@)
 
@@ -209,18 +224,21 @@ $(SLICE_FINAL)/tbm_slice.def: $(BUILD)/tbm_slice/$(SLICE_ROUTED).odb $(call stam
 	  || { cat $(BUILD)/tbm_slice/reports/final_vt_mix.rpt; rm -f $@; exit 1; }
 	@cat $(BUILD)/tbm_slice/reports/final_vt_mix.rpt
 
-$(SLICE_FINAL)/tbm_slice.spef: $(SLICE_FINAL)/tbm_slice.def flow/extract.tcl
+$(eval $(call step_hash,tbm_slice,extract_final,flow/extract.tcl,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SLICE_FINAL)/tbm_slice.spef))
+$(SLICE_FINAL)/tbm_slice.spef: $(SLICE_FINAL)/tbm_slice.def $(call stamp,tbm_slice)/extract_final.hash
 	@echo "flow: tbm_slice extraction"
 	@$(call extract_cmd,$<,$@)
 
-$(BUILD)/tbm_slice/reports/final_summary.rpt: $(SLICE_FINAL)/tbm_slice.spef flow/report_final_slice.tcl
+$(eval $(call step_hash,tbm_slice,report_final,flow/common.tcl flow/tbm_slice.tcl flow/report_final_slice.tcl $(SLICE_FLOW_SDC),$(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS),$(BUILD)/tbm_slice/reports/final_summary.rpt))
+$(BUILD)/tbm_slice/reports/final_summary.rpt: $(SLICE_FINAL)/tbm_slice.spef $(call stamp,tbm_slice)/report_final.hash
 	@$(call flow_env,tbm_slice) $(SLICE_CORNER_ENV) $(PNR_CMD) flow/report_final_slice.tcl \
 	  > $(BUILD)/tbm_slice/report_final.log 2>&1 || { tail -40 $(BUILD)/tbm_slice/report_final.log; exit 1; }
 	@cat $@
 
 # the fake macros have no layout of their own and stay empty cells
 SLICE_CELL_GDS := $(foreach vt,$(subst VT,,$(VT_LIST)) SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(SLICE_FINAL)/tbm_slice.gds: $(SLICE_FINAL)/tbm_slice.def flow/gds.py
+$(eval $(call step_hash,tbm_slice,gds,flow/gds.py,$(SLICE_CELL_GDS),$(SLICE_FINAL)/tbm_slice.gds))
+$(SLICE_FINAL)/tbm_slice.gds: $(SLICE_FINAL)/tbm_slice.def $(call stamp,tbm_slice)/gds.hash
 	@echo "flow: tbm_slice gds"
 	@$(GDS_CMD) -r flow/gds.py -rd design=tbm_slice -rd def_file=$< -rd out_file=$@ \
 	  -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(tbm_slice_EXTRA_LEFS)" \
@@ -231,7 +249,8 @@ $(SLICE_FINAL)/tbm_slice.gds: $(SLICE_FINAL)/tbm_slice.def flow/gds.py
 SLICE_VIEW_SDC := constraints/tbm_slice_view.sdc constraints/tbm_slice.sdc views/tbm_slice_budgets.tcl
 slice_view_libs = $(call vt_libs,$(1)) $(call slvt_libs,$(1)) $(MACRO_LIBS)
 define slice_view_rule
-$(SLICE_FINAL)/tbm_slice_$(1).lib: $(SLICE_FINAL)/tbm_slice.spef flow/views_slice.tcl $(SLICE_VIEW_SDC)
+$(eval $(call step_hash,tbm_slice,view_$(1),flow/common.tcl flow/tbm_slice.tcl flow/views_slice.tcl $(SLICE_VIEW_SDC),$(call slice_view_libs,$(2)),$(SLICE_FINAL)/tbm_slice_$(1).lib))
+$(SLICE_FINAL)/tbm_slice_$(1).lib: $(SLICE_FINAL)/tbm_slice.spef $(call stamp,tbm_slice)/view_$(1).hash
 	@echo "flow: tbm_slice view $(1)"
 	@$(call flow_env,tbm_slice) FLOW_SDC=constraints/tbm_slice_view.sdc FLOW_LIBS="$(call slice_view_libs,$(2))" VIEW_CORNER=$(1) \
 	  $(PNR_CMD) flow/views_slice.tcl > $(BUILD)/tbm_slice/view_$(1).log 2>&1 || { tail -40 $(BUILD)/tbm_slice/view_$(1).log; exit 1; }
@@ -286,7 +305,9 @@ tbm_top_EXTRA_LEFS := $(SLICE_LEF)
 TOP_SDC := constraints/tbm_top_func.sdc constraints/tbm_top.sdc
 $(eval $(call stage_rule,tbm_top,1_floorplan,flow/floorplan_top.tcl,$(BUILD)/tbm_top/synth/tbm_top.v,$(TOP_SDC) $(SLICE_LEF)))
 $(eval $(call stage_rule,tbm_top,2_pdn,flow/pdn_top.tcl,$(BUILD)/tbm_top/1_floorplan.odb,$(TOP_SDC)))
-$(BUILD)/tbm_top/1_floorplan.odb: $(SLICE_LEF)
+# the slice's views enter the top's stages by content alone, through each stage's hash
+$(BUILD)/tbm_top/1_floorplan.odb: | $(SLICE_LEF)
+$(call stamp,tbm_top)/1_floorplan.hash: $(SLICE_LEF)
 
 floorplan-top: $(BUILD)/tbm_top/2_pdn.odb
 .PHONY: floorplan-top
@@ -319,7 +340,8 @@ TOP_CORNER_ENV = FLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS) $(SLICE_LIB_SS)" \
 # top_stage_rule stage, script, previous database
 define top_stage_rule
 $(eval $(call stage_hash,tbm_top,$(1),flow/common.tcl flow/corners.tcl flow/tbm_top.tcl $(2) $(3) $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(PNR_TOP_SETTINGS),$(SS_LIBS) $(FF_LIBS)))
-$(BUILD)/tbm_top/$(1).odb: $(3) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(call stamp,tbm_top)/$(1).hash
+$(call stamp,tbm_top)/$(1).hash: $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+$(BUILD)/tbm_top/$(1).odb: $(3) $(call stamp,tbm_top)/$(1).hash | $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 	@echo "flow: tbm_top $(1)"
 	@$(call flow_env,tbm_top) $(TOP_CORNER_ENV) $(PNR_CMD) $(2) > $(BUILD)/tbm_top/$(1).log 2>&1 || { tail -40 $(BUILD)/tbm_top/$(1).log; exit 1; }
 endef
@@ -340,6 +362,7 @@ $(eval $(call top_stage_rule,10_eco,flow/eco_top.tcl,$(BUILD)/tbm_top/9_detail_r
 # hand-off views: database, DEF, netlist and SPEF of the routed top
 $(eval $(call stage_hash,tbm_top,final,flow/common.tcl flow/corners.tcl flow/tbm_top.tcl flow/final_top.tcl $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(PNR_TOP_SETTINGS),$(SS_LIBS) $(FF_LIBS)))
 TOP_FINAL := $(BUILD)/tbm_top/final
+$(call stamp,tbm_top)/final.hash: $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 $(TOP_FINAL)/tbm_top.def: $(BUILD)/tbm_top/10_eco.odb $(call stamp,tbm_top)/final.hash
 	@echo "flow: tbm_top final"
 	@$(call flow_env,tbm_top) $(TOP_CORNER_ENV) $(PNR_CMD) flow/final_top.tcl > $(BUILD)/tbm_top/final.log 2>&1 || { tail -40 $(BUILD)/tbm_top/final.log; exit 1; }
@@ -381,7 +404,8 @@ GDS_CMD ?= klayout -zz
 
 # top GDS: the cells' layouts and every slice copy as an instance of the slice's own cell
 TOP_CELL_GDS := $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(TOP_FINAL)/tbm_top.gds: $(TOP_FINAL)/tbm_top.def $(SLICE_GDS) flow/gds_top.py
+$(eval $(call step_hash,tbm_top,gds,flow/gds_top.py,$(TOP_CELL_GDS),$(TOP_FINAL)/tbm_top.gds))
+$(TOP_FINAL)/tbm_top.gds: $(TOP_FINAL)/tbm_top.def $(SLICE_GDS) $(call stamp,tbm_top)/gds.hash
 	@echo "flow: tbm_top gds"
 	@$(GDS_CMD) -r flow/gds_top.py -rd def=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(tbm_top_EXTRA_LEFS)" -rd cells="$(TOP_CELL_GDS) $(SLICE_GDS)" \
