@@ -270,15 +270,6 @@ SLICE_HANDOFF := $(addprefix $(SLICE_FINAL)/tbm_slice,.def .gds .lef _ss.lib _tt
 final-slice: $(SLICE_HANDOFF)
 .PHONY: final-slice
 
-# hand-off to the top and to integration
-HANDOFF ?= $(BUILD)/handoff
-handoff-slice: $(SLICE_HANDOFF)
-	@mkdir -p $(HANDOFF)/tbm_slice
-	cp $(addprefix $(SLICE_FINAL)/tbm_slice,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .def) \
-	  views/tbm_slice_budgets.tcl $(HANDOFF)/tbm_slice/
-	cp constraints/tbm_slice.sdc constraints/tbm_slice_func.sdc constraints/tbm_slice_shift.sdc $(HANDOFF)/tbm_slice/
-.PHONY: handoff-slice
-
 # slice port budgets, measured in the placed top at SS and FF; the result is committed, so
 # the slice builds without the top
 SLICE_SKEW_MARGIN := 50
