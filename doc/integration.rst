@@ -279,3 +279,123 @@ the module, with each slice copy counted at its own check's 49.3 mW, and the
 sign-off IR run reads 1.21% on VDD and 1.54% on VSS in the top (run
 ``top_ir_dense_m8``).
 Both rest on the memories' assumed power and are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels from their final layouts
+into ``build/handoff``, with one folder for each level and one for timing.
+It runs no layout stage when the layouts are up to date, and it fails when a
+view is missing, empty, cut short or cannot be read back.
+Each Liberty file is read in OpenSTA, each LEF, netlist and SPEF in OpenROAD
+(the netlist linked against the kit's LEFs and, at the top, the slice's
+abstract and SS view), and each GDS in KLayout.
+``make handoff-check`` repeats the check on the folder as it stands.
+
+The slice's folder, ``tbm_slice``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - File
+     - Contents
+     - Built by
+   * - ``tbm_slice.gds``
+     - layout with the kit's cells merged; the memories stay empty cells
+     - ``make final-slice`` (GDS merge)
+   * - ``tbm_slice.lef``
+     - abstract, 196.398 x 113.670 um, pins on M5 and the supply pins on M6,
+       every layer up to M6 closed
+     - ``make final-slice`` (SS view session)
+   * - ``tbm_slice_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models in ``func`` mode, one corner a session, without input
+       drivers (estimates, see below)
+     - ``make final-slice`` (view sessions)
+   * - ``tbm_slice.v``
+     - final netlist with fill, taps and scan
+     - ``make final-slice`` (final stage)
+   * - ``tbm_slice.spef``
+     - parasitics extracted by OpenROAD from the final DEF
+     - ``make final-slice`` (extraction)
+   * - ``tbm_slice.def``
+     - final placed and routed layout
+     - ``make final-slice`` (final stage)
+   * - ``tbm_slice_func.sdc``, ``tbm_slice_shift.sdc``, ``tbm_slice.sdc``
+     - constraints of each mode and the part they share
+     - committed
+   * - ``tbm_slice_budgets.tcl``
+     - port budgets that the slice's SDC reads
+     - ``make budgets-slice``, committed
+
+The top's folder, ``tbm_top``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - File
+     - Contents
+     - Built by
+   * - ``tbm_top.gds``
+     - layout with the kit's cells merged and each slice copy an instance of
+       the slice's own cell
+     - ``make final-top`` (GDS merge)
+   * - ``tbm_top.lef``
+     - abstract, 422.976 x 592.380 um, 1,435 pins, the supply pins on the M9
+       straps, every occupied layer closed
+     - ``make handoff-top`` (``flow/views_top.tcl``, SS session)
+   * - ``tbm_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models in ``func`` mode, one corner a session, with the slices
+       as their views of the same corner and without input drivers
+       (estimates, see below)
+     - ``make handoff-top`` (``flow/views_top.tcl``)
+   * - ``tbm_top.v``
+     - final netlist; the slices are instances of ``tbm_slice``
+     - ``make route-top`` (final stage)
+   * - ``tbm_top.spef``
+     - parasitics of the top's own nets
+     - ``make route-top`` (final stage)
+   * - ``tbm_top_func.sdc``, ``tbm_top_shift.sdc``, ``tbm_top.sdc``
+     - constraints of each mode and the part they share
+     - committed
+
+The timing folder, ``timing``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - File
+     - Contents
+     - Built by
+   * - ``flat_timing.rpt``, ``clock_skew.rpt``
+     - verdicts of flat timing over both levels and of the main clock's skew
+     - ``make flat-timing``
+   * - ``MODE_CORNER.summary``, ``.setup.rpt``, ``.hold.rpt``,
+       ``.annotation.rpt``, ``.latency.tsv``
+     - for ``func`` and ``shift`` at SS and FF: slack figures, worst paths,
+       parasitic coverage and the ``clk`` arrival at every register
+     - ``make flat-timing``
+   * - ``tbm_top_pin_order.csv``
+     - the top's pins in order along each edge
+     - ``make pin-order``
+
+The flat electrical reports list violators only and are empty on a clean
+layout, so they are not handed off.
+
+The SDC files source ``/opt/signoff/sdc.tcl`` and, for the slice,
+``views/tbm_slice_budgets.tcl``, and are read from the project's root.
+The timing models cover the ``func`` mode.
+In it the scan inputs and ``scan_en`` carry no arc, and neither do the
+reserved frame bits 511:465 and the upper half of ``rec_tkeep``, which the
+design does not use.
+A model leaves out the exceptions that name ``-through`` or ``-to`` points,
+so it can be tighter than the SDC.
+Shift timing is given by the SDC and the flat reports.
+
+The memories have only a typical timing view, which the constraints derate
+by 10%.
+Every figure on a path through a memory is therefore an estimate: the
+slice's timing models, the top's timing models, which contain the slice's,
+and the flat reports where their paths cross a memory.
