@@ -16,7 +16,7 @@ ci-flow: final-slice final-top check-floorplan-slice check-floorplan-top check-f
 
 # routed slack at SS and FF and the router's violations; unconstrained endpoints are judged by
 # the early sign-off run below
-ci-flow-check: ci-flow check-flow-test handoff-check-test
+ci-flow-check: ci-flow check-flow-test handoff-check-test cell-classes-test
 	python3 scripts/check_flow.py --level tbm_slice --stage route \
 	  --summary $(BUILD)/tbm_slice/reports/final_summary.rpt --drc $(BUILD)/tbm_slice/reports/eco_drc.rpt
 	python3 scripts/check_flow.py --level tbm_top --stage route \
