@@ -36,8 +36,8 @@ The class of a cell is decided in this order:
      - master ``TIEHI`` or ``TIELO``
 
 Any other cell stops the count with an error (``make cell-classes-test``).
-The top's final report counts every class but the last three rows of the
-first line, which gives 75,071.
+The top's final report leaves out taps, end cells, fillers and blocks,
+which gives 75,071.
 
 .. list-table::
    :header-rows: 1
@@ -115,14 +115,16 @@ capture FIFOs, the feed registers and the record merge, which have no logic
 between the registers.
 The router's repair sessions state that they apply the early and late 5%
 derates along the whole clock path without common-path credit (``LPN-0015``),
-and the top's registers sit 400 to 760 ps down the tree, so two neighbours on
-the same branch still read tens of picoseconds of skew.
+and the top's registers sit a mean of 443 ps (FF) to 761 ps (SS) down the tree
+by the flat timing's count, so two neighbours on the same branch still read
+tens of picoseconds of skew.
 That reading of the cause was not tested by a repair run with common-path
 credit.
 
 The capture inputs keep their minimum input delay of 0 ps.
-The array's launch is not characterized, and 0 ps lets the frame change at
-the clock edge at the west edge without a hold requirement on the array.
+The interface document gives the array no hold time after the clock edge,
+and 0 ps lets the frame change at that edge at the west edge, so the array
+carries no hold requirement.
 On this layout that costs 3,501 hold cells, 4.7% of the routed cells; a
 stated hold time of the array after the edge would remove part of them.
 The locked port budgets and the constraints are unchanged.
