@@ -409,3 +409,23 @@ $(TOP_FINAL)/tbm_top.png: $(TOP_FINAL)/tbm_top.def flow/image.tcl
 
 final-top: $(TOP_FINAL)/tbm_top.def $(TOP_FINAL)/tbm_top.gds $(TOP_FINAL)/tbm_top.png
 .PHONY: final-top
+
+# pictures for the documents: cells and memories as outlines, without wiring or supply straps,
+# the top with every slice copy drawn from the slice's DEF
+PICTURE_CMD ?= klayout -zz
+PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(tbm_slice_EXTRA_LEFS) $(MACRO_LEFS)
+KEEPOUT_HALO := $(shell sed -n 's/^set keepout_halo //p' flow/tbm_top.tcl)
+picture_cmd = $(PICTURE_CMD) -r flow/picture.py -rd design=$(1) -rd slice_def=$(SLICE_FINAL)/tbm_slice.def \
+  -rd lef_files="$(PICTURE_LEFS) $(2)" -rd out=$(3) -rd image_width=$(4) -rd halo=$(KEEPOUT_HALO) \
+  > $(3).log 2>&1 || { grep -v '^Warning' $(3).log | tail -20; rm -f $(3); exit 1; }
+
+$(SLICE_FINAL)/tbm_slice_cells.png: $(SLICE_FINAL)/tbm_slice.def flow/picture.py
+	@$(call picture_cmd,$<,,$@,900)
+$(TOP_FINAL)/tbm_top_cells.png: $(TOP_FINAL)/tbm_top.def $(SLICE_FINAL)/tbm_slice.def flow/picture.py
+	@$(call picture_cmd,$<,$(SLICE_LEF),$@,600)
+
+# the committed copies; the top's is the README's picture
+pictures: $(SLICE_FINAL)/tbm_slice_cells.png $(TOP_FINAL)/tbm_top_cells.png
+	cp $(SLICE_FINAL)/tbm_slice_cells.png runs/tbm_slice/tbm_slice.png
+	cp $(TOP_FINAL)/tbm_top_cells.png runs/tbm_top/tbm_top.png
+.PHONY: pictures
