@@ -31,13 +31,13 @@ def read_def(path, lef_files):
     # the die area is drawn as a frame, and the cells, which the reader leaves empty, as their
     # LEF outlines
     top = layout.top_cell()
-    outline = layout.layer("OUTLINE")
-    top.move(outline, layout.layer("DIE"))
+    top.move(layout.find_layer(pya.LayerInfo("OUTLINE")), layout.layer(pya.LayerInfo("DIE")))
+    cells = layout.layer(pya.LayerInfo("CELLS"))
     sizes = macro_sizes(lef_files)
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and cell.name in sizes:
             width, height = sizes[cell.name]
-            cell.shapes(outline).insert(pya.DBox(0, 0, width, height))
+            cell.shapes(cells).insert(pya.DBox(0, 0, width, height))
     return layout
 
 
@@ -99,8 +99,8 @@ def macro_sizes(lef_files):
     return sizes
 
 
-# memories of the slice from its DEF, in the slice's own coordinates; their LEF outline, since
-# the reader draws no outline for a block
+# memories of the slice from its DEF, in the slice's own coordinates, drawn from their LEF size
+# because the reader leaves every macro cell empty
 def memories(slice_text, sizes, dbu):
     placed = []
     pattern = r"^\s*-\s+(\S+)\s+(fake\S+)\s+\+\s+\w+\s+\(\s*(\d+)\s+(\d+)\s*\)\s+(\w+)"
@@ -119,11 +119,10 @@ lefs = lef_files.split()
 layout = read_def(design, lefs)
 top = layout.top_cell()
 text = open(design).read()
-outline = layout.layer("OUTLINE")
-memory_layer = layout.layer("MEMORY")
-text_layer = layout.layer("TEXT")
-mark_layer = layout.layer("MARK")
-halo_layer = layout.layer("HALO")
+memory_layer = layout.layer(pya.LayerInfo("MEMORY"))
+text_layer = layout.layer(pya.LayerInfo("TEXT"))
+mark_layer = layout.layer(pya.LayerInfo("MARK"))
+halo_layer = layout.layer(pya.LayerInfo("HALO"))
 
 slice_layout = read_def(slice_def, lefs) if slice_def != design else layout
 slice_text = open(slice_def).read() if slice_def != design else text
@@ -212,13 +211,13 @@ view.clear_layers()
 
 style = {
     "DIE": ("#303030", "#ffffff", 1, 2),
-    "OUTLINE": ("#9fb3c8", "#c9d6e3", 0, 1),
+    "CELLS": ("#9fb3c8", "#c9d6e3", 0, 1),
     "MEMORY": ("#8a3b12", "#e8893c", 0, 1),
     "HALO": ("#7a1f6e", "#f0c8ea", 0, 1),
     "MARK": ("#7a1f6e", "#b0309f", 0, 1),
     "TEXT": ("#1a1a1a", "#1a1a1a", 0, 1),
 }
-for name in ["DIE", "OUTLINE", "MEMORY", "HALO", "MARK", "TEXT"]:
+for name in ["CELLS", "DIE", "MEMORY", "HALO", "MARK", "TEXT"]:
     index = layout.find_layer(pya.LayerInfo(name))
     if index is None:
         continue
