@@ -16,9 +16,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# macros: their M4 supply bars join the M5 straps that cross them
+# macros: dense M5 straps of their own over the M4 supply bars, joined to the core's M6 straps
 define_pdn_grid -macro -name macros -default -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid macros -layer M5 {*}[strap_options $macro_m5_strap]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

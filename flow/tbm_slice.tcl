@@ -39,7 +39,11 @@ set middle_width 12.0
 # power grid
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.36 pitch 4.32 offset 1.08}
-set m6_strap {width 0.288 spacing 0.384 pitch 4.32 offset 1.08}
+# the M6 straps are the pins that the top's M7 straps land on, so their pitch sets the landings
+set m6_strap {width 0.288 spacing 0.384 pitch 2.16 offset 1.08}
+# a macro's current leaves through single cuts where its M4 bars meet M5, so the M5 straps over
+# every macro stand four times as dense as in the core
+set macro_m5_strap {width 0.216 spacing 0.216 pitch 0.864 offset 0.432}
 set tap_distance 25
 
 # placement
