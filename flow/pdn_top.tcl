@@ -37,9 +37,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# slices: their M6 supply pins join the M7 straps that cross them
+# slices: over each slice the M7 straps stand at half the die's pitch, in line with the die's
+# own, so that they land on its M6 supply pins every 7.4 um; the slice's macros draw most of
+# its current, and the drop along its M6 straps grows with the distance to the next landing
+# (the slices' grid takes the place of the die's straps over them)
+set core_x [microns [[$block getCoreArea] xMin]]
+set slice_strap_pitch [expr {$strap_pitch / 2}]
+set slice_strap_offset [expr {fmod($core_x + $strap_offset - $first, $slice_strap_pitch)}]
 define_pdn_grid -macro -name slices -cells tbm_slice -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid slices -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+    -pitch $slice_strap_pitch -offset $slice_strap_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD
