@@ -59,3 +59,17 @@ budgets-slice-routed: $(foreach run,$(SLICE_CONTEXT_RUNS),$(SLICE_CONTEXT)/$(run
 	python3 scripts/slice_budgets.py --start $(SLICE_BUDGETS) --widen $(SLICE_CONTEXT)/routed_margins.tsv \
 	  --guard $(SLICE_BUDGET_GUARD) --out $(SLICE_BUDGETS)
 .PHONY: budgets-slice-routed
+
+# the slice's sign-off feeds it at the top's M7 landings on its M6 pins, read from the routed
+# top; slice-sources rewrites them, slice-sources-check fails when they differ
+SLICE_LANDINGS := $(BUILD)/tbm_top/reports/slice_landings.tsv
+$(SLICE_LANDINGS): $(TOP_FINAL)/tbm_top.def $(SLICE_LEF) scripts/slice_ir.py
+	@mkdir -p $(dir $@)
+	python3 scripts/slice_ir.py landings $< --slice-lef $(SLICE_LEF) --tech-lef $(TECH_LEF) --out $@
+
+slice-sources: $(SLICE_LANDINGS)
+	python3 scripts/slice_sources.py $< --config signoff/tbm_slice.toml
+
+slice-sources-check: $(SLICE_LANDINGS)
+	python3 scripts/slice_sources.py $< --config signoff/tbm_slice.toml --check
+.PHONY: slice-sources slice-sources-check
