@@ -125,7 +125,8 @@ rare sequence or only erodes a margin.
      - The top's M7 straps cross every slice at a pitch of 15 um or less,
        at the same positions in all eight copies, and the slice's IR run is
        fed at those landings.
-     - slice IR run fed at the landing points (``make ir-slice``)
+     - the slice's sign-off IR run, fed at the landings read from the routed
+       top (``make slice-sources-check``)
    * - R11
      - A request that overflowed left no context entry, but its W-done
        still came. It was written into the entry of a later write.

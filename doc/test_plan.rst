@@ -439,7 +439,8 @@ Each row of the design review is a test case.
        (``scripts/check_floorplan.py``)
    * - R10
      - Slice IR drop fed at the M7 landings
-     - slice IR run (``make ir-slice``)
+     - the slice's sign-off IR run, fed at the landings read from the routed
+       top (``make slice-sources-check``)
    * - R11
      - A write overflows while its burst is under way, a later write on its
        row is tracked, and the B of the lost write comes while its W-done

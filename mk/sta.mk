@@ -63,9 +63,9 @@ budgets-slice-routed: $(foreach run,$(SLICE_CONTEXT_RUNS),$(SLICE_CONTEXT)/$(run
 # the slice's sign-off feeds it at the top's M7 landings on its M6 pins, read from the routed
 # top; slice-sources rewrites them, slice-sources-check fails when they differ
 SLICE_LANDINGS := $(BUILD)/tbm_top/reports/slice_landings.tsv
-$(SLICE_LANDINGS): $(TOP_FINAL)/tbm_top.def $(SLICE_LEF) scripts/slice_ir.py
+$(SLICE_LANDINGS): $(TOP_FINAL)/tbm_top.def $(SLICE_LEF) scripts/slice_landings.py
 	@mkdir -p $(dir $@)
-	python3 scripts/slice_ir.py landings $< --slice-lef $(SLICE_LEF) --tech-lef $(TECH_LEF) --out $@
+	python3 scripts/slice_landings.py $< --slice-lef $(SLICE_LEF) --tech-lef $(TECH_LEF) --out $@
 
 slice-sources: $(SLICE_LANDINGS)
 	python3 scripts/slice_sources.py $< --config signoff/tbm_slice.toml

@@ -9,17 +9,7 @@ import sys
 RAILS = ("VDD", "VSS")
 
 
-def slice_drops(path):
-    drops = {}
-    with open(path) as report:
-        for line in report:
-            fields = line.split()
-            if len(fields) == 4 and fields[0] == "landings" and fields[1] in RAILS:
-                drops[fields[1]] = float(fields[3])
-    return drops
-
-
-def top_drops(path):
+def level_drops(path):
     with open(path) as file:
         report = json.load(file)
     check = report.get("checks", {}).get("ir")
@@ -42,14 +32,14 @@ def top_drops(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--slice", required=True, help="report of the slice IR check")
+    parser.add_argument("--slice", required=True, help="report.json of the slice's sign-off run")
     parser.add_argument("--top", required=True, help="report.json of the top's sign-off run")
     parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply a rail")
     args = parser.parse_args()
 
     try:
-        inner = slice_drops(args.slice)
-        outer = top_drops(args.top)
+        inner = level_drops(args.slice)
+        outer = level_drops(args.top)
     except (OSError, ValueError, json.JSONDecodeError) as error:
         print(f"ERROR {error}")
         print("IR share: FAIL")

@@ -11,7 +11,7 @@ END = "# end of generated feed points"
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("landings", type=Path, help="landing table of scripts/slice_ir.py landings")
+    parser.add_argument("landings", type=Path, help="landing table of scripts/slice_landings.py")
     parser.add_argument("--config", type=Path, required=True, help="the slice's sign-off configuration")
     parser.add_argument("--check", action="store_true", help="fail if the configuration's feed points differ")
     args = parser.parse_args()

@@ -11,9 +11,6 @@ gds = "build/tbm_top/final/tbm_top.gds"
 # feed points under the bump pads: a 40 um array per rail, VSS offset by 20 um in x and y,
 # five points along the M9 strap under each 16 um pad
 [power]
-# the slice's own power run stops on the locked macro list, so each copy counts the slice IR
-# check's figure: 13.3 mW of cells at TT with the workload's activity and 36 mW of macros
-macro_mw.tbm_slice = 49.3
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 sources.VDD = [

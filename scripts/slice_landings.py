@@ -1,16 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import csv
-import json
-import math
 import re
 import sys
-import tomllib
 from collections import defaultdict
 from pathlib import Path
 
 NETS = ('VDD', 'VSS')
-GROUND = 'VSS'
 
 
 class CheckError(Exception):
@@ -22,85 +17,6 @@ def need(path):
     if not path.is_file():
         raise CheckError(f"{path} is missing")
     return path
-
-
-# activity
-
-ACTIVITY_LINE = re.compile(r'set "::so::activity\((?P<name>.+)\)" \{(?P<rate>\S+) (?P<duty>\S+)\}')
-
-
-def tcl_unquote(text, where):
-    # the names carry Tcl's escapes for brackets, dollars and backslashes, and an escape that
-    # stands for a control character is refused rather than guessed
-    if re.search(r'\\[0-9a-zA-Z]', text):
-        raise CheckError(f"{where}: escape in name not understood: {text}")
-    return re.sub(r'\\(.)', r'\1', text)
-
-
-def design_name(key):
-    # the activity names the pin of an instance as INSTANCE.PIN and a port by its name
-    instance, dot, pin = key.rpartition('.')
-    return ('pin', f"{instance}/{pin}") if dot else ('port', key)
-
-
-def read_activity(path):
-    entries = {}
-    lines = need(path).read_text().splitlines()
-    for number, line in enumerate(lines, 1):
-        if not line.strip():
-            continue
-        if line.startswith('foreach '):
-            break
-        match = ACTIVITY_LINE.fullmatch(line)
-        if not match:
-            raise CheckError(f"{path}:{number}: line not understood: {line[:120]}")
-        key = tcl_unquote(match['name'], f"{path}:{number}")
-        try:
-            rate, duty = float(match['rate']), float(match['duty'])
-        except ValueError:
-            raise CheckError(f"{path}:{number}: values not understood: {line[:120]}")
-        if not (math.isfinite(rate) and rate >= 0 and 0 <= duty <= 1):
-            raise CheckError(f"{path}:{number}: values out of range: {line[:120]}")
-        if key in entries:
-            raise CheckError(f"{path}:{number}: {key} given twice")
-        entries[key] = (rate, duty)
-    else:
-        number = len(lines) + 1
-
-    # the file ends with the sign-off's own loop, which applies the values under its own
-    # names. It is skipped, not run, and must come last.
-    closing = lines[number - 1:]
-    depth = sum(line.count('{') - line.count('}') for line in closing)
-    if depth or any(ACTIVITY_LINE.fullmatch(line) for line in closing):
-        raise CheckError(f"{path}:{number}: closing loop not understood")
-    if not entries:
-        raise CheckError(f"{path}: no activity")
-    return entries, len(closing)
-
-
-def activity(args):
-    entries, closing = read_activity(args.activity)
-    with open(args.out, 'w') as out:
-        for key, (rate, duty) in entries.items():
-            kind, name = design_name(key)
-            out.write(f"{kind}\t{name}\t{rate:.6g}\t{duty:.6g}\n")
-    ports = sum(1 for key in entries if design_name(key)[0] == 'port')
-    print(f"activity: {len(entries)} names ({ports} ports), closing loop of {closing} lines skipped")
-
-
-# macro power
-
-def macro_power(args):
-    limits = tomllib.loads(need(args.limits).read_text())
-    figures = limits.get('power', {}).get('macro_mw', {})
-    if not figures:
-        raise CheckError(f"{args.limits} gives no macro power")
-    with open(args.out, 'w') as out:
-        for master, milliwatts in sorted(figures.items()):
-            out.write(f"{master}\t{float(milliwatts)}\n")
-
-
-# landing points
 
 def statements(lines):
     text = []
@@ -322,122 +238,22 @@ def landings(args):
               f"{len(columns)} columns, widest gap {max(gaps, default=0):.2f} um")
 
 
-# report and verdict
-
-def read_json(path):
-    # some OpenSTA builds leave the backslash of an escaped name undoubled, which JSON
-    # refuses, so such a backslash is doubled before parsing
-    text = need(path).read_text()
-    text = re.sub(r'\\(.)', lambda match: match[0] if match[1] in '"\\/bfnrtu' else '\\\\' + match[1], text)
-    return json.loads(text)
-
-
-def worst_drop(path, supply, ground):
-    with open(need(path)) as table:
-        voltages = [float(row['Voltage']) for row in csv.DictReader(table)]
-    if not voltages:
-        raise CheckError(f"{path}: no voltages")
-    return max(voltages) if ground else supply - min(voltages)
-
-
-def report(args):
-    work = Path(args.work)
-    session = dict(line.rstrip('\n').split('\t', 1) for line in open(need(work / 'session.tsv')))
-    limits = tomllib.loads(need(args.limits).read_text())
-    limit = args.limit if args.limit is not None else float(limits['limits']['ir_drop_pct'])
-
-    figures = {}
-    for line in open(need(work / 'macro_figures.tsv')):
-        master, milliwatts = line.split()
-        figures[master] = float(milliwatts)
-    masters = defaultdict(int)
-    for line in open(need(work / 'macros.tsv')):
-        masters[line.split()[1]] += 1
-    missing = sorted(set(masters) - set(figures))
-    if missing:
-        raise CheckError(f"no macro power for {', '.join(missing)}")
-    total_w = read_json(work / 'power.json')['Total']['total']
-    liberty_macros_w = sum(row['total'] for row in read_json(work / 'macro_power.json'))
-    cells_mw = (total_w - liberty_macros_w) * 1e3
-    macros_mw = sum(figures[master] * count for master, count in masters.items())
-
-    lines = [
-        f"tbm_slice static IR drop at TT and {args.supply} V",
-        "",
-        f"{'power':<10}{'mW':>10}",
-        f"{'cells':<10}{cells_mw:>10.3f}",
-        f"{'macros':<10}{macros_mw:>10.3f}",
-        f"{'total':<10}{cells_mw + macros_mw:>10.3f}",
-        "",
-    ]
-    for master, count in sorted(masters.items()):
-        lines.append(f"{count} {master} at {figures[master]} mW each")
-    lines.append(f"Liberty's {liberty_macros_w * 1e3:.3f} mW for the macros is not counted")
-    lines.append(f"activity: {session['activity_pins']} cell pins and {session['activity_ports']} input ports "
-                 f"from {session['activity_names']} names, {session['activity_clock_ports']} clock ports "
-                 f"and {session['activity_outputs']} output ports follow their clocks and drivers")
-    lines.append("")
-
-    lines.append("landing points: " + ", ".join(f"{net} {session['landings_' + net]}" for net in NETS))
-    lines.append("")
-    lines.append(f"{'feed':<12}{'net':<6}{'worst drop mV':>15}{'% of supply':>13}")
-    passed = True
-    for feed, label in (('pins', 'M6 pins'), ('landings', 'landings')):
-        for net in NETS:
-            drop = worst_drop(work / f"voltage_{feed}_{net}.csv", args.supply, net == GROUND)
-            percent = 100 * drop / args.supply
-            lines.append(f"{label:<12}{net:<6}{drop * 1e3:>15.3f}{percent:>13.3f}")
-            if feed == 'landings' and percent > limit:
-                passed = False
-    lines.append("")
-    lines.append(f"limit {limit}% a rail, on the landing feed")
-    lines.append(f"slice IR: {'PASS' if passed else 'FAIL'}")
-
-    Path(args.out).write_text('\n'.join(lines) + '\n')
-    Path(args.power_out).write_text(f"{cells_mw + macros_mw:.3f}\n")
-    print('\n'.join(lines))
-    return 0 if passed else 1
-
-
 def main():
     parser = argparse.ArgumentParser()
-    commands = parser.add_subparsers(dest='command', required=True)
-
-    command = commands.add_parser('activity')
-    command.add_argument('activity')
-    command.add_argument('--out', required=True)
-    command.set_defaults(run=activity)
-
-    command = commands.add_parser('macro-power')
-    command.add_argument('--limits', required=True)
-    command.add_argument('--out', required=True)
-    command.set_defaults(run=macro_power)
-
-    command = commands.add_parser('landings')
-    command.add_argument('top_def')
-    command.add_argument('--slice-lef', required=True)
-    command.add_argument('--tech-lef', required=True)
-    command.add_argument('--cell', default='tbm_slice')
-    command.add_argument('--lower', default='M6')
-    command.add_argument('--upper', default='M7')
-    command.add_argument('--out', required=True)
-    command.set_defaults(run=landings)
-
-    command = commands.add_parser('report')
-    command.add_argument('--work', required=True)
-    command.add_argument('--limits', required=True)
-    command.add_argument('--limit', type=float)
-    command.add_argument('--supply', type=float, required=True)
-    command.add_argument('--out', required=True)
-    command.add_argument('--power-out', required=True)
-    command.set_defaults(run=report)
-
+    parser.add_argument('top_def')
+    parser.add_argument('--slice-lef', required=True)
+    parser.add_argument('--tech-lef', required=True)
+    parser.add_argument('--cell', default='tbm_slice')
+    parser.add_argument('--lower', default='M6')
+    parser.add_argument('--upper', default='M7')
+    parser.add_argument('--out', required=True)
     args = parser.parse_args()
     try:
-        return args.run(args) or 0
+        landings(args)
     except CheckError as error:
         print(f"ERROR {error}", file=sys.stderr)
         return 2
+    return 0
 
 
 if __name__ == '__main__':
