@@ -37,3 +37,17 @@ ir-share-test:
 	  --limit $(IR_SHARE_LIMIT) > /dev/null
 	@echo "IR share check fails on the bad case, as it must"
 .PHONY: ir-share ir-share-test
+
+# the bump array of each rail, as the sign-off's IR feed points (the specification's bump plan)
+top-bumps: $(TOP_FINAL)/tbm_top.def
+	python3 scripts/top_bumps.py --config signoff/tbm_top.toml --def $< --pitch 40 --pad 16 \
+	  --vdd 29.28 31 --vss 36.08 11 --clearance 4
+.PHONY: top-bumps
+
+# opposite rails' pads closer than a pad and the clearance must be refused
+top-bumps-test: $(TOP_FINAL)/tbm_top.def
+	@cp signoff/tbm_top.toml $(CHECKS)/top_bumps_case.toml
+	@! python3 scripts/top_bumps.py --config $(CHECKS)/top_bumps_case.toml --def $< --pitch 40 --pad 16 \
+	  --vdd 29.28 31 --vss 29.28 21 --clearance 4
+	@echo "bump plan refuses pads of opposite rails 10 um apart, as it must"
+.PHONY: top-bumps-test

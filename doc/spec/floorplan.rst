@@ -95,37 +95,31 @@ Power grid
 ~~~~~~~~~~
 
 The slice has M1 and M2 rails on every row, M5 straps of 0.12 um at a pitch of
-4.32 um and M6 straps of 0.288 um at a pitch of 4.32 um.
-The M6 straps are the slice's supply pins.
-The macros' M4 supply bars join the M5 straps that cross them.
+4.32 um and M6 straps of 0.288 um at a pitch of 2.16 um.
+The M6 straps are the slice's supply pins, 52 a rail.
+Over every macro the M5 straps are replaced by straps of 0.216 um at a pitch
+of 0.864 um, which join the macro's M4 supply bars and the M6 straps above.
 Signals route on M2 to M6.
 
 The slice's share of the static IR limit is 1.0% of the supply, and the top's
 is 2.0% (see `IR split`_).
-The top feeds the slice only where its M7 straps cross the slice's M6 straps,
-every 14.8 um along each M6 strap.
-For a strap with a uniform load current *i* per um and landings a distance
-*P* apart, the largest drop between two landings is
+The top feeds the slice only where its M7 straps cross the slice's M6 straps.
+Over the slices the M7 straps stand at half the die's pitch, so that each M6
+strap has a landing every 7.392 um: 27 columns a rail, VDD at x = 2.200 um
+plus multiples of 7.392 um and VSS 1.12 um west of each.
+The slice's sign-off IR run is fed at exactly those points, 1,404 on VDD and
+1,406 on VSS, read from the routed top (``make slice-sources``), so the drop
+along the M6 straps between landings counts in the slice's share.
 
-.. math::
-
-   \Delta V = \frac{i\,r\,P^2}{8}
-
-with *r* the strap's resistance per um.
-An M6 strap of 0.288 um has about 1.3 ohm/um.
-The slice's power is not measured yet.
-Taking 80 mW as an assumption (36 mW of macros at two engines, as the
-specification's IR analysis counts them, and 44 mW of logic), each of the 26
-VDD straps carries about 4.4 mA over 195 um, and the drop between landings
-14.8 um apart is 0.8 mV, or 0.12% of 0.7 V.
-With landings 30 um apart it would be 0.5%, which is why the M7 straps cross
-the slice at 15 um or less and the slice's own IR run is fed at those
-landings.
-The figure is recomputed once the workload run gives the activity.
-
-The slice's IR run is fed at exactly those landings: 13 M7 straps of each
-supply cross the slice (VDD at x = 9.592 um plus multiples of 14.784 um, VSS
-1.12 um west of each) and 26 M6 straps of each supply, 338 points a net.
+The slice draws 102 mW at TT in the workload run, 88 mW of it in the ten
+macros (their Liberty views charge each clock edge, and the analysis adds the
+specification's 4 mW for a 128x64 macro and 2 mW for a 64x28 one).
+That current leaves each macro through the cuts where its M4 bars meet M5
+(11.8 ohm a cut), so the dense M5 straps over the macros halve the drop there,
+and the short landing pitch halves the run along M6.
+With the earlier grid (M6 at 4.32 um, no straps of its own over the macros,
+landings every 14.784 um) sign-off read 1.82% on VDD and 2.06% on VSS at the
+microcode stores; the run record of the slice's power grid gives the trials.
 
 Clock structure and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -565,13 +559,18 @@ Bumps
 ~~~~~
 
 The module is fed through an array of bumps with 16 um pads.
-Each rail has one bump every 40 um in x and in y, and the VSS array is offset
-from the VDD array by 20 um in both directions, so that neighbouring pads of
-opposite rails are 28 um apart on the diagonal and 12 um clear of each other.
-A pad lands on the M9 strap of its own rail beneath it: VDD pads on the straps
-at x = 9.28 + 40 i um, from y = 20 um upwards, and VSS pads on the straps at
-x = 26.08 + 40 i um, from y = 40 um upwards.
-That gives 165 VDD and 140 VSS bumps on the die.
+Each rail has one bump every 40 um in x and in y.
+Sign-off draws each slice copy's current at the middle of each of its supply
+pins, that is on a line through the slice's centre, and most of the top's
+drop is on the M8 run from there to the nearest bump column of each rail.
+The arrays are therefore registered to the slices' centres (x = 108.4 and
+315.4 um): VDD pads stand on the M9 straps at x = 29.28 + 40 i um with rows at
+y = 31 + 40 j um, and VSS pads on the straps at x = 36.08 + 40 i um with rows at
+y = 11 + 40 j um.
+Pads of opposite rails are at least 21.1 um apart, centre to centre, so round
+pads of 16 um keep 5 um between them.
+That gives 140 VDD and 150 VSS bumps on the die, written into the top's
+sign-off configuration by ``make top-bumps``.
 For the IR analysis each bump is five feed points along its strap, 4 um
 apart, which spreads the current over the pad's 16 um as the pad's vias do.
 
