@@ -33,7 +33,7 @@ set m7_strap_spacing 0.576
 set m7_strap_pitch_limit 15.0
 # the M8 straps carry most of the grid's loss between a bump and the M7 straps over a slice,
 # so they are as wide as the deck allows (2.0 um) and as dense as the spacing rule lets them be;
-# the M9 straps keep the bump columns (VDD at 9.28 + 40 i um, VSS at 26.08 + 40 i um) on a strap
+# the M9 straps keep the bump columns (VDD at 29.28 + 40 i um, VSS at 36.08 + 40 i um) on a strap
 set m8_strap {width 2.0 spacing 1.2 pitch 6.4 offset 5.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 10.0 offset 5.0}
 set m6_m7_cut_pitch 0.078
@@ -65,6 +65,10 @@ set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 # overflowed their gcells, where an M7 strap pair leaves two tracks
 set clock_ndr none
 set clock_max_skew 30
+# the tree builder lines the top's registers up with the slice insertion that the slice's timing
+# view gives, its slowest register, which left the top's registers 25 to 35 ps behind the slices'
+# mean; one buffer of about that delay ahead of each slice's clk pin takes the difference out
+set slice_clock_delay_cell BUFx6f_ASAP7_75t_R
 set clock_max_slew 60
 # flat, the mean arrival takes in the slices' registers, which sit about 25 ps ahead of the
 # top's at FF, so the capture inputs keep hold in hand for it
