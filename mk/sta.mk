@@ -30,15 +30,17 @@ slice-budgets: $(foreach run,$(SLICE_CONTEXT_RUNS),$(SLICE_CONTEXT)/$(run).tsv $
 	@$(call slice_budget_check,$(SLICE_BUDGETS)) --out $(SLICE_CONTEXT)/slice_budgets.rpt; status=$$?; \
 	  cat $(SLICE_CONTEXT)/slice_budgets.rpt; exit $$status
 
-# The committed budgets with the record outputs' maximum delay 20 ps smaller, which leaves the top 20 ps
-# less than the record's late context has, must fail on that group, and the committed ones must not.
+# The committed budgets with rec_ready's maximum input delay 20 ps smaller, which leaves the top
+# 20 ps less than the ready input's late context has, must fail on that group, and the committed
+# ones must not.
 slice-budgets-test: $(foreach run,$(SLICE_CONTEXT_RUNS),$(SLICE_CONTEXT)/$(run).tsv $(FLAT_OUT)/$(run).summary)
-	@! $(call slice_budget_check,$(SLICE_BUDGET_CASES)/rec_out_tight.tcl) --out $(SLICE_CONTEXT)/rec_out_tight.rpt
-	@grep '^FAIL record late' $(SLICE_CONTEXT)/rec_out_tight.rpt
+	@awk -f $(SLICE_BUDGET_CASES)/ready_tight.awk $(SLICE_BUDGETS) > $(SLICE_CONTEXT)/ready_tight.tcl
+	@! $(call slice_budget_check,$(SLICE_CONTEXT)/ready_tight.tcl) --out $(SLICE_CONTEXT)/ready_tight.rpt
+	@grep '^FAIL ready late' $(SLICE_CONTEXT)/ready_tight.rpt
 	@$(call slice_budget_check,$(SLICE_BUDGETS)) --out $(SLICE_CONTEXT)/committed.rpt || true
-	@grep -Eq '^record +late +[0-9.]+ ' $(SLICE_CONTEXT)/committed.rpt
-	@! grep -q '^FAIL record late' $(SLICE_CONTEXT)/committed.rpt
-	@echo "slice budget check fails on the tightened record budget, as it must"
+	@grep -Eq '^ready +late +[0-9.]+ ' $(SLICE_CONTEXT)/committed.rpt
+	@! grep -q '^FAIL ready late' $(SLICE_CONTEXT)/committed.rpt
+	@echo "slice budget check fails on the tightened ready budget, as it must"
 .PHONY: slice-budgets slice-budgets-test
 
 # the top's pin order, edge by edge, read from its final DEF
