@@ -49,3 +49,9 @@ top_eco_hold_cells,58acedd,tbm_top,final (extracted),14.0,0.0,18.6,0,0,11021.0,5
 top_flat_eco,58acedd (top) and 91fac32 (slice),tbm_top,flat timing (extracted),20.7,0.0,3.4,0,0,,flat timing and skew pass; skew 80.4 ps at SS; worst hold rec_tready into the record merge (runs/tbm_top/flat_timing.rst)
 slice_signoff_open,91fac32,tbm_slice,sign-off (whole),61.2,0.0,9.4,0,0,12709,SIGNOFF OPEN: 27 passed; power and ir open on the tool row; record 19 of 19 (runs/tbm_slice/signoff.rst)
 top_eco_signoff_only,58acedd,tbm_top,sign-off (--only),2.4,0.0,16.2,0,,11021.0,equiv gatesim lvs grid macros power electrical parasitics slack corners placement ir routing passed; drc stopped unfinished after 1 h 43 min (runs/tbm_top/signoff.rst)
+slice_ir_first,91fac32 (layout of 2d99d41),tbm_slice,sign-off (--only power),61.2,0.0,9.4,0,,12709,power 101.9 mW at TT (88.2 mW in the macros); IR 1.82% VDD and 2.06% VSS against 1.0% at the microcode stores (runs/tbm_slice/ir_grid.rst)
+slice_wide_m6,1be678d with M6 straps of 0.416 um at 2.16 um and core M5 at 2.16 um (not committed),tbm_slice,final (extracted),-51.1,-5376.4,7.6,0,0,,the M6 resource fell by 40% and routing moved down; the engine's W-done skip paths failed; not used (runs/tbm_slice/ir_grid.rst)
+slice_ir_dense,5a62059,tbm_slice,final (extracted) and sign-off (--only power),31.4,0.0,10.0,0,0,,73822 cells; IR 0.66% VDD and 0.58% VSS with 1352 and 1354 of the 1404 and 1406 feed points; power 102.0 mW (runs/tbm_slice/ir_grid.rst)
+top_m7_half,281b845,tbm_top,final (extracted),17.5,0.0,17.9,0,0,11065.3,74608 cells; the M7 straps at half the pitch over the slices; router 0 violations
+top_slice_delay,5e977be,tbm_top,final (extracted),16.2,0.0,18.6,0,0,11148.0,75133 cells; a BUFx6f ahead of each slice's clk pin; router 0 violations
+top_flat_rebuilt,5e977be (top) and 5a62059 (slice),tbm_top,flat timing (extracted),20.4,0.0,2.3,0,0,,flat timing and skew pass; skew 75.3 ps at SS; worst hold rec_tready into the record merge; slice budgets pass in every group (runs/tbm_top/flat_timing.rst)

@@ -296,3 +296,94 @@ committed ones (frame 330 ps, ``rec_ready`` 410 ps, record 460 ps), which the
 specification lists beside the committed derivation.
 The committed budgets were left as they are, because the slice was signed off
 with them.
+
+Budgets measured on the routed top, and the rebuilt levels
+----------------------------------------------------------
+
+The budgets were measured again on the routed top above
+(``make budgets-slice-routed``): every budget whose worst context kept less
+than 20 ps moves out by the difference (frame inputs 360 to 570 ps, shift scan
+inputs 2,560 to 2,600 ps, record outputs 490 to 500 ps and -40 to -50 ps,
+``rec_ready`` 470 to 480 ps, ring and scan output minimums 10 ps lower).
+The slice was built again with them and its denser power grid (commit
+5a62059), and the top with that slice (commit 281b845).
+
+Flat hold at FF then failed on ``rec_tready`` into the record merge, -6.4 ps,
+with the top's registers 32 ps behind the slices' mean at FF.
+The tree builder lines the top's registers up with the insertion delay of
+the slice's timing view, which is its slowest register (181.7 ps at FF against
+a fastest of 136.6 ps), so the top's registers come out behind the slices'
+mean by about half the slice's own spread.
+A ``BUFx6f`` now stands ahead of each slice's ``clk`` pin after the tree
+(commit 5e977be):
+
+.. code-block:: text
+
+   run           setup WNS        TNS   hold WNS  unannotated
+   func_ss            20.4        0.0       23.0            0
+   func_ff           235.7        0.0        2.3            0
+   shift_ss          205.7        0.0       23.0            0
+   shift_ff          592.9        0.0        2.3            0
+
+   group             func_ss setup    func_ss hold   func_ff setup    func_ff hold
+   slice                      31.4            23.0           281.6            10.0
+   slice_to_top               99.7           125.1           506.0            39.0
+   top_to_slice              117.9           153.4           449.6            78.5
+   slice_to_slice           2982.5           235.2          3492.9           108.7
+   top                        20.4            46.7           444.0            18.6
+   input                      25.1            57.4           235.7             2.3
+   output                     58.0           107.2           243.8            60.0
+   flat timing: PASS
+
+   run          registers  top mean slice mean  earliest    latest    skew
+   func_ss         167780     769.3      761.2     718.8     794.1    75.3
+   func_ff         167780     460.9      439.5     409.7     473.4    63.8
+   clock skew: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top layout
+     - Flat setup (SS)
+     - Flat hold (FF)
+     - Skew (SS)
+     - Top mean less slice mean (SS, FF)
+   * - 281b845, no buffer ahead of the slices
+     - +25.0 ps
+     - -6.4 ps
+     - 87.5 ps
+     - 29.9, 31.9 ps
+   * - 5e977be, a ``BUFx6f`` ahead of each slice
+     - +20.4 ps
+     - +2.3 ps
+     - 75.3 ps
+     - 8.1, 21.4 ps
+
+The worst flat hold is still ``rec_tready`` into ``records_sent[0]`` of the
+record merge, now +2.3 ps, which is thin.
+The buffer delays the slices more at SS than at FF, so the two levels line up
+closely at SS and stay 21 ps apart at FF.
+
+The budget check passes on the rebuilt top in every group:
+
+.. code-block:: text
+
+   group    side    margin_ps instance   corner  mode   pin
+   frame    late         24.4 u_slice_4  ss      func   frame_data[179]
+   frame    early        52.9 u_slice_1  ff      func   frame_data[91]
+   credit   late         54.3 u_slice_4  ss      func   frame_credit
+   credit   early        30.7 u_slice_1  ff      func   frame_credit
+   record   late         48.3 u_slice_1  ss      shift  rec_valid
+   record   early        22.2 u_slice_6  ff      func   rec_data[25]
+   ready    late         16.2 u_slice_4  ss      func   rec_ready
+   ready    early        54.0 u_slice_5  ff      func   rec_ready
+   ring     late        492.3 u_slice_3  ss      func   ring_in_data[12]
+   ring     early        17.2 u_slice_7  ff      func   ring_out_data[7]
+   scan     late         21.0 u_slice_3  ss      shift  scan_in[3]
+   scan     early        42.5 u_slice_0  ff      shift  scan_out[1]
+   reset    late        236.6 u_slice_3  ss      func   rst_n
+   38244 contexts; slice budgets: PASS
+
+Its bad case is now the committed budgets with ``rec_ready`` 20 ps tighter,
+made at run time from the committed file; it fails on the ready input
+(-3.8 ps), as it must.
