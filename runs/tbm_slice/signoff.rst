@@ -154,3 +154,57 @@ power and IR alone outstanding:
 
 The top's levels check then reads that verdict and is open too (``--only
 levels``): ``build/signoff/tbm_slice/report.json says OPEN``.
+
+Signed off
+----------
+
+The locked slice limits now name only the macros that the slice contains,
+so power and IR run.
+The slice was rebuilt with its denser grid (run record "Slice power grid for
+sign-off IR") and the budgets measured on the routed top (commit 5a62059 for
+every slice input; feed points of commit e8e83d7), and its whole run
+(``signoff run signoff/tbm_slice.toml -j 4 --record``, 69 min, run
+``slice_signoff_pass``) passed every check:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+         note: static, with ideal supplies: VDD at the 1404 points of power.sources; VSS at the 1406 points of power.sources
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 48 of the die's 240 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+   PASS  sdc          21 of 21 items passed
+   SIGNOFF PASS tbm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run (2d99d41)
+     - This run
+   * - setup slack (func, SS)
+     - +61.2 ps
+     - +31.6 ps (ID table read into the W-done skip of engine 0)
+   * - hold slack (FF)
+     - +9.4 ps
+     - +6.2 ps
+   * - power at TT
+     - not run
+     - 102.0 mW
+   * - IR drop, VDD and VSS
+     - not run
+     - 0.658% and 0.584% (limit 1.0%)
+   * - cell area
+     - 12,708.6 um2
+     - 12,717.7 um2
+   * - utilization of the core
+     - 
+     - 69.6% (cells and macros)
+
+Mutants kept the same two survivors (the bridge's ``hold_wdata`` and engine
+1's request store read enable); the first is proved equal with at least one
+``clk`` edge per ring cycle and the second rests on reasoning (run record
+"Slice mutants").
+The DRC deck ran on 48 of the 240 windows that the check draws.
