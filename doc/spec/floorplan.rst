@@ -607,6 +607,13 @@ denser M8 straps and M9 straps at 10 um.
 The sign-off run on that grid (run ``top_ir_dense_m8``) read 1.21% on
 VDD and 1.54% on VSS, with 427 mW in all at TT.
 
+Each slice copy now counts at the 102 mW of its own sign-off run, and the
+module draws 849 mW at TT.
+With the M7 straps at half the pitch over the slices and the bump arrays
+registered to the slices' centres, the top's sign-off IR reads 1.48% on VDD
+and 1.71% on VSS (run ``top_signoff_power``), and the two levels add to
+2.14% and 2.29% against the 3% limit.
+
 Measured figures
 ----------------
 
