@@ -200,7 +200,7 @@ every slice input; feed points of commit e8e83d7), and its whole run
      - 12,708.6 um2
      - 12,717.7 um2
    * - utilization of the core
-     - 
+     - not recorded
      - 69.6% (cells and macros)
 
 Mutants kept the same two survivors (the bridge's ``hold_wdata`` and engine
