@@ -57,3 +57,4 @@ top_slice_delay,5e977be,tbm_top,final (extracted),16.2,0.0,18.6,0,0,11148.0,7513
 top_flat_rebuilt,5e977be (top) and 5a62059 (slice),tbm_top,flat timing (extracted),20.4,0.0,2.3,0,0,,flat timing and skew pass; skew 75.3 ps at SS; worst hold rec_tready into the record merge; slice budgets pass in every group (runs/tbm_top/flat_timing.rst)
 slice_signoff_pass,5a62059 (feed points e8e83d7),tbm_slice,sign-off (whole),31.6,0.0,6.2,0,0,12717.7,SIGNOFF PASS: 28 passed; power 102.0 mW; IR 0.658% VDD and 0.584% VSS; DRC on 48 of 240 windows (runs/tbm_slice/signoff.rst)
 top_signoff_power,5e977be (bumps 226b267),tbm_top,sign-off (--only power ir levels goals),,,,,,,power 849.4 mW with each slice at 102 mW; IR 1.48% VDD and 1.71% VSS against 2.0%; levels read the slice's PASS; goals not measured in this run (runs/tbm_top/ir_bumps.rst)
+top_signoff_layout,5e977be,tbm_top,sign-off (--only 19 checks),3.6,0.0,18.1,0,0,11148.0,size structure equiv rtl gatesim crossings placement grid lvs electrical parasitics slack corners macros routing sdc constrained exceptions clocks passed (92 min); setup at cap0_frame[11]
