@@ -305,10 +305,14 @@ For analysis, each 128x64 or 64x64 macro draws 4 mW and each 64x28 macro
 2 mW.
 With two engines per slice the module has 80 macros (64 of 128x64 and 16 of
 64x28), 288 mW together.
-The sign-off power run with the workload's activity gives 427 mW at TT for
-the module, with each slice copy counted at its own check's 49.3 mW, and the
-sign-off IR run reads 1.21% on VDD and 1.54% on VSS in the top (run
-``top_ir_dense_m8``).
+The sign-off power runs with the workload's activity give 102.0 mW at TT for
+a slice (88.2 mW of it in its macros, whose Liberty views charge every clock
+edge on top of the figures above) and 849.4 mW for the module.
+Sign-off IR reads 0.658% on VDD and 0.584% on VSS in the slice, fed at the
+top's M7 landings, and 1.48% and 1.71% in the top, fed at the bumps (runs
+``slice_signoff_pass`` and ``top_signoff_power``).
+The bump arrays are registered to the slices' centres, and pads of opposite
+rails stand 21.1 um apart (the specification's bump plan).
 Both rest on the memories' assumed power and are estimates.
 
 Hand-off views

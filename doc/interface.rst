@@ -163,7 +163,7 @@ before the slice's clock.
      - 1, 512
      - ``clk``
      - ignored
-     - input 360 ps, -20 ps, slice frame protocol, bits 511:465 driven low
+     - input 570 ps, -20 ps, slice frame protocol, bits 511:465 driven low
    * - ``frame_credit``
      - out
      - 1
@@ -175,13 +175,13 @@ before the slice's clock.
      - 1, 128
      - ``clk``
      - 0, not reset
-     - output 490 ps, -40 ps, record handshake, bits 127:119 zero
+     - output 500 ps, -50 ps, record handshake, bits 127:119 zero
    * - ``rec_ready``
      - in
      - 1
      - ``clk``
      - held low by the top
-     - input 470 ps, 10 ps, record handshake
+     - input 480 ps, 10 ps, record handshake
    * - ``ring_clk``, ``ring_rst_n``
      - in
      - 1
@@ -199,7 +199,7 @@ before the slice's clock.
      - 1, 16
      - ``ring_clk``
      - 0, not reset
-     - output 2,330 ps, 10 ps, flits to the next node
+     - output 2,330 ps, 0 ps, flits to the next node
    * - ``scan_en``
      - in
      - 1
@@ -212,7 +212,7 @@ before the slice's clock.
      - chain's own clock
      -
      - chains 0 to 2 on ``clk``, chain 3 on ``ring_clk``. In ``shift``
-       input 2,560 ps, 10 ps and output 2,680 ps, 10 ps. In ``func`` the
+       input 2,600 ps, 10 ps and output 2,680 ps, -10 ps. In ``func`` the
        frame input and record output budgets.
 
 Capture ports

@@ -219,8 +219,8 @@ much before the slice's clock.
 
 The table gives, for each group of slice ports, the top's figure that sets
 each budget and the slice copy where it occurs.
-The committed budgets, with which the slice was signed off, were measured on
-an earlier placement of the top, whose context tables were not kept.
+The budgets from the placement were measured on an earlier placement of the
+top, whose context tables were not kept.
 The generator was run again on the placement of the layout of commit 58acedd
 into a scratch copy, and its figures and the budgets that they would give are
 listed beside the committed ones.
@@ -236,8 +236,8 @@ uncertainty).
 
    * - Group
      - Ports
-     - Committed derivation: late, early
-     - Committed budget: max, min
+     - Derivation from the placement: late, early
+     - Budget from the placement: max, min
      - Placement of 58acedd: late, early
      - Budget from those figures
    * - frame
@@ -295,10 +295,52 @@ uncertainty).
      - 640.2 ps (slice 4)
      - 260 ps
 
+The placement underestimated the wires that reach the slices of rows 1 and
+4 over the slices of rows 2 and 3 on M7, where no repeater can stand: on the
+routed top of commit 58acedd their frame inputs arrived up to 545 ps after
+the slices' mean register arrival, against the 360 ps budget.
+The budgets were therefore measured again on the routed top
+(``make budgets-slice-routed``): each budget whose worst context, found by
+the budget check below, kept less than 20 ps moves out by the difference,
+and the slice was signed off with the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - From the placement
+     - Committed, after the routed top
+     - Worst routed context before the change
+   * - ``frame_in_max``
+     - 360 ps
+     - 570 ps
+     - -185.3 ps (slice 7, SS)
+   * - ``scan_in_max`` (shift)
+     - 2,560 ps
+     - 2,600 ps
+     - -16.2 ps (slice 4, SS)
+   * - ``rec_out_max``, ``rec_out_min``
+     - 490 ps, -40 ps
+     - 500 ps, -50 ps
+     - +18.7 ps, +14.7 ps
+   * - ``rec_ready_in_max``
+     - 470 ps
+     - 480 ps
+     - +12.3 ps
+   * - ``ring_out_min``
+     - 10 ps
+     - 0 ps
+     - +12.8 ps
+   * - ``scan_out_min`` (shift)
+     - 10 ps
+     - -10 ps
+     - +8.2 ps
+
+The other budgets are as the table above gives them.
 The slice keeps what the budgets leave of each period after the 30 ps setup
-uncertainty: 562 ps for the frame inputs, 452 ps for ``rec_ready``, 432 ps
+uncertainty: 352 ps for the frame inputs, 442 ps for ``rec_ready``, 422 ps
 for the record outputs, 382 ps for ``frame_credit``, 1,640 ps on each side
-of the ring and, in the shift mode, 7,410 ps for ``scan_in`` and 7,290 ps for
+of the ring and, in the shift mode, 7,370 ps for ``scan_in`` and 7,290 ps for
 ``scan_out``.
 
 Between slices the ring has no register in the top, so one slice's output
