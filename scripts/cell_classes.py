@@ -10,7 +10,7 @@ CLASSES = ["logic", "repair buffers and inverters", "hold cells", "clock tree", 
 UNCOUNTED = {"taps and end cells", "fillers", "blocks and macros"}
 
 HOLD = re.compile(r"^(eco_)?hold\d+$")
-CLOCK = re.compile(r"^(clkbuf_|clkload\d|clone_\d)")
+CLOCK = re.compile(r"^(clkbuf_|clkload\d|clone_\d|slice_clock_delay\d)")
 REPAIR = re.compile(r"^(rebuffer|load_slew|wire|buf|input|output|split|max_length|max_cap|clkgate_enable)\d+$")
 REMAP = re.compile(r"^remap\d+$")
 BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")

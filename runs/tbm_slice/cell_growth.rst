@@ -66,3 +66,22 @@ register.
 The scan hops are the same case as at the top: the repair applies its
 derates along the whole clock path, and neighbouring registers have no logic
 between them.
+
+Final layout
+------------
+
+On the slice of commit 5a62059, with its denser power grid and the budgets
+measured on the routed top, ``make cell-classes`` counts:
+
+.. code-block:: text
+
+   logic                                52313
+   repair buffers and inverters          6158
+   hold cells                            9205
+   clock tree                            1301
+   repair's remapped gates                760
+   tie cells                              593
+   taps and end cells                   3492
+   cells with taps and end cells        73822
+
+Hold cells stay the largest added class.

@@ -20,7 +20,7 @@ The class of a cell is decided in this order:
    * - hold cells
      - instance ``holdN`` or ``eco_holdN``
    * - clock tree
-     - instance ``clkbuf_*``, ``clkloadN`` or ``clone_N*`` (cloned clock
+     - instance ``clkbuf_*``, ``clkloadN``, ``slice_clock_delayN`` or ``clone_N*`` (cloned clock
        gates)
    * - logic
      - an instance name of the synthesized netlist, scan-swapped registers
@@ -133,3 +133,22 @@ Not checked: which hold cells could go without losing hold slack at
 sign-off (the ECO stage's repair still ended at -12.9 ps by its own count,
 with 30 ps more hold asked at the ``clk`` ports, while sign-off reads
 +16.2 ps).
+
+Final layout
+------------
+
+On the top of commit 5e977be, with the rebuilt slice, ``make cell-classes``
+counts (the buffers ahead of the slices' clock pins count as clock tree):
+
+.. code-block:: text
+
+   logic                                36408
+   repair buffers and inverters         13284
+   hold cells                           23182
+   clock tree                            1013
+   repair's remapped gates                866
+   tie cells                              380
+   cells                                75133
+   taps and end cells                   11764  (left out above)
+
+Hold cells stay the largest added class, as above.
