@@ -58,3 +58,4 @@ top_flat_rebuilt,5e977be (top) and 5a62059 (slice),tbm_top,flat timing (extracte
 slice_signoff_pass,5a62059 (feed points e8e83d7),tbm_slice,sign-off (whole),31.6,0.0,6.2,0,0,12717.7,SIGNOFF PASS: 28 passed; power 102.0 mW; IR 0.658% VDD and 0.584% VSS; DRC on 48 of 240 windows (runs/tbm_slice/signoff.rst)
 top_signoff_power,5e977be (bumps 226b267),tbm_top,sign-off (--only power ir levels goals),,,,,,,power 849.4 mW with each slice at 102 mW; IR 1.48% VDD and 1.71% VSS against 2.0%; levels read the slice's PASS; goals not measured in this run (runs/tbm_top/ir_bumps.rst)
 top_signoff_layout,5e977be,tbm_top,sign-off (--only 19 checks),3.6,0.0,18.1,0,0,11148.0,size structure equiv rtl gatesim crossings placement grid lvs electrical parasitics slack corners macros routing sdc constrained exceptions clocks passed (92 min); setup at cap0_frame[11]
+top_signoff_whole_drc,5e977be (run from 24894e1),tbm_top,sign-off (whole; stopped after drc),3.6,0.0,18.1,0,10710,11148.0,drc failed: M4.W.3 10522 and M4.S.2 188 markers at the slices' macro supply vias on 516 of 2580 windows; every other check reached passed (runs/tbm_top/signoff.rst)

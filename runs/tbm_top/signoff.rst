@@ -163,3 +163,34 @@ fourth whole run:
 Its DRC had not reported after 1 h 43 min and the run was stopped, so DRC
 was not run on this layout.
 The constraint audit was not run again either.
+
+Whole run on the final layout
+-----------------------------
+
+A whole run on the layout of commit 5e977be (``signoff run
+signoff/tbm_top.toml -j 6 --record``, run ``top_signoff_whole_drc``) passed
+every check that it reached in 83 minutes and failed DRC:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 2560 s
+   PASS  mutants      2 of 2 items passed, 2875 s
+   FAIL  drc          3 of 5 items passed, 4961 s
+         fail rule/M4.S.2: 188 of 'Min. horizontal spacing between M4 : 40nm' at (130.81, 44.36) in tbm_top ...
+         fail rule/M4.W.3: 10522 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (205.15, 238.47) in tbm_top ...
+         note: the deck ran on 516 of the die's 2580 windows; --seed draws others
+
+Every M4.W.3 marker is a vertical M4 edge of 96 nm, and the markers stand in
+columns at the x positions of the slices' macros in all eight copies.
+They are the M4 landings of the vias between each macro's M4 supply bars
+(96 nm tall) and the M5 straps that the slice's grid now places over every
+macro (commit 5a62059); the top's whole run at 95f92b7, on the earlier slice
+grid, passed DRC on as many windows.
+The slice's own whole run passed DRC on the 48 of 240 windows that it drew,
+none of which caught these shapes.
+The run was stopped before its constraint audit, power, IR and levels,
+which passed on the same layout in runs ``top_signoff_layout`` and
+``top_signoff_power``.
+The mend belongs in the slice's macro grid (a via whose M4 landing is not an
+even multiple of 24 nm tall, or straps that meet the bars by another rule),
+followed by both levels' runs again; it was not tried.

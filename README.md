@@ -50,7 +50,7 @@ crosses a macro is an estimate with the sign-off's 10% derate.
 | outline goals | slice 23,000 um2, top 256,000 um2 | 22,324.6 and 250,562.5 um2 | slice_signoff_pass; top final report |
 | SLVT share | <= 25% of cells | slice 12.1%, top 0% | clean CI flow, `scripts/vt_mix.py` |
 | routing layers | slice M1 to M6; top to M7, M8 and M9 power | as required; sign-off `routing` passes at both levels | slice_signoff_pass, top_signoff_layout |
-| router violations, DRC | 0 | router 0 at both levels; sign-off DRC passes on the slice; LVS passes at both levels | slice_signoff_pass, top_signoff_layout |
+| router violations, DRC | 0 | router 0 at both levels; sign-off DRC passes on the slice's 48 drawn windows and fails on the top's (10,710 markers at the slices' macro supply vias); LVS passes at both levels | slice_signoff_pass, top_signoff_whole_drc |
 | slice throughput (`bench_frames_per_kcycle`) | >= 1000 | 1000 | slice bench, workload run |
 | top throughput | >= 2000 | 2000 | top bench, workload run |
 | frame latency, capture port to slice input register | 4 cycles | 16 cycles from a last response beat at the capture port to `rec_tvalid` for every slice and port, which is 4 to the slice input register, 8 in the slice and 4 in the merge | top bench, latency run |
@@ -102,13 +102,21 @@ Closed:
 
 Open:
 
-* The top has no whole sign-off run on its final layout, so it is not signed
-  off.
-  Of its checks, only DRC has not been run on this layout (it passed on the
-  layout of commit 95f92b7, on the windows that the check drew), and bench,
-  coverage and mutants ran on its RTL in CI; goals need a whole run.
-  A whole run takes about two hours, most of it DRC, and is the next step,
-  as part of a `make signoff` from a clean checkout.
+* The top's whole sign-off run on its final layout (`signoff run
+  signoff/tbm_top.toml -j 6 --record`, started at commit 24894e1) passed
+  every check that it reached before the session ended (lock, size,
+  structure, design, equiv, rtl, bench, coverage, gatesim, parasitics,
+  electrical, slack, corners, placement, mutants) and failed DRC on 516 of
+  the die's 2580 windows: 10,522 markers of M4.W.3 and 188 of M4.S.2, all at
+  the slices' macros (signoff/pending, runs/tbm_top/signoff.rst).
+  The M4 landing of each via between a macro's M4 supply bar and the new M5
+  straps over the macros is 96 nm tall, an even multiple of M4's minimum
+  width.
+  The slice's own run drew 48 of its 240 windows and passed DRC, so the same
+  shapes are in the slice although its verdict is `PASS`; the slice's macro
+  grid must be mended and both levels run again.
+  The run was stopped there, so its constraint audit, power, IR and levels
+  were not reached; they passed on the same layout in the `--only` runs above.
 * Flat hold at FF has 2.3 ps in hand, on `rec_tready` into the record merge
   (runs/tbm_top/flat_timing.rst).
 * Mutants: the slice's request-store survivor rests on reasoning, its proof
@@ -124,8 +132,8 @@ Open:
   puts pads of opposite rails 21.1 um apart (5 um between 16 um pads), closer
   than the 26 um of the earlier plan (runs/tbm_top/ir_bumps.rst).
 
-The design is not signed off: the slice is, and the top still needs its
-whole run.
+The design is not signed off: the slice says `SIGNOFF PASS`, but the top's
+DRC fails on shapes inside the slices, and the top has no whole passing run.
 
 ## Building and testing
 
