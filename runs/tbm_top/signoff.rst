@@ -182,7 +182,7 @@ every check that it reached in 83 minutes and failed DRC:
 
 Every M4.W.3 marker is a vertical M4 edge of 96 nm, and the markers stand in
 columns at the x positions of the slices' macros in all eight copies.
-They are the M4 landings of the vias between each macro's M4 supply bars
+They are most likely the M4 landings of the vias between each macro's M4 supply bars
 (96 nm tall) and the M5 straps that the slice's grid now places over every
 macro (commit 5a62059); the top's whole run at 95f92b7, on the earlier slice
 grid, passed DRC on as many windows.

@@ -109,7 +109,7 @@ Open:
   electrical, slack, corners, placement, mutants) and failed DRC on 516 of
   the die's 2580 windows: 10,522 markers of M4.W.3 and 188 of M4.S.2, all at
   the slices' macros (signoff/pending, runs/tbm_top/signoff.rst).
-  The M4 landing of each via between a macro's M4 supply bar and the new M5
+  The likely cause is the M4 landing of each via between a macro's M4 supply bar and the new M5
   straps over the macros is 96 nm tall, an even multiple of M4's minimum
   width.
   The slice's own run drew 48 of its 240 windows and passed DRC, so the same
