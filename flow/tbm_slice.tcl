@@ -42,8 +42,15 @@ set m5_strap {width 0.12 spacing 0.36 pitch 4.32 offset 1.08}
 # the M6 straps are the pins that the top's M7 straps land on, so their pitch sets the landings
 set m6_strap {width 0.288 spacing 0.384 pitch 2.16 offset 1.08}
 # a macro's current leaves through single cuts where its M4 bars meet M5, so the M5 straps over
-# every macro stand four times as dense as in the core
-set macro_m5_strap {width 0.216 spacing 0.216 pitch 0.864 offset 0.432}
+# every macro stand four times as dense as in the core. The macros' M4 bars run from 0.048 um
+# of one edge to 0.048 um of the other, and their signal pins stand 0.024 um beyond the bars'
+# ends on the pin edge; an offset of 0.3 keeps every strap (and so every via's M4 landing)
+# inside the bars and at least 0.14 um from the pins, for macros drawn N and FN alike
+set macro_m5_strap {width 0.216 spacing 0.216 pitch 0.864 offset 0.3}
+# the kit's via rule between a macro's M4 bars and those straps, and the height of each via's
+# M4 landing: 80 nm lies inside the 96 nm bar and is no even multiple of M4's 24 nm width
+set macro_via_rule M5_M4widePWR0p864
+set macro_via_landing 0.080
 set tap_distance 25
 
 # placement
