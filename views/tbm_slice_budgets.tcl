@@ -4,13 +4,13 @@ set slice_skew_margin 50
 array set slice_budget {
     credit_out_max 540
     credit_out_min -20
-    frame_in_max 570
+    frame_in_max 610
     frame_in_min -20
     rec_out_max 500
-    rec_out_min -50
+    rec_out_min -60
     rec_ready_in_max 480
     rec_ready_in_min 10
-    reset_max_delay 250
+    reset_max_delay 240
     ring_in_max 2330
     ring_in_min -10
     ring_out_max 2330
