@@ -30,8 +30,8 @@ slice-budgets: $(foreach run,$(SLICE_CONTEXT_RUNS),$(SLICE_CONTEXT)/$(run).tsv $
 	@$(call slice_budget_check,$(SLICE_BUDGETS)) --out $(SLICE_CONTEXT)/slice_budgets.rpt; status=$$?; \
 	  cat $(SLICE_CONTEXT)/slice_budgets.rpt; exit $$status
 
-# The committed budgets with rec_ready's maximum input delay 20 ps smaller, which leaves the top
-# 20 ps less than the ready input's late context has, must fail on that group, and the committed
+# The committed budgets with rec_ready's maximum input delay 100 ps smaller, which leaves the top
+# 100 ps less than the ready input's late context has, must fail on that group, and the committed
 # ones must not.
 slice-budgets-test: $(foreach run,$(SLICE_CONTEXT_RUNS),$(SLICE_CONTEXT)/$(run).tsv $(FLAT_OUT)/$(run).summary)
 	@awk -f $(SLICE_BUDGET_CASES)/ready_tight.awk $(SLICE_BUDGETS) > $(SLICE_CONTEXT)/ready_tight.tcl
