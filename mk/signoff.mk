@@ -1,4 +1,6 @@
 SIGNOFF_JOBS ?= 4
+# e.g. --record, to write the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-slice signoff-top signoff-checks
 
@@ -7,10 +9,10 @@ SIGNOFF_JOBS ?= 4
 signoff: signoff-slice signoff-top signoff-checks
 
 signoff-slice: final-slice
-	$(SIGNOFF) run signoff/tbm_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tbm_slice
+	$(SIGNOFF) run signoff/tbm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tbm_slice
 
 signoff-top: final-top signoff-slice
-	$(SIGNOFF) run signoff/tbm_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tbm_top
+	$(SIGNOFF) run signoff/tbm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tbm_top
 
 signoff-checks: final-slice final-top
 	$(MAKE) --no-print-directory flat-timing
