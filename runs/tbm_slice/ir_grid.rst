@@ -114,3 +114,63 @@ The "after" IR figures come from run ``slice_ir_dense`` (``--only
 power,ir``), whose feed points missed the first landing column of each rail
 (1,352 and 1,354 points against the 1,404 and 1,406 of the final
 configuration); the slice's whole run below is fed at every landing.
+
+Macro vias and the M4 width rule
+--------------------------------
+
+The top's whole run on the layout of commit 5e977be failed DRC at the
+slices' macros (M4.W.3 and M4.S.2, ``runs/tbm_top/signoff.rst``).
+The slice's DEF of commit 5a62059 showed the cause:
+
+* every via between a macro's M4 supply bar and an M5 macro strap was
+  ``via4_5_216_96_2_1_250_58`` (two rows of 216 x 24 nm cuts, 6,788 in the
+  slice), whose M4 landing fills the bar's full 96 nm, and an M4 shape of
+  96 nm height is an even multiple of M4's 24 nm minimum width, which
+  M4.W.3 forbids (the fake macros have no layout of their own, so the
+  landing is the only M4 drawn there);
+* at an offset of 0.432 um and a pitch of 0.864 um the last strap over each
+  macro reached 4 nm past the end of the bars, where pdngen cut the landing
+  at the bar's end (``VIA45_1_3_58_58``, 350 in the slice), 24 nm from the
+  macro's signal pins on the pin edge (M4.S.2, 40 nm).
+
+The mend (commit 936ede3) keeps the strap width and pitch and changes two
+things:
+
+* one row of cuts (``add_pdn_connect -max_rows 1``), with the cut's M4
+  enclosure set after pdngen so that each landing is 80 nm tall, inside the
+  bar (the flow stops if pdngen made a via of that rule with more rows);
+* a strap offset of 0.3 um, which keeps every strap at least 0.14 um inside
+  the bars' ends for macros drawn N and FN.
+
+The slice's DEF then holds two via definitions of the wide rule, both with a
+28 nm enclosure, so 80 nm landings (``via4_5_216_96_1_1_250_58`` keeps the
+name that pdngen gave it, 7,138 uses, and ``via4_5_216_80_1_1_250_58``, 36),
+and no generated via on the bars.
+Sign-off on that layout (``--only power,ir``, run ``slice_macro_vias``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (5a62059)
+     - After (936ede3)
+   * - sign-off IR, VDD
+     - 0.658%
+     - 0.657%
+   * - sign-off IR, VSS
+     - 0.584%
+     - 0.638%
+   * - sign-off power
+     - 102.0 mW
+     - 102.3 mW
+   * - setup at SS (flow's final report)
+     - +31.4 ps
+     - +6.4 ps
+   * - hold at FF (flow's final report)
+     - +10.0 ps
+     - +9.9 ps
+
+Half the cuts at the macros cost 0.05 points on VSS.
+The setup loss is routing around the moved straps on the engines' W-done
+skip paths (``u_id_table`` read data into ``u_wdone.w_skip``), which the
+next build, with the widened frame budget, brought back to +15.2 ps.
