@@ -59,3 +59,8 @@ slice_signoff_pass,5a62059 (feed points e8e83d7),tbm_slice,sign-off (whole),31.6
 top_signoff_power,5e977be (bumps 226b267),tbm_top,sign-off (--only power ir levels goals),,,,,,,power 849.4 mW with each slice at 102 mW; IR 1.48% VDD and 1.71% VSS against 2.0%; levels read the slice's PASS; goals not measured in this run (runs/tbm_top/ir_bumps.rst)
 top_signoff_layout,5e977be,tbm_top,sign-off (--only 19 checks),3.6,0.0,18.1,0,0,11148.0,size structure equiv rtl gatesim crossings placement grid lvs electrical parasitics slack corners macros routing sdc constrained exceptions clocks passed (92 min); setup at cap0_frame[11]
 top_signoff_whole_drc,5e977be (run from 24894e1),tbm_top,sign-off (whole; stopped after drc),3.6,0.0,18.1,0,10710,11148.0,drc failed: M4.W.3 10522 and M4.S.2 188 markers at the slices' macro supply vias on 516 of 2580 windows; every other check reached passed (runs/tbm_top/signoff.rst)
+slice_macro_vias,936ede3,tbm_slice,final (extracted) and sign-off (--only power ir),6.4,0.0,9.9,0,0,,one row of cuts with 80 nm M4 landings and M5 macro straps at 0.3 um offset; IR 0.657% VDD and 0.638% VSS; power 102.3 mW (runs/tbm_slice/ir_grid.rst)
+flat_macro_vias,936ede3,tbm_top,flat timing (extracted),6.4,0.0,9.9,0,0,,top rebuilt from the tree on the mended slice (75826 cells); flat passes; slice budgets fail on frame late -17.0 ps at u_slice_4 (runs/tbm_top/flat_timing.rst)
+flat_budgets_610,41a60b1,tbm_top,flat timing (extracted),21.6,0.0,-4.1,0,0,,slice rebuilt with the widened budgets (setup 15.2 ps); top 72830 cells; flat hold FF misses by 4.1 ps at cap1_frame[10]; slice budgets pass (credit late 2.2 ps) (runs/tbm_top/flat_timing.rst)
+top_port_margin_45,41a60b1 with port_hold_margin 45 (not committed),tbm_top,flat timing (extracted),1.1,0.0,-3.8,0,0,,top's own final report -3.8 ps setup; flat hold still misses (rec_tready); not kept (runs/tbm_top/flat_timing.rst)
+top_port_pad,41a60b1 with delay cells on port paths in the ECO stage (not committed),tbm_top,flat timing (extracted),21.6,0.0,-4.1,0,0,,the step found no port path under the margin (6 short of setup) and inserted nothing; not kept (runs/tbm_top/flat_timing.rst)

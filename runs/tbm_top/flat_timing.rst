@@ -387,3 +387,67 @@ The budget check passes on the rebuilt top in every group:
 Its bad case is now the committed budgets with ``rec_ready`` 20 ps tighter,
 made at run time from the committed file; it fails on the ready input
 (-3.8 ps), as it must.
+
+After the slice's macro grid change
+-----------------------------------
+
+The slice's macro vias were mended (commit 936ede3, ``runs/tbm_slice/ir_grid.rst``),
+and the slice and the top were built again.
+Each step below is one build of both levels to GDS, then ``make
+flat-timing`` and ``make slice-budgets``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Flat setup, SS
+     - Flat hold, FF
+     - Top and slice clock means, FF
+     - Budgets
+   * - 936ede3: mended grid, budgets as before (run ``flat_macro_vias``)
+     - +6.4 ps (in a slice)
+     - +9.9 ps (in a slice)
+     - 423.8 and 412.9 ps
+     - FAIL: frame late -17.0 ps at ``u_slice_4/frame_data[217]``
+   * - 41a60b1: budgets widened by ``make budgets-slice-routed`` (run ``flat_budgets_610``)
+     - +21.6 ps
+     - -4.1 ps at ``cap1_frame[10]`` into ``u_capture_1``
+     - 498.1 and 473.6 ps
+     - PASS, least margin 2.2 ps (credit late, slice 4, SS shift)
+   * - port hold margin 45 ps in place of 30 (not committed)
+     - +1.1 ps
+     - -3.8 ps at ``rec_tready`` into ``u_record_merge.records_sent[0]``
+     - 516.4 and 492.5 ps
+     - not run; the top's own final report read -3.8 ps of setup
+   * - delay cells on port paths in the ECO stage (not committed)
+     - +21.6 ps
+     - -4.1 ps
+     - 498.1 and 473.6 ps
+     - PASS, as the second build
+
+With the widened budgets the clock reached the slices' registers 99 ps
+later at SS (flat mean 814.4 against 715.2 ps) and the top's registers moved
+with them, since the top's tree lines up with the insertion that the slice's
+view gives; the top's registers then sat 24.5 ps behind the slices' mean at
+FF, against 10.9 ps before. Which part of the 99 ps lies in the slice's own
+tree and which in the top's was not measured.
+
+The capture input that misses flat hold meets it in the top's own timing
+(+15.2 ps in the ECO stage's session, a scratch report of
+``cap1_frame[10]``): the input's minimum delay counts from the register
+nearest the mean clock arrival, which is a top register at 462.4 ps there
+and, flat, one at 443.1 ps among the slices' 156,000 registers.
+The path already carries seven hold cells, and the top's ECO stage steps
+hold cells on paths under 15 ps of setup down one size for as long as the
+endpoint keeps 15 ps of hold in the top's timing, so the capture paths end
+at the top's hold margin with little setup left at SS.
+A larger port margin during repair (third row) made the repair run out of
+room and took setup from the top (-3.8 ps) without curing hold; delay cells
+on the input paths still under the margin (fourth row) found none, since
+every such path meets the margin before the step that gives it back.
+Shifting the slices' tree later would take the same ps from the credit
+output's late budget, which keeps 2.2 ps, so the tree alignment has no room
+either way on this build; this was reasoned, not built.
+
+The flat hold miss of 4.1 ps on the capture inputs therefore stays open on
+the layout of commit 41a60b1, which is the one signed off below.
