@@ -448,6 +448,15 @@ every such path meets the margin before the step that gives it back.
 Shifting the slices' tree later would take the same ps from the credit
 output's late budget, which keeps 2.2 ps, so the tree alignment has no room
 either way on this build; this was reasoned, not built.
+The credit context is slow in the top, not in the slice: a scratch report at
+SS on the ECO stage's database shows ``u_slice_4/frame_credit`` reaching
+``u_router.credits[4][2]`` 486 ps after the slice's pin, through six
+inverters of 2x to 4x drive with slews of 44 to 92 ps on the wire to the
+router and a full adder of the credit count.
+The top's own timing reads 140 ps of slack there, through the slice's view,
+so its repair has no reason to make that wire faster; a top that held the
+slice's output budgets as its own constraints on these paths would open the
+room that the tree alignment needs.
 
 The flat hold miss of 4.1 ps on the capture inputs therefore stays open on
 the layout of commit 41a60b1, which is the one signed off below.
