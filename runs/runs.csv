@@ -64,3 +64,5 @@ flat_macro_vias,936ede3,tbm_top,flat timing (extracted),6.4,0.0,9.9,0,0,,top reb
 flat_budgets_610,41a60b1,tbm_top,flat timing (extracted),21.6,0.0,-4.1,0,0,,slice rebuilt with the widened budgets (setup 15.2 ps); top 72830 cells; flat hold FF misses by 4.1 ps at cap1_frame[10]; slice budgets pass (credit late 2.2 ps) (runs/tbm_top/flat_timing.rst)
 top_port_margin_45,41a60b1 with port_hold_margin 45 (not committed),tbm_top,flat timing (extracted),1.1,0.0,-3.8,0,0,,top's own final report -3.8 ps setup; flat hold still misses (rec_tready); not kept (runs/tbm_top/flat_timing.rst)
 top_port_pad,41a60b1 with delay cells on port paths in the ECO stage (not committed),tbm_top,flat timing (extracted),21.6,0.0,-4.1,0,0,,the step found no port path under the margin (6 short of setup) and inserted nothing; not kept (runs/tbm_top/flat_timing.rst)
+top_two_delay_t6,41a60b1 with credit_out_max 420 and two BUFx6f ahead of each slice clk pin; THREADS=6 (not committed),tbm_top,flat timing (extracted),7.0,0.0,9.9,0,0,,flat passes (input hold 20.0 ps); skew 106.8 ps at SS; budgets fail on credit late (the tighter credit budget runs the wrong way) and pass with the committed 540 ps (least 16.6 ps); a build at another thread count (runs/tbm_top/flat_timing.rst)
+top_two_delay,41a60b1 with two BUFx6f ahead of each slice clk pin (not committed),tbm_top,flat timing (extracted),3.5,0.0,-3.3,0,0,,the same change at THREADS=8 on the committed slice; top 14.6 ps behind the slices' mean at FF; flat hold misses by 3.3 ps on the inputs; not kept (runs/tbm_top/flat_timing.rst)

@@ -458,5 +458,22 @@ so its repair has no reason to make that wire faster; a top that held the
 slice's output budgets as its own constraints on these paths would open the
 room that the tree alignment needs.
 
+A third attempt aligned the trees: two ``BUFx6f`` ahead of each slice's
+clk pin in place of one, which moves the slices' registers later (not
+committed).
+Built at 6 threads together with a credit budget of 420 ps, it passed flat
+timing (hold +9.9 ps inside a slice, inputs +20.0 ps, skew 106.8 ps at SS,
+run ``top_two_delay_t6``); the 420 ps budget runs the wrong way (a smaller
+output budget leaves the top less time) and failed the credit context, which
+passed with the committed 540 ps.
+Built again at the flow's 8 threads on the committed slice (run
+``top_two_delay``), the top's registers came out 14.6 ps behind the slices'
+mean at FF, and flat hold missed by 3.3 ps on the inputs again.
+The top's tree moves by 20 to 35 ps between builds whose inputs differ
+slightly, so a fixed delay ahead of the slices does not hold the alignment.
+The tree builder lines the top's registers up with the slice's insertion
+from its timing view, the slowest register's; lining them up with the
+slices' mean, or sizing the delay from the built tree, is the next step.
+
 The flat hold miss of 4.1 ps on the capture inputs therefore stays open on
 the layout of commit 41a60b1, which is the one signed off below.
