@@ -66,3 +66,5 @@ top_port_margin_45,41a60b1 with port_hold_margin 45 (not committed),tbm_top,flat
 top_port_pad,41a60b1 with delay cells on port paths in the ECO stage (not committed),tbm_top,flat timing (extracted),21.6,0.0,-4.1,0,0,,the step found no port path under the margin (6 short of setup) and inserted nothing; not kept (runs/tbm_top/flat_timing.rst)
 top_two_delay_t6,41a60b1 with credit_out_max 420 and two BUFx6f ahead of each slice clk pin; THREADS=6 (not committed),tbm_top,flat timing (extracted),7.0,0.0,9.9,0,0,,flat passes (input hold 20.0 ps); skew 106.8 ps at SS; budgets fail on credit late (the tighter credit budget runs the wrong way) and pass with the committed 540 ps (least 16.6 ps); a build at another thread count (runs/tbm_top/flat_timing.rst)
 top_two_delay,41a60b1 with two BUFx6f ahead of each slice clk pin (not committed),tbm_top,flat timing (extracted),3.5,0.0,-3.3,0,0,,the same change at THREADS=8 on the committed slice; top 14.6 ps behind the slices' mean at FF; flat hold misses by 3.3 ps on the inputs; not kept (runs/tbm_top/flat_timing.rst)
+release_signoff,eef8b78 (layout of 41a60b1),tbm_slice,sign-off (whole; make signoff on a clean checkout),18.3,0.0,9.6,0,0,12658.9,SIGNOFF PASS: 27 passed (lock N/A in the clone and passed in an --only lock run); power 102.0 mW; IR 0.657% VDD and 0.638% VSS; DRC on 48 of 240 windows; 73368 cells (runs/tbm_slice/signoff.rst)
+release_signoff,eef8b78 (layout of 41a60b1),tbm_top,sign-off (whole; make signoff on a clean checkout),7.0,0.0,10.0,0,0,10861.2,SIGNOFF PASS: 29 passed; DRC on 516 of 2580 windows; power 848.7 mW; IR 1.48% VDD and 1.71% VSS; IR share 2.14% and 2.35%; flat timing fails (hold -4.1 ps at FF on cap1_frame[10]) and the other project checks pass; 72830 cells (runs/tbm_top/signoff.rst)

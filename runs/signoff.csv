@@ -4,33 +4,33 @@ tbm_slice,bench_frames_per_kcycle,1000
 tbm_slice,bench_frames_per_kcycle_1,1000
 tbm_slice,bench_frames_per_kcycle_2,1000
 tbm_slice,bench_record_latency_cycles,8
-tbm_slice,cell_area_um2,12717.7
+tbm_slice,cell_area_um2,12658.9
 tbm_slice,core_area_um2,21885.4
 tbm_slice,die_area_um2,22324.6
 tbm_slice,excepted_endpoints,468
 tbm_slice,exceptions,8
-tbm_slice,hold_slack_ns,0.006236
-tbm_slice,max_delays_ns,1.2024
+tbm_slice,hold_slack_ns,0.009551
+tbm_slice,max_delays_ns,1.1924
 tbm_slice,period_ns,0.9524
-tbm_slice,power_mw,102.015
-tbm_slice,setup_slack_ns,0.031616
+tbm_slice,power_mw,101.969
+tbm_slice,setup_slack_ns,0.018347
 tbm_slice,synth_cells,53498
 tbm_slice,timed_endpoints,81886
-tbm_slice,wire_length_um,449110
+tbm_slice,wire_length_um,452893
 tbm_top,bench_cycles,14679
 tbm_top,bench_frames_per_kcycle,2000
 tbm_top,bench_window_end_ns,6801
 tbm_top,bench_window_start_ns,5849
-tbm_top,cell_area_um2,11029.1
+tbm_top,cell_area_um2,10861.2
 tbm_top,core_area_um2,248346
 tbm_top,die_area_um2,250563
 tbm_top,excepted_endpoints,760
 tbm_top,exceptions,11
-tbm_top,hold_slack_ns,0.018264
+tbm_top,hold_slack_ns,0.009973
 tbm_top,max_delays_ns,0.9524
 tbm_top,period_ns,0.9524
-tbm_top,power_mw,427.415
-tbm_top,setup_slack_ns,-0.003417
+tbm_top,power_mw,848.718
+tbm_top,setup_slack_ns,0.007034
 tbm_top,synth_cells,37814
-tbm_top,timed_endpoints,67234
-tbm_top,wire_length_um,1.33071e+06
+tbm_top,timed_endpoints,67252
+tbm_top,wire_length_um,1.33174e+06

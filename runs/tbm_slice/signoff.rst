@@ -208,3 +208,49 @@ Mutants kept the same two survivors (the bridge's ``hold_wdata`` and engine
 ``clk`` edge per ring cycle and the second rests on reasoning (run record
 "Slice mutants").
 The DRC deck ran on 48 of the 240 windows that the check draws.
+
+Release run from a clean checkout
+---------------------------------
+
+``make -k signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` on a clean
+clone of commit eef8b78 (run ``release_signoff``) built the slice to GDS
+with the mended macro vias (936ede3) and the budgets of 41a60b1, and its
+whole run ended:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 591 s
+   PASS  power        4 of 4 items passed, 627 s
+   PASS  ir           2 of 2 items passed, 919 s
+   PASS  drc          3 of 3 items passed, 1064 s
+         note: the deck ran on 48 of the die's 240 windows; --seed draws others
+   PASS  sdc          21 of 21 items passed, 3077 s
+   SIGNOFF PASS tbm_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone stood where the locked files are not found beside it, so ``lock``
+printed N/A; ``signoff run signoff/tbm_slice.toml --only lock`` in the same
+clone, once the locked files were reachable, passed (2 of 2 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole run on 5a62059
+     - Release run
+   * - setup slack (func, SS)
+     - +31.6 ps
+     - +18.3 ps (``frame_data[427]`` into ``u_decoder.input_word``)
+   * - hold slack (FF)
+     - +6.2 ps
+     - +9.6 ps (``scan_in[2]`` into a record slot)
+   * - power at TT
+     - 102.0 mW
+     - 102.0 mW
+   * - IR drop, VDD and VSS
+     - 0.658% and 0.584%
+     - 0.657% and 0.638% (limit 1.0%), at engine 0's microcode store
+   * - cell area
+     - 12,717.7 um2
+     - 12,659 um2
+
+The mutant check drew the same two survivors as before.

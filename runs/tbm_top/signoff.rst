@@ -194,3 +194,63 @@ which passed on the same layout in runs ``top_signoff_layout`` and
 The mend belongs in the slice's macro grid (a via whose M4 landing is not an
 even multiple of 24 nm tall, or straps that meet the bars by another rule),
 followed by both levels' runs again; it was not tried.
+
+Release run from a clean checkout
+---------------------------------
+
+The slice's macro vias were mended in its grid (commit 936ede3,
+``runs/tbm_slice/ir_grid.rst``): one row of cuts with 80 nm M4 landings, and
+M5 straps kept 0.14 um inside the bars' ends.
+``make -k signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` on a
+clean clone of commit eef8b78 (run ``release_signoff``) then rebuilt both
+levels to GDS and ran the sign-off command at each, one after the other.
+The slice's run passed (``runs/tbm_slice/signoff.rst``); the top's whole run
+took 1 h 43 min:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          7 of 7 items passed, 2250 s
+   PASS  power        4 of 4 items passed, 2461 s
+   PASS  slack        42 of 42 items passed, 3156 s
+   PASS  ir           2 of 2 items passed, 4471 s
+   PASS  drc          3 of 3 items passed, 4643 s
+         note: the deck ran on 516 of the die's 2580 windows; --seed draws others
+   PASS  levels       build/signoff/tbm_slice/report.json says PASS
+   SIGNOFF PASS tbm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole run on 5e977be
+     - Release run
+   * - DRC
+     - 10,710 markers (M4.W.3, M4.S.2)
+     - none beyond the stock rules, on 516 of 2,580 windows
+   * - setup slack (func, SS)
+     - +3.6 ps
+     - +7.0 ps (``rec_tready`` into the merge's skid register)
+   * - hold slack (FF)
+     - +18.1 ps
+     - +10.0 ps (``cap1_frame[10]`` into the capture register)
+   * - power at TT
+     - 849.4 mW (run ``top_signoff_power``)
+     - 848.7 mW, each slice at its own 102 mW
+   * - IR drop, VDD and VSS
+     - 1.48% and 1.71% (run ``top_signoff_power``)
+     - 1.48% and 1.71% (limit 2.0%)
+   * - routed cells
+     - 75,133
+     - 72,830
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The same capture path that sign-off reads at +10.0 ps misses flat hold by
+4.1 ps (``runs/tbm_top/flat_timing.rst``): sign-off times each slice by its
+view and counts the inputs from a top register, flat timing from the mean
+of all registers.
+The project's checks after the two runs are listed in the README; flat
+timing failed, and ``make signoff`` stopped its list of checks there, so
+the others were run from the same clone by name afterwards.
