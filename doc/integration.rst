@@ -307,10 +307,10 @@ With two engines per slice the module has 80 macros (64 of 128x64 and 16 of
 64x28), 288 mW together.
 The sign-off power runs with the workload's activity give 102.0 mW at TT for
 a slice (88.2 mW of it in its macros, whose Liberty views charge every clock
-edge on top of the figures above) and 849.4 mW for the module.
-Sign-off IR reads 0.658% on VDD and 0.584% on VSS in the slice, fed at the
-top's M7 landings, and 1.48% and 1.71% in the top, fed at the bumps (runs
-``slice_signoff_pass`` and ``top_signoff_power``).
+edge on top of the figures above) and 848.7 mW for the module.
+Sign-off IR reads 0.657% on VDD and 0.638% on VSS in the slice, fed at the
+top's M7 landings, and 1.48% and 1.71% in the top, fed at the bumps (run
+``release_signoff``).
 The bump arrays are registered to the slices' centres, and pads of opposite
 rails stand 21.1 um apart (the specification's bump plan).
 Both rest on the memories' assumed power and are estimates.

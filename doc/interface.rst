@@ -163,7 +163,7 @@ before the slice's clock.
      - 1, 512
      - ``clk``
      - ignored
-     - input 570 ps, -20 ps, slice frame protocol, bits 511:465 driven low
+     - input 610 ps, -20 ps, slice frame protocol, bits 511:465 driven low
    * - ``frame_credit``
      - out
      - 1
@@ -175,7 +175,7 @@ before the slice's clock.
      - 1, 128
      - ``clk``
      - 0, not reset
-     - output 500 ps, -50 ps, record handshake, bits 127:119 zero
+     - output 500 ps, -60 ps, record handshake, bits 127:119 zero
    * - ``rec_ready``
      - in
      - 1

@@ -336,9 +336,33 @@ and the slice was signed off with the result.
      - -10 ps
      - +8.2 ps
 
-The other budgets are as the table above gives them.
+The slice's macro grid then changed (one row of cuts under its macro
+straps), both levels were built again, and the same step on that routed top
+(commit 41a60b1) moved three budgets once more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Before
+     - Committed
+     - Worst routed context before the change
+   * - ``frame_in_max``
+     - 570 ps
+     - 610 ps
+     - -17.0 ps (slice 4, SS)
+   * - ``rec_out_min``
+     - -50 ps
+     - -60 ps
+     - +16.8 ps (slice 5, SS)
+   * - reset maximum delay
+     - 250 ps
+     - 240 ps
+     - +13.4 ps (slice 4, SS, ``ring_rst_n``)
+
+The other budgets are as the tables above give them.
 The slice keeps what the budgets leave of each period after the 30 ps setup
-uncertainty: 352 ps for the frame inputs, 442 ps for ``rec_ready``, 422 ps
+uncertainty: 312 ps for the frame inputs, 442 ps for ``rec_ready``, 422 ps
 for the record outputs, 382 ps for ``frame_credit``, 1,640 ps on each side
 of the ring and, in the shift mode, 7,370 ps for ``scan_in`` and 7,290 ps for
 ``scan_out``.
@@ -365,7 +389,8 @@ synchronizers.
 The top bounds each reset to one ``clk`` period from its own pin, so that
 both stages of every synchronizer clear in the same cycle.
 Its longest wire to a slice is 646.7 ps (slice 4), so the slice's share is
-952.4 - 646.7 - 50 ps, 250 ps after rounding, bounded by
+952.4 - 646.7 - 50 ps, 250 ps after rounding, and 240 ps since the routed
+top of commit 41a60b1 (table above), bounded by
 ``set_max_delay -ignore_clock_latency`` with no hold check.
 Every crossing between ``clk`` and ``ring_clk`` inside the slice is bounded
 to one ``clk`` period in the same way.
@@ -655,6 +680,9 @@ With the M7 straps at half the pitch over the slices and the bump arrays
 registered to the slices' centres, the top's sign-off IR reads 1.48% on VDD
 and 1.71% on VSS (run ``top_signoff_power``), and the two levels add to
 2.14% and 2.29% against the 3% limit.
+After the slice's macro vias were mended, the release run (``release_signoff``)
+reads 848.7 mW for the module, 0.657% and 0.638% in the slice and 1.48% and
+1.71% in the top, which add to 2.14% and 2.35%.
 
 Measured figures
 ----------------
