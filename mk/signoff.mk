@@ -14,14 +14,15 @@ signoff-slice: final-slice
 signoff-top: final-top signoff-slice
 	$(SIGNOFF) run signoff/tbm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tbm_top
 
+# every check runs, and the target fails at the end if any of them failed
+SIGNOFF_CHECKS := flat-timing slice-budgets eqcheck-slice eqcheck-top scan-slice scan-top \
+  fourstate-slice fourstate-top check-floorplan-slice check-floorplan-top ir-share
 signoff-checks: final-slice final-top
-	$(MAKE) --no-print-directory flat-timing
-	$(MAKE) --no-print-directory slice-budgets
-	$(MAKE) --no-print-directory eqcheck-slice eqcheck-top
-	$(MAKE) --no-print-directory scan-slice scan-top
-	$(MAKE) --no-print-directory fourstate-slice fourstate-top
-	$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-top
-	$(MAKE) --no-print-directory ir-share
+	@failed=""; for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
+	echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) passed"
 
 # The two levels' static IR drops add, so their sum per rail is held to the specification's 3%.
 # The check must fail on a pair of reports whose drops add to more.
