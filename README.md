@@ -25,43 +25,51 @@ The tools that run each step, and their versions, are listed in
 
 Each figure names the run in `runs/runs.csv` that produced it, or the
 check that printed it, and the commit it was built from.
-The layouts are those of commit 5a62059 for the slice (feed points of
-e8e83d7) and commit 5e977be for the top; later commits changed documents,
-records and checks only.
-`runs/signoff.csv` holds each level's figures as `signoff run --record`
-wrote them (slice from its whole run on this layout, top from its whole run
-at 95f92b7, an earlier layout).
-The whole CI run (`.ci/run`) on a clean checkout of 084b71f passed in 33
+The signed-off layouts are those of commit 41a60b1 (slice macro vias of
+936ede3, budgets of 41a60b1; the top built on that slice).
+The figures come from one `make -k signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record` on a clean checkout of commit eef8b78 (run
+release_signoff), which rebuilt both levels to GDS, ran the sign-off
+command at each level and then the project's checks; later commits changed
+documents and records, and made `make signoff` run every project check
+before it fails (8134dfc).
+`runs/signoff.csv` holds both levels' figures as that run recorded them.
+The whole CI run (`.ci/run`) on a clean checkout of eef8b78 passed in 26
 minutes.
 The memory macros have only a typical timing view, so every figure that
 crosses a macro is an estimate with the sign-off's 10% derate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | sign-off: slice +31.6 ps, top +3.6 ps (capture input `cap0_frame[11]`); flat over both levels +20.4 ps | slice_signoff_pass, top_signoff_layout, top_flat_rebuilt |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | sign-off: slice +6.2 ps, top +18.1 ps; flat +2.3 ps (FF, `rec_tready`) | as above |
-| main-clock skew across both levels | 120 ps | 75.3 ps at SS, 63.8 ps at FF | top_flat_rebuilt, `scripts/clock_skew.py` |
-| capture input and credit output delay, west edge | 380 ps | in the top's SDC, counted from the mean clock arrival; met in the top's sign-off slack and flat | top_signoff_layout, top_flat_rebuilt |
-| record stream delays, east edge | 475 ps | in the top's SDC; met in sign-off and flat | as above |
-| ring in and out, south edge | 1.8 ns of 4 ns | in the top's SDC; met in sign-off and flat | as above |
-| slice port budgets in all eight contexts | every context inside its budget | least margin 16.2 ps (`rec_ready`, slice 4, SS) | `make slice-budgets`, top_flat_rebuilt |
-| slice utilization | 62% | 62% sizes the core at the floorplan; 69.6% of the core (cells and macros) after routing | slice_signoff_pass, `scripts/check_floorplan.py` |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | sign-off: slice +18.3 ps (`frame_data[427]` into the decoder), top +7.0 ps (`rec_tready` into the record merge); flat over both levels +21.6 ps | release_signoff |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | sign-off: slice +9.6 ps, top +10.0 ps (`cap1_frame[10]` at FF); **flat -4.1 ps** (FF, `cap1_frame[10]` into the capture register) | release_signoff |
+| main-clock skew across both levels | 120 ps | 76.8 ps at SS, 64.5 ps at FF | release_signoff, `scripts/clock_skew.py` |
+| capture input and credit output delay, west edge | 380 ps | in the top's SDC, counted from the mean clock arrival; met in the top's sign-off slack; flat hold misses on the capture inputs (below) | release_signoff |
+| record stream delays, east edge | 475 ps | in the top's SDC; met in sign-off and flat setup | release_signoff |
+| ring in and out, south edge | 1.8 ns of 4 ns | in the top's SDC; met in sign-off and flat | release_signoff |
+| slice port budgets in all eight contexts | every context inside its budget | passes; least margin 2.2 ps (`frame_credit`, slice 4, SS) | `make slice-budgets` in release_signoff |
+| slice utilization | 62% | 62% sizes the core at the floorplan; 63.6% of the core at detailed placement | release_signoff, `scripts/check_floorplan.py` |
 | slice outline rule w >= 1.59 h + 13.6 | holds | 196.40 x 113.67 um against 194.34 | as above |
-| outline goals | slice 23,000 um2, top 256,000 um2 | 22,324.6 and 250,562.5 um2 | slice_signoff_pass; top final report |
-| SLVT share | <= 25% of cells | slice 12.1%, top 0% | clean CI flow, `scripts/vt_mix.py` |
-| routing layers | slice M1 to M6; top to M7, M8 and M9 power | as required; sign-off `routing` passes at both levels | slice_signoff_pass, top_signoff_layout |
-| router violations, DRC | 0 | router 0 at both levels; sign-off DRC passes on the slice's 48 drawn windows and fails on the top's (10,710 markers at the slices' macro supply vias); LVS passes at both levels | slice_signoff_pass, top_signoff_whole_drc |
+| outline goals | slice 23,000 um2, top 256,000 um2 | 22,325 and 250,563 um2; sign-off `goals` passes at both levels | release_signoff |
+| SLVT share | <= 25% of cells | slice 12.69%, top 0% | release_signoff, `scripts/vt_mix.py` |
+| routing layers | slice M1 to M6; top to M7, M8 and M9 power | as required; sign-off `routing` passes at both levels | release_signoff |
+| router violations, DRC, LVS | 0 | router 0 at both levels; sign-off DRC passes on the slice's 48 of 240 windows and on the top's 516 of 2580; LVS passes at both levels | release_signoff |
 | slice throughput (`bench_frames_per_kcycle`) | >= 1000 | 1000 | slice bench, workload run |
 | top throughput | >= 2000 | 2000 | top bench, workload run |
 | frame latency, capture port to slice input register | 4 cycles | 16 cycles from a last response beat at the capture port to `rec_tvalid` for every slice and port, which is 4 to the slice input register, 8 in the slice and 4 in the merge | top bench, latency run |
 | record latency, last response beat to slice output | 10 cycles | 8 | slice bench, latency run |
-| coverage, lines and branches | 90% | slice 98.7% and 97.6%, top 96.5% and 95.4% | `signoff --only coverage` in CI |
-| mutants | 85% of all, 70% in control | slice 100% and 90%, top 28 of 30 and 18 of 20 | `signoff --only mutants` in CI |
-| static IR drop, 3% per rail | slice 1.0%, top 2.0% | slice 0.658% VDD and 0.584% VSS; top 1.48% VDD and 1.71% VSS; sum 2.14% and 2.29% | slice_signoff_pass, top_signoff_power, `make ir-share` |
-| power at TT with the workload's activity | | slice 102.0 mW; module 849.4 mW, each slice copy at its own 102.0 mW | slice_signoff_pass, top_signoff_power |
-| cells | about 36,000 a slice, 32,000 top, 320,000 in all | slice 53,498 synthesized and 73,822 routed; top 37,814 synthesized and 75,133 routed; about 666,000 routed in all | slice_ir_dense, top_slice_delay |
+| coverage, lines and branches | 90% | slice 98.7% and 97.6%, top 96.5% and 95.4% | release_signoff |
+| mutants | 85% of all, 70% in control | slice 100% and 90%, top 28 of 30 and 18 of 20 | release_signoff |
+| static IR drop, 3% per rail | slice 1.0%, top 2.0% | slice 0.657% VDD and 0.638% VSS; top 1.48% VDD and 1.71% VSS; sum 2.14% and 2.35% | release_signoff, `make ir-share` |
+| power at TT with the workload's activity | | slice 102.0 mW; module 848.7 mW, each slice copy at its own 102.0 mW | release_signoff |
+| cells | about 36,000 a slice, 32,000 top, 320,000 in all | slice 53,498 synthesized and 73,368 routed; top 37,814 synthesized and 72,830 routed; about 660,000 routed in all | release_signoff |
 
 ## Closed and open
+
+Both levels are signed off: the clean `make signoff` of run release_signoff
+gave `SIGNOFF PASS` at `tbm_slice` and at `tbm_top`.
+The design is not closed, because one project check, flat timing over both
+levels, misses hold by 4.1 ps (below), and release 1.0 waits on it.
 
 The RTL is frozen at commit de1d943.
 The README was last brought up to date at the commit that changed it last.
@@ -80,21 +88,15 @@ Closed:
 * Synthesis, constraints for the func and shift modes, and the flow of both
   levels from synthesis through placement, scan, clock tree, routing, ECO,
   fill and GDS, with the slice's abstract and its SS, TT and FF timing
-  views; flat timing over both levels with its skew check and path groups;
-  the slice budget check on every slice pin of the routed top; equivalence
-  of each level's last netlist with its RTL; the four-state check; the scan
-  shift check; the IR share check; the hand-off views (`make handoff`).
-* The slice: `SIGNOFF PASS` in its whole run on its final layout
-  (runs/tbm_slice/signoff.rst, run slice_signoff_pass), power and IR
-  included, after the grid was made denser over the macros and the top's
-  landings twice as close (runs/tbm_slice/ir_grid.rst).
-* The top's layout checks on its final layout (run top_signoff_layout):
-  size, structure, equiv, rtl, gatesim, crossings, placement, grid, lvs,
-  electrical, parasitics, slack (42 of 42), corners, macros, routing and the
-  constraint audit (sdc, constrained, exceptions, clocks) all pass
-  (`signoff run --only`, 19 checks, 92 min).
-* The top's power, IR and levels checks with each slice copy at the slice's
-  own sign-off power (run top_signoff_power): power 849.4 mW, IR 1.48% on VDD and 1.71% on VSS, and the levels check reading the slice's `PASS` (runs/tbm_top/ir_bumps.rst).
+  views, each written in a session of its own corner.
+* The slice: `SIGNOFF PASS` in the clean `make signoff` (27 checks passed;
+  `lock` printed N/A there because the clone's folder had no locked files
+  beside it, and passed in an `--only lock` run of the same clone),
+  power, IR and DRC included, after the macro supply vias were mended
+  (runs/tbm_slice/ir_grid.rst, runs/tbm_slice/signoff.rst).
+* The top: `SIGNOFF PASS` (29 checks), DRC, LVS, power, IR and the constraint audit included, in the same run (runs/tbm_top/signoff.rst), with
+  the levels check reading the slice's `PASS` on the same GDS.
+* The project's checks on the same build: the slice budgets on all eight contexts, equivalence of each level's last netlist with its RTL, scan shift, the four-state check, the floorplan checks and the IR share pass; flat timing fails (below). At eef8b78 `make signoff` stopped its list of checks at the first that failed, so the others were run by name in the same clone afterwards; it now runs every check and fails at the end.
 * Mutant survivors: proofs of equality at the ring node's ports for two top
   survivors and the slice's bridge survivor (`make mutant-proofs`), and a
   unit-bench check that kills the third top survivor (run records "Top
@@ -102,23 +104,24 @@ Closed:
 
 Open:
 
-* The top's whole sign-off run on its final layout (`signoff run
-  signoff/tbm_top.toml -j 6 --record`, started at commit 24894e1) passed
-  every check that it reached before the session ended (lock, size,
-  structure, design, equiv, rtl, bench, coverage, gatesim, parasitics,
-  electrical, slack, corners, placement, mutants) and failed DRC on 516 of
-  the die's 2580 windows: 10,522 markers of M4.W.3 and 188 of M4.S.2, all at
-  the slices' macros (signoff/pending, runs/tbm_top/signoff.rst).
-  The likely cause is the M4 landing of each via between a macro's M4 supply bar and the new M5
-  straps over the macros is 96 nm tall, an even multiple of M4's minimum
-  width.
-  The slice's own run drew 48 of its 240 windows and passed DRC, so the same
-  shapes are in the slice although its verdict is `PASS`; the slice's macro
-  grid must be mended and both levels run again.
-  The run was stopped there, so its constraint audit, power, IR and levels
-  were not reached; they passed on the same layout in the `--only` runs above.
-* Flat hold at FF has 2.3 ps in hand, on `rec_tready` into the record merge
+* Flat hold at FF misses by 4.1 ps on the capture inputs
+  (`cap1_frame[10]` into `u_capture_1`), so `make flat-timing` fails, and
+  with it the flat timing reports of `make handoff`, which holds them back:
+  `make -k handoff` in the clean clone of the release run wrote and read
+  back 23 of its 45 views, all but the 22 flat timing reports
   (runs/tbm_top/flat_timing.rst).
+  The top's own sign-off, which times each slice by its view, meets hold on
+  the same paths.
+  Flat, the inputs count from the mean clock arrival of all registers, most
+  of them in the slices, and the top's registers sat 24.5 ps behind the
+  slices' mean at FF on this build.
+  Three attempts did not cure it: a larger port hold margin in repair, delay
+  cells on the port paths in the ECO stage, and a second delay buffer ahead
+  of each slice's clock pin (passed at one thread count, missed by 3.3 ps
+  at the flow's).
+  The next step is to line the top's tree up with the slices' mean register
+  arrival rather than with the slowest register that the slice's view
+  gives.
 * Mutants: the slice's request-store survivor rests on reasoning, its proof
   unfinished; the top's bridge survivor is killed only by the bridge's unit
   bench, which the sign-off's mutant check does not run; bit 27 of a slice's
@@ -131,9 +134,9 @@ Open:
 * The bump plan registers the 40 um bump arrays to the slices' centres, which
   puts pads of opposite rails 21.1 um apart (5 um between 16 um pads), closer
   than the 26 um of the earlier plan (runs/tbm_top/ir_bumps.rst).
-
-The design is not signed off: the slice says `SIGNOFF PASS`, but the top's
-DRC fails on shapes inside the slices, and the top has no whole passing run.
+* The sign-off's DRC draws a sample of windows (48 of the slice's 240, 516 of
+  the top's 2580); shapes outside them are not checked, as the slice's macro
+  vias showed before they were mended.
 
 ## Building and testing
 
