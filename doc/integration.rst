@@ -326,6 +326,11 @@ Each Liberty file is read in OpenSTA, each LEF, netlist and SPEF in OpenROAD
 (the netlist linked against the kit's LEFs and, at the top, the slice's
 abstract and SS view), and each GDS in KLayout.
 ``make handoff-check`` repeats the check on the folder as it stands.
+The flat timing reports are copied only after ``make flat-timing`` passes.
+In the clean clone of the release run (``release_signoff``), ``make -k
+handoff`` wrote and read back the 23 views of both levels and the pin
+order, and held back the 22 flat timing reports, since flat hold misses by
+4.1 ps at FF; the check then names those 22 as missing.
 
 The slice's folder, ``tbm_slice``:
 
