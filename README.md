@@ -34,8 +34,9 @@ command at each level and then the project's checks; later commits changed
 documents and records, and made `make signoff` run every project check
 before it fails (8134dfc).
 `runs/signoff.csv` holds both levels' figures as that run recorded them.
-The whole CI run (`.ci/run`) on a clean checkout of eef8b78 passed in 26
-minutes.
+The whole CI run (`.ci/run`) passed on clean checkouts of eef8b78 (26
+minutes) and 8134dfc (31 minutes), the last commit that changed a build
+file.
 The memory macros have only a typical timing view, so every figure that
 crosses a macro is an estimate with the sign-off's 10% derate.
 
