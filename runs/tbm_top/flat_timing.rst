@@ -474,6 +474,12 @@ slightly, so a fixed delay ahead of the slices does not hold the alignment.
 The tree builder lines the top's registers up with the slice's insertion
 from its timing view, the slowest register's; lining them up with the
 slices' mean, or sizing the delay from the built tree, is the next step.
+The signed-off slice's SS view gives its clock pin a ``min_clock_tree_path``
+of 295.9 to 371.0 ps and a ``max_clock_tree_path`` of 375.5 to 450.7 ps
+(rising, over the input slew table), so its registers spread over about
+80 ps, and the top that is balanced to the latest of them has its own
+registers behind their mean by a part of that spread which moves with each
+slice build.
 
 The flat hold miss of 4.1 ps on the capture inputs therefore stays open on
 the layout of commit 41a60b1, which is the one signed off below.
