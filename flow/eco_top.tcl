@@ -66,4 +66,20 @@ puts "router violations: [router_violations $reports/eco_drc.rpt]"
 
 extract_routed
 report_corners eco
+
+# the routed wires of the new hold cells come out faster than the repair estimated them, which
+# left input port paths under the ports' tightened minimum delays and flat timing read as hold
+# misses; a second round pads them again on the extracted wires
+global_route -start_incremental
+tighten_port_hold $port_hold_margin
+repair_timing -hold -hold_margin $hold_margin
+read_constraints 1
+detailed_placement
+global_route -end_incremental
+file delete $reports/eco2_drc.rpt
+detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1
+puts "router violations: [router_violations $reports/eco2_drc.rpt]"
+
+extract_routed
+report_corners eco_port_hold
 save_stage 10_eco
