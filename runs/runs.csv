@@ -45,7 +45,7 @@ top_tree_evened,91fac32 with the grid above and a routed-tree repair,tbm_top,fin
 top_tree_no_timing,95f92b7,tbm_top,final (extracted),9.9,0.0,18.8,0,0,11029.1,75071 cells; tree built without data paths and evened out after routing
 top_flat_no_timing,95f92b7 (top) and 91fac32 (slice),tbm_top,flat timing (extracted),20.8,0.0,2.2,0,0,,flat timing and skew pass; skew 80.3 ps at SS (runs/tbm_top/flat_timing.rst)
 top_signoff_whole_record,95f92b7,tbm_top,sign-off (whole),-3.4,-5.4,18.3,0,0,11029.1,every check reported; 27 passed; slack failed at two capture inputs; levels failed on the slice run's verdict (record row); IR 1.21% VDD and 1.54% VSS (runs/tbm_top/signoff.rst)
-top_eco_hold_cells,58acedd,tbm_top,final (extracted),14.0,0.0,18.6,0,0,11021.0,558 hold cells one size down on paths under 15 ps; sign-off slack 42 of 42 (+2.4 ps setup, +16.2 ps hold); flat +20.7 ps and +3.4 ps hold, skew 80.4 ps (runs/tbm_top/signoff.rst)
+top_eco_hold_cells,58acedd,tbm_top,final (extracted),14.0,0.0,18.6,0,0,11021.0,"558 hold cells one size down on paths under 15 ps; sign-off slack 42 of 42 (+2.4 ps setup, +16.2 ps hold); flat +20.7 ps and +3.4 ps hold, skew 80.4 ps (runs/tbm_top/signoff.rst)"
 top_flat_eco,58acedd (top) and 91fac32 (slice),tbm_top,flat timing (extracted),20.7,0.0,3.4,0,0,,flat timing and skew pass; skew 80.4 ps at SS; worst hold rec_tready into the record merge (runs/tbm_top/flat_timing.rst)
 slice_signoff_open,91fac32,tbm_slice,sign-off (whole),61.2,0.0,9.4,0,0,12709,SIGNOFF OPEN: 27 passed; power and ir open on the tool row; record 19 of 19 (runs/tbm_slice/signoff.rst)
 top_eco_signoff_only,58acedd,tbm_top,sign-off (--only),2.4,0.0,16.2,0,,11021.0,equiv gatesim lvs grid macros power electrical parasitics slack corners placement ir routing passed; drc stopped unfinished after 1 h 43 min (runs/tbm_top/signoff.rst)
@@ -68,3 +68,7 @@ top_two_delay_t6,41a60b1 with credit_out_max 420 and two BUFx6f ahead of each sl
 top_two_delay,41a60b1 with two BUFx6f ahead of each slice clk pin (not committed),tbm_top,flat timing (extracted),3.5,0.0,-3.3,0,0,,the same change at THREADS=8 on the committed slice; top 14.6 ps behind the slices' mean at FF; flat hold misses by 3.3 ps on the inputs; not kept (runs/tbm_top/flat_timing.rst)
 release_signoff,eef8b78 (layout of 41a60b1),tbm_slice,sign-off (whole; make signoff on a clean checkout),18.3,0.0,9.6,0,0,12658.9,SIGNOFF PASS: 27 passed (lock N/A in the clone and passed in an --only lock run); power 102.0 mW; IR 0.657% VDD and 0.638% VSS; DRC on 48 of 240 windows; 73368 cells (runs/tbm_slice/signoff.rst)
 release_signoff,eef8b78 (layout of 41a60b1),tbm_top,sign-off (whole; make signoff on a clean checkout),7.0,0.0,10.0,0,0,10861.2,SIGNOFF PASS: 29 passed; DRC on 516 of 2580 windows; power 848.7 mW; IR 1.48% VDD and 1.71% VSS; IR share 2.14% and 2.35%; flat timing fails (hold -4.1 ps at FF on cap1_frame[10]) and the other project checks pass; 72830 cells (runs/tbm_top/signoff.rst)
+align_ff,12b3153 with measured delay buffers ahead of each slice clk pin (not committed),tbm_top,flat timing (extracted),-50.4,-27276.8,9.9,0,,,the tree stage's wire estimates put the top's registers 45 ps later than extraction did; five or six BUFx6f per slice; slices 9 to 23 ps behind the top at FF and 65 ps at SS; inputs miss setup at SS; skew 123.6 ps (runs/tbm_top/flat_timing.rst)
+hold_gaps,12b3153 with gaps padded beside the input ports' registers before hold repair at the tree stage (not committed),tbm_top,flat timing (extracted),18.2,0.0,-5.3,0,,,cap1_frame[94] had 141.0 ps of setup and 15.6 ps of hold in the top; -14.4 ps against the tightened port minimum delays that the ECO repair aimed at (runs/tbm_top/flat_timing.rst)
+density_50,12b3153 with place_density 0.50 (not committed),tbm_top,flat timing (extracted),19.5,0.0,-5.3,0,,,func hold +3.8 ps; the miss moves to scan_in[34] in the shift mode (runs/tbm_top/flat_timing.rst)
+eco_port_hold,a153892,tbm_top,flat timing (extracted),21.5,0.0,1.8,0,0,,second hold round on the extracted wires in the ECO stage; 2290 hold cells; flat PASS (func hold +6.5 ps at rec_tready and shift +1.8 ps at scan_in[33]); skew 76.8 ps at SS; slice budgets PASS (least 2.2 ps); top final report setup +5.0 and hold +18.3 ps (runs/tbm_top/flat_timing.rst)

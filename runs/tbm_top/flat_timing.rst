@@ -483,3 +483,92 @@ slice build.
 
 The flat hold miss of 4.1 ps on the capture inputs therefore stays open on
 the layout of commit 41a60b1, which is the one signed off below.
+
+The input ports' hold after routing
+-----------------------------------
+
+Four more builds of the top, each on the slice of commit 41a60b1 and at the
+flow's 8 threads, then ``make flat-timing`` (and ``make slice-budgets`` where
+flat timing passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build (run)
+     - Top's final report, setup SS / hold FF
+     - Flat setup, SS
+     - Flat hold, FF
+     - Top and slice clock means, FF
+   * - Slices' registers lined up with the top's by measured delay buffers
+       (``align_ff``, not committed)
+     - +10.2 / +14.9 ps
+     - -50.4 ps (inputs)
+     - +9.9 ps
+     - 493.5 and 510.6 ps; skew 123.6 ps at SS (FAIL)
+   * - Gaps beside the input ports' registers for their hold cells
+       (``hold_gaps``, not committed)
+     - +11.9 / +15.6 ps
+     - +18.2 ps
+     - -5.3 ps at ``cap1_frame[94]``
+     - 496.9 and 471.6 ps
+   * - Placement density 0.50 in place of 0.60 (``density_50``, not committed)
+     - +7.6 / +18.1 ps
+     - +19.5 ps
+     - +3.8 ps (func), -5.3 ps at ``scan_in[34]`` (shift)
+     - 461.1 and 429.8 ps
+   * - A second hold round on the extracted wires in the ECO stage
+       (``eco_port_hold``, commit a153892)
+     - +5.0 / +18.3 ps
+     - +21.5 ps
+     - +6.5 ps (func, ``rec_tready``), +1.8 ps (shift, ``scan_in[33]``)
+     - 498.2 and 473.6 ps
+
+**Measured alignment.**
+The slice's view session wrote its registers' mean clock latency behind the
+clk pin (182.0 ps at FF, 337.0 ps at SS), and the top's tree stage added
+``BUFx6f`` ahead of each slice's clk pin until that mean met the top's
+registers' mean at FF, measured on the placement's wire estimates; the ECO
+stage would add more on the extracted wires.
+The estimates put the top's registers at 538.0 ps, against 493.4 ps once
+extracted, so the tree stage added five or six buffers to each slice, and the
+slices' registers ended 9 to 23 ps behind the top's at FF.
+At SS the same buffers moved the slices 65 ps (flat means 890.8 against
+825.6 ps): a cell delay grows about 1.9 times from FF to SS, while the
+top's wire-heavy tree grows less, so one buffer count cannot line up both
+corners.
+The inputs, which count from the mean of all registers, then missed setup at
+SS by 50.4 ps, and the skew reached 123.6 ps.
+From the offsets of the release build (top behind by 14.8 ps at SS and
+24.5 ps at FF) and the top's own slacks on the input paths (about 7 ps of
+setup at SS and 10 to 15 ps of hold at FF), delay buffers ahead of the
+slices leave a window of about 2 ps in which flat setup and flat hold at the
+inputs both pass; this is arithmetic on those figures, not a build.
+
+**The cause.**
+In the release build the capture input ``cap1_frame[10]`` had 142.7 ps of
+setup in the top's sign-off and 10.0 ps of hold, so its window was not short:
+its hold cells were too few.
+A scratch report on the ``hold_gaps`` build's ECO database showed the same
+for ``cap1_frame[94]``: 141.0 ps of setup at SS and 15.6 ps of hold at FF,
+and -14.4 ps of hold with the ports' minimum delays tightened by the port
+hold margin (30 ps), which the ECO stage's hold repair aims at; 34 endpoints
+stood under 0 ps so.
+The repair had ended at -7.9 ps on that measure, on the router's estimates
+for the wires of its new cells; after detailed routing and extraction those
+wires came out faster.
+Gaps beside the registers (second row) did not help, since the cells were
+placed; a lower density moved the miss to the scan inputs.
+
+**The fix.**
+The ECO stage now runs a second round after its first extraction: the
+ports' minimum delays tightened again, hold repair at the same margins on
+the extracted wires, then an incremental detailed route and a new
+extraction (``flow/eco_top.tcl``).
+It added 2,290 hold cells; the router reported no violation.
+Flat timing passes (last row), and the slice budgets pass with the same
+least margin as before (2.2 ps, credit late, slice 4 at SS in shift).
+The top's own setup fell from +8.7 to +5.0 ps in the flow's final report.
+The weakest flat figure is now the chain input ``scan_in[33]`` in the shift
+mode (+1.8 ps): the flow times the func mode only, where the scan inputs are
+false paths, so no repair pads them, and their hold in flat timing is what
+the placement gave.
