@@ -307,10 +307,10 @@ With two engines per slice the module has 80 macros (64 of 128x64 and 16 of
 64x28), 288 mW together.
 The sign-off power runs with the workload's activity give 102.0 mW at TT for
 a slice (88.2 mW of it in its macros, whose Liberty views charge every clock
-edge on top of the figures above) and 848.7 mW for the module.
+edge on top of the figures above) and 848.9 mW for the module.
 Sign-off IR reads 0.657% on VDD and 0.638% on VSS in the slice, fed at the
 top's M7 landings, and 1.48% and 1.71% in the top, fed at the bumps (run
-``release_signoff``).
+``release_1_0``).
 The bump arrays are registered to the slices' centres, and pads of opposite
 rails stand 21.1 um apart (the specification's bump plan).
 Both rest on the memories' assumed power and are estimates.
@@ -327,10 +327,9 @@ Each Liberty file is read in OpenSTA, each LEF, netlist and SPEF in OpenROAD
 abstract and SS view), and each GDS in KLayout.
 ``make handoff-check`` repeats the check on the folder as it stands.
 The flat timing reports are copied only after ``make flat-timing`` passes.
-In the clean clone of the release run (``release_signoff``), ``make -k
-handoff`` wrote and read back the 23 views of both levels and the pin
-order, and held back the 22 flat timing reports, since flat hold misses by
-4.1 ps at FF; the check then names those 22 as missing.
+In the clean clone of the release 1.0 run (``release_1_0``, commit
+a153892), ``make -k handoff`` wrote and read back all 45 views: the 23 of
+both levels and the pin order, and the 22 flat timing reports.
 
 The slice's folder, ``tbm_slice``:
 

@@ -72,3 +72,5 @@ align_ff,12b3153 with measured delay buffers ahead of each slice clk pin (not co
 hold_gaps,12b3153 with gaps padded beside the input ports' registers before hold repair at the tree stage (not committed),tbm_top,flat timing (extracted),18.2,0.0,-5.3,0,,,cap1_frame[94] had 141.0 ps of setup and 15.6 ps of hold in the top; -14.4 ps against the tightened port minimum delays that the ECO repair aimed at (runs/tbm_top/flat_timing.rst)
 density_50,12b3153 with place_density 0.50 (not committed),tbm_top,flat timing (extracted),19.5,0.0,-5.3,0,,,func hold +3.8 ps; the miss moves to scan_in[34] in the shift mode (runs/tbm_top/flat_timing.rst)
 eco_port_hold,a153892,tbm_top,flat timing (extracted),21.5,0.0,1.8,0,0,,second hold round on the extracted wires in the ECO stage; 2290 hold cells; flat PASS (func hold +6.5 ps at rec_tready and shift +1.8 ps at scan_in[33]); skew 76.8 ps at SS; slice budgets PASS (least 2.2 ps); top final report setup +5.0 and hold +18.3 ps (runs/tbm_top/flat_timing.rst)
+release_1_0,a153892,tbm_slice,sign-off (whole; make signoff on a clean checkout),18.3,0.0,9.6,0,0,12659,SIGNOFF PASS: 28 passed (lock included); power 102.0 mW; IR 0.657% VDD and 0.638% VSS; DRC on 48 of 240 windows; layout as in release_signoff (runs/tbm_slice/signoff.rst)
+release_1_0,a153892,tbm_top,sign-off (whole; make signoff on a clean checkout),3.8,0.0,16.8,0,0,10996.6,SIGNOFF PASS: 29 passed; setup at cap0_frame[64]; DRC on 516 of 2580 windows; power 848.9 mW; IR 1.48% VDD and 1.71% VSS; 75120 cells; flat timing PASS (setup +21.5; hold +6.5 func and +1.8 shift at FF; skew 76.8 ps); slice budgets PASS; all 11 project checks pass; make handoff 45 of 45 views (runs/tbm_top/signoff.rst)

@@ -21,16 +21,16 @@ tbm_top,bench_cycles,14679
 tbm_top,bench_frames_per_kcycle,2000
 tbm_top,bench_window_end_ns,6801
 tbm_top,bench_window_start_ns,5849
-tbm_top,cell_area_um2,10861.2
+tbm_top,cell_area_um2,10996.6
 tbm_top,core_area_um2,248346
 tbm_top,die_area_um2,250563
 tbm_top,excepted_endpoints,760
 tbm_top,exceptions,11
-tbm_top,hold_slack_ns,0.009973
+tbm_top,hold_slack_ns,0.016833
 tbm_top,max_delays_ns,0.9524
 tbm_top,period_ns,0.9524
-tbm_top,power_mw,848.718
-tbm_top,setup_slack_ns,0.007034
+tbm_top,power_mw,848.894
+tbm_top,setup_slack_ns,0.003822
 tbm_top,synth_cells,37814
 tbm_top,timed_endpoints,67252
-tbm_top,wire_length_um,1.33174e+06
+tbm_top,wire_length_um,1.33465e+06

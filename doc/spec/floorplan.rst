@@ -575,6 +575,14 @@ and FF.
 Every capture input needs up to 90 ps of hold delay at FF, because its
 budget has no minimum delay and the capture register sits at the mean, so
 hold repair may use the ``HB`` delay cells that the flow otherwise bars.
+During hold repair the input and output ports' minimum delays are tightened
+by a port hold margin of 30 ps, since flat timing counts them from the mean
+of all registers, which the slices' registers set about 25 ps ahead of the
+top's at FF.
+The ECO stage repairs hold twice: once on the routed wires, and once more on
+the wires extracted after the first round is routed, because the routed
+wires of new delay cells come out faster than the repair estimated them and
+left capture inputs under the tightened margin.
 
 Skew across both levels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -682,7 +690,8 @@ and 1.71% on VSS (run ``top_signoff_power``), and the two levels add to
 2.14% and 2.29% against the 3% limit.
 After the slice's macro vias were mended, the release run (``release_signoff``)
 reads 848.7 mW for the module, 0.657% and 0.638% in the slice and 1.48% and
-1.71% in the top, which add to 2.14% and 2.35%.
+1.71% in the top, which add to 2.14% and 2.35%; the release 1.0 run
+(``release_1_0``) reads the same IR figures and 848.9 mW.
 
 Measured figures
 ----------------

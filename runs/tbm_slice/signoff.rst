@@ -254,3 +254,28 @@ clone, once the locked files were reachable, passed (2 of 2 items).
      - 12,659 um2
 
 The mutant check drew the same two survivors as before.
+
+Release 1.0 run
+---------------
+
+``make -k signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` on a
+clean clone of commit a153892 (run ``release_1_0``) rebuilt the slice from
+synthesis; no slice input had changed since the release run above, and the
+figures came out the same (setup +18.3 ps, hold +9.6 ps, 102.0 mW, IR
+0.657% and 0.638%, 12,659 um2 of cells).
+With the locked limits beside the clone, ``lock`` passed as well:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          7 of 7 items passed, 255 s
+   PASS  equiv        6 of 6 items passed, 1099 s
+   PASS  drc          3 of 3 items passed, 1742 s
+   PASS  ir           2 of 2 items passed, 1888 s
+   PASS  mutants      2 of 2 items passed, 1981 s
+   PASS  sdc          21 of 21 items passed, 4194 s
+   SIGNOFF PASS tbm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slice's run took 70 minutes, 19 more than in the release run, since the
+CI run of the same commit shared the machine with it for its first 38
+minutes.

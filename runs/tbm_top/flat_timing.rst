@@ -572,3 +572,8 @@ The weakest flat figure is now the chain input ``scan_in[33]`` in the shift
 mode (+1.8 ps): the flow times the func mode only, where the scan inputs are
 false paths, so no repair pads them, and their hold in flat timing is what
 the placement gave.
+
+The clean ``make signoff`` of commit a153892 (run ``release_1_0``) built the
+same top again and repeated these flat figures to the tenth of a picosecond;
+the top's own sign-off read +3.8 ps of setup at SS, 3.2 ps less than before
+the second round, on the capture input ``cap0_frame[64]``.

@@ -254,3 +254,69 @@ of all registers.
 The project's checks after the two runs are listed in the README; flat
 timing failed, and ``make signoff`` stopped its list of checks there, so
 the others were run from the same clone by name afterwards.
+
+Release 1.0 run
+---------------
+
+The ECO stage's second hold round (commit a153892,
+``runs/tbm_top/flat_timing.rst``) changed the top's layout.
+``make -k signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` on a
+clean clone of that commit (run ``release_1_0``) rebuilt both levels to GDS,
+ran the sign-off command at each and then the project's checks, in
+3 h 28 min; the command exited 0.
+The top's whole run took 2 h 1 min:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1369 s
+   PASS  slack        42 of 42 items passed, 2015 s
+   PASS  sdc          21 of 21 items passed, 5350 s
+   PASS  power        4 of 4 items passed, 5652 s
+   PASS  lvs          7 of 7 items passed, 6385 s
+   PASS  drc          3 of 3 items passed, 6387 s
+         note: the deck ran on 516 of the die's 2580 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 6687 s
+   PASS  routing      6 of 6 items passed, 7261 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS tbm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   ...
+   flat timing: PASS
+   clock skew: PASS
+   38244 contexts; slice budgets: PASS
+   IR share: PASS
+   signoff-checks: all 11 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run (eef8b78)
+     - Release 1.0 run (a153892)
+   * - setup slack (func, SS)
+     - +7.0 ps (``rec_tready`` into the merge's skid register)
+     - +3.8 ps (``cap0_frame[64]`` into the capture register)
+   * - hold slack (FF)
+     - +10.0 ps (``cap1_frame[10]``)
+     - +16.8 ps (``scan_in[33]`` into the frame trunk, shift)
+   * - flat hold (FF)
+     - -4.1 ps (``cap1_frame[10]``)
+     - +6.5 ps (func, ``rec_tready``), +1.8 ps (shift, ``scan_in[33]``)
+   * - power at TT
+     - 848.7 mW
+     - 848.9 mW
+   * - IR drop, VDD and VSS
+     - 1.48% and 1.71%
+     - 1.48% and 1.71% (limit 2.0%)
+   * - routed cells
+     - 72,830
+     - 75,120
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The second hold round took 3.2 ps of the top's setup slack, on the capture
+inputs, whose hold cells it added to.
+``make -k handoff`` in the same clone then wrote and read back all 45 views
+(``hand-off: 45 views, 45 passed, 0 failed``), the 22 flat timing reports
+included.

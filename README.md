@@ -23,54 +23,57 @@ The tools that run each step, and their versions, are listed in
 
 ## Targets and results
 
+Release 1.0 is the design as built from commit a153892: both levels signed
+off and every project check passed in one clean `make signoff` of that
+commit (run release_1_0), and `make handoff` wrote all 45 hand-off views
+from the same clean checkout.
+Later commits change documents and records only, no build file.
+
 Each figure names the run in `runs/runs.csv` that produced it, or the
-check that printed it, and the commit it was built from.
-The signed-off layouts are those of commit 41a60b1 (slice macro vias of
-936ede3, budgets of 41a60b1; the top built on that slice).
+check that printed it.
 The figures come from one `make -k signoff THREADS=8 SIGNOFF_JOBS=6
-SIGNOFF_FLAGS=--record` on a clean checkout of commit eef8b78 (run
-release_signoff), which rebuilt both levels to GDS, ran the sign-off
-command at each level and then the project's checks; later commits changed
-documents and records, and made `make signoff` run every project check
-before it fails (8134dfc).
+SIGNOFF_FLAGS=--record` on a clean checkout of commit a153892, which rebuilt
+both levels from synthesis to GDS, ran the sign-off command at each level
+and then the project's eleven checks, in 3 h 28 min, and exited 0.
 `runs/signoff.csv` holds both levels' figures as that run recorded them.
-The whole CI run (`.ci/run`) passed on clean checkouts of eef8b78 (26
-minutes) and 8134dfc (31 minutes), the last commit that changed a build
-file.
+The whole CI run (`.ci/run`) passed on a clean checkout of 23eb6b4 (38
+minutes), whose build files are those of a153892.
 The memory macros have only a typical timing view, so every figure that
 crosses a macro is an estimate with the sign-off's 10% derate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | sign-off: slice +18.3 ps (`frame_data[427]` into the decoder), top +7.0 ps (`rec_tready` into the record merge); flat over both levels +21.6 ps | release_signoff |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | sign-off: slice +9.6 ps, top +10.0 ps (`cap1_frame[10]` at FF); **flat -4.1 ps** (FF, `cap1_frame[10]` into the capture register) | release_signoff |
-| main-clock skew across both levels | 120 ps | 76.8 ps at SS, 64.5 ps at FF | release_signoff, `scripts/clock_skew.py` |
-| capture input and credit output delay, west edge | 380 ps | in the top's SDC, counted from the mean clock arrival; met in the top's sign-off slack; flat hold misses on the capture inputs (below) | release_signoff |
-| record stream delays, east edge | 475 ps | in the top's SDC; met in sign-off and flat setup | release_signoff |
-| ring in and out, south edge | 1.8 ns of 4 ns | in the top's SDC; met in sign-off and flat | release_signoff |
-| slice port budgets in all eight contexts | every context inside its budget | passes; least margin 2.2 ps (`frame_credit`, slice 4, SS) | `make slice-budgets` in release_signoff |
-| slice utilization | 62% | 62% sizes the core at the floorplan; 63.6% of the core at detailed placement | release_signoff, `scripts/check_floorplan.py` |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | sign-off: slice +18.3 ps (`frame_data[427]` into the decoder), top +3.8 ps (`cap0_frame[64]` into the capture register); flat over both levels +21.5 ps | release_1_0 |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | sign-off: slice +9.6 ps, top +16.8 ps; flat over both levels +6.5 ps in func (`rec_tready`) and +1.8 ps in shift (`scan_in[33]`), at FF | release_1_0 |
+| main-clock skew across both levels | 120 ps | 76.8 ps at SS, 64.5 ps at FF | release_1_0, `scripts/clock_skew.py` |
+| capture input and credit output delay, west edge | 380 ps | in the top's SDC, counted from the mean clock arrival; met in the top's sign-off and in flat timing | release_1_0 |
+| record stream delays, east edge | 475 ps | in the top's SDC; met in sign-off and flat timing | release_1_0 |
+| ring in and out, south edge | 1.8 ns of 4 ns | in the top's SDC; met in sign-off and flat timing | release_1_0 |
+| slice port budgets in all eight contexts | every context inside its budget | passes on 38,244 contexts; least margin 2.2 ps (`frame_credit`, slice 4, SS, shift) | `make slice-budgets` in release_1_0 |
+| slice utilization | 62% | 62% sizes the core at the floorplan; 63.6% of the core at detailed placement | release_1_0, `scripts/check_floorplan.py` |
 | slice outline rule w >= 1.59 h + 13.6 | holds | 196.40 x 113.67 um against 194.34 | as above |
-| outline goals | slice 23,000 um2, top 256,000 um2 | 22,325 and 250,563 um2; sign-off `goals` passes at both levels | release_signoff |
-| SLVT share | <= 25% of cells | slice 12.69%, top 0% | release_signoff, `scripts/vt_mix.py` |
-| routing layers | slice M1 to M6; top to M7, M8 and M9 power | as required; sign-off `routing` passes at both levels | release_signoff |
-| router violations, DRC, LVS | 0 | router 0 at both levels; sign-off DRC passes on the slice's 48 of 240 windows and on the top's 516 of 2580; LVS passes at both levels | release_signoff |
+| outline goals | slice 23,000 um2, top 256,000 um2 | 22,325 and 250,563 um2; sign-off `goals` passes at both levels | release_1_0 |
+| SLVT share | <= 25% of cells | slice 12.69%, top 0% | release_1_0, `scripts/vt_mix.py` |
+| routing layers | slice M1 to M6; top to M7, M8 and M9 power | as required; sign-off `routing` passes at both levels | release_1_0 |
+| router violations, DRC, LVS | 0 | router 0 at both levels; sign-off DRC passes on the slice's 48 of 240 windows and on the top's 516 of 2580; LVS passes at both levels | release_1_0 |
 | slice throughput (`bench_frames_per_kcycle`) | >= 1000 | 1000 | slice bench, workload run |
 | top throughput | >= 2000 | 2000 | top bench, workload run |
 | frame latency, capture port to slice input register | 4 cycles | 16 cycles from a last response beat at the capture port to `rec_tvalid` for every slice and port, which is 4 to the slice input register, 8 in the slice and 4 in the merge | top bench, latency run |
 | record latency, last response beat to slice output | 10 cycles | 8 | slice bench, latency run |
-| coverage, lines and branches | 90% | slice 98.7% and 97.6%, top 96.5% and 95.4% | release_signoff |
-| mutants | 85% of all, 70% in control | slice 100% and 90%, top 28 of 30 and 18 of 20 | release_signoff |
-| static IR drop, 3% per rail | slice 1.0%, top 2.0% | slice 0.657% VDD and 0.638% VSS; top 1.48% VDD and 1.71% VSS; sum 2.14% and 2.35% | release_signoff, `make ir-share` |
-| power at TT with the workload's activity | | slice 102.0 mW; module 848.7 mW, each slice copy at its own 102.0 mW | release_signoff |
-| cells | about 36,000 a slice, 32,000 top, 320,000 in all | slice 53,498 synthesized and 73,368 routed; top 37,814 synthesized and 72,830 routed; about 660,000 routed in all | release_signoff |
+| coverage, lines and branches | 90% | slice 98.7% and 97.6%, top 96.5% and 95.4% | release_1_0 |
+| mutants | 85% of all, 70% in control | slice 100% and 90%, top 28 of 30 and 18 of 20 | release_1_0 |
+| static IR drop, 3% per rail | slice 1.0%, top 2.0% | slice 0.657% VDD and 0.638% VSS; top 1.48% VDD and 1.71% VSS; sum 2.14% and 2.35% | release_1_0, `make ir-share` |
+| power at TT with the workload's activity | | slice 102.0 mW; module 848.9 mW, each slice copy at its own 102.0 mW | release_1_0 |
+| cells | about 36,000 a slice, 32,000 top, 320,000 in all | slice 53,498 synthesized and 73,368 routed; top 37,814 synthesized and 75,120 routed; about 662,000 routed in all | release_1_0 |
 
 ## Closed and open
 
-Both levels are signed off: the clean `make signoff` of run release_signoff
-gave `SIGNOFF PASS` at `tbm_slice` and at `tbm_top`.
-The design is not closed, because one project check, flat timing over both
-levels, misses hold by 4.1 ps (below), and release 1.0 waits on it.
+The design is signed off and closed at release 1.0: the clean `make
+signoff` of run release_1_0 gave `SIGNOFF PASS` at `tbm_slice` (28 checks)
+and at `tbm_top` (29 checks), and all eleven project checks passed: flat
+timing and skew over both levels, the slice budgets on all eight contexts,
+equivalence of each level's last netlist with its RTL, scan shift, the
+four-state check, the floorplan checks and the IR share.
 
 The RTL is frozen at commit de1d943.
 The README was last brought up to date at the commit that changed it last.
@@ -90,39 +93,31 @@ Closed:
   levels from synthesis through placement, scan, clock tree, routing, ECO,
   fill and GDS, with the slice's abstract and its SS, TT and FF timing
   views, each written in a session of its own corner.
-* The slice: `SIGNOFF PASS` in the clean `make signoff` (27 checks passed;
-  `lock` printed N/A there because the clone's folder had no locked files
-  beside it, and passed in an `--only lock` run of the same clone),
-  power, IR and DRC included, after the macro supply vias were mended
-  (runs/tbm_slice/ir_grid.rst, runs/tbm_slice/signoff.rst).
-* The top: `SIGNOFF PASS` (29 checks), DRC, LVS, power, IR and the constraint audit included, in the same run (runs/tbm_top/signoff.rst), with
-  the levels check reading the slice's `PASS` on the same GDS.
-* The project's checks on the same build: the slice budgets on all eight contexts, equivalence of each level's last netlist with its RTL, scan shift, the four-state check, the floorplan checks and the IR share pass; flat timing fails (below). At eef8b78 `make signoff` stopped its list of checks at the first that failed, so the others were run by name in the same clone afterwards; it now runs every check and fails at the end.
+* The slice: `SIGNOFF PASS`, power, IR, DRC and the constraint audit
+  included (runs/tbm_slice/ir_grid.rst, runs/tbm_slice/signoff.rst).
+* The top: `SIGNOFF PASS`, DRC, LVS, power, IR and the constraint audit
+  included, with the levels check reading the slice's `PASS` on the same
+  GDS (runs/tbm_top/signoff.rst).
+* Flat hold, which missed by 4.1 ps on the capture inputs in the earlier
+  release run (release_signoff, commit eef8b78): the routed wires of the ECO
+  stage's hold cells came out faster than its repair estimated, and a second
+  hold round on the extracted wires now pads the port paths again
+  (runs/tbm_top/flat_timing.rst, with the attempts that did not cure it).
+* The hand-off: `make -k handoff` in the clean clone of release_1_0 wrote
+  and read back all 45 views (doc/integration.rst).
 * Mutant survivors: proofs of equality at the ring node's ports for two top
   survivors and the slice's bridge survivor (`make mutant-proofs`), and a
   unit-bench check that kills the third top survivor (run records "Top
   mutants" and "Slice mutants").
 
-Open:
+Open, and weaknesses that stand:
 
-* Flat hold at FF misses by 4.1 ps on the capture inputs
-  (`cap1_frame[10]` into `u_capture_1`), so `make flat-timing` fails, and
-  with it the flat timing reports of `make handoff`, which holds them back:
-  `make -k handoff` in the clean clone of the release run wrote and read
-  back 23 of its 45 views, all but the 22 flat timing reports
-  (runs/tbm_top/flat_timing.rst).
-  The top's own sign-off, which times each slice by its view, meets hold on
-  the same paths.
-  Flat, the inputs count from the mean clock arrival of all registers, most
-  of them in the slices, and the top's registers sat 24.5 ps behind the
-  slices' mean at FF on this build.
-  Three attempts did not cure it: a larger port hold margin in repair, delay
-  cells on the port paths in the ECO stage, and a second delay buffer ahead
-  of each slice's clock pin (passed at one thread count, missed by 3.3 ps
-  at the flow's).
-  The next step is to line the top's tree up with the slices' mean register
-  arrival rather than with the slowest register that the slice's view
-  gives.
+* Thin margins: the top's setup is +3.8 ps at SS on the capture inputs,
+  flat hold in the shift mode +1.8 ps on `scan_in[33]`, and the credit
+  output's late budget keeps 2.2 ps in slice 4's context.
+  The flow times the func mode only, in which the scan inputs are false
+  paths, so no repair pads the scan inputs' hold; what they have comes from
+  placement.
 * Mutants: the slice's request-store survivor rests on reasoning, its proof
   unfinished; the top's bridge survivor is killed only by the bridge's unit
   bench, which the sign-off's mutant check does not run; bit 27 of a slice's
@@ -138,6 +133,19 @@ Open:
 * The sign-off's DRC draws a sample of windows (48 of the slice's 240, 516 of
   the top's 2580); shapes outside them are not checked, as the slice's macro
   vias showed before they were mended.
+
+## Hand-off views
+
+`make handoff` builds both levels to their final layouts if they are not
+up to date and collects their views into `build/handoff`: for the slice its
+GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and
+port budgets; for the top its GDS, LEF abstract, Liberty timing model at SS,
+TT and FF, netlist, SPEF and SDC per mode; the flat timing reports of both
+modes at SS and FF; and the pin order of the top.
+It reads every view back and fails on one that is missing, empty or
+unreadable.
+doc/integration.rst lists each view, what it is and what built it, and marks
+the figures that rest on the memories' typical-only model as estimates.
 
 ## Building and testing
 
