@@ -277,5 +277,5 @@ With the locked limits beside the clone, ``lock`` passed as well:
    SIGNOFF PASS tbm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The slice's run took 70 minutes, 19 more than in the release run, since the
-CI run of the same commit shared the machine with it for its first 38
+CI run of the same commit ran beside it on the machine for its first 38
 minutes.
