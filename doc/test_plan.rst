@@ -380,6 +380,10 @@ equivalent, and every coverage exclusion has a written reason.
 ``make mutant-proofs`` applies each survivor in ``formal/mutants.toml`` to
 a copy of its file and proves the copy's module equal to the original at
 its ports, with both clocks free where the module has two.
+A module too large for that is proved one clock step at a time: both copies
+are cut at every flop, memory and clock gate and compared from one common
+state, and the mutated memory's read data is shared only where the original
+read it.
 It fails on a proof that fails or ends without an answer.
 ``make mutant-proofs-case`` runs the same proofs on mutants that change the
 ports (``tests/cases/mutants``), each of which must end with a

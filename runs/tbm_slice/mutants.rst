@@ -37,8 +37,9 @@ ending with a counterexample.
      - ``tbm_ring_node`` with its bridge, both clocks
      - equal, abc pdr in 149 s and 250 s in two runs
    * - 107, the request store of engine 1 read in every cycle
-     - ``tbm_engine``
-     - not proved (below)
+     - one clock step of ``tbm_engine`` from a common state, memories and
+       clock gates cut at their ports
+     - equal, abc pdr in 28 s
 
 The ring node's proof runs both copies on one set of inputs, with each
 clock as a free input of the solver's time steps.
@@ -62,22 +63,45 @@ side, which has not ticked in the meantime, reads the write data.
 The original then writes the cut access's data and the mutant the new
 packet's.
 
-Survivor 107 was compared at the engine's ports on an AIG of both copies
-from the all-zero state, memories included (135,914 latches after
+Survivor 107 was first compared at the engine's ports on an AIG of both
+copies from the all-zero state, memories included (135,914 latches after
 ``clk2fflogic``).
-Signal correspondence (``&scorr``) merged 46,210 of them in 130 s (with
-four frames of induction, 37,182), and neither the proof that followed nor
-a second pass had an answer when they were stopped after some ten minutes.
-The survivor therefore stays equivalent by reasoning only, and the proof is
-not part of ``make mutant-proofs``.
-The read data of the request store is used only in E3 and only through
-``pop3``, which is the registered read enable (``v2 && pop2``).
-A read in every cycle returns the same word in the cycle after each real
-enable and is masked to zero elsewhere.
+Signal correspondence (``&scorr``) merged 46,210 of them in 130 s, and
+neither the proof that followed nor a second pass had an answer when they
+were stopped after some ten minutes.
+
+The proof that stands is an induction step that the tool does not have to
+find.
+Both copies are cut at every flop, every memory wrapper and every clock
+gate, so that one clock step becomes a combinational circuit
+(``method = "step"`` in ``formal/mutants.toml``).
+The generated miter gives both copies the same flop outputs and inputs and
+compares every flop input and every output, the memories' and clock gates'
+inputs among them.
+From one common state both copies therefore stay equal in every cycle, and
+memories and clock gates, fed alike, answer alike.
+The exception is the mutated request store.
+Its read data reaches the mutant's copy as the original's only where
+``push3`` (one register with ``pop3``) is high, and is free elsewhere.
+Two further assertions make that sound: ``push3`` takes the original's read
+enable on every clock, and the mutant's copy reads wherever the original
+does, at the same address, since every other input of the store is
+compared.
+The store's model returns the word read on the previous clock and holds it
+otherwise, so equal reads at equal addresses of equal contents give equal
+data.
+
+The proof assumes that both copies start from one state, memories included,
+as the mutant check's runs do.
+It takes the engine as the slice instantiates it (``N_ENGINES = 2``,
+``ROW_BITS = 7``).
+``make mutant-proofs-case`` shows two engine mutants ending with a
+counterexample: a request store that is never read fails the assertion on
+the read enable, and one read in every cycle with ``rec_addr3`` no longer
+masked by ``pop3`` fails on the record register's input.
 
 Open
 ----
 
-* Survivor 107: the proof at the engine's ports (above).
 * Both survivors stay survivors of the mutant check, whose figures are
   unchanged.

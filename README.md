@@ -106,9 +106,10 @@ Closed:
 * The hand-off: `make -k handoff` in the clean clone of release_1_0 wrote
   and read back all 45 views (doc/integration.rst).
 * Mutant survivors: proofs of equality at the ring node's ports for two top
-  survivors and the slice's bridge survivor (`make mutant-proofs`), and a
-  unit-bench check that kills the third top survivor (run records "Top
-  mutants" and "Slice mutants").
+  survivors and the slice's bridge survivor, a proof over one clock step of
+  the engine for the slice's request-store survivor (`make mutant-proofs`),
+  and a unit-bench check that kills the third top survivor (run records
+  "Top mutants" and "Slice mutants").
 
 Open, and weaknesses that stand:
 
@@ -118,10 +119,11 @@ Open, and weaknesses that stand:
   The flow times the func mode only, in which the scan inputs are false
   paths, so no repair pads the scan inputs' hold; what they have comes from
   placement.
-* Mutants: the slice's request-store survivor rests on reasoning, its proof
-  unfinished; the top's bridge survivor is killed only by the bridge's unit
+* Mutants: the top's bridge survivor is killed only by the bridge's unit
   bench, which the sign-off's mutant check does not run; bit 27 of a slice's
   record counter needs 2^27 records and is not reachable in a bench run.
+  The request-store proof assumes that both copies start from one state,
+  memory contents included.
 * Size: at two engines a slice is about 53,500 synthesized cells against the
   36,000 estimate, with 80 macros in the module instead of 144.
   Two engines is the count nearest the estimate; at four a slice was 88,000
