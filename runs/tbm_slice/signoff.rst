@@ -279,3 +279,47 @@ With the locked limits beside the clone, ``lock`` passed as well:
 The slice's run took 70 minutes, 19 more than in the release run, since the
 CI run of the same commit ran beside it on the machine for its first 38
 minutes.
+
+DRC over further window draws
+-----------------------------
+
+The sign-off's DRC cuts the slice into 240 windows (20 by 12, 9.82 by
+9.47 um) and runs the deck on 48 of them, drawn with a preference for
+windows that hold more signal wires.
+To check more of the layout, the DRC alone was run with seeds 1 to 23
+(``signoff run signoff/tbm_slice.toml --only drc --seed N -j 4``, each in
+its own folder) on the build of run ``release_1_0``, and
+``scripts/drc_windows.py`` read back which windows each draw had cut.
+``make drc-draws-slice`` now runs the same commands.
+Every draw passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 434 s      (fastest of the 23)
+   PASS  drc          3 of 3 items passed, 576 s      (slowest)
+   signoff_drc_seed3: 48 windows, 18 not drawn before
+   signoff_drc_seed17: 48 windows, 2 not drawn before
+   228 of 240 windows drawn; not drawn: (2,6) (12,0) (15,1) (15,2) (19,4) (19,5)
+   (19,6) (19,7) (19,8) (19,9) (19,10) (19,11)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draws
+     - Windows checked
+   * - seed 0 (the sign-off run)
+     - 48 of 240
+   * - seeds 0 to 3
+     - 136
+   * - seeds 0 to 9
+     - 200
+   * - seeds 0 to 23
+     - 228
+
+The twelve windows never drawn lie over memory macros, which are black
+boxes drawn only as their pins: column 19 over the two record buffer
+macros at the east edge, and the other four over part of an id table, a
+request store and a signature store.
+They hold few signal wires, so the draw reaches them rarely.
+The top's DRC has had only its own draw, 516 of 2,580 windows, since a
+draw there takes about 1 h 45 min.
