@@ -74,3 +74,6 @@ density_50,12b3153 with place_density 0.50 (not committed),tbm_top,flat timing (
 eco_port_hold,a153892,tbm_top,flat timing (extracted),21.5,0.0,1.8,0,0,,second hold round on the extracted wires in the ECO stage; 2290 hold cells; flat PASS (func hold +6.5 ps at rec_tready and shift +1.8 ps at scan_in[33]); skew 76.8 ps at SS; slice budgets PASS (least 2.2 ps); top final report setup +5.0 and hold +18.3 ps (runs/tbm_top/flat_timing.rst)
 release_1_0,a153892,tbm_slice,sign-off (whole; make signoff on a clean checkout),18.3,0.0,9.6,0,0,12659,SIGNOFF PASS: 28 passed (lock included); power 102.0 mW; IR 0.657% VDD and 0.638% VSS; DRC on 48 of 240 windows; layout as in release_signoff (runs/tbm_slice/signoff.rst)
 release_1_0,a153892,tbm_top,sign-off (whole; make signoff on a clean checkout),3.8,0.0,16.8,0,0,10996.6,SIGNOFF PASS: 29 passed; setup at cap0_frame[64]; DRC on 516 of 2580 windows; power 848.9 mW; IR 1.48% VDD and 1.71% VSS; 75120 cells; flat timing PASS (setup +21.5; hold +6.5 func and +1.8 shift at FF; skew 76.8 ps); slice budgets PASS; all 11 project checks pass; make handoff 45 of 45 views (runs/tbm_top/signoff.rst)
+release_1_0_bars,ab91c06 (build files of a153892),tbm_slice,sign-off (whole; make signoff --release on a clean checkout),18.3,0.0,9.6,0,0,12659,SIGNOFF PASS with the release bars: 29 passed (record included); every figure as in release_1_0 (runs/tbm_slice/signoff.rst)
+release_1_0_bars,ab91c06 (build files of a153892),tbm_top,sign-off (whole; make signoff --release on a clean checkout),3.8,0.0,16.8,0,0,10996.6,SIGNOFF PASS with the release bars: 30 passed (record included); all 11 project checks pass with the figures of release_1_0; make handoff 45 of 45 views (runs/tbm_top/signoff.rst)
+slice_drc_draws,a153892,tbm_slice,sign-off drc only (seeds 1 to 23),,,,,0,,23 further DRC window draws on the build of release_1_0 each pass; with seed 0 they cover 228 of 240 windows; the 12 not drawn lie over memory macros (runs/tbm_slice/signoff.rst)

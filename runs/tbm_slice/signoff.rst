@@ -323,3 +323,28 @@ request store and a signature store.
 They hold few signal wires, so the draw reaches them rarely.
 The top's DRC has had only its own draw, 516 of 2,580 windows, since a
 draw there takes about 1 h 45 min.
+
+Release bars run
+----------------
+
+``make -k signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`` on a
+clean clone of commit ab91c06, whose build files are those of a153892 (run
+``release_1_0_bars``), rebuilt both levels to GDS and ran the sign-off
+command with the release bars, under which no item may stay open and the
+figures are compared with ``runs/signoff.csv``.
+Every figure of the slice came out as in run ``release_1_0``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 470 s
+   PASS  power        4 of 4 items passed, 749 s
+   PASS  ir           2 of 2 items passed, 1073 s
+   PASS  drc          3 of 3 items passed, 1137 s
+   PASS  mutants      2 of 2 items passed, 1326 s
+   PASS  sdc          21 of 21 items passed, 3281 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tbm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record``, which a recording run does not judge, passes here as the
+twenty-ninth check.

@@ -320,3 +320,36 @@ inputs, whose hold cells it added to.
 ``make -k handoff`` in the same clone then wrote and read back all 45 views
 (``hand-off: 45 views, 45 passed, 0 failed``), the 22 flat timing reports
 included.
+
+Release bars run
+----------------
+
+``make -k signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`` on a
+clean clone of commit ab91c06, whose build files are those of a153892 (run
+``release_1_0_bars``), rebuilt both levels to GDS and ran the sign-off
+command with the release bars and then the project's checks, in 3 h 4 min;
+the command exited 0.
+The top's run took 1 h 54 min, and every figure, the project checks'
+included, came out as in run ``release_1_0``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1901 s
+   PASS  slack        42 of 42 items passed, 2778 s
+   PASS  drc          3 of 3 items passed, 4423 s
+   PASS  sdc          21 of 21 items passed, 6036 s
+   PASS  ir           2 of 2 items passed, 6379 s
+   PASS  routing      6 of 6 items passed, 6856 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tbm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   ...
+   flat timing: PASS
+   clock skew: PASS
+   38244 contexts; slice budgets: PASS
+   IR share: PASS
+   signoff-checks: all 11 passed
+
+``make -k handoff`` in the same clone then wrote and read back all 45 views
+(``hand-off: 45 views, 45 passed, 0 failed``).

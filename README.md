@@ -27,7 +27,13 @@ Release 1.0 is the design as built from commit a153892: both levels signed
 off and every project check passed in one clean `make signoff` of that
 commit (run release_1_0), and `make handoff` wrote all 45 hand-off views
 from the same clean checkout.
-Later commits change documents and records only, no build file.
+A second clean `make signoff`, with the sign-off command's release bars
+(`SIGNOFF_FLAGS=--release`, under which nothing may stay open and the
+figures must match `runs/signoff.csv`), on commit ab91c06 (run
+release_1_0_bars) gave `SIGNOFF PASS` at both levels, every project check
+and all 45 views again, with the same figures.
+Later commits change documents, records and verification scripts; the
+files that the layouts are built from are those of a153892.
 
 Each figure names the run in `runs/runs.csv` that produced it, or the
 check that printed it.
@@ -70,7 +76,9 @@ crosses a macro is an estimate with the sign-off's 10% derate.
 
 The design is signed off and closed at release 1.0: the clean `make
 signoff` of run release_1_0 gave `SIGNOFF PASS` at `tbm_slice` (28 checks)
-and at `tbm_top` (29 checks), and all eleven project checks passed: flat
+and at `tbm_top` (29 checks), run release_1_0_bars repeated it with the
+release bars (29 and 30 checks, the record comparison included), and all
+eleven project checks passed in both: flat
 timing and skew over both levels, the slice budgets on all eight contexts,
 equivalence of each level's last netlist with its RTL, scan shift, the
 four-state check, the floorplan checks and the IR share.
@@ -135,6 +143,9 @@ Open, and weaknesses that stand:
 * The sign-off's DRC draws a sample of windows (48 of the slice's 240, 516 of
   the top's 2580); shapes outside them are not checked, as the slice's macro
   vias showed before they were mended.
+  On the slice, 23 further draws (`make drc-draws-slice`, run
+  slice_drc_draws) all passed and brought the windows checked to 228 of
+  240; the twelve left lie over memory macros.
 
 ## Hand-off views
 
@@ -180,6 +191,7 @@ Other targets:
 | `make ir-share` | both levels' sign-off IR figures added per rail against 3% |
 | `make handoff` | the hand-off views of both levels and the flat timing reports |
 | `make mutant-proofs` | the proofs that the named mutant survivors equal the original at their module's ports |
+| `make drc-draws-slice` | the slice's DRC on further window draws, and the windows that all draws have covered |
 | `make resets-random` | the reset runs from random start states |
 | `make pin-order` | the top's pins by edge, layer and position, from its final DEF |
 | `make final-slice`, `make final-top` | the layout of each level to GDS |
