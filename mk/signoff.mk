@@ -55,18 +55,25 @@ top-bumps-test: $(TOP_FINAL)/tbm_top.def
 	@echo "bump plan refuses pads of opposite rails 10 um apart, as it must"
 .PHONY: top-bumps-test
 
-# further draws of the slice's DRC windows, each a run of its own, and the windows that all
+# further draws of each level's DRC windows, each a run of its own, and the windows that all
 # draws together have covered
-DRC_SEEDS ?= $(shell seq 1 23)
+DRC_SEEDS_tbm_slice ?= $(shell seq 1 23)
+DRC_SEEDS_tbm_top ?= 1 2
 DRC_DRAWS := $(BUILD)/signoff_drc
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: drc-draws-slice
-drc-draws-slice: final-slice
-	@failed=""; for seed in $(DRC_SEEDS); do \
-	  $(SIGNOFF) run signoff/tbm_slice.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
-	    --out $(DRC_DRAWS)/tbm_slice_seed$$seed || failed="$$failed $$seed"; \
+define drc_draws
+	@failed=""; for seed in $(DRC_SEEDS_$(1)); do \
+	  $(SIGNOFF) run signoff/$(1).toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	    --out $(DRC_DRAWS)/$(1)_seed$$seed || failed="$$failed $$seed"; \
 	done; \
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(BUILD)/signoff/tbm_slice \
-	  $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/tbm_slice_seed$(seed)) || failed="$$failed windows"; \
-	if [ -n "$$failed" ]; then echo "drc-draws-slice: failed:$$failed"; exit 1; fi
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(BUILD)/signoff/$(1) \
+	  $(foreach seed,$(DRC_SEEDS_$(1)),$(DRC_DRAWS)/$(1)_seed$(seed)) || failed="$$failed windows"; \
+	if [ -n "$$failed" ]; then echo "drc draws of $(1): failed:$$failed"; exit 1; fi
+endef
+
+.PHONY: drc-draws-slice drc-draws-top
+drc-draws-slice: final-slice
+	$(call drc_draws,tbm_slice)
+drc-draws-top: final-top
+	$(call drc_draws,tbm_top)

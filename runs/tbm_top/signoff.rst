@@ -353,3 +353,32 @@ included, came out as in run ``release_1_0``:
 
 ``make -k handoff`` in the same clone then wrote and read back all 45 views
 (``hand-off: 45 views, 45 passed, 0 failed``).
+
+DRC over further window draws
+-----------------------------
+
+The top's DRC cuts the die into 2,580 windows (43 by 60, 9.84 by 9.87 um)
+and runs the deck on 516 of them, drawn with a preference for windows that
+hold more of the top's own signal wires.
+Two further draws ran the DRC alone on the build of run
+``release_1_0_bars`` (``signoff run signoff/tbm_top.toml --only drc --seed
+N``, seed 1 with ``-j 6`` in 55 min, seed 2 with ``-j 12`` in 30 min), and
+``scripts/drc_windows.py`` read back which windows each draw had cut
+(``make drc-draws-top`` runs the same commands).
+Both passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3288 s      (seed 1)
+   PASS  drc          3 of 3 items passed, 1806 s      (seed 2)
+   signoff/tbm_top: 516 windows, 516 not drawn before
+   signoff_drc/tbm_top_seed1: 516 windows, 249 not drawn before
+   signoff_drc/tbm_top_seed2: 516 windows, 219 not drawn before
+   984 of 2580 windows drawn
+
+Of the 1,596 windows not drawn, 1,154 lie wholly inside a slice's outline,
+where the slice's own DRC runs on the same layout and the top adds its M7
+routes and its grid's M7 to M9 straps and vias, which those windows then
+leave unchecked.
+The other 442, in the hub band, the channels and along the die's edges,
+have not been checked.

@@ -42,7 +42,7 @@ SIGNOFF_FLAGS=--record` on a clean checkout of commit a153892, which rebuilt
 both levels from synthesis to GDS, ran the sign-off command at each level
 and then the project's eleven checks, in 3 h 28 min, and exited 0.
 `runs/signoff.csv` holds both levels' figures as that run recorded them.
-The whole CI run (`.ci/run`) passed on a clean checkout of 23eb6b4 (38
+The whole CI run (`.ci/run`) passed on a clean checkout of 7368e80 (31
 minutes), whose build files are those of a153892.
 The memory macros have only a typical timing view, so every figure that
 crosses a macro is an estimate with the sign-off's 10% derate.
@@ -146,6 +146,10 @@ Open, and weaknesses that stand:
   On the slice, 23 further draws (`make drc-draws-slice`, run
   slice_drc_draws) all passed and brought the windows checked to 228 of
   240; the twelve left lie over memory macros.
+  On the top, two further draws (`make drc-draws-top`, run top_drc_draws)
+  passed and brought it to 984 of 2,580; of the windows never drawn, 1,154
+  lie inside slice outlines and 442 in the hub band, the channels and
+  along the edges, which are not checked.
 
 ## Hand-off views
 
@@ -191,7 +195,7 @@ Other targets:
 | `make ir-share` | both levels' sign-off IR figures added per rail against 3% |
 | `make handoff` | the hand-off views of both levels and the flat timing reports |
 | `make mutant-proofs` | the proofs that the named mutant survivors equal the original at their module's ports |
-| `make drc-draws-slice` | the slice's DRC on further window draws, and the windows that all draws have covered |
+| `make drc-draws-slice`, `make drc-draws-top` | each level's DRC on further window draws, and the windows that all draws have covered |
 | `make resets-random` | the reset runs from random start states |
 | `make pin-order` | the top's pins by edge, layer and position, from its final DEF |
 | `make final-slice`, `make final-top` | the layout of each level to GDS |
