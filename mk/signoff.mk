@@ -68,7 +68,7 @@ define drc_draws
 	    --out $(DRC_DRAWS)/$(1)_seed$$seed || failed="$$failed $$seed"; \
 	done; \
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(BUILD)/signoff/$(1) \
-	  $(foreach seed,$(DRC_SEEDS_$(1)),$(DRC_DRAWS)/$(1)_seed$(seed)) || failed="$$failed windows"; \
+	  $(foreach seed,$(DRC_SEEDS_$(1)),$(DRC_DRAWS)/$(1)_seed$(seed)) $(2) || failed="$$failed windows"; \
 	if [ -n "$$failed" ]; then echo "drc draws of $(1): failed:$$failed"; exit 1; fi
 endef
 
@@ -76,4 +76,4 @@ endef
 drc-draws-slice: final-slice
 	$(call drc_draws,tbm_slice)
 drc-draws-top: final-top
-	$(call drc_draws,tbm_top)
+	$(call drc_draws,tbm_top,--def $(TOP_FINAL)/tbm_top.def --lef $(SLICE_VIEWS)/tbm_slice.lef --block tbm_slice)
