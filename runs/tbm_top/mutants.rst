@@ -157,4 +157,4 @@ At the earlier speed that is about 37 s, within the bench's 40 s, but the
 margin is small.
 The check itself took 1273 s against 1088 s.
 All six runs pass in the simulator and in the four-state simulator.
-The test plan's row for the stream run does not yet list the new sections.
+The test plan's row for the stream run lists the new sections.

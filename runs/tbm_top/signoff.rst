@@ -360,25 +360,77 @@ DRC over further window draws
 The top's DRC cuts the die into 2,580 windows (43 by 60, 9.84 by 9.87 um)
 and runs the deck on 516 of them, drawn with a preference for windows that
 hold more of the top's own signal wires.
-Two further draws ran the DRC alone on the build of run
+Ten further draws ran the DRC alone on the build of run
 ``release_1_0_bars`` (``signoff run signoff/tbm_top.toml --only drc --seed
-N``, seed 1 with ``-j 6`` in 55 min, seed 2 with ``-j 12`` in 30 min), and
-``scripts/drc_windows.py`` read back which windows each draw had cut
-(``make drc-draws-top`` runs the same commands).
-Both passed:
+N``; seed 1 with ``-j 6`` in 55 min, seed 2 with ``-j 12`` in 30 min, seeds
+3 and 4 side by side with ``-j 6`` in 47 min, seeds 5 to 10 three at a time
+with ``-j 5`` in 56 to 58 min), and ``scripts/drc_windows.py`` read back
+which windows each draw had cut and split those never drawn by the slices'
+outlines in the top's DEF (``make drc-draws-top`` runs the same commands).
+The first run of seeds 8 to 10 stopped when the disk filled (``OSError:
+[Errno 28] No space left on device``, each draw leaves 4.8 GB of window
+layouts); they were run again once older sign-off folders had been removed.
+Every draw passed:
 
 .. code-block:: text
 
    PASS  drc          3 of 3 items passed, 3288 s      (seed 1)
    PASS  drc          3 of 3 items passed, 1806 s      (seed 2)
+   PASS  drc          3 of 3 items passed, 2840 s      (seed 3)
+   PASS  drc          3 of 3 items passed, 2848 s      (seed 4)
+   PASS  drc          3 of 3 items passed, 3471 s      (seed 5)
+   PASS  drc          3 of 3 items passed, 3408 s      (seed 6)
+   PASS  drc          3 of 3 items passed, 3473 s      (seed 7)
+   PASS  drc          3 of 3 items passed, 3372 s      (seed 8)
+   PASS  drc          3 of 3 items passed, 3383 s      (seed 9)
+   PASS  drc          3 of 3 items passed, 3352 s      (seed 10)
    signoff/tbm_top: 516 windows, 516 not drawn before
    signoff_drc/tbm_top_seed1: 516 windows, 249 not drawn before
    signoff_drc/tbm_top_seed2: 516 windows, 219 not drawn before
-   984 of 2580 windows drawn
+   signoff_drc/tbm_top_seed3: 516 windows, 164 not drawn before
+   signoff_drc/tbm_top_seed4: 516 windows, 155 not drawn before
+   signoff_drc/tbm_top_seed5: 516 windows, 125 not drawn before
+   signoff_drc/tbm_top_seed6: 516 windows, 111 not drawn before
+   signoff_drc/tbm_top_seed7: 516 windows, 94 not drawn before
+   signoff_drc/tbm_top_seed8: 516 windows, 96 not drawn before
+   signoff_drc/tbm_top_seed9: 516 windows, 90 not drawn before
+   signoff_drc/tbm_top_seed10: 516 windows, 72 not drawn before
+   1891 of 2580 windows drawn
+   not drawn inside the 8 tbm_slice outlines: 539
+   not drawn outside them: 150
 
-Of the 1,596 windows not drawn, 1,154 lie wholly inside a slice's outline,
-where the slice's own DRC runs on the same layout and the top adds its M7
-routes and its grid's M7 to M9 straps and vias, which those windows then
-leave unchecked.
-The other 442, in the hub band, the channels and along the die's edges,
-have not been checked.
+.. list-table::
+   :header-rows: 1
+
+   * - Draws
+     - Windows drawn
+     - Not drawn, inside slices
+     - Not drawn, outside slices
+   * - sign-off's own
+     - 516
+     - 1,394
+     - 670
+   * - and seeds 1, 2
+     - 984
+     - 1,154
+     - 442
+   * - and seeds 1 to 4
+     - 1,303
+     - 944
+     - 333
+   * - and seeds 1 to 7
+     - 1,633
+     - 730
+     - 217
+   * - and seeds 1 to 10
+     - 1,891
+     - 539
+     - 150
+
+Inside a slice's outline the slice's own DRC runs on the same layout, and
+the top adds its M7 routes and its grid's M7 to M9 straps and vias, which
+the 539 windows not drawn there leave unchecked.
+The 150 outside lie in the hub band, the channels between the slices and
+along the die's edges, and have not been checked.
+Each later draw adds fewer new windows (72 for seed 10), because the draw
+favours the windows with more of the top's wires.
