@@ -42,7 +42,7 @@ SIGNOFF_FLAGS=--record` on a clean checkout of commit a153892, which rebuilt
 both levels from synthesis to GDS, ran the sign-off command at each level
 and then the project's eleven checks, in 3 h 28 min, and exited 0.
 `runs/signoff.csv` holds both levels' figures as that run recorded them.
-The whole CI run (`.ci/run`) passed on a clean checkout of 7368e80 (31
+The whole CI run (`.ci/run`) passed on a clean checkout of 70a110b (26
 minutes), whose build files are those of a153892.
 The memory macros have only a typical timing view, so every figure that
 crosses a macro is an estimate with the sign-off's 10% derate.
