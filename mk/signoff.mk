@@ -58,7 +58,7 @@ top-bumps-test: $(TOP_FINAL)/tbm_top.def
 # further draws of each level's DRC windows, each a run of its own, and the windows that all
 # draws together have covered
 DRC_SEEDS_tbm_slice ?= $(shell seq 1 23)
-DRC_SEEDS_tbm_top ?= $(shell seq 1 10)
+DRC_SEEDS_tbm_top ?= $(shell seq 1 13)
 DRC_DRAWS := $(BUILD)/signoff_drc
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 

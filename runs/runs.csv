@@ -79,3 +79,4 @@ release_1_0_bars,ab91c06 (build files of a153892),tbm_top,sign-off (whole; make 
 slice_drc_draws,a153892,tbm_slice,sign-off drc only (seeds 1 to 23),,,,,0,,23 further DRC window draws on the build of release_1_0 each pass; with seed 0 they cover 228 of 240 windows; the 12 not drawn lie over memory macros (runs/tbm_slice/signoff.rst)
 top_drc_draws,ab91c06 (build files of a153892),tbm_top,sign-off drc only (seeds 1 and 2),,,,,0,,2 further DRC window draws on the build of release_1_0_bars both pass; with seed 0 they cover 984 of 2580 windows; 1154 of the 1596 not drawn lie inside slice outlines (runs/tbm_top/signoff.rst)
 top_drc_draws_10,ab91c06 (build files of a153892),tbm_top,sign-off drc only (seeds 1 to 10),,,,,0,,10 further DRC window draws on the build of release_1_0_bars each pass (seeds 8 to 10 first stopped on a full disk and were run again); with seed 0 they cover 1891 of 2580 windows; of the 689 not drawn 539 lie inside slice outlines and 150 outside them (runs/tbm_top/signoff.rst)
+top_drc_draws_13,ab91c06 (build files of a153892),tbm_top,sign-off drc only (seeds 11 to 13),,,,,0,,3 more DRC window draws on the same build each pass; with seed 0 and seeds 1 to 13 they cover 2072 of 2580 windows; of the 508 not drawn 402 lie inside slice outlines and 106 outside them (runs/tbm_top/signoff.rst)

@@ -360,11 +360,11 @@ DRC over further window draws
 The top's DRC cuts the die into 2,580 windows (43 by 60, 9.84 by 9.87 um)
 and runs the deck on 516 of them, drawn with a preference for windows that
 hold more of the top's own signal wires.
-Ten further draws ran the DRC alone on the build of run
+Thirteen further draws ran the DRC alone on the build of run
 ``release_1_0_bars`` (``signoff run signoff/tbm_top.toml --only drc --seed
 N``; seed 1 with ``-j 6`` in 55 min, seed 2 with ``-j 12`` in 30 min, seeds
-3 and 4 side by side with ``-j 6`` in 47 min, seeds 5 to 10 three at a time
-with ``-j 5`` in 56 to 58 min), and ``scripts/drc_windows.py`` read back
+3 and 4 side by side with ``-j 6`` in 47 min, seeds 5 to 13 three at a time
+with ``-j 5`` in 56 to 63 min), and ``scripts/drc_windows.py`` read back
 which windows each draw had cut and split those never drawn by the slices'
 outlines in the top's DEF (``make drc-draws-top`` runs the same commands).
 The first run of seeds 8 to 10 stopped when the disk filled (``OSError:
@@ -384,6 +384,9 @@ Every draw passed:
    PASS  drc          3 of 3 items passed, 3372 s      (seed 8)
    PASS  drc          3 of 3 items passed, 3383 s      (seed 9)
    PASS  drc          3 of 3 items passed, 3352 s      (seed 10)
+   PASS  drc          3 of 3 items passed, 3717 s      (seed 11)
+   PASS  drc          3 of 3 items passed, 3777 s      (seed 12)
+   PASS  drc          3 of 3 items passed, 3759 s      (seed 13)
    signoff/tbm_top: 516 windows, 516 not drawn before
    signoff_drc/tbm_top_seed1: 516 windows, 249 not drawn before
    signoff_drc/tbm_top_seed2: 516 windows, 219 not drawn before
@@ -395,9 +398,12 @@ Every draw passed:
    signoff_drc/tbm_top_seed8: 516 windows, 96 not drawn before
    signoff_drc/tbm_top_seed9: 516 windows, 90 not drawn before
    signoff_drc/tbm_top_seed10: 516 windows, 72 not drawn before
-   1891 of 2580 windows drawn
-   not drawn inside the 8 tbm_slice outlines: 539
-   not drawn outside them: 150
+   signoff_drc/tbm_top_seed11: 516 windows, 61 not drawn before
+   signoff_drc/tbm_top_seed12: 516 windows, 63 not drawn before
+   signoff_drc/tbm_top_seed13: 516 windows, 57 not drawn before
+   2072 of 2580 windows drawn
+   not drawn inside the 8 tbm_slice outlines: 402
+   not drawn outside them: 106
 
 .. list-table::
    :header-rows: 1
@@ -426,11 +432,15 @@ Every draw passed:
      - 1,891
      - 539
      - 150
+   * - and seeds 1 to 13
+     - 2,072
+     - 402
+     - 106
 
 Inside a slice's outline the slice's own DRC runs on the same layout, and
 the top adds its M7 routes and its grid's M7 to M9 straps and vias, which
-the 539 windows not drawn there leave unchecked.
-The 150 outside lie in the hub band, the channels between the slices and
+the 402 windows not drawn there leave unchecked.
+The 106 outside lie in the hub band, the channels between the slices and
 along the die's edges, and have not been checked.
-Each later draw adds fewer new windows (72 for seed 10), because the draw
+Each later draw adds fewer new windows (57 for seed 13), because the draw
 favours the windows with more of the top's wires.

@@ -146,10 +146,10 @@ Open, and weaknesses that stand:
   On the slice, 23 further draws (`make drc-draws-slice`, run
   slice_drc_draws) all passed and brought the windows checked to 228 of
   240; the twelve left lie over memory macros.
-  On the top, ten further draws (`make drc-draws-top`, run
-  top_drc_draws_10) all passed and brought it to 1,891 of 2,580; of the
-  windows never drawn, 539 lie inside slice outlines, where the slice's
-  own DRC covers all but the top's wiring above it, and 150 in the hub
+  On the top, thirteen further draws (`make drc-draws-top`, run
+  top_drc_draws_13) all passed and brought it to 2,072 of 2,580; of the
+  windows never drawn, 402 lie inside slice outlines, where the slice's
+  own DRC covers all but the top's wiring above it, and 106 in the hub
   band, the channels and along the edges, which are not checked.
 
 ## Hand-off views
