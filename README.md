@@ -127,6 +127,9 @@ Open, and weaknesses that stand:
   The flow times the func mode only, in which the scan inputs are false
   paths, so no repair pads the scan inputs' hold; what they have comes from
   placement.
+  The slice's timing views are written in the func mode, so the top's own
+  sign-off does not time the scan chains through the slices in shift; flat
+  timing and the slice budget check do.
 * Mutants: the top's bridge survivor is killed only by the bridge's unit
   bench, which the sign-off's mutant check does not run; bit 27 of a slice's
   record counter needs 2^27 records and is not reachable in a bench run.
