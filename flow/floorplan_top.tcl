@@ -28,7 +28,8 @@ set die_width [snap [expr {$west_strip + 2 * $slice_width + $slice_channel + $ea
 set die_height [snap [expr {$aspect * $die_width}] $row_height ceil]
 
 # band: rows 1 and 2 below it, 3 and 4 above, symmetric about it; it is just tall enough
-# for the keep-out and its halo to clear row 3
+# for the keep-out and its halo to clear row 3. The row channels are rounded down to the
+# row grid, so that they stay within their width, and row 3 is then held clear of the halo.
 lassign $keepout_centre share_x share_y
 set reach [expr {$keepout_size / 2 + $keepout_halo}]
 set band [expr {2 * ($share_y * $die_height + $reach + $keepout_clearance) - $die_height}]
@@ -39,11 +40,12 @@ if {$margin < $core_margin} {
         $slice_width $slice_height $margin]
 }
 set row_y [list $margin]
-lappend row_y [snap [expr {$margin + $slice_height + $slice_channel}] $row_height ceil]
+lappend row_y [snap [expr {$margin + $slice_height + $slice_channel}] $row_height floor]
 set band_y0 [expr {[lindex $row_y 1] + $slice_height}]
-set band_y1 [snap [expr {$band_y0 + $band}] $row_height ceil]
+set halo_top [expr {$share_y * $die_height + $reach + $keepout_clearance}]
+set band_y1 [snap [expr {max($band_y0 + $band, $halo_top)}] $row_height ceil]
 lappend row_y $band_y1
-lappend row_y [snap [expr {$band_y1 + $slice_height + $slice_channel}] $row_height ceil]
+lappend row_y [snap [expr {$band_y1 + $slice_height + $slice_channel}] $row_height floor]
 puts [format "floorplan: die %.2f x %.2f um, slice %.2f x %.2f um, band %.2f um, strap pitch %.3f um, margin %.2f um" \
     $die_width $die_height $slice_width $slice_height [expr {$band_y1 - $band_y0}] $strap_pitch $margin]
 

@@ -166,6 +166,13 @@ check-floorplan-test:
 	  "chain 1 runs from scan_in" "no plain flip-flop"; do \
 	  grep -q "^FAIL .*$$rule" $(BUILD)/tbm_slice/check_floorplan_case.log || { echo "the check missed: $$rule"; exit 1; }; done
 	@echo "floorplan check refuses $(FLOORPLAN_CASE)/bad_slice.def on every rule"
+	@for case in wide_row_channels:row wide_column_channel:column; do \
+	  ! python3 scripts/check_floorplan.py $(FLOORPLAN_CASE)/$${case%%:*}.def --level top --settings flow/tbm_top.tcl \
+	    --lef $(FLOORPLAN_CASE)/slice_outline.lef --slice-lef $(FLOORPLAN_CASE)/slice_outline.lef \
+	    > $(BUILD)/tbm_slice/check_floorplan_$${case%%:*}.log || { echo "the check passed $${case%%:*}"; exit 1; }; \
+	  grep -q "^FAIL $${case##*:} channel" $(BUILD)/tbm_slice/check_floorplan_$${case%%:*}.log \
+	    || { echo "the check missed: $${case##*:} channel"; exit 1; }; done
+	@echo "floorplan check refuses slice channels wider than 12 um between rows and between columns"
 .PHONY: check-floorplan-test
 
 # slice abstract for the top's floorplan, from the placed slice

@@ -13,6 +13,8 @@ KEEPOUT_SIZE = 30.0
 KEEPOUT_HALO = 5.0
 KEEPOUT_CENTRE = (0.40, 0.55)
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
+# plain channels between slices; the gap that holds the keep-out's centre is the hub band
+CHANNEL_LIMIT = 12.0
 
 LEVELS = {
     "slice": {
@@ -242,6 +244,25 @@ def main():
         for layer in KEEPOUT_LAYERS:
             blocked = any(kind == layer and covers(box, keepout) for kind, box in design["blockages"])
             checker.check(blocked, f"{layer} routing blockage over the keep-out")
+
+    # channels between slices: the gap to the nearest slice above, and to the nearest one east
+    # that shares some height, both measured edge to edge
+    if args.level == "top":
+        boxes = sorted(footprint(pos, sizes[m]) for n, (m, pos) in design["components"].items()
+                       if sizes[m][2].startswith("BLOCK") and m.startswith("tbm_slice"))
+        band_y = y0 + KEEPOUT_CENTRE[1] * height
+        gaps = []
+        for box in boxes:
+            above = [b[1] - box[3] for b in boxes if b[1] >= box[3] - 0.005 and b[0] < box[2] and box[0] < b[2]]
+            if above and not box[3] <= band_y <= box[3] + min(above):
+                gaps.append(("row", box, min(above)))
+            east = [b[0] - box[2] for b in boxes if b[0] >= box[2] - 0.005 and b[1] < box[3] and box[1] < b[3]]
+            if east:
+                gaps.append(("column", box, min(east)))
+        checker.check(len(boxes) == 8 and gaps, f"{len(boxes)} slices and {len(gaps)} channels between them found")
+        for kind, box, gap in gaps:
+            checker.check(gap <= CHANNEL_LIMIT + 0.0005,
+                          f"{kind} channel {gap:.3f} um at ({box[0]:.2f}, {box[1]:.2f}) within {CHANNEL_LIMIT:g} um")
 
     # scan chains
     masters = {n: m for n, (m, _) in design["components"].items()}

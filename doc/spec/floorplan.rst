@@ -469,8 +469,14 @@ a 10 um strip on the west edge and 8 um on the east edge:
    W = 2w + 30
 
 Rows 1 and 2 are placed R0 below the band, and rows 3 and 4 are placed MX
-above it, so that every slice's pin edge faces the band or a 12 um channel.
+above it, so that every slice's pin edge faces the band or a channel.
 The rows are symmetric about the band.
+The slices stand on the 0.27 um row grid, so a 12 um channel is rounded down
+to 44 rows, and the channels between rows 1 and 2 and between rows 3 and 4
+are 11.88 um wide.
+The columns stand on a multiple of the M7 strap pitch, which leaves 10.58 um
+between them.
+The floorplan check measures every channel between two slices against 12 um.
 
 The process monitor's keep-out, 30 x 30 um with a 5 um halo, is centred at
 0.4 W from the west edge and 0.55 H from the south edge.
@@ -511,8 +517,8 @@ whole height.
 That is about 1,300 M4 tracks and 1,680 M6 tracks, so the trunk uses about a
 third of the horizontal tracks where it passes the keep-out.
 
-The channel between the columns is 11.2 um wide and has 175 M7 tracks and
-234 M5 tracks for the vertical wires that reach rows 1 and 4, beside the M7
+The channel between the columns is 10.58 um wide and has 165 M7 tracks and
+220 M5 tracks for the vertical wires that reach rows 1 and 4, beside the M7
 tracks over the slices themselves.
 
 Pins
