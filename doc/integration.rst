@@ -59,6 +59,10 @@ clock edge.
    * - both together
      - the longer of the two
 
+Either clock may start first.
+Each reset must be held for its minimum length once its own clock runs.
+Frames pass while ``ring_clk`` is stopped.
+
 A reset of one domain leaves the other running.
 ``rst_n`` empties the capture FIFOs, the slices and the record path, disables
 every ``SLICE_MAP`` entry and every engine, and clears the counters.

@@ -234,7 +234,8 @@ If it is routed in that cycle, its credit pulses in cycle ``t + 2`` and can
 be spent in cycle ``t + 3``, so the 3 credits keep one frame a cycle
 flowing while no slice stalls.
 A frame that is routed reaches its slice's input register in cycle ``t + 4``.
-A frame sent without a credit while the FIFO is full is discarded.
+A frame sent without a credit while the FIFO is full is counted in
+``FRAMES_IN`` and then discarded.
 
 The router looks at the head frame of each port in every cycle and compares
 its tag with every slice's ``SLICE_MAP`` entry.
@@ -294,7 +295,8 @@ The router sends a frame to a slice with ``frame_valid`` high for one cycle
 and ``frame_data`` holding the frame, and it spends one of the slice's
 credits.
 The slice pulses ``frame_credit`` once for each frame that enters its
-decoder register, in the cycle after it enters.
+decoder register, in the cycle in which the frame is in the decoder register
+(cycle 1).
 The frame buffer holds 6 frames behind the slice input register, and the
 router never holds more than 6 credits, so the buffer never overflows.
 After the slice's ``rst_n`` ends, it returns 6 credits, one per cycle, and
@@ -635,13 +637,15 @@ Engines are disabled after ``rst_n``, and every ``SLICE_MAP`` entry is
 disabled.
 
 Ring accesses during ``rst_n`` end as follows.
-Within 3 ``ring_clk`` cycles of ``rst_n`` falling, every access to a
-``clk``-side register ends with RESET.
+Ring access times here are counted to the ``ring_clk`` edge at which the
+target node takes the request's fourth flit.
+Every access to a ``clk``-side register taken 3 ``ring_clk`` cycles or more
+after ``rst_n`` falls ends with RESET.
 An access already under way either completes, and the register takes the new
 value, or ends with RESET, and the register holds either value until the
 reset clears it.
-Accesses are served again within 2 ``ring_clk`` cycles after ``rst_n``
-rises.
+Accesses taken 2 ``ring_clk`` cycles or more after ``rst_n`` rises are
+served again.
 
 ``ring_rst_n`` alone loses any flit inside a node, and no flit leaves a node
 during the reset.
@@ -704,6 +708,8 @@ Where requests meet
      - The request is not tracked. With ``emit_overflow`` it emits a kind 2
        record. It is counted as lost ahead of the next request that its row
        allocates, and a later request allocates as soon as an entry is free.
+       An entry popped by a response can be taken by a request three engine
+       cycles or more behind it.
    * - A response on a row with lost requests ahead of its head entry
      - The response uses up one lost request and emits a kind 3 record.
        Each response is matched to its own request.

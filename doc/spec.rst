@@ -196,7 +196,7 @@ A record is 128 bits.
    * - 118
      - sig_lost
      - the write signature was lost, in the write tracker or because the B
-       reached the engine before its W-done
+       reached the engine before its W-done, and crc is then zero
    * - 127:119
      -
      - reserved, zero
@@ -661,7 +661,9 @@ The address is ``{class, qualifier}``.
      - pop the row's head entry
    * - 2
      - fold
-     - fold the beat's data into the row's read signature
+     - fold the beat's data into the row's read signature (in an AW, AR or
+       B word it folds whatever R data the engine last held, and the read
+       signature is then undefined)
    * - 3
      - emit
      - emit a record when the beat pops an entry or a lost request
@@ -670,7 +672,7 @@ The address is ``{class, qualifier}``.
      - emit a kind 1 record when the beat finds the row empty
    * - 5
      - emit_overflow
-     - emit a kind 2 record when the context store is full
+     - emit a kind 2 record when alloc finds the context store full
    * - 6
      - merge_resp
      - merge the beat's resp into the row's highest response

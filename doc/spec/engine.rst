@@ -325,12 +325,14 @@ Every record carries the beat's id, direction and tag, and the word's
      - crc, sig_lost
    * - word's kind (popped entry)
      - from the entry
-     - row response including the beat
+     - row response, including the beat's resp when its word sets
+       merge_resp
      - beat stamp minus request stamp, modulo 2^32, saturating at 65535
      - read: the burst's CRC; write: the entry's signature
    * - 1, 3
      - zero
-     - row response including the beat
+     - row response, including the beat's resp when its word sets
+       merge_resp
      - zero
      - read: the burst's CRC; write: zero
    * - 2

@@ -108,7 +108,8 @@ The input register, each buffer place and the decoder register load through
 their own clock gate.
 
 The slice pulses ``frame_credit`` once for each frame that enters the
-decoder register, in the cycle after it enters.
+decoder register, in the cycle in which the frame is in the decoder register
+(cycle 1).
 After ``rst_n`` ends, the slice first returns 6 credits, one a cycle.
 Pulses that fall due together are queued and leave one a cycle.
 With a credit away for 5 cycles (as given in the top section), the 6 places
@@ -499,13 +500,15 @@ tracker is held empty.
 The slice sends no credit during the reset and returns its 6 credits after
 it.
 The ring node keeps running.
-Within 3 ``ring_clk`` cycles of ``rst_n`` falling, every access to the slice
-registers ends with status RESET.
+Every access to the slice registers whose fourth flit the slice's ring node
+takes 3 ``ring_clk`` cycles or more after ``rst_n`` falls ends with status
+RESET.
 An access that was already under way either completes (the register takes
 the new value) or ends with RESET (the register holds either value, and the
 reset then clears it).
-Accesses are served again within 2 ``ring_clk`` cycles after ``rst_n``
-rises, by which time the ``clk`` side has left its reset.
+Accesses whose fourth flit the node takes 2 ``ring_clk`` cycles or more
+after ``rst_n`` rises are served again, because the ``clk`` side has then
+left its reset.
 
 A reset of the ring domain alone clears the ring node and the ring side of
 the bridge.
