@@ -31,9 +31,10 @@ $(CHECKS)/%.v: $(BUILD)/%.def
 # after thirteen minutes, where the two steps take under two. The checks never run the flow.
 first_netlist = $(if $(wildcard $(BUILD)/$(1)/6_detail_place.def),$(CHECKS)/$(1)/6_detail_place.v,$(BUILD)/$(1)/synth/$(1).v)
 final_netlist = $(wildcard $(BUILD)/$(1)/final/$(1).v)
-# The scan shift runs on the detailed placement, stitched and repaired; SCAN_STAGE=final takes
-# the final layout instead, whose clock tree makes the run about twenty times longer.
-SCAN_STAGE ?= 6_detail_place
+# The scan shift runs on the final netlist of each level, as delivered, because the clock tree,
+# hold repair and ECO change the chains' cells after placement. SCAN_STAGE=6_detail_place takes
+# the detailed placement, stitched and repaired, which runs many times faster.
+SCAN_STAGE ?= final
 scan_netlist = $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/$(1)/final/$(1).v,$(CHECKS)/$(1)/$(SCAN_STAGE).v)
 SLICE_PLACED := $(call scan_netlist,tbm_slice)
 TOP_PLACED := $(call scan_netlist,tbm_top)

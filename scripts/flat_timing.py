@@ -66,6 +66,19 @@ def main():
                     failed = True
                     cells.append(f"{'-':>15}")
         print(f"{group:<15} " + " ".join(cells))
+    # mean clock arrival at the block's registers, from which the port budgets count
+    print()
+    print(f"{'clock':<15} " + " ".join(f"{run:>15}" for run in args.runs))
+    for clock in ("clk", "ring_clk"):
+        cells = []
+        for run in args.runs:
+            try:
+                cells.append(f"{float(read_summary(args.folder / f'{run}.summary')[f'port_reference_ps.{clock}']):>15.1f}")
+            except (OSError, KeyError, ValueError):
+                print(f"FAIL {run}: no port reference of {clock}")
+                failed = True
+                cells.append(f"{'-':>15}")
+        print(f"{clock:<15} " + " ".join(cells))
     print("flat timing: " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 

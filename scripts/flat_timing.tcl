@@ -126,6 +126,10 @@ set summary [open $stem.summary w]
 puts $summary "mode $mode"
 puts $summary "corner $corner"
 puts $summary "slice_copies [llength $copies]"
+# the port budgets count from each clock's mean arrival at the block's registers
+foreach clock {clk ring_clk} {
+    puts $summary [format "port_reference_ps.%s %.1f" $clock [mean_clock_arrival $clock]]
+}
 puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
