@@ -575,8 +575,14 @@ Beats and W-dones for an engine that is not ready are counted in
 ``DROPPED_BEATS`` and dropped.
 Clearing the bit lowers ``ENGINE_READY`` in the same cycle and empties the
 engine's W-done queue.
-Beats already in E0 to E4 complete and may emit records, and nothing else is
-cleared until the next enable.
+A beat that was sent to the engine before ``ENGINE_READY`` fell completes and
+may emit its record, whether it is in the steering register or in E0 to E4.
+Every beat for the engine that is not yet sent when ``ENGINE_READY`` falls,
+later beats of the frame in the decoder register included, is counted in
+``DROPPED_BEATS``.
+Each beat for the engine therefore either completes or is counted, never
+both.
+Nothing else is cleared until the next enable.
 While every ``ENGINE_ENABLE`` bit is zero, the write tracker is held empty
 and frames pass without being tracked.
 

@@ -569,6 +569,7 @@ then sets its ENGINE_READY bit.
 Beats and W-dones for an engine that is not ready are counted in
 DROPPED_BEATS and dropped.
 Clearing the bit disables the engine at once and clears its W-done queue.
+Beats that steering has already sent to the engine complete.
 While every ENGINE_ENABLE bit is zero, the write tracker is held empty.
 Software enables a slice's engines only while its bus has no transaction
 outstanding, including after ``rst_n``, because the write tracker pairs W

@@ -82,7 +82,7 @@ Ports
      - in
      - 1
      - a beat is at the inputs in this cycle, sent only while ``ready`` is
-       high
+       high and taken even if ``ready`` has fallen since
    * - ``beat_class``
      - in
      - 3
@@ -404,7 +404,8 @@ and 129 cycles after it with 128 rows.
 
 When ``enable`` falls, ``ready`` and ``wdone_ready`` fall in the same cycle
 and the W-done queue is emptied.
-Beats already in E0 to E4 complete and may emit records.
+A beat at the inputs and the beats in E0 to E4 complete and may emit
+records.
 Nothing else is cleared until the next enable.
 
 Microcode port

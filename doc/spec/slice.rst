@@ -254,6 +254,8 @@ Beats of one frame that meet in one engine go in the order B, R, AW, AR,
 one a cycle, so a frame with two beats for one engine takes two cycles.
 A beat for an engine whose ``ENGINE_READY`` bit is low is dropped and
 counted in ``DROPPED_BEATS``, and takes no cycle.
+A beat that is in the steering register when the bit falls goes on into the
+engine and completes.
 The frame leaves the decoder register when all of its beats are sent or
 dropped and the write tracker can take it.
 

@@ -139,11 +139,13 @@ module tbm_engine #(
   logic         data_load;
   logic         data_clk;
 
+  // steering sent the beat while ready was high, so it is taken even when
+  // enable has fallen since
   always_ff @(posedge clk) begin
     if (rst) begin
       v0 <= 1'b0;
     end else begin
-      v0 <= beat_valid && ready;
+      v0 <= beat_valid;
     end
     class0 <= beat_class;
     id0    <= beat_id;
@@ -781,7 +783,7 @@ module tbm_engine #(
     if (rst) begin
       inflight <= 3'd0;
     end else begin
-      inflight <= 3'(beat_valid && ready) + 3'(v0) + 3'(emit1) + 3'(v2 && emit2) + 3'(v3 && emit3);
+      inflight <= 3'(beat_valid) + 3'(v0) + 3'(emit1) + 3'(v2 && emit2) + 3'(v3 && emit3);
     end
   end
 
