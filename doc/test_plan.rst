@@ -63,6 +63,15 @@ A run ends as failed when frames have waited 20,000 cycles for a credit.
 Every run first checks the bench's own CRC-32 function against the check
 value.
 
+Where a disable lands in a stream of frames follows the ring's timing, which
+the model does not know.
+For such a stream the bench starts the ``ENGINE_ENABLE`` write while the
+frames flow, and takes the model's records of the stream in order for as
+long as the slice sends them.
+At the end of the stream it reads ``DROPPED_BEATS`` and fails the run unless
+the records and the rise of ``DROPPED_BEATS`` add up to the beats sent and
+both are above zero.
+
 Every run also checks the record format on every record that the slice
 presents (``rec_valid`` high), taken or not: bits 127:119 must be zero.
 The top's timing sets them to constant 0 by case analysis at each slice's
@@ -129,7 +138,11 @@ not zero``.
      - An orphan as the first beat after reset and enable. Microcode
        refused while enabled. A disable with transactions outstanding, a
        reload and an enable once the bus is idle. Every engine disabled
-       with a burst under way, and with a burst held before its AW.
+       with a burst under way, and with a burst held before its AW. Six
+       streams of 120 orphan RLAST beats of one engine, one a frame, with
+       that engine disabled 30 to 95 beats in, each checked for its records
+       and the rise of ``DROPPED_BEATS``. A reset ends the run, because the
+       model has no figure for the counters after these streams.
      - exists
    * - ``+test=resets``
      - Both resets at their minimum length from the start state, with an

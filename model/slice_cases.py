@@ -30,6 +30,9 @@ OP_GAPS = 0x0D
 OP_CONFIG = 0x0E
 OP_PAUSE = 0x0F
 OP_END = 0x10
+OP_TALLY_START = 0x11
+OP_RING_LATER = 0x12
+OP_TALLY_END = 0x13
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -62,7 +65,7 @@ class Words(list):
         self.model = model
 
     def append(self, value):
-        if value >> 568 not in (OP_FRAME, OP_EXPECT, OP_LATENCY, OP_WINDOW_START, OP_WINDOW_END):
+        if value >> 568 not in (OP_FRAME, OP_EXPECT, OP_LATENCY, OP_WINDOW_START, OP_WINDOW_END, OP_RING_LATER):
             self.model.advance(64)
         super().append(value)
 
@@ -128,7 +131,7 @@ class Script:
     # ring
 
     def ring(self, kind, address, data=0, allowed=None, expect=None, alternative=None, optional=False,
-             node=1, forward=False, unchanged=False, busy_header=None, after_ring_reset=False):
+             node=1, forward=False, unchanged=False, busy_header=None, after_ring_reset=False, later=None):
         self.sequence = (self.sequence + 1) & 0xFF
         header = (kind << 14) | ((node & 0xF) << 10) | self.sequence
         if expect is None:
@@ -144,7 +147,11 @@ class Script:
         payload |= int(after_ring_reset) << 154
         if busy_header is not None:
             payload |= 1 << 135 | busy_header << 136
-        self.words.append(word(OP_RING, payload=payload))
+        if later is not None:
+            # started that many clk cycles on, while the frames that follow keep flowing
+            self.words.append(word(OP_RING_LATER, later, payload=payload))
+        else:
+            self.words.append(word(OP_RING, payload=payload))
 
     def write(self, address, data, **options):
         status = self.model.register_write(address, data)
@@ -159,6 +166,12 @@ class Script:
         if status == tbm.STATUS_OKAY and "expect" not in options:
             options["expect"] = data
         self.ring(tbm.RING_READ, address, **options)
+
+    def tally_start(self):
+        self.words.append(word(OP_TALLY_START))
+
+    def tally_end(self, beats):
+        self.words.append(word(OP_TALLY_END, beats))
 
     def wait_ready(self, mask):
         self.words.append(word(OP_WAIT_READY, mask))
@@ -1112,8 +1125,42 @@ def case_enable_reload(seed, engines):
     qualifier_sweep(bus)
     random_traffic(bus, 200)
     finish_traffic(bus)
+    script.drain(64)
+    script.counters()
+
+    # an engine disabled during a stream of its beats, at several points
+    disable_streams(script, bus)
+
+    # where each disable lands follows the ring's timing, which the model does not
+    # know, so a reset brings the counters back to known values
+    script.reset(CLK_RESET_CYCLES)
     script.end()
     return script
+
+
+# (frame at which the ENGINE_ENABLE write starts, clk cycles before it starts)
+DISABLE_POINTS = [(10, 0), (10, 1), (40, 2), (40, 3), (70, 0), (70, 2)]
+STREAM_FRAMES = 120
+
+
+def disable_streams(script, bus):
+    """Orphan RLAST beats of one engine, one a frame, with that engine disabled during
+    the stream. The model gives the records of every beat, and the bench checks that
+    the slice sends the records of the first beats and counts every later beat in
+    DROPPED_BEATS."""
+    engines = bus.engines
+    full = (1 << engines) - 1
+    for index, (launch, delay) in enumerate(DISABLE_POINTS):
+        engine = index % engines
+        mask = full & ~(1 << engine)
+        script.tally_start()
+        for frame in range(STREAM_FRAMES):
+            if frame == launch:
+                script.ring(tbm.RING_WRITE, tbm.REG_ENGINE_ENABLE, mask, later=delay)
+            bus.send(r=tbm.RBeat(bus.id_in(engine), bus.data(), 0, 1))
+        script.tally_end(STREAM_FRAMES)
+        script.model.register_write(tbm.REG_ENGINE_ENABLE, mask)
+        script.enable(full)
 
 
 def qualifier_sweep(bus):

@@ -19,6 +19,9 @@ module tbm_slice_tb;
   localparam logic [7:0] OP_CONFIG         = 8'h0E;
   localparam logic [7:0] OP_PAUSE          = 8'h0F;
   localparam logic [7:0] OP_END            = 8'h10;
+  localparam logic [7:0] OP_TALLY_START    = 8'h11;
+  localparam logic [7:0] OP_RING_LATER     = 8'h12;
+  localparam logic [7:0] OP_TALLY_END      = 8'h13;
 
   localparam int SCRIPT_DEPTH  = 24576;
   localparam int CREDITS       = 6;
@@ -180,6 +183,11 @@ module tbm_slice_tb;
   int           reset_edges;
   bit           waiting;
   logic [127:0] waiting_data;
+  bit           tally_on;
+  logic [127:0] tally_expected [$];
+  int unsigned  tally_records;
+  logic [31:0]  tally_base;
+  bit           ring_later_busy;
 
   initial begin
     frame_valid     = 1'b0;
@@ -202,6 +210,9 @@ module tbm_slice_tb;
     latency_done    = 1'b0;
     reset_edges     = 0;
     waiting         = 1'b0;
+    tally_on        = 1'b0;
+    tally_records   = 0;
+    ring_later_busy = 1'b0;
     cycle           = 0;
     errors          = 0;
     scoreboard         = new();
@@ -269,7 +280,9 @@ module tbm_slice_tb;
       end
       if (rec_ready) begin
         records_seen++;
-        if (!scoreboard.observe(rec_data, message)) begin
+        if (tally_on) begin
+          tally_observe(rec_data);
+        end else if (!scoreboard.observe(rec_data, message)) begin
           fail(message);
         end
       end else begin
@@ -464,6 +477,73 @@ module tbm_slice_tb;
     fail($sformatf("ENGINE_READY never reached %08h (last %08h)", mask, seen));
   endtask
 
+  // a stream with a disable in it: the records must be exactly those of the first beats, in
+  // order, and every later beat must be counted in DROPPED_BEATS
+  task automatic tally_observe(input logic [127:0] bits);
+    if (tally_expected.size() == 0) begin
+      fail({"record beyond the stream's beats: ", record_text(bits)});
+    end else if (tally_expected[0] !== bits) begin
+      fail({"record out of the stream's order\n  seen     ", record_text(bits),
+            "\n  expected ", record_text(tally_expected[0])});
+      void'(tally_expected.pop_front());
+    end else begin
+      void'(tally_expected.pop_front());
+      tally_records++;
+      scoreboard.matched++;
+    end
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output bit ok, output logic [31:0] value);
+    bit got;
+    logic [63:0] response;
+    u_ring.transfer({ring_header(RING_READ, 4'd1, 2'd0, 8'hD0), address, 32'h0}, RING_TIMEOUT, got, response);
+    value = {response[15:0], response[31:16]};
+    ok = got && response[57:56] == STATUS_OKAY;
+    if (!ok) begin
+      fail($sformatf("register %04h not read", address));
+    end
+  endtask
+
+  task automatic tally_start();
+    bit ok;
+    drain(4);
+    read_register(16'h0005, ok, tally_base);
+    tally_expected.delete();
+    tally_records = 0;
+    tally_on = 1'b1;
+  endtask
+
+  task automatic ring_later(input logic [575:0] word);
+    ring_later_busy = 1'b1;
+    fork
+      begin
+        bit got;
+        logic [63:0] response;
+        repeat (int'(word[567:536])) @(posedge clk);
+        ring_access(word[511:0], got, response);
+        ring_later_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic tally_end(input int unsigned beats);
+    bit ok;
+    logic [31:0] dropped;
+    drain(32);
+    while (ring_later_busy) @(posedge clk);
+    read_register(16'h0005, ok, dropped);
+    dropped = dropped - tally_base;
+    $display("stream of %0d beats: %0d records, DROPPED_BEATS up by %0d", beats, tally_records, dropped);
+    if (ok && tally_records + dropped != beats) begin
+      fail($sformatf("%0d records and %0d dropped beats for %0d beats", tally_records, dropped, beats));
+    end
+    if (tally_records == 0 || dropped == 0) begin
+      fail("the disable fell outside the stream");
+    end
+    tally_on = 1'b0;
+    tally_expected.delete();
+  endtask
+
   // resets: assert away from both clock edges, hold for the given cycles of each clock
   task automatic clk_reset(input int cycles);
     @(posedge clk);
@@ -604,7 +684,11 @@ module tbm_slice_tb;
           queue_word(word);
         end
         OP_EXPECT: begin
-          scoreboard.add(payload[127:0]);
+          if (tally_on) begin
+            tally_expected.push_back(payload[127:0]);
+          end else begin
+            scoreboard.add(payload[127:0]);
+          end
         end
         OP_IDLE: begin
           repeat (int'(word[567:536])) @(posedge clk);
@@ -645,6 +729,15 @@ module tbm_slice_tb;
             fail($sformatf("record %0d cycles after the input register, above %0d",
                            latency_value, word[567:536]));
           end
+        end
+        OP_TALLY_START: begin
+          tally_start();
+        end
+        OP_RING_LATER: begin
+          ring_later(word);
+        end
+        OP_TALLY_END: begin
+          tally_end(word[567:536]);
         end
         OP_END: begin
           drain(64);
