@@ -577,6 +577,7 @@ Beats and W-dones for an engine that is not ready are counted in
 ``DROPPED_BEATS`` and dropped.
 Clearing the bit lowers ``ENGINE_READY`` in the same cycle and empties the
 engine's W-done queue.
+The W-dones emptied from the queue are not counted in ``DROPPED_BEATS``.
 A beat that was sent to the engine before ``ENGINE_READY`` fell completes and
 may emit its record, whether it is in the steering register or in E0 to E4.
 Every beat for the engine that is not yet sent when ``ENGINE_READY`` falls,
