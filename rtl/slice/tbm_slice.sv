@@ -125,6 +125,7 @@ module tbm_slice #(
   logic [6:0]           wd_id;
   logic [31:0]          wd_crc;
   logic                 wd_lost;
+  logic                 wd_owing;
   logic                 sig_dropped;
 
   tbm_write_tracker u_tracker (
@@ -144,6 +145,7 @@ module tbm_slice #(
     .wdone_id    (wd_id),
     .wdone_crc   (wd_crc),
     .wdone_lost  (wd_lost),
+    .wdone_owing (wd_owing),
     .sig_dropped (sig_dropped)
   );
 
@@ -199,6 +201,7 @@ module tbm_slice #(
     .b_id            (b_id),
     .b_resp          (b_resp),
     .tracker_ready   (tracker_ready),
+    .tracker_owing   (wd_owing),
     .engine_ready    (engine_ready),
     .engine_inflight (engine_inflight),
     .lane_free       (lane_free),

@@ -32,6 +32,7 @@ module tbm_steer #(
   input  logic [1:0]                     b_resp,
 
   input  logic                           tracker_ready,
+  input  logic                           tracker_owing,
 
   input  logic [N_ENGINES-1:0]           engine_ready,
   input  logic [N_ENGINES-1:0][2:0]      engine_inflight,
@@ -130,6 +131,11 @@ module tbm_steer #(
           grant[k] = 1'b0;
         end
       end
+    end
+
+    // no B while owed lost W-dones hold up the tracker's W-done queue
+    if (tracker_owing) begin
+      grant[B] = 1'b0;
     end
   end
 

@@ -17,6 +17,7 @@ module tbm_write_tracker (
   output logic [6:0]   wdone_id,
   output logic [31:0]  wdone_crc,
   output logic         wdone_lost,
+  output logic         wdone_owing,
 
   output logic         sig_dropped
 );
@@ -426,6 +427,25 @@ module tbm_write_tracker (
       sig_dropped <= drop;
     end
   end
+
+  // queued W-dones with owed writes; the W-dones behind them can then come
+  // later than a B sent now, so steering holds back every B meanwhile
+  logic [OUT_DEPTH-1:0] out_owing;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      out_owing <= '0;
+    end else begin
+      if (done_valid) begin
+        out_owing[out_tail] <= done_owed != '0;
+      end
+      if (out_pop) begin
+        out_owing[out_head] <= 1'b0;
+      end
+    end
+  end
+
+  assign wdone_owing = out_owing != '0;
 
   // a frame makes at most one W-done, one cycle after it is taken
   assign ready       = 2'(stage_valid) + out_count < 2'(OUT_DEPTH);

@@ -77,6 +77,7 @@ module tb_steer_records;
     .b_id            (b_id),
     .b_resp          (2'd0),
     .tracker_ready   (tracker_ready),
+    .tracker_owing   (1'b0),
     .engine_ready    (engine_ready),
     .engine_inflight (engine_inflight),
     .lane_free       (lane_free),

@@ -22,6 +22,7 @@ module tb_write_tracker;
   logic [6:0]   wdone_id;
   logic [31:0]  wdone_crc;
   logic         wdone_lost;
+  logic         wdone_owing;
   logic         sig_dropped;
 
   always #0.476 clk = !clk;
