@@ -306,9 +306,10 @@ own reset synchronizer may release one cycle earlier.
 A slice takes one frame a cycle while the id-bearing beats of each frame fall
 at most one in each engine and its records leave at one a cycle on average.
 With 2 engines, a frame with beats on all four id channels takes two cycles.
-The frame path of a slice stalls for three reasons only: two beats of a
-frame for one engine, record pressure, and a full W-done queue in the write
-tracker.
+The frame path of a slice stalls for four reasons only: two beats of a
+frame for one engine, record pressure, a full W-done queue in the write
+tracker, and a B while the write tracker's queue holds a W-done that owes
+lost W-dones.
 
 Record handshake
 ----------------
@@ -700,6 +701,11 @@ Where requests meet
        counted in ``SIG_DROPPED``. Its lost W-done follows the W-done of
        the youngest queued AW of its id, or goes at once when no AW of its
        id is queued, so every other write keeps its own signature.
+   * - A B while a W-done in the write tracker's queue owes lost W-dones
+     - The B waits in its frame until the owed lost W-dones have been
+       offered, and the frame path stalls meanwhile. The W-dones queued
+       behind them reach their engines first, so their writes keep their
+       signatures.
    * - A request that finds the engine's 128 context entries in use
      - The request is not tracked. With ``emit_overflow`` it emits a kind 2
        record. It is counted as lost ahead of the next request that its row

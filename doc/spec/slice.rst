@@ -222,11 +222,15 @@ until the tracker is emptied.
 W-done timing and enable
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A W-done enters a 3-place queue, and is offered at its engine's W-done port,
+A W-done enters a 3-place queue, and is offered at its engine's W-done port
 two cycles after the frame that completed the pairing left the decoder
-register.
+register, or later while the W-dones ahead of it are offered.
 That is never earlier than the cycle in which the AW itself is in the
 engine's E0, and always before a B from a later frame reaches E1.
+The place limit below bounds the wait behind W-dones that are offered once.
+A W-done with owed writes is offered once more for each of them, so while
+any W-done in the queue still owes writes, the tracker raises
+``wdone_owing`` and steering holds back every B.
 A B can still overtake its W-done if the engine's own W-done queue is full.
 The engine then marks the record's signature as lost.
 
@@ -254,6 +258,8 @@ Beats of one frame that meet in one engine go in the order B, R, AW, AR,
 one a cycle, so a frame with two beats for one engine takes two cycles.
 A beat for an engine whose ``ENGINE_READY`` bit is low is dropped and
 counted in ``DROPPED_BEATS``, and takes no cycle.
+A B for a ready engine waits while the tracker's ``wdone_owing`` is high,
+and the later beats of its frame for that engine wait with it.
 The frame leaves the decoder register when all of its beats are sent or
 dropped and the write tracker can take it.
 
@@ -269,8 +275,9 @@ The head W-done is offered at the W-done port of the engine of its id.
 It leaves when that engine takes it, or at once when the engine is not
 ready, in which case it is counted in ``DROPPED_BEATS``.
 
-The frame path stalls for three reasons only: two beats of a frame for one
-engine, record pressure, and a full W-done queue in the tracker.
+The frame path stalls for four reasons only: two beats of a frame for one
+engine, record pressure, a full W-done queue in the tracker, and a B while
+``wdone_owing`` is high.
 
 Record pressure
 ~~~~~~~~~~~~~~~
