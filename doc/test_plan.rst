@@ -113,7 +113,11 @@ not zero``.
        between two held signatures and one after the last. W in the frame
        of its AW while the hold is not empty. An AW dropped by the full AW
        queue whose id matches exactly one queued AW, at each of its 16
-       places.
+       places. A full AW queue whose last two AWs, P and X, are in
+       different engines, then 4 to 15 AWs of P's id that the queue drops,
+       so that X's W-done waits behind the lost W-dones that P owes. The B
+       of X comes 1 to 3 cycles after its WLAST, with idle cycles or the
+       first dropped bursts in between, and must carry X's own signature.
      - exists
    * - ``+test=beat_order``
      - A response and a request of one id in one frame, on an empty row and

@@ -834,6 +834,32 @@ def case_aw_queue_same_id(seed, engines):
     return script
 
 
+def owed_wdones(bus, queue):
+    """A full AW queue whose last two AWs, P and X, are in different engines, 4 to 15
+    dropped AWs of P's id owed by P, and the B of X 1 to 3 cycles after X's WLAST,
+    with idle cycles or the first dropped bursts in between."""
+    for bursts_between in (False, True):
+        for owed in range(4, 16):
+            for delay in range(1, 4):
+                p_id = bus.id_in(0, 64)
+                x_id = bus.id_in(1, 64)
+                others = bus.random.sample([i for i in range(128) if i not in (p_id, x_id)], queue - 2)
+                writes = [bus.new_write(id_value, 0, strobes=True) for id_value in others + [p_id, x_id]]
+                dropped = [bus.new_write(p_id, 0, strobes=True) for _ in range(owed)]
+                for write in writes + dropped:
+                    bus.send(aw=write)
+                for _ in writes:
+                    bus.send(w=bus.take_w())
+                if bursts_between:
+                    for _ in range(delay - 1):
+                        bus.send(w=bus.take_w())
+                    respond(bus, write=writes[-1])
+                else:
+                    respond(bus, write=writes[-1], gap=delay - 1)
+                finish_traffic(bus)
+                bus.script.drain()
+
+
 def case_early_w(seed, engines):
     hold = 4
     script, bus = new_case("early_w", 300, seed, engines)
@@ -939,6 +965,10 @@ def case_early_w(seed, engines):
         for write in writes:
             respond(bus, write=write)
     finish_traffic(bus)
+
+    # the W-done of X waits behind the lost W-dones that P owes, and the B of X
+    # comes soon after its WLAST
+    owed_wdones(bus, queue)
     script.end()
     return script
 
