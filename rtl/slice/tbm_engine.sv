@@ -197,6 +197,7 @@ module tbm_engine #(
   logic [12:0]  attr1;
   logic [1:0]   resp1;
   logic [31:0]  fold_data1;
+  logic         aw1;
   logic         bypass2;
   logic         bypass3;
 
@@ -214,6 +215,7 @@ module tbm_engine #(
     attr1      <= {len0, size0, burst0};
     resp1      <= resp0;
     fold_data1 <= fold_data0;
+    aw1        <= class0 == CLASS_AW;
     bypass2    <= v1 && row1 == row0;
     bypass3    <= v2 && row2 == row0;
   end
@@ -364,6 +366,8 @@ module tbm_engine #(
   logic [6:0]  free_entry;
   logic        alloc_ok;
   logic        overflow;
+  logic        untracked;
+  logic        lost;
   logic        head_lost;
   logic        pop_entry;
   logic        tail_lost;
@@ -379,6 +383,8 @@ module tbm_engine #(
   assign last_entry = count_now == 8'd1;
   assign alloc_ok   = do_alloc && !free_empty;
   assign overflow   = do_alloc && free_empty;
+  assign untracked  = v1 && aw1 && !word_alloc && !word_pop;
+  assign lost       = overflow || untracked;
   assign head_lost  = do_pop && !row_empty && lost_head_now != 4'd0;
   assign pop_entry  = do_pop && !row_empty && lost_head_now == 4'd0;
   assign tail_lost  = do_pop && row_empty && lost_after != 4'd0;
@@ -420,7 +426,7 @@ module tbm_engine #(
   end
 
   always_comb begin
-    if (overflow) begin
+    if (lost) begin
       lost_after_next = lost_after == 4'hF ? 4'hF : lost_after + 4'd1;
     end else if (alloc_ok) begin
       lost_after_next = 4'd0;
@@ -546,7 +552,7 @@ module tbm_engine #(
     .beat_row            (row1[WROW_BITS-1:0]),
     .beat_response       (word_pop),
     .beat_alloc          (alloc_ok),
-    .beat_overflow       (overflow),
+    .beat_lost           (lost),
     .beat_pop            (pop_entry),
     .beat_head_lost      (head_lost),
     .beat_tail_lost      (tail_lost),

@@ -30,7 +30,7 @@ module tbm_engine_wdone #(
   input  logic [WROW_BITS-1:0] beat_row,
   input  logic                 beat_response,
   input  logic                 beat_alloc,
-  input  logic                 beat_overflow,
+  input  logic                 beat_lost,
   input  logic                 beat_pop,
   input  logic                 beat_head_lost,
   input  logic                 beat_tail_lost,
@@ -89,11 +89,16 @@ module tbm_engine_wdone #(
   // a response on the same row has the head to itself this cycle, so that
   // it sees the W pointer unchanged and may take the head's signature
   logic proc_blocked;
+  logic head_fresh;
 
   assign proc_blocked = beat_valid && beat_response && beat_row == proc_row;
-  assign proc_discard = queue_valid[0] && !proc_blocked && proc_skip != '0;
-  assign proc_apply   = queue_valid[0] && !proc_blocked && proc_skip == '0 && proc_valid;
-  assign proc_done    = proc_discard || proc_apply;
+
+  // a W-done can reach place 0 while its AW is in E1, so a head that has just
+  // arrived waits one cycle for the AW to move the W pointer. After that a
+  // head with no write to land on belongs to no tracked write and is dropped
+  assign proc_done    = queue_valid[0] && !proc_blocked && !head_fresh;
+  assign proc_discard = proc_done && proc_skip != '0;
+  assign proc_apply   = proc_done && proc_skip == '0 && proc_valid;
 
   always_comb begin
     proc_next_valid = proc_valid;
@@ -188,7 +193,7 @@ module tbm_engine_wdone #(
     end else if (beat_alloc && !row_valid) begin
       beat_next_valid = 1'b1;
       beat_next_entry = beat_free_entry;
-    end else if (beat_overflow && !row_valid && row_skip != SKIP_MAX) begin
+    end else if (beat_lost && !row_valid && row_skip != SKIP_MAX) begin
       beat_next_skip = row_skip + 1'b1;
     end
   end
@@ -255,6 +260,11 @@ module tbm_engine_wdone #(
       queue_row[i]  <= next_row[i];
       queue_crc[i]  <= next_crc[i];
       queue_lost[i] <= next_lost[i];
+    end
+    if (rst || flush) begin
+      head_fresh <= 1'b0;
+    end else begin
+      head_fresh <= accept && slot == 0;
     end
   end
 
