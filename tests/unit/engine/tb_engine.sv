@@ -662,14 +662,12 @@ module tb_engine #(
   task automatic test_queued_signature();
     int takes_before;
     takes_before = takes;
+    send(AW, id_of(9), 32'h5000_1000, 8'd2);
     send(AW, id_of(10), 32'h5000_0000, 8'd1);
     idle(6);
     queue_wdone(id_of(9));
     queue_wdone(id_of(10));
-    idle(3);
     send(B, id_of(10), 0, 0, 2'd0);
-    idle(3);
-    send(AW, id_of(9), 32'h5000_1000, 8'd2);
     idle(6);
     send(B, id_of(9), 0, 0, 2'd0);
     drain();
@@ -731,16 +729,16 @@ module tb_engine #(
       send(RLAST, id_of(22), 0, 0, 2'd0, random_data());
     end
 
-    // lost write whose W-done waits behind another row's
+    // lost write whose W-done is still queued behind another row's when its B comes
     idle(4);
-    queue_wdone(id_of(23));
     send(AW, id_of(25), 32'h8B00_0000, 8'd7);
-    queue_wdone(id_of(25));
-    idle(6);
-    send(B, id_of(25), 0, 0, 2'd0);
     send(RLAST, id_of(3), 0, 0, 2'd0, random_data());
     idle(4);
     send(AW, id_of(23), 32'h8C00_0000, 8'd8);
+    idle(6);
+    queue_wdone(id_of(23));
+    queue_wdone(id_of(25));
+    send(B, id_of(25), 0, 0, 2'd0);
     idle(6);
     send(B, id_of(23), 0, 0, 2'd0);
     send(RLAST, id_of(4), 0, 0, 2'd0, random_data());
