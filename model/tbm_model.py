@@ -295,6 +295,8 @@ class Row:
     # [kind, Entry or None, serial, W-done taken]. The lost W-done of a dropped AW comes
     # here at once, although the slice sends it behind those of the older writes of its id
     wdone_order: list = field(default_factory=list)
+    # lost writes beyond the W pointer's skip count, whose W-dones find no write to land on
+    skip_short: int = 0
     signature: int = 0
     started: bool = False
     resp: int = 0
@@ -334,12 +336,17 @@ class Engine:
         self.count(word)
         row = self.row(direction, request.id)
         if not word.alloc:
+            # an AW that its word does not allocate is a lost write of its row
+            if direction:
+                self.lost_write(row, serial)
             return
         self.release()
         if self.used >= self.model.contexts and not self.model.full_rate:
             if any(frame_number != self.model.cycle for _, frame_number in self.freed):
                 raise ModelError("a request finds the store full while an entry is on its way back")
         if self.used < self.model.contexts:
+            if direction and row.skip_short:
+                raise ModelError(f"write on id {request.id:#x} allocated while its W pointer skips too few")
             entry = Entry(request, frame.stamp, lost_ahead=row.lost)
             row.lost = 0
             row.entries.append(entry)
@@ -347,19 +354,26 @@ class Engine:
             if direction:
                 row.wdone_order.append(["entry", entry, serial, False])
             return
-        # a count stops at its limit, and the responses of the requests beyond it pop
-        # entries early or find the row empty
-        row.lost = min(row.lost + 1, LOST_LIMIT)
         if direction:
-            row.wdone_order.append(["lost", None, serial, False])
-            if len(row.wdone_order) > SKIP_LIMIT and all(item[0] == "lost" for item in row.wdone_order):
-                raise ModelError(f"more lost writes on id {request.id:#x} than a W pointer can skip")
+            self.lost_write(row, serial)
+        else:
+            row.lost = min(row.lost + 1, LOST_LIMIT)
         if word.emit_overflow:
             # not tracked, so the address is zero
             self.model.emit(Record(
                 id=request.id, dir=direction, tag=frame.tag,
                 len=request.len, size=request.size, burst=request.burst,
                 kind=KIND_OVERFLOW, code=word.code))
+
+    def lost_write(self, row, serial):
+        # a count stops at its limit, and the responses of the requests beyond it pop
+        # entries early or find the row empty
+        row.lost = min(row.lost + 1, LOST_LIMIT)
+        # the W-dones that the model takes early still come in AW order at the engine
+        if all(item[0] == "lost" for item in row.wdone_order):
+            if len(row.wdone_order) - row.skip_short >= SKIP_LIMIT:
+                row.skip_short += 1
+        row.wdone_order.append(["lost", None, serial, False])
 
     def wdone(self, id_value, crc, sig_lost, serial):
         # a W-done belongs to its own AW, whatever the order in which the W-dones of an id arrive
@@ -383,6 +397,8 @@ class Engine:
             entry.sig_lost = sig_lost
         while row.wdone_order and row.wdone_order[0][3]:
             row.wdone_order.pop(0)
+        # the W-dones that the skip count missed come last and are dropped
+        row.skip_short = min(row.skip_short, len(row.wdone_order))
 
     def response(self, frame, direction, beat):
         if direction:

@@ -116,6 +116,49 @@ class Engine(unittest.TestCase):
         with self.assertRaises(tbm.ModelError):
             model.frame(tbm.Frame(w=tbm.WBeat(1)))
 
+    def test_unallocated_writes_are_lost_writes(self):
+        # FIXED bursts are counted only, and their W-dones never land on a tracked write
+        words = tbm.default_microcode()
+        for lock in (0, 1):
+            words[tbm.microcode_address(tbm.CLASS_AW, lock << 2)] = tbm.Microcode(count=1).pack()
+        model = tbm.SliceModel()
+        for address, value in enumerate(words):
+            model.register_write(tbm.REG_MICROCODE + address, value)
+        model.register_write(tbm.REG_ENGINE_ENABLE, 1)
+        for addr, burst, data in ((0xA, 1, 0xAAAA), (0xB, 0, 0xBBBB), (0xC, 2, 0xCCCC)):
+            model.frame(tbm.Frame(aw=tbm.Request(0, addr, burst=burst), w=tbm.WBeat(data)))
+        records = [model.frame(tbm.Frame(b=tbm.BBeat(0)))[0] for _ in range(4)]
+        self.assertEqual([(r.kind, r.addr, r.crc) for r in records],
+                         [(tbm.KIND_DONE, 0xA, tbm.crc32(tbm.beat_bytes(0xAAAA))),
+                          (tbm.KIND_LOST, 0, 0),
+                          (tbm.KIND_DONE, 0xC, tbm.crc32(tbm.beat_bytes(0xCCCC))),
+                          (tbm.KIND_ORPHAN, 0, 0)])
+        self.assertEqual(model.engine[0].counters[0], 3)
+
+    def test_wdones_beyond_the_skip_count_are_dropped(self):
+        # 32 lost writes ahead of their bursts: the skip count holds 31, and the W-done
+        # beyond it finds no write and is dropped
+        model = enabled_model(contexts=1, aw_depth=32)
+        model.frame(tbm.Frame(ar=tbm.Request(4)))
+        for _ in range(32):
+            model.frame(tbm.Frame(aw=tbm.Request(0)))
+        self.assertEqual(model.engine[0].row(1, 0).skip_short, 1)
+        for value in range(32):
+            model.frame(tbm.Frame(w=tbm.WBeat(value)))
+        self.assertEqual(model.engine[0].row(1, 0).skip_short, 0)
+        kinds = [model.frame(tbm.Frame(b=tbm.BBeat(0)))[0].kind for _ in range(16)]
+        self.assertEqual(kinds, [tbm.KIND_LOST] * 15 + [tbm.KIND_ORPHAN])
+
+        # the model does not follow a write allocated while W-dones beyond the count are owed
+        model = enabled_model(contexts=1, aw_depth=32)
+        model.frame(tbm.Frame(ar=tbm.Request(4)))
+        for _ in range(32):
+            model.frame(tbm.Frame(aw=tbm.Request(0)))
+        model.frame(tbm.Frame(r=tbm.RBeat(4, 0, 0, 1)))
+        model.advance(8)
+        with self.assertRaises(tbm.ModelError):
+            model.frame(tbm.Frame(aw=tbm.Request(0)))
+
     def test_entry_returns_three_cycles_after_its_response(self):
         model = enabled_model(contexts=1)
         model.frame(tbm.Frame(ar=tbm.Request(2)))
