@@ -31,18 +31,21 @@ Reference model
      - Transaction model of a slice: takes frames and ring accesses and
        gives the records in order, the counters and the ring responses. It
        follows the beat order, the write tracker's pairing, hold and AW
-       queue, lost requests with the limit of 15 on each lost count, W-dones
-       of lost writes, and engine enable and clear. It stops with an error
-       where a lost count past its limit would make the W pointer skip too
-       few W-dones, which it does not follow.
+       queue, lost requests with the limit of 15 on each lost count, AWs
+       that their word does not allocate, W-dones of lost writes, and engine
+       enable and clear. It stops with an error where a lost count past its
+       limit would make the W pointer skip too few W-dones, and where a
+       write is allocated while W-dones beyond the skip count of 31 are
+       still owed, which it does not follow.
      - exists
    * - ``model/test_model.py`` (``make model-check``)
      - Checks the model against figures and cases of the specification:
        the CRC-32 check value ``CBF43926`` of "123456789", strobed bytes
        counted as 00, frame and record fields, a response and a request in
        one frame, lost requests ahead of an entry, the W-done of a lost
-       write, entry reuse three cycles after its response, the lost count's
-       limit, and the hold overflow.
+       write, an AW that its word does not allocate among tracked writes,
+       W-dones beyond the skip count, entry reuse three cycles after its
+       response, the lost count's limit, and the hold overflow.
      - exists
    * - ``model/slice_cases.py`` (``make slice-cases``)
      - Writes each slice run's script and expected records into
@@ -107,6 +110,14 @@ not zero``.
        request more. Sixteen lost writes on every write row of both full
        engines, with each row's AWs ahead of its bursts, so that the count
        after the tail stops at 15 and the last B of each row is an orphan.
+       Then AW words that do not allocate: one AW and its single-beat burst
+       a frame at 1,000 frames per kcycle (``FIGURE frames_per_kcycle_2``),
+       and FIXED bursts left unallocated among tracked writes on each row,
+       where every tracked write's record must carry its own signature.
+       Last, 32 lost writes of one id ahead of their bursts in a store full
+       of reads, so that the W pointer's skip count stops at 31, and the
+       W-done beyond it must be dropped for the writes and responses behind
+       it to pass.
      - exists
    * - ``+test=early_w``
      - One early burst more than the hold, then ordinary writes. A drop
@@ -240,7 +251,7 @@ Unit tests
    * - ``tests/unit/engine/tb_engine.sv`` (``run.py``)
      - The engine against its own reference at 2, 3 and 4 engines: the
        context store filled, allocated and lost requests mixed on one row,
-       a lost write whose W-done waits behind another row's, random traffic,
+       a B of a lost write that finds its W-done still queued, random traffic,
        and no unknown control output after reset.
      - exists
    * - ``tests/unit/slice_units/tb_write_tracker.sv``

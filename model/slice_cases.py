@@ -352,7 +352,7 @@ class Bus:
 
 
 def random_traffic(bus, frames, max_writes=20, max_reads=30, write_lengths=(0, 1, 2),
-                   read_lengths=(0, 1, 2, 3, 4), strobes=True, spread=True):
+                   read_lengths=(0, 1, 2, 3, 4), strobes=True, spread=True, rows=32):
     """Frames with up to one beat of every channel, each in its own engine."""
     n = bus.engines
     for _ in range(frames):
@@ -376,10 +376,10 @@ def random_traffic(bus, frames, max_writes=20, max_reads=30, write_lengths=(0, 1
         bus.random.shuffle(free)
         unfinished = sum(1 for write in bus.writes if write.sent < len(write.beats))
         if free and len(bus.writes) < max_writes and unfinished < 12:
-            aw = bus.new_write(bus.id_in(free.pop()), bus.random.choice(write_lengths), strobes,
+            aw = bus.new_write(bus.id_in(free.pop(), rows), bus.random.choice(write_lengths), strobes,
                                burst=bus.random.choice((0, 1, 2)), lock=bus.random.choice((0, 0, 0, 1)))
         if free and len(bus.reads) < max_reads:
-            ar = bus.new_read(bus.id_in(free.pop()), bus.random.choice(read_lengths),
+            ar = bus.new_read(bus.id_in(free.pop(), rows), bus.random.choice(read_lengths),
                               [bus.random.choice((0, 0, 1, 2, 3)) for _ in range(8)],
                               burst=bus.random.choice((0, 1, 2)), lock=bus.random.choice((0, 0, 0, 1)))
         w = bus.take_w() if aw is not None or bus.next_w() is not None else None
@@ -728,8 +728,81 @@ def case_overflow(seed, engines):
         bus.send(aw=aw, w=w, b=b)
     finish_traffic(bus)
     script.drain()
+    unallocated_writes(script, bus, engines, contexts)
     script.end()
     return script
+
+
+def reload(script, words):
+    script.enable(0)
+    for engine in range(script.model.engines):
+        script.load_microcode(engine, words)
+    script.enable((1 << script.model.engines) - 1)
+
+
+def unallocated_writes(script, bus, engines, contexts):
+    # AW words that count and do not allocate: one AW and its single-beat burst a frame,
+    # and every frame must be taken at full rate
+    words = tbm.default_microcode()
+    for qualifier in range(8):
+        words[tbm.microcode_address(tbm.CLASS_AW, qualifier)] = tbm.Microcode(count=1).pack()
+    reload(script, words)
+    script.window_start()
+    for index in range(160):
+        write = bus.new_write(bus.id_in(index % engines, rows=4), 0, strobes=True)
+        bus.send(aw=write, w=bus.take_w())
+    script.window_end(1000, label=2)
+    finish_traffic(bus)
+    script.drain()
+
+    # FIXED bursts not allocated, the others tracked, mixed on each row: AWs ahead of
+    # their bursts, then at random with the burst in the AW's frame or later. Every
+    # tracked write's record carries its own signature
+    words = tbm.default_microcode()
+    for lock in (0, 1):
+        words[tbm.microcode_address(tbm.CLASS_AW, lock << 2)] = tbm.Microcode(count=1).pack()
+    reload(script, words)
+    for engine in range(engines):
+        shapes = ((1, 0), (0, 1), (1, 2), (0, 0), (0, 2), (2, 1), (1, 0), (0, 0), (2, 0))
+        writes = [bus.new_write(engine + engines * 3, length, strobes=True, burst=burst, lock=index % 2)
+                  for index, (burst, length) in enumerate(shapes)]
+        for write in writes:
+            bus.send(aw=write)
+        while bus.next_w() is not None:
+            bus.send(w=bus.take_w())
+        for write in writes:
+            respond(bus, write=write)
+    random_traffic(bus, 400, max_writes=12, rows=2)
+    finish_traffic(bus)
+    script.drain()
+
+    # 32 lost writes of one id ahead of their bursts in engine 0, whose store is full of
+    # reads: 16 queued in the write tracker, 15 dropped and owed by the 16th, and the 32nd
+    # in the frame of the first burst. The W pointer's skip count stops at 31, and the
+    # W-done beyond it must be dropped, so that the writes of another id behind it and the
+    # reads' responses still pass. Then tracked writes of the same id
+    reload(script, tbm.default_microcode())
+    reads = fill(bus, 0, contexts)
+    lost = [bus.new_write(engines * 40, 0, strobes=True) for _ in range(32)]
+    for write in lost[:-1]:
+        bus.send(aw=write)
+    bus.send(aw=lost[-1], w=bus.take_w())
+    while bus.next_w() is not None:
+        bus.send(w=bus.take_w())
+    for write in lost:
+        respond(bus, write=write)
+    for _ in range(8):
+        write = bus.new_write(engines * 41, 0, strobes=True)
+        bus.send(aw=write, w=bus.take_w())
+    for read in reads:
+        respond(bus, read=read)
+    finish_traffic(bus)
+    script.drain(4)
+    for _ in range(4):
+        write = bus.new_write(engines * 40, 0, strobes=True)
+        bus.send(aw=write, w=bus.take_w())
+    finish_traffic(bus)
+    script.drain()
 
 
 def case_table_patterns(seed, engines):
