@@ -704,6 +704,10 @@ Where requests meet
      - The request is not tracked. With ``emit_overflow`` it emits a kind 2
        record. It is counted as lost ahead of the next request that its row
        allocates, and a later request allocates as soon as an entry is free.
+   * - An AW whose microcode word does not set ``alloc``
+     - The write is not tracked and counts as a lost request of its row.
+       Its B uses it up with a kind 3 record, and its W-done is discarded.
+       The frame path does not wait for it.
    * - A response on a row with lost requests ahead of its head entry
      - The response uses up one lost request and emits a kind 3 record.
        Each response is matched to its own request.
@@ -771,7 +775,10 @@ Limits
        shifted against their requests until the row is empty
    * - W-dones that a row's W pointer still has to discard
      - 31
-     - further discards are applied to the next allocated write
+     - further W-dones are dropped while the row has no allocated write
+       waiting for one, and otherwise land on the row's next allocated
+       writes, each one write early, until one finds none. The frame path
+       never waits for them.
    * - dropped AWs owed by the youngest queued AW of their id
      - 15
      - the next drop gets its lost W-done at once and every queued AW of

@@ -285,6 +285,10 @@ A word with ``alloc`` and ``pop`` both set acts as ``pop`` alone.
      - no free entry
      - the row's count after the tail counts one more lost request
      - ``emit_overflow``: kind 2
+   * - AW with neither ``alloc`` nor ``pop``
+     - any
+     - the row's count after the tail counts one more lost request
+     - never
    * - ``pop``
      - ``lost_head`` above zero
      - ``lost_head`` counts one less
@@ -305,6 +309,13 @@ A word with ``alloc`` and ``pop`` both set acts as ``pop`` alone.
 Responses thus use up the lost requests ahead of an entry before they pop
 it, and each response is matched to its own request.
 A brief overflow loses only the requests that found the store full.
+An AW that its word does not allocate is a lost write in the same way, so
+its B gives a kind 3 record and its W-done is discarded (see the W-done
+port), while the allocated writes of the row keep their own signatures.
+An AR that its word does not allocate leaves the row unchanged.
+An AW whose word sets ``pop`` acts as a response and is no write of its
+row, so its W-done is treated like one beyond a count's limit (see the
+limits below), and the default words never set it.
 
 ``fold`` and ``merge_resp`` act on the row of every beat, whatever its
 entries.
@@ -349,7 +360,8 @@ W-done port
 
 ``wdone_ready`` is high while ``ready`` is high and the queue of 4 W-dones
 has a free place.
-The W-dones of one id arrive in the order of its AWs.
+The W-dones of one id arrive in the order of its AWs, and a W-done is taken
+at the port no earlier than the cycle in which its AW is in E0.
 
 The W-dones of a write row step through the row's writes in request order,
 allocated and lost alike.
@@ -368,15 +380,22 @@ Each cycle the queue head is processed against its row's W pointer:
   successor, with the lost count between them as its skip count.
   Without a successor, the pointer moves past the tail, with the row's count
   after the tail as its skip count.
-* Else the write is not yet allocated (its AW is still ahead of E1), and the
-  head waits.
+* Else the W-done has no write to land on and is dropped, leaving the
+  pointer as it is.
+  This happens only to the W-dones that a count missed at its limit, and
+  to the W-done of an AW whose word sets ``pop``.
 
 A request on a row whose W pointer is past the tail points it at the new
 entry, or, when lost, adds one to the skip count.
 A request in E1 on the head's row sees the pointer after the head's step in
 the same cycle.
+The head waits in two cases.
+In the cycle after it entered place 0 it waits, because its own AW can be
+in E1 in that cycle and has then not yet moved the pointer.
 A response in E1 on the head's row has the head to itself in that cycle, and
 the head waits.
+The head therefore never waits for a later request, whatever the
+microcode.
 
 A response that completes the write at the W pointer (the pointer at its
 entry, or at its lost request, with nothing left to skip before it) takes
@@ -389,7 +408,8 @@ If there is none, the W-done is late: the record has ``sig_lost`` set, and
 one more W-done of the row is discarded when it arrives.
 A response that finds the W pointer still owing such discards does not
 search the queue, and its record also has ``sig_lost`` set.
-A later allocated write never receives an earlier write's signature.
+Within the limits below, a later allocated write never receives an earlier
+write's signature.
 
 Enable and clear
 ~~~~~~~~~~~~~~~~
@@ -610,7 +630,11 @@ Limits
        and the responses left over emit orphan records
    * - skip count of a W pointer
      - 31
-     - further W-dones to discard are applied to the next allocated write
+     - the count stays at 31, and the W-dones beyond it are dropped when
+       they find the pointer past the tail. If the row allocates a write
+       before they arrive, they land on it and on the row's later writes,
+       each one write early, until one of them finds the pointer past the
+       tail. The frame path never waits for them.
    * - latency
      - 65535
      - the record's latency is 65535
