@@ -655,7 +655,8 @@ The address is ``{class, qualifier}``.
      - Action when set
    * - 0
      - alloc
-     - allocate a context entry and append it to the row
+     - allocate a context entry and append it to the row; an AW whose
+       word clears it is counted as a lost request of its row
    * - 1
      - pop
      - pop the row's head entry
