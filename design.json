@@ -72,7 +72,8 @@
       "+test=latency",
       "+test=ring",
       "+test=resets",
-      "+test=stream"
+      "+test=stream",
+      "+test=gaps"
     ]
   },
   "spec": "doc/spec.rst",

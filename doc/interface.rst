@@ -431,6 +431,9 @@ in the meantime, which can only happen when the controller breaks the rule
 above.
 A request whose flits are not on consecutive cycles frees the node and is
 discarded without a response.
+Such a request with a node field of 9 to 15 is taken by no node, and it
+leaves ``ring_out`` with only the flits that it had and a DECERR response
+header.
 
 An access to a ``clk``-domain register crosses between the clocks by a
 four-phase request and acknowledge handshake through two-stage

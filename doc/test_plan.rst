@@ -226,6 +226,17 @@ checks the top and slice counters over the ring.
        a B ahead of its WLAST with the engines disabled before the WLAST
        and enabled again, after which both ids keep their signatures.
      - exists
+   * - ``+test=gaps``
+     - Requests to the ring head cut short by a gap in ``valid``, each
+       followed by 40 idle ``ring_clk`` cycles. A read header alone gets no
+       response, and the ``ID`` read after it is answered C0A4 0000 0108
+       0000. A slice's request after a header alone passes the ring head
+       whole. ``SLICE_MAP`` writes of two and three flits get no response
+       and leave the register unchanged. A read past the last slice, cut to
+       two flits, leaves ``ring_out`` as two flits with a DECERR header, and
+       the accesses after it and a write past the last slice are answered
+       correctly.
+     - exists
 
 Unit tests
 ----------
@@ -274,7 +285,8 @@ Unit tests
      - exists
    * - ``tests/unit/top_units/tb_ring_head.sv``
      - Top registers, refused ``SLICE_MAP`` write, counters, DECERR past
-       the last slice, and each reset alone.
+       the last slice, requests of one to three flits cut short by a gap,
+       for the ring head and past the last slice, and each reset alone.
      - exists
 
 Protocol models

@@ -284,9 +284,13 @@ Slice 7's ``ring_out`` is registered before ``ring_out`` at the pins.
 A flit therefore spends one ``ring_clk`` cycle in the ring head on its way
 in and one on its way out.
 
-The ring head counts the flits of each packet from its header.
+The ring head counts the flits of each packet from its header, on the way
+in and on the way back from slice 7, and a gap in ``valid`` ends the packet
+as it does in a slice's ring node.
 It takes a request with node field 0 when it holds no other request, and
 discards one that arrives while it does, including all four flits.
+A request that it takes and that is cut short by a gap frees the ring head
+and is discarded without a response.
 A request that it takes is answered in this way:
 
 .. list-table::
@@ -314,6 +318,9 @@ in every other case, including every write response.
 A request that comes back from slice 7 is turned into a response of the
 matching type with status DECERR, node field 0, the sequence field and the
 address flit unchanged, and zero data flits.
+Such a request that is cut short comes back cut short, and it leaves
+``ring_out`` with only the flits that it has, its header changed in the same
+way.
 
 The ``clk`` side answers one cycle after the bridge presents a request.
 A write to ``FRAMES_IN``, ``UNMAPPED``, ``WRONG_PORT`` or ``RECORDS_OUT`` ends

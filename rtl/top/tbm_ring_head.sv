@@ -50,7 +50,7 @@ module tbm_ring_head #(
     in_data <= ring_in_data;
   end
 
-  // incoming packet framing
+  // incoming packet framing, ended by a gap in valid
   logic [1:0] in_position;
   logic       in_header;
   logic       header_here;
@@ -60,18 +60,20 @@ module tbm_ring_head #(
   assign header_here = in_header && !in_data[15] && (in_data[13:10] == 4'd0);
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (ring_rst || !in_valid) begin
       in_position <= 2'd0;
-      swallow     <= 1'b0;
     end else begin
-      if (in_valid) begin
-        in_position <= in_position + 2'd1;
-      end
-      if (header_here) begin
-        swallow <= 1'b1;
-      end else if (in_valid && (in_position == 2'd3)) begin
-        swallow <= 1'b0;
-      end
+      in_position <= in_position + 2'd1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      swallow <= 1'b0;
+    end else if (header_here) begin
+      swallow <= 1'b1;
+    end else if (!in_valid || (in_position == 2'd3)) begin
+      swallow <= 1'b0;
     end
   end
 
@@ -116,7 +118,9 @@ module tbm_ring_head #(
           end
         end
         RECEIVE: begin
-          if (in_valid && (in_position == 2'd3)) begin
+          if (!in_valid) begin
+            state <= IDLE;
+          end else if (in_position == 2'd3) begin
             state <= DECODE;
           end
         end
@@ -197,18 +201,18 @@ module tbm_ring_head #(
   assign unclaimed_header = return_header && !chain_in_data[15];
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (ring_rst || !chain_in_valid) begin
       return_position <= 2'd0;
-      unclaimed       <= 1'b0;
     end else begin
-      if (chain_in_valid) begin
-        return_position <= return_position + 2'd1;
-      end
-      if (unclaimed_header) begin
-        unclaimed <= 1'b1;
-      end else if (chain_in_valid && (return_position == 2'd3)) begin
-        unclaimed <= 1'b0;
-      end
+      return_position <= return_position + 2'd1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      unclaimed <= 1'b0;
+    end else if (return_header) begin
+      unclaimed <= unclaimed_header;
     end
   end
 

@@ -46,6 +46,10 @@ module tbm_top_tb;
   wire  [31:0]  rec_tkeep;
   wire          ring_in_valid;
   wire  [15:0]  ring_in_data;
+  wire          driver_in_valid;
+  wire  [15:0]  driver_in_data;
+  logic         cut_valid = 1'b0;
+  logic [15:0]  cut_data = '0;
   wire          ring_out_valid;
   wire  [15:0]  ring_out_data;
   wire  [37:0]  scan_out;
@@ -73,6 +77,10 @@ module tbm_top_tb;
     .scan_in        (38'h0),
     .scan_out       (scan_out)
   );
+
+  // packets cut short go in beside the ring driver's own
+  assign ring_in_valid = driver_in_valid || cut_valid;
+  assign ring_in_data  = cut_valid ? cut_data : driver_in_data;
 
   // errors and verdict
   int errors = 0;
@@ -286,8 +294,8 @@ module tbm_top_tb;
   tbm_ring_driver u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (driver_in_valid),
+    .ring_in_data   (driver_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data)
   );
@@ -357,6 +365,18 @@ module tbm_top_tb;
     if (data !== expected) begin
       fail($sformatf("%s (node %0d address %h) reads %h, expected %h", name, node, address, data, expected));
     end
+  endtask
+
+  // the first flits of a packet, then valid low
+  task automatic send_cut(logic [63:0] packet, int flits);
+    for (int index = 0; index < flits; index++) begin
+      @(posedge ring_clk);
+      cut_valid <= 1'b1;
+      cut_data  <= packet[16*(3-index) +: 16];
+    end
+    @(posedge ring_clk);
+    cut_valid <= 1'b0;
+    cut_data  <= '0;
   endtask
 
   // configuration

@@ -747,6 +747,52 @@
     if (double_beats == 0 || double_beats == beats_taken) fail("the stream never carried both one and two records a beat");
   endtask
 
+  // requests cut short by a gap in valid get no response and change nothing
+  task automatic check_no_answer(string what);
+    repeat (40) @(posedge ring_clk);
+    while (u_ring.strays() != 0) fail($sformatf("%s answered with %h", what, u_ring.take()));
+  endtask
+
+  task automatic run_gaps();
+    bit [31:0] value;
+    bit [7:0]  cut_sequence;
+
+    reset_both(RST_CYCLES);
+    ring_write(0, TOP_SLICE_MAP + 4, 32'h00000155);
+
+    // a read header alone, then the ID read
+    send_cut(ring_packet(RING_READ, 0, TOP_ID, 32'h0, 8'h72), 1);
+    check_no_answer("a read header alone");
+    ring_sequence = 8'ha4;
+    ring_expect(0, TOP_ID, 32'h00000108, "top ID after a read header alone");
+
+    // the next packet of a slice passes the ring head whole
+    send_cut(ring_packet(RING_READ, 0, TOP_FRAMES_IN, 32'h0, ring_sequence++), 1);
+    check_no_answer("a read header alone before a slice's packet");
+    ring_read(1, SLICE_ID, value);
+
+    // writes of two and three flits
+    for (int flits = 2; flits <= 3; flits++) begin
+      send_cut(ring_packet(RING_WRITE, 0, TOP_SLICE_MAP + 4, 32'h000003a5, ring_sequence++), flits);
+      check_no_answer($sformatf("a SLICE_MAP write of %0d flits", flits));
+      ring_expect(0, TOP_SLICE_MAP + 4, 32'h00000155, $sformatf("SLICE_MAP 4 after a write of %0d flits", flits));
+    end
+
+    // a request past the last slice comes back cut short, with a DECERR header
+    cut_sequence = ring_sequence++;
+    u_ring.tolerate = 1'b1;
+    send_cut(ring_packet(RING_READ, 15, SLICE_ID, 32'h0, cut_sequence), 2);
+    check_no_answer("a read past the last slice of two flits");
+    u_ring.tolerate = 1'b0;
+    if (u_ring.fragments != 1 || u_ring.partial[0] !== ring_header(RING_READ_RESPONSE, 4'd0, STATUS_DECERR, cut_sequence)) begin
+      fail($sformatf("a read past the last slice of two flits left %0d cut packets at ring_out, the first flit %h",
+                     u_ring.fragments, u_ring.partial[0]));
+    end
+    ring_expect(0, TOP_SLICE_MAP + 4, 32'h00000155, "SLICE_MAP 4 after a cut packet came back");
+    ring_read(8, SLICE_ID, value);
+    ring_write(SLICES + 1, SLICE_ENGINE_ENABLE, 32'hffffffff, STATUS_DECERR);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": run_workload();
@@ -755,6 +801,7 @@
       "ring":     run_ring();
       "resets":   run_resets();
       "stream":   run_stream();
+      "gaps":     run_gaps();
       default:    fail($sformatf("no run named %s", name));
     endcase
   endtask

@@ -99,7 +99,7 @@ module tb_ring_head;
   /* verilator lint_on PINCONNECTEMPTY */
 
   // slice ring nodes: take node 1, forward others with the node field less one,
-  // answer reads with the address and slice number
+  // answer reads with the address and slice number, end a packet at a gap
   for (genvar s = 0; s < SLICES; s++) begin : g_node
     logic [1:0]  position;
     logic        holding;
@@ -137,7 +137,10 @@ module tb_ring_head;
               out_data[13:10] <= chain_data[s][13:10] - 4'd1;
             end
           end
-        end else if (sending != 3'd0) begin
+        end else if (sending == 3'd0) begin
+          position <= '0;
+        end else begin
+          position  <= '0;
           out_valid <= 1'b1;
           case (sending)
             3'd4:    out_data <= {1'b1, header[14], 4'd0, 2'd0, header[7:0]};
@@ -226,6 +229,40 @@ module tb_ring_head;
     end
   endtask
 
+  // the first flits of a packet, then valid low for 40 cycles; returns the flits seen at ring_out
+  task automatic send_cut(input logic [1:0] kind, input logic [3:0] node, input logic [15:0] address,
+                          input logic [31:0] wdata, input int flits, output int out_flits,
+                          output logic [15:0] out_header);
+    logic [15:0] packet [4];
+    packet[0] = {kind, node, 2'd0, 8'h5c};
+    packet[1] = address;
+    packet[2] = wdata[15:0];
+    packet[3] = wdata[31:16];
+    out_flits = 0;
+    out_header = 'x;
+    for (int i = 0; i < flits + 40; i++) begin
+      @(negedge ring_clk);
+      if (ring_out_valid) begin
+        if (out_flits == 0) begin
+          out_header = ring_out_data;
+        end
+        out_flits++;
+      end
+      ring_in_valid = (i < flits);
+      ring_in_data  = (i < flits) ? packet[i] : 16'd0;
+    end
+  endtask
+
+  task automatic expect_discard(string name, logic [1:0] kind, logic [15:0] address, logic [31:0] wdata,
+                                int flits);
+    int          out_flits;
+    logic [15:0] out_header;
+    send_cut(kind, 4'd0, address, wdata, flits, out_flits, out_header);
+    if (out_flits != 0) begin
+      fail($sformatf("%s of %0d flits: %0d flits at ring_out, the first %h", name, flits, out_flits, out_header));
+    end
+  endtask
+
   localparam logic [1:0] WRITE  = 2'd0;
   localparam logic [1:0] READ   = 2'd1;
   localparam logic [1:0] OKAY   = 2'd0;
@@ -284,6 +321,32 @@ module tb_ring_head;
     end
     expect_access("node 9", READ, 4'd9, 16'h0003, 32'd0, DECERR, 32'd0);
     expect_access("node 15 write", WRITE, 4'd15, 16'h0003, 32'hFFFF_FFFF, DECERR, 32'd0);
+
+    // packets cut short by a gap: nothing taken, no response, the next packet served
+    expect_discard("ID read", READ, 16'h0000, 32'd0, 1);
+    expect_access("ID read after a cut read", READ, 4'd0, 16'h0000, 32'd0, OKAY, 32'h0000_0108);
+    expect_discard("ID read", READ, 16'h0000, 32'd0, 3);
+    access(READ, 4'd1, 16'h0003, 32'd0, 8'h5d, status, rdata, cycles);
+    if (status !== OKAY || rdata !== 32'h0000_0003) begin
+      fail($sformatf("slice 0 read after a cut read: status %0d data %h", status, rdata));
+    end
+    for (int flits = 1; flits <= 3; flits++) begin
+      expect_discard("SLICE_MAP 3 write", WRITE, 16'h0013, 32'h0000_0155, flits);
+      expect_access("SLICE_MAP 3 after a cut write", READ, 4'd0, 16'h0013, 32'd0, OKAY, 32'h0000_022A);
+    end
+    for (int flits = 1; flits <= 3; flits++) begin
+      int          out_flits;
+      logic [15:0] out_header;
+      send_cut(READ, 4'd12, 16'h0003, 32'd0, flits, out_flits, out_header);
+      if (out_flits != flits || out_header !== {2'd3, 4'd0, DECERR, 8'h5c}) begin
+        fail($sformatf("read of node 12 cut to %0d flits came back as %0d flits, the first %h",
+                       flits, out_flits, out_header));
+      end
+      access(READ, 4'd2, 16'h0003, 32'd0, 8'h5e, status, rdata, cycles);
+      if (status !== OKAY || rdata !== 32'h0001_0003) begin
+        fail($sformatf("slice 1 read after a cut packet came back: status %0d data %h", status, rdata));
+      end
+    end
 
     // clk side in reset
     rst_n = 1'b0;
