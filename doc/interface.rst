@@ -54,8 +54,8 @@ An input is ignored while the logic behind it is in reset.
      - 512
      - ``clk``
      - ignored
-     - input delay 380 ps, read only with ``capN_valid``, bits 511:465 not
-       captured
+     - input delay 380 ps, read only with ``capN_valid``, bits 104:94,
+       169:159 and 511:465 not captured
    * - ``cap0_credit``, ``cap1_credit``
      - out
      - 1
@@ -163,7 +163,8 @@ before the slice's clock.
      - 1, 512
      - ``clk``
      - ignored
-     - input 610 ps, -20 ps, slice frame protocol, bits 511:465 driven low
+     - input 610 ps, -20 ps, slice frame protocol, bits 104:94, 169:159 and
+       511:465 driven low
    * - ``frame_credit``
      - out
      - 1

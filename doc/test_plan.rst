@@ -171,6 +171,9 @@ takes the record stream with the AXI4-Stream rules and acts as ring
 controller with one packet outstanding.
 It predicts each slice's records from the traffic that it generates and
 checks the top and slice counters over the ring.
+Every frame that it sends carries nonzero random AW and AR cache, prot and
+qos, and in every run each frame at a slice's ``frame_data`` pins must have
+those bits and the reserved bits low.
 
 .. list-table::
    :header-rows: 1

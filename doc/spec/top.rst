@@ -7,9 +7,24 @@ Two capture ports take frames from the array, a router sends each frame by
 its tag to one slice over a broadcast trunk, a merge tree collects the
 slices' records into the record stream, and the ring head terminates the
 register ring and holds the top registers.
-Inside the top only the 465 used bits of a frame are stored and moved.
-Bits 511 to 465 of each capture port are not captured, and
-``frame_data[511:465]`` is driven low at every slice.
+Inside the top only the 443 bits of a frame that a slice reads are stored
+and moved: tag, stamp, AW and AR without cache, prot and qos, W, R and B.
+The AW cache, prot and qos (bits 104:94), the AR's (bits 169:159) and the
+reserved bits 511:465 of each capture port are not captured, and the same
+bits of ``frame_data`` are driven low at every slice.
+The stored frame keeps the remaining fields in their order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stored bits
+     - Frame bits
+   * - 93:0
+     - 93:0 (tag, stamp, AW from valid to lock)
+   * - 147:94
+     - 158:105 (AR from valid to lock)
+   * - 442:148
+     - 464:170 (W, R and B)
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +107,7 @@ port waits.
 The router output registers of both ports drive the trunk with no logic
 after them, so that the whole cycle is left for the wire of about 300 um to
 the farthest feed registers.
-Only the two 465-bit router outputs cross the die.
+Only the two 443-bit router outputs cross the die.
 Each feed register is placed beside its slice's frame pins and selects port
 0 or port 1 by a registered select from the router.
 
@@ -204,7 +219,7 @@ A write that leaves the slice disabled is accepted whatever its tag.
 Feed registers
 --------------
 
-``tbm_frame_trunk`` holds one 465-bit feed register and one valid flop per
+``tbm_frame_trunk`` holds one 443-bit feed register and one valid flop per
 slice.
 The feed register is loaded only in a cycle in which the router sent the
 slice a frame, through its own clock gate, and it drives ``frame_data``
@@ -389,13 +404,13 @@ the test enable so that scan shift clocks every flop.
 
    * - Register
      - Enable
-   * - capture register (465 bits, per port)
+   * - capture register (443 bits, per port)
      - ``capN_valid``
-   * - FIFO entry (465 bits, 3 per port)
+   * - FIFO entry (443 bits, 3 per port)
      - a write to that entry
-   * - router output register (465 bits, per port)
+   * - router output register (443 bits, per port)
      - a grant on that port
-   * - feed register (465 bits, per slice)
+   * - feed register (443 bits, per slice)
      - the slice's registered feed valid
    * - merge place (128 bits, 2 per leaf and 4 per node)
      - a write to that place

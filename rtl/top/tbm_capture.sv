@@ -1,5 +1,5 @@
 module tbm_capture #(
-  parameter int FRAME_BITS = 465,
+  parameter int FRAME_BITS = 443,
   parameter int DEPTH      = 3
 ) (
   input  logic                  clk,

@@ -1,5 +1,5 @@
 module tbm_frame_trunk #(
-  parameter int FRAME_BITS = 465,
+  parameter int FRAME_BITS = 443,
   parameter int SLICES     = 8
 ) (
   input  logic                         clk,

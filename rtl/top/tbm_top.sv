@@ -30,7 +30,7 @@ module tbm_top (
   output logic [37:0]  scan_out
 );
 
-  localparam int FRAME_BITS  = 465;
+  localparam int FRAME_BITS  = 443;
   localparam int RECORD_BITS = 128;
   localparam int SLICES      = 8;
 
@@ -57,7 +57,14 @@ module tbm_top (
   logic [1:0]            head_pop;
   logic [1:0]            frame_received;
 
-  // bits 511 to 465 are reserved, so they are not captured
+  // the fields that a slice reads, without the AW and AR cache, prot and qos
+  // (bits 104:94 and 169:159) and the reserved bits 511:465
+  logic [FRAME_BITS-1:0] cap_kept_0;
+  logic [FRAME_BITS-1:0] cap_kept_1;
+
+  assign cap_kept_0 = {cap0_frame[464:170], cap0_frame[158:105], cap0_frame[93:0]};
+  assign cap_kept_1 = {cap1_frame[464:170], cap1_frame[158:105], cap1_frame[93:0]};
+
   tbm_capture #(
     .FRAME_BITS (FRAME_BITS)
   ) u_capture_0 (
@@ -65,7 +72,7 @@ module tbm_top (
     .rst            (rst),
     .scan_en        (scan_en),
     .cap_valid      (cap0_valid),
-    .cap_frame      (cap0_frame[FRAME_BITS-1:0]),
+    .cap_frame      (cap_kept_0),
     .cap_credit     (cap0_credit),
     .head_valid     (head_valid[0]),
     .head_frame     (head_frame_0),
@@ -80,7 +87,7 @@ module tbm_top (
     .rst            (rst),
     .scan_en        (scan_en),
     .cap_valid      (cap1_valid),
-    .cap_frame      (cap1_frame[FRAME_BITS-1:0]),
+    .cap_frame      (cap_kept_1),
     .cap_credit     (cap1_credit),
     .head_valid     (head_valid[1]),
     .head_frame     (head_frame_1),
@@ -146,6 +153,16 @@ module tbm_top (
     .frame_data    (slice_frame_data)
   );
 
+  // slice frame pins, with the fields that are not kept driven low
+  logic [SLICES-1:0][511:0] slice_frame_pins;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_pins
+    logic [FRAME_BITS-1:0] kept;
+
+    assign kept = slice_frame_data[s*FRAME_BITS +: FRAME_BITS];
+    assign slice_frame_pins[s] = {47'd0, kept[442:148], 11'd0, kept[147:94], 11'd0, kept[93:0]};
+  end
+
   // record merge
   logic [SLICES-1:0]             slice_rec_valid;
   logic [SLICES-1:0]             slice_rec_ready;
@@ -205,7 +222,7 @@ module tbm_top (
     .clk            (clk),
     .rst_n          (rst_n),
     .frame_valid    (slice_frame_valid[0]),
-    .frame_data     ({47'd0, slice_frame_data[0*FRAME_BITS +: FRAME_BITS]}),
+    .frame_data     (slice_frame_pins[0]),
     .frame_credit   (slice_credit[0]),
     .rec_valid      (slice_rec_valid[0]),
     .rec_ready      (slice_rec_ready[0]),
@@ -225,7 +242,7 @@ module tbm_top (
     .clk            (clk),
     .rst_n          (rst_n),
     .frame_valid    (slice_frame_valid[1]),
-    .frame_data     ({47'd0, slice_frame_data[1*FRAME_BITS +: FRAME_BITS]}),
+    .frame_data     (slice_frame_pins[1]),
     .frame_credit   (slice_credit[1]),
     .rec_valid      (slice_rec_valid[1]),
     .rec_ready      (slice_rec_ready[1]),
@@ -245,7 +262,7 @@ module tbm_top (
     .clk            (clk),
     .rst_n          (rst_n),
     .frame_valid    (slice_frame_valid[2]),
-    .frame_data     ({47'd0, slice_frame_data[2*FRAME_BITS +: FRAME_BITS]}),
+    .frame_data     (slice_frame_pins[2]),
     .frame_credit   (slice_credit[2]),
     .rec_valid      (slice_rec_valid[2]),
     .rec_ready      (slice_rec_ready[2]),
@@ -265,7 +282,7 @@ module tbm_top (
     .clk            (clk),
     .rst_n          (rst_n),
     .frame_valid    (slice_frame_valid[3]),
-    .frame_data     ({47'd0, slice_frame_data[3*FRAME_BITS +: FRAME_BITS]}),
+    .frame_data     (slice_frame_pins[3]),
     .frame_credit   (slice_credit[3]),
     .rec_valid      (slice_rec_valid[3]),
     .rec_ready      (slice_rec_ready[3]),
@@ -285,7 +302,7 @@ module tbm_top (
     .clk            (clk),
     .rst_n          (rst_n),
     .frame_valid    (slice_frame_valid[4]),
-    .frame_data     ({47'd0, slice_frame_data[4*FRAME_BITS +: FRAME_BITS]}),
+    .frame_data     (slice_frame_pins[4]),
     .frame_credit   (slice_credit[4]),
     .rec_valid      (slice_rec_valid[4]),
     .rec_ready      (slice_rec_ready[4]),
@@ -305,7 +322,7 @@ module tbm_top (
     .clk            (clk),
     .rst_n          (rst_n),
     .frame_valid    (slice_frame_valid[5]),
-    .frame_data     ({47'd0, slice_frame_data[5*FRAME_BITS +: FRAME_BITS]}),
+    .frame_data     (slice_frame_pins[5]),
     .frame_credit   (slice_credit[5]),
     .rec_valid      (slice_rec_valid[5]),
     .rec_ready      (slice_rec_ready[5]),
@@ -325,7 +342,7 @@ module tbm_top (
     .clk            (clk),
     .rst_n          (rst_n),
     .frame_valid    (slice_frame_valid[6]),
-    .frame_data     ({47'd0, slice_frame_data[6*FRAME_BITS +: FRAME_BITS]}),
+    .frame_data     (slice_frame_pins[6]),
     .frame_credit   (slice_credit[6]),
     .rec_valid      (slice_rec_valid[6]),
     .rec_ready      (slice_rec_ready[6]),
@@ -345,7 +362,7 @@ module tbm_top (
     .clk            (clk),
     .rst_n          (rst_n),
     .frame_valid    (slice_frame_valid[7]),
-    .frame_data     ({47'd0, slice_frame_data[7*FRAME_BITS +: FRAME_BITS]}),
+    .frame_data     (slice_frame_pins[7]),
     .frame_credit   (slice_credit[7]),
     .rec_valid      (slice_rec_valid[7]),
     .rec_ready      (slice_rec_ready[7]),

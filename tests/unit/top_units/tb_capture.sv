@@ -2,7 +2,7 @@
 
 module tb_capture;
 
-  localparam int FRAME_BITS = 465;
+  localparam int FRAME_BITS = 443;
   localparam int DEPTH      = 3;
 
   logic                  clk = 1'b0;

@@ -2,7 +2,7 @@
 
 module tb_frame_path;
 
-  localparam int FRAME_BITS   = 465;
+  localparam int FRAME_BITS   = 443;
   localparam int SLICES       = 8;
   localparam int DEPTH        = 3;
   localparam int SLICE_BUFFER = 6;

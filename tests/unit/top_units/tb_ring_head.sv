@@ -73,7 +73,7 @@ module tb_ring_head;
 
   /* verilator lint_off PINCONNECTEMPTY */
   tbm_router #(
-    .FRAME_BITS (465),
+    .FRAME_BITS (443),
     .SLICES     (SLICES)
   ) u_router (
     .clk           (clk),
