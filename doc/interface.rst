@@ -54,8 +54,8 @@ An input is ignored while the logic behind it is in reset.
      - 512
      - ``clk``
      - ignored
-     - input delay 380 ps, read only with ``capN_valid``, bits 511:465 not
-       captured
+     - input delay 380 ps, read only with ``capN_valid``, bits 104:94,
+       169:159 and 511:465 not captured
    * - ``cap0_credit``, ``cap1_credit``
      - out
      - 1
@@ -163,7 +163,8 @@ before the slice's clock.
      - 1, 512
      - ``clk``
      - ignored
-     - input 610 ps, -20 ps, slice frame protocol, bits 511:465 driven low
+     - input 610 ps, -20 ps, slice frame protocol, bits 104:94, 169:159 and
+       511:465 driven low
    * - ``frame_credit``
      - out
      - 1
@@ -434,6 +435,9 @@ in the meantime, which can only happen when the controller breaks the rule
 above.
 A request whose flits are not on consecutive cycles frees the node and is
 discarded without a response.
+Such a request with a node field of 9 to 15 is taken by no node, and it
+leaves ``ring_out`` with only the flits that it had and a DECERR response
+header.
 
 An access to a ``clk``-domain register crosses between the clocks by a
 four-phase request and acknowledge handshake through two-stage

@@ -7,9 +7,24 @@ Two capture ports take frames from the array, a router sends each frame by
 its tag to one slice over a broadcast trunk, a merge tree collects the
 slices' records into the record stream, and the ring head terminates the
 register ring and holds the top registers.
-Inside the top only the 465 used bits of a frame are stored and moved.
-Bits 511 to 465 of each capture port are not captured, and
-``frame_data[511:465]`` is driven low at every slice.
+Inside the top only the 443 bits of a frame that a slice reads are stored
+and moved: tag, stamp, AW and AR without cache, prot and qos, W, R and B.
+The AW cache, prot and qos (bits 104:94), the AR's (bits 169:159) and the
+reserved bits 511:465 of each capture port are not captured, and the same
+bits of ``frame_data`` are driven low at every slice.
+The stored frame keeps the remaining fields in their order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stored bits
+     - Frame bits
+   * - 93:0
+     - 93:0 (tag, stamp, AW from valid to lock)
+   * - 147:94
+     - 158:105 (AR from valid to lock)
+   * - 442:148
+     - 464:170 (W, R and B)
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +107,7 @@ port waits.
 The router output registers of both ports drive the trunk with no logic
 after them, so that the whole cycle is left for the wire of about 300 um to
 the farthest feed registers.
-Only the two 465-bit router outputs cross the die.
+Only the two 443-bit router outputs cross the die.
 Each feed register is placed beside its slice's frame pins and selects port
 0 or port 1 by a registered select from the router.
 
@@ -204,7 +219,7 @@ A write that leaves the slice disabled is accepted whatever its tag.
 Feed registers
 --------------
 
-``tbm_frame_trunk`` holds one 465-bit feed register and one valid flop per
+``tbm_frame_trunk`` holds one 443-bit feed register and one valid flop per
 slice.
 The feed register is loaded only in a cycle in which the router sent the
 slice a frame, through its own clock gate, and it drives ``frame_data``
@@ -284,9 +299,13 @@ Slice 7's ``ring_out`` is registered before ``ring_out`` at the pins.
 A flit therefore spends one ``ring_clk`` cycle in the ring head on its way
 in and one on its way out.
 
-The ring head counts the flits of each packet from its header.
+The ring head counts the flits of each packet from its header, on the way
+in and on the way back from slice 7, and a gap in ``valid`` ends the packet
+as it does in a slice's ring node.
 It takes a request with node field 0 when it holds no other request, and
 discards one that arrives while it does, including all four flits.
+A request that it takes and that is cut short by a gap frees the ring head
+and is discarded without a response.
 A request that it takes is answered in this way:
 
 .. list-table::
@@ -314,6 +333,9 @@ in every other case, including every write response.
 A request that comes back from slice 7 is turned into a response of the
 matching type with status DECERR, node field 0, the sequence field and the
 address flit unchanged, and zero data flits.
+Such a request that is cut short comes back cut short, and it leaves
+``ring_out`` with only the flits that it has, its header changed in the same
+way.
 
 The ``clk`` side answers one cycle after the bridge presents a request.
 A write to ``FRAMES_IN``, ``UNMAPPED``, ``WRONG_PORT`` or ``RECORDS_OUT`` ends
@@ -382,13 +404,13 @@ the test enable so that scan shift clocks every flop.
 
    * - Register
      - Enable
-   * - capture register (465 bits, per port)
+   * - capture register (443 bits, per port)
      - ``capN_valid``
-   * - FIFO entry (465 bits, 3 per port)
+   * - FIFO entry (443 bits, 3 per port)
      - a write to that entry
-   * - router output register (465 bits, per port)
+   * - router output register (443 bits, per port)
      - a grant on that port
-   * - feed register (465 bits, per slice)
+   * - feed register (443 bits, per slice)
      - the slice's registered feed valid
    * - merge place (128 bits, 2 per leaf and 4 per node)
      - a write to that place
