@@ -431,8 +431,9 @@ The SDC files source ``/opt/signoff/sdc.tcl`` and, for the slice,
 ``views/tbm_slice_budgets.tcl``, and are read from the project's root.
 The timing models cover the ``func`` mode.
 In it the scan inputs and ``scan_en`` carry no arc, and neither do the
-reserved frame bits 511:465 and the upper half of ``rec_tkeep``, which the
-design does not use.
+capture frame bits that the design does not use (the AW and AR cache, prot
+and qos in bits 104:94 and 169:159, and the reserved bits 511:465), nor the
+upper half of ``rec_tkeep``.
 A model leaves out the exceptions that name ``-through`` or ``-to`` points,
 so it can be tighter than the SDC.
 Shift timing is given by the SDC and the flat reports.

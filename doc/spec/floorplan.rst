@@ -510,12 +510,13 @@ registers, the merge tree, the ring head and the clock root at its centre.
 The keep-out sits in the band's upper west part, so the horizontal traffic
 passes under it on M1 to M4 and over it on M6.
 
-The busiest crossing of the band is the frame trunk, 1,024 wires from the
-router at the west end to the feed registers of the east column.
+The busiest crossing of the band is the frame trunk, 886 wires (the 443
+stored bits of each port) from the router at the west end to the feed
+registers of the east column.
 Under the keep-out the band keeps 63 um of M2 and M4, and M6 runs over its
 whole height.
-That is about 1,300 M4 tracks and 1,680 M6 tracks, so the trunk uses about a
-third of the horizontal tracks where it passes the keep-out.
+That is about 1,300 M4 tracks and 1,680 M6 tracks, so the trunk uses about
+30% of the horizontal tracks where it passes the keep-out.
 
 The channel between the columns is 10.58 um wide and has 165 M7 tracks and
 220 M5 tracks for the vertical wires that reach rows 1 and 4, beside the M7
