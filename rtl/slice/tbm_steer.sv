@@ -114,6 +114,20 @@ module tbm_steer #(
     end
   end
 
+  // full W-done queues, now and in the previous cycle
+  logic wdone_full;
+  logic wdone_full_last;
+
+  assign wdone_full = (engine_ready & ~wdone_ready) != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wdone_full_last <= 1'b0;
+    end else begin
+      wdone_full_last <= wdone_full;
+    end
+  end
+
   // grants: one beat an engine, earlier beats first
   logic [3:0] drop;
   logic [3:0] want;
@@ -133,8 +147,10 @@ module tbm_steer #(
       end
     end
 
-    // no B while owed lost W-dones hold up the tracker's W-done queue
-    if (tracker_owing) begin
+    // no B while a W-done may wait in the tracker for more than one cycle: owed
+    // lost W-dones repeat at its head, or an engine refuses its W-done port now
+    // or did in the previous cycle, and the W-done of the B could be behind them
+    if (tracker_owing || wdone_full || wdone_full_last) begin
       grant[B] = 1'b0;
     end
   end
