@@ -118,6 +118,12 @@ not zero``.
        so that X's W-done waits behind the lost W-dones that P owes. The B
        of X comes 1 to 3 cycles after its WLAST, with idle cycles or the
        first dropped bursts in between, and must carry X's own signature.
+       Then Bs on the row of engine 0's head W-done keep that engine's
+       W-done queue full while more WLASTs for engine 0 arrive, so the
+       tracker's head W-done is refused with the W-done of a write X in
+       engine 1 behind it. The B of X comes 1 to 3 frames after its WLAST,
+       and once more with the queue full only in the cycle before the B of
+       X. Every record of X must carry its own signature.
      - exists
    * - ``+test=beat_order``
      - A response and a request of one id in one frame, on an empty row and

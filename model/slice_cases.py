@@ -860,6 +860,36 @@ def owed_wdones(bus, queue):
                 bus.script.drain()
 
 
+def full_wdone_queue(bus):
+    """The W-done queue of engine 0 kept full by Bs on the row of its head W-done while
+    more WLASTs for engine 0 arrive, and behind the tracker's head the W-done of X in
+    engine 1, whose B comes 1 to 3 frames after its WLAST. With gaps, the frames of
+    the fourth WLAST and of the WLAST of X carry no B, and every W-done of engine 0
+    is of the head's id, so the queue is full only in the cycle before the B of X."""
+    for gap in (False, True):
+        for delay in range(1, 4):
+            head_id = bus.id_in(0, 64)
+            if gap:
+                ids = [head_id] * 6
+            else:
+                ids = [head_id] + bus.random.sample([i for i in range(0, 128, bus.engines) if i != head_id], 4)
+            done = [bus.new_write(head_id, 0, strobes=True) for _ in range(len(ids) + delay - 2 * gap)]
+            for write in done:
+                bus.send(aw=write, w=bus.take_w())
+            waiting = [bus.new_write(id_value, 0, strobes=True) for id_value in ids]
+            x = bus.new_write(bus.id_in(1, 64), 0, strobes=True)
+            for write in waiting + [x]:
+                bus.send(aw=write)
+            for index in range(len(ids) + delay):
+                b = None
+                if not (gap and index in (3, len(ids))):
+                    b = bus.take_b(done.pop(0))
+                bus.send(w=bus.take_w(), b=b)
+            respond(bus, write=x)
+            finish_traffic(bus)
+            bus.script.drain()
+
+
 def case_early_w(seed, engines):
     hold = 4
     script, bus = new_case("early_w", 300, seed, engines)
@@ -969,6 +999,9 @@ def case_early_w(seed, engines):
     # the W-done of X waits behind the lost W-dones that P owes, and the B of X
     # comes soon after its WLAST
     owed_wdones(bus, queue)
+
+    # the W-done of X waits behind a W-done that a full W-done queue refuses
+    full_wdone_queue(bus)
     script.end()
     return script
 
