@@ -308,8 +308,9 @@ at most one in each engine and its records leave at one a cycle on average.
 With 2 engines, a frame with beats on all four id channels takes two cycles.
 The frame path of a slice stalls for four reasons only: two beats of a
 frame for one engine, record pressure, a full W-done queue in the write
-tracker, and a B while the write tracker's queue holds a W-done that owes
-lost W-dones.
+tracker, and a B while a W-done could wait in the write tracker, which is
+while its queue holds a W-done that owes lost W-dones or while an engine's
+W-done queue is full or was full one cycle before.
 
 Record handshake
 ----------------
@@ -706,6 +707,12 @@ Where requests meet
        offered, and the frame path stalls meanwhile. The W-dones queued
        behind them reach their engines first, so their writes keep their
        signatures.
+   * - A B while an engine's W-done queue is full
+     - The B waits in its frame while any engine's W-done queue is full and
+       for one cycle after, and the frame path stalls meanwhile. The
+       W-dones queued in the write tracker ahead of its own W-done reach
+       their engines first, so the B loses its signature only while its own
+       engine's W-done queue is full.
    * - A request that finds the engine's 128 context entries in use
      - The request is not tracked. With ``emit_overflow`` it emits a kind 2
        record. It is counted as lost ahead of the next request that its row

@@ -231,7 +231,13 @@ The place limit below bounds the wait behind W-dones that are offered once.
 A W-done with owed writes is offered once more for each of them, so while
 any W-done in the queue still owes writes, the tracker raises
 ``wdone_owing`` and steering holds back every B.
-A B can still overtake its W-done if the engine's own W-done queue is full.
+Steering also holds back every B while the W-done port of a ready engine is
+full and in the cycle after, because the W-done of the B could wait behind a
+W-done that such an engine refuses.
+When a B is granted, every W-done ahead of its own is then taken within one
+cycle, so its own W-done is offered at most one cycle after the grant.
+A B can overtake its W-done only while its own engine's W-done queue is
+full.
 The engine then marks the record's signature as lost.
 
 The tracker accepts a frame only while its W-done queue has a place for the
@@ -258,8 +264,10 @@ Beats of one frame that meet in one engine go in the order B, R, AW, AR,
 one a cycle, so a frame with two beats for one engine takes two cycles.
 A beat for an engine whose ``ENGINE_READY`` bit is low is dropped and
 counted in ``DROPPED_BEATS``, and takes no cycle.
-A B for a ready engine waits while the tracker's ``wdone_owing`` is high,
-and the later beats of its frame for that engine wait with it.
+A B for a ready engine waits while the tracker's ``wdone_owing`` is high
+and while the W-done port of a ready engine is full or was full in the
+previous cycle, and the later beats of its frame for that engine wait with
+it.
 The frame leaves the decoder register when all of its beats are sent or
 dropped and the write tracker can take it.
 
@@ -276,8 +284,8 @@ It leaves when that engine takes it, or at once when the engine is not
 ready, in which case it is counted in ``DROPPED_BEATS``.
 
 The frame path stalls for four reasons only: two beats of a frame for one
-engine, record pressure, a full W-done queue in the tracker, and a B while
-``wdone_owing`` is high.
+engine, record pressure, a full W-done queue in the tracker, and a B held
+back for W-dones (``wdone_owing`` or a full W-done port).
 
 Record pressure
 ~~~~~~~~~~~~~~~
