@@ -154,6 +154,7 @@ module tb_steer_records;
   int           cycle;
   logic [N-1:0] ready_before;
   bit           wd_enable;
+  bit           wd_refuse;
   int errors;
   int received [N];
   int beats_seen;
@@ -240,7 +241,7 @@ module tb_steer_records;
 
   always @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
-      wdone_ready[e] <= $urandom_range(0, 3) != 0;
+      wdone_ready[e] <= !wd_refuse || $urandom_range(0, 3) != 0;
     end
   end
 
@@ -345,6 +346,9 @@ module tb_steer_records;
         $display("latency from the decoder register to the output register: %0d cycles", cycle - presented);
       end
     end
+
+    // a full W-done port holds back every B, so ports refuse only from here on
+    wd_refuse = 1'b1;
 
     // light load, then every beat emitting against a stalled stream
     send_frames(2000, 100, 30, 0);
