@@ -12,3 +12,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/rtl/slice/tbm_record_builder.sv" -match "*b
 
 // microcode words are 28 bits
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/slice/tbm_slice_regs.sv" -match "*reg_wdata*"
+
+// the table and signature macros are 64 bits wide, wider than the fields kept in them
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/slice/tbm_engine.sv" -match "*table_rd*"
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/slice/tbm_engine.sv" -match "*signature_rd*"
