@@ -54,14 +54,22 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set added 0
 dict for {pin slack} $worst {
+    # an output port's hold cells go on the net that drives it
+    set object [get_pins -quiet $pin]
+    set port [expr {![llength $object]}]
+    if {$port} { set object [get_ports $pin] }
     set count [expr {int(ceil(($hold_margin - $slack) / $buffer_delay_ff))}]
-    set setup [get_property [get_pins $pin] slack_max]
+    set setup [get_property $object slack_max]
     if {$setup ne "INF" && $setup - $count * $buffer_delay_ss < 0} {
         set count [expr {max(0, int(floor($setup / $buffer_delay_ss)))}]
         puts "eco: $pin gets $count delay cells, limited by setup slack $setup"
     }
     for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+        if {$port} {
+            insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $object] -buffer_name eco_hold -net_name eco_hold
+        } else {
+            insert_buffer -buffer_cell $hold_buffer -load_pins $object -buffer_name eco_hold -net_name eco_hold
+        }
         incr added
     }
 }
