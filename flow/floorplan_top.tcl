@@ -27,8 +27,8 @@ lappend column_x [expr {[lindex $column_x 0] + $column_pitch}]
 set die_width [snap [expr {$west_strip + 2 * $slice_width + $slice_channel + $east_strip}] $slice_grid ceil]
 set die_height [snap [expr {$aspect * $die_width}] $row_height ceil]
 
-# band: rows 1 and 2 below it, 3 and 4 above, symmetric about it; it is just tall enough
-# for the keep-out and its halo to clear row 3. The row channels are rounded down to the
+# band: rows 1 and 2 below it, 3 and 4 above; it is at least tall enough for the keep-out
+# and its halo to clear row 3 with the rows symmetric about it. The row channels are rounded down to the
 # row grid, so that they stay within their width, and row 3 is then held clear of the halo.
 lassign $keepout_centre share_x share_y
 set reach [expr {$keepout_size / 2 + $keepout_halo}]
@@ -39,15 +39,22 @@ if {$margin < $core_margin} {
     error [format "slice %.2f x %.2f um leaves %.2f um at the outline's ends: the slice breaks w >= 1.59 h + 13.6" \
         $slice_width $slice_height $margin]
 }
-set row_y [list $margin]
-lappend row_y [snap [expr {$margin + $slice_height + $slice_channel}] $row_height floor]
+
+# row 1 stands so low that its slices' halo passes the core's edge: a strip of the core's
+# grid left below it was repaired with M8 straps closer together than the spacing rule
+# allows; the band then starts lower and grows by the same height
+set row_y [list [snap [expr {$core_margin + $macro_halo}] $row_height floor]]
+lappend row_y [snap [expr {[lindex $row_y 0] + $slice_height + $slice_channel}] $row_height floor]
 set band_y0 [expr {[lindex $row_y 1] + $slice_height}]
 set halo_top [expr {$share_y * $die_height + $reach + $keepout_clearance}]
 set band_y1 [snap [expr {max($band_y0 + $band, $halo_top)}] $row_height ceil]
 lappend row_y $band_y1
 lappend row_y [snap [expr {$band_y1 + $slice_height + $slice_channel}] $row_height floor]
-puts [format "floorplan: die %.2f x %.2f um, slice %.2f x %.2f um, band %.2f um, strap pitch %.3f um, margin %.2f um" \
-    $die_width $die_height $slice_width $slice_height [expr {$band_y1 - $band_y0}] $strap_pitch $margin]
+if {[lindex $row_y 3] + $slice_height > $die_height - $core_margin} {
+    error [format "row 4 ends at %.2f um, beyond the core" [expr {[lindex $row_y 3] + $slice_height}]]
+}
+puts [format "floorplan: die %.2f x %.2f um, slice %.2f x %.2f um, band %.2f um, strap pitch %.3f um, row 1 at %.2f um" \
+    $die_width $die_height $slice_width $slice_height [expr {$band_y1 - $band_y0}] $strap_pitch [lindex $row_y 0]]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

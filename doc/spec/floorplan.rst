@@ -470,7 +470,9 @@ a 10 um strip on the west edge and 8 um on the east edge:
 
 Rows 1 and 2 are placed R0 below the band, and rows 3 and 4 are placed MX
 above it, so that every slice's pin edge faces the band or a channel.
-The rows are symmetric about the band.
+Row 1 stands at the lowest row at which its slices' 1 um halo passes the
+core's south edge, so that no strip of the top's grid is left below the
+slices, and the band grows by what that frees.
 The slices stand on the 0.27 um row grid, so a 12 um channel is rounded down
 to 44 rows, and the channels between rows 1 and 2 and between rows 3 and 4
 are 11.88 um wide.
