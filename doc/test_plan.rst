@@ -123,10 +123,13 @@ not zero``.
        a frame at 1,000 frames per kcycle (``FIGURE frames_per_kcycle_2``),
        and FIXED bursts left unallocated among tracked writes on each row,
        where every tracked write's record must carry its own signature.
-       Last, 32 lost writes of one id ahead of their bursts in a store full
+       Then 32 lost writes of one id ahead of their bursts in a store full
        of reads, so that the W pointer's skip count stops at 31, and the
        W-done beyond it must be dropped for the writes and responses behind
-       it to pass.
+       it to pass. Last, in every engine, 24 lost writes of one id ahead of
+       their bursts and a tracked write of that id allocated after the
+       first burst, whose record carries its own signature only if the
+       skip count keeps its value above 15.
      - exists
    * - ``+test=early_w``
      - One early burst more than the hold, then ordinary writes. A drop

@@ -817,6 +817,29 @@ def unallocated_writes(script, bus, engines, contexts):
     finish_traffic(bus)
     script.drain()
 
+    # in each engine, 24 lost writes of one id ahead of their bursts, the first burst,
+    # then a tracked write of the id. Its W-done lands only after the other 23, so a
+    # skip count held above 15 decides the signature in its record
+    for engine in range(engines):
+        reads = fill(bus, engine, contexts)
+        id_value = engine + engines * 42
+        lost = [bus.new_write(id_value, 0, strobes=True) for _ in range(24)]
+        for write in lost:
+            bus.send(aw=write)
+        bus.send(w=bus.take_w(), r=bus.take_r(reads.pop(0)))
+        script.drain(4)
+        tracked = bus.new_write(id_value, 0, strobes=True)
+        bus.send(aw=tracked)
+        while bus.next_w() is not None:
+            bus.send(w=bus.take_w())
+        script.drain(4)
+        for write in lost + [tracked]:
+            respond(bus, write=write)
+        for read in reads:
+            respond(bus, read=read)
+        finish_traffic(bus)
+        script.drain()
+
 
 def case_table_patterns(seed, engines):
     script, bus = new_case("table_patterns", 300, seed, engines)
