@@ -822,7 +822,7 @@ def unallocated_writes(script, bus, engines, contexts):
     # skip count held above 15 decides the signature in its record
     for engine in range(engines):
         reads = fill(bus, engine, contexts)
-        id_value = engine + engines * 42
+        id_value = engine + engines * 11
         lost = [bus.new_write(id_value, 0, strobes=True) for _ in range(24)]
         for write in lost:
             bus.send(aw=write)
