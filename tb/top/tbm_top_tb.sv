@@ -423,15 +423,29 @@ module tbm_top_tb;
   endtask
 
   // the first flits of a packet, then valid low
+  logic [15:0] cut_flits [$];
+
+  // Cut flits are driven from a process of their own, as the ring driver's are.
+  // A nonblocking assignment in a task called from the initial block runs as a
+  // blocking one in the simulator, which races with the ring head's input register.
+  always @(posedge ring_clk) begin
+    if (cut_flits.size() != 0) begin
+      cut_valid <= 1'b1;
+      cut_data  <= cut_flits.pop_front();
+    end else begin
+      cut_valid <= 1'b0;
+      cut_data  <= '0;
+    end
+  end
+
   task automatic send_cut(logic [63:0] packet, int flits);
     for (int index = 0; index < flits; index++) begin
+      cut_flits.push_back(packet[16*(3-index) +: 16]);
+    end
+    while (cut_flits.size() != 0) begin
       @(posedge ring_clk);
-      cut_valid <= 1'b1;
-      cut_data  <= packet[16*(3-index) +: 16];
     end
     @(posedge ring_clk);
-    cut_valid <= 1'b0;
-    cut_data  <= '0;
   endtask
 
   // configuration
