@@ -206,8 +206,10 @@ controller with one packet outstanding.
 It predicts each slice's records from the traffic that it generates and
 checks the top and slice counters over the ring.
 Every frame that it sends carries nonzero random AW and AR cache, prot and
-qos, and in every run each frame at a slice's ``frame_data`` pins must have
-those bits and the reserved bits low.
+qos.
+The testbench reaches the design only through the top's ports, so the slice
+frame pins are checked by the unit testbench
+``tests/unit/top_units/tb_frame_pins.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +317,17 @@ Unit tests
      - Capture ports, router and feed registers with slice models: delivery
        in cycle 3 at the slice port, unmapped and wrong-port frames, one
        slice per port at full rate, and ``rst_n`` in mid-traffic.
+     - exists
+   * - ``tests/unit/top_units/tb_frame_pins.sv``
+     - The whole top RTL with a stand-in for ``tbm_slice``
+       (``tests/unit/top_units/tbm_slice.sv``) on every slice, which
+       returns 6 credits after reset and one for each frame and forwards
+       the ring unchanged. 400 frames
+       with nonzero AW and AR cache, prot and qos and random reserved bits
+       go in through both capture ports to all eight slices, mapped over
+       the ring. Every frame must reach its slice once, with bits 104:94,
+       169:159 and 511:465 of ``frame_data`` low and the other bits as
+       sent.
      - exists
    * - ``tests/unit/top_units/tb_record_merge.sv``
      - Rate with the stream always ready, random sources and sink, order
