@@ -18,8 +18,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -root_buf $clock_root_buffer \
     -buf_list $clock_buffers -clone_clock_gates -apply_ndr $clock_ndr -no_timing
 foreach slice [get_cells -filter "ref_name == tbm_slice" *] {
-    insert_buffer -buffer_cell $slice_clock_delay_cell -load_pins [get_pins [get_full_name $slice]/clk] \
-        -buffer_name slice_clock_delay -net_name slice_clock_delay
+    for {set i 0} {$i < $slice_clock_delay_count} {incr i} {
+        insert_buffer -buffer_cell $slice_clock_delay_cell -load_pins [get_pins [get_full_name $slice]/clk] \
+            -buffer_name slice_clock_delay -net_name slice_clock_delay
+    }
 }
 set_propagated_clock [all_clocks]
 

@@ -67,8 +67,10 @@ set clock_ndr none
 set clock_max_skew 30
 # the tree builder lines the top's registers up with the slice insertion that the slice's timing
 # view gives, its slowest register, which left the top's registers 25 to 35 ps behind the slices'
-# mean; one buffer of about that delay ahead of each slice's clk pin takes the difference out
+# mean; buffers of about that delay ahead of each slice's clk pin take the difference out. With
+# one, the slice of commit 1785800 still left them 27 ps behind at SS and 32 ps at FF.
 set slice_clock_delay_cell BUFx6f_ASAP7_75t_R
+set slice_clock_delay_count 2
 set clock_max_slew 60
 # flat, the mean arrival takes in the slices' registers, which sit about 25 ps ahead of the
 # top's at FF, so the capture inputs keep hold in hand for it
