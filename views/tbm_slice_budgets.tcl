@@ -2,7 +2,7 @@
 # where the routed top's contexts kept less than 20 ps (make budgets-slice-routed)
 set slice_skew_margin 50
 array set slice_budget {
-    credit_out_max 540
+    credit_out_max 570
     credit_out_min -20
     frame_in_max 610
     frame_in_min -20
@@ -15,8 +15,8 @@ array set slice_budget {
     ring_in_min -10
     ring_out_max 2330
     ring_out_min 0
-    scan_in_max 2600
+    scan_in_max 2660
     scan_in_min 10
     scan_out_max 2680
-    scan_out_min -10
+    scan_out_min -30
 }
