@@ -4,6 +4,8 @@ const
   -- 0 settled rules
   -- 1 steering counts only the beats in E0 to E4 against the staging lane
   -- 2 E1 selects against E2 only
+  -- 3 an AW that its word does not allocate leaves its row as it is, and a
+  --   W-done head with no write to land on waits for one
   VARIANT: 0;
 
   LIVE: 3;
@@ -15,6 +17,7 @@ const
   READS: true;
   WRITES: true;
   LATE_WDONE: true;
+  UNALLOCATED: true;
 
 type
   Txn: scalarset(LIVE + 1);
@@ -63,6 +66,7 @@ type
     queue: record
       n: 0..QUEUE;
       q: array [Place] of WriteDone;
+      fresh: boolean;
     end;
     signature: array [Entry] of record
       sig: Txn;
@@ -87,6 +91,7 @@ type
     read: Row;
     row: Row;
     entry: Entry;
+    unallocated: boolean;
     alloc: boolean;
     pop: boolean;
     queued: boolean;
@@ -208,6 +213,7 @@ begin
   end;
   f.queue.n := 0;
   undefine f.queue.q;
+  f.queue.fresh := false;
   undefine f.signature;
 end;
 
@@ -264,6 +270,20 @@ begin
          SameTxn(a.txn, b.txn) & SameTxn(a.sig, b.sig);
 end;
 
+-- a W-done of an earlier write of the id still queued when a B leaves E1 was
+-- late, and the discard that it owes can cost the B its signature
+function EarlierDone(i: Id; b: Txn): boolean;
+begin
+  for k: Place do
+    if k < engine.queue.n then
+      if engine.queue.q[k].id = i & engine.queue.q[k].sig != b then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- W pointer
 
 procedure Advance(var f: Flops; i: Id; e: Entry; extra: Count);
@@ -291,6 +311,14 @@ begin
     return;
   end;
 
+  -- a head that entered place 0 in the previous cycle can have its AW in E1
+  -- now, ahead of the W pointer
+  if f.queue.fresh & VARIANT != 3 then
+    cover f.pointer[i].skip = 0 & isundefined(f.pointer[i].entry)
+      "W-done: head waits for its AW in E1";
+    return;
+  end;
+
   if f.pointer[i].skip > 0 then
     f.pointer[i].skip := f.pointer[i].skip - 1;
   elsif !isundefined(f.pointer[i].entry) then
@@ -298,7 +326,7 @@ begin
     f.signature[e].lost := false;
     f.signature[e].sig := f.queue.q[0].sig;
     Advance(f, i, e, 0);
-  else
+  elsif VARIANT = 3 then
     return;
   end;
   RemoveDone(f, 0);
@@ -337,6 +365,21 @@ begin
   beat.rec.sig_lost := false;
 
   -- requests
+  if beat.class = AwBeat then
+    if beat.unallocated then
+      if VARIANT = 3 then
+        return;
+      end;
+      cover row.count > 0 "unallocated AW behind an allocated write";
+      assert f.after[d][i] < LIVE "lost count overflow";
+      f.after[d][i] := f.after[d][i] + 1;
+      if isundefined(f.pointer[i].entry) then
+        f.pointer[i].skip := f.pointer[i].skip + 1;
+      end;
+      return;
+    end;
+  end;
+
   if beat.class = AwBeat | beat.class = ArBeat then
     found := false;
     for g: Entry do
@@ -350,6 +393,7 @@ begin
       f.succ[e] := false;
       undefine f.link[e];
       undefine f.lost[e];
+      undefine f.signature[e];
       beat.alloc := true;
       beat.entry := e;
       cover f.after[d][i] > 0 & row.count > 0 "entry allocated behind a lost request";
@@ -529,7 +573,8 @@ end;
 
 -- one clock cycle
 
-procedure Clock(send: Send; i: Id; var t: Txn; len: 1..READ_BEATS; done: boolean; drain: boolean);
+procedure Clock(send: Send; i: Id; var t: Txn; len: 1..READ_BEATS; unallocated: boolean;
+                done: boolean; drain: boolean);
 var
   old: array [Stage] of Beat;
   beat: Beat;
@@ -614,6 +659,7 @@ begin
     Apply(engine, row, beat);
     beat.row := row;
     undefine beat.read;
+    undefine beat.unallocated;
 
     -- reference
     check := old[E1];
@@ -642,7 +688,7 @@ begin
       beat.excused := exists u: Txn do
         txn[u].live & txn[u].dir = Wr & txn[u].id = beat.id & txn[u].responded &
         !txn[u].wdone & u != beat.txn
-      end;
+      end | EarlierDone(beat.id, beat.txn);
     end;
   end;
   stage[E2] := beat;
@@ -650,6 +696,8 @@ begin
   stage[E0] := old[S];
 
   -- W-done from the write tracker, in time while its B is no further than E0
+  engine.queue.fresh := done & engine.queue.n = 0;
+  reference.queue.fresh := done & reference.queue.n = 0;
   if done then
     b := awaiting_done.q[0];
     txn[b].wdone := true;
@@ -692,6 +740,7 @@ begin
         Push(pending[Rd][i], t);
       else
         beat.class := AwBeat;
+        beat.unallocated := unallocated;
         txn[t].dir := Wr;
         txn[t].beats := 0;
         Push(pending[Wr][i], t);
@@ -745,10 +794,16 @@ begin
   return LANE - lane >= inflight + 1;
 end;
 
+-- the tracker offers a W-done no earlier than the cycle in which its AW is in E0
 function Inputs(done: boolean; drain: boolean): boolean;
 begin
   if done & (awaiting_done.n = 0 | engine.queue.n = QUEUE) then
     return false;
+  end;
+  if done & stage[S].valid & stage[S].class = AwBeat then
+    if stage[S].txn = awaiting_done.q[0] then
+      return false;
+    end;
   end;
   return !drain | lane > 0;
 end;
@@ -810,18 +865,22 @@ ruleset done: boolean; drain: boolean do
         u: Txn;
       begin
         u := t;
-        Clock(SendAr, i, u, len, done, drain);
+        Clock(SendAr, i, u, len, false, done, drain);
       end;
     end;
 
-    rule "AW"
-      WRITES & Inputs(done, drain) & Room() & live < LIVE & !txn[t].live
-    ==>
-    var
-      u: Txn;
-    begin
-      u := t;
-      Clock(SendAw, i, u, 1, done, drain);
+    -- the AW's microcode word sets alloc, or neither alloc nor pop
+    ruleset unallocated: boolean do
+      rule "AW"
+        WRITES & (UNALLOCATED | !unallocated) & Inputs(done, drain) & Room() & live < LIVE &
+        !txn[t].live
+      ==>
+      var
+        u: Txn;
+      begin
+        u := t;
+        Clock(SendAw, i, u, 1, unallocated, done, drain);
+      end;
     end;
   end;
 
@@ -833,7 +892,7 @@ ruleset done: boolean; drain: boolean do
     var
       t: Txn;
     begin
-      Clock(Idle, i, t, 1, done, drain);
+      Clock(Idle, i, t, 1, false, done, drain);
     end;
 
     rule "R"
@@ -842,7 +901,7 @@ ruleset done: boolean; drain: boolean do
     var
       t: Txn;
     begin
-      Clock(SendR, i, t, 1, done, drain);
+      Clock(SendR, i, t, 1, false, done, drain);
     end;
 
     rule "B"
@@ -851,7 +910,7 @@ ruleset done: boolean; drain: boolean do
     var
       t: Txn;
     begin
-      Clock(SendB, i, t, 1, done, drain);
+      Clock(SendB, i, t, 1, false, done, drain);
     end;
   end;
 end;
@@ -884,6 +943,12 @@ invariant "engine empty on an idle bus"
      table[d][i].count = 0 & table[d][i].lost_head = 0 & engine.after[d][i] = 0 &
      !table[d][i].sig_any
    end end);
+
+invariant "signature store word of an allocated write is its own"
+  forall e: Entry do
+    (!engine.free[e] & !isundefined(engine.signature[e].sig) & !isundefined(store[e])) ->
+    engine.signature[e].sig = store[e]
+  end;
 
 liveness "pipeline and W-done queue drain"
   engine.queue.n = 0 & forall s: Stage do !stage[s].valid end;
