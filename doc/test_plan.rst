@@ -359,17 +359,23 @@ models section of the specification.
      - One engine with two ids, cycle by cycle from the steering register
        to E4, with the ID table, links, free list, W-done queue and staging
        lane, and only the stalls and bypasses of the specification, against
-       a reference that applies each beat in one step. It runs in three
-       configurations (writes with W-dones in time, writes with late
-       W-dones, reads). Variant 1 (steering counts only the beats in E0 to
-       E4) fails as in R13, and variant 2 (E1 selects against E2 only)
-       fails on three ARs of one id two cycles apart.
+       a reference that applies each beat in one step. AWs whose word sets
+       neither alloc nor pop are lost writes of their row, and a W-done
+       head with no write to land on is dropped after its first cycle in
+       place 0. It runs in four configurations (writes with W-dones in
+       time, the same on one id with AWs that do not allocate, writes with
+       late W-dones, reads). Variant 1 (steering counts only the beats in
+       E0 to E4) fails as in R13, variant 2 (E1 selects against E2 only)
+       fails on three ARs of one id two cycles apart, and variant 3 (the
+       W-done port that leaves such an AW off its row and lets the head
+       wait) writes an AW's signature into the next allocated write.
      - exists
    * - ``tests/cases/murphi``
      - Each counterexample of the models written as a bus sequence with the
        records that the slice must emit: lost and allocated requests on one
-       row, drops between held signatures, the W-done of a lost write, and
-       AW queue overflow. The same sequences run in the slice runs named in
+       row, drops between held signatures, the W-done of a lost write, AW
+       queue overflow, and an AW that does not allocate ahead of an
+       allocated one. The same sequences run in the slice runs named in
        the review cases below. A bench that replays these files directly is
        planned.
      - exists

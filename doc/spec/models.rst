@@ -79,6 +79,16 @@ W-done queue with its port ahead of E1 in the cycle, and the steering stop of
 the record pressure rule.
 The only stall is the steering stop, and the only selection is the one in E1.
 
+Each AW chooses its microcode word: one that sets ``alloc``, or one that sets
+neither ``alloc`` nor ``pop``.
+An AW of the second kind counts as a lost write of its row, and its W-done
+is discarded in W-pointer order.
+The W-done queue head waits in the cycle after it entered place 0 and while
+E1 holds a B of its row, and otherwise a head with neither a skip count nor
+an entry at its W pointer is dropped.
+The write tracker offers a W-done no earlier than the cycle in which its AW
+is in E0.
+
 Each cycle the model compares the pipeline with a reference that applies
 every beat in one step, at the moment the beat leaves E1, to the true row.
 The reference shares the timing that the specification states (popped
@@ -87,34 +97,54 @@ The rows, with the row in E2 standing for its table word, and the request
 store, with the request in E2 standing for its entry, must equal the
 reference after every cycle, and every record leaving E4 must equal the
 record that the reference made for the same beat.
+A word of the signature store, once written for an allocated write, must
+hold that write's own signature.
 
 A run over reads and writes together does not finish within five minutes,
-so the model runs in three configurations:
+and neither does the in-time run of two ids with both AW words, so the model
+runs in four configurations:
 
 .. list-table::
    :header-rows: 1
 
    * - Configuration
      - Beats
+     - Ids
      - Entries
+     - AW words
      - W-dones
    * - writes, W-dones in time
      - AW, B
      - 2
+     - 2
+     - ``alloc``
      - enter the queue no later than the cycle in which their B enters the
        steering register
-   * - writes, late W-dones
+   * - writes on one id, W-dones in time
      - AW, B
      - 1
-     - any time after their AW, also after the B has left E0
+     - 2
+     - both
+     - as above
+   * - writes, late W-dones
+     - AW, B
+     - 2
+     - 1
+     - both
+     - any time from the cycle in which their AW is in E0, also after the B
+       has left E0
    * - reads
      - AR, R, RLAST
      - 2
+     - 2
+     -
      -
 
-Common sizes are two ids in the engine, three transactions outstanding, R
-bursts of one or two beats, a staging lane of 3 places and a W-done queue of
-2.
+Common sizes are three transactions outstanding, R bursts of one or two
+beats, a staging lane of 3 places and a W-done queue of 2.
+One id with two entries and three writes is the smallest size at which an
+AW that does not allocate sits between two allocated writes of its row, with
+its lost count kept between their entries.
 A transaction keeps its name until its record has left E4 and its W-done
 has arrived, and it counts against the three until then.
 
@@ -132,29 +162,36 @@ Results
    * - message model
      - 228,678
      - 1,756,859
-     - 10.6 s
+     - 7.5 s
      - no error, 12 covers reached
    * - pipeline, writes, W-dones in time
-     - 897,607
-     - 6,738,162
-     - 110.4 s
-     - no error, 4 covers reached
+     - 258,075
+     - 1,721,077
+     - 17.6 s
+     - no error, 5 covers reached
+   * - pipeline, writes on one id, W-dones in time
+     - 1,682,505
+     - 6,904,311
+     - 69.6 s
+     - no error, 6 covers reached
    * - pipeline, writes, late W-dones
-     - 610,947
-     - 4,335,414
-     - 71.3 s
-     - no error, 7 covers reached
+     - 1,760,531
+     - 12,997,149
+     - 146.2 s
+     - no error, 9 covers reached
    * - pipeline, reads
      - 728,653
      - 3,283,242
-     - 52.5 s
+     - 38.7 s
      - no error, 2 covers reached
 
 The covers show that the collisions happen: a write allocated behind a lost
 request, a lost W-done held behind a queued AW of its id, drops on both sides of a held signature, the W-done of a lost write
 discarded ahead of an allocated one and removed by its B, a B that takes its
 signature from the queue, a B ahead of its W-done, a B on a row that still
-owes a discard, and an E1 beat whose row is in both E2 and E3.
+owes a discard, an E1 beat whose row is in both E2 and E3, an AW without
+``alloc`` behind an allocated write, and a new queue head with no write to
+land on while its AW is in E1.
 
 Each model keeps the faults of the design review behind its constant
 ``VARIANT``, and each fails with it:
@@ -185,6 +222,13 @@ Each model keeps the faults of the design review behind its constant
      - E1 selects against E2 only
      - ID-table row differs from the reference after AR 1 a, AR 0 b, AR 1 c
        on consecutive cycles
+   * - ``run_model.py --set READS=false --set LATE_WDONE=false --set IDS=1
+       --set VARIANT=3 murphi/engine_pipeline.m``
+     - an AW that does not allocate leaves its row as it is, and a head with
+       no write to land on waits for one
+     - signature store word of an allocated write is not its own after 6
+       cycles, with AW 0 a (not allocated), AW 0 b and AW 0 c in the first
+       three and the W-done of a in the fifth
 
 The runner is ``python3 murphi/run_model.py``, run from the repository, and
 writes each counterexample as one step a line to ``build/model/NAME.trace``.
@@ -222,6 +266,33 @@ A drop goes out at once only when no AW of its id is queued.
 The message model holds the counts in the same way and now runs with a
 queue of one place, so every drop is checked.
 
+A W-done port that leaves an AW without ``alloc`` off its row, and whose
+queue head waits for an allocation when it has no write to land on, gives
+an earlier write's signature to a later one.
+With one id the pipeline model fails after 6 cycles (``--set VARIANT=3``),
+with AW 0 a (not allocated), AW 0 b and AW 0 c in
+the first three and the W-done of a in the fifth.
+The head waits until b is allocated and writes the signature of a into the
+word of b, without ``sig_lost``.
+With a counted as a lost write and the head dropped, the model passes.
+
+The one-cycle wait of a new head depends on the tracker's bound that a
+W-done comes no earlier than the cycle in which its AW is in E0.
+With W-dones allowed one cycle earlier, while the AW is in the steering
+register, the model fails after AW 0 a, AW 0 b with the W-done of a, AW 0 c
+with the W-done of b, and two idle cycles.
+The head of a is dropped in the cycle in which a is in E1, and the W-done of
+b lands on the entry of a.
+
+The wait also delays the discard of a late W-done by one cycle.
+With one context entry, after AW 1 a, B 1 a (its W-done late), an idle
+cycle, AW 1 b, B 1 b and the W-dones of a and b in the next two cycles, B b
+in E1 finds the discard of a still owed and has ``sig_lost`` set, although
+the W-done of b was in time.
+The engine section states this outcome (a response that finds discards
+owed does not search the queue), so the model now allows ``sig_lost`` for a B
+while an earlier W-done of its id is still in the queue.
+
 Popped entries return at the end of E3, so whether a request overflows
 depends on its distance from the response that freed the entry, not only on
 the order of beats.
@@ -242,10 +313,14 @@ response.
      - ``tests/cases/murphi/lost_write_wdone.txt``
    * - AW queue overflow
      - ``tests/cases/murphi/aw_queue_overflow.txt``
+   * - an AW that does not allocate ahead of an allocated write (head
+       waiting for an allocation)
+     - ``tests/cases/murphi/unallocated_aw_wdone.txt``
 
 Each case lists the bus in order, one beat a line, one frame per line:
-``AW id name``, ``AR id name len``, ``W name`` (the whole burst of that
-write), ``R id name`` with ``last`` on the last beat, ``B id name``.
+``AW id name`` (``AW id name unallocated`` for an AW whose word sets
+neither ``alloc`` nor ``pop``), ``AR id name len``, ``W name`` (the whole
+burst of that write), ``R id name`` with ``last`` on the last beat, ``B id name``.
 The ``record`` lines give the records that the slice must emit, in order,
 with the kind, the transaction and, for writes, the signature's owner or
 ``sig_lost``.
@@ -271,6 +346,8 @@ way.
   orphan R is one beat long.
   A response that arrives while a request of its id is outstanding cannot be
   told from a real one.
+* A W-done may enter the queue in the cycle in which its AW is in E0, the
+  earliest that the slice section allows.
 * A response may reach the engine in the cycle after its request.
   This covers every way of packing beats into frames under the beat order
   B, R, AW, AR.
@@ -298,11 +375,17 @@ What the models leave out
 * More than one engine, the steering crossbar and the other engines' lanes,
   the frame decoder, the record builder beyond the lane, and the response
   and latency fields of a record.
-* Microcode other than the default words, engine enable and clear in the
-  pipeline model, and the limits of the counts (15, 31 and 1023), which the
-  models never reach.
+* Microcode other than the default words and the AW word without
+  ``alloc``, engine enable and clear in the pipeline model, and the limits
+  of the counts (15, 31 and 1023), which the models never reach.
+  The dropped W-dones of the W-done port come only from an AW word that
+  sets ``pop`` and from a skip count at its limit, so the model never drops
+  one, and a head that waits for a later allocation passes as long as AWs
+  without ``alloc`` are counted as lost.
   The write tracker's owed counts stop at 15, and the fallback past that
   limit (every queued AW of the id flagged lost) is covered by the unit
   testbench of the write tracker only.
+* AWs that do not allocate meet two ids only together with late W-dones and
+  one context entry.
 * Resets, and the write tracker's own timing (its out queue and W-done
   delay), which the pipeline model replaces by the bounds above.
