@@ -15,6 +15,34 @@ proc extract_routed {} {
     read_constraints 1
 }
 
+# hold cells on late input paths
+# each hold cell on a path under the setup margin steps down one size while its endpoint keeps
+# the hold margin
+set eco_setup_margin 15
+set hold_cell_steps {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+proc step_hold_cells_down {} {
+    global eco_setup_margin hold_cell_steps hold_margin
+    set resized 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        set endpoint [get_property $path endpoint]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            set step [lsearch $hold_cell_steps [get_property $cell ref_name]]
+            if {$step < 0 || $step == [llength $hold_cell_steps] - 1} continue
+            if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] != 1} continue
+            replace_cell $cell [lindex $hold_cell_steps [expr {$step + 1}]]
+            if {[get_property $endpoint slack_min] < $hold_margin} {
+                replace_cell $cell [lindex $hold_cell_steps $step]
+            } else {
+                incr resized
+            }
+        }
+    }
+    puts "hold cells one size down: $resized"
+}
+
 extract_routed
 report_corners routed
 
@@ -33,31 +61,9 @@ tighten_port_hold $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 read_constraints 1
 
-# hold cells on late input paths
 # sign-off's extraction read two capture inputs 13 ps slower than this stage does (-3.4 ps at SS
-# on commit 95f92b7), and repair keeps their hold cells; each hold cell on a path under the
-# margin steps down one size while its endpoint keeps the hold margin
-set eco_setup_margin 15
-set hold_cell_steps {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
-set resized 0
-foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
-    set endpoint [get_property $path endpoint]
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
-        set cell [get_cells -of_objects $pin]
-        set step [lsearch $hold_cell_steps [get_property $cell ref_name]]
-        if {$step < 0 || $step == [llength $hold_cell_steps] - 1} continue
-        if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] != 1} continue
-        replace_cell $cell [lindex $hold_cell_steps [expr {$step + 1}]]
-        if {[get_property $endpoint slack_min] < $hold_margin} {
-            replace_cell $cell [lindex $hold_cell_steps $step]
-        } else {
-            incr resized
-        }
-    }
-}
-puts "hold cells one size down: $resized"
+# on commit 95f92b7), and repair keeps their hold cells
+step_hold_cells_down
 detailed_placement
 global_route -end_incremental
 file delete $reports/eco_drc.rpt
@@ -74,6 +80,9 @@ global_route -start_incremental
 tighten_port_hold $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 read_constraints 1
+# the second round's cells took a capture input from +5.9 to -1.4 ps at SS on commit ce4b304,
+# so the hold cells step down again where hold allows
+step_hold_cells_down
 detailed_placement
 global_route -end_incremental
 file delete $reports/eco2_drc.rpt
