@@ -17,29 +17,43 @@ proc extract_routed {} {
 
 # hold cells on late input paths
 # each hold cell on a path under the setup margin steps down one size while its endpoint keeps
-# the hold margin
+# the hold margin, with the ports' minimum delays tightened by step_port_hold_margin
 set eco_setup_margin 15
 set hold_cell_steps {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 proc step_hold_cells_down {} {
-    global eco_setup_margin hold_cell_steps hold_margin
+    global eco_setup_margin hold_cell_steps hold_margin step_port_hold_margin
     set resized 0
+    # endpoints and output pins first: the tightened delays rebuild the timing graph's paths
+    set candidates {}
     foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
-        set endpoint [get_property $path endpoint]
+        set pins {}
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
+            if {[get_property $pin direction] eq "output"} { lappend pins [get_full_name $pin] }
+        }
+        lappend candidates [list [get_full_name [get_property $path endpoint]] $pins]
+    }
+    tighten_port_hold $step_port_hold_margin
+    foreach candidate $candidates {
+        lassign $candidate endpoint pins
+        set object [get_pins -quiet $endpoint]
+        if {![llength $object]} { set object [get_ports $endpoint] }
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} continue
             set cell [get_cells -of_objects $pin]
             set step [lsearch $hold_cell_steps [get_property $cell ref_name]]
             if {$step < 0 || $step == [llength $hold_cell_steps] - 1} continue
             if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] != 1} continue
             replace_cell $cell [lindex $hold_cell_steps [expr {$step + 1}]]
-            if {[get_property $endpoint slack_min] < $hold_margin} {
+            if {[get_property $object slack_min] < $hold_margin} {
                 replace_cell $cell [lindex $hold_cell_steps $step]
             } else {
                 incr resized
             }
         }
     }
+    read_constraints 1
     puts "hold cells one size down: $resized"
 }
 

@@ -79,6 +79,11 @@ set hold_margin 15
 # top's at FF in the builds so far, so the clk ports' min delays are moved by this much more
 # while hold is repaired, and the ports' paths keep it in hand
 set port_hold_margin 30
+# hold cells step down on late paths while the ports keep this much more: flat timing reads port
+# hold about 15 ps tighter than the top's own timing at FF, where the top's registers sat 16 ps
+# behind the slices'; against the SDC's own delays rec_tready kept -1.9 ps flat, and with the
+# full 30 ps a capture input kept -1.1 ps of setup
+set step_port_hold_margin 15
 # sign-off's extraction read 4% more slew than the flow's on the scan enable's long nets
 # (332 ps against the 320 ps limit at SS), so the repair keeps 10% in hand
 set slew_margin 10
