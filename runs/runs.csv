@@ -80,3 +80,12 @@ slice_drc_draws,a153892,tbm_slice,sign-off drc only (seeds 1 to 23),,,,,0,,23 fu
 top_drc_draws,ab91c06 (build files of a153892),tbm_top,sign-off drc only (seeds 1 and 2),,,,,0,,2 further DRC window draws on the build of release_1_0_bars both pass; with seed 0 they cover 984 of 2580 windows; 1154 of the 1596 not drawn lie inside slice outlines (runs/tbm_top/signoff.rst)
 top_drc_draws_10,ab91c06 (build files of a153892),tbm_top,sign-off drc only (seeds 1 to 10),,,,,0,,10 further DRC window draws on the build of release_1_0_bars each pass (seeds 8 to 10 first stopped on a full disk and were run again); with seed 0 they cover 1891 of 2580 windows; of the 689 not drawn 539 lie inside slice outlines and 150 outside them (runs/tbm_top/signoff.rst)
 top_drc_draws_13,ab91c06 (build files of a153892),tbm_top,sign-off drc only (seeds 11 to 13),,,,,0,,3 more DRC window draws on the same build each pass; with seed 0 and seeds 1 to 13 they cover 2072 of 2580 windows; of the 508 not drawn 402 lie inside slice outlines and 106 outside them (runs/tbm_top/signoff.rst)
+repaired_1,4c32f4f,tbm_slice,ECO (stopped),-10.7,,5.9,0,,,first layout of the repaired RTL; the ECO stage stopped on output port rec_data[89] among its hold endpoints; setup before the ECO on u_wdone.queue_row to w_skip (runs/tbm_top/repaired_rtl_layout.rst)
+repaired_2,55291ec,tbm_slice,final,22.7,0.0,10.0,0,0,,ECO puts a port's delay cells on its driving net; slice 196.78 um wide
+repaired_2,55291ec,tbm_top,final (router check failed),,,,0,1,,M8 VDD and VSS straps 0.06 um apart at the south edge from the grid generator's repair of a 1.43 um strip below row 1
+repaired_3,866ec1c,tbm_top,final,11.2,0.0,12.5,0,0,,row 1 at 1.89 um; flat timing FAIL (-7.0 setup rec_tdata; -13.4 hold rec_tready at FF); slice budgets FAIL on 3 pins
+repaired_4,e483bd5 (build files),tbm_top,final,6.6,0.0,17.4,0,0,,two delay buffers ahead of each slice clk pin; flat timing PASS (+14.8 setup; +1.0 hold at FF); slice budgets FAIL (credit -4.5; scan_in -30.3)
+repaired_5,ce4b304,tbm_slice,final,5.2,0.0,9.8,0,0,,slice against the widened budgets; its registers' mean clock arrival about 90 ps later
+repaired_5,ce4b304,tbm_top,final,-1.4,-1.4,9.6,0,0,,cap0_frame[215] after the second hold round's cells
+repaired_6,72093aa,tbm_top,final,11.1,0.0,9.6,0,0,,hold cells step down again after the second hold round; flat timing FAIL (hold -1.9 at FF on rec_tready)
+repaired_7,f41443e,tbm_top,final,8.0,0.0,9.6,0,0,,step down against port delays tightened by 15 ps; flat timing FAIL (hold -2.1 at FF on rec_tready); slice budgets FAIL (credit -0.1 slice 4 shift)
