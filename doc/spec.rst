@@ -19,7 +19,7 @@ The slice (``tbm_slice``) is hardened once and placed eight times in the top
    :local:
    :depth: 1
 
-The RTL is frozen at commit de1d943.
+The RTL is frozen at commit e51f514.
 From then on an RTL change needs a reason from a report, a review or a
 failing test, and coverage is part of every landing's checks.
 
