@@ -125,6 +125,14 @@ The slice budget check at f41443e failed on the credit output by 0.1 ps
 Commit f41443e was taken to the clean ``make signoff`` of run release_1_1,
 whose record is in ``runs/tbm_top/signoff.rst``.
 
-Not tried: a slice built against the release's credit budget (540 ps) with
-only the scan budgets widened, which would keep the slice's earlier tree, and
-a top tree that moves the record merge's registers towards the mean.
+A slice built against the release's credit budget (540 ps) with only the
+scan budgets widened was also run, at four threads in a scratch build of
+f41443e with that one line changed.
+Its slice closed at +21.1 ps, the top at +10.5 ps setup and +6.1 ps hold,
+and the slice budgets passed on all 38,244 contexts, but flat hold at FF
+fell to -8.6 ps on ``rec_tready`` into ``u_record_merge.main_two``, with the
+top's registers 19 ps behind the slices' mean at FF.
+No build so far meets both the slice budgets and flat hold at
+``rec_tready``.
+Not tried: a top tree that moves the record merge's registers towards the
+mean.
