@@ -6,7 +6,7 @@ SIGNOFF_FLAGS ?=
 
 # every level from a clean build to GDS, then the sign-off command and the project's own
 # checks; outside CI, one whole sign-off run at a time
-signoff: signoff-slice signoff-top signoff-checks
+signoff: signoff-slice signoff-top signoff-checks signoff-ir-share
 
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/tbm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tbm_slice
@@ -16,13 +16,18 @@ signoff-top: final-top signoff-slice
 
 # every check runs, and the target fails at the end if any of them failed
 SIGNOFF_CHECKS := flat-timing slice-budgets eqcheck-slice eqcheck-top scan-slice scan-top \
-  fourstate-slice fourstate-top check-floorplan-slice check-floorplan-top ir-share
+  fourstate-slice fourstate-top check-floorplan-slice check-floorplan-top
 signoff-checks: final-slice final-top
 	@failed=""; for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
 	echo "signoff-checks: all $(words $(SIGNOFF_CHECKS)) passed"
+
+# the IR share reads both levels' sign-off reports, so under make -j it waits for both runs
+signoff-ir-share: signoff-slice signoff-top
+	$(MAKE) --no-print-directory ir-share
+.PHONY: signoff-ir-share
 
 # The two levels' static IR drops add, so their sum per rail is held to the specification's 3%.
 # The check must fail on a pair of reports whose drops add to more.
