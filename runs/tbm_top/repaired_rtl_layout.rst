@@ -134,5 +134,9 @@ fell to -8.6 ps on ``rec_tready`` into ``u_record_merge.main_two``, with the
 top's registers 19 ps behind the slices' mean at FF.
 No build so far meets both the slice budgets and flat hold at
 ``rec_tready``.
+A scratch run of the top's ECO that stepped hold cells on the input ports'
+paths up one size, while each end kept 5 ps of setup, changed one cell,
+which also lay on ``rec_tready``'s path into ``u_record_merge.skid_valid``,
+and the top then missed setup there by 17.2 ps, so it was dropped.
 Not tried: a top tree that moves the record merge's registers towards the
 mean.
