@@ -33,10 +33,29 @@ Clocks
 
 The block builds its own ``clk`` tree across both levels, with its root at
 the centre of the hub band.
-The capture ports and the record stream are timed against ``clk`` at the
-block's ``clk`` pin, so the array and the trace controller must be clocked
-from the same ``clk`` with their skew to that pin inside the port budgets.
-The ring ports are timed against ``ring_clk`` at its pin.
+Every port budget counts from the mean arrival of the port's clock at the
+block's registers, not from the clock pin: the capture ports and the record
+stream from that of ``clk``, the ring ports from that of ``ring_clk``.
+The top's SDC and the sign-off both use this reference.
+Its arrival behind the clock pin over the registers of both levels, from
+flat timing of run release_1_1, is the same in ``func`` and ``shift``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+   * - ``clk``
+     - 883.3 ps
+     - 517.1 ps
+   * - ``ring_clk``
+     - 563.3 ps
+     - 325.0 ps
+
+The clocks of the processor array, the trace controller and the ring
+controller must reach their registers balanced to that arrival, with their
+skew to it inside the port budgets.
 Every crossing between the two clocks is inside the block.
 
 Resets

@@ -15,8 +15,10 @@ given for 2.
 Top ports
 ---------
 
-Timing is given as external delays against the port's clock, with a
-``BUFx2_ASAP7_75t_R`` driver on every input and 5 fF on every output.
+Timing is given as external delays against the port's clock at its mean
+arrival over the block's registers (given per corner in the integration
+notes, Clocks), with a ``BUFx2_ASAP7_75t_R`` driver on every input and 5 fF
+on every output.
 Minimum external delays are zero.
 The same delays apply in ``func`` and ``shift``.
 An input is ignored while the logic behind it is in reset.
