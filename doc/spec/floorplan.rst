@@ -476,8 +476,8 @@ slices, and the band grows by what that frees.
 The slices stand on the 0.27 um row grid, so a 12 um channel is rounded down
 to 44 rows, and the channels between rows 1 and 2 and between rows 3 and 4
 are 11.88 um wide.
-The columns stand on a multiple of the M7 strap pitch, which leaves 10.58 um
-between them.
+The columns stand on a multiple of the M7 strap pitch, which leaves 10.20 um
+between them with the slice of release 1.1.
 The floorplan check measures every channel between two slices against 12 um.
 
 The process monitor's keep-out, 30 x 30 um with a 5 um halo, is centred at
@@ -520,8 +520,8 @@ whole height.
 That is about 1,300 M4 tracks and 1,680 M6 tracks, so the trunk uses about
 30% of the horizontal tracks where it passes the keep-out.
 
-The channel between the columns is 10.58 um wide and has 165 M7 tracks and
-220 M5 tracks for the vertical wires that reach rows 1 and 4, beside the M7
+The channel between the columns is 10.20 um wide and has 159 M7 tracks and
+212 M5 tracks for the vertical wires that reach rows 1 and 4, beside the M7
 tracks over the slices themselves.
 
 Pins
