@@ -348,3 +348,52 @@ Every figure of the slice came out as in run ``release_1_0``:
 
 ``record``, which a recording run does not judge, passes here as the
 twenty-ninth check.
+
+Release 1.1 run
+---------------
+
+``make -j2 -k signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` on a
+clean clone of commit f41443e (run ``release_1_1``) rebuilt the slice with
+the repaired RTL and the widened credit and scan budgets, and its sign-off
+passed every check, the constraint audit taking most of the 71 minutes:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 537 s
+   PASS  power        4 of 4 items passed, 998 s
+   PASS  ir           2 of 2 items passed, 1475 s
+   PASS  drc          3 of 3 items passed, 1488 s
+   PASS  mutants      2 of 2 items passed, 1709 s
+   PASS  sdc          21 of 21 items passed, 4270 s
+   SIGNOFF PASS tbm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release_1_0
+     - release_1_1
+   * - setup at SS
+     - +18.3 ps
+     - +8.3 ps (``frame_data[403]`` into the decoder)
+   * - hold at FF
+     - +9.6 ps
+     - +9.8 ps
+   * - power at TT
+     - 102.0 mW
+     - 102.9 mW
+   * - IR, VDD and VSS
+     - 0.657% and 0.638%
+     - 0.657% and 0.638%
+   * - die
+     - 22,325 um2
+     - 22,368 um2 (196.78 x 113.67 um)
+   * - lines and branches covered
+     - 98.7% and 97.6%
+     - 99.5% and 98.3%
+   * - mutants killed, all and control
+     - 100% and 90%
+     - 100% and 90%
+
+The DRC ran on the sign-off's own draw of 48 of the 240 windows; the
+further draws of release 1.0 were not repeated on this layout.
