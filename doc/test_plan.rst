@@ -226,7 +226,9 @@ frame pins are checked by the unit testbench
        each. Prints ``FIGURE frames_per_kcycle`` (goal 2,000). Then holds
        the stream off until both ports run out of credits, applies
        ``rst_n`` alone with full capture FIFOs, and measures the figure
-       again with the maps and enables rewritten.
+       again with the maps and enables rewritten. Ends with the late
+       W-done and owed W-done sections of the stream run on its own
+       slices.
      - exists
    * - ``+test=routing``
      - Unmapped and wrong-port frames are counted and give no record. A
@@ -261,7 +263,15 @@ frame pins are checked by the unit testbench
        four in a row among the first 32 records of its pair.
        Then, on every active slice: sixteen AWs ahead of their bursts and
        a seventeenth that the write tracker drops (only that write loses
-       its signature); frames that give both engines a record, where no
+       its signature); three rounds of sixteen AWs ahead of their bursts
+       whose fifteenth, on engine 0, is owed twelve dropped AWs of its id,
+       with the B of the sixteenth, on engine 1, in the frame after its
+       WLAST, which steering must hold until the owed W-dones are out
+       (the rounds put the owing W-done in every place of the write
+       tracker's W-done queue); two writes of every id, the B of the first
+       and the AW of the second ahead of the first's WLAST, so that each
+       row of each engine must skip the late W-done and the second write
+       keeps its signature; frames that give both engines a record, where no
        engine sends more than two records in a row while the other's lane
        holds records; engine 1's context store full and 176 lost ARs with
        the stream held off, which the slice must not take all at once; and

@@ -641,6 +641,27 @@ module tbm_top_tb;
     drain(1000);
   endtask
 
+  // late W-dones skipped on every row of every engine
+  task automatic skipped_wdones();
+    foreach (active[index]) begin
+      frame_t frames [$];
+      streams[active[index]].skipped_wdones(frames);
+      foreach (frames[position]) frame_queue[slice_port[active[index]]].push_back(frame_pack(frames[position]));
+    end
+    drain(4000);
+  endtask
+
+  // Three rounds of 16 W-dones each, so that the owing W-done takes every place of the
+  // tracker's W-done queue once.
+  task automatic owed_wdones();
+    foreach (active[index]) begin
+      frame_t frames [$];
+      for (int round = 0; round < 3; round++) streams[active[index]].owed_wdones(12, frames);
+      foreach (frames[position]) frame_queue[slice_port[active[index]]].push_back(frame_pack(frames[position]));
+    end
+    drain(2000);
+  endtask
+
   // frames per kcycle over both ports
   task automatic measure_rate(int window, output int figure);
     longint start_cycle;

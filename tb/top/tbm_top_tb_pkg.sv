@@ -501,6 +501,139 @@ package tbm_top_tb_pkg;
       frames_made += frames.size();
     endfunction
 
+    // Every id writes twice. The B of the first write comes before its WLAST, and the
+    // AW of the second before that WLAST too, so the row must skip the late W-done
+    // and the second write keeps its own signature.
+    function void skipped_wdones(ref frame_t frames [$]);
+      transaction waiting;
+      frame_t     frame;
+      int         first;
+      first = frames.size();
+      waiting = null;
+      for (int value = 0; value < 128; value++) begin
+        transaction early;
+        transaction later;
+        if (!engine_mask[value % engines]) continue;
+        early = new_transaction(1'b1);
+        early.id = 7'(value);
+        early.len = 8'd1;
+        early.sig_lost = 1'b1;
+        queue_write_data(early);
+        write_owner = early;
+        frame = with_write_beat(empty_frame(tag, next_stamp()), write_queue.pop_front());
+        frame.aw = issue(early, frame.stamp);
+        frames.push_back(frame);
+
+        frame = empty_frame(tag, next_stamp());
+        frame.b_valid = 1'b1;
+        frame.b_id = early.id;
+        complete(early, frame.stamp);
+        frames.push_back(frame);
+
+        later = new_transaction(1'b1);
+        later.id = early.id;
+        later.len = 8'd0;
+        frame = empty_frame(tag, next_stamp());
+        frame.aw = issue(later, frame.stamp);
+        if (waiting != null) begin
+          frame.b_valid = 1'b1;
+          frame.b_id = waiting.id;
+          complete(waiting, frame.stamp);
+        end
+        frames.push_back(frame);
+
+        frames.push_back(with_write_beat(empty_frame(tag, next_stamp()), write_queue.pop_front()));
+        write_owner = later;
+        queue_write_data(later);
+        frames.push_back(with_write_beat(empty_frame(tag, next_stamp()), write_queue.pop_front()));
+        waiting = later;
+      end
+      if (waiting != null) begin
+        frame = empty_frame(tag, next_stamp());
+        frame.b_valid = 1'b1;
+        frame.b_id = waiting.id;
+        complete(waiting, frame.stamp);
+        frames.push_back(frame);
+      end
+      frames_made += frames.size() - first;
+    endfunction
+
+    // A full AW queue whose last two AWs are P on engine 0 and X on engine 1, then
+    // dropped AWs of P's id, which P's W-done owes. The B of X comes in the frame after
+    // the WLAST of X, while the owed W-dones still hold up the W-done of X, and must
+    // wait for it.
+    function void owed_wdones(int owed, ref frame_t frames [$]);
+      transaction writes [$];
+      transaction dropped [$];
+      bit         used [128];
+      bit [6:0]   id;
+      frame_t     frame;
+      int         first;
+      first = frames.size();
+      foreach (used[value]) used[value] = 1'b0;
+      for (int k = 0; k < 16; k++) begin
+        transaction write;
+        do id = pick_id(); while (used[id] || (k == 14 && int'(id) % engines != 0) || (k == 15 && int'(id) % engines != 1));
+        used[id] = 1'b1;
+        write = new_transaction(1'b1);
+        write.id = id;
+        write.len = 8'd0;
+        writes.push_back(write);
+      end
+      for (int k = 0; k < owed; k++) begin
+        transaction write;
+        write = new_transaction(1'b1);
+        write.id = writes[14].id;
+        write.len = 8'd0;
+        write.sig_lost = 1'b1;
+        dropped.push_back(write);
+      end
+
+      foreach (writes[k]) begin
+        frame = empty_frame(tag, next_stamp());
+        frame.aw = issue(writes[k], frame.stamp);
+        frames.push_back(frame);
+      end
+      foreach (dropped[k]) begin
+        frame = empty_frame(tag, next_stamp());
+        frame.aw = issue(dropped[k], frame.stamp);
+        frames.push_back(frame);
+      end
+
+      foreach (writes[k]) begin
+        write_owner = writes[k];
+        queue_write_data(writes[k]);
+        frames.push_back(with_write_beat(empty_frame(tag, next_stamp()), write_queue.pop_front()));
+      end
+      foreach (dropped[k]) begin
+        write_owner = dropped[k];
+        queue_write_data(dropped[k]);
+        frame = with_write_beat(empty_frame(tag, next_stamp()), write_queue.pop_front());
+        if (k == 0) begin
+          frame.b_valid = 1'b1;
+          frame.b_id = writes[15].id;
+          complete(writes[15], frame.stamp);
+        end
+        frames.push_back(frame);
+      end
+
+      for (int k = 0; k < 15; k++) begin
+        frame = empty_frame(tag, next_stamp());
+        frame.b_valid = 1'b1;
+        frame.b_id = writes[k].id;
+        complete(writes[k], frame.stamp);
+        frames.push_back(frame);
+      end
+      foreach (dropped[k]) begin
+        frame = empty_frame(tag, next_stamp());
+        frame.b_valid = 1'b1;
+        frame.b_id = dropped[k].id;
+        complete(dropped[k], frame.stamp);
+        frames.push_back(frame);
+      end
+      frames_made += frames.size() - first;
+    endfunction
+
     // one single-beat read of a given id, for directed cases
     function frame_t read_request(bit [6:0] id, output transaction owner);
       frame_t frame;

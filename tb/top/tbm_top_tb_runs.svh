@@ -221,6 +221,8 @@
     finish_traffic(2000);
     fill_rows();
     early_responses();
+    skipped_wdones();
+    owed_wdones();
     wait_cycles(20);
     check_top_counters(records_taken);
     ring_expect(active[0] + 1, SLICE_FRAMES, 32'(streams[active[0]].frames_made), "first slice FRAMES");
@@ -729,6 +731,8 @@
     early_responses();
     ready_percent = 100;
     aw_queue_overflows();
+    owed_wdones();
+    skipped_wdones();
     for (int pair = 0; pair < 3; pair++) lane_turns(2 * pair);
     for (int pair = 0; pair < 3; pair++) lane_pressure(2 * pair);
 
