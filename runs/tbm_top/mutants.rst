@@ -158,3 +158,105 @@ margin is small.
 The check itself took 1273 s against 1088 s.
 All six runs pass in the simulator and in the four-state simulator.
 The test plan's row for the stream run lists the new sections.
+
+Late and owed W-dones
+---------------------
+
+The check on commit 1a877f9 passed both bars and left seven survivors:
+
+.. code-block:: text
+
+   survivor 13 (all): rtl/slice/tbm_ring_node.sv:102: u_slice_7.u_ring_node.hold_data_low[10] inverted
+   survivor 26 (all): rtl/slice/tbm_ring_bridge.sv:90: u_slice_7.u_ring_node.u_bridge.request stuck at 1
+            in 'if (!clk_side_up || ack_ring) begin'
+   survivor 91 (control): rtl/slice/tbm_engine_wdone.sv:204: the value after 'if (clear) begin' stuck at 0,
+            in the logic of u_slice_7.g_engine[1].u_engine.u_wdone.w_skip
+   survivor 92 (control): rtl/slice/tbm_ring_bridge.sv:134: u_slice_7.u_ring_node.u_bridge.acknowledge
+            stuck at 0 in '!acknowledge', in the logic of reg_valid
+   survivor 98 (control): rtl/slice/tbm_engine_wdone.sv:207: the value after 'end else if (beat_valid &&
+            beat_row == WROW_BITS'(r)) begin' stuck at 1, in the logic of ...u_wdone.w_skip
+   survivor 105 (control): rtl/slice/tbm_slice_regs.sv:75: bit 27 of 'records + 32'(record_event)' stuck at 0
+   survivor 109 (control): rtl/slice/tbm_write_tracker.sv:440: bit 2 of 'out_owing[out_tail] <= done_owed != '0'
+            stuck at 0 as the condition, in the logic of u_slice_2.u_tracker.out_owing
+
+Survivors 13, 26, 92 and 105 are the faults of the same numbers above, at
+the same lines and signals.
+The proofs of 13 and 26 were run again and are equal (70 s and 93 s), and
+``bridge_reg_valid_without_acknowledge`` in the proofs' counterexample list
+is survivor 92, and it again ends with a counterexample (21 s).
+The reasons given above for 92 and 105 still hold.
+
+In the check's netlist ``w_skip`` is a memory, so 91 and 98 are write
+enables of one row each in engine 1 of slice 7.
+Mutant 91 never writes row 60 (id 121) from the write beat path, so an early
+B or an AW leaves the row's skip count as it was.
+Mutant 98 writes row 22 (id 45) from the W-done path in every cycle, with the
+skip count of the W-done queue's head row.
+Mutant 109 never marks an owing W-done in place 2 of the tracker's W-done
+queue, so a B can overtake a W-done queued behind it.
+Slice 7 had writes only in the workload run and slice 2 only in the stream
+run, and neither run held a W-done behind an owing one, or an AW between an
+early B and its WLAST.
+
+Two sections now end the workload run (slices 0, 1, 6 and 7) and follow the
+AW queue overflow in the stream run (slices 0 to 5):
+
+* Three rounds of sixteen AWs ahead of their bursts, the fifteenth on engine
+  0 and owed twelve dropped AWs of its id, and the B of the sixteenth, on
+  engine 1, in the frame after its WLAST. A round makes sixteen W-dones,
+  so the owing one takes each place of the W-done queue once.
+* Two writes of every id, the B of the first and the AW of the second ahead
+  of the first's WLAST. Each row must skip the late W-done, and the second
+  write keeps its own signature.
+
+Each mutant was applied by hand to a copy of the RTL outside the
+repository, switched on in one instance by a plusarg, and every copy failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Run
+     - First message on the mutant
+   * - 91, slice 7 engine 1
+     - workload
+     - ``slice 7: record 00001c80a0ae80048b0088f92ce42951, expected
+       000008b60e6700048b0088f92ce42951``
+   * - 98, slice 7 engine 1
+     - workload
+     - ``slice 7: record 00006d5b6b1b80058a0088ad96b3c939, expected
+       0000336d3eee00058a0088ad96b3c939``
+   * - 109, slice 2
+     - stream
+     - ``slice 2: record 004000000000001e8a0033c52c5fcb02, expected
+       0000788db78e001e8a0033c52c5fcb02``
+
+The same copies fail with 91 and 98 in each engine of each slice and with
+109 in each slice (40 runs, slices 0, 1, 6 and 7 in the workload run and 2
+to 5 in the stream run), with the mutated rows kept at 60 and 22.
+Other rows were not mutated.
+The copy passes the workload run with no mutant on, and the real RTL passes
+every run.
+The stream run now simulates 28 us and the workload run 16 us, and in the
+check's bench the seven runs took about 30 s on a loaded machine.
+
+The check was run again on commit a653995, with these sections:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - 1a877f9
+     - a653995
+   * - all
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - control
+     - 15 of 20 (75%)
+     - 18 of 20 (90%)
+   * - survivors
+     - 13, 26, 91, 92, 98, 105, 109
+     - 13, 26, 92, 105
+
+Mutants 91 and 98 were caught by the workload run and 109 by the stream run.
+The mutant stage took 1722 s on a loaded machine.
