@@ -234,7 +234,8 @@ repository, switched on in one instance by a plusarg, and every copy failed:
 The same copies fail with 91 and 98 in each engine of each slice and with
 109 in each slice (40 runs, slices 0, 1, 6 and 7 in the workload run and 2
 to 5 in the stream run), with the mutated rows kept at 60 and 22.
-Other rows were not mutated.
+Both also fail on rows 0, 1, 31 and 63, tried in engine 0 of slice 7 and
+engine 1 of slice 3 (16 runs), and other rows were not tried.
 The copy passes the workload run with no mutant on, and the real RTL passes
 every run.
 The stream run now simulates 28 us and the workload run 16 us, and in the
