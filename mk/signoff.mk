@@ -8,6 +8,10 @@ SIGNOFF_FLAGS ?=
 # checks; outside CI, one whole sign-off run at a time
 signoff: signoff-slice signoff-top signoff-checks signoff-ir-share
 
+# The checks call make again for their inputs, and beside the flow under make -j those calls
+# rebuilt stages that the flow was writing, so the sign-off's steps run one after the other.
+.NOTPARALLEL: signoff
+
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/tbm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tbm_slice
 
