@@ -90,3 +90,4 @@ repaired_5,ce4b304,tbm_top,final,-1.4,-1.4,9.6,0,0,,cap0_frame[215] after the se
 repaired_6,72093aa,tbm_top,final,11.1,0.0,9.6,0,0,,hold cells step down again after the second hold round; flat timing FAIL (hold -1.9 at FF on rec_tready)
 repaired_7,f41443e,tbm_top,final,8.0,0.0,9.6,0,0,,step down against port delays tightened by 15 ps; flat timing FAIL (hold -2.1 at FF on rec_tready); slice budgets FAIL (credit -0.1 slice 4 shift)
 repaired_8,f41443e with credit_out_max 540,tbm_top,final,10.5,0.0,6.1,0,0,,scratch build: slice +21.1; slice budgets PASS; flat timing FAIL (hold -8.6 at FF on rec_tready into main_two) (runs/tbm_top/repaired_rtl_layout.rst)
+repaired_9,f41443e with a scratch ECO,tbm_top,sign-off slack and electrical only,-15.2,,,,,,hold cells stepped down under 30 ps of setup in two passes and slew repaired after the second hold round; the same misses as release_1_1 (runs/tbm_top/repaired_rtl_layout.rst)

@@ -140,3 +140,15 @@ which also lay on ``rec_tready``'s path into ``u_record_merge.skid_valid``,
 and the top then missed setup there by 17.2 ps, so it was dropped.
 Not tried: a top tree that moves the record merge's registers towards the
 mean.
+
+After run release_1_1, whose top missed setup on ``cap1_frame[403]`` by
+15.5 ps and slew on four scan-enable pins of the router's feed registers
+(361 ps against 320 ps) in the sign-off's own extraction, a scratch ECO of
+f41443e stepped hold cells down on every path under 30 ps of setup, in two
+passes, and repaired the design's slew again after the second hold round.
+The flow's own timing stayed at +8.0 ps (now on ``rec_tready``), and
+``signoff run --only slack,electrical`` on that build gave the same two
+misses (-15.2 ps on ``cap1_frame[403]``, 361 ps on
+``u_router.feed_port[6]``), so the change was dropped.
+The flow reads these paths 23 ps faster and these nets' slew lower than the
+sign-off does, and that gap is not traced.
