@@ -91,3 +91,6 @@ repaired_6,72093aa,tbm_top,final,11.1,0.0,9.6,0,0,,hold cells step down again af
 repaired_7,f41443e,tbm_top,final,8.0,0.0,9.6,0,0,,step down against port delays tightened by 15 ps; flat timing FAIL (hold -2.1 at FF on rec_tready); slice budgets FAIL (credit -0.1 slice 4 shift)
 repaired_8,f41443e with credit_out_max 540,tbm_top,final,10.5,0.0,6.1,0,0,,scratch build: slice +21.1; slice budgets PASS; flat timing FAIL (hold -8.6 at FF on rec_tready into main_two) (runs/tbm_top/repaired_rtl_layout.rst)
 repaired_9,f41443e with a scratch ECO,tbm_top,sign-off slack and electrical only,-15.2,,,,,,hold cells stepped down under 30 ps of setup in two passes and slew repaired after the second hold round; the same misses as release_1_1 (runs/tbm_top/repaired_rtl_layout.rst)
+release_1_1,f41443e,tbm_slice,sign-off (whole; make -j2 signoff on a clean checkout),8.3,0.0,9.8,0,0,12655,SIGNOFF PASS: 28 passed; power 102.9 mW; IR 0.657% VDD and 0.638% VSS; DRC on 48 of 240 windows (runs/tbm_slice/signoff.rst)
+release_1_1,f41443e,tbm_top,sign-off (whole; make -j2 signoff on a clean checkout),-15.5,-15.5,9.9,0,0,10612,SIGNOFF FAIL: 27 passed; slack (cap1_frame[403]) and electrical (scan_en slew 361 ps at 4 router pins) fail; power 854.8 mW; IR 1.49% VDD and 1.77% VSS; 72231 cells; flat timing FAIL (setup +7.2; hold -2.1 at FF on rec_tready; skew 88.2 ps); slice budgets FAIL (credit -0.1); equivalence, scan shift on final netlists, four-state, floorplan and IR share PASS (runs/tbm_top/signoff.rst)
+repaired_scratch_step_up,f41443e with a scratch ECO,tbm_top,final,-17.2,,9.6,0,0,,hold cells on input paths stepped up one size; a shared cell cost rec_tready into skid_valid its setup; dropped (runs/tbm_top/repaired_rtl_layout.rst)

@@ -4,33 +4,33 @@ tbm_slice,bench_frames_per_kcycle,1000
 tbm_slice,bench_frames_per_kcycle_1,1000
 tbm_slice,bench_frames_per_kcycle_2,1000
 tbm_slice,bench_record_latency_cycles,8
-tbm_slice,cell_area_um2,12658.9
-tbm_slice,core_area_um2,21885.4
-tbm_slice,die_area_um2,22324.6
+tbm_slice,cell_area_um2,12655.3
+tbm_slice,core_area_um2,21927.7
+tbm_slice,die_area_um2,22367.5
 tbm_slice,excepted_endpoints,468
 tbm_slice,exceptions,8
-tbm_slice,hold_slack_ns,0.009551
+tbm_slice,hold_slack_ns,0.009812
 tbm_slice,max_delays_ns,1.1924
 tbm_slice,period_ns,0.9524
-tbm_slice,power_mw,101.969
-tbm_slice,setup_slack_ns,0.018347
-tbm_slice,synth_cells,53498
-tbm_slice,timed_endpoints,81886
-tbm_slice,wire_length_um,452893
+tbm_slice,power_mw,102.865
+tbm_slice,setup_slack_ns,0.008273
+tbm_slice,synth_cells,53927
+tbm_slice,timed_endpoints,81918
+tbm_slice,wire_length_um,451662
 tbm_top,bench_cycles,14679
 tbm_top,bench_frames_per_kcycle,2000
 tbm_top,bench_window_end_ns,6801
 tbm_top,bench_window_start_ns,5849
-tbm_top,cell_area_um2,10996.6
-tbm_top,core_area_um2,248346
-tbm_top,die_area_um2,250563
+tbm_top,cell_area_um2,10612.4
+tbm_top,core_area_um2,249038
+tbm_top,die_area_um2,251247
 tbm_top,excepted_endpoints,760
 tbm_top,exceptions,11
-tbm_top,hold_slack_ns,0.016833
+tbm_top,hold_slack_ns,0.009879
 tbm_top,max_delays_ns,0.9524
 tbm_top,period_ns,0.9524
-tbm_top,power_mw,848.894
-tbm_top,setup_slack_ns,0.003822
-tbm_top,synth_cells,37814
-tbm_top,timed_endpoints,67252
-tbm_top,wire_length_um,1.33465e+06
+tbm_top,power_mw,854.826
+tbm_top,setup_slack_ns,-0.015474
+tbm_top,synth_cells,36807
+tbm_top,timed_endpoints,65652
+tbm_top,wire_length_um,1.26739e+06

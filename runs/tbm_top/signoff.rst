@@ -444,3 +444,64 @@ The 106 outside lie in the hub band, the channels between the slices and
 along the die's edges, and have not been checked.
 Each later draw adds fewer new windows (57 for seed 13), because the draw
 favours the windows with more of the top's wires.
+
+Release 1.1 run
+---------------
+
+``make -j2 -k signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` on a
+clean clone of commit f41443e (run ``release_1_1``) rebuilt both levels with
+the repaired RTL and ran both sign-offs and the project's checks.
+The whole run took 3 h 25 min. The slice passed
+(``runs/tbm_slice/signoff.rst``); the top did not, with hold +9.9 ps at FF,
+854.8 mW and IR 1.49% VDD and 1.77% VSS:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 3118 s
+         fail slew/func/SS: 4 pins over; worst u_router.feed_port[6]$_DFF_P_/SE 0.3614 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed, 3121 s
+         fail setup/func/SS: -0.015474 ns (at least 0), cap1_frame[403] to u_capture_1.capture_frame[381]$_DFF_P_/D; 1 of 32492 endpoints miss
+   PASS  drc          3 of 3 items passed, 5190 s
+   PASS  sdc          21 of 21 items passed, 6089 s
+   PASS  power        4 of 4 items passed, 6650 s
+   PASS  ir           2 of 2 items passed, 7413 s
+   PASS  routing      6 of 6 items passed, 7782 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL tbm_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The setup miss is a capture input whose path the flow's own extraction
+reads about 23 ps faster, and the slew misses are the scan enable's nets to
+the router's feed registers; neither moved under the scratch ECO in
+``runs/tbm_top/repaired_rtl_layout.rst``.
+The project's checks:
+
+.. code-block:: text
+
+   flat timing   func_ff hold -2.1 ps, shift_ff hold -2.1 ps (rec_tready); FAIL
+   clock skew    88.2 ps at SS, 60.9 ps at FF; PASS
+   slice budgets credit late -0.1 ps, u_slice_4, SS, shift; FAIL
+   equivalence   both levels, RTL to detailed placement to final netlist; PASS
+   scan shift    4 chains of the slice's and 38 of the top's final netlist; PASS
+   four-state    both levels; PASS
+   floorplan     both levels, 8 channels between slices (11.88 and 10.20 um); PASS
+   IR share      VDD 0.657 + 1.492 = 2.149%, VSS 0.638 + 1.769 = 2.407%; PASS (run by hand)
+
+Two faults of the run itself are recorded here.
+Under ``make -j2`` the checks started beside the flow, and their own make
+calls for their inputs rebuilt the slice from its floorplan and the top from
+its grid while the first build was finishing, and the slice's ECO and final
+stage a third time.
+The flow gives the same result at a fixed thread count, and the slice's DEF
+after the last rebuild has the SHA-256 that the slice's sign-off recorded
+as its input.
+The IR share ran before either sign-off report existed and failed on the
+missing file; it was run again by hand after both runs.
+``make signoff`` now runs its steps one after the other and the IR share
+after both runs.
+A ``make handoff`` started in the same checkout while the top's sign-off
+ran found the slice's GDS older than its DEF and wrote it again, with a new
+time stamp in its 272 library and structure headers.
+It was stopped within a minute, and the GDS was given back its original
+stamp (12:42:27), which restores the SHA-256 that the slice's sign-off
+recorded; the top's GDS was not touched.
+The hand-off views of release 1.1 were therefore not built.
