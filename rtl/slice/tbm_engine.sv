@@ -385,7 +385,7 @@ module tbm_engine #(
   assign last_entry = count_now == 8'd1;
   assign alloc_ok   = do_alloc && !free_empty;
   assign overflow   = do_alloc && free_empty;
-  assign untracked  = v1 && aw1 && !word_alloc && !word_pop;
+  assign untracked  = v1 && aw1 && !(word_alloc && !word_pop);
   assign lost       = overflow || untracked;
   assign head_lost  = do_pop && !row_empty && lost_head_now != 4'd0;
   assign pop_entry  = do_pop && !row_empty && lost_head_now == 4'd0;
@@ -427,8 +427,12 @@ module tbm_engine #(
     end
   end
 
+  // an AW whose word pops and finds only lost requests uses one up and adds
+  // itself, so the count stays
   always_comb begin
-    if (lost) begin
+    if (lost && tail_lost) begin
+      lost_after_next = lost_after;
+    end else if (lost) begin
       lost_after_next = lost_after == 4'hF ? 4'hF : lost_after + 4'd1;
     end else if (alloc_ok) begin
       lost_after_next = 4'd0;

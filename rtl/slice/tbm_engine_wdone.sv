@@ -176,9 +176,15 @@ module tbm_engine_wdone #(
   assign hit_lost  = queue_lost[hit_index];
   assign late      = beat_valid && beat_pop && at_head && !take;
 
+  // lost writes after the tail, this beat included when it is a lost AW that
+  // pops, counted up to the row's limit
+  logic [3:0] tail_count;
+
+  assign tail_count = (beat_lost && beat_row_lost != 4'hF) ? beat_row_lost + 4'd1 : beat_row_lost;
+
   assign advance_sum = (SKIP_BITS+1)'(stored_skip)
                      + (SKIP_BITS+1)'(!take)
-                     + (SKIP_BITS+1)'(beat_head_succ ? beat_head_next_lost : beat_row_lost);
+                     + (SKIP_BITS+1)'(beat_head_succ ? beat_head_next_lost : tail_count);
 
   always_comb begin
     beat_next_valid = row_valid;
@@ -189,7 +195,7 @@ module tbm_engine_wdone #(
       beat_next_entry = beat_head_link;
       beat_next_skip  = advance_sum[SKIP_BITS] ? SKIP_MAX : advance_sum[SKIP_BITS-1:0];
     end else if ((beat_head_lost || beat_tail_lost) && take) begin
-      beat_next_skip = stored_skip - 1'b1;
+      beat_next_skip = stored_skip - SKIP_BITS'(!(beat_tail_lost && beat_lost));
     end else if (beat_alloc && !row_valid) begin
       beat_next_valid = 1'b1;
       beat_next_entry = beat_free_entry;
