@@ -49,3 +49,14 @@ proc router_violations {report} {
     close $file
     return $count
 }
+
+# parasitics of the routed top from its DEF, by the extractor of the slice's flow and of sign-off;
+# the router's own extraction read the capture inputs' long nets 15% lighter, and their paths
+# 23 ps faster, than sign-off did
+proc extract_routed {spef} {
+    set def [file rootname $spef].def
+    write_def $def
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef {*}$::env(FLOW_EXTRACT_CMD) flow/extract.tcl >& $spef.log
+    read_spef $spef
+    read_constraints 1
+}

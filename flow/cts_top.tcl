@@ -29,8 +29,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_constraints 1
 
-# scan_en holds its value by case analysis in func, so it is buffered explicitly
-repair_design -case_ports -slew_margin $slew_margin
+# slew, capacitance and fanout, the nets of scan_en included
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 tighten_port_hold $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -19,12 +19,8 @@ write_db $final/$design.odb
 write_def $final/$design.def
 write_verilog $final/$design.v
 
-# parasitics for the hand-off and the flat timing, written after the database because
-# extraction drops the router's patches
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final/$design.spef
-read_spef $final/$design.spef
-read_constraints 1
+# parasitics for the hand-off and the flat timing
+extract_routed $final/$design.spef
 
 report_corners final
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 -scene ss > $reports/final_setup.rpt

@@ -19,7 +19,7 @@ read_constraints 1
 report_corners routed
 global_route -start_incremental
 file delete $reports/global_route_congestion.rpt
-repair_design -case_ports -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -332,12 +332,14 @@ SLICE_LIB_FF ?= $(SLICE_VIEWS)/tbm_slice_ff.lib
 SLICE_GDS ?= $(SLICE_VIEWS)/tbm_slice.gds
 SLICE_VIEW_NETLIST ?= $(SLICE_VIEWS)/tbm_slice.v
 SLICE_VIEW_SPEF ?= $(SLICE_VIEWS)/tbm_slice.spef
-TOP_CORNER_ENV = FLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS) $(SLICE_LIB_SS)" \
-  FLOW_LIBS_FF="$(FF_LIBS) $(MACRO_LIBS) $(SLICE_LIB_FF)" FLOW_TOOL_SETTINGS=$(PNR_TOP_SETTINGS)
+TOP_CORNER_ENV = FLOW_SDC=constraints/tbm_top_flow.sdc FLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS) $(SLICE_LIB_SS)" \
+  FLOW_LIBS_FF="$(FF_LIBS) $(MACRO_LIBS) $(SLICE_LIB_FF)" FLOW_TOOL_SETTINGS=$(PNR_TOP_SETTINGS) \
+  FLOW_EXTRACT_CMD="$(STA_CMD)"
+TOP_FLOW_SDC := constraints/tbm_top_flow.sdc constraints/tbm_top.sdc flow/extract.tcl
 
 # top_stage_rule stage, script, previous database
 define top_stage_rule
-$(eval $(call stage_hash,tbm_top,$(1),flow/common.tcl flow/corners.tcl flow/tbm_top.tcl $(2) $(3) $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(PNR_TOP_SETTINGS),$(SS_LIBS) $(FF_LIBS)))
+$(eval $(call stage_hash,tbm_top,$(1),flow/common.tcl flow/corners.tcl flow/tbm_top.tcl $(2) $(3) $(TOP_FLOW_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(PNR_TOP_SETTINGS),$(SS_LIBS) $(FF_LIBS)))
 $(call stamp,tbm_top)/$(1).hash: $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 $(BUILD)/tbm_top/$(1).odb: $(3) $(call stamp,tbm_top)/$(1).hash | $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 	@echo "flow: tbm_top $(1)"
@@ -358,7 +360,7 @@ detail-route-top: $(BUILD)/tbm_top/9_detail_route.odb
 $(eval $(call top_stage_rule,10_eco,flow/eco_top.tcl,$(BUILD)/tbm_top/9_detail_route.odb))
 
 # hand-off views: database, DEF, netlist and SPEF of the routed top
-$(eval $(call stage_hash,tbm_top,final,flow/common.tcl flow/corners.tcl flow/tbm_top.tcl flow/final_top.tcl $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(PNR_TOP_SETTINGS),$(SS_LIBS) $(FF_LIBS)))
+$(eval $(call stage_hash,tbm_top,final,flow/common.tcl flow/corners.tcl flow/tbm_top.tcl flow/final_top.tcl $(TOP_FLOW_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(PNR_TOP_SETTINGS),$(SS_LIBS) $(FF_LIBS)))
 TOP_FINAL := $(BUILD)/tbm_top/final
 $(call stamp,tbm_top)/final.hash: $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 $(TOP_FINAL)/tbm_top.def: $(BUILD)/tbm_top/10_eco.odb $(call stamp,tbm_top)/final.hash
