@@ -335,6 +335,14 @@ class Engine:
         word = self.word(beat_class, (request.lock << 2) | request.burst)
         self.count(word)
         row = self.row(direction, request.id)
+        if direction and word.pop:
+            # an AW whose word pops acts on its row as a response does, and then
+            # counts as a lost write like every AW that does not allocate
+            if word.merge_resp:
+                raise ModelError(f"AW on id {request.id:#x} with merge_resp, which has no resp to merge")
+            self.pop(frame, direction, request.id, word, row, request=True)
+            self.lost_write(row, serial)
+            return
         if not word.alloc:
             # an AW that its word does not allocate is a lost write of its row
             if direction:
@@ -416,40 +424,54 @@ class Engine:
             row.signature = zlib.crc32(bytes(beat_bytes(beat.data)), row.signature) & MASK32
         if word.merge_resp:
             row.resp = merge_response(row.resp, beat.resp)
-        resp = row.resp if word.merge_resp else beat.resp
+        if word.pop:
+            self.pop(frame, direction, beat.id, word, row)
+
+    def pop(self, frame, direction, id_value, word, row, request=False):
+        # the record carries the row's response, which holds the beat's resp
+        # only when the word merged it
+        resp = row.resp
         crc = row.signature if (not direction and row.started) else 0
-        if not word.pop:
-            return
         row.started = False
         row.signature = 0
         row.resp = 0
 
         if row.entries and row.entries[0].lost_ahead:
             row.entries[0].lost_ahead -= 1
-            self.lost_response(frame, direction, beat, word, row, resp, crc)
+            self.lost_response(frame, direction, id_value, word, resp, crc)
         elif row.entries:
             entry = row.entries.pop(0)
             self.freed.append((self.model.beat_cycle, self.model.cycle))
-            request = entry.request
             sig_lost = 0
             if direction:
-                if entry.crc is None:
-                    raise ModelError(f"B for write id {beat.id:#x} before its W burst")
-                crc = entry.crc
-                sig_lost = entry.sig_lost
+                crc, sig_lost = self.popped_signature(id_value, entry, row, request)
             if word.emit:
                 self.model.emit(Record(
-                    addr=request.addr, id=beat.id, dir=direction, tag=frame.tag,
-                    len=request.len, size=request.size, burst=request.burst, resp=resp,
-                    latency=min((frame.stamp - entry.stamp) & MASK32, 0xFFFF), crc=crc,
+                    addr=entry.request.addr, id=id_value, dir=direction, tag=frame.tag,
+                    len=entry.request.len, size=entry.request.size, burst=entry.request.burst,
+                    resp=resp, latency=min((frame.stamp - entry.stamp) & MASK32, 0xFFFF), crc=crc,
                     kind=word.kind, code=word.code, sig_lost=sig_lost))
         elif row.lost:
             row.lost -= 1
-            self.lost_response(frame, direction, beat, word, row, resp, crc)
+            self.lost_response(frame, direction, id_value, word, resp, crc)
         elif word.emit_orphan:
             self.model.emit(Record(
-                id=beat.id, dir=direction, tag=frame.tag, resp=resp, crc=crc,
+                id=id_value, dir=direction, tag=frame.tag, resp=resp, crc=crc,
                 kind=KIND_ORPHAN, code=word.code))
+
+    def popped_signature(self, id_value, entry, row, request):
+        if entry.crc is not None:
+            return entry.crc, entry.sig_lost
+        if not request:
+            raise ModelError(f"B for write id {id_value:#x} before its W burst")
+        # an AW may pop a write whose burst has not ended. Its W-done comes late,
+        # so the record has no signature and the W-done is discarded when it comes
+        item = next(item for item in row.wdone_order if item[1] is entry)
+        if any(wdone[0] == id_value and wdone[3] == item[2] for wdone in self.model.wdones_due):
+            raise ModelError(f"AW on id {id_value:#x} pops a write whose W-done is on its way")
+        item[0] = "lost"
+        item[1] = None
+        return 0, 1
 
     def release(self):
         # a popped entry returns three cycles after its response, so the request of
@@ -461,13 +483,13 @@ class Engine:
                 self.freed.remove(freed)
                 self.used -= 1
 
-    def lost_response(self, frame, direction, beat, word, row, resp, crc):
-        # a write's W-done always comes before its B, so the lost write's W-done is gone already
+    def lost_response(self, frame, direction, id_value, word, resp, crc):
+        # a lost write has no signature
         if direction:
             crc = 0
         if word.emit:
             self.model.emit(Record(
-                id=beat.id, dir=direction, tag=frame.tag, resp=resp, crc=crc,
+                id=id_value, dir=direction, tag=frame.tag, resp=resp, crc=crc,
                 kind=KIND_LOST, code=word.code))
 
 
@@ -561,6 +583,7 @@ class SliceModel:
         self.beat_cycle = 0
         self.aw_serial = {}
         self.full_rate = False
+        self.wdones_due = []
         self.reset_clk()
 
     # resets and registers
@@ -687,6 +710,7 @@ class SliceModel:
                 wdones.append(wdone)
 
         # beats in the order B, R, AW, AR
+        self.wdones_due = wdones
         for direction, beat in ((1, frame.b), (0, frame.r), (1, frame.aw), (0, frame.ar)):
             if beat is None:
                 continue

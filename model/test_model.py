@@ -135,6 +135,55 @@ class Engine(unittest.TestCase):
                           (tbm.KIND_ORPHAN, 0, 0)])
         self.assertEqual(model.engine[0].counters[0], 3)
 
+    def test_popping_aw_is_a_lost_write(self):
+        # exclusive writes traced at their AW, whose word pops and allocates nothing
+        def exclusive_model(b_pops):
+            words = tbm.default_microcode()
+            for burst in range(4):
+                words[tbm.microcode_address(tbm.CLASS_AW, 4 | burst)] = 0x000541A
+            if not b_pops:
+                words[tbm.microcode_address(tbm.CLASS_B, 1)] = 0x0008000
+            model = tbm.SliceModel()
+            for address, value in enumerate(words):
+                model.register_write(tbm.REG_MICROCODE + address, value)
+            model.register_write(tbm.REG_ENGINE_ENABLE, 1)
+            return model
+
+        exclusive, normal = tbm.crc32(tbm.beat_bytes(0xE)), tbm.crc32(tbm.beat_bytes(0xA))
+        for b_pops, expected in ((False, [[], [(tbm.KIND_LOST, 0, 0, 0)]]),
+                                 (True, [[(tbm.KIND_LOST, 0, 1, 0)], [(tbm.KIND_DONE, 0xA0, 0, normal)]])):
+            model = exclusive_model(b_pops)
+            model.frame(tbm.Frame(ar=tbm.Request(4, 0x40, lock=1)))
+            model.frame(tbm.Frame(r=tbm.RBeat(4, 0x1, 1, 1)))
+            orphan = model.frame(tbm.Frame(aw=tbm.Request(4, 0xE0, lock=1)))
+            self.assertEqual([(r.kind, r.code, r.crc) for r in orphan], [(tbm.KIND_ORPHAN, 5, 0)])
+            model.frame(tbm.Frame(aw=tbm.Request(4, 0xA0)))
+            model.frame(tbm.Frame(w=tbm.WBeat(0xE)))
+            model.frame(tbm.Frame(w=tbm.WBeat(0xA)))
+            seen = [model.frame(tbm.Frame(b=tbm.BBeat(4, resp))) for resp in (1, 0)]
+            self.assertEqual([[(r.kind, r.addr, r.resp, r.crc) for r in records] for records in seen], expected)
+            self.assertNotIn(exclusive, [r.crc for r in model.records])
+
+        # an AW that pops a write before its burst ends takes no signature, and
+        # both W-dones are discarded, so the next write keeps its own
+        model = exclusive_model(True)
+        model.frame(tbm.Frame(aw=tbm.Request(0, 0xA0)))
+        popped = model.frame(tbm.Frame(aw=tbm.Request(0, 0xB0, lock=1)))
+        self.assertEqual([(r.kind, r.addr, r.crc, r.sig_lost) for r in popped], [(tbm.KIND_DONE, 0xA0, 0, 1)])
+        model.frame(tbm.Frame(aw=tbm.Request(0, 0xC0)))
+        for value in (0xA, 0xB, 0xC):
+            model.frame(tbm.Frame(w=tbm.WBeat(value)))
+        records = [model.frame(tbm.Frame(b=tbm.BBeat(0)))[0] for _ in range(3)]
+        self.assertEqual([(r.kind, r.addr, r.crc) for r in records],
+                         [(tbm.KIND_LOST, 0, 0), (tbm.KIND_DONE, 0xC0, tbm.crc32(tbm.beat_bytes(0xC))),
+                          (tbm.KIND_ORPHAN, 0, 0)])
+
+        # the model does not know whether a W-done paired in the AW's own frame is in time
+        model = exclusive_model(True)
+        model.frame(tbm.Frame(aw=tbm.Request(0, 0xA0)))
+        with self.assertRaises(tbm.ModelError):
+            model.frame(tbm.Frame(aw=tbm.Request(0, 0xB0, lock=1), w=tbm.WBeat(0xA)))
+
     def test_wdones_beyond_the_skip_count_are_dropped(self):
         # 32 lost writes ahead of their bursts: the skip count holds 31, and the W-done
         # beyond it finds no write and is dropped
