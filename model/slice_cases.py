@@ -742,6 +742,7 @@ def case_overflow(seed, engines):
     finish_traffic(bus)
     script.drain()
     unallocated_writes(script, bus, engines, contexts)
+    popping_writes(script, bus, engines)
     script.end()
     return script
 
@@ -839,6 +840,132 @@ def unallocated_writes(script, bus, engines, contexts):
             respond(bus, read=read)
         finish_traffic(bus)
         script.drain()
+
+
+def popping_microcode(exclusive_b_pops):
+    """Exclusive writes traced at their AW, whose word pops and so allocates nothing."""
+    words = tbm.default_microcode()
+    for burst in range(4):
+        words[tbm.microcode_address(tbm.CLASS_AW, 4 | burst)] = tbm.Microcode(
+            pop=1, emit=1, emit_orphan=1, code=5, count=1).pack()
+    if not exclusive_b_pops:
+        words[tbm.microcode_address(tbm.CLASS_B, 1)] = tbm.Microcode(count=2).pack()
+    return words
+
+
+def idle(bus, frames):
+    for _ in range(frames):
+        bus.send()
+
+
+def exclusive_pair(bus, id_value):
+    # exclusive read, exclusive write traced at its AW, then a normal write of the id
+    read = bus.new_read(id_value, 0, [1], lock=1)
+    bus.send(ar=read)
+    bus.send(r=bus.take_r(read))
+    exclusive = bus.new_write(id_value, 0, strobes=True, lock=1)
+    bus.send(aw=exclusive)
+    normal = bus.new_write(id_value, 0, strobes=True)
+    bus.send(aw=normal)
+    bus.send(w=bus.take_w())
+    bus.send(w=bus.take_w())
+    idle(bus, 3)
+    bus.send(b=bus.take_b(exclusive, 1))
+    bus.send(b=bus.take_b(normal, 0))
+
+
+def ordinary_writes(bus, id_value, count=3):
+    writes = [bus.new_write(id_value, index % 2, strobes=True) for index in range(count)]
+    for write in writes:
+        bus.send(aw=write, w=bus.take_w())
+        while write.sent < len(write.beats):
+            bus.send(w=bus.take_w())
+    for write in writes:
+        respond(bus, write=write)
+
+
+def finish_writes(bus, writes):
+    while bus.next_w() is not None:
+        bus.send(w=bus.take_w())
+    idle(bus, 3)
+    for write in writes:
+        respond(bus, write=write)
+
+
+def popping_writes(script, bus, engines):
+    # an exclusive B that does not pop leaves the exclusive write's lost request on
+    # its row, so the normal write's B uses it up and the normal write stays outstanding
+    ids = [engine + engines * row for engine in range(engines) for row in (5, 22)]
+    reload(script, popping_microcode(False))
+    for id_value in ids:
+        exclusive_pair(bus, id_value)
+    script.drain()
+
+    # with the default exclusive B, each B ends its own write
+    reload(script, popping_microcode(True))
+    for id_value in ids:
+        exclusive_pair(bus, id_value)
+        ordinary_writes(bus, id_value)
+    script.drain()
+
+    for engine in range(engines):
+        id_value = engine + engines * 9
+
+        # the AW pops a write whose W-done has been applied, then is lost
+        tracked = bus.new_write(id_value, 0, strobes=True)
+        bus.send(aw=tracked, w=bus.take_w())
+        idle(bus, 4)
+        popping = bus.new_write(id_value, 0, strobes=True, lock=1)
+        bus.send(aw=popping)
+        finish_writes(bus, [tracked, popping])
+        ordinary_writes(bus, id_value)
+
+        # the AW pops the tail entry at the W pointer before its burst; the
+        # pointer then skips that W-done and the AW's own, and the write
+        # allocated next keeps its signature
+        tracked = bus.new_write(id_value, 1, strobes=True)
+        bus.send(aw=tracked)
+        popping = bus.new_write(id_value, 0, strobes=True, lock=1)
+        bus.send(aw=popping)
+        later = bus.new_write(id_value, 0, strobes=True)
+        bus.send(aw=later)
+        idle(bus, 3)
+        finish_writes(bus, [tracked, popping, later])
+        ordinary_writes(bus, id_value)
+
+        # the AW finds only lost requests: first with the lost write's W-done
+        # discarded long before, then with its WLAST in the AW's frame or the
+        # frame before, so that the W-done can still be queued
+        for delay in (None, 0, 1):
+            first = bus.new_write(id_value, 0, strobes=True, lock=1)
+            if delay is None:
+                bus.send(aw=first, w=bus.take_w())
+                idle(bus, 4)
+            else:
+                bus.send(aw=first)
+                idle(bus, 2)
+                if delay:
+                    bus.send(w=bus.take_w())
+            second = bus.new_write(id_value, 0, strobes=True, lock=1)
+            bus.send(aw=second, w=bus.take_w() if delay == 0 else None)
+            later = bus.new_write(id_value, 0, strobes=True)
+            bus.send(aw=later)
+            finish_writes(bus, [first, second, later])
+            ordinary_writes(bus, id_value)
+
+        # the AW uses up a lost request ahead of the head entry
+        first = bus.new_write(id_value, 0, strobes=True, lock=1)
+        bus.send(aw=first, w=bus.take_w())
+        tracked = bus.new_write(id_value, 0, strobes=True)
+        bus.send(aw=tracked, w=bus.take_w())
+        idle(bus, 3)
+        second = bus.new_write(id_value, 0, strobes=True, lock=1)
+        bus.send(aw=second)
+        later = bus.new_write(id_value, 0, strobes=True)
+        bus.send(aw=later)
+        finish_writes(bus, [first, tracked, second, later])
+        ordinary_writes(bus, id_value)
+    script.drain()
 
 
 def case_table_patterns(seed, engines):
