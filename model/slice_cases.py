@@ -842,12 +842,12 @@ def unallocated_writes(script, bus, engines, contexts):
         script.drain()
 
 
-def popping_microcode(exclusive_b_pops):
+def popping_microcode(exclusive_b_pops, wrap_alloc=False):
     """Exclusive writes traced at their AW, whose word pops and so allocates nothing."""
     words = tbm.default_microcode()
     for burst in range(4):
         words[tbm.microcode_address(tbm.CLASS_AW, 4 | burst)] = tbm.Microcode(
-            pop=1, emit=1, emit_orphan=1, code=5, count=1).pack()
+            alloc=int(wrap_alloc and burst == 2), pop=1, emit=1, emit_orphan=1, code=5, count=1).pack()
     if not exclusive_b_pops:
         words[tbm.microcode_address(tbm.CLASS_B, 1)] = tbm.Microcode(count=2).pack()
     return words
@@ -908,14 +908,17 @@ def popping_writes(script, bus, engines):
         ordinary_writes(bus, id_value)
     script.drain()
 
+    # an exclusive WRAP word that also sets alloc acts as pop alone, like the others
+    reload(script, popping_microcode(True, wrap_alloc=True))
     for engine in range(engines):
         id_value = engine + engines * 9
+        burst = 2 if engine % 2 else 1
 
         # the AW pops a write whose W-done has been applied, then is lost
         tracked = bus.new_write(id_value, 0, strobes=True)
         bus.send(aw=tracked, w=bus.take_w())
         idle(bus, 4)
-        popping = bus.new_write(id_value, 0, strobes=True, lock=1)
+        popping = bus.new_write(id_value, 0, strobes=True, burst=burst, lock=1)
         bus.send(aw=popping)
         finish_writes(bus, [tracked, popping])
         ordinary_writes(bus, id_value)
@@ -925,7 +928,7 @@ def popping_writes(script, bus, engines):
         # allocated next keeps its signature
         tracked = bus.new_write(id_value, 1, strobes=True)
         bus.send(aw=tracked)
-        popping = bus.new_write(id_value, 0, strobes=True, lock=1)
+        popping = bus.new_write(id_value, 0, strobes=True, burst=burst, lock=1)
         bus.send(aw=popping)
         later = bus.new_write(id_value, 0, strobes=True)
         bus.send(aw=later)
@@ -937,7 +940,7 @@ def popping_writes(script, bus, engines):
         # discarded long before, then with its WLAST in the AW's frame or the
         # frame before, so that the W-done can still be queued
         for delay in (None, 0, 1):
-            first = bus.new_write(id_value, 0, strobes=True, lock=1)
+            first = bus.new_write(id_value, 0, strobes=True, burst=burst, lock=1)
             if delay is None:
                 bus.send(aw=first, w=bus.take_w())
                 idle(bus, 4)
@@ -946,7 +949,7 @@ def popping_writes(script, bus, engines):
                 idle(bus, 2)
                 if delay:
                     bus.send(w=bus.take_w())
-            second = bus.new_write(id_value, 0, strobes=True, lock=1)
+            second = bus.new_write(id_value, 0, strobes=True, burst=burst, lock=1)
             bus.send(aw=second, w=bus.take_w() if delay == 0 else None)
             later = bus.new_write(id_value, 0, strobes=True)
             bus.send(aw=later)
@@ -954,12 +957,12 @@ def popping_writes(script, bus, engines):
             ordinary_writes(bus, id_value)
 
         # the AW uses up a lost request ahead of the head entry
-        first = bus.new_write(id_value, 0, strobes=True, lock=1)
+        first = bus.new_write(id_value, 0, strobes=True, burst=burst, lock=1)
         bus.send(aw=first, w=bus.take_w())
         tracked = bus.new_write(id_value, 0, strobes=True)
         bus.send(aw=tracked, w=bus.take_w())
         idle(bus, 3)
-        second = bus.new_write(id_value, 0, strobes=True, lock=1)
+        second = bus.new_write(id_value, 0, strobes=True, burst=burst, lock=1)
         bus.send(aw=second)
         later = bus.new_write(id_value, 0, strobes=True)
         bus.send(aw=later)
