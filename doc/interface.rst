@@ -736,10 +736,15 @@ Where requests meet
        allocates, and a later request allocates as soon as an entry is free.
        An entry popped by a response can be taken by a request three engine
        cycles or more behind it.
-   * - An AW whose microcode word does not set ``alloc``
+   * - An AW whose microcode word does not set ``alloc``, or sets ``pop``
      - The write is not tracked and counts as a lost request of its row.
-       Its B uses it up with a kind 3 record, and its W-done is discarded.
-       The frame path does not wait for it.
+       A word that sets ``pop`` first pops the row as a response does, with
+       that word's records, and a write that it pops before that write's
+       W-done has reached the engine gets a crc of zero and ``sig_lost``
+       set. The write's B, where the B's word pops, uses
+       the lost request up with a kind 3 record, and its W-done is
+       discarded in the row's W-pointer order. The frame path does not
+       wait for it.
    * - A response on a row with lost requests ahead of its head entry
      - The response uses up one lost request and emits a kind 3 record.
        Each response is matched to its own request.

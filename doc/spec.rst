@@ -656,11 +656,13 @@ The address is ``{class, qualifier}``.
      - Action when set
    * - 0
      - alloc
-     - allocate a context entry and append it to the row; an AW whose
-       word clears it is counted as a lost request of its row
+     - allocate a context entry and append it to the row, unless pop is
+       set; an AW whose word does not allocate is counted as a lost
+       request of its row
    * - 1
      - pop
-     - pop the row's head entry
+     - pop the row's head entry or use up a lost request of the row (in an
+       AW word, before the AW is counted as lost)
    * - 2
      - fold
      - fold the beat's data into the row's read signature (in an AW, AR or

@@ -32,8 +32,9 @@ Reference model
        gives the records in order, the counters and the ring responses. It
        follows the beat order, the write tracker's pairing, hold and AW
        queue, lost requests with the limit of 15 on each lost count, AWs
-       that their word does not allocate, W-dones of lost writes, and engine
-       enable and clear. It stops with an error where a lost count past its
+       that their word does not allocate (``alloc`` clear, or ``pop`` set,
+       which pops first), W-dones of lost writes, and engine enable and
+       clear. It stops with an error where a lost count past its
        limit would make the W pointer skip too few W-dones, and where a
        write is allocated while W-dones beyond the skip count of 31 are
        still owed, which it does not follow.
@@ -44,7 +45,7 @@ Reference model
        counted as 00, frame and record fields, a response and a request in
        one frame, lost requests ahead of an entry, the W-done of a lost
        write, an AW that its word does not allocate among tracked writes,
-       W-dones beyond the skip count, entry reuse three cycles after its
+       an AW whose word pops, W-dones beyond the skip count, entry reuse three cycles after its
        response, the lost count's limit, and the hold overflow.
      - exists
    * - ``model/slice_cases.py`` (``make slice-cases``)
@@ -129,7 +130,22 @@ not zero``.
        it to pass. Last, in every engine, 24 lost writes of one id ahead of
        their bursts and a tracked write of that id allocated after the
        first burst, whose record carries its own signature only if the
-       skip count keeps its value above 15.
+       skip count keeps its value above 15. Then exclusive writes traced
+       at their AW, whose words (04 to 07) pop and emit with code 5: on
+       two ids of each engine, AR and R EXOKAY, the exclusive AW on an
+       empty row, a normal AW, both bursts, three idle frames, B EXOKAY and
+       B OKAY, one frame a cycle. With a B EXOKAY word that only counts,
+       the B OKAY uses up the exclusive write's lost request (kind 3, crc
+       zero) and the normal write stays outstanding. With the default word,
+       the B EXOKAY gives the kind 3 record and the B OKAY the normal
+       write's record with its own signature. Then, on one id of each
+       engine and with the WRAP word also setting ``alloc``, a popping AW
+       on a write whose W-done was applied, on the tail entry at the W
+       pointer before its burst, on a row holding only lost requests (the
+       lost write's W-done long gone, or its WLAST in the AW's frame or the
+       frame before), and behind a lost request ahead of the head. The
+       ordinary writes of the row after each must carry their own
+       signatures.
      - exists
    * - ``+test=early_w``
      - One early burst more than the hold, then ordinary writes. A drop

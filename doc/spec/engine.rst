@@ -285,10 +285,11 @@ A word with ``alloc`` and ``pop`` both set acts as ``pop`` alone.
      - no free entry
      - the row's count after the tail counts one more lost request
      - ``emit_overflow``: kind 2
-   * - AW with neither ``alloc`` nor ``pop``
+   * - AW whose word clears ``alloc`` or sets ``pop``
      - any
-     - the row's count after the tail counts one more lost request
-     - never
+     - with ``pop``, the action of a ``pop`` below; then the row's count
+       after the tail counts one more lost request
+     - with ``pop``, as for a ``pop``
    * - ``pop``
      - ``lost_head`` above zero
      - ``lost_head`` counts one less
@@ -309,13 +310,18 @@ A word with ``alloc`` and ``pop`` both set acts as ``pop`` alone.
 Responses thus use up the lost requests ahead of an entry before they pop
 it, and each response is matched to its own request.
 A brief overflow loses only the requests that found the store full.
-An AW that its word does not allocate is a lost write in the same way, so
-its B gives a kind 3 record and its W-done is discarded (see the W-done
-port), while the allocated writes of the row keep their own signatures.
+An AW whose word does not allocate (``alloc`` clear, or ``pop`` set) is a
+lost write in the same way.
+Its W-done is discarded in the row's W-pointer order (see the W-done port),
+its B uses the lost request up with a kind 3 record where the B's word
+pops, and the allocated writes of the row keep their own signatures.
+An AW whose word sets ``pop`` first pops as a response does, with its own
+stamp, and a write entry that it pops has the signature that a B would
+find there.
+Where it uses up a lost request after the tail, the count after the tail
+keeps its value.
+The default words never set ``pop`` in an AW word.
 An AR that its word does not allocate leaves the row unchanged.
-An AW whose word sets ``pop`` acts as a response and is no write of its
-row, so its W-done is treated like one beyond a count's limit (see the
-limits below), and the default words never set it.
 
 ``fold`` and ``merge_resp`` act on the row of every beat, whatever its
 entries.
@@ -384,11 +390,16 @@ Each cycle the queue head is processed against its row's W pointer:
   after the tail as its skip count.
 * Else the W-done has no write to land on and is dropped, leaving the
   pointer as it is.
-  This happens only to the W-dones that a count missed at its limit, and
-  to the W-done of an AW whose word sets ``pop``.
+  This happens only to the W-dones that a count missed at its limit.
 
 A request on a row whose W pointer is past the tail points it at the new
 entry, or, when lost, adds one to the skip count.
+An AW whose word sets ``pop`` moves the pointer as a response does and then
+counts as a lost write in the pointer's order.
+When it pops the tail entry at the pointer, the pointer moves past the
+tail with a skip count that includes the AW.
+When it uses up a lost request after the tail and takes that write's
+W-done from the queue, the skip count stays as it was.
 A request in E1 on the head's row sees the pointer after the head's step in
 the same cycle.
 The head waits in two cases.

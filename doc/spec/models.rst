@@ -81,8 +81,10 @@ The only stall is the steering stop, and the only selection is the one in E1.
 
 Each AW chooses its microcode word: one that sets ``alloc``, or one that sets
 neither ``alloc`` nor ``pop``.
-An AW of the second kind counts as a lost write of its row, and its W-done
-is discarded in W-pointer order.
+An AW of the second kind does not allocate, so it counts as a lost write of
+its row, and its W-done is discarded in W-pointer order.
+An AW word that sets ``pop``, which also leaves a lost write, is not in the
+model.
 The W-done queue head waits in the cycle after it entered place 0 and while
 E1 holds a B of its row, and otherwise a head with neither a skip count nor
 an entry at its W pointer is dropped.
@@ -378,10 +380,9 @@ What the models leave out
 * Microcode other than the default words and the AW word without
   ``alloc``, engine enable and clear in the pipeline model, and the limits
   of the counts (15, 31 and 1023), which the models never reach.
-  The dropped W-dones of the W-done port come only from an AW word that
-  sets ``pop`` and from a skip count at its limit, so the model never drops
-  one, and a head that waits for a later allocation passes as long as AWs
-  without ``alloc`` are counted as lost.
+  The dropped W-dones of the W-done port come only from a count at its
+  limit, so the model never drops one, and a head that waits for a later
+  allocation passes as long as AWs without ``alloc`` are counted as lost.
   The write tracker's owed counts stop at 15, and the fallback past that
   limit (every queued AW of the id flagged lost) is covered by the unit
   testbench of the write tracker only.

@@ -155,8 +155,6 @@ Open, and weaknesses that stand:
 * The W-done head's one-cycle wait delays the discard of a late W-done, so
   a B whose own W-done was in time can find a discard still owed and get
   `sig_lost` (found by the pipeline model; the engine section states it).
-  The W-done of an AW whose word sets `pop` has no write of its own and is
-  dropped, or lands on an allocated write that waits for one.
   The deadlock past 31 owed discards that the W-done repair also covers was
   not reached on the RTL before the repair with legal traffic; the slice
   run `overflow` takes a row past 31 on the repaired RTL.
