@@ -24,6 +24,74 @@ foreach corner {ss ff} {
         [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
+# cells and nets as they stand, so that the nets of every cell that a repair adds, resizes or
+# moves can lose their wires and be routed again
+proc layout_snapshot {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+    }
+    return [list $places $nets]
+}
+
+proc route_changed {snapshot drc_report} {
+    global routing_layers
+    lassign $snapshot places nets_before
+    set block [ord::get_db_block]
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set place [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+        if {![dict exists $places $name] || [dict get $places $name] ne $place} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+            }
+        }
+    }
+    set changed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+        if {[dict exists $touched $name] || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            incr changed
+        }
+    }
+    puts "eco: $changed nets routed again"
+    global_route -end_incremental
+    lassign [split $routing_layers -] bottom_layer top_layer
+    file delete $drc_report
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $drc_report -verbose 1
+}
+
+proc report_eco {label} {
+    foreach corner {ss ff} {
+        puts [format "eco %s %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+}
+
+# detailed routing left the W-done port's long nets up to 70 ps behind their globally routed
+# estimate, so setup is repaired on the extracted wires, in rounds on the wires that the one
+# before routed. The repair only sizes cells and swaps pins and thresholds: a round that also
+# moved cells and buffered read +0.2 ps and came out at -31.7 ps once its nets were routed.
+set eco_setup_margin 10.0
+set eco_setup_moves {size swap vt_swap}
+set eco_setup_rounds 3
+set snapshot [layout_snapshot]
+global_route -start_incremental
+if {[worst_slack -max -corner ss] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+    detailed_placement
+}
+report_eco setup
+
 set hold_margin 10.0
 set buffer_delay_ff 10.0
 set buffer_delay_ss 30.0
@@ -46,12 +114,6 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-set nets_before [dict create]
-foreach net [$block getNets] {
-    dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-}
-
-global_route -start_incremental
 set added 0
 dict for {pin slack} $worst {
     # an output port's hold cells go on the net that drives it
@@ -77,20 +139,23 @@ puts "eco: [dict size $worst] hold endpoints, $added delay cells"
 detailed_placement
 foreach inst $placed { $inst setPlacementStatus PLACED }
 
-# nets whose pins changed lose their wires and are routed again
-set changed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr changed
-    }
+route_changed $snapshot $stage_dir/reports/eco_drc.rpt
+
+# further rounds on the wires of the one before, extracted as make extracts them
+for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+    write_def $stage_dir/10_eco_round.def
+    exec env EXTRACT_DEF=$stage_dir/10_eco_round.def EXTRACT_SPEF=$stage_dir/10_eco_round.spef \
+        {*}$::env(FLOW_EXTRACT_CMD) flow/extract.tcl >& $stage_dir/10_eco_round.spef.log
+    read_spef -corner ss $stage_dir/10_eco_round.spef
+    read_spef -corner ff $stage_dir/10_eco_round.spef
+    report_eco "routed $round"
+    if {$round == $eco_setup_rounds || [worst_slack -max -corner ss] >= 0} break
+    set snapshot [layout_snapshot]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+    detailed_placement
+    report_eco "repaired $round"
+    route_changed $snapshot $stage_dir/reports/eco_drc.rpt
 }
-puts "eco: $changed nets routed again"
-global_route -end_incremental
-lassign [split $routing_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $stage_dir/reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $stage_dir/reports/eco_antenna.rpt
 save_stage 10_eco

@@ -188,7 +188,7 @@ abstract-slice: $(BUILD)/tbm_slice/tbm_slice.lef
 # paths get hold repair and scan_en a buffer tree
 SLICE_FLOW_SDC := constraints/tbm_slice_flow.sdc constraints/tbm_slice.sdc views/tbm_slice_budgets.tcl
 SLICE_CORNER_ENV = FLOW_SDC=constraints/tbm_slice_flow.sdc FLOW_LIBS_FF="$(FF_LIBS) $(call slvt_libs,FF) $(MACRO_LIBS)" \
-  FLOW_TOOL_SETTINGS=$(PNR_SLICE_SETTINGS)
+  FLOW_TOOL_SETTINGS=$(PNR_SLICE_SETTINGS) FLOW_EXTRACT_CMD="$(STA_CMD)"
 
 # slice_stage_rule stage, script, previous database
 define slice_stage_rule
@@ -213,7 +213,7 @@ $(BUILD)/tbm_slice/9_detail_route.spef: $(BUILD)/tbm_slice/9_detail_route.odb $(
 	@$(call extract_cmd,$(BUILD)/tbm_slice/9_detail_route.def,$@)
 
 # hold on the routed slice against its extracted parasitics
-$(eval $(call slice_stage_rule,10_eco,flow/eco_slice.tcl,$(BUILD)/tbm_slice/9_detail_route.odb $(BUILD)/tbm_slice/9_detail_route.spef))
+$(eval $(call slice_stage_rule,10_eco,flow/eco_slice.tcl,$(BUILD)/tbm_slice/9_detail_route.odb $(BUILD)/tbm_slice/9_detail_route.spef flow/extract.tcl))
 
 cts-slice: $(BUILD)/tbm_slice/7_cts.odb
 route-slice: $(BUILD)/tbm_slice/10_eco.odb

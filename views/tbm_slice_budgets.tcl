@@ -5,16 +5,16 @@ array set slice_budget {
     credit_out_max 570
     credit_out_min -20
     frame_in_max 610
-    frame_in_min -20
-    rec_out_max 500
+    frame_in_min -30
+    rec_out_max 530
     rec_out_min -60
     rec_ready_in_max 480
     rec_ready_in_min 10
-    reset_max_delay 240
+    reset_max_delay 190
     ring_in_max 2330
     ring_in_min -10
     ring_out_max 2330
-    ring_out_min 0
+    ring_out_min -20
     scan_in_max 2660
     scan_in_min 10
     scan_out_max 2680
