@@ -11,8 +11,10 @@ set reports $stage_dir/reports
 
 # hold cells on late input paths
 # each hold cell on a path under the setup margin steps down one size while its endpoint keeps
-# the hold margin, with the ports' minimum delays tightened by step_port_hold_margin
-set eco_setup_margin 15
+# the hold margin, with the ports' minimum delays tightened by step_port_hold_margin; flat timing
+# counts the capture inputs from a mean about 20 ps later than the top's own at SS, so paths
+# under 30 ps of the top's own setup slack are taken
+set eco_setup_margin 30
 set hold_cell_steps {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 proc step_hold_cells_down {} {
     global eco_setup_margin hold_cell_steps hold_margin step_port_hold_margin

@@ -75,15 +75,14 @@ set clock_max_slew 60
 # flat, the mean arrival takes in the slices' registers, which sit about 25 ps ahead of the
 # top's at FF, so the capture inputs keep hold in hand for it
 set hold_margin 15
-# the slices' registers, which flat timing adds to that mean, sat 25 to 45 ps ahead of the
-# top's at FF in the builds so far, so the clk ports' min delays are moved by this much more
-# while hold is repaired, and the ports' paths keep it in hand
-set port_hold_margin 30
-# hold cells step down on late paths while the ports keep this much more: flat timing reads port
-# hold about 15 ps tighter than the top's own timing at FF, where the top's registers sat 16 ps
-# behind the slices'; against the SDC's own delays rec_tready kept -1.9 ps flat, and with the
-# full 30 ps a capture input kept -1.1 ps of setup
-set step_port_hold_margin 15
+# flat timing reads port hold tighter than the top's own timing at FF, because its mean takes
+# in the slices' registers, so the clk ports' min delays are moved by this much more while hold
+# is repaired. Timed on sign-off's extraction, the top of commit 4e325be kept +13.9 ps of flat
+# input hold with 30 ps here and 15 ps below, and missed flat setup on a capture input by 11.4 ps,
+# so both margins come down by 10 ps and 7 ps.
+set port_hold_margin 20
+# hold cells step down on late paths while the ports keep this much more
+set step_port_hold_margin 8
 # sign-off's extraction read 4% more slew than the flow's on the scan enable's long nets
 # (332 ps against the 320 ps limit at SS), so the repair keeps 10% in hand
 set slew_margin 10

@@ -1,0 +1,153 @@
+Routed timing on sign-off's extraction
+======================================
+
+Run release_1_1 missed the top's setup by 15.5 ps on ``cap1_frame[403]``
+where the flow's own final report read +8.0 ps, and the slew limit at four
+scan-enable pins of the router's feed registers (361 ps against 320 ps),
+which the flow had read as met.
+Both gaps were traced on the release's own databases, with the release's
+DEF, the flow's SPEF and sign-off's SPEF read into one timer.
+
+Capture inputs
+--------------
+
+The top's ECO and final steps extracted the routed top in the router's own
+session, while the slice's flow and sign-off extract it from the DEF with
+the platform's rules and via resistances.
+Sign-off's SPEF read into the router's timer gave the same path -16.8 ps,
+so the gap lies in the parasitics, not in the timers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cap1_frame[403]`` at SS, run release_1_1
+     - Load of the first repeater
+     - Its delay
+     - Slack
+   * - router's extraction
+     - 21.6 fF
+     - 107.4 ps
+     - +11.4 ps (flow's worst path +8.4 ps)
+   * - sign-off's extraction, router's timer
+     - 25.4 fF
+     - 119.5 ps
+     - -16.8 ps
+   * - sign-off
+     - 25.4 fF
+     - 114.8 ps
+     - -15.5 ps
+
+The reference register's clock also came out 34 ps later on sign-off's
+parasitics, so every capture input's window moved with it.
+The ECO and final steps now write the DEF and extract it in the same way
+as the slice's flow (commit d0e3dae).
+The ECO's repairs therefore see the wires as sign-off does, and the flat
+timing and slice budget checks read the same parasitics.
+
+Scan-enable slew
+----------------
+
+The flow's SDC held ``scan_en`` at 0 by case analysis.
+The router's timer then treats every net behind the port's first buffer as
+quiet, and gave 0 ps at the driver of ``net1736`` and 165 ps at the feed
+registers, where sign-off read 305 ps and 361 ps.
+With the case analysis taken off and a false path from the port, the router's
+timer read 362, 361 and 338 ps at the three worst pins, within 1 ps of
+sign-off.
+A first flow SDC with input delays on ``scan_en`` against ``clk`` also timed
+its paths into the ``ring_clk`` registers under the crossings' 952 ps bound,
+read -600 ps after the tree and had setup repair resize 29,000 cells, so it
+was dropped.
+The top's stages from the clock tree on now read
+``constraints/tbm_top_flow.sdc``, in which ``scan_en`` is free and no path is
+timed from it (commit 6b554b8).
+Sign-off holds it by case analysis in both modes, as before.
+
+Trial of the top
+----------------
+
+The top was built again from the tree with both changes, against the slice
+of run release_1_1, in a scratch build, and sign-off was run on it with
+``--only slack,electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top on the release 1.1 slice
+     - Setup at SS
+     - Hold at FF
+     - Worst slew at SS
+   * - run release_1_1, sign-off
+     - -15.5 ps
+     - +9.9 ps
+     - 361 ps
+   * - trial, flow's final report
+     - +3.7 ps
+     - +3.2 ps
+     - met
+   * - trial, sign-off
+     - +1.7 ps
+     - +6.7 ps in func, +0.8 ps in shift
+     - 288.8 ps
+
+Slice of the W-done mend
+------------------------
+
+The slice with the engine's mend for popping AW words (commit 966f572)
+closed at -115.2 ps at SS after detailed routing, where its global-route
+stage had read -43.5 ps.
+The worst paths run into the W-done port's pointer flops of engine 0
+(``u_wdone.w_entry`` and ``w_skip``), from the queue head's row and from the
+id table's read data, over a few nets that detailed routing made far longer
+than the estimate (20 to 34 fF behind single gates, with 150 to 260 ps of
+slew).
+The slice's ECO only padded hold, so nothing repaired setup on the
+extracted wires.
+It now repairs setup there first, and again in up to two rounds on the
+wires that the round before routed, each extracted from the DEF as make
+extracts the slice (commit 4e325be).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, setup at SS
+     - Before the ECO
+     - After the first round
+     - Last round
+   * - 966f572, ECO pads hold only
+     - -115.1 ps
+     - 
+     - -115.2 ps
+   * - 966f572, repair with cell moves and buffers
+     - -115.1 ps
+     - -10.4 ps
+     - -31.7 ps (read +0.2 ps before routing)
+   * - 4e325be (budgets moved), repair by sizes, pin and threshold swaps
+     - -194.3 ps
+     - -5.5 ps
+     - +2.7 ps
+
+The second row's last round moved and buffered cells, whose nets then came
+out longer again, so the rounds now only size cells and swap pins and
+thresholds.
+The rebuilt slice differs from the first in its budgets, so its placement
+differs and its routed slack before the ECO too.
+
+Slice budgets against the extracted top
+---------------------------------------
+
+With the top's parasitics from sign-off's extraction, the top on the first
+mended slice (setup +14.1 ps, hold +17.7 ps in the flow's final report)
+passed flat timing on its ports (input hold +9.7 ps at FF, where release_1_1
+had -2.1 ps) and the credit budget (+57.5 ps, where release_1_1 had
+-0.1 ps), but missed two others:
+
+.. code-block:: text
+
+   FAIL record late: u_slice_0/rec_valid at ss in func is 8.6 ps outside its budget
+   FAIL reset late: u_slice_4/ring_rst_n at ss in func is 24.8 ps outside its budget
+
+``make budgets-slice-routed`` moved ``rec_out_max`` from 500 to 530 ps,
+``reset_max_delay`` from 240 to 190 ps, ``frame_in_min`` from -20 to -30 ps
+and ``ring_out_min`` from 0 to -20 ps, and the slice was built again with
+them (commit 4e325be).
