@@ -65,6 +65,36 @@ report_corners tree
 
 # repair on extracted wires; only the nets whose pins changed or moved are routed again
 global_route -start_incremental
+
+# The tree's long wires to the outer rows came out slower on sign-off's extraction than in the
+# router's own, which the step above evens the tree by: the outer rows' clk pins were 55 ps
+# behind the inner rows' at SS on commit 4bf9f07, and flat skew read 122.6 ps. Each slice's
+# delay buffers ahead of its clk pin gain or lose one buffer towards the pins' mean arrival
+# at SS, so that the slices' mean and with it the port reference stay where they are.
+proc even_slice_clock_pins {} {
+    global slice_clock_delay_cell
+    set slices [get_cells -filter "ref_name == tbm_slice" *]
+    set arrivals [dict create]
+    foreach slice $slices {
+        dict set arrivals [get_full_name $slice] [get_property [get_pins [get_full_name $slice]/clk] arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [llength $slices]}]
+    foreach slice $slices {
+        set name [get_full_name $slice]
+        set pin [get_pins $name/clk]
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        set delay [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins -of_objects $driver -filter "direction == input"] arrival_max_rise]}]
+        set steps [expr {round(([dict get $arrivals $name] - $mean) / $delay)}]
+        if {$steps > 0 && [string match slice_clock_delay* [get_full_name $driver]]} {
+            remove_buffers $driver
+            puts "[format {%s clk pin %+.1f ps from the mean: one delay buffer out} $name [expr {[dict get $arrivals $name] - $mean}]]"
+        } elseif {$steps < 0} {
+            insert_buffer -buffer_cell $slice_clock_delay_cell -load_pins $pin -buffer_name slice_clock_delay -net_name slice_clock_delay
+            puts "[format {%s clk pin %+.1f ps from the mean: one delay buffer in} $name [expr {[dict get $arrivals $name] - $mean}]]"
+        }
+    }
+}
+even_slice_clock_pins
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 tighten_port_hold $port_hold_margin
