@@ -172,11 +172,17 @@ SDC, in which ``scan_en`` is not held by case analysis, so that the shift
 paths get hold repair and ``scan_en`` a buffer tree.
 Setup is repaired at SS with 40 ps in hand and hold at SS and FF with 5 ps.
 After detailed routing the layout is extracted by OpenROAD, whose figures
-agree with sign-off's, and every endpoint whose hold slack is under 10 ps at
-either corner gets delay cells for the rest, counted at 10 ps a cell at FF
-and limited by the endpoint's setup slack at 30 ps a cell at SS.
-Only the new cells are placed, and only the nets whose pins changed are
-routed again.
+agree with sign-off's.
+Setup is repaired on those wires, with 10 ps in hand, by sizing cells and
+swapping pins and thresholds only, because detailed routing can leave a few
+long nets of the W-done port far behind their globally routed estimate.
+Then every endpoint whose hold slack is under 10 ps at either corner gets
+delay cells for the rest, counted at 10 ps a cell at FF and limited by the
+endpoint's setup slack at 30 ps a cell at SS.
+Only the new cells are placed, and only the nets of new, resized or moved
+cells are routed again.
+The routed result is extracted again, and setup is repaired once more in
+the same way where it still misses, up to two more rounds.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -360,11 +366,52 @@ straps), both levels were built again, and the same step on that routed top
      - 240 ps
      - +13.4 ps (slice 4, SS, ``ring_rst_n``)
 
+The same step moved budgets on the routed tops of the repaired RTL, first
+on the top of commit ce4b304, and then on the top of commit 6b554b8, the
+first whose ECO and final steps read the top's parasitics from the same
+extraction as sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Before
+     - Committed
+     - Worst routed context before the change
+   * - ``credit_out_max``
+     - 540 ps
+     - 570 ps (ce4b304)
+     - -4.5 ps (slice 7, SS)
+   * - ``scan_in_max`` (shift)
+     - 2,600 ps
+     - 2,660 ps (ce4b304)
+     - -30.3 ps (slice 3, SS)
+   * - ``scan_out_min`` (shift)
+     - -10 ps
+     - -30 ps (ce4b304)
+     - under the 20 ps guard
+   * - ``rec_out_max``
+     - 500 ps
+     - 530 ps (4e325be)
+     - -8.6 ps (slice 0, SS, ``rec_valid``)
+   * - reset maximum delay
+     - 240 ps
+     - 190 ps (4e325be)
+     - -24.8 ps (slice 4, SS, ``ring_rst_n``)
+   * - ``frame_in_min``
+     - -20 ps
+     - -30 ps (4e325be)
+     - +13.3 ps (slice 0, SS)
+   * - ``ring_out_min``
+     - 0 ps
+     - -20 ps (4e325be)
+     - +7.5 ps (slice 7, FF)
+
 The other budgets are as the tables above give them.
 The slice keeps what the budgets leave of each period after the 30 ps setup
-uncertainty: 312 ps for the frame inputs, 442 ps for ``rec_ready``, 422 ps
-for the record outputs, 382 ps for ``frame_credit``, 1,640 ps on each side
-of the ring and, in the shift mode, 7,370 ps for ``scan_in`` and 7,290 ps for
+uncertainty: 312 ps for the frame inputs, 442 ps for ``rec_ready``, 392 ps
+for the record outputs, 352 ps for ``frame_credit``, 1,640 ps on each side
+of the ring and, in the shift mode, 7,310 ps for ``scan_in`` and 7,290 ps for
 ``scan_out``.
 
 Between slices the ring has no register in the top, so one slice's output
@@ -389,8 +436,9 @@ synchronizers.
 The top bounds each reset to one ``clk`` period from its own pin, so that
 both stages of every synchronizer clear in the same cycle.
 Its longest wire to a slice is 646.7 ps (slice 4), so the slice's share is
-952.4 - 646.7 - 50 ps, 250 ps after rounding, and 240 ps since the routed
-top of commit 41a60b1 (table above), bounded by
+952.4 - 646.7 - 50 ps, 250 ps after rounding, 240 ps since the routed
+top of commit 41a60b1 and 190 ps since the top timed on sign-off's
+extraction (tables above), bounded by
 ``set_max_delay -ignore_clock_latency`` with no hold check.
 Every crossing between ``clk`` and ``ring_clk`` inside the slice is bounded
 to one ``clk`` period in the same way.
@@ -585,13 +633,31 @@ Every capture input needs up to 90 ps of hold delay at FF, because its
 budget has no minimum delay and the capture register sits at the mean, so
 hold repair may use the ``HB`` delay cells that the flow otherwise bars.
 During hold repair the input and output ports' minimum delays are tightened
-by a port hold margin of 30 ps, since flat timing counts them from the mean
-of all registers, which the slices' registers set about 25 ps ahead of the
-top's at FF.
-The ECO stage repairs hold twice: once on the routed wires, and once more on
-the wires extracted after the first round is routed, because the routed
-wires of new delay cells come out faster than the repair estimated them and
-left capture inputs under the tightened margin.
+by a port hold margin of 20 ps, since flat timing counts them from the mean
+of all registers, slices included, and reads port hold tighter than the
+top's own timing at FF.
+The repairs from the tree on read a layout SDC in which ``scan_en`` is free
+and no path is timed from it, so that its nets are buffered for slew.
+Held by case analysis, they read as quiet in the router's timer, which then
+took their slew as met.
+
+The ECO stage and the final step read the routed top's parasitics from its
+DEF, extracted in the same way as the slice's and as sign-off's, because the
+router's own extraction read long nets lighter (a capture input 23 ps
+faster) than sign-off.
+The ECO stage first evens the routed tree, and then moves each slice's chain
+of delay buffers ahead of its ``clk`` pin by one buffer towards the pins'
+mean arrival at SS, because the tree's long wires to the outer rows come out
+slower on that extraction than the tree builder estimated (55 ps between the
+rows before the step).
+It then repairs hold twice: once on the routed wires, and once more on the
+wires extracted after the first round is routed, because the routed wires of
+new delay cells come out faster than the repair estimated them and left
+capture inputs under the tightened margin.
+After each round, the delay cells on paths within 30 ps of the top's own
+setup limit step down one size where hold, with the ports tightened by 8 ps,
+allows, since flat timing counts the capture inputs from a mean about 20 ps
+later at SS.
 
 Skew across both levels
 ~~~~~~~~~~~~~~~~~~~~~~~
