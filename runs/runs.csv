@@ -94,3 +94,13 @@ repaired_9,f41443e with a scratch ECO,tbm_top,sign-off slack and electrical only
 release_1_1,f41443e,tbm_slice,sign-off (whole; make -j2 signoff on a clean checkout),8.3,0.0,9.8,0,0,12655,SIGNOFF PASS: 28 passed; power 102.9 mW; IR 0.657% VDD and 0.638% VSS; DRC on 48 of 240 windows (runs/tbm_slice/signoff.rst)
 release_1_1,f41443e,tbm_top,sign-off (whole; make -j2 signoff on a clean checkout),-15.5,-15.5,9.9,0,0,10612,SIGNOFF FAIL: 27 passed; slack (cap1_frame[403]) and electrical (scan_en slew 361 ps at 4 router pins) fail; power 854.8 mW; IR 1.49% VDD and 1.77% VSS; 72231 cells; flat timing FAIL (setup +7.2; hold -2.1 at FF on rec_tready; skew 88.2 ps); slice budgets FAIL (credit -0.1); equivalence, scan shift on final netlists, four-state, floorplan and IR share PASS (runs/tbm_top/signoff.rst)
 repaired_scratch_step_up,f41443e with a scratch ECO,tbm_top,final,-17.2,,9.6,0,0,,hold cells on input paths stepped up one size; a shared cell cost rec_tready into skid_valid its setup; dropped (runs/tbm_top/repaired_rtl_layout.rst)
+awpop_slice_1,966f572,tbm_slice,final,-115.2,-32136.5,9.9,,0,,mended engine for popping AW words; the ECO padded hold only; worst paths into engine 0's W-done pointer flops over long routed nets (runs/tbm_top/routed_timing_extraction.rst)
+extraction_trial_1,d0e3dae on the slice of release_1_1,tbm_top,clock tree (stopped),-600.5,-119386.9,37.0,,,,scan_en given an input delay against clk was timed into the ring_clk registers under the crossings' bound; dropped (runs/tbm_top/routed_timing_extraction.rst)
+extraction_trial_2,6b554b8 on the slice of release_1_1,tbm_top,final,3.7,0.0,3.2,0,0,10652,scratch build; ECO and final on sign-off's extraction and scan_en free in the flow; sign-off --only slack and electrical: setup +1.7 ps and hold +6.7 ps (func) and +0.8 ps (shift) at FF and worst slew 288.8 ps (runs/tbm_top/routed_timing_extraction.rst)
+awpop_top_1,6b554b8,tbm_top,final,14.1,0.0,17.7,0,0,10581,on the slice of awpop_slice_1; flat input hold +9.7 ps at FF; slice budgets FAIL (rec_valid -8.6 ps and ring_rst_n -24.8 ps) (runs/tbm_top/routed_timing_extraction.rst)
+slice_eco_setup_1,966f572 with a scratch ECO,tbm_slice,final,-10.4,,25.5,,0,,one setup round on extracted wires with cell moves and buffering (read -20.0 ps before routing) (runs/tbm_top/routed_timing_extraction.rst)
+slice_eco_setup_2,966f572 with a scratch ECO,tbm_slice,final,-31.7,-1119.0,9.3,,0,,a second unrestricted round read +0.2 ps before routing (runs/tbm_top/routed_timing_extraction.rst)
+awpop_slice_2,4e325be,tbm_slice,final,2.7,0.0,8.5,,0,,budgets moved; -194.3 ps before the ECO; setup rounds by sizes and swaps: -0.8 (estimated) then -5.5 and +2.7 ps routed (runs/tbm_top/routed_timing_extraction.rst)
+awpop_top_2,4e325be,tbm_top,final,8.4,0.0,16.3,0,0,10854,flat setup -11.4 ps on a capture input; flat skew 113.3 ps; slice budgets FAIL (scan_in[3] of slice 3 -10.2 ps in shift) (runs/tbm_top/routed_timing_extraction.rst)
+awpop_top_3,4bf9f07,tbm_top,final,14.5,0.0,16.1,0,0,10749,port hold margins 20 and 8 ps; flat setup +7.2 ps and hold +8.5 ps; slice budgets PASS; flat skew 122.6 ps FAIL (outer rows' clk pins 55 ps behind) (runs/tbm_top/routed_timing_extraction.rst)
+awpop_top_4,df8d4d0,tbm_top,final,14.5,0.0,16.1,0,0,10749,slice clk pins evened by one delay buffer; flat setup +11.0 ps and hold +8.5 ps (+12.3 ps on inputs); skew 83.2 ps at SS and 67.5 ps at FF; slice budgets PASS with 26.6 ps least (runs/tbm_top/routed_timing_extraction.rst)

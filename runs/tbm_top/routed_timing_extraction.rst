@@ -151,3 +151,76 @@ had -2.1 ps) and the credit budget (+57.5 ps, where release_1_1 had
 ``reset_max_delay`` from 240 to 190 ps, ``frame_in_min`` from -20 to -30 ps
 and ``ring_out_min`` from 0 to -20 ps, and the slice was built again with
 them (commit 4e325be).
+
+Port margins and skew on the rebuilt slice
+------------------------------------------
+
+The top on the rebuilt slice (commit 4e325be) met its own timing
+(+8.4 ps setup, +16.3 ps hold) but missed flat setup on a capture input by
+11.4 ps, and the slice budgets on ``scan_in[3]`` of slice 3 in shift by
+10.2 ps, while flat input hold kept +13.9 ps at FF:
+
+.. code-block:: text
+
+   input external delay  380.0 1204.2 ^   (flat reference 824.2 ps, late)
+   hold37991/Y  hold34749/Y  load_slew18845/Y  load_slew18846/Y
+   hold34751/Y  hold38657/Y  hold45074/Y      1600.0   data arrival time
+   u_capture_0.capture_frame[51]$_DFF_P_/CLK   1618.8
+                                               -11.2   slack (VIOLATED)
+
+Five delay cells on that path served the hold margins that the flow had
+taken from builds on the router's own extraction, where flat timing read port
+hold 25 to 45 ps tighter than the top's own timing.
+On sign-off's extraction the slices' registers sat 6 ps from the top's at FF,
+so the port hold margin came down from 30 to 20 ps and the step-down margin
+from 15 to 8 ps, and delay cells step down on paths within 30 ps of the
+top's own setup limit, because flat timing counts the capture inputs from a
+mean about 20 ps later at SS (commit 4bf9f07).
+That build passed flat setup (+7.2 ps), flat hold (+8.5 ps) and the slice
+budgets, and missed the skew limit:
+
+.. code-block:: text
+
+   run          registers  top mean slice mean  earliest    latest    skew
+   func_ss         167448     768.0      772.7     714.2     836.7   122.6
+   FAIL func_ss: skew 122.6 ps over 120.0
+
+The slices' mean register arrivals fell into two groups, 794 to 805 ps for
+the outer rows (slices 0, 3, 4 and 7) and 743 to 750 ps for the inner rows,
+because their ``clk`` pins were reached 485 to 496 ps and 431 to 438 ps
+after the clock pin.
+The tree builder and the router's evening step had balanced those pins on
+the router's own estimates of the long wires over the inner rows.
+The ECO now moves each slice's chain of delay buffers by one buffer towards
+the pins' mean arrival at SS, on sign-off's extraction, after the evening
+step (commit df8d4d0): the outer rows lost one buffer and the inner rows
+gained one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Flat setup at SS
+     - Flat hold at FF (inputs)
+     - Skew at SS, FF
+     - Slice budgets
+   * - 4e325be
+     - -11.4 ps
+     - +8.5 ps (+13.9 ps)
+     - 113.3 ps, 81.7 ps
+     - fail, -10.2 ps
+   * - 4bf9f07
+     - +7.2 ps
+     - +8.5 ps (+13.1 ps)
+     - 122.6 ps, 87.9 ps
+     - pass, 15.4 ps least
+   * - df8d4d0
+     - +11.0 ps
+     - +8.5 ps (+12.3 ps)
+     - 83.2 ps, 67.5 ps
+     - pass, 26.6 ps least
+
+The +8.5 ps of flat hold is inside the slices, as in the slice's own
+timing.
+These are ``make flat-timing slice-budgets`` on the working build at each
+commit, at eight threads, which the clean run below rebuilds.
