@@ -84,12 +84,25 @@ proc report_eco {label} {
 set eco_setup_margin 10.0
 set eco_setup_moves {size swap vt_swap}
 set eco_setup_rounds 3
+# the same nets broke the slew limit once routed (562 ps at SS on commit 4e325be), so each round
+# repairs slew and capacitance first
+set eco_slew_margin 10
+proc slew_violations {} {
+    set report [file join $::stage_dir reports eco_slew.rpt]
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set file [open $report]
+    set count [regexp -all -line {VIOLATED} [read $file]]
+    close $file
+    return $count
+}
+puts "eco before: [slew_violations] slew and capacitance violations"
 set snapshot [layout_snapshot]
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
 if {[worst_slack -max -corner ss] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
-    detailed_placement
 }
+detailed_placement
 report_eco setup
 
 set hold_margin 10.0
@@ -149,9 +162,12 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
     read_spef -corner ss $stage_dir/10_eco_round.spef
     read_spef -corner ff $stage_dir/10_eco_round.spef
     report_eco "routed $round"
-    if {$round == $eco_setup_rounds || [worst_slack -max -corner ss] >= 0} break
+    set violations [slew_violations]
+    puts "eco routed $round: $violations slew and capacitance violations"
+    if {$round == $eco_setup_rounds || ([worst_slack -max -corner ss] >= 0 && $violations == 0)} break
     set snapshot [layout_snapshot]
     global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
     detailed_placement
     report_eco "repaired $round"
