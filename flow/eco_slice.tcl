@@ -83,7 +83,7 @@ proc report_eco {label} {
 # moved cells and buffered read +0.2 ps and came out at -31.7 ps once its nets were routed.
 set eco_setup_margin 10.0
 set eco_setup_moves {size swap vt_swap}
-set eco_setup_rounds 3
+set eco_setup_rounds 4
 # the same nets broke the slew limit once routed (562 ps at SS on commit 4e325be), so each round
 # repairs slew and capacitance first
 set eco_slew_margin 10
@@ -109,52 +109,58 @@ set hold_margin 10.0
 set buffer_delay_ff 10.0
 set buffer_delay_ss 30.0
 set hold_buffer BUFx2_ASAP7_75t_R
-set worst [dict create]
-foreach corner {ss ff} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-        set pin [get_full_name [get_property $path_end endpoint]]
-        set slack [get_property $path_end slack]
-        if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} { dict set worst $pin $slack }
-    }
-}
 
-# new cells only may move, so that few routed nets change
-set placed {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
-        $inst setPlacementStatus LOCKED
-    }
-}
-set added 0
-dict for {pin slack} $worst {
-    # an output port's hold cells go on the net that drives it
-    set object [get_pins -quiet $pin]
-    set port [expr {![llength $object]}]
-    if {$port} { set object [get_ports $pin] }
-    set count [expr {int(ceil(($hold_margin - $slack) / $buffer_delay_ff))}]
-    set setup [get_property $object slack_max]
-    if {$setup ne "INF" && $setup - $count * $buffer_delay_ss < 0} {
-        set count [expr {max(0, int(floor($setup / $buffer_delay_ss)))}]
-        puts "eco: $pin gets $count delay cells, limited by setup slack $setup"
-    }
-    for {set i 0} {$i < $count} {incr i} {
-        if {$port} {
-            insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $object] -buffer_name eco_hold -net_name eco_hold
-        } else {
-            insert_buffer -buffer_cell $hold_buffer -load_pins $object -buffer_name eco_hold -net_name eco_hold
+proc pad_hold {} {
+    global hold_margin buffer_delay_ff buffer_delay_ss hold_buffer
+    set worst [dict create]
+    foreach corner {ss ff} {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_full_name [get_property $path_end endpoint]]
+            set slack [get_property $path_end slack]
+            if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} { dict set worst $pin $slack }
         }
-        incr added
     }
-}
-puts "eco: [dict size $worst] hold endpoints, $added delay cells"
-detailed_placement
-foreach inst $placed { $inst setPlacementStatus PLACED }
 
+    # new cells only may move, so that few routed nets change
+    set placed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend placed $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set added 0
+    dict for {pin slack} $worst {
+        # an output port's hold cells go on the net that drives it
+        set object [get_pins -quiet $pin]
+        set port [expr {![llength $object]}]
+        if {$port} { set object [get_ports $pin] }
+        set count [expr {int(ceil(($hold_margin - $slack) / $buffer_delay_ff))}]
+        set setup [get_property $object slack_max]
+        if {$setup ne "INF" && $setup - $count * $buffer_delay_ss < 0} {
+            set count [expr {max(0, int(floor($setup / $buffer_delay_ss)))}]
+            puts "eco: $pin gets $count delay cells, limited by setup slack $setup"
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            if {$port} {
+                insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $object] -buffer_name eco_hold -net_name eco_hold
+            } else {
+                insert_buffer -buffer_cell $hold_buffer -load_pins $object -buffer_name eco_hold -net_name eco_hold
+            }
+            incr added
+        }
+    }
+    puts "eco: [dict size $worst] hold endpoints, $added delay cells"
+    detailed_placement
+    foreach inst $placed { $inst setPlacementStatus PLACED }
+}
+
+pad_hold
 route_changed $snapshot $stage_dir/reports/eco_drc.rpt
 
-# further rounds on the wires of the one before, extracted as make extracts them
+# further rounds on the wires of the one before, extracted as make extracts them; a round
+# repairs slew, setup and hold again while any of them is missed
 for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
     write_def $stage_dir/10_eco_round.def
     exec env EXTRACT_DEF=$stage_dir/10_eco_round.def EXTRACT_SPEF=$stage_dir/10_eco_round.spef \
@@ -164,13 +170,16 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
     report_eco "routed $round"
     set violations [slew_violations]
     puts "eco routed $round: $violations slew and capacitance violations"
-    if {$round == $eco_setup_rounds || ([worst_slack -max -corner ss] >= 0 && $violations == 0)} break
+    set met [expr {[worst_slack -max -corner ss] >= 0 && [worst_slack -min -corner ss] >= 0 \
+        && [worst_slack -min -corner ff] >= 0 && $violations == 0}]
+    if {$round == $eco_setup_rounds || $met} break
     set snapshot [layout_snapshot]
     global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
     detailed_placement
     report_eco "repaired $round"
+    pad_hold
     route_changed $snapshot $stage_dir/reports/eco_drc.rpt
 }
 check_antennas -report_file $stage_dir/reports/eco_antenna.rpt
