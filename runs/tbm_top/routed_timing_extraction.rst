@@ -224,3 +224,30 @@ The +8.5 ps of flat hold is inside the slices, as in the slice's own
 timing.
 These are ``make flat-timing slice-budgets`` on the working build at each
 commit, at eight threads, which the clean run below rebuilds.
+
+Slew and hold in the slice's ECO rounds
+---------------------------------------
+
+The clean clone of commit 4bf9f07 rebuilt the slice identically (its DEF
+has the same checksum as the working build's) and ran its sign-off, which
+was stopped after its electrical check failed:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 754 s
+         fail slew/func/SS: 30 pins over; worst _071396_/B3 0.562 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 766 s
+
+The slice's own final report listed the same pins; the flow's checks read
+only its slack.
+The long routed nets of engine 0 whose delay the ECO rounds had repaired by
+sizing also broke the slew limit, from entry flops' outputs into scan inputs
+and logic gates.
+The rounds now run ``repair_design`` on the extracted wires first (commit
+0f591dc).
+That build met slew and setup (+1.9 ps) but missed hold at FF by 4.4 ps on
+scan paths between entry flops of engine 0, whose clocks moved once the
+round's wires were routed, because only the first round padded hold; its
+run was stopped before the sign-off's checks.
+Every round now pads hold again, and a further round runs while setup, hold,
+slew or capacitance is missed, up to four (commit 0bfc072).
