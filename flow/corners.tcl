@@ -60,3 +60,11 @@ proc extract_routed {spef} {
     read_spef $spef
     read_constraints 1
 }
+
+# the delay cells serve hold repair alone: with them free, setup and design repair took them for
+# buffers, 1,653 in the top of commit 0bfc072, one of them 51 ps on rec_tready's path at SS
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_cells
+}

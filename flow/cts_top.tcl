@@ -3,7 +3,6 @@ source flow/corners.tcl
 load_corner_stage 6_detail_place 0
 
 set_dont_use $::env(FLOW_DONT_USE)
-unset_dont_use $hold_cells
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 # the platform prices clock wires at 51 ohm/um; the tree is routed on M5 and above, at 19
 set_wire_rc -clock -layer $clock_wire_layer
@@ -33,7 +32,7 @@ read_constraints 1
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 tighten_port_hold $port_hold_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 read_constraints 1
 detailed_placement
 check_placement -verbose

@@ -4,7 +4,6 @@ load_corner_stage 9_detail_route
 read_guides $stage_dir/8_global_route.guide
 
 set_dont_use $::env(FLOW_DONT_USE)
-unset_dont_use $hold_cells
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set reports $stage_dir/reports
 
@@ -98,7 +97,7 @@ even_slice_clock_pins
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 tighten_port_hold $port_hold_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 read_constraints 1
 
 # sign-off's extraction read two capture inputs 13 ps slower than this stage does (-3.4 ps at SS
@@ -118,7 +117,7 @@ report_corners eco
 # misses; a second round pads them again on the extracted wires
 global_route -start_incremental
 tighten_port_hold $port_hold_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 read_constraints 1
 # the second round's cells took a capture input from +5.9 to -1.4 ps at SS on commit ce4b304,
 # so the hold cells step down again where hold allows

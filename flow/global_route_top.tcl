@@ -3,7 +3,6 @@ source flow/corners.tcl
 load_corner_stage 7_cts
 
 set_dont_use $::env(FLOW_DONT_USE)
-unset_dont_use $hold_cells
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_wire_rc -clock -layer $clock_wire_layer
 foreach {layer share} $route_adjustment { set_global_routing_layer_adjustment $layer $share }
@@ -21,7 +20,7 @@ global_route -start_incremental
 file delete $reports/global_route_congestion.rpt
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
 
