@@ -70,6 +70,45 @@ proc route_changed {snapshot drc_report} {
         -output_drc $drc_report -verbose 1
 }
 
+# registers, clock gates, memories and the tree's buffers stay where they are in every round, so
+# that no clock net is routed again: a round that let them move left 75.7 ps of clock slew at TT
+# and 4.4 ps of hold missed at FF on engine 0's entry flops
+proc clocked_insts {} {
+    set clocked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(S?DFF|SDF|ICG|DHL|fake)} $master] || [string match clk* [$inst getName]]
+                || [[$inst getMaster] isBlock]} {
+            lappend clocked $inst
+        }
+    }
+    return $clocked
+}
+
+# the repairs of a round leave the clocked cells as they are
+proc repair_round {} {
+    global eco_slew_margin eco_setup_margin eco_setup_moves
+    set clocked [clocked_insts]
+    foreach inst $clocked { $inst setDoNotTouch 1 }
+    repair_design -slew_margin $eco_slew_margin
+    if {[worst_slack -max -corner ss] < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+    }
+    foreach inst $clocked { $inst setDoNotTouch 0 }
+}
+
+proc legalize {} {
+    set locked {}
+    foreach inst [clocked_insts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
 proc report_eco {label} {
     foreach corner {ss ff} {
         puts [format "eco %s %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
@@ -98,11 +137,8 @@ proc slew_violations {} {
 puts "eco before: [slew_violations] slew and capacitance violations"
 set snapshot [layout_snapshot]
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin
-if {[worst_slack -max -corner ss] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
-}
-detailed_placement
+repair_round
+legalize
 report_eco setup
 
 set hold_margin 10.0
@@ -175,9 +211,8 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
     if {$round == $eco_setup_rounds || $met} break
     set snapshot [layout_snapshot]
     global_route -start_incremental
-    repair_design -slew_margin $eco_slew_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
-    detailed_placement
+    repair_round
+    legalize
     report_eco "repaired $round"
     pad_hold
     route_changed $snapshot $stage_dir/reports/eco_drc.rpt
