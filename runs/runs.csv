@@ -104,3 +104,7 @@ awpop_slice_2,4e325be,tbm_slice,final,2.7,0.0,8.5,,0,,budgets moved; -194.3 ps b
 awpop_top_2,4e325be,tbm_top,final,8.4,0.0,16.3,0,0,10854,flat setup -11.4 ps on a capture input; flat skew 113.3 ps; slice budgets FAIL (scan_in[3] of slice 3 -10.2 ps in shift) (runs/tbm_top/routed_timing_extraction.rst)
 awpop_top_3,4bf9f07,tbm_top,final,14.5,0.0,16.1,0,0,10749,port hold margins 20 and 8 ps; flat setup +7.2 ps and hold +8.5 ps; slice budgets PASS; flat skew 122.6 ps FAIL (outer rows' clk pins 55 ps behind) (runs/tbm_top/routed_timing_extraction.rst)
 awpop_top_4,df8d4d0,tbm_top,final,14.5,0.0,16.1,0,0,10749,slice clk pins evened by one delay buffer; flat setup +11.0 ps and hold +8.5 ps (+12.3 ps on inputs); skew 83.2 ps at SS and 67.5 ps at FF; slice budgets PASS with 26.6 ps least (runs/tbm_top/routed_timing_extraction.rst)
+release_1_2,0bfc072,tbm_slice,sign-off (whole; make -k signoff on a clean clone),13.7,0.0,2.6,0,0,12585,SIGNOFF FAIL: 26 passed; ir stopped on a VDD feed point off the straps of the 113.40 um outline (VSS 0.638%) and clocks read 75.7 ps at TT on five clock pins of engine 0's entry flops; power 102.2 mW; coverage 99.45% and 98.35%; mutants 100% and 90% (runs/tbm_top/routed_timing_extraction.rst)
+release_1_2,0bfc072,tbm_top,final (sign-off not run),3.6,0.0,15.1,0,0,10889,make -k skipped the top's sign-off after the slice's failed; flat timing FAIL (setup -0.8 ps on rec_tready into skid_two; hold +10.0 ps; skew 88.0 and 76.4 ps); slice budgets PASS (32.3 ps least); equivalence, scan shift (4 and 38 chains), four-state and floorplan checks PASS; 74468 cells (runs/tbm_top/routed_timing_extraction.rst)
+top_eco_margin_trial,0bfc072 with a scratch ECO,tbm_top,final,6.7,0.0,15.1,0,0,,ECO setup repair with 10 ps in hand and port paths padded to the step-down margin only; flat setup -1.7 ps on rec_tready; dropped (runs/tbm_top/routed_timing_extraction.rst)
+top_hb_barred_trial,25b4b80 on the slice of 0bfc072,tbm_top,final,17.5,0.0,17.1,0,0,,HB delay cells barred outside hold repair; flat setup +13.0 ps and hold +10.0 ps; skew 93.8 ps; slice budgets PASS (28.6 ps least) (runs/tbm_top/routed_timing_extraction.rst)

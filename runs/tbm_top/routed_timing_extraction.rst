@@ -251,3 +251,55 @@ round's wires were routed, because only the first round padded hold; its
 run was stopped before the sign-off's checks.
 Every round now pads hold again, and a further round runs while setup, hold,
 slew or capacitance is missed, up to four (commit 0bfc072).
+
+Run release_1_2
+---------------
+
+A clean clone of commit 0bfc072 ran ``make -k signoff THREADS=8
+SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record``.
+Its slice stages before the ECO had been built in the same clone at commit
+4bf9f07, whose files for those stages are the same, and make kept them by
+their content hashes.
+The slice's ECO closed at +2.1 ps of setup and +10.0 ps of hold at FF in
+the flow's final report, with no slew violation.
+Its sign-off failed two checks:
+
+.. code-block:: text
+
+   ERROR ir           1 of 2 items passed, 1180 s
+         error drop/VDD: power.sources: ['M6', 2.2, 112.452] lies on no wire of VDD
+   FAIL  clocks       14 of 16 items passed, 4262 s
+         fail slew/func/TT: 75.655 ps (at most 60), g_engine[0].u_engine.u_entries.g_entry[22].link_q[1]$_DFF_P_/CLK; 5 of 19323 pins over
+   PASS  slack        42 of 42 items passed
+   SIGNOFF FAIL tbm_slice (not signed off): 26 passed; failed: ir, clocks
+
+The slice's feed points had been generated for the 113.67 um outline of
+release 1.1, and the mended slice is 113.40 um high, so one row of points
+lay above its top VDD strap.
+The clock slew came from the ECO rounds, which let registers move while
+legalizing resized cells and routed their leaf clock nets again.
+Make then skipped the top's sign-off, which depends on the slice's.
+The project's checks ran on both layouts: flat timing failed on setup at SS,
+
+.. code-block:: text
+
+   func_ss            -0.8       -0.8       24.3            0
+   FAIL func_ss: setup WNS -0.8 ps under 0.0
+
+on ``rec_tready`` into ``u_record_merge.skid_two``, a path that passes a
+``HB1xp67`` delay cell of 51 ps that setup repair had put in as a buffer.
+Skew (88.0 ps), the slice budgets, equivalence at both levels, scan shift
+through 4 and 38 chains, the four-state checks and the floorplan checks
+passed; the IR share did not run.
+An ECO that repaired setup with 10 ps in hand and padded port paths only to
+the step-down margin took the top's own timing to +6.7 ps and flat setup to
+-1.7 ps, and was dropped.
+
+The HB delay cells were free for the whole of each top stage, so setup and
+design repair used 1,503 of them as rebuffers and 150 as slew buffers.
+They are now unbarred only around each hold repair (commit 25b4b80), which
+took the top on the slice of 0bfc072 from +3.6 to +17.5 ps in its own timing
+and flat setup from -0.8 to +13.0 ps.
+The slice's ECO rounds now leave registers, clock gates, memories and the
+tree's buffers untouched and locked, and the feed points were generated
+again (commit 5e47403).
