@@ -38,7 +38,7 @@ block's registers, not from the clock pin: the capture ports and the record
 stream from that of ``clk``, the ring ports from that of ``ring_clk``.
 The top's SDC and the sign-off both use this reference.
 Its arrival behind the clock pin over the registers of both levels, from
-flat timing of run release_1_1, is the same in ``func`` and ``shift``:
+flat timing of run release_1_2, is the same in ``func`` and ``shift``:
 
 .. list-table::
    :header-rows: 1
@@ -47,11 +47,11 @@ flat timing of run release_1_1, is the same in ``func`` and ``shift``:
      - SS
      - FF
    * - ``clk``
-     - 883.3 ps
-     - 517.1 ps
+     - 792.9 ps
+     - 459.9 ps
    * - ``ring_clk``
-     - 563.3 ps
-     - 325.0 ps
+     - 647.5 ps
+     - 373.9 ps
 
 The clocks of the processor array, the trace controller and the ring
 controller must reach their registers balanced to that arrival, with their
@@ -230,10 +230,10 @@ to 344.77 um from the south-west corner.
 The block's own wires on M5 to M7 and its power mesh on M8 and M9 pass over
 it.
 
-The pins of the routed top (commit 58acedd) are placed as below, measured
+The pins of the routed top (commit 5e47403) are placed as below, measured
 from its final DEF by ``make pin-order``, which lists every pin with its layer,
 edge, position and order along the edge.
-Positions are from the south-west corner of the 422.976 x 592.380 um die,
+Positions are from the south-west corner of the 423.360 x 592.920 um die,
 northward on the west and east edges and eastward on the south edge.
 Neighbouring pins are mostly 0.288 um apart on the west edge (0.336 um at
 70 steps), 0.384 or 0.336 um on the east edge and 1.872 um on the south
@@ -250,46 +250,46 @@ edge, and the north edge has no pins.
    * - ``clk``, ``rst_n``
      - west
      - M4
-     - 146.460, 146.748
+     - 145.548, 145.836
      - the two southernmost pins of the edge
    * - ``cap0_valid``, ``cap0_frame[511:0]``, ``cap0_credit``
      - west
      - M4
-     - 147.036 to 296.460
+     - 146.124 to 295.548
      - ``cap0_valid`` first, then ``cap0_frame[0]`` nearest the south end,
        ascending northward, and ``cap0_credit`` last
    * - ``cap1_valid``, ``cap1_frame[511:0]``, ``cap1_credit``
      - west
      - M4
-     - 296.748 to 446.172
+     - 295.836 to 445.212
      - as ``cap0``, directly north of it
    * - ``rec_tready``, ``rec_tvalid``, ``rec_tkeep[31:0]``, ``rec_tdata[255:0]``
      - east
      - M4
-     - 242.652 to 350.028
+     - 240.780 to 349.980
      - ``rec_tready`` and ``rec_tvalid`` southernmost, then ``rec_tkeep[0]``
        to ``[31]`` and ``rec_tdata[0]`` to ``[255]``, ascending northward
    * - ``ring_in_valid``, ``ring_in_data[15:0]``
      - south
      - M5
-     - 106.668 to 136.620
+     - 106.764 to 136.764
      - ``ring_in_valid`` westernmost, then ``ring_in_data[0]`` ascending
        eastward
    * - ``ring_clk``, ``ring_rst_n``, ``scan_en``
      - south
      - M5
-     - 138.492 to 142.236
+     - 138.636 to 142.380
      - in this order eastward
    * - ``scan_in[37:0]``, ``scan_out[37:0]``
      - south
      - M5
-     - 144.108 to 284.460
+     - 144.252 to 284.748
      - ``scan_in[0]`` to ``[37]``, then ``scan_out[0]`` to ``[37]``,
        ascending eastward
    * - ``ring_out_valid``, ``ring_out_data[15:0]``
      - south
      - M5
-     - 286.332 to 316.284
+     - 286.620 to 316.572
      - ``ring_out_valid`` first, then ``ring_out_data[0]`` ascending
        eastward
 
@@ -309,16 +309,17 @@ The chip feeds them through an array of bumps with 16 um pads.
      - Pitch in x and y
      - Bumps on the die
    * - ``VDD``
-     - x = 9.28 + 40 i um, from y = 20 um upwards
-     - 40 um
-     - 165
-   * - ``VSS``
-     - x = 26.08 + 40 i um, from y = 40 um upwards
+     - x = 29.28 + 40 i um, rows at y = 31 + 40 j um
      - 40 um
      - 140
+   * - ``VSS``
+     - x = 36.08 + 40 i um, rows at y = 11 + 40 j um
+     - 40 um
+     - 150
 
-The two arrays are offset by 20 um in both directions, so neighbouring pads
-of opposite rails are 12 um clear of each other.
+The arrays are registered to the slices' centres, so pads of opposite rails
+are at least 21.1 um apart, centre to centre, and 16 um pads keep 5 um
+between them.
 The static IR drop limit of 3% per rail is split into 2.0% from the bumps to
 the slice pins and 1.0% inside each slice.
 The bump pitch is set for an estimated 2.7 W/mm2 (eight slices at an assumed
@@ -328,14 +329,13 @@ For analysis, each 128x64 or 64x64 macro draws 4 mW and each 64x28 macro
 2 mW.
 With two engines per slice the module has 80 macros (64 of 128x64 and 16 of
 64x28), 288 mW together.
-The sign-off power runs with the workload's activity give 102.0 mW at TT for
-a slice (88.2 mW of it in its macros, whose Liberty views charge every clock
-edge on top of the figures above) and 848.9 mW for the module.
-Sign-off IR reads 0.657% on VDD and 0.638% on VSS in the slice, fed at the
-top's M7 landings, and 1.48% and 1.71% in the top, fed at the bumps (run
-``release_1_0``).
-The bump arrays are registered to the slices' centres, and pads of opposite
-rails stand 21.1 um apart (the specification's bump plan).
+The sign-off power runs with the workload's activity give 102.2 mW at TT for
+a slice of run release_1_2, whose memories' Liberty views charge every clock
+edge on top of the figures above, and 854.8 mW for the module in run
+release_1_1, the last sign-off run of the top.
+Sign-off IR reads SLICE_IR in the slice, fed at the top's M7 landings, and
+1.49% on VDD and 1.77% on VSS in the top, fed at the bumps (run
+release_1_1).
 Both rest on the memories' assumed power and are estimates.
 
 Hand-off views
@@ -350,9 +350,10 @@ Each Liberty file is read in OpenSTA, each LEF, netlist and SPEF in OpenROAD
 abstract and SS view), and each GDS in KLayout.
 ``make handoff-check`` repeats the check on the folder as it stands.
 The flat timing reports are copied only after ``make flat-timing`` passes.
-In the clean clone of the release 1.0 run (``release_1_0``, commit
-a153892), ``make -k handoff`` wrote and read back all 45 views: the 23 of
-both levels and the pin order, and the 22 flat timing reports.
+In the working build of commit 5e47403, ``make -k handoff`` wrote and read
+back all 45 views: the 23 of both levels and the pin order, and the 22 flat
+timing reports.
+No whole sign-off run has been made of those layouts (README).
 
 The slice's folder, ``tbm_slice``:
 
@@ -367,7 +368,7 @@ The slice's folder, ``tbm_slice``:
      - layout with the kit's cells merged; the memories stay empty cells
      - ``make final-slice`` (GDS merge)
    * - ``tbm_slice.lef``
-     - abstract, 196.398 x 113.670 um, pins on M5 and the supply pins on M6,
+     - abstract, 196.614 x 113.400 um, pins on M5 and the supply pins on M6,
        every layer up to M6 closed
      - ``make final-slice`` (SS view session)
    * - ``tbm_slice_ss.lib``, ``_tt.lib``, ``_ff.lib``
@@ -404,7 +405,7 @@ The top's folder, ``tbm_top``:
        the slice's own cell
      - ``make final-top`` (GDS merge)
    * - ``tbm_top.lef``
-     - abstract, 422.976 x 592.380 um, 1,435 pins, the supply pins on the M9
+     - abstract, 423.360 x 592.920 um, 1,435 pins, the supply pins on the M9
        straps, every occupied layer closed
      - ``make handoff-top`` (``flow/views_top.tcl``, SS session)
    * - ``tbm_top_ss.lib``, ``_tt.lib``, ``_ff.lib``

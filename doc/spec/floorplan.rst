@@ -609,11 +609,12 @@ Clock gates may be copied, so that each copy stands near its registers and
 is clocked late enough for an enable that comes from a port
 (``rec_tready``).
 
-The tree meets the slices' late insertion delay, which leaves the slices'
-registers 21 ps ahead of the top's at SS and 25 ps at FF.
+The tree meets the slices' late insertion delay, and with the delay buffers
+ahead of the slices' pins the slices' registers come 5 ps behind the top's
+at SS and 14 ps ahead of them at FF (commit 5e47403).
 The port budgets count from the mean arrival at the registers, and in the
-flat design the slices' 153,000 registers pull that mean earlier by about as
-much, so every input arrives earlier there than in the top's own timing.
+flat design the slices' 153,000 registers move that mean by about as much,
+so at FF every input arrives earlier there than in the top's own timing.
 Hold is therefore repaired with a margin of 15 ps, which the capture inputs
 need.
 A delay cell ahead of each slice's leaf buffer was tried instead, but the
@@ -631,7 +632,9 @@ registers, and setup and hold are repaired with setup at SS and hold at SS
 and FF.
 Every capture input needs up to 90 ps of hold delay at FF, because its
 budget has no minimum delay and the capture register sits at the mean, so
-hold repair may use the ``HB`` delay cells that the flow otherwise bars.
+hold repair, and only hold repair, may use the ``HB`` delay cells that the
+flow otherwise bars; setup and design repair took them for buffers while
+they were free for a whole stage.
 During hold repair the input and output ports' minimum delays are tightened
 by a port hold margin of 20 ps, since flat timing counts them from the mean
 of all registers, slices included, and reads port hold tighter than the
