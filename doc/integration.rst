@@ -38,7 +38,8 @@ block's registers, not from the clock pin: the capture ports and the record
 stream from that of ``clk``, the ring ports from that of ``ring_clk``.
 The top's SDC and the sign-off both use this reference.
 Its arrival behind the clock pin over the registers of both levels, from
-flat timing of run release_1_2, is the same in ``func`` and ``shift``:
+flat timing of the working build of commit 5e47403, is the same in ``func``
+and ``shift``:
 
 .. list-table::
    :header-rows: 1
@@ -47,11 +48,11 @@ flat timing of run release_1_2, is the same in ``func`` and ``shift``:
      - SS
      - FF
    * - ``clk``
-     - 792.9 ps
-     - 459.9 ps
+     - 771.5 ps
+     - 438.8 ps
    * - ``ring_clk``
-     - 647.5 ps
-     - 373.9 ps
+     - 640.9 ps
+     - 372.3 ps
 
 The clocks of the processor array, the trace controller and the ring
 controller must reach their registers balanced to that arrival, with their
