@@ -8,8 +8,10 @@ create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 # path from it either.
 set_false_path -from [get_ports scan_en]
 
-# the chains are timed in the shift mode, as in the func mode
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains' setup is timed in the shift mode, as in the func mode, but their hold is repaired
+# here: with both false, scan_in[33] kept -1.5 ps of flat hold at FF in shift into a feed register
+# once the clock tree moved on commit b12832f with port buffers added.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 source constraints/tbm_top.sdc

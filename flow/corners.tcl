@@ -68,3 +68,24 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin
     set_dont_use $::hold_cells
 }
+
+# a port counts as buffered when its net holds one buffer, delay cell or inverter and nothing else
+proc buffer_top_ports {buffer_cell} {
+    set added 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ni {INPUT OUTPUT}} continue
+        set iterms [$net getITerms]
+        if {![llength $iterms]} continue
+        if {[llength $iterms] == 1 && [regexp {^(BUF|HB|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_buffer
+        } else {
+            # an output's driver can feed logic as well, so the buffer drives the port alone
+            insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer -net_name port_buffer
+        }
+        puts "port [$bterm getName] gets a buffer"
+        incr added
+    }
+    return $added
+}

@@ -34,6 +34,7 @@ repair_timing -setup -setup_margin $setup_margin
 tighten_port_hold $port_hold_margin
 repair_hold $hold_margin
 read_constraints 1
+buffer_top_ports $port_buffer
 detailed_placement
 check_placement -verbose
 

@@ -103,6 +103,7 @@ read_constraints 1
 # sign-off's extraction read two capture inputs 13 ps slower than this stage does (-3.4 ps at SS
 # on commit 95f92b7), and repair keeps their hold cells
 step_hold_cells_down
+buffer_top_ports $port_buffer
 detailed_placement
 global_route -end_incremental
 file delete $reports/eco_drc.rpt
@@ -122,6 +123,7 @@ read_constraints 1
 # the second round's cells took a capture input from +5.9 to -1.4 ps at SS on commit ce4b304,
 # so the hold cells step down again where hold allows
 step_hold_cells_down
+buffer_top_ports $port_buffer
 detailed_placement
 global_route -end_incremental
 file delete $reports/eco2_drc.rpt

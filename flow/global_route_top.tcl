@@ -21,6 +21,7 @@ file delete $reports/global_route_congestion.rpt
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+buffer_top_ports $port_buffer
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
 

@@ -89,6 +89,10 @@ set slew_margin 10
 # the platform bars every xp size, the delay cells too; hold repair gets them back, because
 # each capture input needs up to 90 ps at FF and buffers alone crowd the west strip
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# sign-off asks for a buffer or inverter between every switching port and the logic behind it;
+# hold repair split cap1_valid's net and a slice's scan_out pin drove its port straight on
+# commit b12832f, so such a port gets one of these after every repair
+set port_buffer BUFx2_ASAP7_75t_R
 
 # routing
 set route_adjustment {}
