@@ -38,8 +38,8 @@ block's registers, not from the clock pin: the capture ports and the record
 stream from that of ``clk``, the ring ports from that of ``ring_clk``.
 The top's SDC and the sign-off both use this reference.
 Its arrival behind the clock pin over the registers of both levels, from
-flat timing of the working build of commit 5e47403, is the same in ``func``
-and ``shift``:
+flat timing of the layouts of commit b3630f3, is the same in ``func`` and
+``shift``:
 
 .. list-table::
    :header-rows: 1
@@ -48,11 +48,11 @@ and ``shift``:
      - SS
      - FF
    * - ``clk``
-     - 771.5 ps
-     - 438.8 ps
+     - 760.2 ps
+     - 432.8 ps
    * - ``ring_clk``
-     - 640.9 ps
-     - 372.3 ps
+     - 627.8 ps
+     - 364.2 ps
 
 The clocks of the processor array, the trace controller and the ring
 controller must reach their registers balanced to that arrival, with their
@@ -231,7 +231,7 @@ to 344.77 um from the south-west corner.
 The block's own wires on M5 to M7 and its power mesh on M8 and M9 pass over
 it.
 
-The pins of the routed top (commit 5e47403) are placed as below, measured
+The pins of the routed top (commit b3630f3) are placed as below, measured
 from its final DEF by ``make pin-order``, which lists every pin with its layer,
 edge, position and order along the edge.
 Positions are from the south-west corner of the 423.360 x 592.920 um die,
@@ -331,12 +331,12 @@ For analysis, each 128x64 or 64x64 macro draws 4 mW and each 64x28 macro
 With two engines per slice the module has 80 macros (64 of 128x64 and 16 of
 64x28), 288 mW together.
 The sign-off power runs with the workload's activity give 102.2 mW at TT for
-a slice of run release_1_2, whose memories' Liberty views charge every clock
-edge on top of the figures above, and 854.8 mW for the module in run
-release_1_1, the last sign-off run of the top.
-Sign-off IR reads SLICE_IR in the slice, fed at the top's M7 landings, and
-1.49% on VDD and 1.77% on VSS in the top, fed at the bumps (run
-release_1_1).
+a slice of run release_1_3, whose memories' Liberty views charge every clock
+edge on top of the figures above; the top's IR run of release_1_3 read
+849 mW for the module.
+Sign-off IR reads 0.68% on VDD and 0.64% on VSS in the slice, fed at the
+top's M7 landings, and 1.52% on VDD in the top, fed at the bumps (run
+release_1_3, whose top run ended before its VSS figure).
 Both rest on the memories' assumed power and are estimates.
 
 Hand-off views
@@ -351,10 +351,11 @@ Each Liberty file is read in OpenSTA, each LEF, netlist and SPEF in OpenROAD
 abstract and SS view), and each GDS in KLayout.
 ``make handoff-check`` repeats the check on the folder as it stands.
 The flat timing reports are copied only after ``make flat-timing`` passes.
-In the working build of commit 5e47403, ``make -k handoff`` wrote and read
-back all 45 views: the 23 of both levels and the pin order, and the 22 flat
-timing reports.
-No whole sign-off run has been made of those layouts (README).
+``make -k handoff`` wrote and read back all 45 views (the 23 of both
+levels, the pin order and the 22 flat timing reports) in run release_1_3 of
+commit b12832f, and again on the layouts of commit b3630f3, whose top was
+built anew with port buffers.
+The top of b3630f3 has not had a whole sign-off run (README).
 
 The slice's folder, ``tbm_slice``:
 

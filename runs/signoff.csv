@@ -4,19 +4,19 @@ tbm_slice,bench_frames_per_kcycle,1000
 tbm_slice,bench_frames_per_kcycle_1,1000
 tbm_slice,bench_frames_per_kcycle_2,1000
 tbm_slice,bench_record_latency_cycles,8
-tbm_slice,cell_area_um2,12585.5
+tbm_slice,cell_area_um2,12584.8
 tbm_slice,core_area_um2,21856.8
 tbm_slice,die_area_um2,22296
 tbm_slice,excepted_endpoints,468
 tbm_slice,exceptions,8
-tbm_slice,hold_slack_ns,0.00258
+tbm_slice,hold_slack_ns,0.00225
 tbm_slice,max_delays_ns,1.1424
 tbm_slice,period_ns,0.9524
 tbm_slice,power_mw,102.173
-tbm_slice,setup_slack_ns,0.013658
+tbm_slice,setup_slack_ns,0.012578
 tbm_slice,synth_cells,53354
 tbm_slice,timed_endpoints,81918
-tbm_slice,wire_length_um,465422
+tbm_slice,wire_length_um,465318
 tbm_top,bench_cycles,14679
 tbm_top,bench_frames_per_kcycle,2000
 tbm_top,bench_window_end_ns,6801

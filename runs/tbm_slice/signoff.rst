@@ -397,3 +397,73 @@ passed every check, the constraint audit taking most of the 71 minutes:
 
 The DRC ran on the sign-off's own draw of 48 of the 240 windows; the
 further draws of release 1.0 were not repeated on this layout.
+
+Release 1.3 run
+---------------
+
+A clean clone of commit b12832f (run ``release_1_3``) rebuilt the slice from
+synthesis to GDS at eight threads, with the engine's mend for AWs whose
+word pops and the ECO rounds that hold every clocked cell.
+Its sign-off (``signoff run signoff/tbm_slice.toml -j 6 --record``, the
+command that ``make signoff-slice`` runs, started by hand so that the top's
+flow could run beside it) passed every check in 92 minutes, the constraint
+audit again the longest:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 817 s
+   PASS  slack        42 of 42 items passed, 823 s
+   PASS  ir           2 of 2 items passed, 1753 s
+   PASS  drc          3 of 3 items passed, 1792 s
+   PASS  mutants      2 of 2 items passed, 2047 s
+   PASS  clocks       16 of 16 items passed, 5503 s
+   PASS  sdc          21 of 21 items passed, 5504 s
+   SIGNOFF PASS tbm_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone stands outside the project's parent folder, so ``lock`` found no
+locked limits to compare with; ``signoff/*.limits.toml`` of that commit are
+identical to the locked ones, which the ``lock`` check of CI compares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release_1_1
+     - release_1_2
+     - release_1_3
+   * - setup at SS
+     - +8.3 ps
+     - +13.7 ps
+     - +12.6 ps (engine 0's ID table into its W-done entries)
+   * - hold at FF
+     - +9.8 ps
+     - +2.6 ps
+     - +2.3 ps (``frame_data[380]`` into the decoder, against the frame
+       input's early budget)
+   * - worst clock slew at TT (at most 60 ps)
+     - pass
+     - 75.7 ps, a miss
+     - 54.0 ps
+   * - power at TT
+     - 102.9 mW
+     - 102.2 mW
+     - 102.2 mW
+   * - IR, VDD and VSS
+     - 0.657% and 0.638%
+     - not run and 0.638%
+     - 0.683% and 0.638%
+   * - die
+     - 196.78 x 113.67 um
+     - 196.61 x 113.40 um
+     - 196.61 x 113.40 um
+   * - lines and branches covered
+     - 99.5% and 98.3%
+     - 99.45% and 98.35%
+     - 99.45% and 98.35%
+   * - mutants killed, all and control
+     - 100% and 90%
+     - 100% and 90%
+     - 100% and 90%
+
+The DRC ran on the sign-off's own draw of 48 of the 240 windows, and the
+further draws were not repeated on this layout.
