@@ -108,3 +108,7 @@ release_1_2,0bfc072,tbm_slice,sign-off (whole; make -k signoff on a clean clone)
 release_1_2,0bfc072,tbm_top,final (sign-off not run),3.6,0.0,15.1,0,0,10889,make -k skipped the top's sign-off after the slice's failed; flat timing FAIL (setup -0.8 ps on rec_tready into skid_two; hold +10.0 ps; skew 88.0 and 76.4 ps); slice budgets PASS (32.3 ps least); equivalence, scan shift (4 and 38 chains), four-state and floorplan checks PASS; 74468 cells (runs/tbm_top/routed_timing_extraction.rst)
 top_eco_margin_trial,0bfc072 with a scratch ECO,tbm_top,final,6.7,0.0,15.1,0,0,,ECO setup repair with 10 ps in hand and port paths padded to the step-down margin only; flat setup -1.7 ps on rec_tready; dropped (runs/tbm_top/routed_timing_extraction.rst)
 top_hb_barred_trial,25b4b80 on the slice of 0bfc072,tbm_top,final,17.5,0.0,17.1,0,0,,HB delay cells barred outside hold repair; flat setup +13.0 ps and hold +10.0 ps; skew 93.8 ps; slice budgets PASS (28.6 ps least) (runs/tbm_top/routed_timing_extraction.rst)
+release_1_3,b12832f,tbm_slice,sign-off (whole; clean clone),12.6,0.0,2.3,0,0,12585,SIGNOFF PASS: 27 passed; worst clock slew 54.0 ps at TT; power 102.2 mW; IR 0.683% VDD and 0.638% VSS; coverage 99.45% and 98.35%; mutants 100% and 90% (runs/tbm_slice/signoff.rst)
+release_1_3,b12832f,tbm_top,sign-off (stopped; clean clone),17.0,0.0,18.7,0,0,10557,no verdict: the sign-off's process was killed out of memory before ir (VSS) routing levels and goals reported; electrical FAIL (cap1_valid and scan_out[28] without a port buffer) and 25 checks PASS; 849 mW; IR 1.52% VDD; the ten project checks PASS (flat setup +12.7 ps and hold +10.0 ps; skew 85.8 ps; budgets 28.6 ps least); hand-off 45 views (runs/tbm_top/signoff.rst)
+top_port_buffers_1,b12832f with port buffers in the working build,tbm_top,final,8.9,0.0,18.6,0,0,10534,three ports buffered at the tree; flat hold -1.5 ps at FF in shift from scan_in[33] into a feed register whose hold no stage repaired; dropped (runs/tbm_top/signoff.rst)
+top_port_buffers_2,b3630f3 in the working build,tbm_top,final,23.0,0.0,18.0,0,0,10547,scan ports' hold repaired in the flow; flat setup +12.7 ps and hold +10.0 ps (inputs +17.6 and +10.5 ps); skew 78.8 ps; slice budgets PASS with 22.2 ps least; hand-off 45 views; sign-off --only electrical PASS (worst slew 307.0 ps) and slack PASS (setup +21.0 ps and hold +18.0 ps); top equivalence and scan shift (38 chains) and four-state and floorplan checks PASS; clocks PASS (41.2 ps of clock slew at TT) (runs/tbm_top/signoff.rst)

@@ -505,3 +505,136 @@ It was stopped within a minute, and the GDS was given back its original
 stamp (12:42:27), which restores the SHA-256 that the slice's sign-off
 recorded; the top's GDS was not touched.
 The hand-off views of release 1.1 were therefore not built.
+
+Release 1.3 run
+---------------
+
+A clean clone of commit b12832f (run ``release_1_3``) rebuilt both levels
+from synthesis to GDS at eight threads, ``make final-slice`` first and then
+``make final-top`` beside the slice's sign-off run, followed by
+``make signoff-checks``, ``make -k handoff`` and the top's sign-off run
+(``signoff run signoff/tbm_top.toml -j 10 --record``), each the command
+that ``make signoff`` runs.
+Both levels came out as the working build of commit 5e47403 had: slice
+72,938 and top 71,287 routed cells, flow setup +1.7 and +19.6 ps.
+The slice passed (``runs/tbm_slice/signoff.rst``), the project's ten
+checks passed, and ``make -k handoff`` wrote and read back all 45 views.
+
+.. code-block:: text
+
+   flat timing   setup +12.7 ps (slices), +17.0 ps (inputs) at SS; hold +10.0 ps (slices), +13.1 ps (inputs) at FF; PASS
+   clock skew    85.8 ps at SS, 69.3 ps at FF; PASS
+   slice budgets 38244 contexts, 28.6 ps least (ring_out_data[6], u_slice_7, FF); PASS
+   equivalence   both levels, RTL to detailed placement to final netlist; PASS
+   scan shift    4 chains of the slice's and 38 of the top's final netlist; PASS
+   four-state    both levels; PASS
+   floorplan     both levels; PASS
+
+The top's sign-off failed one item:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1773 s
+   FAIL  electrical   12 of 13 items passed, 3734 s
+         fail port_buffers: 2 ports meet logic with no buffer or pad between: cap1_valid, scan_out[28]
+   PASS  slack        42 of 42 items passed, 3742 s
+   PASS  power        4 of 4 items passed, 4100 s
+   PASS  drc          3 of 3 items passed, 4393 s
+   PASS  clocks       16 of 16 items passed, 8757 s
+   PASS  sdc          21 of 21 items passed, 8761 s
+   PASS  lvs          7 of 7 items passed, 9043 s
+   PASS  macros       7 of 7 items passed, 9055 s
+
+The run did not end.
+About 2 h 30 min in, with ``ir`` (VSS), ``routing``, ``levels`` and
+``goals`` still to report, the machine ran out of memory, because a CI run,
+an equivalence check and an ``--only`` run of the next commit had been
+started beside it, and the kernel killed the sign-off's own process.
+There is no verdict and no ``report.json`` of the top for this run, and
+``runs/signoff.csv`` holds only the slice's record.
+The figures that its reports hold: setup +17.0 ps at SS and hold +18.7 ps at
+FF (both modes), worst slew 292.9 ps against 320 ps at SS, 849 mW for the
+module at TT, and IR drop 1.52% on VDD (``ir/VDD.log``).
+
+Both ports lacked a buffer from the clock tree on.
+``cap1_valid`` drove a clock gate's enable and a hold cell that the tree
+stage's repair had put on its other load, and ``scan_out[28]`` was driven
+by slice 7's ``scan_out[0]`` with nothing between; unlike the slice, the
+top had no step that buffers its ports.
+Commit b3630f3 gives every port that is not driven by, or does not drive,
+a single buffer, delay cell or inverter a buffer of its own after the
+repairs of the tree, global-route and both ECO stages.
+In the working build the tree stage buffered ``cap1_valid``,
+``rec_tkeep[16]`` and ``scan_out[28]``, and no later stage found another.
+
+The new tree moved the feed registers, and flat timing then read hold of
+-1.5 ps at FF in shift from ``scan_in[33]`` into
+``u_frame_trunk.g_feed[0].feed_frame[93]`` (run ``top_port_buffers_1``):
+the flow SDC took the scan ports off every check, so no stage repaired
+their hold, and the margin the earlier layouts had was by chance.
+The flow SDC now takes off only their setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release_1_3 (b12832f)
+     - top_port_buffers_1
+     - b3630f3
+   * - flow setup at SS, hold at FF
+     - +19.6 ps, +18.7 ps
+     - +8.9 ps, +18.6 ps
+     - +23.0 ps, +18.0 ps
+   * - flat setup at SS (slices, inputs)
+     - +12.7 ps, +17.0 ps
+     - +12.7 ps, +3.9 ps
+     - +12.7 ps, +17.6 ps
+   * - flat hold at FF (slices, inputs)
+     - +10.0 ps, +13.1 ps
+     - +10.0 ps, -1.5 ps (shift)
+     - +10.0 ps, +10.5 ps
+   * - flat skew at SS and FF
+     - 85.8 ps, 69.3 ps
+     - 77.3 ps, 71.8 ps
+     - 78.8 ps, 69.7 ps
+   * - slice budgets, least margin
+     - 28.6 ps
+     - not run
+     - 22.2 ps (``rec_ready``, slice 0, SS)
+   * - sign-off setup at SS, hold at FF
+     - +17.0 ps, +18.7 ps
+     - not run
+     - +21.0 ps, +18.0 ps
+   * - sign-off port buffers
+     - 2 ports bare
+     - not run
+     - none (``electrical`` passed)
+   * - sign-off clock slew at TT
+     - pass
+     - not run
+     - 41.2 ps (``clocks`` passed)
+   * - routed top cells
+     - 71,287
+     - 71,165
+     - 71,153
+
+The sign-off's ``--only electrical,slack,clocks`` run on the top of b3630f3
+in the working build:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2344 s
+   PASS  slack        42 of 42 items passed, 2346 s
+   PASS  clocks       16 of 16 items passed, 5704 s
+   figures: period_ns=0.9524 setup_slack_ns=0.02095 hold_slack_ns=0.018045
+
+On b3630f3 the top's equivalence, scan shift, four-state and floorplan
+checks gave ``PASS``, with every one of the 38 chains shifting, and ``make -k handoff`` wrote and read back
+all 45 views.
+An ``--only ir`` run of that top was stopped after its VDD step: the
+working build holds no sign-off report of the slice, so the run counted the
+top's own 31.8 mW without the slices' 102.2 mW each (0.66% of drop), and its
+figure does not stand.
+The top's DRC, LVS, routing, IR, power, crossing and constraint-audit
+checks have not run on the top of b3630f3, and no whole sign-off run of
+that commit has been made.

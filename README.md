@@ -23,76 +23,91 @@ The tools that run each step, and their versions, are listed in
 
 ## Targets and results
 
-Release 1.1 is the design as built from commit f41443e, after the RTL
-repairs to the W-done port, the write tracker's B ordering, the engine's
-beat at a disable, the ring head's gaps and the stored frame width, and the
-floorplan's channel widths.
-One clean `make -j2 -k signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`
-of that commit (run release_1_1) rebuilt both levels from synthesis to GDS,
-ran the sign-off command at each level and then the project's checks, in
-3 h 25 min.
-It gave `SIGNOFF PASS` at `tbm_slice` (28 checks) and `SIGNOFF FAIL` at `tbm_top`
-(27 passed), whose setup missed by 15.5 ps on a capture input and whose slew
-missed at four scan-enable pins of the router, and two project checks
-missed by a few picoseconds: flat hold at FF on `rec_tready` (-2.1 ps) and
-the credit output's late budget in slice 4's context (-0.1 ps).
-All four stand in `signoff/pending`, so the design is not signed off.
-Under `make -j2` the checks' own make calls rebuilt some slice and top
-stages beside the flow; the rebuilds came out identical (runs/tbm_top/signoff.rst),
-and `make signoff` now runs its steps in order.
-Under `make -j2` the IR share ran before the two reports existed and
-failed on the missing file; it was run again by hand in the same checkout
-after both runs (`make ir-share`), and `make signoff` now runs it after them.
-Later commits change documents, records, tests and the order of the checks
-in `mk/signoff.mk`; the files that the layouts are built from are those of
-f41443e.
-The figures of release 1.0 (commit a153892, signed off) stay in
-`runs/runs.csv`; they describe the RTL before the repairs.
+The design is not signed off.
+Its last release run, release_1_3, was of commit b12832f: the RTL
+frozen at commit 966f572, with the engine's mend for AWs whose word pops,
+which now count as lost writes of their row, and the layout work that the
+mend's new layouts needed (runs/tbm_top/routed_timing_extraction.rst).
+A clean clone of that commit was built at eight threads and judged with the
+commands that `make signoff` runs, step by step (runs/tbm_top/signoff.rst).
+The slice gave `SIGNOFF PASS` (27 checks), and the project's ten checks
+all passed.
+The top's run failed one item of its electrical check, two ports that met
+logic with no buffer between (`cap1_valid`, which hold repair had split
+between a clock gate's enable and a hold cell, and `scan_out[28]`, driven
+straight by slice 7's `scan_out[0]`), and passed 25 checks.
+It was killed out of memory before four more had reported, so it gave no
+verdict.
+Commit b3630f3 mends that: the top's stages give every bare port a buffer
+after their repairs, and the top's flow SDC now repairs the scan ports'
+hold.
+Its top was built in the working build at eight threads, where the slice,
+whose inputs did not change, was not built again.
+On that top the project's flat timing and slice budget checks passed,
+`make handoff` wrote and read back all 45 views, and
+`signoff run --only electrical,slack,clocks` gave `PASS` for electrical (13 of 13 items, no port without a buffer, worst slew 307.0 ps against 320 ps) and for slack (42 of 42, setup +21.0 ps at SS and hold +18.0 ps at FF); `PASS` for clocks (16 of 16, clock slew 41.2 ps at TT against 60 ps).
+No whole sign-off run of commit b3630f3 has been made, so its top is not
+signed off.
+Later commits change documents and run records only.
 
-Each figure names the run in `runs/runs.csv` that produced it, or the
-check that printed it.
-The whole CI run (`.ci/run`) passed on a clean checkout of 465dbc3 in 34 minutes; its build files are those of f41443e.
+Each figure below names its run in `runs/runs.csv`, or the check that
+printed it.
+`runs/signoff.csv` holds the sign-off command's record of the slice in run
+release_1_3 and of the top in run release_1_1, since the top's run of
+release_1_3 ended before it wrote its record.
+The whole CI run (`.ci/run`, `make -j2 ci`) passed on a clean clone of
+b3630f3 in 42 minutes; its flow came out at the working build's figures at
+both levels (slice +1.7 ps and top +23.0 ps of setup in the flow's own
+timing, 71,153 routed top cells), its benches gave 1,000 and 2,000 frames a
+kcycle, and its early sign-off runs and equivalence checks passed.
 The memory macros have only a typical timing view, so every figure that
 crosses a macro is an estimate with the sign-off's 10% derate.
 
-| target | limit | measured | run |
+| target | limit | release_1_3 (b12832f, whole run) | b3630f3 (top rebuilt, working build) |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | sign-off: slice +8.3 ps (`frame_data[403]` into the decoder), top **-15.5 ps** (`cap1_frame[403]` into the capture register), a miss, where the flow's own extraction read +8.0 ps; flat over both levels +7.2 ps (capture input) | release_1_1 |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | sign-off: slice +9.8 ps, top +9.9 ps; flat over both levels **-2.1 ps** at FF in both modes (`rec_tready` into the record merge's skid register), a miss | release_1_1 |
-| main-clock skew across both levels | 120 ps | 88.2 ps at SS, 60.9 ps at FF | release_1_1, `scripts/clock_skew.py` |
-| capture input and credit output delay, west edge | 380 ps | in the top's SDC, counted from the mean clock arrival at the block's registers (integration notes, Clocks); met in the top's sign-off and in flat timing | release_1_1 |
-| record stream delays, east edge | 475 ps | in the top's SDC; outputs met in sign-off and flat timing; `rec_tready` met in sign-off, flat hold missed by 2.1 ps | release_1_1 |
-| ring in and out, south edge | 1.8 ns of 4 ns | in the top's SDC; met in sign-off and flat timing | release_1_1 |
-| slice port budgets in all eight contexts | every context inside its budget | **fails** on one of 38,244 contexts: `frame_credit` late by 0.1 ps (slice 4, SS, shift); next least margin 5.8 ps (`rec_ready`, slice 0) | `make slice-budgets` in release_1_1 |
-| channels between slices | plain, at most 12 um | 11.88 um between rows, 10.20 um between the columns; measured by the floorplan check | release_1_1, `scripts/check_floorplan.py` |
-| slice utilization | 62% | 62% sizes the core at the floorplan; 63.5% of the core at detailed placement | release_1_1, `scripts/check_floorplan.py` |
-| slice outline rule w >= 1.59 h + 13.6 | holds | 196.78 x 113.67 um against 194.34 | as above |
-| outline goals | slice 23,000 um2, top 256,000 um2 | 22,368 and 251,247 um2; sign-off `goals` passes at both levels | release_1_1 |
-| SLVT share | <= 25% of cells | slice 12.10%, top 0% | release_1_1, `scripts/vt_mix.py` |
-| routing layers | slice M1 to M6; top to M7, M8 and M9 power | as required; sign-off `routing` passes at both levels | release_1_1 |
-| router violations, DRC, LVS | 0 | router 0 at both levels; sign-off DRC passes on the slice's 48 of 240 windows and on the top's 516 of 2580; LVS passes at both levels | release_1_1 |
-| scan shift through every chain | every chain shifts | 4 slice chains and 38 top chains (the slices' included) on each level's final netlist | release_1_1, `scripts/scan_shift.py` |
-| slice throughput (`bench_frames_per_kcycle`) | >= 1000 | 1000 | slice bench, workload run |
-| top throughput | >= 2000 | 2000 | top bench, workload run |
-| frame latency, capture port to slice input register | 4 cycles | 16 cycles from a last response beat at the capture port to `rec_tvalid` for every slice and port, which is 4 to the slice input register, 8 in the slice and 4 in the merge | top bench, latency run |
-| record latency, last response beat to slice output | 10 cycles | 8 | slice bench, latency run |
-| coverage, lines and branches | 90% | slice 99.5% and 98.3%, top 96.4% and 95.3% | release_1_1 |
-| mutants | 85% of all, 70% in control | slice 100% and 90%, top 28 of 30 and 15 of 20; the bench of 465dbc3 kills three more of them (18 of 20 in a mutant check on a653995, runs/tbm_top/mutants.rst) | release_1_1 |
-| static IR drop, 3% per rail | slice 1.0%, top 2.0% | slice 0.657% VDD and 0.638% VSS; top 1.49% VDD and 1.77% VSS; sum 2.15% and 2.41% | release_1_1, `make ir-share` |
-| power at TT with the workload's activity | | slice 102.9 mW; module 854.8 mW, each slice copy at its own 102.9 mW | release_1_1 |
-| cells | about 36,000 a slice, 32,000 top, 320,000 in all | slice 53,937 synthesized and 73,223 routed; top 36,815 synthesized and 72,231 routed; about 658,000 routed in all | release_1_1 |
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | sign-off: slice +12.6 ps, top +17.0 ps; flat over both levels +12.7 ps, inputs +17.0 ps | sign-off: top +21.0 ps (flow +23.0 ps); flat +12.7 ps, inputs +17.6 ps |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | sign-off at FF: slice +2.3 ps, top +18.7 ps; flat +10.0 ps inside the slices, +13.1 ps on the inputs, both modes | sign-off at FF: top +18.0 ps; flat +10.0 ps inside the slices, +10.5 ps on the inputs, both modes |
+| slew, capacitance, fanout, port buffers | sign-off limits | slice pass (worst slew 286.8 ps against 320); top **fail**: 2 ports without a buffer, slew and capacitance within limits (worst slew 292.9 ps) | top pass: no port without a buffer, worst slew 307.0 ps against 320 ps |
+| clock slew at the tree's pins | 60 ps at TT | slice 54.0 ps, top within the limit (`clocks` passed) | top 41.2 ps (sign-off `--only clocks`) |
+| main-clock skew across both levels | 120 ps | 85.8 ps at SS, 69.3 ps at FF (`make flat-timing`) | 78.8 ps at SS, 69.7 ps at FF |
+| capture input and credit output delay, west edge | 380 ps | in the top's SDC, counted from the mean clock arrival at the block's registers (integration notes, Clocks); met in flat timing | met in flat timing |
+| record stream delays, east edge | 475 ps | in the top's SDC; flat output setup +24.9 ps | flat output setup +105.0 ps |
+| ring in and out, south edge | 1.8 ns of 4 ns | in the top's SDC; met in flat timing | met in flat timing |
+| slice port budgets in all eight contexts | every context inside its budget | pass on all 38,244 contexts, 28.6 ps least (`ring_out_data[6]`, slice 7, FF) | pass, 22.2 ps least (`rec_ready`, slice 0, SS) |
+| channels between slices | plain, at most 12 um | 11.88 um between rows, 10.36 um between the columns (floorplan check) | the same floorplan |
+| slice utilization | 62% | 62% sizes the core at the floorplan; 63.5% of the core at detailed placement | the same slice |
+| slice outline rule w >= 1.59 h + 13.6 | holds | 196.61 x 113.40 um against 193.91 | the same slice |
+| outline goals | slice 23,000 um2, top 256,000 um2 | 22,296 and 251,019 um2 (the slice's sign-off `goals`; the top's did not report) | the same outlines |
+| SLVT share | <= 25% of cells | slice 13.91%, top 0% (`scripts/vt_mix.py`) | top 0% |
+| routing layers | slice M1 to M6; top to M7, M8 and M9 power | as required (floorplan check; the top's sign-off `routing` did not report) | the top's floorplan check passes |
+| router violations, DRC, LVS | 0 | router 0 at both levels; sign-off DRC (on its window draw) and LVS pass at the slice, DRC (on its draw of 516 windows) and LVS pass at the top | router 0; DRC and LVS not run |
+| static IR drop, 3% per rail | slice 1.0%, top 2.0% | slice 0.68% VDD and 0.64% VSS, top 1.52% VDD, VSS not reported (sign-off); the IR share check was not run | not run |
+| scan shift through every chain | every chain shifts | 4 slice chains and 38 top chains on the final netlists (`scripts/scan_shift.py`) | 38 top chains on the final netlist |
+| equivalence and four-state checks | pass | both levels, RTL to placed to final netlist, and the four-state check pass | the top's equivalence and four-state checks pass |
+| slice throughput (`bench_frames_per_kcycle`) | >= 1000 | 1000 | the same RTL |
+| top throughput | >= 2000 | 2000 (sign-off bench, workload run) | the same RTL |
+| frame latency, capture port to slice input register | 4 cycles | 16 cycles from a last response beat at the capture port to `rec_tvalid` for every slice and port, which is 4 to the slice input register, 8 in the slice and 4 in the merge (top bench, latency run) | the same RTL |
+| record latency, last response beat to slice output | 10 cycles | 8 | the same RTL |
+| coverage, lines and branches | 90% | slice 99.45% and 98.35%, top 97.19% and 96.33% (CI's run of b3630f3, the same RTL) | the same RTL |
+| mutants | 85% of all, 70% in control | slice 100% and 90%, top 28 of 30 and 18 of 20, survivors 13, 26, 92 and 105 (CI's run of b3630f3) | the same RTL |
+| power at TT with the workload's activity | | slice 102.2 mW, module 849 mW (the IR run's total) | not run |
+| cells | about 36,000 a slice, 32,000 top, 320,000 in all | slice 53,354 synthesized and 72,938 routed; top 36,807 synthesized and 71,287 routed | top 71,153 routed |
 
 ## Closed and open
 
-Release 1.1 is not signed off: both levels' sign-off runs gave `SIGNOFF PASS` at the slice and `SIGNOFF FAIL` at the top, on its setup (-15.5 ps) and slew (361 ps against 320 ps on four scan-enable pins of the router),
-and nine of the eleven project checks pass (equivalence of each level's
-last netlist with its RTL, scan shift on both final netlists, the four-state
-check at both levels, the floorplan checks at both levels and the IR share per rail),
-while flat timing and the slice budgets each miss by a few picoseconds.
+The design is not signed off: no whole sign-off run has given
+`SIGNOFF PASS` at both levels since the repairs after release 1.0.
+In run release_1_3 (commit b12832f) the slice gave `SIGNOFF PASS`, and the
+top's run failed its port-buffer item and was killed before it ended
+(above).
+Release 1.1 (commit f41443e) gave `SIGNOFF PASS` at the slice and
+`SIGNOFF FAIL` at the top, and release_1_2 (commit 0bfc072) gave
+`SIGNOFF FAIL` at the slice (runs/tbm_top/routed_timing_extraction.rst).
 Release 1.0 (commit a153892) was signed off on the RTL before the repairs.
 
-The RTL is frozen at commit e51f514.
-The README was last brought up to date at the commit that changed it last.
+The RTL is frozen at commit 966f572.
+The figures of this README are from run release_1_3 of commit b12832f
+and from the working build of commit b3630f3, as the table names them.
 
 Closed:
 
@@ -101,52 +116,85 @@ Closed:
   pin order, the hand-off views and the port timing reference (each
   clock's mean arrival at the block's registers, per corner).
 * The two Murphi models (`make model`, five runs each under five minutes),
-  each failing on the plan's original faults; the pipeline model now has
-  AWs that allocate nothing and the W-done head that is dropped after one
+  each failing on the plan's original faults; the pipeline model has AWs
+  that allocate nothing and the W-done head that is dropped after one
   cycle, and fails on the old port with a wrong signature.
-* The RTL of both levels with the repairs of this release, each with a
+* The RTL of both levels with the repairs since release 1.0, each with a
   bench case that failed before it and passes after it: an AW whose word
-  does not allocate counts as a lost write, so its W-done is discarded in
-  W-pointer order and no W-done waits for a write that is never allocated
-  (slice run `overflow`); steering holds back every B while a queued W-done
-  owes lost W-dones or an engine's W-done port is full or was full in the
-  cycle before (run `early_w`); the beat in the steering register when its
-  engine is disabled completes (run `enable_reload`); the ring head ends a
-  packet at a gap in valid on both paths (top run `gaps`); the top stores
-  only the 443 frame bits that a slice reads and drives the AW and AR
-  cache, prot and qos pins of the slices low (unit bench `tb_frame_pins`).
+  does not allocate (`alloc` clear, or `pop` set) counts as a lost write of
+  its row, so its W-done is discarded in W-pointer order, a popping AW first
+  pops as its word says, and no W-done waits for a write that is never
+  allocated or lands on another write (slice run `overflow`); steering holds
+  back every B while a queued W-done owes lost W-dones or an engine's W-done
+  port is full or was full in the cycle before (run `early_w`); the beat in
+  the steering register when its engine is disabled completes (run
+  `enable_reload`); the ring head ends a packet at a gap in valid on both
+  paths (top run `gaps`); the top stores only the 443 frame bits that a
+  slice reads and drives the AW and AR cache, prot and qos pins of the
+  slices low (unit bench `tb_frame_pins`).
 * The Python reference model, the slice and top testbenches, the unit
   testbenches, coverage, and the reset runs from random start states.
-* Synthesis, constraints for the func and shift modes, and the flow of both
-  levels from synthesis through placement, scan, clock tree, routing, ECO,
-  fill and GDS, with the slice's abstract and its SS, TT and FF timing
-  views, each written in a session of its own corner.
-* The floorplan: the channels between slice rows are 11.88 um (they were
-  12.15 um), row 1 stands so low that no strip of the core's grid is left
-  below it, and the floorplan check measures every channel between slices.
+* Synthesis, constraints for the func and shift modes, the top's layout SDC
+  with `scan_en` free, and the flow of both levels from synthesis through
+  placement, scan, clock tree, routing, ECO, fill and GDS, with the slice's
+  abstract and its SS, TT and FF timing views, each written in a session of
+  its own corner.
+* Routed timing on sign-off's extraction: both levels' ECO stages and the
+  top's final step read parasitics extracted from the DEF as sign-off
+  extracts them, the slice's ECO repairs slew, setup and hold in rounds on
+  them while every clocked cell stays as the tree left it, and the top's
+  ECO evens the slices' `clk` pins on them
+  (runs/tbm_top/routed_timing_extraction.rst).
+  The release 1.1 misses (top setup on `cap1_frame[403]`, slew at the
+  router's scan enables, flat hold on `rec_tready` and the credit budget
+  of slice 4) are met in release_1_3.
+* Port buffers at the top: after the repairs of its tree, global-route and
+  ECO stages, every port that lacks its own buffer, delay cell or inverter
+  gets one, and the flow repairs the scan ports' hold (commit b3630f3,
+  sign-off `--only electrical` passes on its top).
+* The floorplan: the channels between slice rows are 11.88 um, row 1 stands
+  so low that no strip of the core's grid is left below it, and the
+  floorplan check measures every channel between slices.
 * Scan shift: `make signoff` shifts every chain of both levels' final
   netlists, after the clock tree, hold repair and ECO.
-* The slice: `SIGNOFF PASS` in run release_1_1, power, IR, DRC and the
-  constraint audit included (runs/tbm_slice/signoff.rst).
-* The layout of the repaired RTL, its failed runs and their fixes
-  (runs/tbm_top/repaired_rtl_layout.rst).
+* The hand-off views: `make handoff` wrote and read back all 45 views of
+  both levels, the pin order and the flat timing reports, on the build of
+  run release_1_3 and again on the layouts of commit b3630f3.
+* No script or patch of an earlier ECO or metal change is kept outside the
+  flow: the ECO stages of both levels are part of `make final-slice` and
+  `make final-top`.
 
 Open, and weaknesses that stand:
 
-* Flat hold at FF misses by 2.1 ps on `rec_tready` into the record merge's
-  skid registers, and the credit output's late budget by 0.1 ps in slice 4's
-  context (`signoff/pending`). The `rec_tready` path has +17.1 ps of setup
-  at SS and +9.6 ps of hold at FF in the top's own timing, so one more hold
-  cell does not fit; a slice at the release's credit budget passes every
-  slice context but leaves flat hold at -8.6 ps. The window is set by the
-  clock tree's insertion (about 880 ps at SS and 500 ps at FF, each paying
-  the 5% derate), and a tree that moves the merge's registers towards the
-  mean is not tried.
-* Thin margins: slice setup +8.3 ps at SS, top setup +8.0 ps in the flow's own timing and -15.5 ps in the sign-off's, flat
-  setup +7.2 ps on a capture input.
-  The flow times the func mode only; the slice's timing views are written
-  in func, so the top's own sign-off does not time the scan chains through
-  the slices in shift, while flat timing and the slice budget check do.
+* No whole sign-off run of commit b3630f3. Its top, built anew from the
+  clock tree on with the port buffers, has had the sign-off's
+  `--only electrical,slack,clocks` run (electrical and slack passed, clocks passed) and the
+  project's checks; the top's DRC, LVS, grid, power, IR (VDD), crossing,
+  bench, mutant and constraint-audit checks ran last on the top of
+  release_1_3, whose layout differs from the clock tree on, and its
+  `routing` check did not report there.
+* The top's sign-off run of release_1_3 has no verdict: it was killed out of
+  memory about 2 h 30 min in, because other runs had been started beside it,
+  before `ir` (VSS), `routing`, `levels` and `goals` reported. Its VDD drop
+  was 1.52%, so the two levels' VDD drops add to 2.20% against 3%; VSS and
+  the IR share check (`make ir-share`) were not run.
+* Thin margins: the slice's sign-off hold at FF is +2.3 ps (`frame_data[380]`
+  against the frame input's early budget), and its setup +12.6 ps. The slice
+  closes at +1.7 ps of setup in the flow's own timing, and only through its
+  ECO rounds, because its placement of engine 0's W-done port and entry
+  flops leaves long routed nets there (-194 ps before the ECO, global-route
+  overflow of 2,222 in the last incremental pass, against 380 in release
+  1.1). The flow times the func mode only; the slice's timing views are
+  written in func, so the top's own sign-off does not time the scan chains
+  through the slices in shift, while flat timing and the slice budget check
+  do.
+* The top's worst slew on b3630f3 is 307.0 ps against the 320 ps limit at
+  SS (`load_slew18842/A`), 13 ps in hand.
+* The top's tree builder and its routed evening step balance the slices'
+  `clk` pins on the router's own estimates of the long wires to the outer
+  rows, which sign-off's extraction reads about 55 ps slower; the ECO then
+  moves each slice's delay buffers by one whole buffer (about 22 ps at SS),
+  so the pins stay up to half a buffer apart.
 * The steering's B hold is conservative: every B waits while any engine's
   W-done port is full, not only its own engine's. The workload runs keep
   1,000 and 2,000 frames a kcycle, but heavy W-done back-pressure stalls
@@ -158,10 +206,14 @@ Open, and weaknesses that stand:
   The deadlock past 31 owed discards that the W-done repair also covers was
   not reached on the RTL before the repair with legal traffic; the slice
   run `overflow` takes a row past 31 on the repaired RTL.
-* Mutants: the slice's skip-count case sits on write row 11 of each engine,
-  the row that the sign-off's mutant of the count's bit 4 changes; the
-  other rows' bit 4 is exercised only by the 32-write case of one id.
-  The top's survivors 13 and 26 are proved equal at the ring node's ports (`make mutant-proofs`), 92 is caught only by the ring bridge's unit bench, and 105 is the record counter's bit 27.
+* Mutants: the slice's survivors are 92 (the ring bridge's hold of write
+  data) and 108 (a request store's read enable stuck at 1). The slice's
+  skip-count case sits on write row 11 of each engine, the row that the
+  sign-off's mutant of the count's bit 4 changes; the other rows' bit 4 is
+  exercised only by the 32-write case of one id.
+  The top's survivors 13 and 26 are proved equal at the ring node's ports
+  (`make mutant-proofs`), 92 is caught only by the ring bridge's unit bench,
+  and 105 is the record counter's bit 27.
   Bit 27 of a slice's record counter needs 2^27 records and is not
   reachable in a bench run. The request-store proof assumes that both copies
   start from one state, memory contents included.
@@ -169,7 +221,7 @@ Open, and weaknesses that stand:
   five minutes and runs with one id; the model does not hold Bs back for a
   full W-done port, so the frame-path deadlock itself is not reproduced
   there.
-* Size: at two engines a slice is about 53,900 synthesized cells against
+* Size: at two engines a slice is about 53,400 synthesized cells against
   the 36,000 estimate, with 80 macros in the module instead of 144.
   Two engines is the count nearest the estimate; at four a slice was 88,000
   cells.
@@ -183,8 +235,21 @@ Open, and weaknesses that stand:
   The further draws of release 1.0 (228 of the slice's 240 windows and
   2,072 of the top's 2,580, `make drc-draws-slice` and
   `make drc-draws-top`) were on the layout before the repairs and were not
-  run again on release 1.1.
-* The hand-off views (`make handoff`) were not built for release 1.1: a `make handoff` started while the top's sign-off ran was stopped (runs/tbm_top/signoff.rst).
+  run again since.
+* The slice's IR feed points are generated from the routed top's M7
+  landings (`make slice-sources`) and must be generated again whenever the
+  slice outline moves; release_1_2 ran with those of the older outline and
+  its IR check stopped on them.
+* Found while testing the popping AW and not changed: an AR word that sets
+  `pop` pops the read row in the RTL, while the engine section says that an
+  AR its word does not allocate leaves the row unchanged, and the reference
+  model ignores `pop` in an AR word; an AW word with `merge_resp` and no
+  `pop` changes the write row's response in the RTL, which the model
+  ignores. The model refuses a popping AW whose pop would meet a W-done of
+  the same frame, and `merge_resp` in a popping AW word. The bench does not
+  reach the count after the tail at its limit of 15 when a popping AW pops
+  the tail entry, nor a popping AW that takes the tail entry's W-done from
+  the queue.
 
 ## Hand-off views
 
