@@ -105,6 +105,9 @@ Release 1.1 (commit f41443e) gave `SIGNOFF PASS` at the slice and
 `SIGNOFF FAIL` at the slice (runs/tbm_top/routed_timing_extraction.rst).
 Release 1.0 (commit a153892) was signed off on the RTL before the repairs.
 
+`signoff/pending` is empty, since no check that was run on commit b3630f3
+misses; the checks not yet run on its top are listed below.
+
 The RTL is frozen at commit 966f572.
 The figures of this README are from run release_1_3 of commit b12832f
 and from the working build of commit b3630f3, as the table names them.
