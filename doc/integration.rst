@@ -38,8 +38,8 @@ block's registers, not from the clock pin: the capture ports and the record
 stream from that of ``clk``, the ring ports from that of ``ring_clk``.
 The top's SDC and the sign-off both use this reference.
 Its arrival behind the clock pin over the registers of both levels, from
-flat timing of the layouts of commit b3630f3, is the same in ``func`` and
-``shift``:
+flat timing of run release_1_4 (the layouts of commit b3630f3), is the same
+in ``func`` and ``shift``:
 
 .. list-table::
    :header-rows: 1
@@ -331,12 +331,12 @@ For analysis, each 128x64 or 64x64 macro draws 4 mW and each 64x28 macro
 With two engines per slice the module has 80 macros (64 of 128x64 and 16 of
 64x28), 288 mW together.
 The sign-off power runs with the workload's activity give 102.2 mW at TT for
-a slice of run release_1_3, whose memories' Liberty views charge every clock
-edge on top of the figures above; the top's IR run of release_1_3 read
-849 mW for the module.
+a slice, whose memories' Liberty views charge every clock edge on top of the
+figures above, and 849.2 mW for the module (run release_1_4).
 Sign-off IR reads 0.68% on VDD and 0.64% on VSS in the slice, fed at the
-top's M7 landings, and 1.52% on VDD in the top, fed at the bumps (run
-release_1_3, whose top run ended before its VSS figure).
+top's M7 landings, and 1.52% on VDD and 1.74% on VSS in the top, fed at the
+bumps, so the two levels add to 2.20% and 2.37% against 3% (run
+release_1_4).
 Both rest on the memories' assumed power and are estimates.
 
 Hand-off views
@@ -352,10 +352,8 @@ abstract and SS view), and each GDS in KLayout.
 ``make handoff-check`` repeats the check on the folder as it stands.
 The flat timing reports are copied only after ``make flat-timing`` passes.
 ``make -k handoff`` wrote and read back all 45 views (the 23 of both
-levels, the pin order and the 22 flat timing reports) in run release_1_3 of
-commit b12832f, and again on the layouts of commit b3630f3, whose top was
-built anew with port buffers.
-The top of b3630f3 has not had a whole sign-off run (README).
+levels, the pin order and the 22 flat timing reports) in run release_1_4, a
+clean clone of commit 5b55a68 with the design of commit b3630f3.
 
 The slice's folder, ``tbm_slice``:
 

@@ -92,7 +92,7 @@ repaired_7,f41443e,tbm_top,final,8.0,0.0,9.6,0,0,,step down against port delays 
 repaired_8,f41443e with credit_out_max 540,tbm_top,final,10.5,0.0,6.1,0,0,,scratch build: slice +21.1; slice budgets PASS; flat timing FAIL (hold -8.6 at FF on rec_tready into main_two) (runs/tbm_top/repaired_rtl_layout.rst)
 repaired_9,f41443e with a scratch ECO,tbm_top,sign-off slack and electrical only,-15.2,,,,,,hold cells stepped down under 30 ps of setup in two passes and slew repaired after the second hold round; the same misses as release_1_1 (runs/tbm_top/repaired_rtl_layout.rst)
 release_1_1,f41443e,tbm_slice,sign-off (whole; make -j2 signoff on a clean checkout),8.3,0.0,9.8,0,0,12655,SIGNOFF PASS: 28 passed; power 102.9 mW; IR 0.657% VDD and 0.638% VSS; DRC on 48 of 240 windows (runs/tbm_slice/signoff.rst)
-release_1_1,f41443e,tbm_top,sign-off (whole; make -j2 signoff on a clean checkout),-15.5,-15.5,9.9,0,0,10612,SIGNOFF FAIL: 27 passed; slack (cap1_frame[403]) and electrical (scan_en slew 361 ps at 4 router pins) fail; power 854.8 mW; IR 1.49% VDD and 1.77% VSS; 72231 cells; flat timing FAIL (setup +7.2; hold -2.1 at FF on rec_tready; skew 88.2 ps); slice budgets FAIL (credit -0.1); equivalence, scan shift on final netlists, four-state, floorplan and IR share PASS (runs/tbm_top/signoff.rst)
+release_1_1,f41443e,tbm_top,sign-off (whole; make -j2 signoff on a clean checkout),-15.5,-15.5,9.9,0,0,10612,"SIGNOFF FAIL: 27 passed; slack (cap1_frame[403]) and electrical (scan_en slew 361 ps at 4 router pins) fail; power 854.8 mW; IR 1.49% VDD and 1.77% VSS; 72231 cells; flat timing FAIL (setup +7.2; hold -2.1 at FF on rec_tready; skew 88.2 ps); slice budgets FAIL (credit -0.1); equivalence, scan shift on final netlists, four-state, floorplan and IR share PASS (runs/tbm_top/signoff.rst)"
 repaired_scratch_step_up,f41443e with a scratch ECO,tbm_top,final,-17.2,,9.6,0,0,,hold cells on input paths stepped up one size; a shared cell cost rec_tready into skid_valid its setup; dropped (runs/tbm_top/repaired_rtl_layout.rst)
 awpop_slice_1,966f572,tbm_slice,final,-115.2,-32136.5,9.9,,0,,mended engine for popping AW words; the ECO padded hold only; worst paths into engine 0's W-done pointer flops over long routed nets (runs/tbm_top/routed_timing_extraction.rst)
 extraction_trial_1,d0e3dae on the slice of release_1_1,tbm_top,clock tree (stopped),-600.5,-119386.9,37.0,,,,scan_en given an input delay against clk was timed into the ring_clk registers under the crossings' bound; dropped (runs/tbm_top/routed_timing_extraction.rst)
@@ -105,10 +105,12 @@ awpop_top_2,4e325be,tbm_top,final,8.4,0.0,16.3,0,0,10854,flat setup -11.4 ps on 
 awpop_top_3,4bf9f07,tbm_top,final,14.5,0.0,16.1,0,0,10749,port hold margins 20 and 8 ps; flat setup +7.2 ps and hold +8.5 ps; slice budgets PASS; flat skew 122.6 ps FAIL (outer rows' clk pins 55 ps behind) (runs/tbm_top/routed_timing_extraction.rst)
 awpop_top_4,df8d4d0,tbm_top,final,14.5,0.0,16.1,0,0,10749,slice clk pins evened by one delay buffer; flat setup +11.0 ps and hold +8.5 ps (+12.3 ps on inputs); skew 83.2 ps at SS and 67.5 ps at FF; slice budgets PASS with 26.6 ps least (runs/tbm_top/routed_timing_extraction.rst)
 release_1_2,0bfc072,tbm_slice,sign-off (whole; make -k signoff on a clean clone),13.7,0.0,2.6,0,0,12585,SIGNOFF FAIL: 26 passed; ir stopped on a VDD feed point off the straps of the 113.40 um outline (VSS 0.638%) and clocks read 75.7 ps at TT on five clock pins of engine 0's entry flops; power 102.2 mW; coverage 99.45% and 98.35%; mutants 100% and 90% (runs/tbm_top/routed_timing_extraction.rst)
-release_1_2,0bfc072,tbm_top,final (sign-off not run),3.6,0.0,15.1,0,0,10889,make -k skipped the top's sign-off after the slice's failed; flat timing FAIL (setup -0.8 ps on rec_tready into skid_two; hold +10.0 ps; skew 88.0 and 76.4 ps); slice budgets PASS (32.3 ps least); equivalence, scan shift (4 and 38 chains), four-state and floorplan checks PASS; 74468 cells (runs/tbm_top/routed_timing_extraction.rst)
+release_1_2,0bfc072,tbm_top,final (sign-off not run),3.6,0.0,15.1,0,0,10889,"make -k skipped the top's sign-off after the slice's failed; flat timing FAIL (setup -0.8 ps on rec_tready into skid_two; hold +10.0 ps; skew 88.0 and 76.4 ps); slice budgets PASS (32.3 ps least); equivalence, scan shift (4 and 38 chains), four-state and floorplan checks PASS; 74468 cells (runs/tbm_top/routed_timing_extraction.rst)"
 top_eco_margin_trial,0bfc072 with a scratch ECO,tbm_top,final,6.7,0.0,15.1,0,0,,ECO setup repair with 10 ps in hand and port paths padded to the step-down margin only; flat setup -1.7 ps on rec_tready; dropped (runs/tbm_top/routed_timing_extraction.rst)
 top_hb_barred_trial,25b4b80 on the slice of 0bfc072,tbm_top,final,17.5,0.0,17.1,0,0,,HB delay cells barred outside hold repair; flat setup +13.0 ps and hold +10.0 ps; skew 93.8 ps; slice budgets PASS (28.6 ps least) (runs/tbm_top/routed_timing_extraction.rst)
 release_1_3,b12832f,tbm_slice,sign-off (whole; clean clone),12.6,0.0,2.3,0,0,12585,SIGNOFF PASS: 27 passed; worst clock slew 54.0 ps at TT; power 102.2 mW; IR 0.683% VDD and 0.638% VSS; coverage 99.45% and 98.35%; mutants 100% and 90% (runs/tbm_slice/signoff.rst)
 release_1_3,b12832f,tbm_top,sign-off (stopped; clean clone),17.0,0.0,18.7,0,0,10557,no verdict: the sign-off's process was killed out of memory before ir (VSS) routing levels and goals reported; electrical FAIL (cap1_valid and scan_out[28] without a port buffer) and 25 checks PASS; 849 mW; IR 1.52% VDD; the ten project checks PASS (flat setup +12.7 ps and hold +10.0 ps; skew 85.8 ps; budgets 28.6 ps least); hand-off 45 views (runs/tbm_top/signoff.rst)
 top_port_buffers_1,b12832f with port buffers in the working build,tbm_top,final,8.9,0.0,18.6,0,0,10534,three ports buffered at the tree; flat hold -1.5 ps at FF in shift from scan_in[33] into a feed register whose hold no stage repaired; dropped (runs/tbm_top/signoff.rst)
 top_port_buffers_2,b3630f3 in the working build,tbm_top,final,23.0,0.0,18.0,0,0,10547,scan ports' hold repaired in the flow; flat setup +12.7 ps and hold +10.0 ps (inputs +17.6 and +10.5 ps); skew 78.8 ps; slice budgets PASS with 22.2 ps least; hand-off 45 views; sign-off --only electrical PASS (worst slew 307.0 ps) and slack PASS (setup +21.0 ps and hold +18.0 ps); top equivalence and scan shift (38 chains) and four-state and floorplan checks PASS; clocks PASS (41.2 ps of clock slew at TT) (runs/tbm_top/signoff.rst)
+release_1_4,5b55a68 (design of b3630f3),tbm_slice,sign-off (whole; clean clone),12.6,0.0,2.3,0,0,12585,SIGNOFF PASS: 27 passed; every figure as in release_1_3; worst clock slew 54.0 ps at TT; power 102.2 mW; IR 0.683% VDD and 0.638% VSS; coverage 99.45% and 98.35%; mutants 100% and 90% (runs/tbm_slice/signoff.rst)
+release_1_4,5b55a68 (design of b3630f3),tbm_top,sign-off (whole; clean clone),21.0,0.0,18.0,0,0,10547,SIGNOFF PASS: 28 passed; worst slew 307.0 ps; clock slew 41.2 ps at TT; 849.2 mW; IR 1.518% VDD and 1.735% VSS (IR share 2.20% and 2.37% of 3%); coverage 97.19% and 96.33%; mutants 28 of 30 and 18 of 20; the ten project checks PASS (flat setup +12.7 ps and hold +10.0 ps; skew 78.8 ps; budgets 22.2 ps least); hand-off 45 views (runs/tbm_top/signoff.rst)

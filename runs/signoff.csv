@@ -17,20 +17,20 @@ tbm_slice,setup_slack_ns,0.012578
 tbm_slice,synth_cells,53354
 tbm_slice,timed_endpoints,81918
 tbm_slice,wire_length_um,465318
-tbm_top,bench_cycles,14679
+tbm_top,bench_cycles,16561
 tbm_top,bench_frames_per_kcycle,2000
 tbm_top,bench_window_end_ns,6801
 tbm_top,bench_window_start_ns,5849
-tbm_top,cell_area_um2,10612.4
-tbm_top,core_area_um2,249038
-tbm_top,die_area_um2,251247
+tbm_top,cell_area_um2,10547.2
+tbm_top,core_area_um2,248828
+tbm_top,die_area_um2,251019
 tbm_top,excepted_endpoints,760
 tbm_top,exceptions,11
-tbm_top,hold_slack_ns,0.009879
+tbm_top,hold_slack_ns,0.018045
 tbm_top,max_delays_ns,0.9524
 tbm_top,period_ns,0.9524
-tbm_top,power_mw,854.826
-tbm_top,setup_slack_ns,-0.015474
+tbm_top,power_mw,849.187
+tbm_top,setup_slack_ns,0.02095
 tbm_top,synth_cells,36807
-tbm_top,timed_endpoints,65652
-tbm_top,wire_length_um,1.26739e+06
+tbm_top,timed_endpoints,65674
+tbm_top,wire_length_um,1.26414e+06

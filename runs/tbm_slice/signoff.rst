@@ -467,3 +467,34 @@ identical to the locked ones, which the ``lock`` check of CI compares.
 
 The DRC ran on the sign-off's own draw of 48 of the 240 windows, and the
 further draws were not repeated on this layout.
+
+Release 1.4 run
+---------------
+
+A clean clone of commit 5b55a68 (run ``release_1_4``), whose design and
+flow are those of commit b3630f3, rebuilt the slice from synthesis to GDS
+at eight threads.
+The slice's inputs are those of release_1_3, and it came out the same:
+72,938 routed cells, flow setup +1.7 ps at SS and hold +10.0 ps at FF.
+Its sign-off (``signoff run signoff/tbm_slice.toml -j 6 --record``, the
+command of ``make signoff-slice``, started by hand beside the top's flow)
+passed in 98 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1105 s
+   PASS  slack        42 of 42 items passed, 1113 s
+   PASS  power        4 of 4 items passed, 1431 s
+   PASS  drc          3 of 3 items passed, 1929 s
+   PASS  ir           2 of 2 items passed, 1998 s
+   PASS  mutants      2 of 2 items passed, 2297 s
+   PASS  clocks       16 of 16 items passed, 5834 s
+   SIGNOFF PASS tbm_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals release_1_3's: setup +12.6 ps at SS (engine 0's ID
+table into its W-done entries), hold +2.3 ps at FF (``frame_data[380]``),
+worst slew 286.8 ps at SS, clock slew 54.0 ps at TT, 102.2 mW at TT, IR
+0.683% on VDD and 0.638% on VSS, lines and branches 99.45% and 98.35%,
+mutants 100% and 90% (survivors 92 and 108).
+As before, ``lock`` found no locked limits outside the clone, and the DRC
+ran on the sign-off's draw of 48 of the 240 windows.

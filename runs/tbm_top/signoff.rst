@@ -636,5 +636,104 @@ working build holds no sign-off report of the slice, so the run counted the
 top's own 31.8 mW without the slices' 102.2 mW each (0.66% of drop), and its
 figure does not stand.
 The top's DRC, LVS, routing, IR, power, crossing and constraint-audit
-checks have not run on the top of b3630f3, and no whole sign-off run of
-that commit has been made.
+checks ran on that design first in run release_1_4 (below).
+
+Release 1.4 run
+---------------
+
+A clean clone of commit 5b55a68 (run ``release_1_4``), whose design and
+flow are those of commit b3630f3, rebuilt both levels from synthesis to
+GDS at eight threads and ran the steps of ``make signoff`` one by one:
+``make final-slice``; the slice's sign-off beside ``make final-top``;
+``make signoff-checks`` and ``make -k handoff`` beside the slice's
+sign-off; the top's sign-off
+(``signoff run signoff/tbm_top.toml -j 10 --record``) with nothing beside
+it; then ``make ir-share``.
+The routed top came out byte for byte as the working build of b3630f3
+(the same final DEF and pin order), with 71,153 cells and flow setup
++23.0 ps at SS and hold +18.0 ps at FF.
+
+The slice gave ``SIGNOFF PASS`` (``runs/tbm_slice/signoff.rst``), and the
+project's ten checks passed:
+
+.. code-block:: text
+
+   flat timing   setup +12.7 ps (slices), +17.6 ps (inputs) at SS; hold +10.0 ps (slices), +10.5 ps (inputs) at FF; PASS
+   clock skew    78.8 ps at SS, 69.7 ps at FF; PASS
+   slice budgets 38244 contexts, 22.2 ps least (rec_ready, u_slice_0, SS, func); PASS
+   equivalence   both levels, RTL to detailed placement to final netlist; PASS
+   scan shift    4 chains of the slice's and 38 of the top's final netlist; PASS
+   four-state    both levels; PASS
+   floorplan     both levels; PASS
+   signoff-checks: all 10 passed
+
+``make -k handoff`` wrote and read back all 45 views.
+The top's sign-off passed in 2 h 33 min, with the constraint audit and the
+routing check the longest:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1736 s
+   PASS  lvs          7 of 7 items passed, 2553 s
+   PASS  crossings    11 of 11 items passed, 3706 s
+   PASS  drc          3 of 3 items passed, 3913 s
+   PASS  power        4 of 4 items passed, 4011 s
+   PASS  electrical   13 of 13 items passed, 4293 s
+   PASS  slack        42 of 42 items passed, 4296 s
+   PASS  clocks       16 of 16 items passed, 8008 s
+   PASS  sdc          21 of 21 items passed, 8010 s
+   PASS  ir           2 of 2 items passed, 8438 s
+   PASS  routing      6 of 6 items passed, 9157 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS tbm_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. code-block:: text
+
+   rail    slice %    top %    sum %  limit 3%
+   VDD       0.683    1.518    2.200
+   VSS       0.638    1.735    2.373
+   IR share: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release_1_3 (b12832f)
+     - release_1_4 (design of b3630f3)
+   * - setup at SS
+     - +17.0 ps
+     - +21.0 ps (``cap1_frame[456]`` into ``u_capture_1.capture_frame[434]``)
+   * - hold at FF
+     - +18.7 ps
+     - +18.0 ps (into the scan input of ``u_capture_1.capture_valid``)
+   * - worst slew at SS (at most 320 ps)
+     - 292.9 ps
+     - 307.0 ps (``load_slew18842/A``)
+   * - ports without a buffer
+     - 2
+     - 0
+   * - clock slew at TT (at most 60 ps)
+     - pass
+     - 41.2 ps
+   * - port skew at SS, ``clk``
+     - pass
+     - 18.3 ps (at most 47.6 ps)
+   * - power at TT
+     - 849 mW
+     - 849.2 mW
+   * - IR, VDD and VSS (at most 2%)
+     - 1.52% and not reported
+     - 1.518% and 1.735%
+   * - lines and branches covered
+     - passed
+     - 97.19% and 96.33%
+   * - mutants killed, all and control
+     - passed
+     - 28 of 30 and 18 of 20 (survivors 13, 26, 92, 105)
+   * - verdict
+     - none (killed)
+     - ``SIGNOFF PASS``
+
+The DRC ran on the sign-off's draw of 516 of the 2,580 windows, and
+``lock`` found no locked limits outside the clone.

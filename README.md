@@ -23,94 +23,58 @@ The tools that run each step, and their versions, are listed in
 
 ## Targets and results
 
-The design is not signed off.
-Its last release run, release_1_3, was of commit b12832f: the RTL
-frozen at commit 966f572, with the engine's mend for AWs whose word pops,
-which now count as lost writes of their row, and the layout work that the
-mend's new layouts needed (runs/tbm_top/routed_timing_extraction.rst).
-A clean clone of that commit was built at eight threads and judged with the
-commands that `make signoff` runs, step by step (runs/tbm_top/signoff.rst).
-The slice gave `SIGNOFF PASS` (27 checks), and the project's ten checks
-all passed.
-The top's run failed one item of its electrical check, two ports that met
-logic with no buffer between (`cap1_valid`, which hold repair had split
-between a clock gate's enable and a hold cell, and `scan_out[28]`, driven
-straight by slice 7's `scan_out[0]`), and passed 25 checks.
-It was killed out of memory before four more had reported, so it gave no
-verdict.
-Commit b3630f3 mends that: the top's stages give every bare port a buffer
-after their repairs, and the top's flow SDC now repairs the scan ports'
-hold.
-Its top was built in the working build at eight threads, where the slice,
-whose inputs did not change, was not built again.
-On that top the project's flat timing and slice budget checks passed,
-`make handoff` wrote and read back all 45 views, and
-`signoff run --only electrical,slack,clocks` gave `PASS` for electrical (13 of 13 items, no port without a buffer, worst slew 307.0 ps against 320 ps) and for slack (42 of 42, setup +21.0 ps at SS and hold +18.0 ps at FF); `PASS` for clocks (16 of 16, clock slew 41.2 ps at TT against 60 ps).
-No whole sign-off run of commit b3630f3 has been made, so its top is not
-signed off.
-Later commits change documents and run records only.
+The design is signed off: run release_1_4 gave `SIGNOFF PASS` at the slice
+(27 checks) and at the top (28 checks, the slice's report among them), and
+the project's ten checks and the IR share check passed.
 
-Each figure below names its run in `runs/runs.csv`, or the check that
-printed it.
-`runs/signoff.csv` holds the sign-off command's record of the slice in run
-release_1_3 and of the top in run release_1_1, since the top's run of
-release_1_3 ended before it wrote its record.
-The whole CI run (`.ci/run`, `make -j2 ci`) passed on a clean clone of
-b3630f3 in 42 minutes; its flow came out at the working build's figures at
-both levels (slice +1.7 ps and top +23.0 ps of setup in the flow's own
-timing, 71,153 routed top cells), its benches gave 1,000 and 2,000 frames a
-kcycle, and its early sign-off runs and equivalence checks passed.
+Every figure below is from run release_1_4, a clean clone of commit
+5b55a68 built and judged at eight threads with the commands of
+`make signoff`, step by step (runs/tbm_top/signoff.rst).
+Its design and flow are those of commit b3630f3, and the RTL is frozen at
+commit 966f572; the commits after b3630f3 change documents and run records
+only.
+`runs/runs.csv` lists the run, and `runs/signoff.csv` holds the sign-off
+command's record of both levels from it.
+CI (`.ci/run`, which runs `make -j2 ci`) passed on a clean clone of
+b3630f3 in 42 minutes.
 The memory macros have only a typical timing view, so every figure that
 crosses a macro is an estimate with the sign-off's 10% derate.
 
-| target | limit | release_1_3 (b12832f, whole run) | b3630f3 (top rebuilt, working build) |
-|---|---|---|---|
-| main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | sign-off: slice +12.6 ps, top +17.0 ps; flat over both levels +12.7 ps, inputs +17.0 ps | sign-off: top +21.0 ps (flow +23.0 ps); flat +12.7 ps, inputs +17.6 ps |
-| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | sign-off at FF: slice +2.3 ps, top +18.7 ps; flat +10.0 ps inside the slices, +13.1 ps on the inputs, both modes | sign-off at FF: top +18.0 ps; flat +10.0 ps inside the slices, +10.5 ps on the inputs, both modes |
-| slew, capacitance, fanout, port buffers | sign-off limits | slice pass (worst slew 286.8 ps against 320); top **fail**: 2 ports without a buffer, slew and capacitance within limits (worst slew 292.9 ps) | top pass: no port without a buffer, worst slew 307.0 ps against 320 ps |
-| clock slew at the tree's pins | 60 ps at TT | slice 54.0 ps, top within the limit (`clocks` passed) | top 41.2 ps (sign-off `--only clocks`) |
-| main-clock skew across both levels | 120 ps | 85.8 ps at SS, 69.3 ps at FF (`make flat-timing`) | 78.8 ps at SS, 69.7 ps at FF |
-| capture input and credit output delay, west edge | 380 ps | in the top's SDC, counted from the mean clock arrival at the block's registers (integration notes, Clocks); met in flat timing | met in flat timing |
-| record stream delays, east edge | 475 ps | in the top's SDC; flat output setup +24.9 ps | flat output setup +105.0 ps |
-| ring in and out, south edge | 1.8 ns of 4 ns | in the top's SDC; met in flat timing | met in flat timing |
-| slice port budgets in all eight contexts | every context inside its budget | pass on all 38,244 contexts, 28.6 ps least (`ring_out_data[6]`, slice 7, FF) | pass, 22.2 ps least (`rec_ready`, slice 0, SS) |
-| channels between slices | plain, at most 12 um | 11.88 um between rows, 10.36 um between the columns (floorplan check) | the same floorplan |
-| slice utilization | 62% | 62% sizes the core at the floorplan; 63.5% of the core at detailed placement | the same slice |
-| slice outline rule w >= 1.59 h + 13.6 | holds | 196.61 x 113.40 um against 193.91 | the same slice |
-| outline goals | slice 23,000 um2, top 256,000 um2 | 22,296 and 251,019 um2 (the slice's sign-off `goals`; the top's did not report) | the same outlines |
-| SLVT share | <= 25% of cells | slice 13.91%, top 0% (`scripts/vt_mix.py`) | top 0% |
-| routing layers | slice M1 to M6; top to M7, M8 and M9 power | as required (floorplan check; the top's sign-off `routing` did not report) | the top's floorplan check passes |
-| router violations, DRC, LVS | 0 | router 0 at both levels; sign-off DRC (on its window draw) and LVS pass at the slice, DRC (on its draw of 516 windows) and LVS pass at the top | router 0; DRC and LVS not run |
-| static IR drop, 3% per rail | slice 1.0%, top 2.0% | slice 0.68% VDD and 0.64% VSS, top 1.52% VDD, VSS not reported (sign-off); the IR share check was not run | not run |
-| scan shift through every chain | every chain shifts | 4 slice chains and 38 top chains on the final netlists (`scripts/scan_shift.py`) | 38 top chains on the final netlist |
-| equivalence and four-state checks | pass | both levels, RTL to placed to final netlist, and the four-state check pass | the top's equivalence and four-state checks pass |
-| slice throughput (`bench_frames_per_kcycle`) | >= 1000 | 1000 | the same RTL |
-| top throughput | >= 2000 | 2000 (sign-off bench, workload run) | the same RTL |
-| frame latency, capture port to slice input register | 4 cycles | 16 cycles from a last response beat at the capture port to `rec_tvalid` for every slice and port, which is 4 to the slice input register, 8 in the slice and 4 in the merge (top bench, latency run) | the same RTL |
-| record latency, last response beat to slice output | 10 cycles | 8 | the same RTL |
-| coverage, lines and branches | 90% | slice 99.45% and 98.35%, top 97.19% and 96.33% (CI's run of b3630f3, the same RTL) | the same RTL |
-| mutants | 85% of all, 70% in control | slice 100% and 90%, top 28 of 30 and 18 of 20, survivors 13, 26, 92 and 105 (CI's run of b3630f3) | the same RTL |
-| power at TT with the workload's activity | | slice 102.2 mW, module 849 mW (the IR run's total) | not run |
-| cells | about 36,000 a slice, 32,000 top, 320,000 in all | slice 53,354 synthesized and 72,938 routed; top 36,807 synthesized and 71,287 routed | top 71,153 routed |
+| target | limit | release_1_4 |
+|---|---|---|
+| main clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | sign-off: slice +12.6 ps, top +21.0 ps (the flow's own timing +1.7 ps and +23.0 ps); flat over both levels +12.7 ps, inputs +17.6 ps |
+| hold at SS and FF, 8 ps uncertainty | hold slack >= 0 | sign-off at FF: slice +2.3 ps, top +18.0 ps; flat +10.0 ps inside the slices and +10.5 ps on the inputs, both modes |
+| slew, capacitance, fanout, port buffers | sign-off limits | slice worst slew 286.8 ps, top 307.0 ps (`load_slew18842/A`), against 320 ps; no port without a buffer |
+| clock slew at the tree's pins | 60 ps at TT | slice 54.0 ps, top 41.2 ps |
+| main-clock skew across both levels | 120 ps | 78.8 ps at SS, 69.7 ps at FF (`make flat-timing`) |
+| capture input and credit output delay, west edge | 380 ps | in the top's SDC, counted from the mean clock arrival at the block's registers (integration notes, Clocks); flat input setup +17.6 ps |
+| record stream delays, east edge | 475 ps | in the top's SDC; flat output setup +105.0 ps |
+| ring in and out, south edge | 1.8 ns of 4 ns | in the top's SDC; met in flat timing |
+| slice port budgets in all eight contexts | every context inside its budget | pass on all 38,244 contexts, 22.2 ps least (`rec_ready`, slice 0, SS) |
+| channels between slices | plain, at most 12 um | 11.88 um between rows, 10.36 um between the columns (floorplan check) |
+| slice utilization | 62% | 62% sizes the core at the floorplan; 63.5% of the core at detailed placement |
+| slice outline rule w >= 1.59 h + 13.6 | holds | 196.61 x 113.40 um against 193.91 |
+| outline goals | slice 23,000 um2, top 256,000 um2 | 22,296 and 251,019 um2 (sign-off `goals`) |
+| SLVT share | <= 25% of cells | slice 13.91%, top 0% (`scripts/vt_mix.py`) |
+| routing layers | slice M1 to M6; top to M7, M8 and M9 power | as required (sign-off `routing` at both levels) |
+| router violations, DRC, LVS | 0 | router 0 at both levels; sign-off DRC (on its draws of 48 and 516 windows) and LVS pass at both levels |
+| static IR drop, 3% per rail | slice 1.0%, top 2.0% | slice 0.68% VDD and 0.64% VSS, top 1.52% VDD and 1.74% VSS; summed 2.20% VDD and 2.37% VSS (`make ir-share`) |
+| scan shift through every chain | every chain shifts | 4 slice chains and 38 top chains on the final netlists (`scripts/scan_shift.py`) |
+| equivalence and four-state checks | pass | both levels, RTL to placed to final netlist, and the four-state check pass |
+| slice throughput (`bench_frames_per_kcycle`) | >= 1000 | 1000 |
+| top throughput | >= 2000 | 2000 (sign-off bench, workload run) |
+| frame latency, capture port to slice input register | 4 cycles | 16 cycles from a last response beat at the capture port to `rec_tvalid` for every slice and port, which is 4 to the slice input register, 8 in the slice and 4 in the merge (top bench, latency run) |
+| record latency, last response beat to slice output | 10 cycles | 8 |
+| coverage, lines and branches | 90% | slice 99.45% and 98.35%, top 97.19% and 96.33% |
+| mutants | 85% of all, 70% in control | slice 100% and 90%, survivors 92 and 108; top 28 of 30 and 18 of 20, survivors 13, 26, 92 and 105 |
+| power at TT with the workload's activity | | slice 102.2 mW, module 849.2 mW (each slice counted at its own 102.2 mW; estimates, since the memories' power is assumed) |
+| cells | about 36,000 a slice, 32,000 top, 320,000 in all | slice 53,354 synthesized and 72,938 routed; top 36,807 synthesized and 71,153 routed |
 
 ## Closed and open
 
-The design is not signed off: no whole sign-off run has given
-`SIGNOFF PASS` at both levels since the repairs after release 1.0.
-In run release_1_3 (commit b12832f) the slice gave `SIGNOFF PASS`, and the
-top's run failed its port-buffer item and was killed before it ended
-(above).
-Release 1.1 (commit f41443e) gave `SIGNOFF PASS` at the slice and
-`SIGNOFF FAIL` at the top, and release_1_2 (commit 0bfc072) gave
-`SIGNOFF FAIL` at the slice (runs/tbm_top/routed_timing_extraction.rst).
-Release 1.0 (commit a153892) was signed off on the RTL before the repairs.
-
-`signoff/pending` is empty, since no check that was run on commit b3630f3
-misses; the checks not yet run on its top are listed below.
-
-The RTL is frozen at commit 966f572.
-The figures of this README are from run release_1_3 of commit b12832f
-and from the working build of commit b3630f3, as the table names them.
+Both levels are signed off in run release_1_4 (above), and
+`signoff/pending` is empty.
+The figures of this README are from that run.
 
 Closed:
 
@@ -138,10 +102,11 @@ Closed:
 * The Python reference model, the slice and top testbenches, the unit
   testbenches, coverage, and the reset runs from random start states.
 * Synthesis, constraints for the func and shift modes, the top's layout SDC
-  with `scan_en` free, and the flow of both levels from synthesis through
-  placement, scan, clock tree, routing, ECO, fill and GDS, with the slice's
-  abstract and its SS, TT and FF timing views, each written in a session of
-  its own corner.
+  with `scan_en` free and the scan ports' hold repaired, and the flow of
+  both levels from synthesis through placement, scan, clock tree, routing,
+  ECO, fill and GDS, with the slice's abstract and its SS, TT and FF timing
+  views, each written in a session of its own corner from an SDC without
+  input drivers.
 * Routed timing on sign-off's extraction: both levels' ECO stages and the
   top's final step read parasitics extracted from the DEF as sign-off
   extracts them, the slice's ECO repairs slew, setup and hold in rounds on
@@ -150,49 +115,35 @@ Closed:
   (runs/tbm_top/routed_timing_extraction.rst).
   The release 1.1 misses (top setup on `cap1_frame[403]`, slew at the
   router's scan enables, flat hold on `rec_tready` and the credit budget
-  of slice 4) are met in release_1_3.
+  of slice 4) are met in release_1_4.
 * Port buffers at the top: after the repairs of its tree, global-route and
   ECO stages, every port that lacks its own buffer, delay cell or inverter
-  gets one, and the flow repairs the scan ports' hold (commit b3630f3,
-  sign-off `--only electrical` passes on its top).
+  gets one.
 * The floorplan: the channels between slice rows are 11.88 um, row 1 stands
   so low that no strip of the core's grid is left below it, and the
   floorplan check measures every channel between slices.
 * Scan shift: `make signoff` shifts every chain of both levels' final
   netlists, after the clock tree, hold repair and ECO.
-* The hand-off views: `make handoff` wrote and read back all 45 views of
-  both levels, the pin order and the flat timing reports, on the build of
-  run release_1_3 and again on the layouts of commit b3630f3.
+* The hand-off views: `make -k handoff` wrote and read back all 45 views of
+  both levels, the pin order and the flat timing reports in run
+  release_1_4.
 * No script or patch of an earlier ECO or metal change is kept outside the
   flow: the ECO stages of both levels are part of `make final-slice` and
   `make final-top`.
 
 Open, and weaknesses that stand:
 
-* No whole sign-off run of commit b3630f3. Its top, built anew from the
-  clock tree on with the port buffers, has had the sign-off's
-  `--only electrical,slack,clocks` run (electrical and slack passed, clocks passed) and the
-  project's checks; the top's DRC, LVS, grid, power, IR (VDD), crossing,
-  bench, mutant and constraint-audit checks ran last on the top of
-  release_1_3, whose layout differs from the clock tree on, and its
-  `routing` check did not report there.
-* The top's sign-off run of release_1_3 has no verdict: it was killed out of
-  memory about 2 h 30 min in, because other runs had been started beside it,
-  before `ir` (VSS), `routing`, `levels` and `goals` reported. Its VDD drop
-  was 1.52%, so the two levels' VDD drops add to 2.20% against 3%; VSS and
-  the IR share check (`make ir-share`) were not run.
+* Thin margins at the top: its worst slew is 307.0 ps against the 320 ps
+  limit at SS (`load_slew18842/A`), and its sign-off setup +21.0 ps
+  (`cap1_frame[456]` into the capture register).
 * Thin margins: the slice's sign-off hold at FF is +2.3 ps (`frame_data[380]`
   against the frame input's early budget), and its setup +12.6 ps. The slice
   closes at +1.7 ps of setup in the flow's own timing, and only through its
   ECO rounds, because its placement of engine 0's W-done port and entry
-  flops leaves long routed nets there (-194 ps before the ECO, global-route
-  overflow of 2,222 in the last incremental pass, against 380 in release
-  1.1). The flow times the func mode only; the slice's timing views are
-  written in func, so the top's own sign-off does not time the scan chains
-  through the slices in shift, while flat timing and the slice budget check
-  do.
-* The top's worst slew on b3630f3 is 307.0 ps against the 320 ps limit at
-  SS (`load_slew18842/A`), 13 ps in hand.
+  flops leaves long routed nets there (-194 ps before the ECO). The flow
+  times the func mode only; the slice's timing views are written in func,
+  so the top's own sign-off does not time the scan chains through the
+  slices in shift, while flat timing and the slice budget check do.
 * The top's tree builder and its routed evening step balance the slices'
   `clk` pins on the router's own estimates of the long wires to the outer
   rows, which sign-off's extraction reads about 55 ps slower; the ECO then
@@ -241,8 +192,10 @@ Open, and weaknesses that stand:
   run again since.
 * The slice's IR feed points are generated from the routed top's M7
   landings (`make slice-sources`) and must be generated again whenever the
-  slice outline moves; release_1_2 ran with those of the older outline and
-  its IR check stopped on them.
+  slice outline moves.
+* The sign-off's `lock` check found no locked limits beside the release
+  clone and did not apply; the project's `signoff/*.limits.toml` are
+  compared with the locked ones by CI's `lock` run.
 * Found while testing the popping AW and not changed: an AR word that sets
   `pop` pops the read row in the RTL, while the engine section says that an
   AR its word does not allocate leaves the row unchanged, and the reference
@@ -301,6 +254,7 @@ Other targets:
 | `make drc-draws-slice`, `make drc-draws-top` | each level's DRC on further window draws, and the windows that all draws have covered |
 | `make resets-random` | the reset runs from random start states |
 | `make pin-order` | the top's pins by edge, layer and position, from its final DEF |
+| `make pictures` | the layout pictures of both levels |
 | `make final-slice`, `make final-top` | the layout of each level to GDS |
 
 `build/` holds every built file and is never committed.
